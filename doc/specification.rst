@@ -1,0 +1,795 @@
+Quillback-TXEQ Specification
+============================
+
+Quillback-TXEQ is the equalizer and combiner block of one transmit channel of a direct-RF radar
+transmitter. It takes eight 16-bit samples in every tx_clk cycle, splits them into two paths of
+four samples for two DACs clocked on quadrature phases, equalizes each path with an adaptive FIR
+of ``TAPS`` taps, and formats the result for the DACs. A capture unit, an LMS engine and an
+AHB-Lite register block adapt the taps from the transmitter's own feedback ADC. The chip has four
+transmit channels and places the block once in each.
+
+The block is one flat ASAP7 level, top module ``txeq``, passing 8 samples every tx_clk cycle
+(9.6 GS/s at 1.2 GHz) without stalls. Ports, registers and the exact arithmetic are in the
+Quillback-TXEQ Interface document, and what the chip must provide is in the Quillback-TXEQ
+Integration Notes.
+
+Clocks
+------
+
+tx_clk (1.2 GHz, the DAC clock divided by four) clocks the datapath, the tap loader, the formatters
+and the write side of the reference capture. fb_clk (800 MHz, from the feedback ADC) clocks the
+feedback capture, the LMS engine, profile writes and buffer readback. hclk (400 MHz) clocks the
+register block and its 32-bit AHB-Lite port. scan_clk (100 MHz) is the tester's shift clock and
+the slow capture clock. All four are asynchronous in timing. tx_clk and fb_clk each pass through
+an on-chip clock controller, and hclk through a test mux.
+
+Units
+-----
+
+The cell counts are first estimates at 3 and 4 taps, for speed-mapped synthesis with scan flops.
+The multipliers set the area, so every count is an estimate until synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 48 10 10
+
+   * - Unit (module)
+     - Domain
+     - Function
+     - Cells, 3 taps
+     - Cells, 4 taps
+   * - Input register (``txeq_input``)
+     - tx
+     - West-edge flops for the waveform and profile select, with no logic before them.
+     - 300
+     - 300
+   * - Prefilter (``txeq_prefilter``)
+     - tx
+     - Image-steering split. Path A takes the even samples, path B the points half a sample later
+       from a shift-and-add interpolator (-1, 9, 9, -1 over 16).
+     - 2,500
+     - 2,500
+   * - Equalizer, one per path (``txeq_equalizer``)
+     - tx
+     - Four lanes of a ``TAPS``-tap FIR with exact products and sums.
+     - 2 x 13,000
+     - 2 x 17,350
+   * - Tap loader (``txeq_taps``)
+     - tx
+     - Loads a profile row on a strobe and holds the handed-over copy of a row under write.
+     - 1,500
+     - 1,500
+   * - Formatter, one per path (``txeq_formatter``), and configuration shadow (``txeq_tx_config``)
+     - tx
+     - Rounding, DC offset, 12-bit saturation and the DAC mode's sample inversion.
+     - 2 x 800
+     - 2 x 800
+   * - Reference capture (``txeq_ref_capture``)
+     - tx
+     - Records 128 words of both paths' equalizer inputs and flags tap changes.
+     - 800
+     - 800
+   * - Feedback capture (``txeq_fb_capture``)
+     - fb
+     - Records 128 words of fb_data.
+     - 800
+     - 800
+   * - LMS engine (``txeq_lms``) and fb control (``txeq_fb_ctrl``)
+     - fb
+     - Gradient accumulation and tap write-back, macro port arbitration, readback and the
+       profile hand-over.
+     - 4,000
+     - 4,000
+   * - Register block (``txeq_regs``)
+     - h
+     - AHB-Lite slave and registers.
+     - 2,500
+     - 2,500
+   * - Crossings (``txeq_cdc_sync``, ``txeq_cdc_handshake``, ``txeq_reset_sync``)
+     - all
+     - Synchronizers, handshakes and reset synchronizers.
+     - 1,500
+     - 1,500
+   * - Clock controllers (``txeq_occ``) and hclk test mux
+     - root
+     - At-speed capture pulses and the switch to scan_clk.
+     - 100
+     - 100
+   * - Total
+     -
+     -
+     - 41,600
+     - 50,300
+
+``TAPS`` is set after trial synthesis at 2, 3 and 4 taps (about 33,000 cells planned at 2),
+recorded in the run records, to the value whose count comes nearest 48,000. This table is then
+corrected to the measured counts.
+
+Clock gates, clock muxes, synchronizers and memories sit behind wrappers (``txeq_clock_gate``,
+``txeq_clock_mux``, ``txeq_cdc_sync``, ``txeq_regfile_128x64``, ``txeq_ram_128x64``).
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the tx_clk edge that samples a word at the west pins (edge 0). The datapath
+is pipelined for 833 ps at the SS corner with scan flops, clock gates, 5% OCV and 25 ps of setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Edge
+     - Unit
+     - Registered result
+   * - 0
+     - Input register
+     - Word, valid, profile select and strobe.
+   * - 1, 2
+     - Prefilter
+     - Path A and path B samples of the word. The interpolator needs the first sample of the next
+       word, which is in the input register at edge 1.
+   * - 3
+     - Equalizer
+     - Hard multiples x, 3x, 5x and 7x of each path sample, kept for the previous word as well.
+   * - 4
+     - Equalizer
+     - Partial-product select and the first 4:2 compressor level.
+   * - 5
+     - Equalizer
+     - Rest of the compressor tree, down to two rows per lane.
+   * - 6
+     - Equalizer
+     - Carry-propagate adder, 30-bit sum per lane.
+   * - 7
+     - Formatter
+     - Rounding, DC offset and saturation.
+   * - 8
+     - Formatter
+     - Sample inversion and the output register that drives the DAC pins.
+
+A sample reaches the DAC pins 8 cycles after it is sampled, against the bound of 13. The 5 spare
+cycles are kept for stages that the first placed timing may split.
+
+The profile path is strobe register (edge 0), macro read (1), read data register (2), active taps
+swapped (3) and first partial products from the new taps registered (4). The taps are in effect at
+edge 4, against the bound of 5. The interface document defines where this is measured.
+
+Each equalizer lane follows the multiplier organization of the thesis *Proiectare și implementare
+bloc rapid de înmulțire utilizând Virtex-7 FPGA* (a fast multiplier with redundant binary
+arithmetic): radix-16 modified Booth recoding of one operand in overlapping 5-bit groups (section
+3.4, Table 3.3), partial products summed in a tree of 4:2 compressors (section 3.5), and one final
+conversion adder (section 3.7). Two departures suit an FIR with stored coefficients. The taps are
+recoded once, when a profile row is written, so the digit selects are static and need no recode
+stage. The partial products are ordinary two's complement rows chosen from hard multiples of the
+sample, formed once per sample and shared by every tap, in place of the thesis' redundant binary
+pairs. A lane has 13 partial-product rows at 4 taps (three digits a tap and a sign-correction row).
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Quantity
+     - Width
+     - Format
+   * - Input and path samples
+     - 16
+     - Signed two's complement.
+   * - Feedback sample (fb_data)
+     - 14
+     - Signed. Padded to 16 bits as ``{fb, 2'b00}`` in the feedback buffer and the LMS engine.
+   * - Raw tap
+     - 12
+     - Signed, Q1.10 (1024 is 1.0).
+   * - Recoded tap
+     - 15
+     - Three radix-16 Booth digits of 5 bits (sign and magnitude).
+   * - Equalizer sum
+     - 30
+     - Signed, exact.
+   * - DAC sample
+     - 12
+     - Signed two's complement.
+   * - DC offset
+     - 12
+     - Signed, in DAC steps.
+   * - LMS error
+     - 17
+     - Signed, exact.
+   * - Gradient accumulator
+     - 44
+     - Signed, one per path and tap.
+   * - Alignment lag
+     - 12
+     - Signed, in input samples.
+   * - Step size
+     - 6
+     - Right shift of the gradient.
+
+The bit-level rules are in the interface document, section Arithmetic.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 12 12 26
+
+   * - Use
+     - Macro
+     - Count
+     - Write clock
+     - Read clock
+     - Users of the read port
+   * - Reference capture
+     - fakeregfile_128x64 (two clocks, 8.36 x 33.6 um)
+     - 2 (path A, path B)
+     - tx_clk
+     - fb_clk
+     - LMS engine first, then readback
+   * - Tap profiles
+     - fakeregfile_128x64
+     - 2 (path A, path B)
+     - fb_clk
+     - tx_clk
+     - Tap loader
+   * - Feedback capture
+     - fakeram7_128x64 (single port, 16.72 x 21.6 um)
+     - 2 (samples 0 to 3, 4 to 7)
+     - fb_clk
+     - fb_clk
+     - Capture first, then LMS engine, then readback
+
+Each macro has its own wrapper and behavioural model, since the kit ships none with the right pins.
+The kit's views are typical only, so each macro carries a 10% timing derate, every figure resting
+on them is an estimate, and each macro counts 1.8 mW in IR analysis.
+
+A buffer is never written and read at once, because buffer reads are refused under the lock that
+the trigger write sets. A profile row is written only through the hand-over to tx described under
+Adaptation, so a strobe never reads a half-written row.
+
+Adaptation
+----------
+
+The block assumes that tx_clk and fb_clk come from one reference at exactly 3:2, with the feedback
+ADC's phase set at integration so that feedback instants fall on input sample instants. Timing
+still treats the two clocks as asynchronous. Feedback sample k then falls at input time 1.5k - L,
+where L is the lag in input samples, and path A sample m lies at input time 2m and path B sample m
+at 2m + 0.5. So feedback sample k meets path A when 3k - 2L is a multiple of 4 and path B when it
+is one more, and other feedback samples have no partner (the exact rule is in the interface
+document, section LMS pass). For 0 <= L <= 511 and any ``TAPS`` from 2 to 4, a capture yields 169
+to 171 pairs a path.
+
+The trigger crosses into tx and fb with up to one destination cycle of uncertainty each, so the lag
+between the two buffers moves by up to 2.1 ns (20 input samples) from capture to capture. Software
+therefore reads both buffers after each capture, finds the whole-sample lag and writes it to the
+ALIGN register. The LMS engine refuses a pass whose capture has no alignment written after it.
+
+An update runs a set number of passes, each on its own capture (default 3, so 507 to 513 pairs a
+path, about 512 fb_clk cycles a tap). The first pass latches the row and taps that were active at
+its capture. Each pass accumulates the error times each path's delayed samples, and after the last
+pass the engine adds the accumulated gradient, shifted right by the step size, to the latched taps
+and writes the row back. It writes nothing if the row or the taps it adapts changed during the
+update. The exact rules and the reported outcome are in the interface document, sections LMS pass
+and Actions and requests that meet.
+
+Profile rows are written only through one path, which serves AHB commits and LMS write-backs in
+arrival order, one at a time. The fb side recodes the raw taps and hands the row to tx, which keeps
+it as the handed-over copy and, if the row is the active row, swaps the active taps to it at once.
+tx acknowledges, fb writes both profile macros and then signals that the row is written, and tx
+drops the copy. A strobe of the row while the copy is held reads the copy.
+
+Crossings
+---------
+
+Every signal between domains is a two-flop synchronizer (three flops into tx) on a toggle, or a
+bundle held stable by its source from the request toggle until the acknowledge toggle returns.
+The handshakes are listed below with their payload widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 60
+
+   * - Handshake
+     - From, to
+     - Bits
+     - Carries
+   * - trig_tx
+     - h, tx
+     - event
+     - Capture trigger.
+   * - trig_fb
+     - h, fb
+     - event
+     - Capture trigger.
+   * - config
+     - h, tx
+     - 28
+     - Both paths' mode and DC offset.
+   * - ref_done
+     - tx, fb
+     - 128
+     - Flag, row and taps of a capture.
+   * - cap_done
+     - fb, h
+     - 10
+     - Capture result.
+   * - rb_req
+     - h, fb
+     - 10
+     - Readback address.
+   * - rb_resp
+     - fb, h
+     - 32
+     - Readback data.
+   * - lms_start
+     - h, fb
+     - 21
+     - Passes, step size and lag.
+   * - pass_done
+     - fb, h
+     - 104
+     - Pass result and taps written.
+   * - commit
+     - h, fb
+     - 103
+     - Row and staged taps.
+   * - commit_done
+     - fb, h
+     - event
+     - Commit finished.
+   * - handover
+     - fb, tx
+     - 127
+     - Row and recoded taps.
+   * - written
+     - fb, tx
+     - event
+     - Row written.
+
+In timing, a crossing is bounded by one period of the receiving clock with
+``set_max_delay -ignore_clock_latency`` and has no hold check. The exception is limited to the
+functional clocks. In func it covers the pairs of tx_clk, fb_clk and hclk. In capture it covers
+the pair of fast clocks behind the two controllers, and between a fast clock and a scan_clk clock
+of another domain only the maximum delay applies, with hold kept. Paths between domains that are
+both clocked by scan_clk in capture are timed for setup and hold at 100 MHz.
+
+Resets
+------
+
+tx_rst_n and fb_rst_n assert asynchronously and are released through a reset synchronizer of three
+stages (tx) or two (fb). hresetn is synchronous to hclk, as AHB-Lite requires, and is used without
+a synchronizer, so a transfer in the first cycle after its release is served.
+
+Each pair of domains, (h, tx), (h, fb) and (tx, fb), is joined by a link with a link reset in each
+of its two domains. A link reset asserts asynchronously when the reset pin of either domain is low
+and is released through the synchronizer of its own domain. It resets both ends of every handshake
+on the link, so after any reset both toggle levels start equal and no old level is taken for a
+new event. A domain in reset makes its partners abandon open handshakes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - tx_rst_n
+     - 16 tx_clk cycles
+     - The 8-stage datapath (zero words enter while it is held), the 3-stage release synchronizer,
+       and every tx end of the (h, tx) and (tx, fb) handshakes.
+   * - fb_rst_n
+     - 8 fb_clk cycles
+     - The feedback capture, the LMS pipeline, the 2-stage release synchronizer, and every fb end
+       of the (h, fb) and (tx, fb) handshakes.
+   * - hresetn
+     - 4 hclk cycles
+     - Every h register, and the h ends of the (h, tx) and (h, fb) handshakes.
+
+Each length also covers at least 4 cycles of every other clock, so every partner's link reset sees
+clock edges. The resets may come alone or together, in any order. A reset of one domain alone has
+the effects below, and the port-level timing of each release is in the interface document, section
+Resets.
+
+tx_rst_n alone
+   The DAC pins carry 0 with mode 0, the active row is 0 with unity taps, the handed-over copy and
+   any reference capture are dropped, and the configuration shadow returns to NRZ with zero offset.
+   In h, a running capture ends as aborted, CTRL and DC_OFFSET return to 0, and accesses that need
+   tx are refused while STATUS shows tx in reset. In fb, an open LMS update is discarded, and so is
+   a later update whose pass runs on a capture taken before the reset. An open hand-over is dropped.
+   Its row counts as written if the macro write had taken place and otherwise keeps its old
+   contents, and a commit dropped this way still returns commit-done.
+
+fb_rst_n alone
+   The LMS engine loses its pass and update, and queued commits and write-backs are dropped. A
+   macro write is a single fb_clk edge, so a profile row is written in both macros or in neither.
+   No capture is available for adaptation afterwards. In h, a running capture ends as aborted,
+   lms_busy and commit_busy clear, the pass count returns to 0, a buffer read in wait states ends
+   with ERROR, and accesses that need fb are refused while STATUS shows fb in reset. In tx, a
+   reference capture is dropped and the datapath is not disturbed. If the reset interrupts a
+   hand-over, tx keeps the handed-over copy, so strobes of that row read the new taps until the
+   next hand-over replaces the copy. After that they read the macro, which holds the new taps only
+   if its write had taken place, so software should commit such a row again.
+
+hresetn alone
+   Every register of the register block returns to its reset value. In tx, a reference capture is
+   dropped and the configuration shadow returns to NRZ with zero offset, matching CTRL and
+   DC_OFFSET. In fb, the feedback capture and the LMS pass and update are abandoned, and commits and
+   write-backs not yet handed to tx are dropped. A hand-over already offered to tx is completed, so
+   its row is written whole. The datapath and the active taps are not disturbed.
+
+Test
+----
+
+The timing modes are func, shift (every scan flop on scan_clk) and capture. In capture a domain
+whose select (test_tx_capture or test_fb_capture) is 1 receives exactly two pulses of its fast
+clock, and the hclk domain and unselected domains capture on one scan_clk pulse, so hclk paths and
+cross-domain paths are captured on scan_clk only.
+
+Both controllers are alike. Each has an ICG clock gate on the fast clock, a pulse generator on the
+free-running fast clock, and a NAND-gate mux to scan_clk. The mux selects scan_clk when test_mode
+is 1 and either scan_en is 1 or the capture select is 0. The pulse generator synchronizes scan_en,
+test_mode and the capture select into the fast domain, and on a fall of scan_en in test mode with
+the select at 1 it opens the gate for exactly two fast edges. In func the gate is enabled by a
+register driven from the synchronized test_mode, not by a constant, because an ICG held enabled by
+a constant passes no edge in the timer. The two pulses are whole fast-clock cycles and end within 8
+fast-clock cycles after scan_en falls. The hclk test mux selects scan_clk whenever test_mode is 1.
+The mux switches only while both of its inputs are low, which the tester protocol guarantees for
+scan_clk and the closed gate guarantees for the fast clock.
+
+Tester protocol
+~~~~~~~~~~~~~~~
+
+The tester drives scan_clk in cycles of 10 ns and may leave it low for a whole cycle. scan_en,
+test_mode, test_tx_capture and test_fb_capture change only in a cycle in which scan_clk stays low.
+tx_rst_n, fb_rst_n and hresetn are held high during shift and capture, and tx_clk and fb_clk run
+throughout.
+
+1. Entry. From func, set both capture selects to 1, then raise test_mode in a cycle with scan_clk
+   low. Wait one more such cycle, so that both gates close, then raise scan_en.
+2. Shift. With scan_en at 1, pulse scan_clk once per bit. The capture selects for the next capture
+   may be changed in any cycle with scan_clk low.
+3. Capture. Lower scan_en in a cycle with scan_clk low (C0) and keep scan_clk low in the next cycle
+   (C1), in which the selected controllers finish their two pulses. In C2 pulse scan_clk once for
+   the domains on scan_clk, or leave it low. In C3, with scan_clk low, raise scan_en.
+4. Exit. From shift, lower test_mode in a cycle with scan_clk low, then lower scan_en at least one
+   cycle later, and reset all three domains before functional use.
+
+A change in a cycle in which scan_clk rises can give every register of a domain a third edge or a
+runt pulse, which no timing mode covers.
+
+Scan is inserted after the floorplan by script (ASAP7 scan flops have no asynchronous reset and an
+inverting output). The 8 chains, scan_in[i] to scan_out[i], each stay within one clock domain, so
+no lockup latch is needed. The planned split, six in tx, one in fb and one in h, is fixed at scan
+insertion. No chain ends on a synchronizer's first stage, and controller, synchronizer and
+reset-synchronizer flops stay off the chains.
+
+Floorplan
+---------
+
+Data flows west to east. The outline is sized from the planned cell count, the kit's macros and
+the 52% starting utilization (standard cells after scan plus macros, over the core). The figures
+below use the planned 48,000 cells and are to be corrected after trial synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Derivation
+   * - Standard-cell area
+     - 48,000 cells x 0.3 um\ :sup:`2` = 14,400 um\ :sup:`2`. The average cell area is an estimate
+       for ASAP7 with scan flops.
+   * - Macro area
+     - 4 x 8.36 x 33.6 + 2 x 16.72 x 21.6 = 1,123.6 + 722.3 = 1,845.9 um\ :sup:`2`
+   * - Core area at 52%
+     - (14,400 + 1,845.9) / 0.52 = 31,242 um\ :sup:`2`
+   * - Core at 1.6:1
+     - Height (31,242 / 1.6)\ :sup:`1/2` = 139.7 um, width 223.6 um, taken as 224 x 140 um
+       (31,360 um\ :sup:`2`), snapped to the row and site grid
+   * - Starting utilization
+     - 16,245.9 / 31,360 = 51.8%
+   * - Die
+     - 228 x 144 um, the core with a 2 um margin on each side (1.58:1)
+
+The region split below scales the 4-tap counts of the Units table to 48,000 cells, about 38,740
+in the datapath bands and 9,260 in the macro row. The controllers sit at the clock pins.
+
+Macro row
+~~~~~~~~~
+
+The six macros stand in a row along the north edge of the core, in mirrored pairs whose pin edges
+face a shared logic channel of 14 um, so that the channel's rows get well taps. Both macros have
+their signal pins on the west edge in R0, so the west macro of a pair is placed MY. Pairs stand
+back to back, 4 um apart (two 2 um halos), and that gap is blocked for placement because rows
+under 14 um beside a macro get no well taps. The channels carry no halo. The row is centred, so the
+feedback pair's channel lies under the fb_clk pin. Coordinates are in um from the core's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 24 28
+
+   * - Macro
+     - Orient
+     - x
+     - y
+   * - Reference, path A
+     - MY
+     - 53.56 to 61.92
+     - 106.40 to 140.00
+   * - Reference, path B
+     - R0
+     - 75.92 to 84.28
+     - 106.40 to 140.00
+   * - Feedback, samples 0 to 3
+     - MY
+     - 88.28 to 105.00
+     - 118.40 to 140.00
+   * - Feedback, samples 4 to 7
+     - R0
+     - 119.00 to 135.72
+     - 118.40 to 140.00
+   * - Profile, path A
+     - MY
+     - 139.72 to 148.08
+     - 106.40 to 140.00
+   * - Profile, path B
+     - R0
+     - 162.08 to 170.44
+     - 106.40 to 140.00
+
+The macro row region is the north 40 um of the core (y 100 to 140), which takes the register-file
+height of 33.6 um and a 6.4 um strip of full-width rows below it. Its free space holds the logic
+that is not datapath. The reference capture control and the crossings between tx and fb use the
+west end (x 0 to 53.56). The feedback capture, the fb_data registers, the fb controller and the fb
+control use the feedback pair's channel and the pocket under the feedback pair (y 100 to 118.4).
+The LMS engine sits in the strip under the feedback and profile pairs and in the profile channel.
+The register block and the crossings to and from h use the east end (x 170.44 to 224).
+
+Datapath bands
+~~~~~~~~~~~~~~
+
+Below the row the datapath runs west to east in two bands, path A above path B, from the input
+flops at the west pins to the output flops at the east pins. The input register and prefilter
+straddle the two bands at the west end. The tap loader sits at the top of path A's band under the
+profile pair. The tx controller and the test logic sit at the centre of the south edge beside the
+tx_clk pin, and the fb controller in the feedback pair's channel beside the fb_clk pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 20 20
+
+   * - Region
+     - Area (um\ :sup:`2`)
+     - Cells
+     - Cell area (um\ :sup:`2`)
+     - Utilization
+   * - Macro row, y 100 to 140
+     - 8,960
+     - 9,260
+     - 2,778 + 1,846 macros
+     - 51.6%
+   * - Path A band, y 48 to 100
+     - 11,648
+     - 20,090
+     - 6,026
+     - 51.7%
+   * - Path B band, y 0 to 48
+     - 10,752
+     - 18,650
+     - 5,597
+     - 52.1%
+
+Every region starts at about 52%. Path B's band is 4 um lower than path A's because path A's band
+also holds the tap loader.
+
+Pins
+~~~~
+
+The pin sides follow the data flow: waveform and profile select west (137 pins on M4), DAC ports
+east in their own bands (100 on M4), feedback port north above the feedback pair (113 on M5), and
+tx_clk, the tester pins, the resets and the AHB-Lite port south. The order is given in the
+integration notes.
+
+Clocking
+--------
+
+tx_clk and fb_clk each have an insertion cap of 350 ps at SS, controller included, and 80 ps of
+skew over all sinks. The insertion budget is the same for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Part
+     - Budget (ps)
+     - Basis
+   * - Trunk, pin to controller
+     - 20
+     - Controller placed beside its pin, under 10 um of wire.
+   * - Controller
+     - 70
+     - ICGx8DC gate and a two-NAND mux in low threshold voltage cells.
+   * - Tree
+     - 250
+     - LVT or SLVT buffers on M5 clock wire. The longest tx run is 252 um, from the south centre
+       to the north-west and north-east corners of the macro row. The longest fb run is 152 um,
+       from the north centre to the fb ends of the crossings at the east end of the row.
+   * - Total
+     - 340
+     - 10 ps under the cap.
+
+The macros' clock pins hang on the register trees. The port registers of tx_clk and fb_clk must
+lie within 25 ps of their own mean arrival at SS and FF, on balanced branches, because sign-off
+holds them to 30 ps or 5% of the period. The port budgets below count from that mean, less this
+offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 14 12 24
+
+   * - Ports
+     - Period
+     - Outside delay
+     - Uncertainty
+     - Offset
+     - Left inside the block
+   * - wave_data, wave_valid
+     - 833.3
+     - 540 in
+     - 25
+     - 25
+     - 243 ps to the first flop
+   * - prof_sel, prof_strobe
+     - 833.3
+     - 375 in
+     - 25
+     - 25
+     - 408 ps
+   * - dac_a_*, dac_b_*
+     - 833.3
+     - 333 out
+     - 25
+     - 25
+     - 450 ps from the clock pin
+   * - fb_data, fb_valid
+     - 1,250
+     - 625 in
+     - 37.5
+     - 25
+     - 562 ps
+   * - AHB inputs
+     - 2,500
+     - 1,000 in
+     - 75
+     - 0
+     - 1,425 ps
+   * - AHB outputs
+     - 2,500
+     - 1,100 out
+     - 75
+     - 0
+     - 1,325 ps, which covers the route from the register block in the north-east to the south
+       pins
+
+Times are in ps. With minimum input delays of 0, a west input flop whose clock is 25 ps late
+needs 33 ps plus its hold time of input path delay, which comes out of the 243 ps.
+
+In capture, each controller output gets a combinational generated clock for each live input
+(tx_clk_fast and scan_clk_tx, fb_clk_fast and scan_clk_fb), and the hclk test mux output gets
+scan_clk_h. Each pair at one mux is physically exclusive, which keeps common-path pessimism removal
+on the tree behind the mux. The clocks are created after the tree, because two generated clocks on
+one mux output stop the tree builder, and each name begins with its master's so that the master's
+limits bind it. Clock-gating checks on both controllers must pass in all three modes.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails on every row, M5 and M6 straps, and M8 and M9 straps, with the block's
+VDD and VSS pins on its M9 straps. Signals use M1 to M7, and M8 and M9 carry only supply. The
+macros' M4 supply rails connect to the M5 straps above them. The static drop is at most 3% per rail
+of the nominal 0.7 V, which is 21 mV, measured from the block's pins.
+
+The drop is derived for a planned 70 mW (an estimated 1.25 uW per cell at 1.2 GHz, and 10.8 mW
+for the macros), 100 mA per rail or 3.19 uA/um\ :sup:`2`, with the kit's resistances and each
+strap taken as a uniform load fed from the straps above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 30 20
+
+   * - Level
+     - Width and pitch per net (um)
+     - Span, or area served
+     - Drop (mV)
+   * - M1 and M2 rails
+     - 0.018 each, 0.54
+     - 5.4 between M5 straps
+     - 0.18
+   * - Vias M2 to M5
+     - 2 cuts a crossing
+     - 2.9 um\ :sup:`2` a crossing
+     - 0.21
+   * - M5 straps
+     - 0.12, 5.4
+     - 5.4 between M6 straps
+     - 0.24
+   * - Vias M5 to M6
+     - 4 cuts a crossing
+     - 29 um\ :sup:`2` a crossing
+     - 0.27
+   * - M6 straps
+     - 0.288, 5.4
+     - 10.8 between M9 straps
+     - 0.33
+   * - Vias M6 to M9
+     - 6 cuts a stack
+     - 58 um\ :sup:`2` a crossing
+     - 0.70
+   * - Total at average density
+     -
+     -
+     - 1.9 (0.28%)
+   * - Total at three times average
+     -
+     -
+     - 5.8 (0.83%)
+
+M8 and M9 straps are 1.6 um wide at a pitch of 10.8 um per net. The three-times case covers the
+multiplier arrays and the macros (a macro's 1.8 mW over its footprint is up to 2.2 times the
+average). The margin of 15 mV covers an error of more than three times in the power estimate, which
+the sign-off workload power replaces. The analysis holds every M9 strap at the supply along its
+whole length. The chip's own drop to those pins, and any drop along the M9 straps when the chip
+feeds them only at points, add to this and belong to the chip's budget. The integration notes give
+the figures.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Quantity
+     - Planned
+     - Limit
+     - Margin
+   * - Sample to DAC pins
+     - 8 cycles
+     - 13 cycles
+     - 5 cycles
+   * - Profile strobe to taps in effect
+     - 4 cycles
+     - 5 cycles
+     - 1 cycle
+   * - tx_clk and fb_clk insertion at SS
+     - 340 ps
+     - 350 ps
+     - 10 ps
+   * - Port registers from their mean
+     - 25 ps
+     - 30 ps
+     - 5 ps
+   * - Starting utilization
+     - 51.8%
+     - 52%
+     - 0.2 points
+   * - Static IR drop per rail
+     - 5.8 mV
+     - 21 mV
+     - 15 mV
+   * - Cells
+     - 48,000
+     - 96,000
+     - twice the plan
+   * - SLVT share of cells
+     - set by synthesis
+     - 35%
+     - measured after synthesis
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, with hold at FF as well. Setup uncertainty
+is 3% of each period and hold uncertainty is 8 ps.
