@@ -1,0 +1,17 @@
+module txeq_compressor_32 #(
+  parameter int WIDTH = 19
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH:0]   carry
+);
+
+  logic [WIDTH-1:0] majority;
+
+  assign sum = a ^ b ^ c;
+  assign majority = (a & b) | (a & c) | (b & c);
+  assign carry = {majority, 1'b0};
+
+endmodule
