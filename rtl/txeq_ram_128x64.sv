@@ -1,0 +1,19 @@
+module txeq_ram_128x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .rd_out  (rdata),
+    .we_in   (we),
+    .ce_in   (ce),
+    .addr_in (addr),
+    .wd_in   (wdata)
+  );
+
+endmodule
