@@ -1,0 +1,461 @@
+module txeq_regs #(
+  parameter int TAPS = 3
+) (
+  input  logic         hclk,
+  input  logic         hresetn,
+  input  logic         hsel,
+  input  logic [15:0]  haddr,
+  input  logic [1:0]   htrans,
+  input  logic         hwrite,
+  input  logic [2:0]   hsize,
+  input  logic [31:0]  hwdata,
+  input  logic         hready,
+  output logic         hreadyout,
+  output logic         hresp,
+  output logic [31:0]  hrdata,
+  input  logic         tx_link_rst_n,
+  input  logic         fb_link_rst_n,
+  output logic         trig_tx_send,
+  input  logic         trig_tx_ready,
+  output logic         trig_fb_send,
+  input  logic         trig_fb_ready,
+  output logic         config_send,
+  output logic [27:0]  config_data,
+  input  logic         config_ready,
+  input  logic         cap_done_valid,
+  input  logic [9:0]   cap_done_data,
+  output logic         rb_req_send,
+  output logic [9:0]   rb_req_data,
+  input  logic         rb_req_ready,
+  input  logic         rb_resp_valid,
+  input  logic [31:0]  rb_resp_data,
+  output logic         lms_start_send,
+  output logic [20:0]  lms_start_data,
+  input  logic         lms_start_ready,
+  input  logic         pass_done_valid,
+  input  logic [103:0] pass_done_data,
+  output logic         commit_send,
+  output logic [102:0] commit_data,
+  input  logic         commit_ready,
+  input  logic         commit_done_valid
+);
+
+  localparam logic [3:0] REG_ID           = 4'd0;
+  localparam logic [3:0] REG_CTRL         = 4'd1;
+  localparam logic [3:0] REG_DC_OFFSET    = 4'd2;
+  localparam logic [3:0] REG_STATUS       = 4'd3;
+  localparam logic [3:0] REG_CAPTURE      = 4'd4;
+  localparam logic [3:0] REG_ALIGN        = 4'd5;
+  localparam logic [3:0] REG_LMS_CTRL     = 4'd6;
+  localparam logic [3:0] REG_LMS_START    = 4'd7;
+  localparam logic [3:0] REG_STAGE0       = 4'd8;
+  localparam logic [3:0] REG_STAGE1       = 4'd9;
+  localparam logic [3:0] REG_STAGE2       = 4'd10;
+  localparam logic [3:0] REG_COMMIT       = 4'd11;
+  localparam logic [3:0] REG_CAPTURE_INFO = 4'd12;
+  localparam logic [3:0] REG_RESULT0      = 4'd13;
+  localparam logic [3:0] REG_RESULT1      = 4'd14;
+  localparam logic [3:0] REG_RESULT2      = 4'd15;
+
+  localparam logic [31:0] ID_VALUE = 32'h5458_0000 | 32'(TAPS);
+
+  // link state
+  logic tx_up;
+  logic fb_up;
+
+  // address phase
+  logic        pending;
+  logic        error_second;
+  logic [15:0] addr_q;
+  logic        write_q;
+  logic        shape_ok_q;
+
+  // data phase decode
+  logic [3:0]  index;
+  logic        in_regs;
+  logic        in_buffer;
+  logic        active;
+  logic        write_ctrl;
+  logic        write_dc;
+  logic        write_config;
+  logic        write_status;
+  logic        write_capture;
+  logic        write_align;
+  logic        write_lms_start;
+  logic        start_capture;
+  logic        start_lms;
+  logic        write_commit;
+  logic        capture_refused;
+  logic        lms_refused;
+  logic        commit_refused;
+  logic        error_now;
+  logic        buffer_wait;
+  logic        config_wait;
+  logic        stall;
+  logic        done;
+  logic        rb_sent;
+  logic        rb_back;
+
+  // registers
+  logic [1:0]  mode_a;
+  logic [1:0]  mode_b;
+  logic [11:0] dc_a;
+  logic [11:0] dc_b;
+  logic [11:0] lag;
+  logic [5:0]  mu;
+  logic [2:0]  passes;
+  logic [2:0]  passes_used;
+  logic [95:0] stage;
+  logic [9:0]  capture_info;
+  logic [95:0] result;
+  logic [3:0]  passes_done;
+
+  // status
+  logic        capture_busy;
+  logic        capture_done;
+  logic        capture_aborted;
+  logic        capture_valid;
+  logic        align_fresh;
+  logic        lms_busy;
+  logic        update_written;
+  logic        update_discarded;
+  logic        update_cancelled;
+  logic        commit_busy;
+  logic [31:0] status_value;
+  logic [31:0] read_value;
+
+  // the link resets assert asynchronously, so they pass one more synchronizer here and every
+  // decision below sees their edge in the same cycle
+  txeq_cdc_sync #(
+    .STAGES (2)
+  ) u_tx_link_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (tx_link_rst_n),
+    .q     (tx_up)
+  );
+
+  txeq_cdc_sync #(
+    .STAGES (2)
+  ) u_fb_link_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (fb_link_rst_n),
+    .q     (fb_up)
+  );
+
+  // address phase
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      pending    <= 1'b0;
+      addr_q     <= '0;
+      write_q    <= 1'b0;
+      shape_ok_q <= 1'b0;
+    end else if (hready) begin
+      pending    <= hsel && htrans[1];
+      addr_q     <= haddr;
+      write_q    <= hwrite;
+      shape_ok_q <= (hsize == 3'b010) && (haddr[1:0] == 2'b00);
+    end
+  end
+
+  // data phase decode
+  assign index     = addr_q[5:2];
+  assign in_regs   = (addr_q[15:6] == 10'd0);
+  assign in_buffer = (addr_q[15:12] == 4'h1);
+  assign active    = pending && !error_second;
+
+  assign write_ctrl      = write_q && in_regs && (index == REG_CTRL);
+  assign write_dc        = write_q && in_regs && (index == REG_DC_OFFSET);
+  assign write_config    = write_ctrl || write_dc;
+  assign write_status    = write_q && in_regs && (index == REG_STATUS);
+  assign write_capture   = write_q && in_regs && (index == REG_CAPTURE);
+  assign write_align     = write_q && in_regs && (index == REG_ALIGN);
+  assign write_lms_start = write_q && in_regs && (index == REG_LMS_START);
+  assign write_commit    = write_q && in_regs && (index == REG_COMMIT);
+
+  assign capture_refused = capture_busy || lms_busy || !tx_up || !fb_up || !trig_tx_ready || !trig_fb_ready;
+  assign lms_refused     = lms_busy || capture_busy || !align_fresh || !capture_valid || !fb_up || !lms_start_ready;
+  assign commit_refused  = commit_busy || !tx_up || !fb_up || !commit_ready;
+
+  // error, checked in every cycle of a data phase until it completes
+  // the checks leave hwdata out, so that no path runs from an AHB input to hresp or hreadyout
+  always_comb begin
+    error_now = 1'b0;
+    if (!shape_ok_q) begin
+      error_now = 1'b1;
+    end else if (!in_regs && !in_buffer) begin
+      error_now = 1'b1;
+    end else if (in_buffer) begin
+      error_now = write_q || capture_busy || !fb_up;
+    end else if (write_config) begin
+      error_now = !tx_up;
+    end else if (write_capture) begin
+      error_now = capture_refused;
+    end else if (write_align) begin
+      error_now = capture_busy;
+    end else if (write_lms_start) begin
+      error_now = lms_refused;
+    end else if (write_commit) begin
+      error_now = commit_refused;
+    end
+  end
+
+  // wait states
+  assign rb_back     = rb_sent && rb_resp_valid;
+  assign buffer_wait = in_buffer && !rb_back;
+  assign config_wait = write_config && !config_ready;
+  assign stall       = buffer_wait || config_wait;
+  assign done        = active && !error_now && !stall;
+
+  // response
+  assign hreadyout = !(active && (error_now || stall));
+  assign hresp     = error_second || (active && error_now);
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      error_second <= 1'b0;
+    end else begin
+      error_second <= active && error_now;
+    end
+  end
+
+  // buffer readback
+  assign rb_req_send = active && in_buffer && !error_now && !rb_sent && rb_req_ready;
+  assign rb_req_data = addr_q[11:2];
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      rb_sent <= 1'b0;
+    end else if (rb_req_send) begin
+      rb_sent <= 1'b1;
+    end else if (done || (active && error_now)) begin
+      rb_sent <= 1'b0;
+    end
+  end
+
+  // commands
+  assign start_capture  = done && write_capture && hwdata[0];
+  assign start_lms      = done && write_lms_start && hwdata[0];
+  assign trig_tx_send   = start_capture;
+  assign trig_fb_send   = start_capture;
+  assign config_send    = done && write_config;
+  assign lms_start_send = start_lms;
+  assign commit_send    = done && write_commit;
+
+  // the bundle always carries all four fields, with the written half taken from hwdata
+  always_comb begin
+    if (write_ctrl) begin
+      config_data = {dc_b, dc_a, hwdata[3:2], hwdata[1:0]};
+    end else begin
+      config_data = {hwdata[27:16], hwdata[11:0], mode_b, mode_a};
+    end
+  end
+
+  assign passes_used    = (passes == 3'd0) ? 3'd1 : passes;
+  assign lms_start_data = {passes_used, mu, lag};
+  assign commit_data    = {stage, hwdata[6:0]};
+
+  // formatter settings
+  // tx drops its copy when its link resets, so this one is cleared with it
+  always_ff @(posedge hclk) begin
+    if (!hresetn || !tx_up) begin
+      mode_a <= 2'd0;
+      mode_b <= 2'd0;
+      dc_a   <= 12'd0;
+      dc_b   <= 12'd0;
+    end else if (done && write_ctrl) begin
+      mode_a <= hwdata[1:0];
+      mode_b <= hwdata[3:2];
+    end else if (done && write_dc) begin
+      dc_a <= hwdata[11:0];
+      dc_b <= hwdata[27:16];
+    end
+  end
+
+  // adaptation settings and staged row
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      lag    <= 12'd0;
+      mu     <= 6'd32;
+      passes <= 3'd3;
+      stage  <= '0;
+    end else if (done && write_q && in_regs) begin
+      case (index)
+        REG_ALIGN: begin
+          lag <= hwdata[11:0];
+        end
+        REG_LMS_CTRL: begin
+          mu     <= hwdata[5:0];
+          passes <= hwdata[10:8];
+        end
+        REG_STAGE0: begin
+          stage[31:0] <= hwdata;
+        end
+        REG_STAGE1: begin
+          stage[63:32] <= hwdata;
+        end
+        REG_STAGE2: begin
+          stage[95:64] <= hwdata;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // capture
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      capture_busy    <= 1'b0;
+      capture_done    <= 1'b0;
+      capture_aborted <= 1'b0;
+      capture_valid   <= 1'b0;
+      capture_info    <= '0;
+    end else begin
+      if (done && write_status && hwdata[1]) begin
+        capture_done <= 1'b0;
+      end
+      if (done && write_status && hwdata[2]) begin
+        capture_aborted <= 1'b0;
+      end
+      if (!fb_up) begin
+        capture_valid <= 1'b0;
+      end
+      if (start_capture) begin
+        capture_busy  <= 1'b1;
+        capture_valid <= 1'b0;
+      end else if (capture_busy && (!tx_up || !fb_up)) begin
+        capture_busy    <= 1'b0;
+        capture_aborted <= 1'b1;
+        capture_info    <= 10'b10_0000_0000;
+      end else if (capture_busy && cap_done_valid) begin
+        capture_busy  <= 1'b0;
+        capture_done  <= 1'b1;
+        capture_valid <= !cap_done_data[9];
+        capture_info  <= cap_done_data;
+        if (cap_done_data[9]) begin
+          capture_aborted <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // alignment
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      align_fresh <= 1'b0;
+    end else if (start_capture || start_lms) begin
+      align_fresh <= 1'b0;
+    end else if (done && write_align) begin
+      align_fresh <= 1'b1;
+    end
+  end
+
+  // LMS passes
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      lms_busy         <= 1'b0;
+      update_written   <= 1'b0;
+      update_discarded <= 1'b0;
+      update_cancelled <= 1'b0;
+      passes_done      <= 4'd0;
+      result           <= '0;
+    end else begin
+      if (done && write_status && hwdata[5]) begin
+        update_written <= 1'b0;
+      end
+      if (done && write_status && hwdata[6]) begin
+        update_discarded <= 1'b0;
+      end
+      if (done && write_status && hwdata[7]) begin
+        update_cancelled <= 1'b0;
+      end
+      if (!fb_up) begin
+        lms_busy    <= 1'b0;
+        passes_done <= 4'd0;
+      end else if (start_lms) begin
+        lms_busy <= 1'b1;
+      end else if (pass_done_valid) begin
+        lms_busy    <= 1'b0;
+        passes_done <= pass_done_data[7:4];
+        if (pass_done_data[1]) begin
+          update_written <= 1'b1;
+          result         <= pass_done_data[103:8];
+        end
+        if (pass_done_data[2]) begin
+          update_discarded <= 1'b1;
+        end
+        if (pass_done_data[3]) begin
+          update_cancelled <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // profile commit
+  always_ff @(posedge hclk) begin
+    if (!hresetn || !fb_up) begin
+      commit_busy <= 1'b0;
+    end else if (done && write_commit) begin
+      commit_busy <= 1'b1;
+    end else if (commit_done_valid) begin
+      commit_busy <= 1'b0;
+    end
+  end
+
+  // read data
+  assign status_value = {16'd0, passes_done, !fb_up, !tx_up, !config_ready, commit_busy,
+                         update_cancelled, update_discarded, update_written, lms_busy,
+                         align_fresh, capture_aborted, capture_done, capture_busy};
+
+  always_comb begin
+    case (index)
+      REG_ID: begin
+        read_value = ID_VALUE;
+      end
+      REG_CTRL: begin
+        read_value = {28'd0, mode_b, mode_a};
+      end
+      REG_DC_OFFSET: begin
+        read_value = {4'd0, dc_b, 4'd0, dc_a};
+      end
+      REG_STATUS: begin
+        read_value = status_value;
+      end
+      REG_ALIGN: begin
+        read_value = {20'd0, lag};
+      end
+      REG_LMS_CTRL: begin
+        read_value = {21'd0, passes, 2'd0, mu};
+      end
+      REG_STAGE0: begin
+        read_value = stage[31:0];
+      end
+      REG_STAGE1: begin
+        read_value = stage[63:32];
+      end
+      REG_STAGE2: begin
+        read_value = stage[95:64];
+      end
+      REG_CAPTURE_INFO: begin
+        read_value = {21'd0, capture_info[9:7], 1'b0, capture_info[6:0]};
+      end
+      REG_RESULT0: begin
+        read_value = result[31:0];
+      end
+      REG_RESULT1: begin
+        read_value = result[63:32];
+      end
+      REG_RESULT2: begin
+        read_value = result[95:64];
+      end
+      default: begin
+        read_value = 32'd0;
+      end
+    endcase
+  end
+
+  assign hrdata = in_buffer ? rb_resp_data : read_value;
+
+endmodule

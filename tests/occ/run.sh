@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+set -u
+
+root=$(pwd)
+out=$root/build/occ
+cells=$out/cells
+mkdir -p "$cells"
+
+# the four-state simulator's command, FOUR_STATE_SIM, is kept with the other tool settings
+if [ -f "$root/tools/sim.env" ]; then
+  . "$root/tools/sim.env"
+fi
+
+# kit models under the LVT cell names, made at run time
+kit=${FLOW_HOME:?FLOW_HOME must name the flow scripts folder}/platforms/asap7/verilog/stdcell
+for model in asap7sc7p5t_SEQ_RVT_TT_220101 asap7sc7p5t_SIMPLE_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020; do
+  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$kit/$model.v" > "$cells/${model/RVT/LVT}.v" || exit 1
+done
+
+sources="$root/tests/occ/occ_tb.sv $root/rtl/txeq_occ.sv $root/rtl/txeq_cdc_sync.sv
+  $root/rtl/txeq_clock_gate.sv $root/rtl/txeq_clock_mux.sv $cells/*.v"
+
+passed=0
+failed=0
+
+record() {
+  if [ "$1" = 0 ]; then
+    passed=$((passed + 1))
+    echo "pass: $2"
+  else
+    failed=$((failed + 1))
+    echo "FAIL: $2"
+  fi
+}
+
+# arguments: name, fast period in ps, synchronizer stages
+build() {
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    --top-module occ_tb -GFAST_PS=$2 -GSYNC_STAGES=$3 -Mdir "$out/$1" -o occ_tb $sources \
+    > "$out/$1.build.log" 2>&1
+}
+
+# a run outside the protocol counts only if it failed on a stray edge or a runt
+flagged() {
+  [ "$2" != 0 ] && grep -q -E "no clock edge behind it|runt:" "$1"
+}
+
+for config in "tx 833 3" "fb 1250 2"; do
+  set -- $config
+  name=$1
+  if ! build "$name" "$2" "$3"; then
+    record 1 "$name build (see $out/$name.build.log)"
+    continue
+  fi
+  for seed in 1 2 3 4; do
+    log=$out/$name.seed$seed.log
+    "$out/$name/occ_tb" +seed=$seed > "$log" 2>&1
+    status=$?
+    grep -q "OCC PASS" "$log" && [ $status = 0 ]
+    record $? "$name seed $seed, two-state"
+  done
+  log=$out/$name.outside.log
+  "$out/$name/occ_tb" +seed=1 +outside > "$log" 2>&1
+  status=$?
+  flagged "$log" $status
+  record $? "$name outside the protocol is flagged, two-state"
+done
+
+if [ -z "${FOUR_STATE_SIM:-}" ]; then
+  record 1 "four-state runs: FOUR_STATE_SIM is not set"
+else
+  for config in "tx 833 3 5" "fb 1250 2 6"; do
+    set -- $config
+    name=$1
+    log=$out/$name.four_state.log
+    $FOUR_STATE_SIM $sources --top occ_tb -GFAST_PS=$2 -GSYNC_STAGES=$3 +seed=$4 > "$log" 2>&1
+    status=$?
+    grep -q "OCC PASS" "$log" && [ $status = 0 ]
+    record $? "$name seed $4, four-state"
+  done
+  log=$out/tx.four_state.outside.log
+  $FOUR_STATE_SIM $sources --top occ_tb -GFAST_PS=833 -GSYNC_STAGES=3 +seed=7 +outside > "$log" 2>&1
+  status=$?
+  flagged "$log" $status
+  record $? "tx outside the protocol is flagged, four-state"
+fi
+
+echo "$passed passed, $failed failed"
+if [ "$failed" = 0 ]; then
+  echo "OCC PASS"
+  exit 0
+fi
+echo "OCC FAIL (logs in $out)"
+exit 1
