@@ -1,5 +1,5 @@
 module txeq #(
-  parameter int TAPS = 3
+  parameter int TAPS = 4
 ) (
   input  logic         tx_clk,
   input  logic         fb_clk,
