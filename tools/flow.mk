@@ -1,0 +1,83 @@
+FLOW_HOME ?= /opt/orfs/flow
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+THREADS ?= 8
+
+include $(PROJECT_DIR)/tools/hooks.mk
+
+ORFS_WORK := $(PROJECT_DIR)/$(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/txeq/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+       WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
+       PROJECT_DIR=$(PROJECT_DIR)
+orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+# each stage starts from the database that the last one saved, so a stage can be redone alone.
+define restore
+	@mkdir -p $(ORFS_RESULTS) $(BUILD)/logs $(BUILD)/reports
+	@cp $(BUILD)/$(1).odb $(ORFS_RESULTS)/$(2).odb
+	@cp $(BUILD)/$(1).sdc $(ORFS_RESULTS)/$(2).sdc
+endef
+
+define save
+	@cp $(ORFS_RESULTS)/$(2).odb $(BUILD)/$(1).odb
+	@cp $(ORFS_RESULTS)/$(2).sdc $(BUILD)/$(1).sdc
+	@printf 'read_db %s\nwrite_def %s\n' $(BUILD)/$(1).odb $(BUILD)/$(1).def > $(BUILD)/logs/$(1)_def.tcl
+	@$(LAYPNR) -exit $(BUILD)/logs/$(1)_def.tcl > $(BUILD)/logs/$(1)_def.log 2>&1
+endef
+
+define run_synth
+	@mkdir -p $(BUILD)/logs $(ORFS_RESULTS)
+	@SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
+	SYNTH_LEF_FILES="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	TECH_LEF="$(call orfs_value,TECH_LEF)" \
+	DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
+	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
+	$(GATESYN) tools/synth.tcl $(TOP) $(BUILD)/synth.v constraints/txeq_flow.sdc $(RTL_FILES) > $(BUILD)/logs/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040\|^cells\|^worst slack" $(BUILD)/logs/synth.log
+	@cp $(BUILD)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
+	@echo 'source $(PROJECT_DIR)/constraints/txeq_flow.sdc' > $(ORFS_RESULTS)/1_2_yosys.sdc
+	@$(ORFS) do-1_synth > $(BUILD)/logs/synth_odb.log 2>&1 || { tail -20 $(BUILD)/logs/synth_odb.log; exit 1; }
+	$(call save,synth,1_synth)
+endef
+
+define run_floorplan
+	$(call restore,synth,1_synth)
+	@$(ORFS) do-floorplan > $(BUILD)/logs/floorplan.log 2>&1 || { tail -30 $(BUILD)/logs/floorplan.log; exit 1; }
+	@grep -h "^floorplan:\|^scan:" $(BUILD)/logs/floorplan.log $(ORFS_WORK)/logs/asap7/txeq/base/2_1_floorplan.log | sort -u
+	$(call save,floorplan,2_floorplan)
+endef
+
+define run_place
+	$(call restore,floorplan,2_floorplan)
+	@$(ORFS) do-place > $(BUILD)/logs/place.log 2>&1 || { tail -30 $(BUILD)/logs/place.log; exit 1; }
+	@grep -h "^scan:" $(BUILD)/logs/place.log
+	$(call save,place,3_place)
+	@printf 'read_db %s\nsource flow/report_density.tcl\n' $(BUILD)/place.odb > $(BUILD)/logs/place_density.tcl
+	@$(LAYPNR) -exit $(BUILD)/logs/place_density.tcl > $(BUILD)/reports/place_density.txt 2>&1
+	@grep "^density:" $(BUILD)/reports/place_density.txt
+endef
+
+define run_cts
+	$(call restore,place,3_place)
+	@$(ORFS) do-cts > $(BUILD)/logs/cts.log 2>&1 || { tail -30 $(BUILD)/logs/cts.log; exit 1; }
+	@grep -h "^cts:" $(BUILD)/logs/cts.log
+	$(call save,cts,4_cts)
+endef
+
+# the placed-design check and the picture use OpenROAD on the DEF, since it can't read laypnr's database
+define run_check
+	@PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" DEF=$(1) CONFIG=flow/config.mk \
+	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+endef
+
+define run_image
+	@PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2) \
+	$(OPENROAD) -no_splash -gui -exit scripts/layout_image.tcl > $(BUILD)/logs/image.log 2>&1
+endef
+
+TOOL_VERSIONS = $$($(GATESYN) --version; $(LAYPNR) -version)
+
