@@ -89,7 +89,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/txeq_func.sdc"
+      "constraints/txeq_flow.sdc"
     ]
   },
   "goal": {

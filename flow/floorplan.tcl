@@ -1,0 +1,194 @@
+set block [ord::get_db_block]
+set ::site_width 0.054
+set ::row_height 0.27
+
+proc um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc master_area {master} {
+    return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# this script runs twice: before the rows exist it sizes the die, after them it places macros and pins.
+if {![llength [$block getRows]]} {
+
+    # cell area after scan, and macros
+    set db [ord::get_db]
+    set cell_area 0.0
+    set macro_area 0.0
+    set scan_growth 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + [master_area $master]}]
+            continue
+        }
+        set cell_area [expr {$cell_area + [master_area $master]}]
+        if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+            set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+            set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area $master]}]
+        }
+    }
+
+    # core at the target utilization, 1.6 times as wide as tall
+    set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
+    set aspect $::env(CORE_ASPECT)
+    set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
+    set rows [expr {int(ceil(sqrt($core_area / $aspect) / $::row_height))}]
+    set height [expr {$rows * $::row_height}]
+    set sites [expr {int(ceil($core_area / $height / $::site_width))}]
+    set width [expr {$sites * $::site_width}]
+    set margin $::env(CORE_MARGIN_UM)
+    set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+    set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+    puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
+    puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites) at %.0f%%" $width $height $rows $sites [expr {100 * $utilization}]]
+    return
+}
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+set core_middle [expr {($core_left + $core_right) / 2}]
+set channel $::env(MACRO_CHANNEL_UM)
+
+proc snap {value pitch origin {round floor}} {
+    set steps [expr {($value - $origin) / $pitch}]
+    set steps [expr {$round eq "floor" ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
+    return [expr {$origin + $steps * $pitch}]
+}
+
+# macros by the clock of their write port
+set reference {}
+set profile {}
+set feedback {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    switch -glob [[$inst getMaster] getName] {
+        fakeram7_128x64 {
+            lappend feedback $name
+        }
+        fakeregfile_128x64 {
+            set clocks [lmap clock [get_property [get_pins $name/wclk] clocks] {get_name $clock}]
+            if {"tx_clk" in $clocks} {
+                lappend reference $name
+            } elseif {"fb_clk" in $clocks} {
+                lappend profile $name
+            } else {
+                error "floorplan: $name is written on neither tx_clk nor fb_clk"
+            }
+        }
+        default {
+            error "floorplan: unexpected macro [[$inst getMaster] getName] ($name)"
+        }
+    }
+}
+foreach {pair members} [list reference $reference feedback $feedback profile $profile] {
+    if {[llength $members] != 2} {
+        error "floorplan: the $pair pair has [llength $members] macros: $members"
+    }
+}
+
+# each pair is mirrored: the west macro turns its pins east (MY), the east one keeps them west (R0).
+proc place_pair {members left channel top} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    lassign [lsort $members] west east
+    set x $left
+    foreach name [list $west $east] orientation {MY R0} {
+        set master [[$block findInst $name] getMaster]
+        set y [snap [expr {$top - [um [$master getHeight]]}] $::row_height [um [$core yMin]]]
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+        [$block findInst $name] setPlacementStatus FIRM
+        puts [format "floorplan: %s %s at %.3f %.3f" $name $orientation $x $y]
+        set right [expr {$x + [um [$master getWidth]]}]
+        set x [snap [expr {$right + $channel}] $::site_width [um [$core xMin]] ceil]
+    }
+    return $right
+}
+
+proc pair_width {members channel} {
+    set width $channel
+    foreach name $members {
+        set width [expr {$width + [um [[[[ord::get_db_block] findInst $name] getMaster] getWidth]]}]
+    }
+    return $width
+}
+
+# north row: reference west, feedback centred under fb_clk, profile abutting it on the east
+set feedback_left [snap [expr {$core_middle - [pair_width $feedback $channel] / 2}] $::site_width $core_left]
+set reference_right [place_pair $reference $core_left $channel $core_top]
+set feedback_right [place_pair $feedback $feedback_left $channel $core_top]
+set profile_left [snap $feedback_right $::site_width $core_left ceil]
+set profile_right [place_pair $profile $profile_left $channel $core_top]
+foreach {gap where} [list [expr {$feedback_left - $reference_right}] "between the reference and feedback pairs" \
+                         [expr {$core_right - $profile_right}] "east of the profile pair"] {
+    if {$gap < $channel} {
+        error [format "floorplan: %.2f um %s, under the %s um that rows need for taps" $gap $where $channel]
+    }
+}
+
+# the macro row's lowest edge bounds the datapath bands
+set row_bottom $core_top
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set row_bottom [expr {min($row_bottom, [um [[$inst getBBox] yMin]])}]
+    }
+}
+
+# pin channels: half-density blockages keep room for the pins' buffers and the macro wiring. They stop
+# short of the rows' ends, since the end caps there are fixed cells that no blockage may cover, and
+# below the top of the channel, where the fb controller and the fb_data flops sit.
+set inset [expr {$::env(MACRO_ROWS_HALO_X) + 0.5}]
+set fence_depth 10.8
+foreach members [list $reference $feedback $profile] {
+    lassign [lsort $members] west east
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    set channel_bottom [expr {max([um [$west_box yMin]], [um [$east_box yMin]])}]
+    create_blockage -region [list [expr {[um [$west_box xMax]] + $inset}] $channel_bottom \
+                                  [expr {[um [$east_box xMin]] - $inset}] [expr {$core_top - $fence_depth}]] -max_density 50
+}
+
+# pins by edge
+set die_top [um [[$block getDieArea] yMax]]
+set band_middle [expr {($core_bottom + $row_bottom) / 2}]
+set_io_pin_constraint -pin_names [get_ports {wave_data[*] wave_valid prof_sel[*] prof_strobe}] -region left:[format %.3f-%.3f $core_bottom $row_bottom]
+set_io_pin_constraint -pin_names [get_ports {wave_data[*]}] -group -order
+set_io_pin_constraint -pin_names [get_ports {dac_a_data[*] dac_a_mode[*]}] -region right:[format %.3f-%.3f $band_middle $row_bottom]
+set_io_pin_constraint -pin_names [get_ports {dac_b_data[*] dac_b_mode[*]}] -region right:[format %.3f-%.3f $core_bottom $band_middle]
+set_io_pin_constraint -pin_names [get_ports {fb_data[*] fb_valid}] -region top:[format %.3f-%.3f $feedback_left $feedback_right]
+set_io_pin_constraint -pin_names [get_ports {fb_data[*]}] -group -order
+set south [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hreadyout hresp hrdata[*]
+                      hclk hresetn tx_rst_n fb_rst_n scan_clk scan_en test_mode test_tx_capture test_fb_capture
+                      scan_in[*] scan_out[*]}]
+set_io_pin_constraint -pin_names $south -region bottom:*
+
+# clock pins at the centres of the south and north edges, beside their controllers
+place_pin -pin_name tx_clk -layer $::env(PIN_LAYER_VERTICAL) -location [list $core_middle 0] -force_to_die_boundary
+place_pin -pin_name fb_clk -layer $::env(PIN_LAYER_VERTICAL) -location [list $core_middle $die_top] -force_to_die_boundary
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 2 -min_distance_in_tracks
+
+# each controller is fenced into a 12 um wide box beside its clock pin, so that the trunk before it
+# stays short; other cells may share the box
+foreach {controller pin bottom} [list u_tx_occ tx_clk $core_bottom u_fb_occ fb_clk [expr {$core_top - $fence_depth}]] {
+    set region [odb::dbRegion_create $block $controller]
+    $region setRegionType INCLUSIVE
+    set x [expr {[[[$block findBTerm $pin] getBBox] xCenter]}]
+    set half [expr {int(6.0 * [$block getDbUnitsPerMicron])}]
+    odb::dbBox_create $region [expr {$x - $half}] [expr {int($bottom * [$block getDbUnitsPerMicron])}] \
+        [expr {$x + $half}] [expr {int(($bottom + $fence_depth) * [$block getDbUnitsPerMicron])}]
+    set group [odb::dbGroup_create $region $controller]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $controller.* [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "floorplan: $controller, $members cells, fenced beside $pin"
+}
