@@ -1,0 +1,55 @@
+include Makefile
+
+CI_LOG := build/ci
+CI_STEPS := signoff-function place-flow placed-check placed-check-fails floorplan-check early \
+            occ xstate xstate-fails scan scan-fails
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+# each step leaves a PASS or FAIL line; the summary line counts them
+ci:
+	@rm -rf $(CI_LOG)
+	@mkdir -p $(CI_LOG)
+	@for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory -f scripts/ci.mk ci-$$step > $(CI_LOG)/$$step.log 2>&1; then \
+	        echo "PASS $$step"; echo pass >> $(CI_LOG)/results; \
+	    else \
+	        echo "FAIL $$step (last lines of $(CI_LOG)/$$step.log)"; tail -15 $(CI_LOG)/$$step.log | sed 's/^/    /'; \
+	        echo fail >> $(CI_LOG)/results; \
+	    fi; \
+	done
+	@passed=$$(grep -c pass $(CI_LOG)/results); failed=$$(grep -c fail $(CI_LOG)/results); \
+	 echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-signoff-function:
+	signoff run signoff/txeq.toml --only lock,design,bench,mutants
+
+ci-place-flow: place
+
+ci-placed-check: place
+	DEF=$(BUILD)/place.def openroad -exit -no_splash scripts/check_placed.tcl
+
+# the check must reject a layout with two macros on top of each other
+ci-placed-check-fails: place
+	sed -E 's/(u_ref_b_ram\.u_macro fakeregfile_128x64 \+ FIXED \( )[0-9]+/\16000/' $(BUILD)/place.def > $(CI_LOG)/bad_macro.def
+	! DEF=$(CI_LOG)/bad_macro.def openroad -exit -no_splash scripts/check_placed.tcl
+
+ci-floorplan-check: check
+
+ci-early: place
+	signoff run signoff/txeq.toml --early $(BUILD)/place.def
+
+ci-occ:
+	bash tests/occ/run.sh
+
+ci-xstate:
+	bash tests/xstate/run.sh
+
+ci-xstate-fails:
+	bash tests/xstate/run.sh --self-test
+
+ci-scan: place
+	bash tests/scan/run.sh $(BUILD)/place.def
+
+ci-scan-fails: place
+	bash tests/scan/run.sh $(BUILD)/place.def --self-test
