@@ -1,0 +1,66 @@
+CHECKS := build/checks
+
+# the layouts that the checks read; the timing checks take a SPEF once the design is routed
+EQCHECK_INPUT ?= $(BUILD)/place.def
+TIMING_DEF ?= $(BUILD)/cts.def
+TIMING_SPEF ?=
+LAYOUT_DEF ?= $(BUILD)/cts.def
+FLOORPLAN_DEF ?= $(BUILD)/floorplan.def
+
+.PHONY: eqcheck checks check-clock-tree check-gating check-slvt check-utilization
+
+checks: check-clock-tree check-gating check-slvt check-utilization
+
+# equivalence of the stitched, placed netlist with the RTL
+eqcheck: $(BUILD)/place.odb
+	@SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
+	SYNTH_LEF_FILES="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	TECH_LEF="$(call orfs_value,TECH_LEF)" \
+	DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
+	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
+	tools/eqcheck/run.sh $(EQCHECK_INPUT)
+
+check_env = PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
+	LEF_FILES="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)"
+
+# one OpenROAD session for each mode and corner, as sign-off reads them. Arguments: script, modes,
+# corners, prefix of its lines.
+define run_timing_check
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for mode in $(2); do \
+	  for corner in $(3); do \
+	    if [ $$corner = SS ]; then libs="$(call orfs_value,SLOW_LIB_FILES)"; else libs="$(call orfs_value,FAST_LIB_FILES)"; fi; \
+	    log=$(CHECKS)/$(1)_$${mode}_$$corner.log; \
+	    $(check_env) LIB_FILES="$$libs" DEF=$(TIMING_DEF) SPEF="$(TIMING_SPEF)" SDC=constraints/txeq_$$mode.sdc \
+	      CORNER=$$corner REPORT=$(CHECKS)/$(1)_$${mode}_$$corner.rpt \
+	      $(OPENROAD) -no_splash -exit scripts/$(1).tcl > $$log 2>&1; \
+	    result=$$?; \
+	    grep -h "^layout:\|^$(4):" $$log; \
+	    if [ $$result != 0 ]; then status=1; echo "$(4): $$mode $$corner failed, log $$log"; fi; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+check-clock-tree: $(BUILD)/cts.odb
+	$(call run_timing_check,check_clock_tree,func,SS FF,clock tree)
+
+check-gating: $(BUILD)/cts.odb
+	$(call run_timing_check,check_clock_gating,func shift capture,SS FF,clock gating)
+
+# one OpenROAD session on a layout. Arguments: script, DEF, prefix of its lines.
+define run_layout_check
+	@mkdir -p $(CHECKS)
+	@$(check_env) DEF=$(2) $(OPENROAD) -no_splash -exit scripts/$(1).tcl > $(CHECKS)/$(1).log 2>&1; \
+	status=$$?; \
+	grep -h "^$(3):" $(CHECKS)/$(1).log; \
+	if [ $$status != 0 ]; then echo "$(3): failed, log $(CHECKS)/$(1).log"; fi; \
+	exit $$status
+endef
+
+check-slvt: $(BUILD)/cts.odb
+	$(call run_layout_check,check_slvt,$(LAYOUT_DEF),slvt)
+
+check-utilization: $(BUILD)/floorplan.odb
+	$(call run_layout_check,check_start_utilization,$(FLOORPLAN_DEF),utilization)
