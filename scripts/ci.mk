@@ -1,7 +1,8 @@
 include Makefile
+include tools/checks.mk
 
 CI_LOG := build/ci
-CI_STEPS := signoff-function place-flow placed-check placed-check-fails floorplan-check early \
+CI_STEPS := signoff-function place-flow placed-check placed-check-fails floorplan-check early eqcheck \
             occ xstate xstate-fails scan scan-fails
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -38,6 +39,8 @@ ci-floorplan-check: check
 
 ci-early: place
 	signoff run signoff/txeq.toml --early $(BUILD)/place.def
+
+ci-eqcheck: eqcheck
 
 ci-occ:
 	bash tests/occ/run.sh

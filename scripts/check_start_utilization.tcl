@@ -1,0 +1,38 @@
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+# the specification's starting utilization: standard cells after scan, and macros, over the core
+set target 52.0
+set tolerance 0.5
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+set physical_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]} {
+        set physical_area [expr {$physical_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+puts [format "utilization: core %.2f x %.2f um, %.1f um2" [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $core_area]
+puts [format "utilization: %d standard cells %.1f um2, macros %.1f um2, taps and other physical cells %.1f um2 (not counted)" \
+          $cells $cell_area $macro_area $physical_area]
+set ok [expr {$cells > 0 && abs($utilization - $target) <= $tolerance}]
+puts [format "utilization: %s  starting utilization %.2f%% in %s (%.0f%%, within %.1f point)" \
+          [expr {$ok ? "pass" : "FAIL"}] $utilization $::env(DEF) $target $tolerance]
+exit [expr {!$ok}]
