@@ -739,10 +739,12 @@ Actions and requests that meet
 
    * - Request or case
      - Outcome
-   * - CAPTURE write, bit 0 at 1
+   * - CAPTURE write
      - ERROR if capture_busy, lms_busy, tx or fb in reset, or the previous trigger is still
-       crossing. Otherwise the capture starts as described under Capture. A write with bit 0 at 0
-       does nothing and gets OKAY.
+       crossing, whatever the write data. Otherwise a write with bit 0 at 1 starts the capture as
+       described under Capture, and a write with bit 0 at 0 does nothing and gets OKAY. The refusal
+       does not look at the data because hwdata arrives 1.0 ns into the 2.5 ns data phase and hresp
+       must leave by 1.4 ns.
    * - Capture trigger during an LMS pass
      - ERROR, since lms_busy is 1, so the buffers that the pass reads are never overwritten.
    * - Capture trigger between the passes of an update
@@ -759,10 +761,11 @@ Actions and requests that meet
      - They never meet, because each is refused while the other runs.
    * - ALIGN write
      - ERROR if capture_busy. Otherwise L is written and align_fresh is set.
-   * - LMS_START write, bit 0 at 1
+   * - LMS_START write
      - ERROR if lms_busy, capture_busy, align_fresh at 0, fb in reset, no capture available, or
-       the previous start is still crossing. Otherwise the pass starts as described under LMS
-       pass. A write with bit 0 at 0 does nothing and gets OKAY.
+       the previous start is still crossing, whatever the write data. Otherwise a write with bit 0
+       at 1 starts the pass as described under LMS pass, and a write with bit 0 at 0 does nothing
+       and gets OKAY.
    * - CTRL or DC_OFFSET write
      - ERROR if tx is in reset. Otherwise the register is written and all four settings are sent
        to tx as one bundle, and config_busy is set until tx acknowledges.
