@@ -594,7 +594,6 @@ module txeq #(
   txeq_taps u_taps (
     .clk            (tx_gclk),
     .rst_n          (tx_rst_sync_n),
-    .link_rst_n     (txfb_tx_rst_n),
     .sel            (in_sel),
     .strobe         (in_strobe),
     .ram_ren        (prof_ren),

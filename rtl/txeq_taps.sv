@@ -1,7 +1,6 @@
 module txeq_taps (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         link_rst_n,
   input  logic [6:0]   sel,
   input  logic         strobe,
   output logic         ram_ren,
@@ -63,9 +62,9 @@ module txeq_taps (
   end
 
   // handed-over copy, held until the macro row is written
-  // a reset of the fb side abandons the write, so the copy is dropped with the link
+  // it outlives a reset of the fb side, so a row whose write was cut off still reads its new taps
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_rst_n) begin
+    if (!rst_n) begin
       copy_valid <= 1'b0;
     end else if (handover_valid) begin
       copy_valid <= 1'b1;
