@@ -71,12 +71,25 @@
   ],
   "bench": {
     "top": "txeq_tb",
-    "files": [],
+    "files": [
+      "model/txeq_model.sv",
+      "tb/txeq_ahb_monitor.sv",
+      "tb/txeq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=profiles",
+      "+test=adapt",
+      "+test=collisions",
+      "+test=capture",
+      "+test=registers",
+      "+test=resets +reset=tx",
+      "+test=resets +reset=fb",
+      "+test=resets +reset=h",
+      "+test=resets +reset=all"
     ]
   },
   "spec": "doc/specification.rst",

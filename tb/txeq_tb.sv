@@ -1,0 +1,3117 @@
+module txeq_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import txeq_model::*;
+
+  localparam int RING = 1 << 17;
+  localparam int MASK = RING - 1;
+
+  // feedback channel delay in input samples, whole so that feedback instants meet reference instants
+  localparam int CHANNEL_DELAY = 48;
+
+  // limits and lengths from the specification
+  localparam int MAX_SAMPLE_LATENCY = 13;
+  localparam int MAX_PROFILE_LATENCY = 5;
+  localparam int STAGES_AFTER_PRODUCTS = 4;
+  localparam int FLAG_WINDOW = 208;
+  localparam int CONFIG_DEADLINE = 40;
+  localparam int TX_RESET_CYCLES = 16;
+  localparam int FB_RESET_CYCLES = 8;
+  localparam int H_RESET_CYCLES = 4;
+  localparam int TX_ACCEPT_MAX = 4;
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CTRL = 16'h0004;
+  localparam logic [15:0] REG_DC_OFFSET = 16'h0008;
+  localparam logic [15:0] REG_STATUS = 16'h000C;
+  localparam logic [15:0] REG_CAPTURE = 16'h0010;
+  localparam logic [15:0] REG_ALIGN = 16'h0014;
+  localparam logic [15:0] REG_LMS_CTRL = 16'h0018;
+  localparam logic [15:0] REG_LMS_START = 16'h001C;
+  localparam logic [15:0] REG_STAGE0 = 16'h0020;
+  localparam logic [15:0] REG_COMMIT = 16'h002C;
+  localparam logic [15:0] REG_CAPTURE_INFO = 16'h0030;
+  localparam logic [15:0] REG_RESULT0 = 16'h0034;
+  localparam logic [15:0] BUFFER_BASE = 16'h1000;
+  localparam int REF_A = 0;
+  localparam int REF_B = 1;
+  localparam int FB_LOW = 2;
+  localparam int FB_HIGH = 3;
+
+  // status bits
+  localparam int CAPTURE_BUSY = 0;
+  localparam int CAPTURE_DONE = 1;
+  localparam int CAPTURE_ABORTED = 2;
+  localparam int ALIGN_FRESH = 3;
+  localparam int LMS_BUSY = 4;
+  localparam int UPDATE_WRITTEN = 5;
+  localparam int UPDATE_DISCARDED = 6;
+  localparam int UPDATE_CANCELLED = 7;
+  localparam int COMMIT_BUSY = 8;
+  localparam int CONFIG_BUSY = 9;
+  localparam int TX_IN_RESET = 10;
+  localparam int FB_IN_RESET = 11;
+  localparam logic [31:0] BUSY_BITS = 32'h0000_0311;
+
+  // bench states
+  localparam int ROW_UNKNOWN = 0;
+  localparam int ROW_STABLE = 1;
+  localparam int ROW_PENDING = 2;
+  localparam int ROW_PENDING_NEW = 3;
+
+  localparam int EVENT_STROBE = 0;
+  localparam int EVENT_PENDING = 1;
+  localparam int EVENT_STABLE = 2;
+  localparam int EVENT_RESET = 3;
+  localparam int EVENT_UNSURE = 4;
+  localparam int EVENT_CONFIRM = 5;
+
+  localparam int DOMAIN_TX = 0;
+  localparam int DOMAIN_FB = 1;
+  localparam int DOMAIN_H = 2;
+  localparam int DOMAIN_ALL = 3;
+
+  localparam int OP_CAPTURE = 0;
+  localparam int OP_CONFIG = 1;
+  localparam int OP_COMMIT = 2;
+  localparam int OP_READ = 3;
+  localparam int OP_LMS = 4;
+
+  localparam int RESPONSE_OKAY = 0;
+  localparam int RESPONSE_ERROR = 1;
+  localparam int RESPONSE_ABORTED = 2;
+
+  // ports
+  logic         tx_clk;
+  logic         fb_clk;
+  logic         hclk;
+  logic         scan_clk;
+  logic         tx_rst_n;
+  logic         fb_rst_n;
+  logic         hresetn;
+  logic [127:0] wave_data;
+  logic         wave_valid;
+  logic [6:0]   prof_sel;
+  logic         prof_strobe;
+  logic [47:0]  dac_a_data;
+  logic [47:0]  dac_b_data;
+  logic [1:0]   dac_a_mode;
+  logic [1:0]   dac_b_mode;
+  logic [111:0] fb_data;
+  logic         fb_valid;
+  logic         hsel;
+  logic [15:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         scan_en;
+  logic         test_mode;
+  logic         test_tx_capture;
+  logic         test_fb_capture;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  txeq dut (
+    .tx_clk          (tx_clk),
+    .fb_clk          (fb_clk),
+    .hclk            (hclk),
+    .scan_clk        (scan_clk),
+    .tx_rst_n        (tx_rst_n),
+    .fb_rst_n        (fb_rst_n),
+    .hresetn         (hresetn),
+    .wave_data       (wave_data),
+    .wave_valid      (wave_valid),
+    .prof_sel        (prof_sel),
+    .prof_strobe     (prof_strobe),
+    .dac_a_data      (dac_a_data),
+    .dac_b_data      (dac_b_data),
+    .dac_a_mode      (dac_a_mode),
+    .dac_b_mode      (dac_b_mode),
+    .fb_data         (fb_data),
+    .fb_valid        (fb_valid),
+    .hsel            (hsel),
+    .haddr           (haddr),
+    .htrans          (htrans),
+    .hwrite          (hwrite),
+    .hsize           (hsize),
+    .hwdata          (hwdata),
+    .hready          (hready),
+    .hreadyout       (hreadyout),
+    .hresp           (hresp),
+    .hrdata          (hrdata),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .test_tx_capture (test_tx_capture),
+    .test_fb_capture (test_fb_capture),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // single slave, so the bus ready is the slave's own
+  assign hready = hreadyout;
+
+  int ahb_violations;
+  int ahb_error_responses;
+
+  txeq_ahb_monitor ahb_monitor (
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .hreadyout       (hreadyout),
+    .hresp           (hresp),
+    .violations      (ahb_violations),
+    .error_responses (ahb_error_responses)
+  );
+
+  // pin drives, copied to the pins by the processes below
+  logic        bus_select;
+  logic [15:0] bus_address;
+  logic [1:0]  bus_trans;
+  logic        bus_write;
+  logic [2:0]  bus_size;
+  logic [31:0] bus_wdata;
+  logic        tx_reset_drive;
+  logic        fb_reset_drive;
+  logic        h_reset_drive;
+
+  assign scan_en = 1'b0;
+  assign test_mode = 1'b0;
+  assign test_tx_capture = 1'b0;
+  assign test_fb_capture = 1'b0;
+  assign scan_in = '0;
+
+  // run state
+  string test_name;
+  string activity;
+  string reset_name;
+  int    errors;
+  int    checks;
+  int    taps;
+  real   period_ns;
+  real   tick_ns;
+  int    tx_edge;
+  int    fb_edge;
+  int    h_edge;
+  logic [63:0] stimulus_state;
+  logic [63:0] main_state;
+
+  // watchdog
+  real watchdog_ns;
+
+  // input words, as the input register takes them
+  logic [127:0] word_log [RING];
+  logic [127:0] driven_word_log [RING];
+  logic         driven_valid_log [RING];
+  logic         strobe_log [RING];
+  int           stimulus_mode;
+  int           valid_percent;
+  int           full_scale_percent;
+  int           tx_low_edge;
+  int           tx_release_edge;
+  bit           drive_in_reset;
+  bit           drive_after_release;
+  bit           strobes_to_checker;
+  int           strobe_edges [$];
+  int           strobe_rows [$];
+
+  // feedback converter: a channel of known delay and unit gain
+  logic [127:0] fb_log [RING];
+  logic         fb_valid_log [RING];
+  logic [99:0]  dac_log [RING];
+  int           fb_valid_percent;
+  bit           fb_valid_force_low;
+
+  // profile rows as the bench knows them
+  logic [95:0] row_old [128];
+  logic [95:0] row_new [128];
+  logic [95:0] row_alt [128];
+  bit          row_alt_valid [128];
+  int          row_state [128];
+  logic [95:0] row_content [128];
+  bit          row_known [128];
+
+  // tap events in word order, applied by the checker
+  typedef struct {
+    int          index;
+    int          kind;
+    int          row;
+    logic [95:0] data;
+  } tap_event_t;
+
+  tap_event_t tap_events [$];
+  int         checked_word;
+  int         strobe_lag;
+  int         latency;
+  int         profile_latency;
+
+  // formatter configuration versions, in DAC-edge order
+  logic [27:0] config_value [$];
+  int          config_from [$];
+  int          config_deadline [$];
+  bit          config_valid [$];
+  bit          config_used [$];
+  int          config_current;
+  logic [27:0] h_config;
+  int          config_resets;
+  int          tx_reset_h_edge;
+
+  // checker state
+  bit          check_enabled;
+  int          check_from_word;
+  int          active_row;
+  bit          active_unity;
+  logic [95:0] taps_log [RING];
+  int          row_log [RING];
+  bit          taps_sure_log [RING];
+  bit          row_seen_new [128];
+  int          zero_from_edge;
+  int          zero_to_edge;
+  longint      window_words;
+  int          window_from;
+  int          window_to;
+
+  // AHB-Lite master, one bus process at a time
+  logic [15:0] transfer_address [16];
+  logic        transfer_write [16];
+  logic [31:0] transfer_data [16];
+  logic [2:0]  transfer_size [16];
+  int          transfer_gap [16];
+  logic [31:0] transfer_read [16];
+  int          transfer_response [16];
+  int          transfer_waits [16];
+  int          transfer_version [16];
+  logic [27:0] transfer_previous [16];
+  bit          ahb_start_now;
+
+  // capture bookkeeping
+  int          capture_trigger_tx;
+  int          capture_trigger_fb;
+  int          capture_reference_start;
+  int          capture_feedback_start;
+  int          capture_row;
+  logic [95:0] capture_raw;
+  bit          capture_flag;
+
+  // LMS model state, mirroring the engine's update
+  gradient_t   model_gradient;
+  int          model_passes_done;
+  int          model_passes;
+  int          model_mu;
+  int          model_row;
+  logic [95:0] model_raw;
+  bit          model_discard;
+  bit          model_cancel;
+  logic [95:0] result_raw;
+
+  // test state
+  int          last_strobed_row;
+  int          last_pass_cycles;
+  bit          background_running;
+  logic [63:0] stable_ref;
+  logic [63:0] stable_fb;
+  logic [95:0] stable_result;
+
+  // bench steps, as static methods so that each is built once
+  class bench;
+
+    static function logic [31:0] next_random(inout logic [63:0] state);
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[31:0];
+    endfunction
+
+    static function int random_range(int low, int high);
+      return low + int'(next_random(main_state) % 32'(high - low + 1));
+    endfunction
+
+    static function void fail(string message);
+      errors++;
+      if (errors <= 40)
+        $display("BENCH FAIL %s (tx edge %0d, during %s)", message, tx_edge, activity);
+    endfunction
+
+    static function void check(logic condition, string message);
+      checks++;
+      if (condition !== 1'b1)
+        fail(message);
+    endfunction
+
+    static task finish_run();
+      errors += ahb_violations;
+      if (errors == 0 && checks > 0) begin
+        $display("checks %0d, tx cycles %0d", checks, tx_edge);
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d errors in %0d checks", errors, checks);
+        $error("txeq_tb: %0d errors", errors);
+      end
+      $finish;
+    endtask
+
+    static function logic [127:0] random_word();
+      logic [127:0] word;
+      logic [31:0] bits;
+      bit full;
+      full = (next_random(stimulus_state) % 100) < 32'(full_scale_percent);
+      for (int i = 0; i < 8; i++) begin
+        bits = next_random(stimulus_state);
+        if (full)
+          word[16 * i +: 16] = bits[15:0];
+        else
+          word[16 * i +: 16] = 16'(signed'(bits[14:0]) >>> 1);
+      end
+      return word;
+    endfunction
+
+    static task strobe_at(int edge_number, int row);
+      int position;
+      position = strobe_edges.size();
+      for (int i = 0; i < strobe_edges.size(); i++)
+        if (strobe_edges[i] == edge_number) begin
+          strobe_rows[i] = row;
+          return;
+        end else if (strobe_edges[i] > edge_number) begin
+          position = i;
+          break;
+        end
+      strobe_edges.insert(position, edge_number);
+      strobe_rows.insert(position, row);
+    endtask
+
+    static function int dac_value(int instant_half);
+      int tx_word;
+      int offset;
+      int lane;
+      int path;
+      logic [99:0] entry;
+      logic [11:0] value;
+      tx_word = instant_half >>> 4;
+      offset = instant_half - 16 * tx_word;
+      if (offset % 4 > 1)
+        return int'(next_random(stimulus_state) % 32'd1024) - 512;
+      path = offset % 4;
+      lane = offset / 4;
+      if (tx_word < 0 || tx_word <= tx_edge - RING + 16)
+        return 0;
+      entry = dac_log[tx_word & MASK];
+      value = entry[48 * path + 12 * lane +: 12];
+      if ($isunknown(value))
+        return 0;
+      return int'(signed'(value));
+    endfunction
+
+    static function void push_tap_event(int index, int kind, int row, logic [95:0] data);
+      tap_event_t item;
+      int position;
+      if (index <= checked_word)
+        index = checked_word + 1;
+      item.index = index;
+      item.kind = kind;
+      item.row = row;
+      item.data = data;
+      position = tap_events.size();
+      for (int i = 0; i < tap_events.size(); i++)
+        if (tap_events[i].index > index) begin
+          position = i;
+          break;
+        end
+      tap_events.insert(position, item);
+    endfunction
+
+    static function void push_config(logic [27:0] value, int from_edge, int deadline_edge);
+      config_value.push_back(value);
+      config_from.push_back(from_edge);
+      config_deadline.push_back(deadline_edge);
+      config_valid.push_back(1'b1);
+      config_used.push_back(1'b0);
+    endfunction
+
+    // a CTRL or DC_OFFSET write may reach tx from its data phase on, unless it ends in ERROR
+    static function void config_sent(int slot);
+      transfer_version[slot] = -1;
+      if (transfer_size[slot] != 3'd2 || (transfer_address[slot] != REG_CTRL && transfer_address[slot] != REG_DC_OFFSET))
+        return;
+      transfer_previous[slot] = h_config;
+      if (transfer_address[slot] == REG_CTRL)
+        h_config[3:0] = transfer_data[slot][3:0];
+      else
+        h_config[27:4] = {transfer_data[slot][27:16], transfer_data[slot][11:0]};
+      push_config(h_config, tx_edge, tx_edge + CONFIG_DEADLINE);
+      transfer_version[slot] = config_value.size() - 1;
+
+      // the register block sees a tx reset two hclk cycles late, and a write taken meanwhile is
+      // cleared with CTRL and DC_OFFSET by the reset, as if it had come just before it
+      if (tx_rst_n !== 1'b1 || tx_reset_drive !== 1'b1) begin
+        config_valid[transfer_version[slot]] = 1'b0;
+        h_config = '0;
+      end
+    endfunction
+
+    static function void config_taken(int slot);
+      checks++;
+      if (transfer_version[slot] >= 0 && !config_valid[transfer_version[slot]] && h_edge > tx_reset_h_edge + 3)
+        fail($sformatf("%s write taken with OKAY %0d hclk cycles into a tx reset",
+                       transfer_address[slot] == REG_CTRL ? "CTRL" : "DC_OFFSET", h_edge - tx_reset_h_edge));
+    endfunction
+
+    static function void config_refused(int slot);
+      int version;
+      version = transfer_version[slot];
+      if (version < 0 || !transfer_write[slot])
+        return;
+      config_valid[version] = 1'b0;
+      if (config_used[version])
+        fail($sformatf("settings of a write refused with ERROR reached the DAC pins (version %0d)", version));
+      h_config = transfer_previous[slot];
+    endfunction
+
+    static function logic [1:0] config_mode(logic [27:0] value, int path);
+      return value[2 * path +: 2];
+    endfunction
+
+    static function logic [11:0] config_dc(logic [27:0] value, int path);
+      return value[4 + 12 * path +: 12];
+    endfunction
+
+    static function logic [47:0] expected_path(int word, int path, logic [95:0] raw,
+                                                  logic [27:0] settings);
+      return reference::dac_word(word_log[(word - 2) & MASK], word_log[(word - 1) & MASK],
+                      word_log[word & MASK], word_log[(word + 1) & MASK], path,
+                      reference::recode_path(raw[48 * path +: 48]), taps, config_mode(settings, path),
+                      config_dc(settings, path));
+    endfunction
+
+    static function string lanes(logic [47:0] data);
+      return $sformatf("%0d %0d %0d %0d", signed'(data[11:0]), signed'(data[23:12]),
+                       signed'(data[35:24]), signed'(data[47:36]));
+    endfunction
+
+    static function void apply_tap_events(int word);
+      tap_event_t item;
+      while (tap_events.size() > 0 && tap_events[0].index <= word) begin
+        item = tap_events.pop_front();
+        case (item.kind)
+          EVENT_STROBE: begin
+            if (!row_known[item.row])
+              fail($sformatf("bench: strobe of row %0d, never written", item.row));
+            active_row = item.row;
+            active_unity = 1'b0;
+          end
+          EVENT_PENDING: begin
+            if (row_state[item.row] == ROW_PENDING_NEW)
+              row_old[item.row] = row_new[item.row];
+            row_new[item.row] = item.data;
+            row_state[item.row] = ROW_PENDING;
+          end
+          EVENT_STABLE: begin
+            if (row_state[item.row] == ROW_PENDING || row_state[item.row] == ROW_PENDING_NEW)
+              row_old[item.row] = row_new[item.row];
+            if (item.row == active_row)
+              active_unity = 1'b0;
+            row_state[item.row] = ROW_STABLE;
+            row_alt_valid[item.row] = 1'b0;
+          end
+          EVENT_UNSURE: begin
+            if (row_state[item.row] == ROW_PENDING_NEW)
+              row_old[item.row] = row_new[item.row];
+            if (row_state[item.row] != ROW_UNKNOWN)
+              row_state[item.row] = ROW_STABLE;
+            row_alt[item.row] = item.data;
+            row_alt_valid[item.row] = 1'b1;
+          end
+          EVENT_RESET: begin
+            active_row = 0;
+            active_unity = 1'b1;
+          end
+          EVENT_CONFIRM: begin
+            if (row_alt_valid[item.row])
+              row_old[item.row] = row_alt[item.row];
+            row_alt_valid[item.row] = 1'b0;
+          end
+          default: ;
+        endcase
+      end
+    endfunction
+
+    // taps the active row may give: the old row, a second possible old row after a dropped
+    // write, and the new row while a write is in flight
+    static function int tap_candidates(output logic [95:0] candidate [3], output bit is_new [3],
+                                       output bit is_alt [3]);
+      int count;
+      for (int i = 0; i < 3; i++) begin
+        candidate[i] = '0;
+        is_new[i] = 1'b0;
+        is_alt[i] = 1'b0;
+      end
+      if (row_state[active_row] == ROW_PENDING_NEW) begin
+        candidate[0] = row_new[active_row];
+        is_new[0] = 1'b1;
+        return 1;
+      end
+
+      // after a tx reset row 0 is active with unity taps until a strobe or a hand-over of row 0
+      candidate[0] = active_unity ? reference::unity_row() : row_old[active_row];
+      count = 1;
+      if (row_alt_valid[active_row]) begin
+        candidate[count] = row_alt[active_row];
+        is_alt[count] = 1'b1;
+        count++;
+      end
+      if (row_state[active_row] == ROW_PENDING) begin
+        candidate[count] = row_new[active_row];
+        is_new[count] = 1'b1;
+        count++;
+      end
+      return count;
+    endfunction
+
+    static function void check_dac(int dac_edge);
+      int word;
+      logic [95:0] candidate [3];
+      bit is_new [3];
+      bit is_alt [3];
+      int count;
+      logic [99:0] seen;
+      logic [47:0] expected;
+      int last;
+      bit all_ok;
+
+      word = dac_edge - latency;
+      if (word < check_from_word)
+        return;
+      apply_tap_events(word);
+      checked_word = word;
+
+      // deadlines force the configuration forward
+      last = config_value.size() - 1;
+      for (int v = config_current + 1; v <= last; v++)
+        if (config_deadline[v] <= dac_edge && config_valid[v])
+          config_current = v;
+
+      count = tap_candidates(candidate, is_new, is_alt);
+      row_log[word & MASK] = active_row;
+      taps_log[word & MASK] = candidate[0];
+      taps_sure_log[word & MASK] = count == 1;
+      seen = dac_log[dac_edge & MASK];
+
+      // after a tx reset the pins carry zero from the first edge
+      if (dac_edge >= zero_from_edge && dac_edge <= zero_to_edge) begin
+        checks++;
+        if (seen !== '0)
+          fail($sformatf("dac at edge %0d, in tx reset: a %s mode %0d, b %s mode %0d, expected 0 with mode 0",
+                         dac_edge, lanes(seen[47:0]), seen[97:96], lanes(seen[95:48]), seen[99:98]));
+        return;
+      end
+
+      checks++;
+      for (int c = 0; c < count; c++)
+        for (int version = config_current; version <= last; version++) begin
+          if (config_from[version] > dac_edge)
+            break;
+          if (!config_valid[version])
+            continue;
+          all_ok = 1'b1;
+          for (int path = 0; path < 2; path++)
+            if (expected_path(word, path, candidate[c], config_value[version]) !== seen[48 * path +: 48]
+                || config_mode(config_value[version], path) !== seen[96 + 2 * path +: 2])
+              all_ok = 1'b0;
+          if (all_ok) begin
+            config_current = version;
+            config_used[version] = 1'b1;
+            if (is_new[c] || is_alt[c])
+              row_seen_new[active_row] = 1'b1;
+            if (is_new[c] && row_state[active_row] == ROW_PENDING)
+              row_state[active_row] = ROW_PENDING_NEW;
+            taps_log[word & MASK] = candidate[c];
+            taps_sure_log[word & MASK] = 1'b1;
+            if (word >= window_from && word <= window_to)
+              window_words++;
+            return;
+          end
+        end
+
+      for (int path = 0; path < 2; path++) begin
+        expected = expected_path(word, path, candidate[0], config_value[config_current]);
+        if (expected !== seen[48 * path +: 48] || config_mode(config_value[config_current], path) !== seen[96 + 2 * path +: 2])
+          fail($sformatf("dac %s at edge %0d (word sampled at edge %0d, row %0d, %0d tap candidates, config %0d of %0d): expected %s mode %0d, seen %s mode %0d",
+                         path == 0 ? "a" : "b", dac_edge, word, active_row, count, config_current, last,
+                         lanes(expected), config_mode(config_value[config_current], path),
+                         lanes(seen[48 * path +: 48]), seen[96 + 2 * path +: 2]));
+      end
+    endfunction
+
+    static task bus_idle();
+      bus_select = 1'b0;
+      bus_trans = 2'b00;
+      bus_write = 1'b0;
+      bus_size = 3'd2;
+      bus_address = '0;
+    endtask
+
+    // runs transfers 0..count-1 back to back, each after its gap of idle cycles
+    static task ahb_run(int count);
+      int next;
+      int address_slot;
+      int data_slot;
+      int gap;
+      int guard;
+      logic ready;
+      logic response;
+      logic [31:0] read_data;
+      next = 0;
+      address_slot = -1;
+      data_slot = -1;
+      gap = (count > 0) ? transfer_gap[0] : 0;
+      guard = 0;
+      if (!ahb_start_now)
+        @(negedge hclk);
+      ahb_start_now = 1'b0;
+      ready = hreadyout;
+      response = hresp;
+      read_data = hrdata;
+      forever begin
+        if (h_reset_drive !== 1'b1) begin
+          if (address_slot >= 0)
+            transfer_response[address_slot] = RESPONSE_ABORTED;
+          if (data_slot >= 0)
+            transfer_response[data_slot] = RESPONSE_ABORTED;
+          for (int i = next; i < count; i++)
+            transfer_response[i] = RESPONSE_ABORTED;
+          bus_idle();
+          return;
+        end
+        if (address_slot < 0 && next < count && gap == 0) begin
+          transfer_version[next] = -1;
+          bus_select = 1'b1;
+          bus_trans = 2'b10;
+          bus_address = transfer_address[next];
+          bus_write = transfer_write[next];
+          bus_size = transfer_size[next];
+          transfer_waits[next] = 0;
+          address_slot = next;
+          next++;
+          if (next < count)
+            gap = transfer_gap[next];
+        end else if (address_slot < 0) begin
+          bus_idle();
+          if (gap > 0)
+            gap--;
+        end
+        @(negedge hclk);
+        guard++;
+
+        // a rising edge with hresetn low ends every transfer on the bus
+        if (hresetn !== 1'b1) begin
+          if (address_slot >= 0)
+            transfer_response[address_slot] = RESPONSE_ABORTED;
+          if (data_slot >= 0) begin
+            transfer_response[data_slot] = RESPONSE_ABORTED;
+            if (transfer_write[data_slot] && transfer_version[data_slot] >= 0)
+              config_valid[transfer_version[data_slot]] = 1'b0;
+          end
+          for (int i = next; i < count; i++)
+            transfer_response[i] = RESPONSE_ABORTED;
+          bus_idle();
+          return;
+        end
+        if (guard > 2000) begin
+          fail($sformatf("ahb: transfer to 0x%04h never completed", transfer_address[data_slot < 0 ? 0 : data_slot]));
+          bus_idle();
+          return;
+        end
+        if (ready === 1'b1) begin
+          if (data_slot >= 0) begin
+            transfer_response[data_slot] = response ? RESPONSE_ERROR : RESPONSE_OKAY;
+            transfer_read[data_slot] = read_data;
+            if (response)
+              config_refused(data_slot);
+            else
+              config_taken(data_slot);
+          end
+          data_slot = address_slot;
+          address_slot = -1;
+          if (data_slot >= 0 && transfer_write[data_slot]) begin
+            bus_wdata = transfer_data[data_slot];
+            config_sent(data_slot);
+          end
+          if (data_slot < 0 && next >= count) begin
+            bus_idle();
+            return;
+          end
+        end else if (data_slot >= 0) begin
+          transfer_waits[data_slot]++;
+        end
+        ready = hreadyout;
+        response = hresp;
+        read_data = hrdata;
+      end
+    endtask
+
+    static task ahb_write(logic [15:0] address, logic [31:0] data, output int response);
+      transfer_address[0] = address;
+      transfer_write[0] = 1'b1;
+      transfer_data[0] = data;
+      transfer_size[0] = 3'd2;
+      transfer_gap[0] = 0;
+      ahb_run(1);
+      response = transfer_response[0];
+    endtask
+
+    static task ahb_read(logic [15:0] address, output logic [31:0] data, output int response);
+      transfer_address[0] = address;
+      transfer_write[0] = 1'b0;
+      transfer_size[0] = 3'd2;
+      transfer_gap[0] = 0;
+      ahb_run(1);
+      data = transfer_read[0];
+      response = transfer_response[0];
+    endtask
+
+    static function string response_name(int response);
+      return response == RESPONSE_OKAY ? "OKAY" : response == RESPONSE_ERROR ? "ERROR" : "no response";
+    endfunction
+
+    static task write_okay(logic [15:0] address, logic [31:0] data);
+      int response;
+      ahb_write(address, data, response);
+      check(response == RESPONSE_OKAY,
+            $sformatf("ahb write 0x%04h = 0x%08h: %s, expected OKAY", address, data, response_name(response)));
+    endtask
+
+    static task read_okay(logic [15:0] address, output logic [31:0] data);
+      int response;
+      ahb_read(address, data, response);
+      check(response == RESPONSE_OKAY,
+            $sformatf("ahb read 0x%04h: %s, expected OKAY", address, response_name(response)));
+      check(!$isunknown(data), $sformatf("ahb read 0x%04h: unknown data %h", address, data));
+    endtask
+
+    static task write_error(logic [15:0] address, logic [31:0] data, string reason);
+      int response;
+      ahb_write(address, data, response);
+      check(response == RESPONSE_ERROR,
+            $sformatf("ahb write 0x%04h (%s): %s, expected ERROR", address, reason, response_name(response)));
+    endtask
+
+    static task read_error(logic [15:0] address, string reason);
+      int response;
+      logic [31:0] data;
+      ahb_read(address, data, response);
+      check(response == RESPONSE_ERROR,
+            $sformatf("ahb read 0x%04h (%s): %s, expected ERROR", address, reason, response_name(response)));
+    endtask
+
+    static task read_status(output logic [31:0] status);
+      read_okay(REG_STATUS, status);
+    endtask
+
+    // waits until none of the bits in mask is set, or fails
+    static task wait_status_clear(logic [31:0] mask, real timeout_ns, string what,
+                                     output logic [31:0] status);
+      real limit;
+      limit = $realtime + timeout_ns;
+      forever begin
+        read_status(status);
+        if ((status & mask) == 0)
+          return;
+        if ($realtime > limit) begin
+          fail($sformatf("%s: status 0x%08h still busy after %0.0f ns", what, status, timeout_ns));
+          return;
+        end
+      end
+    endtask
+
+    static task wait_tx(int cycles);
+      repeat (cycles) @(negedge tx_clk);
+    endtask
+
+    static task wait_h(int cycles);
+      repeat (cycles) @(negedge hclk);
+    endtask
+
+    // registers
+
+    static task write_config(logic [1:0] mode_a, logic [1:0] mode_b, logic [11:0] dc_a,
+                                logic [11:0] dc_b);
+      int response;
+      logic [31:0] status;
+      ahb_write(REG_CTRL, {28'd0, mode_b, mode_a}, response);
+      check(response == RESPONSE_OKAY, $sformatf("CTRL write: %s", response_name(response)));
+      ahb_write(REG_DC_OFFSET, {4'd0, dc_b, 4'd0, dc_a}, response);
+      check(response == RESPONSE_OKAY, $sformatf("DC_OFFSET write: %s", response_name(response)));
+
+      // once config_busy reads 0, every DAC word that leaves the pins uses these settings
+      wait_status_clear(32'd1 << CONFIG_BUSY, 2000.0, "configuration transfer", status);
+      config_deadline[config_deadline.size() - 1] = tx_edge + 1;
+    endtask
+
+    static task stage_row(logic [95:0] raw);
+      for (int i = 0; i < 3; i++)
+        write_okay(REG_STAGE0 + 16'(4 * i), raw[32 * i +: 32]);
+    endtask
+
+    // commit a staged row, with old or new taps allowed until the block reports it done
+    static task commit_row(int row, logic [95:0] raw, bit wait_done);
+      stage_row(raw);
+      write_okay(REG_COMMIT, 32'(row));
+      push_tap_event(tx_edge - 8, EVENT_PENDING, row, raw);
+      row_content[row] = raw;
+      row_known[row] = 1'b1;
+      if (wait_done)
+        commit_settle(row);
+    endtask
+
+    static task commit_settle(int row);
+      logic [31:0] status;
+      wait_status_clear(32'd1 << COMMIT_BUSY, 4000.0, $sformatf("commit of row %0d", row), status);
+      push_tap_event(tx_edge + 1 - latency, EVENT_STABLE, row, '0);
+    endtask
+
+    static function logic [95:0] random_row(int spread);
+      logic [95:0] raw;
+      int value;
+      for (int path = 0; path < 2; path++)
+        for (int t = 0; t < 4; t++) begin
+          if (t == 0)
+            value = random_range(600, 1500) * ((random_range(0, 3) == 0) ? -1 : 1);
+          else
+            value = random_range(-spread, spread);
+          raw[48 * path + 12 * t +: 12] = 12'(value);
+        end
+      return raw;
+    endfunction
+
+    // buffer readback
+
+    static function logic [15:0] buffer_address(int buffer, int word, int half);
+      return BUFFER_BASE + 16'(buffer * 1024 + 8 * word + 4 * half);
+    endfunction
+
+    static task read_buffer_word(int buffer, int word, output logic [63:0] data, output int response);
+      logic [31:0] low;
+      logic [31:0] high;
+      int response_high;
+      ahb_read(buffer_address(buffer, word, 0), low, response);
+      ahb_read(buffer_address(buffer, word, 1), high, response_high);
+      if (response == RESPONSE_OKAY)
+        response = response_high;
+      data = {high, low};
+    endtask
+
+    static function logic [63:0] expected_buffer(int buffer, int reference_start, int feedback_start,
+                                                    int word);
+      int n;
+      n = reference_start + word;
+      case (buffer)
+        REF_A: return reference::prefilter_a(word_log[n & MASK]);
+        REF_B: return reference::prefilter_b(word_log[(n - 1) & MASK], word_log[n & MASK], word_log[(n + 1) & MASK]);
+        FB_LOW: return fb_log[(feedback_start + word) & MASK][63:0];
+        default: return fb_log[(feedback_start + word) & MASK][127:64];
+      endcase
+    endfunction
+
+    static task start_capture(output int response);
+      ahb_write(REG_CAPTURE, 32'd1, response);
+      capture_trigger_tx = tx_edge;
+      capture_trigger_fb = fb_edge;
+    endtask
+
+    // finds the capture's first reference and feedback words from buffer word 0
+    static task locate_capture(output bit found);
+      logic [63:0] ref_word [2];
+      logic [63:0] fb_word [2];
+      int response;
+      int match_count;
+      found = 1'b0;
+      for (int w = 0; w < 2; w++) begin
+        read_buffer_word(REF_A, w, ref_word[w], response);
+        check(response == RESPONSE_OKAY, $sformatf("REF_A word %0d read: %s", w, response_name(response)));
+        read_buffer_word(FB_LOW, w, fb_word[w], response);
+        check(response == RESPONSE_OKAY, $sformatf("FB_LO word %0d read: %s", w, response_name(response)));
+      end
+      capture_reference_start = -1;
+      match_count = 0;
+      for (int n = capture_trigger_tx - 8; n < capture_trigger_tx + 200 && n < tx_edge - 2; n++)
+        if (reference::prefilter_a(word_log[n & MASK]) === ref_word[0]
+            && reference::prefilter_a(word_log[(n + 1) & MASK]) === ref_word[1]) begin
+          if (match_count == 0)
+            capture_reference_start = n;
+          match_count++;
+        end
+      capture_feedback_start = -1;
+      for (int j = capture_trigger_fb - 4; j < capture_trigger_fb + 200 && j < fb_edge; j++)
+        if (fb_log[j & MASK][63:0] === fb_word[0] && fb_log[(j + 1) & MASK][63:0] === fb_word[1]
+            && fb_valid_log[j & MASK]) begin
+          capture_feedback_start = j;
+          break;
+        end
+      check(capture_reference_start >= 0,
+            $sformatf("REF_A word 0 (%h) matches no prefilter output after the trigger at tx edge %0d",
+                      ref_word[0], capture_trigger_tx));
+      check(capture_feedback_start >= 0,
+            $sformatf("FB_LO word 0 (%h) matches no valid feedback word after the trigger at fb edge %0d",
+                      fb_word[0], capture_trigger_fb));
+      if (match_count > 1)
+        $display("note: REF_A start ambiguous (%0d matches), first taken", match_count);
+      found = capture_reference_start >= 0 && capture_feedback_start >= 0;
+    endtask
+
+    // the lag that the channel gives for this capture
+    static function int true_lag();
+      return 8 * capture_reference_start + CHANNEL_DELAY + 8 * latency - 12 * capture_feedback_start;
+    endfunction
+
+    // flag_mode 0: the flag must match the strobes seen in the window, 1: must be set, 2: not checked
+    static task capture(int flag_mode, output bit ok);
+      int response;
+      logic [31:0] status;
+      logic [31:0] info;
+      bit found;
+      bit unsure;
+      int start;
+      ok = 1'b0;
+      start_capture(response);
+      check(response == RESPONSE_OKAY, $sformatf("CAPTURE write: %s", response_name(response)));
+      if (response != RESPONSE_OKAY)
+        return;
+      wait_status_clear(32'd1 << CAPTURE_BUSY, 5000.0, "capture", status);
+      check(status[CAPTURE_DONE] == 1'b1, $sformatf("capture_done not set after a capture, status 0x%08h", status));
+      check(status[CAPTURE_ABORTED] == 1'b0, $sformatf("capture_aborted set after a clean capture, status 0x%08h", status));
+      write_okay(REG_STATUS, 32'd1 << CAPTURE_DONE);
+      read_status(status);
+      check(status[CAPTURE_DONE] == 1'b0, "capture_done not cleared by writing 1");
+      locate_capture(found);
+      if (!found)
+        return;
+      start = capture_reference_start;
+      capture_row = row_log[(start - 2) & MASK];
+      capture_raw = taps_log[(start - 2) & MASK];
+      unsure = 1'b0;
+      for (int n = start - 6; n <= start + 2; n++)
+        if (taps_log[n & MASK] !== capture_raw || row_log[n & MASK] != capture_row || !taps_sure_log[n & MASK])
+          unsure = 1'b1;
+      capture_flag = 1'b0;
+      for (int n = start - 2; n <= start + FLAG_WINDOW; n++)
+        if (strobe_log[n & MASK])
+          capture_flag = 1'b1;
+      for (int n = start - 8; n <= start + 2; n++)
+        if (strobe_log[n & MASK])
+          unsure = 1'b1;
+      for (int n = start + FLAG_WINDOW - 8; n <= start + FLAG_WINDOW + 8; n++)
+        if (strobe_log[n & MASK])
+          unsure = 1'b1;
+      if (flag_mode == 0 && unsure)
+        fail($sformatf("bench: strobe or tap change too close to the capture start or window end (words from %0d)", start));
+      read_okay(REG_CAPTURE_INFO, info);
+      if (flag_mode != 2 || !unsure)
+        check(info[6:0] == 7'(capture_row),
+              $sformatf("CAPTURE_INFO row %0d, expected %0d", info[6:0], capture_row));
+      if (flag_mode == 0)
+        check(info[8] == capture_flag, $sformatf("CAPTURE_INFO flag %0d, expected %0d", info[8], capture_flag));
+      else if (flag_mode == 1)
+        check(info[8] == 1'b1, "CAPTURE_INFO flag not set after a strobe in the capture window");
+      capture_flag = info[8];
+      check(info[10] == 1'b0, "CAPTURE_INFO aborted set after a clean capture");
+      ok = 1'b1;
+    endtask
+
+    // read words of each buffer and compare with the model
+    static task check_buffers(int words_ref, int words_fb);
+      logic [63:0] data;
+      logic [63:0] expected;
+      int response;
+      int mismatches;
+      mismatches = 0;
+      for (int buffer = 0; buffer < 4; buffer++)
+        for (int w = 0; w < ((buffer < 2) ? words_ref : words_fb); w++) begin
+          read_buffer_word(buffer, w, data, response);
+          expected = expected_buffer(buffer, capture_reference_start, capture_feedback_start, w);
+          checks++;
+          if (response != RESPONSE_OKAY || data !== expected) begin
+            mismatches++;
+            if (mismatches <= 8)
+              fail($sformatf("buffer %0d word %0d: %s %h, expected %h (reference start edge %0d, feedback start edge %0d)",
+                             buffer, w, response_name(response), data, expected,
+                             capture_reference_start, capture_feedback_start));
+          end
+        end
+    endtask
+
+    // lag search from readback: the lag whose pairs give the largest squared correlation
+    // between path samples and feedback samples, summed over the two paths
+    static task find_lag(int words_ref, int words_fb, output int lag);
+      buffer_t ref_a;
+      buffer_t ref_b;
+      buffer_t fb_low;
+      buffer_t fb_high;
+      logic [63:0] data;
+      int response;
+      int m;
+      int path;
+      int pairs;
+      real sample;
+      real feedback;
+      real product;
+      real energy_ref;
+      real energy_fb;
+      real score;
+      real best;
+      for (int w = 0; w < BUFFER_WORDS; w++) begin
+        ref_a[w] = '0;
+        ref_b[w] = '0;
+        fb_low[w] = '0;
+        fb_high[w] = '0;
+      end
+      for (int buffer = 0; buffer < 4; buffer++)
+        for (int w = 0; w < ((buffer < 2) ? words_ref : words_fb); w++) begin
+          read_buffer_word(buffer, w, data, response);
+          check(response == RESPONSE_OKAY && data === expected_buffer(buffer, capture_reference_start, capture_feedback_start, w),
+                $sformatf("buffer %0d word %0d readback %s %h, expected %h", buffer, w, response_name(response), data,
+                          expected_buffer(buffer, capture_reference_start, capture_feedback_start, w)));
+          case (buffer)
+            REF_A: ref_a[w] = data;
+            REF_B: ref_b[w] = data;
+            FB_LOW: fb_low[w] = data;
+            default: fb_high[w] = data;
+          endcase
+        end
+      best = 0.0;
+      lag = 0;
+      for (int candidate = CHANNEL_DELAY + 8 * latency - 160; candidate <= CHANNEL_DELAY + 8 * latency + 160; candidate++) begin
+        score = 0.0;
+        for (int which = 0; which < 2; which++) begin
+          product = 0.0;
+          energy_ref = 0.0;
+          energy_fb = 0.0;
+          pairs = 0;
+          for (int k = 0; k < 8 * words_fb; k++) begin
+            path = reference::pair_path(k, candidate, taps, m);
+            if (path == which && m < 4 * words_ref) begin
+              sample = real'(reference::buffer_sample(path == 0 ? ref_a : ref_b, m));
+              feedback = real'(reference::feedback_sample(fb_low, fb_high, k));
+              product += sample * feedback;
+              energy_ref += sample * sample;
+              energy_fb += feedback * feedback;
+              pairs++;
+            end
+          end
+          if (pairs >= 16 && energy_ref > 0.0 && energy_fb > 0.0)
+            score += product * product / (energy_ref * energy_fb);
+        end
+        if (score > best) begin
+          best = score;
+          lag = candidate;
+        end
+      end
+    endtask
+
+    static function void model_capture_buffers(output buffer_t ref_a, output buffer_t ref_b,
+                                                  output buffer_t fb_low, output buffer_t fb_high);
+      for (int w = 0; w < BUFFER_WORDS; w++) begin
+        ref_a[w] = expected_buffer(REF_A, capture_reference_start, capture_feedback_start, w);
+        ref_b[w] = expected_buffer(REF_B, capture_reference_start, capture_feedback_start, w);
+        fb_low[w] = expected_buffer(FB_LOW, capture_reference_start, capture_feedback_start, w);
+        fb_high[w] = expected_buffer(FB_HIGH, capture_reference_start, capture_feedback_start, w);
+      end
+    endfunction
+
+    // one model pass; returns 1 when this pass ends the update
+    static function bit model_pass(int lag, int mu, int passes, output bit written,
+                                      output logic [95:0] updated);
+      buffer_t ref_a;
+      buffer_t ref_b;
+      buffer_t fb_low;
+      buffer_t fb_high;
+      int pairs [2];
+      int expected_pairs;
+      written = 1'b0;
+      updated = '0;
+      if (model_passes_done == 0) begin
+        for (int path = 0; path < 2; path++)
+          for (int t = 0; t < MAX_TAPS; t++)
+            model_gradient[path][t] = 0;
+        model_row = capture_row;
+        model_raw = capture_raw;
+        model_mu = mu;
+        model_passes = (passes == 0) ? 1 : passes;
+        model_discard = 1'b0;
+        model_cancel = 1'b0;
+      end else if (capture_row != model_row) begin
+        model_discard = 1'b1;
+      end
+      if (capture_flag)
+        model_discard = 1'b1;
+      model_capture_buffers(ref_a, ref_b, fb_low, fb_high);
+      reference::lms_pass(ref_a, ref_b, fb_low, fb_high, lag, taps, model_gradient, pairs);
+      for (int path = 0; path < 2; path++) begin
+        expected_pairs = reference::pair_count(lag, taps, path);
+        checks++;
+        if (pairs[path] != expected_pairs || pairs[path] < 160 || pairs[path] > 172)
+          fail($sformatf("model: %0d pairs on path %0d at lag %0d, expected about 171", pairs[path], path, lag));
+      end
+      model_passes_done++;
+      if (model_passes_done < model_passes)
+        return 1'b0;
+      model_passes_done = 0;
+      written = !model_discard && !model_cancel;
+      updated = reference::row_update(model_raw, model_gradient, model_mu, taps);
+      return 1'b1;
+    endfunction
+
+    static task read_result(output logic [95:0] raw);
+      logic [31:0] data;
+      for (int i = 0; i < 3; i++) begin
+        read_okay(REG_RESULT0 + 16'(4 * i), data);
+        raw[32 * i +: 32] = data;
+      end
+    endtask
+
+    static function string raw_text(logic [95:0] raw);
+      return $sformatf("A %0d %0d %0d %0d B %0d %0d %0d %0d", reference::raw_tap(raw, 0, 0), reference::raw_tap(raw, 0, 1),
+                       reference::raw_tap(raw, 0, 2), reference::raw_tap(raw, 0, 3), reference::raw_tap(raw, 1, 0), reference::raw_tap(raw, 1, 1),
+                       reference::raw_tap(raw, 1, 2), reference::raw_tap(raw, 1, 3));
+    endfunction
+
+    // one LMS pass on the last capture, checked against the model; commit_mode 1 commits
+    // commit_row_number commit_delay hclk cycles into the pass, and 2 does the same near the end of
+    // the pass, where the commit may come before or after the write-back request
+    static task lms_pass_checked(int lag, int mu, int passes, int commit_mode, int commit_row_number,
+                                 logic [95:0] commit_raw, int commit_delay, bit hammer);
+      int response;
+      logic [31:0] status;
+      logic [95:0] updated;
+      logic [95:0] result;
+      logic [63:0] data;
+      bit final_pass;
+      bit written;
+      bit late;
+      int start_edge;
+      write_okay(REG_LMS_CTRL, {21'd0, 3'(passes), 2'd0, 6'(mu)});
+      write_okay(REG_ALIGN, 32'(lag) & 32'h0000_0fff);
+      read_status(status);
+      check(status[ALIGN_FRESH] == 1'b1, "align_fresh not set by an ALIGN write");
+      final_pass = model_pass(lag, mu, passes, written, updated);
+      late = commit_mode == 2 && commit_row_number == model_row && final_pass && written;
+      if (commit_mode == 1 && commit_row_number == model_row) begin
+        model_cancel = 1'b1;
+        written = 1'b0;
+      end
+      if (late)
+        push_tap_event(tx_edge - 8, EVENT_UNSURE, model_row, updated);
+      else if (written)
+        push_tap_event(tx_edge - 8, EVENT_PENDING, model_row, updated);
+      ahb_write(REG_LMS_START, 32'd1, response);
+      check(response == RESPONSE_OKAY, $sformatf("LMS_START after a fresh alignment: %s", response_name(response)));
+      start_edge = h_edge;
+      read_status(status);
+      check(status[ALIGN_FRESH] == 1'b0, "align_fresh still set after LMS_START");
+      check(status[LMS_BUSY] == 1'b1, "lms_busy not set by LMS_START");
+      write_error(REG_LMS_START, 32'd1, "LMS_START while the engine is busy");
+
+      // triggers in every phase of the pass are refused, and buffer reads are served
+      if (hammer) begin
+        for (int i = 0; status[LMS_BUSY]; i++) begin
+          write_error(REG_CAPTURE, 32'd1, $sformatf("capture trigger %0d hclk cycles into an LMS pass", h_edge - start_edge));
+          read_buffer_word(i % 4, (7 * i) % BUFFER_WORDS, data, response);
+          check(response == RESPONSE_OKAY && data === expected_buffer(i % 4, capture_reference_start, capture_feedback_start,
+                                                                      (7 * i) % BUFFER_WORDS),
+                $sformatf("buffer %0d word %0d read during an LMS pass: %s %h", i % 4, (7 * i) % BUFFER_WORDS,
+                          response_name(response), data));
+          wait_h(i % 7);
+          read_status(status);
+        end
+      end else begin
+        write_error(REG_CAPTURE, 32'd1, "capture trigger during an LMS pass");
+      end
+
+      if (commit_mode != 0) begin
+        while (h_edge < start_edge + commit_delay)
+          wait_h(1);
+        commit_row(commit_row_number, commit_raw, 1'b0);
+      end
+      wait_status_clear(32'd1 << LMS_BUSY, 20000.0, "LMS pass", status);
+      last_pass_cycles = h_edge - start_edge;
+      if (commit_mode != 0)
+        commit_settle(commit_row_number);
+      if (written && !late) begin
+        push_tap_event(tx_edge + 1 - latency, EVENT_STABLE, model_row, '0);
+        row_content[model_row] = updated;
+      end
+      read_result(result);
+      read_status(status);
+      if (late) begin
+        check((status[UPDATE_WRITTEN] && !status[UPDATE_CANCELLED] && result === updated)
+              || (!status[UPDATE_WRITTEN] && status[UPDATE_CANCELLED] && result === result_raw),
+              $sformatf("commit near the end of the last pass: status 0x%08h, RESULT %s, model %s", status,
+                        raw_text(result), raw_text(updated)));
+        $display("commit %0d hclk cycles into a pass of %0d: update %s", commit_delay, last_pass_cycles,
+                 status[UPDATE_WRITTEN] ? "written, then the commit" : "cancelled");
+        if (status[UPDATE_WRITTEN])
+          result_raw = updated;
+        write_okay(REG_STATUS, 32'h0000_00e0);
+      end else if (final_pass) begin
+        check(status[UPDATE_WRITTEN] == written,
+              $sformatf("update_written %0d, model %0d (status 0x%08h)", status[UPDATE_WRITTEN], written, status));
+        check(status[UPDATE_DISCARDED] == (model_discard && !model_cancel),
+              $sformatf("update_discarded %0d, model %0d (status 0x%08h)", status[UPDATE_DISCARDED],
+                        model_discard && !model_cancel, status));
+        check(status[UPDATE_CANCELLED] == model_cancel,
+              $sformatf("update_cancelled %0d, model %0d (status 0x%08h)", status[UPDATE_CANCELLED], model_cancel, status));
+        if (written) begin
+          check(result === updated, $sformatf("RESULT %s, model %s", raw_text(result), raw_text(updated)));
+          result_raw = updated;
+        end else begin
+          check(result === result_raw, $sformatf("RESULT changed to %s without a written update", raw_text(result)));
+        end
+        check(status[15:12] == 4'(model_passes),
+              $sformatf("passes done %0d after the last pass of an update of %0d", status[15:12], model_passes));
+        write_okay(REG_STATUS, 32'h0000_00e0);
+      end else begin
+        check(status[15:12] == 4'(model_passes_done),
+              $sformatf("passes done %0d, model %0d", status[15:12], model_passes_done));
+        check(result === result_raw, "RESULT changed before the last pass of an update");
+      end
+    endtask
+
+    // one capture, readback, lag search and alignment, then a pass
+    static task adapt_step(int words_ref, int words_fb, int mu, int passes);
+      bit ok;
+      int lag;
+      capture(0, ok);
+      if (!ok)
+        return;
+      find_lag(words_ref, words_fb, lag);
+      check(lag == true_lag(), $sformatf("lag found %0d, channel gives %0d", lag, true_lag()));
+      lms_pass_checked(true_lag(), mu, passes, 0, 0, '0, 0, 1'b0);
+    endtask
+
+    // resets
+
+    static task pulse_reset(int domain, int cycles);
+      case (domain)
+        DOMAIN_TX: begin
+          @(negedge tx_clk);
+          tx_reset_drive = 1'b0;
+          note_tx_reset();
+          repeat (cycles) @(negedge tx_clk);
+          tx_reset_drive = 1'b1;
+        end
+        DOMAIN_FB: begin
+          @(negedge fb_clk);
+          fb_reset_drive = 1'b0;
+          repeat (cycles) @(negedge fb_clk);
+          fb_reset_drive = 1'b1;
+        end
+        default: begin
+          @(negedge hclk);
+          h_reset_drive = 1'b0;
+          note_h_reset();
+          repeat (cycles) @(negedge hclk);
+          h_reset_drive = 1'b1;
+        end
+      endcase
+    endtask
+
+    // the tx side restarts from unity taps and a cleared configuration
+    static function void note_tx_reset();
+      int reset_edge;
+      reset_edge = tx_edge + 1;
+      push_tap_event(reset_edge, EVENT_RESET, 0, '0);
+      push_config('0, reset_edge, reset_edge + 12);
+      zero_from_edge = reset_edge;
+      zero_to_edge = reset_edge + 12;
+      tx_reset_h_edge = h_edge;
+      h_config = '0;
+      config_resets++;
+      model_passes_done = 0;
+    endfunction
+
+    static function void note_h_reset();
+      config_resets++;
+      h_config = '0;
+      push_config('0, tx_edge, tx_edge + 16);
+      result_raw = '0;
+      model_passes_done = 0;
+    endfunction
+
+    static task reset_all_domains();
+      fork
+        begin
+          tx_reset_drive = 1'b0;
+          repeat (TX_RESET_CYCLES) @(negedge tx_clk);
+          tx_reset_drive = 1'b1;
+        end
+        begin
+          fb_reset_drive = 1'b0;
+          repeat (FB_RESET_CYCLES) @(negedge fb_clk);
+          fb_reset_drive = 1'b1;
+        end
+        begin
+          h_reset_drive = 1'b0;
+          repeat (H_RESET_CYCLES) @(negedge hclk);
+          h_reset_drive = 1'b1;
+        end
+      join
+    endtask
+
+    // latency and profile timing
+
+    static function bit word_matches(int word, int dac_edge, logic [95:0] raw, logic [27:0] settings);
+      logic [99:0] seen;
+      seen = dac_log[dac_edge & MASK];
+      for (int path = 0; path < 2; path++)
+        if (expected_path(word, path, raw, settings) !== seen[48 * path +: 48]
+            || config_mode(settings, path) !== seen[96 + 2 * path +: 2])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    static task find_latency(int first_word);
+      int found;
+      found = -1;
+      for (int d = 1; d <= 24 && found < 0; d++) begin
+        bit all;
+        all = 1'b1;
+        for (int n = first_word; n < first_word + 24; n++)
+          if (!word_matches(n, n + d, reference::unity_row(), '0))
+            all = 1'b0;
+        if (all)
+          found = d;
+      end
+      if (found < 0) begin
+        fail($sformatf("no latency from 1 to 24 cycles gives the model's DAC words (unity taps) for words from edge %0d",
+                       first_word));
+        for (int n = first_word; n < first_word + 4; n++)
+          $display("  word %0d: model a %s, dac at +8: a %s", n,
+                   lanes(expected_path(n, 0, reference::unity_row(), '0)), lanes(dac_log[(n + 8) & MASK][47:0]));
+        latency = 8;
+      end else begin
+        latency = found;
+      end
+      check(latency <= MAX_SAMPLE_LATENCY, $sformatf("sample latency %0d cycles exceeds %0d", latency, MAX_SAMPLE_LATENCY));
+    endtask
+
+    // first word after a strobe at edge that uses the new taps, relative to the strobe edge
+    static function int strobe_offset(int strobe_edge, logic [95:0] old_raw, logic [95:0] new_raw,
+                                         logic [27:0] settings);
+      int first_new;
+      first_new = -99;
+      for (int n = strobe_edge - 6; n <= strobe_edge + 12; n++) begin
+        bit old_ok;
+        bit new_ok;
+        old_ok = word_matches(n, n + latency, old_raw, settings);
+        new_ok = word_matches(n, n + latency, new_raw, settings);
+        if (first_new == -99) begin
+          if (new_ok && !old_ok)
+            first_new = n;
+          else if (!old_ok)
+            return -98;
+        end else if (!new_ok) begin
+          return -97;
+        end
+      end
+      return first_new == -99 ? -99 : first_new - strobe_edge;
+    endfunction
+
+    // start of every run: reset, rows, latency and strobe timing, then the checker
+    static task start_run();
+      logic [31:0] data;
+      logic [31:0] status;
+      int strobe_edge;
+      int offset;
+      int first_word;
+      bit found;
+
+      activity = "start-up";
+      bus_select = 1'b0;
+      bus_trans = 2'b00;
+      bus_write = 1'b0;
+      bus_size = 3'd2;
+      bus_address = '0;
+      bus_wdata = '0;
+      tx_reset_drive = 1'b0;
+      fb_reset_drive = 1'b0;
+      h_reset_drive = 1'b0;
+      @(posedge tx_clk);
+      reset_all_domains();
+      wait_h(6);
+
+      read_okay(REG_ID, data);
+      check(data[31:16] == 16'h5458, $sformatf("ID 0x%08h", data));
+      taps = int'(data[3:0]);
+      check(taps >= 2 && taps <= 4, $sformatf("TAPS %0d from ID out of 2..4", taps));
+      if (taps < 2 || taps > 4)
+        taps = 3;
+      $display("TAPS %0d", taps);
+      wait_status_clear(32'h0000_0c00, 200.0, "domains leaving reset", status);
+      check((status & 32'h0000_ffff) == 0, $sformatf("STATUS after reset 0x%08h", status));
+      read_okay(REG_LMS_CTRL, data);
+      check(data[5:0] == 6'd32 && data[10:8] == 3'd3, $sformatf("LMS_CTRL reset value 0x%08h", data));
+      read_okay(REG_CTRL, data);
+      check(data == 0, $sformatf("CTRL reset value 0x%08h", data));
+
+      stimulus_mode = 1;
+      first_word = tx_edge + 12;
+      for (int r = 1; r <= 8; r++)
+        commit_row(r, random_row(300), 1'b1);
+      while (tx_edge < first_word + 24 + 30)
+        wait_tx(1);
+      find_latency(first_word);
+
+      // strobe timing from the first strobe
+      activity = "strobe timing from the first strobe";
+      strobe_edge = tx_edge + 6;
+      strobe_at(strobe_edge, 1);
+      while (tx_edge < strobe_edge + latency + 20)
+        wait_tx(1);
+      offset = strobe_offset(strobe_edge, reference::unity_row(), row_content[1], '0);
+      if (offset < -90) begin
+        fail($sformatf("strobe at edge %0d: no single switch from unity to row 1 taps (code %0d)", strobe_edge, offset));
+        offset = 0;
+      end
+      strobe_lag = offset;
+      profile_latency = offset + latency - STAGES_AFTER_PRODUCTS;
+      $display("sample latency %0d cycles, strobe acts on the word sampled %0d cycles after it, profile latency %0d",
+               latency, strobe_lag, profile_latency);
+      check(profile_latency <= MAX_PROFILE_LATENCY,
+            $sformatf("profile latency %0d cycles exceeds %0d", profile_latency, MAX_PROFILE_LATENCY));
+
+      active_row = 1;
+      active_unity = 1'b0;
+      checked_word = tx_edge - latency;
+      check_from_word = checked_word + 1;
+      strobes_to_checker = 1'b1;
+      check_enabled = 1'b1;
+    endtask
+
+    static task init_state();
+      errors = 0;
+      checks = 0;
+      taps = 3;
+      stimulus_state = 64'h2545_f491_4f6c_dd1d;
+      main_state = 64'h9e37_79b9_7f4a_7c15;
+      stimulus_mode = 0;
+      valid_percent = 100;
+      full_scale_percent = 5;
+      tx_low_edge = 0;
+      tx_release_edge = 0;
+      drive_in_reset = 1'b0;
+      drive_after_release = 1'b0;
+      strobes_to_checker = 1'b0;
+      fb_valid_percent = 100;
+      fb_valid_force_low = 1'b0;
+      ahb_start_now = 1'b0;
+      checked_word = -1000;
+      strobe_lag = 0;
+      latency = 8;
+      profile_latency = 0;
+      check_enabled = 1'b0;
+      check_from_word = 0;
+      active_row = 0;
+      active_unity = 1'b1;
+      zero_from_edge = -1000;
+      zero_to_edge = -1000;
+      window_words = 0;
+      window_from = 0;
+      window_to = -1;
+      h_config = '0;
+      config_resets = 0;
+      tx_reset_h_edge = -1000;
+      config_current = 0;
+      push_config('0, -1000, -1000);
+      capture_flag = 1'b0;
+      capture_row = 0;
+      capture_raw = reference::unity_row();
+      model_passes_done = 0;
+      model_discard = 1'b0;
+      model_cancel = 1'b0;
+      result_raw = '0;
+      for (int r = 0; r < 128; r++) begin
+        row_old[r] = '0;
+        row_new[r] = '0;
+        row_state[r] = ROW_UNKNOWN;
+        row_content[r] = '0;
+        row_known[r] = 1'b0;
+        row_alt[r] = '0;
+        row_alt_valid[r] = 1'b0;
+        row_seen_new[r] = 1'b0;
+      end
+      for (int i = 0; i < RING; i++) begin
+        word_log[i] = '0;
+        driven_word_log[i] = '0;
+        driven_valid_log[i] = 1'b0;
+        strobe_log[i] = 1'b0;
+        fb_log[i] = '0;
+        fb_valid_log[i] = 1'b0;
+        dac_log[i] = '0;
+        taps_log[i] = '0;
+        row_log[i] = 0;
+        taps_sure_log[i] = 1'b0;
+      end
+    endtask
+
+    static function int random_known_row();
+      int row;
+      row = random_range(1, 8);
+      return row;
+    endfunction
+
+    static task random_config();
+      write_config(2'(random_range(0, 3)), 2'(random_range(0, 3)), 12'(random_range(-300, 300)),
+                   12'(random_range(-300, 300)));
+    endtask
+
+    // strobes at random times while background_running
+    static task strobe_traffic(int per_thousand);
+      int next;
+      while (background_running) begin
+        @(negedge tx_clk);
+        if (random_range(0, 999) < per_thousand) begin
+          next = tx_edge + 3;
+          strobe_at(next, random_known_row());
+          if (random_range(0, 3) == 0)
+            strobe_at(next + 1, random_known_row());
+        end
+      end
+    endtask
+
+    static task check_config_registers();
+      logic [31:0] data;
+      read_okay(REG_CTRL, data);
+      check(data == {28'd0, h_config[3:0]}, $sformatf("CTRL read 0x%08h, written 0x%01h", data, h_config[3:0]));
+      read_okay(REG_DC_OFFSET, data);
+      check(data == {4'd0, h_config[27:16], 4'd0, h_config[15:4]},
+            $sformatf("DC_OFFSET read 0x%08h, written dc_a %0d dc_b %0d", data, signed'(h_config[15:4]),
+                      signed'(h_config[27:16])));
+    endtask
+
+    static task wait_checker(int word);
+      while (checked_word < word)
+        wait_tx(1);
+    endtask
+
+    // workload: sustained random waveform, strobes and register traffic
+
+    static task run_workload();
+      logic [31:0] data;
+      logic [31:0] status;
+      int window;
+      bit ok;
+      real samples_per_cycle;
+      watchdog_ns = $realtime + 30000.0;
+      activity = "sustained workload";
+      window = 4000;
+      valid_percent = 100;
+      full_scale_percent = 5;
+      window_from = tx_edge + 2;
+      window_to = window_from + window - 1;
+      window_words = 0;
+      background_running = 1'b1;
+      fork
+        strobe_traffic(12);
+        begin
+          while (tx_edge < window_to) begin
+            case (random_range(0, 11))
+              0, 1, 2: random_config();
+              3: check_config_registers();
+              4: begin
+                read_okay(REG_ID, data);
+                read_status(status);
+              end
+              5: commit_row(random_range(1, 8), random_row(300), 1'b1);
+              6: begin
+                capture(2, ok);
+                if (ok)
+                  check_buffers(2, 2);
+              end
+              default: wait_h(random_range(1, 30));
+            endcase
+          end
+          background_running = 1'b0;
+        end
+      join
+      wait_checker(window_to);
+      samples_per_cycle = 8.0 * real'(window_words) / real'(window);
+      check(window_words == window, $sformatf("%0d of %0d DAC words in the window matched the model", window_words, window));
+
+      // gaps in the input and full-scale words
+      activity = "gaps in the input and full-scale words";
+      valid_percent = 70;
+      full_scale_percent = 50;
+      background_running = 1'b1;
+      fork
+        strobe_traffic(20);
+        begin
+          repeat (6)
+            random_config();
+          wait_tx(300);
+          background_running = 1'b0;
+        end
+      join
+      valid_percent = 100;
+      full_scale_percent = 5;
+      wait_tx(latency + 10);
+      $display("FIGURE dac_samples_per_cycle %0.3f", samples_per_cycle);
+      $display("FIGURE sample_latency_cycles %0d", latency);
+      $display("FIGURE profile_latency_cycles %0d", profile_latency);
+    endtask
+
+    static task strobe_and_measure(int edge_number, int row, logic [27:0] settings, string what);
+      logic [95:0] old_raw;
+      int offset;
+      old_raw = row_content[last_strobed_row];
+      strobe_at(edge_number, row);
+      while (tx_edge < edge_number + latency + 16)
+        wait_tx(1);
+      offset = strobe_offset(edge_number, old_raw, row_content[row], settings);
+      check(offset == strobe_lag,
+            $sformatf("%s: strobe of row %0d at edge %0d took effect on the word %0d cycles after it, expected %0d",
+                      what, row, edge_number, offset, strobe_lag));
+      last_strobed_row = row;
+    endtask
+
+    static task run_profiles();
+      int edge_number;
+      int row;
+      logic [95:0] raw;
+      logic [95:0] staged;
+      logic [31:0] status;
+      watchdog_ns = $realtime + 40000.0;
+      last_strobed_row = 1;
+
+      // each phase of the 12-edge pattern that tx_clk, fb_clk and hclk repeat
+      activity = "each phase of the 12-edge pattern that tx_clk, fb_clk and hclk repeat";
+      for (int phase = 0; phase < 12; phase++) begin
+        edge_number = tx_edge + 6;
+        while (edge_number % 12 != phase)
+          edge_number++;
+        row = 2 + phase % 7;
+        if (row == last_strobed_row)
+          row = 1;
+        strobe_and_measure(edge_number, row, '0, $sformatf("phase %0d", phase));
+      end
+
+      // strobes in consecutive cycles, in order
+      activity = "strobes in consecutive cycles, in order";
+      edge_number = tx_edge + 6;
+      for (int i = 0; i < 24; i++)
+        strobe_at(edge_number + i, random_known_row());
+      strobe_at(edge_number + 24, 3);
+      wait_tx(60);
+      last_strobed_row = 3;
+
+      // strobes of a row during its write-back read the handed-over copy
+      activity = "strobes of a row during its write-back read the handed-over copy";
+      for (int variant = 0; variant < 3; variant++) begin
+        row = 5 + variant;
+        strobe_at(tx_edge + 4, row);
+        wait_tx(20);
+        raw = random_row(300);
+        stage_row(raw);
+        row_seen_new[row] = 1'b0;
+        background_running = 1'b1;
+        fork
+          begin
+            int k;
+            k = 0;
+            while (background_running) begin
+              @(negedge tx_clk);
+              k++;
+              if (variant == 0 || k % 3 != 0)
+                strobe_at(tx_edge + 3, row);
+              else
+                strobe_at(tx_edge + 3, 2);
+            end
+          end
+          begin
+            write_okay(REG_COMMIT, 32'(row));
+            push_tap_event(tx_edge - 8, EVENT_PENDING, row, raw);
+            row_content[row] = raw;
+            wait_status_clear(32'd1 << COMMIT_BUSY, 4000.0, "commit under strobes", status);
+            push_tap_event(tx_edge + 1 - latency, EVENT_STABLE, row, '0);
+            background_running = 1'b0;
+          end
+        join
+        wait_tx(latency + 8);
+        check(row_seen_new[row], $sformatf("row %0d: no word used the new taps before its commit completed", row));
+        strobe_at(tx_edge + 4, 1);
+        wait_tx(20);
+      end
+
+      // a commit to the active row takes effect without a strobe
+      activity = "a commit to the active row takes effect without a strobe";
+      for (int variant = 0; variant < 2; variant++) begin
+        row = 2 + variant;
+        strobe_at(tx_edge + 4, row);
+        wait_tx(30);
+        row_seen_new[row] = 1'b0;
+        commit_row(row, random_row(300), 1'b1);
+        wait_tx(latency + 8);
+        check(row_seen_new[row], $sformatf("commit to active row %0d: taps did not change before the commit completed", row));
+      end
+      wait_tx(40);
+    endtask
+
+    static task run_adapt();
+      bit ok;
+      int lag;
+      int pairs;
+      int row;
+      int distance_before;
+      int distance_after;
+      logic [95:0] raw;
+      watchdog_ns = $realtime + 300000.0;
+      row = 2;
+      raw = '0;
+      raw[11:0] = 12'd880;
+      raw[23:12] = 12'd60;
+      raw[35:24] = -12'sd30;
+      raw[47:36] = 12'd10;
+      raw[59:48] = 12'd1180;
+      raw[71:60] = -12'sd90;
+      raw[83:72] = 12'd40;
+      raw[95:84] = -12'sd20;
+
+      // pair count per capture, for every TAPS and every lag from 0 to 511
+      activity = "pair count per capture";
+      for (int count_taps = 2; count_taps <= 4; count_taps++)
+        for (int candidate = 0; candidate < 512; candidate++)
+          for (int path = 0; path < 2; path++) begin
+            pairs = reference::pair_count(candidate, count_taps, path);
+            if (pairs < 169 || pairs > 171)
+              fail($sformatf("model: %0d pairs on path %0d at lag %0d with %0d taps, expected 169 to 171", pairs, path,
+                             candidate, count_taps));
+          end
+      checks++;
+
+      // refused before any capture
+      activity = "refused before any capture";
+      write_okay(REG_ALIGN, 32'd100);
+      write_error(REG_LMS_START, 32'd1, "LMS_START before any capture since reset");
+      commit_row(row, raw, 1'b1);
+      strobe_at(tx_edge + 4, row);
+      wait_tx(40);
+
+      // first capture: the four buffers in full, then refused passes
+      activity = "first capture: the four buffers in full, then refused passes";
+      capture(0, ok);
+      if (!ok)
+        return;
+      check_buffers(BUFFER_WORDS, BUFFER_WORDS);
+      write_error(REG_LMS_START, 32'd1, "LMS_START without an alignment written after the capture");
+      find_lag(32, 32, lag);
+      check(lag == true_lag(), $sformatf("lag found %0d, channel gives %0d", lag, true_lag()));
+      write_okay(REG_ALIGN, 32'(lag));
+      capture(0, ok);
+      write_error(REG_LMS_START, 32'd1, "LMS_START with an alignment written before the last capture");
+      find_lag(32, 32, lag);
+      check(lag == true_lag(), $sformatf("lag found %0d, channel gives %0d", lag, true_lag()));
+
+      // an update at the default three passes, the row written back and used after a strobe
+      activity = "an update at the default three passes, the row written back and used after a strobe";
+      lms_pass_checked(lag, 26, 3, 0, 0, '0, 0, 1'b0);
+      adapt_step(32, 32, 26, 3);
+      adapt_step(32, 32, 26, 3);
+      strobe_at(tx_edge + 4, 3);
+      wait_tx(30);
+      strobe_at(tx_edge + 4, row);
+      wait_tx(40);
+
+      // twenty captures at random trigger times, two passes an update
+      activity = "twenty captures at random trigger times, two passes an update";
+      distance_before = tap_distance(row_content[row]);
+      for (int i = 0; i < 20; i++) begin
+        wait_h(random_range(0, 40));
+        adapt_step(24, 32, 25, 2);
+      end
+      distance_after = tap_distance(row_content[row]);
+      $display("distance from unity taps: %0d before, %0d after twenty captures", distance_before, distance_after);
+      check(distance_after * 4 < distance_before,
+            $sformatf("taps did not converge: distance %0d before, %0d after", distance_before, distance_after));
+    endtask
+
+    // requests that meet during adaptation
+    static task run_collisions();
+      bit ok;
+      int lag;
+      int response;
+      logic [31:0] status;
+      logic [31:0] info;
+      logic [95:0] raw;
+      logic [95:0] staged;
+      int row;
+      bit gap;
+      watchdog_ns = $realtime + 300000.0;
+      row = 2;
+      raw = '0;
+      raw[11:0] = 12'd900;
+      raw[23:12] = 12'd60;
+      raw[35:24] = -12'sd30;
+      raw[59:48] = 12'd1150;
+      raw[71:60] = -12'sd40;
+      raw[83:72] = 12'd20;
+      commit_row(row, raw, 1'b1);
+      strobe_at(tx_edge + 4, row);
+      wait_tx(40);
+
+      // a strobe in a capture window discards the update
+      activity = "a strobe in a capture window discards the update";
+      capture_with_strobe(row, row, ok);
+      find_lag(32, 32, lag);
+      lms_pass_checked(lag, 26, 2, 0, 0, '0, 0, 1'b1);
+      adapt_step(32, 32, 26, 2);
+
+      // a change of row between passes discards the update
+      activity = "a change of row between passes discards the update";
+      adapt_step(32, 32, 26, 2);
+      strobe_at(tx_edge + 4, 3);
+      wait_tx(40);
+      adapt_step(32, 32, 26, 2);
+      strobe_at(tx_edge + 4, row);
+      wait_tx(40);
+
+      // a commit of the active row during a capture flags it, as a strobe would
+      activity = "a commit of the active row during a capture flags it, as a strobe would";
+      capture_with_commit(row, ok);
+      find_lag(32, 32, lag);
+      lms_pass_checked(lag, 26, 1, 0, 0, '0, 0, 1'b0);
+
+      // a commit to the adapted row between passes cancels the update
+      activity = "a commit to the adapted row between passes cancels the update";
+      adapt_step(32, 32, 26, 2);
+      raw[11:0] = 12'd950;
+      commit_row(row, raw, 1'b1);
+      model_cancel = 1'b1;
+      adapt_step(32, 32, 26, 2);
+
+      // a commit during the first and during the last pass cancels it as well
+      activity = "a commit during the first and during the last pass cancels it as well";
+      capture(0, ok);
+      find_lag(32, 32, lag);
+      raw[23:12] = 12'd30;
+      lms_pass_checked(lag, 26, 1, 1, row, raw, 40, 1'b0);
+      adapt_step(32, 32, 26, 2);
+      capture(0, ok);
+      find_lag(32, 32, lag);
+      raw[23:12] = 12'd40;
+      lms_pass_checked(lag, 26, 2, 1, row, raw, 40, 1'b0);
+
+      // a commit to another row leaves the update alone
+      activity = "a commit to another row leaves the update alone";
+      adapt_step(32, 32, 26, 2);
+      capture(0, ok);
+      find_lag(32, 32, lag);
+      lms_pass_checked(lag, 26, 2, 1, 6, random_row(200), 40, 1'b0);
+
+      // commits near the end of the last pass, before or after its write-back request
+      activity = "commits near the end of the last pass, before or after its write-back request";
+      for (int i = 0; i < 6; i++) begin
+        capture(0, ok);
+        find_lag(32, 32, lag);
+        raw[35:24] = 12'(-40 - i);
+        lms_pass_checked(lag, 26, 1, 2, row, raw, last_pass_cycles - 2 - 3 * i, 1'b0);
+      end
+
+      // a row is unchanged until its commit, whatever was staged
+      activity = "a row is unchanged until its commit, whatever was staged";
+      staged = random_row(300);
+      for (int i = 0; i < 3; i++) begin
+        write_okay(REG_STAGE0 + 16'(4 * i), staged[32 * i +: 32]);
+        strobe_at(tx_edge + 4, 5);
+        strobe_at(tx_edge + 9, 4);
+        wait_tx(30);
+      end
+      write_okay(REG_COMMIT, 32'd4);
+      push_tap_event(tx_edge - 8, EVENT_PENDING, 4, staged);
+      row_content[4] = staged;
+      commit_settle(4);
+      strobe_at(tx_edge + 4, 5);
+      strobe_at(tx_edge + 12, 4);
+      wait_tx(40);
+      strobe_at(tx_edge + 4, row);
+      wait_tx(40);
+
+      // the feedback capture waits for valid data and records gaps
+      activity = "the feedback capture waits for valid data and records gaps";
+      fb_valid_force_low = 1'b1;
+      start_capture(response);
+      check(response == RESPONSE_OKAY, "CAPTURE write with feedback invalid");
+      repeat (40) @(negedge fb_clk);
+      fb_valid_percent = 90;
+      fb_valid_force_low = 1'b0;
+      wait_status_clear(32'd1 << CAPTURE_BUSY, 5000.0, "capture with feedback gaps", status);
+      check(status[CAPTURE_DONE], "capture with feedback gaps did not finish");
+      locate_capture(ok);
+      fb_valid_percent = 100;
+      if (ok) begin
+        check(capture_feedback_start > capture_trigger_fb + 36,
+              $sformatf("feedback capture started at fb edge %0d, before valid data at %0d", capture_feedback_start,
+                        capture_trigger_fb + 40));
+        gap = 1'b0;
+        for (int j = capture_feedback_start; j < capture_feedback_start + BUFFER_WORDS; j++)
+          if (!fb_valid_log[j & MASK])
+            gap = 1'b1;
+        read_okay(REG_CAPTURE_INFO, info);
+        check(info[9] == gap, $sformatf("CAPTURE_INFO fb_gap %0d, expected %0d", info[9], gap));
+        check_buffers(8, BUFFER_WORDS);
+      end
+      write_okay(REG_STATUS, 32'h0000_00e6);
+    endtask
+
+    // a capture with a strobe of strobe_row (or, for capture_with_commit, a commit of the active
+    // row) well inside its flag window
+    static task capture_with_strobe(int row, int strobe_row, output bit ok);
+      int response;
+      logic [31:0] status;
+      logic [31:0] info;
+      bit found;
+      ok = 1'b0;
+      start_capture(response);
+      check(response == RESPONSE_OKAY, "CAPTURE write");
+      strobe_at(tx_edge + 60, strobe_row);
+      wait_status_clear(32'd1 << CAPTURE_BUSY, 5000.0, "capture", status);
+      locate_capture(found);
+      if (!found)
+        return;
+      capture_row = row;
+      capture_raw = row_content[row];
+      capture_flag = 1'b1;
+      read_okay(REG_CAPTURE_INFO, info);
+      check(info[8] == 1'b1, "CAPTURE_INFO flag not set after a strobe inside the capture window");
+      check(info[6:0] == 7'(row), $sformatf("CAPTURE_INFO row %0d, expected %0d", info[6:0], row));
+      write_okay(REG_STATUS, 32'd1 << CAPTURE_DONE);
+      ok = 1'b1;
+    endtask
+
+    static task capture_with_commit(int row, output bit ok);
+      int response;
+      logic [31:0] status;
+      logic [31:0] info;
+      logic [95:0] raw;
+      bit found;
+      ok = 1'b0;
+      raw = row_content[row];
+      raw[47:36] = raw[47:36] + 12'd3;
+      stage_row(raw);
+      capture_raw = row_content[row];
+      start_capture(response);
+      check(response == RESPONSE_OKAY, "CAPTURE write");
+      write_okay(REG_COMMIT, 32'(row));
+      push_tap_event(tx_edge - 8, EVENT_PENDING, row, raw);
+      row_content[row] = raw;
+      commit_settle(row);
+      wait_status_clear(32'd1 << CAPTURE_BUSY, 5000.0, "capture", status);
+      locate_capture(found);
+      if (!found)
+        return;
+      capture_row = row;
+      capture_flag = 1'b1;
+      read_okay(REG_CAPTURE_INFO, info);
+      check(info[8] == 1'b1, "CAPTURE_INFO flag not set after a commit of the active row inside the capture window");
+      write_okay(REG_STATUS, 32'd1 << CAPTURE_DONE);
+      ok = 1'b1;
+    endtask
+
+    // squared distance of a row's taps from unity
+    static function int tap_distance(logic [95:0] raw);
+      int sum;
+      sum = 0;
+      for (int path = 0; path < 2; path++)
+        for (int t = 0; t < taps; t++)
+          sum += (reference::raw_tap(raw, path, t) - (t == 0 ? 1024 : 0)) ** 2;
+      return sum;
+    endfunction
+
+    // AHB responses
+
+    static task raw_cycle(logic select, logic [1:0] trans, logic write, logic [15:0] address, logic [31:0] data);
+      @(negedge hclk);
+      bus_select = select;
+      bus_trans = trans;
+      bus_write = write;
+      bus_address = address;
+      bus_size = 3'd2;
+      @(negedge hclk);
+      bus_select = 1'b0;
+      bus_trans = 2'b00;
+      bus_wdata = data;
+      check(hreadyout === 1'b1 && hresp === 1'b0,
+            $sformatf("htrans %b hsel %b: response hreadyout %b hresp %b, expected OKAY without wait", trans,
+                      select, hreadyout, hresp));
+      @(negedge hclk);
+    endtask
+
+    static task run_registers();
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [15:0] address;
+      int response;
+      bit ok;
+      logic [15:0] unmapped [12];
+      logic [95:0] result;
+      int start_edge;
+      watchdog_ns = $realtime + 60000.0;
+
+      // unmapped addresses
+      activity = "unmapped addresses";
+      unmapped = '{16'h0040, 16'h0044, 16'h00fc, 16'h0100, 16'h0400, 16'h0800, 16'h0ffc, 16'h2000,
+                   16'h4000, 16'h8000, 16'hc000, 16'hfffc};
+      foreach (unmapped[i]) begin
+        read_error(unmapped[i], "unmapped");
+        write_error(unmapped[i], 32'hffff_ffff, "unmapped");
+      end
+
+      // unaligned and narrow transfers
+      activity = "unaligned and narrow transfers";
+      write_okay(REG_STAGE0, 32'h1234_5678);
+      for (int offset = 1; offset < 4; offset++) begin
+        read_error(REG_ID + 16'(offset), "unaligned");
+        write_error(REG_STAGE0 + 16'(offset), 32'hdead_beef, "unaligned");
+        read_error(BUFFER_BASE + 16'(offset), "unaligned buffer read");
+      end
+      for (int size = 0; size < 8; size++)
+        if (size != 2) begin
+          transfer_address[0] = REG_STAGE0;
+          transfer_write[0] = 1'b1;
+          transfer_data[0] = 32'hcafe_f00d;
+          transfer_size[0] = 3'(size);
+          transfer_gap[0] = 0;
+          ahb_run(1);
+          check(transfer_response[0] == RESPONSE_ERROR, $sformatf("write of size %0d: %s, expected ERROR", size,
+                                                                 response_name(transfer_response[0])));
+          transfer_write[0] = 1'b0;
+          transfer_address[0] = (size % 2 == 0) ? REG_ID : BUFFER_BASE;
+          ahb_run(1);
+          check(transfer_response[0] == RESPONSE_ERROR, $sformatf("read of size %0d: %s, expected ERROR", size,
+                                                                 response_name(transfer_response[0])));
+        end
+      read_okay(REG_STAGE0, data);
+      check(data == 32'h1234_5678, $sformatf("STAGE0 0x%08h after refused writes, expected 0x12345678", data));
+
+      // idle, busy and deselected transfers
+      activity = "idle, busy and deselected transfers";
+      raw_cycle(1'b1, 2'b00, 1'b1, REG_STAGE0, 32'h0);
+      raw_cycle(1'b1, 2'b01, 1'b1, REG_STAGE0, 32'h0);
+      raw_cycle(1'b0, 2'b10, 1'b1, REG_STAGE0, 32'h0);
+      read_okay(REG_STAGE0, data);
+      check(data == 32'h1234_5678, $sformatf("STAGE0 0x%08h after idle, busy and deselected writes", data));
+
+      // write-only registers read as zero, read-write registers keep their fields
+      activity = "write-only registers read as zero, read-write registers keep their fields";
+      read_okay(REG_CAPTURE, data);
+      check(data == 0, $sformatf("CAPTURE reads 0x%08h", data));
+      read_okay(REG_LMS_START, data);
+      check(data == 0, $sformatf("LMS_START reads 0x%08h", data));
+      read_okay(REG_COMMIT, data);
+      check(data == 0, $sformatf("COMMIT reads 0x%08h", data));
+      for (int i = 0; i < 3; i++) begin
+        write_okay(REG_STAGE0 + 16'(4 * i), 32'hffff_ffff);
+        read_okay(REG_STAGE0 + 16'(4 * i), data);
+        check(data == 32'hffff_ffff, $sformatf("STAGE%0d 0x%08h", i, data));
+        write_okay(REG_STAGE0 + 16'(4 * i), 32'h0);
+      end
+      write_okay(REG_LMS_CTRL, 32'hffff_ffff);
+      read_okay(REG_LMS_CTRL, data);
+      check(data == 32'h0000_073f, $sformatf("LMS_CTRL 0x%08h after writing ones", data));
+      write_okay(REG_LMS_CTRL, 32'h0000_0320);
+      write_okay(REG_ALIGN, 32'hffff_ffff);
+      read_okay(REG_ALIGN, data);
+      check(data == 32'h0000_0fff, $sformatf("ALIGN 0x%08h after writing ones", data));
+      write_config(2'd3, 2'd3, 12'hfff, 12'hfff);
+      check_config_registers();
+      write_config(2'd0, 2'd0, 12'd0, 12'd0);
+
+      // W1C and read-only status bits
+      activity = "W1C and read-only status bits";
+      capture(2, ok);
+      start_capture(response);
+      wait_status_clear(32'd1 << CAPTURE_BUSY, 5000.0, "capture", status);
+      check(status[CAPTURE_DONE], "capture_done not set");
+      write_okay(REG_STATUS, 32'hffff_fffd);
+      read_status(status);
+      check(status[CAPTURE_DONE], "capture_done cleared by writing 0 to it");
+      write_okay(REG_STATUS, 32'd1 << CAPTURE_DONE);
+      read_status(status);
+      check(!status[CAPTURE_DONE], "capture_done not cleared by writing 1");
+      locate_capture(ok);
+
+      // wait states: buffer reads and a CTRL write behind an open configuration transfer
+      activity = "wait states: buffer reads and a CTRL write behind an open configuration transfer";
+      read_okay(buffer_address(REF_B, 3, 1), data);
+      check(transfer_waits[0] > 0, "buffer read completed without wait states");
+      start_edge = tx_edge;
+      for (int i = 0; i < 2; i++) begin
+        transfer_address[i] = REG_CTRL;
+        transfer_write[i] = 1'b1;
+        transfer_data[i] = 32'(i + 1);
+        transfer_size[i] = 3'd2;
+        transfer_gap[i] = 0;
+      end
+      ahb_run(2);
+      check(transfer_response[0] == RESPONSE_OKAY && transfer_response[1] == RESPONSE_OKAY,
+            "back-to-back CTRL writes refused");
+      check(transfer_waits[1] > 0, "second CTRL write completed without wait states while the first was in transfer");
+      read_okay(REG_CTRL, data);
+      check(data == 32'd2, $sformatf("CTRL 0x%08h after two writes", data));
+      write_config(2'd0, 2'd0, 12'd0, 12'd0);
+      wait_tx(60);
+
+      // accesses to a domain in reset
+      activity = "accesses to a domain in reset";
+      @(negedge tx_clk);
+      tx_reset_drive = 1'b0;
+      note_tx_reset();
+      wait_h(6);
+      read_status(status);
+      check(status[TX_IN_RESET], $sformatf("tx_in_reset clear while tx_rst_n is low (0x%08h)", status));
+      write_error(REG_CTRL, 32'd3, "CTRL while tx is in reset");
+      write_error(REG_DC_OFFSET, 32'd5, "DC_OFFSET while tx is in reset");
+      write_error(REG_CAPTURE, 32'd1, "CAPTURE while tx is in reset");
+      stage_row(random_row(100));
+      write_error(REG_COMMIT, 32'd6, "COMMIT while tx is in reset");
+      read_okay(REG_ID, data);
+      @(negedge tx_clk);
+      tx_reset_drive = 1'b1;
+      wait_status_clear(32'd1 << TX_IN_RESET, 500.0, "tx leaving reset", status);
+      wait_tx(20);
+      strobe_at(tx_edge + 4, 2);
+      wait_tx(20);
+
+      @(negedge fb_clk);
+      fb_reset_drive = 1'b0;
+      note_fb_reset();
+      wait_h(6);
+      read_status(status);
+      check(status[FB_IN_RESET], $sformatf("fb_in_reset clear while fb_rst_n is low (0x%08h)", status));
+      read_error(buffer_address(REF_A, 0, 0), "buffer read while fb is in reset");
+      read_error(buffer_address(FB_HIGH, 9, 1), "buffer read while fb is in reset");
+      write_error(REG_CAPTURE, 32'd1, "CAPTURE while fb is in reset");
+      write_error(REG_LMS_START, 32'd1, "LMS_START while fb is in reset");
+      write_error(REG_COMMIT, 32'd6, "COMMIT while fb is in reset");
+      @(negedge fb_clk);
+      fb_reset_drive = 1'b1;
+      wait_status_clear(32'd1 << FB_IN_RESET, 500.0, "fb leaving reset", status);
+      read_okay(buffer_address(REF_A, 0, 0), data);
+      check(data === expected_buffer(REF_A, capture_reference_start, capture_feedback_start, 0)[31:0],
+            "buffer content changed by an fb reset");
+      check(ahb_error_responses > 0, "no ERROR response seen by the monitor");
+
+      // read-only registers ignore writes, and a write with bit 0 at 0 starts nothing
+      activity = "read-only registers ignore writes, and a write with bit 0 at 0 starts nothing";
+      read_okay(REG_CAPTURE_INFO, data);
+      write_okay(REG_CAPTURE_INFO, ~data);
+      read_okay(REG_CAPTURE_INFO, status);
+      check(status == data, "CAPTURE_INFO changed by a write");
+      write_okay(REG_ID, 32'h0);
+      read_okay(REG_ID, data);
+      check(data[31:16] == 16'h5458, "ID changed by a write");
+      read_result(stable_result);
+      for (int i = 0; i < 3; i++)
+        write_okay(REG_RESULT0 + 16'(4 * i), 32'hffff_ffff);
+      read_result(result);
+      check(result === stable_result, "RESULT changed by a write");
+      write_okay(REG_CAPTURE, 32'h0000_0002);
+      start_capture(response);
+      // a refused command is refused whatever its data
+      write_error(REG_CAPTURE, 32'h0000_0002, "CAPTURE with bit 0 at 0 while a capture runs");
+      wait_status_clear(32'd1 << CAPTURE_BUSY, 5000.0, "capture", status);
+      write_okay(REG_STATUS, 32'h0000_00e6);
+      write_error(REG_LMS_START, 32'h0000_0002, "LMS_START with bit 0 at 0 and no fresh alignment");
+      write_okay(REG_ALIGN, 32'd5);
+      write_okay(REG_LMS_START, 32'h0000_0002);
+      read_status(status);
+      check(!status[CAPTURE_BUSY] && !status[LMS_BUSY] && status[ALIGN_FRESH],
+            $sformatf("CAPTURE or LMS_START written with bit 0 at 0 started something (status 0x%08h)", status));
+
+      first_cycles_after(DOMAIN_H);
+    endtask
+
+    static task run_capture();
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [31:0] info;
+      int response;
+      bit ok;
+      watchdog_ns = $realtime + 60000.0;
+
+      // a buffer is locked from the trigger's own cycle
+      activity = "a buffer is locked from the trigger's own cycle";
+      for (int buffer = 0; buffer < 4; buffer++)
+        for (int delay = 0; delay < 8; delay++) begin
+          transfer_address[0] = REG_CAPTURE;
+          transfer_write[0] = 1'b1;
+          transfer_data[0] = 32'd1;
+          transfer_size[0] = 3'd2;
+          transfer_gap[0] = 0;
+          transfer_address[1] = buffer_address(buffer, 5 + delay, delay % 2);
+          transfer_write[1] = 1'b0;
+          transfer_size[1] = 3'd2;
+          transfer_gap[1] = delay;
+          capture_trigger_tx = tx_edge;
+          capture_trigger_fb = fb_edge;
+          ahb_run(2);
+          check(transfer_response[0] == RESPONSE_OKAY, $sformatf("CAPTURE write: %s", response_name(transfer_response[0])));
+          check(transfer_response[1] == RESPONSE_ERROR,
+                $sformatf("read of buffer %0d, %0d idle cycles after the trigger: %s, expected ERROR", buffer, delay,
+                          response_name(transfer_response[1])));
+          if (delay == 3) begin
+            write_error(REG_CAPTURE, 32'd1, "trigger while a capture runs");
+            write_error(REG_ALIGN, 32'd7, "ALIGN write while a capture runs");
+            read_error(buffer_address(buffer, 0, 0), "buffer read while a capture runs");
+          end
+          wait_status_clear(32'd1 << CAPTURE_BUSY, 5000.0, "capture", status);
+          check(status[CAPTURE_DONE], "capture_done not set");
+          write_okay(REG_STATUS, 32'd1 << CAPTURE_DONE);
+        end
+      locate_capture(ok);
+      if (ok)
+        check_buffers(4, 4);
+
+      // a capture ended by a reset of tx or fb is aborted, and the next one is clean
+      activity = "a capture ended by a reset of tx or fb is aborted, and the next one is clean";
+      for (int domain = DOMAIN_TX; domain <= DOMAIN_FB; domain++) begin
+        start_capture(response);
+        check(response == RESPONSE_OKAY, "CAPTURE write");
+        wait_tx(60);
+        pulse_domain(domain);
+        wait_status_clear(32'd1 << CAPTURE_BUSY | 32'h0000_0c00, 2000.0, "aborted capture", status);
+        check(status[CAPTURE_ABORTED], $sformatf("capture_aborted not set by a %s reset during a capture (0x%08h)",
+                                                 domain == DOMAIN_TX ? "tx" : "fb", status));
+        read_okay(REG_CAPTURE_INFO, info);
+        check(info[10] == 1'b1 && info[8] == 1'b0 && info[6:0] == 7'd0,
+              $sformatf("CAPTURE_INFO 0x%08h after an aborted capture", info));
+        write_okay(REG_ALIGN, 32'd5);
+        write_error(REG_LMS_START, 32'd1, "LMS_START with no capture available after an abort");
+        write_okay(REG_STATUS, 32'h0000_00e6);
+        if (domain == DOMAIN_TX) begin
+          strobe_at(tx_edge + 12, 2);
+          wait_tx(30);
+        end
+        capture(0, ok);
+        check(ok, "capture after an aborted one");
+        check_buffers(16, 16);
+      end
+    endtask
+
+    // resets
+
+    static function void note_fb_reset();
+      model_passes_done = 0;
+    endfunction
+
+    static function int domain_period_cycles(int domain);
+      return domain == DOMAIN_TX ? TX_RESET_CYCLES : domain == DOMAIN_FB ? FB_RESET_CYCLES : H_RESET_CYCLES;
+    endfunction
+
+    static task wait_domain(int domain, int cycles);
+      case (domain)
+        DOMAIN_TX: repeat (cycles) @(negedge tx_clk);
+        DOMAIN_FB: repeat (cycles) @(negedge fb_clk);
+        default: repeat (cycles) @(negedge hclk);
+      endcase
+    endtask
+
+    static task pulse_domain(int domain);
+      if (domain == DOMAIN_FB || domain == DOMAIN_ALL)
+        note_fb_reset();
+      if (domain == DOMAIN_ALL)
+        fork
+          pulse_reset(DOMAIN_TX, TX_RESET_CYCLES);
+          pulse_reset(DOMAIN_FB, FB_RESET_CYCLES);
+          pulse_reset(DOMAIN_H, H_RESET_CYCLES);
+        join
+      else
+        pulse_reset(domain, domain_period_cycles(domain));
+    endtask
+
+    // word 0 of a capture that the last trigger started
+    static function bit started_after(logic [63:0] word, bit reference_side);
+      if (reference_side) begin
+        for (int n = capture_trigger_tx - 8; n < capture_trigger_tx + 60; n++)
+          if (reference::prefilter_a(word_log[n & MASK]) === word)
+            return 1'b1;
+      end else begin
+        for (int j = capture_trigger_fb - 4; j < capture_trigger_fb + 40; j++)
+          if (fb_log[j & MASK][63:0] === word && fb_valid_log[j & MASK])
+            return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    static task snapshot(output logic [63:0] ref_word, output logic [63:0] fb_word, output logic [95:0] result);
+      int response;
+      read_buffer_word(REF_A, 0, ref_word, response);
+      check(response == RESPONSE_OKAY, "REF_A read after recovery");
+      read_buffer_word(FB_LOW, 0, fb_word, response);
+      check(response == RESPONSE_OKAY, "FB_LO read after recovery");
+      read_result(result);
+    endtask
+
+    // after a reset: nothing busy, then a quiet window in which nothing happens without a cause
+    static task recover(int domain, int op, string what);
+      logic [31:0] status;
+      logic [31:0] info;
+      logic [63:0] ref_word;
+      logic [63:0] fb_word;
+      logic [95:0] result;
+      while (tx_rst_n !== 1'b1 || fb_rst_n !== 1'b1 || hresetn !== 1'b1)
+        wait_h(1);
+      wait_h(4);
+      wait_status_clear(BUSY_BITS | 32'h0000_0c00, 8000.0, {what, ": recovery"}, status);
+      wait_h((op == OP_LMS && (domain == DOMAIN_H || domain == DOMAIN_ALL)) ? 800 : op == OP_CAPTURE ? 200 : 40);
+      read_status(status);
+      if (status[CAPTURE_ABORTED]) begin
+        read_okay(REG_CAPTURE_INFO, info);
+        check(info[10] == 1'b1 && info[8] == 1'b0 && info[6:0] == 7'd0,
+              $sformatf("%s: CAPTURE_INFO 0x%08h after an aborted capture", what, info));
+      end
+      write_okay(REG_STATUS, 32'h0000_00e6);
+      snapshot(stable_ref, stable_fb, stable_result);
+
+      // the buffers hold the last capture, or one started by this trial's own trigger
+      check(stable_ref === expected_buffer(REF_A, capture_reference_start, capture_feedback_start, 0)
+            || (op == OP_CAPTURE && started_after(stable_ref, 1'b1)),
+            $sformatf("%s: REF_A word 0 %h is from no trigger", what, stable_ref));
+      check(stable_fb === expected_buffer(FB_LOW, capture_reference_start, capture_feedback_start, 0)
+            || (op == OP_CAPTURE && started_after(stable_fb, 1'b0)),
+            $sformatf("%s: FB_LO word 0 %h is from no trigger", what, stable_fb));
+      wait_h(160);
+      read_status(status);
+      check((status & 32'h0000_03f7) == 0,
+            $sformatf("%s: status 0x%08h in a quiet window after recovery", what, status));
+      snapshot(ref_word, fb_word, result);
+      check(ref_word === stable_ref && fb_word === stable_fb,
+            $sformatf("%s: buffers changed with no trigger (REF_A %h to %h, FB_LO %h to %h)", what, stable_ref,
+                      ref_word, stable_fb, fb_word));
+      check(result === stable_result, $sformatf("%s: RESULT changed with no update", what));
+    endtask
+
+    static task reset_trial(int domain, int op, int offset);
+      int response;
+      bit ok;
+      bit reset_done;
+      int row;
+      logic [95:0] raw;
+      logic [31:0] data;
+      string what;
+      what = $sformatf("%s reset %0d cycles into %s", domain_name(domain), offset, op_name(op));
+      activity = what;
+      row = 1 + offset % 3;
+      raw = random_row(300);
+      case (op)
+        OP_COMMIT: begin
+          // the row is made active first, so that its swap shows when the hand-over reaches tx
+          strobe_at(tx_edge + 4, row);
+          wait_tx(latency + 8);
+          stage_row(raw);
+          row_seen_new[row] = 1'b0;
+        end
+        OP_LMS: begin
+          capture(2, ok);
+          write_okay(REG_LMS_CTRL, 32'h0000_0120);
+          write_okay(REG_ALIGN, 32'(true_lag()));
+          model_passes_done = 0;
+        end
+        default: ;
+      endcase
+      reset_done = 1'b0;
+      fork
+        begin
+          wait_domain(domain, offset);
+          pulse_domain(domain);
+          reset_done = 1'b1;
+        end
+      join_none
+      case (op)
+        OP_CAPTURE: start_capture(response);
+        OP_CONFIG: ahb_write(REG_CTRL, 32'(random_range(0, 15)), response);
+        OP_COMMIT: begin
+          ahb_write(REG_COMMIT, 32'(row), response);
+          if (response != RESPONSE_ERROR)
+            push_tap_event(tx_edge - 8, EVENT_UNSURE, row, raw);
+        end
+        OP_READ: begin
+          ahb_read(buffer_address(REF_B, 7, 1), data, response);
+          if (response == RESPONSE_OKAY)
+            check(data === expected_buffer(REF_B, capture_reference_start, capture_feedback_start, 7)[63:32],
+                  $sformatf("%s: read returned %h", what, data));
+        end
+        default: begin
+          bit written;
+          logic [95:0] updated;
+          void'(model_pass(true_lag(), 32, 1, written, updated));
+          ahb_write(REG_LMS_START, 32'd1, response);
+          if (response != RESPONSE_ERROR && written)
+            push_tap_event(tx_edge - 8, EVENT_UNSURE, model_row, updated);
+          model_passes_done = 0;
+        end
+      endcase
+      while (!reset_done)
+        wait_h(1);
+      recover(domain, op, what);
+
+      // a hand-over that reached tx is kept through an fb or h reset, so the row now gives the new taps
+      if (op == OP_COMMIT && (domain == DOMAIN_FB || domain == DOMAIN_H) && response != RESPONSE_ERROR) begin
+        wait_tx(latency + 4);
+        if (row_seen_new[row]) begin
+          push_tap_event(tx_edge + 1 - latency, EVENT_CONFIRM, row, '0);
+          strobe_at(tx_edge + 4, row == 1 ? 2 : 1);
+          strobe_at(tx_edge + 12, row);
+          wait_tx(latency + 24);
+        end
+      end
+
+      // the block works again
+      case (op)
+        OP_CAPTURE: begin
+          capture(2, ok);
+          check(ok, {what, ": no clean capture afterwards"});
+        end
+        OP_CONFIG: random_config();
+        OP_COMMIT, OP_LMS: begin
+          row = (op == OP_LMS) ? model_row : row;
+          if (row < 1)
+            row = 1;
+          commit_row(row, random_row(300), 1'b1);
+          strobe_at(tx_edge + 4, row);
+          wait_tx(latency + 10);
+        end
+        default: begin
+          read_okay(buffer_address(REF_B, 7, 1), data);
+          check(data === expected_buffer(REF_B, capture_reference_start, capture_feedback_start, 7)[63:32],
+                {what, ": buffer read afterwards"});
+        end
+      endcase
+      if (domain == DOMAIN_H || domain == DOMAIN_ALL)
+        write_okay(REG_LMS_CTRL, 32'h0000_0320);
+    endtask
+
+    // an access in each of the first cycles after a reset ends
+    static task first_cycles_after(int domain);
+      logic [31:0] data;
+      logic [31:0] status;
+      int first_okay;
+      int response;
+      bit found;
+      case (domain)
+        DOMAIN_H: begin
+          activity = "write and read-back in each of the first four cycles after hresetn rises";
+          for (int delay = 0; delay < 4; delay++) begin
+            @(negedge hclk);
+            h_reset_drive = 1'b0;
+            note_h_reset();
+            repeat (H_RESET_CYCLES - 1) @(negedge hclk);
+            @(negedge hclk);
+            h_reset_drive = 1'b1;
+            transfer_address[0] = REG_STAGE0 + 16'(4 * (delay % 3));
+            transfer_write[0] = 1'b1;
+            transfer_data[0] = 32'h5a00_0000 + 32'(delay);
+            transfer_size[0] = 3'd2;
+            transfer_gap[0] = delay;
+            transfer_address[1] = transfer_address[0];
+            transfer_write[1] = 1'b0;
+            transfer_size[1] = 3'd2;
+            transfer_gap[1] = 0;
+            ahb_start_now = 1'b1;
+            ahb_run(2);
+            check(transfer_response[0] == RESPONSE_OKAY && transfer_response[1] == RESPONSE_OKAY,
+                  $sformatf("write %0d cycles after hresetn rises: %s, read-back %s", delay,
+                            response_name(transfer_response[0]), response_name(transfer_response[1])));
+            check(transfer_read[1] == transfer_data[0],
+                  $sformatf("write %0d cycles after hresetn rises was lost: read back 0x%08h", delay, transfer_read[1]));
+          end
+
+          // transfers that need tx are refused for the first three edges after the release
+          activity = "transfers that need tx are refused for the first three edges after the release";
+          for (int delay = 0; delay < 5; delay++) begin
+            @(negedge hclk);
+            h_reset_drive = 1'b0;
+            note_h_reset();
+            repeat (H_RESET_CYCLES - 1) @(negedge hclk);
+            @(negedge hclk);
+            h_reset_drive = 1'b1;
+            transfer_address[0] = REG_CTRL;
+            transfer_write[0] = 1'b1;
+            transfer_data[0] = 32'(delay);
+            transfer_size[0] = 3'd2;
+            transfer_gap[0] = delay;
+            ahb_start_now = 1'b1;
+            ahb_run(1);
+            if (delay < 3)
+              check(transfer_response[0] == RESPONSE_ERROR,
+                    $sformatf("CTRL write %0d cycles after hresetn rises: %s, expected ERROR", delay,
+                              response_name(transfer_response[0])));
+            else
+              check(transfer_response[0] == RESPONSE_OKAY,
+                    $sformatf("CTRL write %0d cycles after hresetn rises: %s, expected OKAY", delay,
+                              response_name(transfer_response[0])));
+            wait_h(20);
+          end
+        end
+        DOMAIN_TX: begin
+          // input words from the first edge after the release
+          activity = "input words from the first edge after the release";
+          check_enabled = 1'b0;
+          drive_after_release = 1'b1;
+          @(negedge tx_clk);
+          tx_reset_drive = 1'b0;
+          note_tx_reset();
+          repeat (TX_RESET_CYCLES) @(negedge tx_clk);
+          tx_reset_drive = 1'b1;
+          wait_tx(latency + 40);
+          drive_after_release = 1'b0;
+          find_tx_cut();
+
+          // configuration writes from the first hclk cycle after the release until one is taken
+          activity = "configuration writes from the first hclk cycle after the release until one is taken";
+          @(negedge tx_clk);
+          tx_reset_drive = 1'b0;
+          note_tx_reset();
+          repeat (TX_RESET_CYCLES) @(negedge tx_clk);
+          tx_reset_drive = 1'b1;
+          first_okay = -1;
+          for (int i = 0; i < 12 && first_okay < 0; i++) begin
+            ahb_write(REG_CTRL, 32'h0000_0006, response);
+            if (response == RESPONSE_OKAY)
+              first_okay = i;
+          end
+          check(first_okay >= 0, "CTRL writes after tx reset: none taken in twelve tries");
+          if (first_okay >= 0) begin
+            read_okay(REG_CTRL, data);
+            check(data == 32'd6, $sformatf("CTRL 0x%08h after the write taken right after tx reset", data));
+          end
+          wait_tx(CONFIG_DEADLINE + latency);
+        end
+        default: begin
+          @(negedge fb_clk);
+          fb_reset_drive = 1'b0;
+          note_fb_reset();
+          repeat (FB_RESET_CYCLES) @(negedge fb_clk);
+          fb_reset_drive = 1'b1;
+          first_okay = -1;
+          for (int i = 0; i < 12 && first_okay < 0; i++) begin
+            start_capture(response);
+            if (response == RESPONSE_OKAY)
+              first_okay = i;
+          end
+          check(first_okay >= 0, "CAPTURE writes after fb reset: none accepted in twelve tries");
+          if (first_okay >= 0) begin
+            wait_status_clear(32'd1 << CAPTURE_BUSY, 5000.0, "capture after fb reset", status);
+            check(status[CAPTURE_DONE], "capture accepted right after fb reset did not complete");
+            locate_capture(found);
+            if (found)
+              check_buffers(4, 4);
+            write_okay(REG_STATUS, 32'h0000_00e6);
+          end
+        end
+      endcase
+    endtask
+
+    // words right after a tx reset: taken from one edge on, never at the first three edges
+    static task find_tx_cut();
+      int release_edge;
+      int cut;
+      bit all;
+      release_edge = tx_release_edge;
+      cut = -1;
+      for (int candidate = release_edge; candidate <= release_edge + TX_ACCEPT_MAX && cut < 0; candidate++) begin
+        for (int e = release_edge; e < release_edge + TX_ACCEPT_MAX; e++)
+          word_log[e & MASK] = (e >= candidate && driven_valid_log[e & MASK]) ? driven_word_log[e & MASK] : '0;
+        all = 1'b1;
+        for (int n = release_edge - 2; n < release_edge + 16; n++)
+          if (!word_matches(n, n + latency, reference::unity_row(), '0))
+            all = 1'b0;
+        if (all)
+          cut = candidate;
+      end
+      check(cut >= 0, $sformatf("words after tx reset (first edge with tx_rst_n high %0d): no first taken edge fits the DAC",
+                                release_edge));
+      if (cut >= 0) begin
+        $display("tx reset: first word taken at edge E%0d after the release", cut - release_edge + 1);
+        check(cut - release_edge >= 3 && cut - release_edge <= 4,
+              $sformatf("first word after tx reset taken at E%0d, expected E4 or E5", cut - release_edge + 1));
+      end
+      resume_checker();
+    endtask
+
+    static task resume_checker();
+      int word;
+      word = tx_edge - latency + 1;
+      apply_tap_events(word - 1);
+      for (int v = config_current + 1; v < config_value.size(); v++)
+        if (config_from[v] <= tx_edge)
+          config_current = v;
+      checked_word = word - 1;
+      check_from_word = word;
+      check_enabled = 1'b1;
+    endtask
+
+    static task midtraffic_resets(int domain, int count);
+      bit ok;
+      activity = "resets in mid-traffic";
+      for (int i = 0; i < count; i++) begin
+        background_running = 1'b1;
+        fork
+          strobe_traffic(8);
+          begin
+            random_config();
+            wait_h(random_range(2, 20));
+            pulse_domain(domain);
+            recover(domain, OP_CONFIG, $sformatf("reset %0d in mid-traffic", i));
+            random_config();
+            background_running = 1'b0;
+          end
+        join
+        capture(2, ok);
+        check(ok, "capture after a reset in mid-traffic");
+      end
+    endtask
+
+    static task run_reset(int domain);
+      bit ok;
+      int ops [$];
+      int length;
+      int last;
+      watchdog_ns = $realtime + 1000000.0;
+      capture(2, ok);
+      midtraffic_resets(domain, 3);
+
+      // strobes and input words while the tx side is in reset are dropped
+      activity = "strobes and input words while the tx side is in reset are dropped";
+      if (domain == DOMAIN_TX) begin
+        drive_in_reset = 1'b1;
+        fork
+          pulse_domain(DOMAIN_TX);
+          begin
+            wait_tx(4);
+            strobe_at(tx_edge + 3, 5);
+            strobe_at(tx_edge + 6, 6);
+          end
+        join
+        drive_in_reset = 1'b0;
+        wait_tx(latency + 20);
+      end
+
+      // every cycle of the opening handshakes, and of the closing ones up to just after they close
+      case (domain)
+        DOMAIN_TX: ops = '{OP_CAPTURE, OP_CONFIG, OP_COMMIT, OP_LMS};
+        DOMAIN_FB: ops = '{OP_CAPTURE, OP_COMMIT, OP_READ, OP_LMS};
+        default: ops = '{OP_CAPTURE, OP_CONFIG, OP_COMMIT, OP_READ, OP_LMS};
+      endcase
+      foreach (ops[i]) begin
+        op_length(domain, ops[i], length);
+        last = -1;
+        for (int offset = 0; offset <= length + 6; offset++)
+          if (offset < 16 || offset >= length - 24 || (ops[i] == OP_COMMIT && offset < 64)) begin
+            reset_trial(domain, ops[i], offset);
+            last = offset;
+          end
+        $display("%s reset: %0d cycles to the end of %s, trials up to offset %0d", domain_name(domain), length,
+                 op_name(ops[i]), last);
+      end
+      first_cycles_after(domain);
+      capture(2, ok);
+      check(ok, "capture at the end of the reset run");
+    endtask
+
+    static function string domain_name(int domain);
+      return domain == DOMAIN_TX ? "tx" : domain == DOMAIN_FB ? "fb" : domain == DOMAIN_H ? "h" : "every";
+    endfunction
+
+    static function string op_name(int op);
+      return op == OP_CAPTURE ? "a capture" : op == OP_CONFIG ? "a configuration write" :
+             op == OP_COMMIT ? "a commit" : op == OP_READ ? "a buffer read" : "an LMS pass";
+    endfunction
+
+    // cycles of the domain's clock from the start of an operation to its end seen in STATUS
+    static task op_length(int domain, int op, output int cycles);
+      bit ok;
+      int response;
+      int start;
+      logic [31:0] status;
+      logic [31:0] data;
+      logic [95:0] raw;
+      case (op)
+        OP_LMS: begin
+          capture(2, ok);
+          write_okay(REG_LMS_CTRL, 32'h0000_0120);
+          write_okay(REG_ALIGN, 32'(true_lag()));
+        end
+        OP_COMMIT: begin
+          raw = random_row(300);
+          stage_row(raw);
+        end
+        default: ;
+      endcase
+      start = h_edge;
+      case (op)
+        OP_CAPTURE: begin
+          start_capture(response);
+          wait_status_clear(32'd1 << CAPTURE_BUSY, 5000.0, "capture", status);
+          write_okay(REG_STATUS, 32'h0000_00e6);
+          cycles = (h_edge - start) * (domain == DOMAIN_TX ? 3 : domain == DOMAIN_FB ? 2 : 1);
+          locate_capture(ok);
+          return;
+        end
+        OP_CONFIG: begin
+          ahb_write(REG_CTRL, {28'd0, h_config[3:0]}, response);
+          wait_status_clear(32'd1 << CONFIG_BUSY, 2000.0, "configuration", status);
+        end
+        OP_COMMIT: begin
+          write_okay(REG_COMMIT, 32'd8);
+          push_tap_event(tx_edge - 8, EVENT_PENDING, 8, raw);
+          row_content[8] = raw;
+          commit_settle(8);
+        end
+        OP_READ: read_okay(buffer_address(REF_B, 7, 1), data);
+        default: begin
+          bit written;
+          logic [95:0] updated;
+          model_passes_done = 0;
+          void'(model_pass(true_lag(), 32, 1, written, updated));
+          if (written)
+            push_tap_event(tx_edge - 8, EVENT_PENDING, model_row, updated);
+          write_okay(REG_LMS_START, 32'd1);
+          wait_status_clear(32'd1 << LMS_BUSY, 20000.0, "LMS pass", status);
+          if (written) begin
+            push_tap_event(tx_edge + 1 - latency, EVENT_STABLE, model_row, '0);
+            row_content[model_row] = updated;
+            result_raw = updated;
+          end
+          write_okay(REG_STATUS, 32'h0000_00e6);
+        end
+      endcase
+      cycles = (h_edge - start) * (domain == DOMAIN_TX ? 3 : domain == DOMAIN_FB ? 2 : 1);
+    endtask
+
+    // resets of all three domains together
+    static task run_reset_all();
+      bit ok;
+      int length;
+      watchdog_ns = $realtime + 300000.0;
+      activity = "all resets together in mid-traffic";
+      capture(2, ok);
+      for (int i = 0; i < 6; i++) begin
+        background_running = 1'b1;
+        fork
+          strobe_traffic(8);
+          begin
+            int response;
+            if (i % 3 == 0)
+              start_capture(response);
+            else if (i % 3 == 1)
+              random_config();
+            else begin
+              stage_row(random_row(300));
+              ahb_write(REG_COMMIT, 32'd7, response);
+              if (response != RESPONSE_ERROR)
+                push_tap_event(tx_edge - 8, EVENT_UNSURE, 7, row_content[7]);
+            end
+            wait_h(i);
+            note_fb_reset();
+            fork
+              pulse_reset(DOMAIN_TX, TX_RESET_CYCLES);
+              pulse_reset(DOMAIN_FB, FB_RESET_CYCLES);
+              pulse_reset(DOMAIN_H, H_RESET_CYCLES);
+            join
+            recover(DOMAIN_H, OP_CAPTURE, $sformatf("all resets together, case %0d", i));
+            background_running = 1'b0;
+          end
+        join
+        if (i % 3 == 2) begin
+          commit_row(7, random_row(300), 1'b1);
+          strobe_at(tx_edge + 4, 7);
+        end
+        write_okay(REG_LMS_CTRL, 32'h0000_0320);
+        random_config();
+        capture(2, ok);
+        check(ok, "capture after all resets");
+      end
+
+      // overlapping resets in turn
+      activity = "overlapping resets in turn";
+      for (int i = 0; i < 3; i++) begin
+        note_fb_reset();
+        fork
+          pulse_reset(DOMAIN_TX, TX_RESET_CYCLES);
+          begin
+            wait_tx(5 + 4 * i);
+            pulse_reset(DOMAIN_FB, FB_RESET_CYCLES);
+          end
+          begin
+            wait_tx(9 - 3 * i);
+            pulse_reset(DOMAIN_H, H_RESET_CYCLES);
+          end
+        join
+        recover(DOMAIN_H, OP_CONFIG, $sformatf("overlapping resets, case %0d", i));
+        write_okay(REG_LMS_CTRL, 32'h0000_0320);
+        random_config();
+        capture(2, ok);
+        check(ok, "capture after overlapping resets");
+      end
+
+      // all three together in the opening and closing cycles of each operation
+      activity = "all resets together during an operation";
+      for (int op = OP_CAPTURE; op <= OP_LMS; op++) begin
+        op_length(DOMAIN_ALL, op, length);
+        for (int offset = 0; offset <= length + 3; offset++)
+          if (offset < 8 || offset >= length - 8)
+            reset_trial(DOMAIN_ALL, op, offset);
+      end
+
+      first_cycles_after(DOMAIN_H);
+      first_cycles_after(DOMAIN_TX);
+      first_cycles_after(DOMAIN_FB);
+    endtask
+
+    // work of the processes below at each edge, with the pins passed as arguments so that the
+    // simulator sees the order of reads and writes
+
+    static function void drive_tx(input logic reset_pin, output logic [127:0] word, output logic valid,
+                                  output logic strobe, output logic [6:0] sel);
+      int edge_next;
+      logic quiet;
+      edge_next = tx_edge + 1;
+      quiet = !reset_pin || (edge_next <= tx_low_edge + 8 && !drive_after_release);
+      valid = stimulus_mode != 0 && (next_random(stimulus_state) % 100) < 32'(valid_percent);
+      if (quiet && !(drive_in_reset && !reset_pin))
+        valid = 1'b0;
+      strobe = 1'b0;
+      sel = 7'(next_random(stimulus_state));
+      while (strobe_edges.size() > 0 && strobe_edges[0] < edge_next) begin
+        fail($sformatf("bench: strobe for edge %0d missed", strobe_edges[0]));
+        void'(strobe_edges.pop_front());
+        void'(strobe_rows.pop_front());
+      end
+      if (strobe_edges.size() > 0 && strobe_edges[0] == edge_next) begin
+        strobe = 1'b1;
+        sel = 7'(strobe_rows[0]);
+        void'(strobe_edges.pop_front());
+        void'(strobe_rows.pop_front());
+      end
+      word = random_word();
+    endfunction
+
+    static function void log_tx(logic reset_pin, logic [127:0] word, logic valid, logic strobe,
+                                logic [6:0] sel);
+      logic accepted;
+      if (reset_pin !== 1'b1)
+        tx_low_edge = tx_edge;
+      else if (tx_low_edge == tx_edge - 1)
+        tx_release_edge = tx_edge;
+      accepted = reset_pin === 1'b1 && tx_edge > tx_low_edge + TX_ACCEPT_MAX;
+      driven_word_log[tx_edge & MASK] = word;
+      driven_valid_log[tx_edge & MASK] = valid && reset_pin === 1'b1;
+      word_log[tx_edge & MASK] = (valid && accepted) ? word : '0;
+      strobe_log[tx_edge & MASK] = strobe && accepted;
+      if (strobe && accepted && strobes_to_checker)
+        push_tap_event(tx_edge + strobe_lag, EVENT_STROBE, int'(sel), '0);
+    endfunction
+
+    static function void drive_fb(output logic [111:0] data, output logic valid);
+      int edge_next;
+      logic [127:0] padded;
+      int value;
+      edge_next = fb_edge + 1;
+      for (int i = 0; i < 8; i++) begin
+        value = 4 * dac_value(24 * edge_next + 3 * i - 2 * CHANNEL_DELAY);
+        data[14 * i +: 14] = 14'(value);
+        padded[16 * i +: 16] = {14'(value), 2'b00};
+      end
+      valid = !fb_valid_force_low && (next_random(stimulus_state) % 100) < 32'(fb_valid_percent);
+      fb_log[edge_next & MASK] = padded;
+      fb_valid_log[edge_next & MASK] = valid;
+    endfunction
+
+    static function void monitor_dac(logic [99:0] pins);
+      dac_log[tx_edge & MASK] = pins;
+      if (check_enabled)
+        check_dac(tx_edge);
+    endfunction
+
+    static function void bus_pins(output logic select, output logic [15:0] address, output logic [1:0] trans,
+                                  output logic write, output logic [2:0] size, output logic [31:0] data,
+                                  output logic reset_n);
+      select = bus_select;
+      address = bus_address;
+      trans = bus_trans;
+      write = bus_write;
+      size = bus_size;
+      data = bus_wdata;
+      reset_n = h_reset_drive;
+    endfunction
+
+    static function logic reset_pin(int domain);
+      return domain == DOMAIN_TX ? tx_reset_drive : domain == DOMAIN_FB ? fb_reset_drive : h_reset_drive;
+    endfunction
+
+  endclass
+
+  // every pin the bench drives is written here, shortly after the falling edge of its clock
+  initial begin
+    tx_rst_n = 1'b0;
+    fb_rst_n = 1'b0;
+    hresetn = 1'b0;
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = '0;
+    wave_data = '0;
+    wave_valid = 1'b0;
+    prof_sel = '0;
+    prof_strobe = 1'b0;
+    fb_data = '0;
+    fb_valid = 1'b0;
+  end
+
+  always @(negedge hclk) begin : bus_driver
+    logic select;
+    logic [15:0] address;
+    logic [1:0] trans;
+    logic write;
+    logic [2:0] size;
+    logic [31:0] data;
+    logic reset_n;
+    #(tick_ns);
+    bench::bus_pins(select, address, trans, write, size, data, reset_n);
+    hsel = select;
+    haddr = address;
+    htrans = trans;
+    hwrite = write;
+    hsize = size;
+    hwdata = data;
+    hresetn = reset_n;
+  end
+
+  always @(negedge tx_clk) begin : tx_reset_driver
+    #(tick_ns);
+    tx_rst_n = bench::reset_pin(DOMAIN_TX);
+  end
+
+  always @(negedge fb_clk) begin : fb_reset_driver
+    #(tick_ns);
+    fb_rst_n = bench::reset_pin(DOMAIN_FB);
+  end
+
+  always @(negedge tx_clk) begin : tx_driver
+    logic [127:0] word;
+    logic valid;
+    logic strobe;
+    logic [6:0] sel;
+    bench::drive_tx(tx_rst_n, word, valid, strobe, sel);
+    wave_data = word;
+    wave_valid = valid;
+    prof_strobe = strobe;
+    prof_sel = sel;
+  end
+
+  always @(posedge tx_clk)
+    bench::log_tx(tx_rst_n, wave_data, wave_valid, prof_strobe, prof_sel);
+
+  always @(negedge fb_clk) begin : fb_driver
+    logic [111:0] data;
+    logic valid;
+    bench::drive_fb(data, valid);
+    fb_data = data;
+    fb_valid = valid;
+  end
+
+  always @(negedge tx_clk)
+    bench::monitor_dac({dac_b_mode, dac_a_mode, dac_b_data, dac_a_data});
+
+  // clocks from one reference: a tick is a twelfth of the tx_clk period
+
+  initial begin
+    longint tick;
+    period_ns = 0.833333;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("tx_clk period %0.6f ns", period_ns);
+    tick_ns = period_ns / 12.0;
+    tx_clk = 1'b0;
+    fb_clk = 1'b0;
+    hclk = 1'b0;
+    scan_clk = 1'b0;
+    tx_edge = -1;
+    fb_edge = -1;
+    h_edge = -1;
+    tick = 0;
+    forever begin
+      #((real'(tick) + 36.0) * tick_ns - $realtime);
+      if (tick % 6 == 0) begin
+        if (!tx_clk)
+          tx_edge++;
+        tx_clk = !tx_clk;
+      end
+      if (tick % 9 == 0) begin
+        if (!fb_clk)
+          fb_edge++;
+        fb_clk = !fb_clk;
+      end
+      if (tick % 18 == 0) begin
+        if (!hclk)
+          h_edge++;
+        hclk = !hclk;
+      end
+      if (tick % 72 == 0)
+        scan_clk = !scan_clk;
+      tick++;
+      while (tick % 6 != 0 && tick % 9 != 0)
+        tick++;
+    end
+  end
+
+  initial begin
+    watchdog_ns = 400000.0;
+    #1;
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
+    bench::fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
+    bench::finish_run();
+  end
+
+  initial begin
+    bench::init_state();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) begin
+        stimulus_state = stimulus_state ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+        main_state = main_state ^ (64'(seed) * 64'h0000_0001_0000_0193);
+      end
+    end
+    $display("run %s", test_name);
+    bench::start_run();
+    case (test_name)
+      "workload": bench::run_workload();
+      "profiles": bench::run_profiles();
+      "adapt": bench::run_adapt();
+      "collisions": bench::run_collisions();
+      "capture": bench::run_capture();
+      "registers": bench::run_registers();
+      "resets": begin
+        if (!$value$plusargs("reset=%s", reset_name))
+          reset_name = "all";
+        case (reset_name)
+          "tx": bench::run_reset(DOMAIN_TX);
+          "fb": bench::run_reset(DOMAIN_FB);
+          "h": bench::run_reset(DOMAIN_H);
+          default: bench::run_reset_all();
+        endcase
+      end
+      default: bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench::wait_tx(latency + 20);
+    bench::finish_run();
+  end
+
+endmodule
