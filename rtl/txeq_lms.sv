@@ -365,9 +365,12 @@ module txeq_lms #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scale_valid) begin
-      raw[12*scale_slot +: 12] <= tap_new;
+  // one register per slot, since a write at a variable part-select was read two ways by the tools
+  for (genvar i = 0; i < 8; i++) begin : raw_slot
+    always_ff @(posedge clk) begin
+      if (scale_valid && scale_slot == 3'(i)) begin
+        raw[12*i +: 12] <= tap_new;
+      end
     end
   end
 
