@@ -4,44 +4,43 @@ Quillback-TXEQ Integration Notes
 Quillback-TXEQ (``txeq``) is placed once in each of the chip's four transmit channels. The
 synthesizer drives it from the west, the channel's DAC abuts it on the east, the feedback ADC
 interface arrives from the north, and the fabric and the tester reach it from the south. The
-figures below are planned from the Quillback-TXEQ Specification, section Floorplan, and are
-corrected after trial synthesis together with the hand-off views.
+figures below are those of the latest layout. The floorplan script sizes the outline from each
+synthesis, so the LEF abstract of the hand-off is the reference for the outline and the pins.
 
 Outline and pins
 ----------------
 
-The die is 228 x 144 um, with a core of 224 x 140 um inside a 2 um margin, wider east-west. The
-six SRAM macros stand in a row along the north edge. Signal pins are on M4 on the west and east
-edges and on M5 on the north and south edges. Coordinates are in um from the die's south-west
-corner.
+The die is 155.52 x 99.09 um, wider east-west, with a core of 151.20 x 94.77 um inside a margin of
+2.16 um. The six SRAM macros stand in a row along the north edge. Signal pins are on M4 on the west
+and east edges and on M5 on the north and south edges. Coordinates are in um from the die's
+south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 10 40 50
 
    * - Side
-     - Pins, in order
+     - Pins
      - Placement
    * - West
-     - prof_strobe, prof_sel[6:0], wave_valid, wave_data[127:0], from north to south with
-       bit 127 northmost
-     - Spread over y 2 to 102, the height of the datapath bands.
+     - wave_data[127:0] in bit order, wave_valid, prof_sel[6:0], prof_strobe
+     - Within y 2.16 to 63.22, below the macro row. wave_data lies over y 24.9 to 37.1 with bit
+       127 southmost, and prof_sel and prof_strobe near y 62.5 to 63.2.
    * - East
-     - dac_a_mode[1:0], dac_a_data[47:0], then dac_b_mode[1:0], dac_b_data[47:0], from north to
-       south with bit 47 northmost in each group
-     - Path A's pins over y 50 to 102 and path B's over y 2 to 50, facing the abutting DAC.
+     - dac_a_data[47:0], dac_a_mode[1:0], dac_b_data[47:0], dac_b_mode[1:0]
+     - Path A's pins within y 32.69 to 63.22 and path B's within y 2.16 to 32.69, facing the
+       abutting DAC. They lie over y 25.4 to 37.5.
    * - North
-     - fb_valid, fb_data[111:0] with bit 0 westmost, and fb_clk
-     - fb_data and fb_valid over x 90 to 138, above the feedback macros. fb_clk at x 114, the
-       centre of the edge.
+     - fb_data[111:0] in bit order, fb_valid, fb_clk
+     - fb_data and fb_valid within x 54.00 to 101.45, above the feedback macros, over x 66.2 to
+       77.7 with bit 0 eastmost. fb_clk at x 77.77, the centre of the edge.
    * - South
-     - tx_clk at the centre. West of it, from the centre outward: scan_clk, tx_rst_n, scan_en,
-       test_mode, test_tx_capture, test_fb_capture, scan_in[7:0], scan_out[7:0]. East of it, from
-       the centre outward: hclk, hresetn, fb_rst_n, hsel, htrans, hwrite, hsize, hready, haddr,
-       hwdata, hreadyout, hresp, hrdata.
-     - tx_clk at x 114. The AHB-Lite port over the east half of the edge.
+     - tx_clk, hclk, scan_clk, the resets, the tester pins and the AHB-Lite port
+     - tx_clk at x 77.77, the centre of the edge. The others anywhere along the edge, placed by
+       the pin placer, most of them over x 65 to 102 and scan_in spread along the whole edge.
 
-Signals use M1 to M7 inside the block. M8 and M9 carry only the supply straps.
+Signals use M1 to M7 inside the block. M7 also carries supply straps, and M8 and M9 carry only the
+supply straps.
 
 The block's timing assumes that every input is driven as by a BUFx4_ASAP7_75t_R (BUFx8_ASAP7_75t_R
 for the four clocks) and that every output drives 5 fF. Minimum input and output delays are 0.
@@ -114,18 +113,22 @@ frequency ratio and the phase. hclk and scan_clk are asynchronous to all other c
 Supplies and IR drop
 --------------------
 
-VDD and VSS are pins on the block's M9 straps, 1.6 um wide at a pitch of 10.8 um per net,
-running north to south over the whole height. The macros take their supply from the same grid.
-The block's static drop is at most 3% of the 0.7 V nominal supply per rail (21 mV), measured from
-these pins with every M9 strap held at the supply along its whole length. The chip must feed the
-straps that way, for example from a bump or pad grid above the block, and its own drop to the
-pins is part of the chip's budget, not the block's. The two drops add at the cells.
+VDD and VSS are pins on the block's M9 straps, seven for each net, 1.6 um wide and 21.6 um apart,
+running north to south over the core's height (y 2.15 to 96.94). The VDD straps are centred at
+x = 7.76 + 21.6k um and the VSS straps at x = 4.16 + 21.6k um, for k = 0 to 6. The macros take
+their supply from the same grid. The block's static drop is at most 3% of the 0.7 V nominal supply
+per rail (21 mV), counted from feed points at both ends and the middle of each M9 strap, about
+47 um apart. The chip must feed every strap at such points or more densely, for example from a bump
+or pad grid above the block, and its own drop to the feed points is part of the chip's budget, not
+the block's. The two drops add at the cells.
 
 The planned power is 70 mW per block, 100 mA per rail, an estimate that the sign-off workload power
-replaces. At that power each M9 strap carries about 4.8 mA. Fed only at its two ends, a strap would
-drop about 22 mV along its own length, more than the block's whole budget, so end feeding alone
-is not acceptable. Fed at points no more than 50 um apart along each strap, the drop along the
-block's M9 is about 2.7 mV, which the chip must count in its share.
+replaces. At that power each M9 strap carries about 14.3 mA. Fed only at its two ends, a strap
+would drop about 38 mV along its own length, more than the block's whole budget, so end feeding
+alone is not acceptable. Between feed points about 47 um apart the drop along M9 is about 9.4 mV,
+and the block's figure includes it. The specification derives the block's drop as 18.5 mV at this
+power, an estimate with little margin, and sign-off's analysis at the workload power has not run
+yet.
 
 Resets
 ------
@@ -152,11 +155,12 @@ by scan_clk at up to 100 MHz. In functional operation test_mode and scan_en must
 capture, test_tx_capture and test_fb_capture select two at-speed pulses of tx_clk or fb_clk for
 their domain, and the hclk domain and unselected domains capture on scan_clk.
 
-The tester must follow the protocol in the specification, section Tester protocol. Its rule is
-that scan_en, test_mode, test_tx_capture and test_fb_capture change only in scan_clk cycles in which
-scan_clk stays low, in the order given there for entering test mode, for each capture and for
-leaving test mode. A change in a cycle in which scan_clk rises can clip a pulse or add a third edge
-in a whole domain, and no timing mode covers that case.
+The tester must follow the protocol in the specification, section Tester protocol. scan_en,
+test_mode, test_tx_capture and test_fb_capture change only in scan_clk cycles in which scan_clk
+stays low, test_mode changes only while scan_en is 0 and both capture selects are 1, and the pins
+change in the order given there for entering test mode, for each capture and for leaving test mode.
+A change in a cycle in which scan_clk rises can clip a pulse or add a third edge in a whole domain,
+and no timing mode covers that case.
 
 Hand-off views
 --------------
@@ -170,19 +174,20 @@ The Makefile builds these from the final routed database of one clean rebuild.
    * - View
      - Contents
    * - GDS
-     - The routed block. The kit's fake SRAMs have no layout, so their places hold only the
-       outline from their LEF, and the chip must substitute real memories with the same abstract.
+     - The routed block. The kit's fake SRAMs have no layout, so their cells are empty in the GDS,
+       and the chip must substitute real memories with the same abstract.
    * - LEF abstract
-     - Outline, signal pins on M4 and M5, supply pins on the M9 straps, and routing obstructions
-       over the core on M1 to M7.
+     - Outline, signal pins on M4 and M5, supply pins on the M9 straps, and obstructions over the
+       whole block on M1 to M9, so no chip wiring crosses the block.
    * - Liberty
-     - A timing model for each corner (SS at 0.63 V and 100 C, TT, FF) in func mode, with the
+     - A timing model for the SS corner (0.63 V, 100 C) and one for FF, in func mode, with the
        clock insertion of tx_clk and fb_clk. Each corner is written in its own session from
        constraints without driving cells, so that the chip's own drivers are not counted twice.
    * - Netlist
      - Verilog of the routed block with the scan chains stitched.
    * - SPEF
-     - Extracted parasitics for each corner.
+     - Extracted parasitics, under a slow and a fast name. The kit has one set of extraction
+       rules, so the two files hold the same extraction.
    * - SDC
      - The constraints of each mode, func, shift and capture, as signed off.
 

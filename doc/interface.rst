@@ -1,9 +1,9 @@
 Quillback-TXEQ Interface
 ========================
 
-The block ``txeq`` has one parameter, ``TAPS`` (2, 3 or 4), the number of equalizer taps that each
-path uses. Profile rows always hold four taps, and every rule below holds for each value of
-``TAPS``. Cycle counts are in cycles of the clock named, and an edge is a rising edge.
+The block ``txeq`` has one parameter, ``TAPS`` (2, 3 or 4, set to 4), the number of equalizer taps
+that each path uses. Profile rows always hold four taps, and every rule below holds for each value
+of ``TAPS``. Cycle counts are in cycles of the clock named, and an edge is a rising edge.
 
 Ports
 -----
@@ -468,7 +468,8 @@ Register map
      - CAPTURE
      - WO
      -
-     - A write with bit 0 at 1 triggers a capture.
+     - A write with bit 0 at 1 triggers a capture, and one with bit 0 at 0 does nothing. A write
+       that the rules under Actions refuse gets ERROR whatever its data.
    * - 0x014
      - ALIGN
      - RW
@@ -484,7 +485,8 @@ Register map
      - LMS_START
      - WO
      -
-     - A write with bit 0 at 1 runs one LMS pass on the last capture.
+     - A write with bit 0 at 1 runs one LMS pass on the last capture, and one with bit 0 at 0 does
+       nothing. A write that the rules under Actions refuse gets ERROR whatever its data.
    * - 0x020
      - STAGE0
      - RW
@@ -604,11 +606,11 @@ started from.
    * - 10
      - tx_in_reset
      - RO
-     - The link to tx is in reset.
+     - The register block sees the link to tx in reset (see Resets).
    * - 11
      - fb_in_reset
      - RO
-     - The link to fb is in reset.
+     - The register block sees the link to fb in reset (see Resets).
    * - 15:12
      - passes_done
      - RO
@@ -796,7 +798,8 @@ Actions and requests that meet
    * - Strobe of a row during its commit or write-back
      - The strobe reads the handed-over copy if tx holds it, from the hand-over's arrival in tx
        until the written signal, and the macro otherwise. It gets the old row if its read comes
-       before the hand-over reaches tx and the new row after, never a mix.
+       before the hand-over reaches tx and the new row after, never a mix. If fb is reset before
+       the written signal, tx keeps the copy until the next hand-over reaches it (see Resets).
    * - Hand-over of the active row
      - The active taps are swapped at a word boundary without a strobe, and the swap is flagged to
        a running reference capture like a strobe.
@@ -836,17 +839,27 @@ Resets.
        samples, which is 0 with mode 0 unless CTRL or DC_OFFSET was written since the reset. The
        active row is 0 with unity taps.
    * - fb_rst_n
-     - fb_valid is ignored and no feedback word is recorded.
+     - fb_valid is ignored and no feedback word is recorded. tx keeps a handed-over copy that it
+       holds, and strobes of its row read it until the next hand-over reaches tx.
      - With E1 the first fb_clk edge after fb_rst_n rises, fb_valid sampled at E1 and E2 is
        ignored, at E3 may be taken, and from E4 on is taken.
    * - hresetn
      - At every hclk edge that samples hresetn at 0, the register block resets and takes no
        transfer. hreadyout is 1 and hresp is 0.
-     - A transfer to any other register whose address phase is sampled at the first edge with
-       hresetn at 1 is served. A transfer that needs tx or fb (CTRL, DC_OFFSET, CAPTURE, LMS_START, COMMIT and the buffer
+     - A transfer that needs neither tx nor fb is served from the first edge with hresetn at 1 on.
+       A transfer that needs tx or fb (CTRL, DC_OFFSET, CAPTURE, LMS_START, COMMIT and the buffer
        windows) gets ERROR if its address phase is sampled at the first, second or third such
        edge, because the links to tx and fb are released through two synchronizer stages and the
        register block's own two. STATUS bits 10 and 11 read 1 for those transfers.
+
+After tx_rst_n or fb_rst_n falls, the register block sees the reset at the second hclk edge, or at
+the third when the fall comes close to the first, and STATUS.tx_in_reset or fb_in_reset rises
+there. A transfer that needs that domain and whose data phase ends after the fall, at that edge or
+earlier, is taken as if the domain were running, and the reset then undoes it. A CTRL or DC_OFFSET
+write taken this way gets OKAY and is cleared with the rest of those registers. A capture started
+this way ends as aborted, a commit or LMS pass started this way is dropped and its busy bit clears,
+and a buffer read still waiting ends in ERROR. Wherever a rule of the register block names tx or fb
+in reset, it means STATUS.tx_in_reset or fb_in_reset at 1.
 
 After tx_rst_n or fb_rst_n rises, STATUS.tx_in_reset or fb_in_reset falls 4 or 5 hclk edges later,
 and transfers that need that domain are refused until then.

@@ -26,87 +26,92 @@ an on-chip clock controller, and hclk through a test mux.
 Units
 -----
 
-The cell counts are first estimates at 3 and 4 taps, for speed-mapped synthesis with scan flops.
-The multipliers set the area, so every count is an estimate until synthesis.
+Each unit was synthesized on its own at its clock at the SS corner (833 ps for the tx units and the
+clock controllers, 1.25 ns for the fb units, 2.5 ns for the register block), and the table gives
+the unit's own cells in that result, at 4 taps. The fb units were synthesized together and counted
+by module. The crossings row is the whole design less the other rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 48 10 10
+   :widths: 26 8 50 16
 
    * - Unit (module)
      - Domain
      - Function
-     - Cells, 3 taps
-     - Cells, 4 taps
+     - Cells
    * - Input register (``txeq_input``)
      - tx
      - West-edge flops for the waveform and profile select, with no logic before them.
-     - 300
-     - 300
+     - 276
    * - Prefilter (``txeq_prefilter``)
      - tx
      - Image-steering split. Path A takes the even samples, path B the points half a sample later
        from a shift-and-add interpolator (-1, 9, 9, -1 over 16).
-     - 2,500
-     - 2,500
+     - 1,839
    * - Equalizer, one per path (``txeq_equalizer``)
      - tx
      - Four lanes of a ``TAPS``-tap FIR with exact products and sums.
-     - 2 x 13,000
-     - 2 x 17,350
+     - 2 x 8,751
    * - Tap loader (``txeq_taps``)
      - tx
      - Loads a profile row on a strobe and holds the handed-over copy of a row under write.
-     - 1,500
-     - 1,500
-   * - Formatter, one per path (``txeq_formatter``), and configuration shadow (``txeq_tx_config``)
+     - 1,290
+   * - Formatter, one per path (``txeq_formatter``)
      - tx
      - Rounding, DC offset, 12-bit saturation and the DAC mode's sample inversion.
-     - 2 x 800
-     - 2 x 800
+     - 2 x 544
+   * - Configuration shadow (``txeq_tx_config``)
+     - tx
+     - Both paths' mode and DC offset, loaded whole from the configuration handshake.
+     - 89
    * - Reference capture (``txeq_ref_capture``)
      - tx
      - Records 128 words of both paths' equalizer inputs and flags tap changes.
-     - 800
-     - 800
+     - 466
    * - Feedback capture (``txeq_fb_capture``)
      - fb
      - Records 128 words of fb_data.
-     - 800
-     - 800
-   * - LMS engine (``txeq_lms``) and fb control (``txeq_fb_ctrl``)
+     - 278
+   * - LMS engine (``txeq_lms``)
      - fb
-     - Gradient accumulation and tap write-back, macro port arbitration, readback and the
-       profile hand-over.
-     - 4,000
-     - 4,000
+     - Gradient accumulation and the new taps of an update.
+     - 5,046
+   * - fb control (``txeq_fb_ctrl``)
+     - fb
+     - Macro port arbitration, readback, capture completion, and the profile hand-over with its
+       recoding.
+     - 2,448
    * - Register block (``txeq_regs``)
      - h
      - AHB-Lite slave and registers.
-     - 2,500
-     - 2,500
-   * - Crossings (``txeq_cdc_sync``, ``txeq_cdc_handshake``, ``txeq_reset_sync``)
-     - all
-     - Synchronizers, handshakes and reset synchronizers.
-     - 1,500
-     - 1,500
-   * - Clock controllers (``txeq_occ``) and hclk test mux
+     - 1,200
+   * - Clock controllers (``txeq_occ``)
      - root
      - At-speed capture pulses and the switch to scan_clk.
-     - 100
-     - 100
-   * - Total
+     - 2 x 26
+   * - Crossings (``txeq_cdc_sync``, ``txeq_cdc_handshake``, ``txeq_reset_sync``) and the hclk
+       test mux
+     - all
+     - Synchronizers, handshakes, reset synchronizers and the hclk switch to scan_clk.
+     - 1,669
+   * - Whole design, synthesized as one
      -
      -
-     - 41,600
-     - 50,300
+     - 33,243
 
-``TAPS`` is set after trial synthesis at 2, 3 and 4 taps (about 33,000 cells planned at 2),
-recorded in the run records, to the value whose count comes nearest 48,000. This table is then
-corrected to the measured counts.
-
-Clock gates, clock muxes, synchronizers and memories sit behind wrappers (``txeq_clock_gate``,
+The equalizer takes 7,137 cells at 3 taps and 5,401 at 2. The controller figure is the tx
+controller's, and the fb controller has one synchronizer stage fewer on each test input. Clock
+gates, clock muxes, synchronizers and memories sit behind wrappers (``txeq_clock_gate``,
 ``txeq_clock_mux``, ``txeq_cdc_sync``, ``txeq_regfile_128x64``, ``txeq_ram_128x64``).
+
+``TAPS`` is 4. It was set after trial synthesis of the whole design at 2, 3 and 4 taps, which gave
+25,637, 30,311 and 33,243 cells (run record Trial synthesis at 2, 3 and 4 taps), because 4 taps
+comes nearest the plan's 48,000 cells. The design stays about 31% under that figure because each
+equalizer came out at 8,751 cells, where the plan had estimated 17,350 at 4 taps. The Booth selects
+are static, so no recode logic is needed, and the hard multiples of a sample are formed once and
+shared by every tap and by the lanes that reuse the previous word. No logic is added to reach a
+size. Scan insertion swaps flops one for one, and the clock trees and timing repair add buffers, so
+the latest routed layout holds about 38,700 standard cells, tap and filler cells aside.
 
 Pipeline and latency
 --------------------
@@ -148,8 +153,8 @@ uncertainty.
      - Formatter
      - Sample inversion and the output register that drives the DAC pins.
 
-A sample reaches the DAC pins 8 cycles after it is sampled, against the bound of 13. The 5 spare
-cycles are kept for stages that the first placed timing may split.
+A sample reaches the DAC pins 8 cycles after it is sampled, against the bound of 13. The layouts
+close timing with these eight stages, so no stage has been split and the 5 spare cycles are unused.
 
 The profile path is strobe register (edge 0), macro read (1), read data register (2), active taps
 swapped (3) and first partial products from the new taps registered (4). The taps are in effect at
@@ -368,7 +373,10 @@ Each pair of domains, (h, tx), (h, fb) and (tx, fb), is joined by a link with a 
 of its two domains. A link reset asserts asynchronously when the reset pin of either domain is low
 and is released through the synchronizer of its own domain. It resets both ends of every handshake
 on the link, so after any reset both toggle levels start equal and no old level is taken for a
-new event. A domain in reset makes its partners abandon open handshakes.
+new event. A domain in reset makes its partners abandon open handshakes. The register block passes
+the h ends of its two links through two more hclk stages, so that every decision in a cycle sees one
+value, and it therefore sees a reset of tx or fb two hclk cycles after the link's own h end. The
+interface document, section Resets, gives what a transfer taken in those cycles does.
 
 .. list-table::
    :header-rows: 1
@@ -397,8 +405,9 @@ Resets.
 tx_rst_n alone
    The DAC pins carry 0 with mode 0, the active row is 0 with unity taps, the handed-over copy and
    any reference capture are dropped, and the configuration shadow returns to NRZ with zero offset.
-   In h, a running capture ends as aborted, CTRL and DC_OFFSET return to 0, and accesses that need
-   tx are refused while STATUS shows tx in reset. In fb, an open LMS update is discarded, and so is
+   In h, a running capture ends as aborted, CTRL and DC_OFFSET return to 0, together with a write
+   to them that was taken before the register block saw the reset, and accesses that need tx are
+   refused while STATUS shows tx in reset. In fb, an open LMS update is discarded, and so is
    a later update whose pass runs on a capture taken before the reset. An open hand-over is dropped.
    Its row counts as written if the macro write had taken place and otherwise keeps its old
    contents, and a commit dropped this way still returns commit-done.
@@ -443,75 +452,113 @@ scan_clk and the closed gate guarantees for the fast clock.
 Tester protocol
 ~~~~~~~~~~~~~~~
 
-The tester drives scan_clk in cycles of 10 ns and may leave it low for a whole cycle. scan_en,
-test_mode, test_tx_capture and test_fb_capture change only in a cycle in which scan_clk stays low.
-tx_rst_n, fb_rst_n and hresetn are held high during shift and capture, and tx_clk and fb_clk run
-throughout.
+The tester drives scan_clk in cycles of 10 ns and may leave it low for a whole cycle. tx_rst_n,
+fb_rst_n and hresetn are held high during shift and capture, and tx_clk and fb_clk run throughout.
+The test pins follow three rules:
 
-1. Entry. From func, set both capture selects to 1, then raise test_mode in a cycle with scan_clk
-   low. Wait one more such cycle, so that both gates close, then raise scan_en.
+- scan_en, test_mode, test_tx_capture and test_fb_capture change only in a cycle in which scan_clk
+  stays low,
+- test_mode changes only while scan_en is 0 and both capture selects are 1, so that its change
+  never moves a controller mux,
+- a capture select changes only while scan_en is 1 or test_mode is 0.
+
+The sequences below keep these rules.
+
+1. Entry. From func, with scan_en at 0, set both capture selects to 1, then raise test_mode in a
+   cycle with scan_clk low. Wait one more such cycle, so that both gates close, then raise scan_en.
 2. Shift. With scan_en at 1, pulse scan_clk once per bit. The capture selects for the next capture
    may be changed in any cycle with scan_clk low.
 3. Capture. Lower scan_en in a cycle with scan_clk low (C0) and keep scan_clk low in the next cycle
    (C1), in which the selected controllers finish their two pulses. In C2 pulse scan_clk once for
    the domains on scan_clk, or leave it low. In C3, with scan_clk low, raise scan_en.
-4. Exit. From shift, lower test_mode in a cycle with scan_clk low, then lower scan_en at least one
-   cycle later, and reset all three domains before functional use.
+4. Exit. After the last shift, set both capture selects to 1, then lower scan_en in a cycle with
+   scan_clk low, which gives both domains a last capture of two pulses, and keep scan_clk low in the
+   next cycle. Then lower test_mode in a cycle with scan_clk low, and reset all three domains before
+   functional use.
 
 A change in a cycle in which scan_clk rises can give every register of a domain a third edge or a
 runt pulse, which no timing mode covers.
 
-Scan is inserted after the floorplan by script (ASAP7 scan flops have no asynchronous reset and an
-inverting output). The 8 chains, scan_in[i] to scan_out[i], each stay within one clock domain, so
-no lockup latch is needed. The planned split, six in tx, one in fb and one in h, is fixed at scan
-insertion. No chain ends on a synchronizer's first stage, and controller, synchronizer and
-reset-synchronizer flops stay off the chains.
+Scan is inserted by script after the floorplan (ASAP7 scan flops have no asynchronous reset and an
+inverting output). Every flop that scan_clk reaches through a controller or the hclk test mux takes
+its scan twin. Controller flops see no scan_clk, and the kit has no scan twin for a flop with an
+asynchronous reset (the handshake toggles and their synchronizers, and the reset synchronizers), so
+these stay off the chains. After the first global placement the scan flops are stitched by location
+into 8 chains, scan_in[i] to scan_out[i], each within one clock domain, so no lockup latch is
+needed. The chains are shared out by flop count, with at least one a domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0
+     - hclk
+     - 595
+   * - 1 to 3
+     - fb_clk
+     - 776, 776, 777
+   * - 4 to 7
+     - tx_clk
+     - 995, 995, 995, 996
+
+The chains hold 6,905 flops. The other 164 registers are the controllers' flops and those with an
+asynchronous reset.
 
 Floorplan
 ---------
 
-Data flows west to east. The outline is sized from the planned cell count, the kit's macros and
-the 52% starting utilization (standard cells after scan plus macros, over the core). The figures
-below use the planned 48,000 cells and are to be corrected after trial synthesis.
+Data flows west to east. The floorplan script sizes the outline from the synthesized netlist, the
+kit's macros and the 52% starting utilization (standard cells after scan insertion, and macros,
+over the core), so the outline follows the netlist by a few sites from one synthesis to the next.
+The figures below are those of the latest layout, whose synthesis gave 32,981 cells with the flow's
+constraints.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 30 70
 
    * - Quantity
      - Derivation
    * - Standard-cell area
-     - 48,000 cells x 0.3 um\ :sup:`2` = 14,400 um\ :sup:`2`. The average cell area is an estimate
-       for ASAP7 with scan flops.
+     - 32,981 cells, 5,098.1 um\ :sup:`2` by their LEF outlines, or 0.155 um\ :sup:`2` a cell
+       (the plan had assumed 0.3 um\ :sup:`2`)
+   * - Scan growth
+     - 6,905 flops swapped for their scan twins, 505.1 um\ :sup:`2`
    * - Macro area
      - 4 x 8.36 x 33.6 + 2 x 16.72 x 21.6 = 1,123.6 + 722.3 = 1,845.9 um\ :sup:`2`
    * - Core area at 52%
-     - (14,400 + 1,845.9) / 0.52 = 31,242 um\ :sup:`2`
+     - (5,098.1 + 505.1 + 1,845.9) / 0.52 = 7,449.1 / 0.52 = 14,325 um\ :sup:`2`
    * - Core at 1.6:1
-     - Height (31,242 / 1.6)\ :sup:`1/2` = 139.7 um, width 223.6 um, taken as 224 x 140 um
-       (31,360 um\ :sup:`2`), snapped to the row and site grid
+     - Height (14,325 / 1.6)\ :sup:`1/2` = 94.62 um, rounded up to 351 rows of 0.27 um, 94.77 um.
+       Width 14,325 / 94.77 = 151.16 um, rounded up to 2,800 sites of 0.054 um, 151.20 um.
+       The core is 151.20 x 94.77 um (14,329 um\ :sup:`2`, 1.60:1).
    * - Starting utilization
-     - 16,245.9 / 31,360 = 51.8%
+     - 7,449.1 / 14,329 = 51.99%
    * - Die
-     - 228 x 144 um, the core with a 2 um margin on each side (1.58:1)
+     - The core with a margin of 2.16 um (8 rows) on each side, 155.52 x 99.09 um (1.57:1)
 
-The region split below scales the 4-tap counts of the Units table to 48,000 cells, about 38,740
-in the datapath bands and 9,260 in the macro row. The controllers sit at the clock pins.
+The utilization check reads 52.10% on the floorplan after scan insertion, because it also counts
+the buffers at the ports.
 
 Macro row
 ~~~~~~~~~
 
 The six macros stand in a row along the north edge of the core, in mirrored pairs whose pin edges
 face a shared logic channel of 14 um, so that the channel's rows get well taps. Both macros have
-their signal pins on the west edge in R0, so the west macro of a pair is placed MY. Pairs stand
-back to back, 4 um apart (two 2 um halos), and that gap is blocked for placement because rows
-under 14 um beside a macro get no well taps. The channels carry no halo. The row is centred, so the
-feedback pair's channel lies under the fb_clk pin. Coordinates are in um from the core's
-south-west corner.
+their signal pins on the west edge in R0, so the west macro of each pair is placed MY. The
+reference pair starts at the core's west edge. The feedback pair is centred on the core, so that
+its channel lies under the fb_clk pin, and the profile pair follows it on the east. The profile
+pair starts on the 0.432 um grid that the sites and the M3 and M5 tracks share, counted from the
+core's west edge as the reference pair is, because the router reaches the register file's pins
+cleanly only at that offset. Each macro is placed with its lower edge on the row grid, moved onto
+the routing tracks, and given a 1 um halo. Coordinates are in um from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 12 24 28
+   :widths: 36 12 26 26
 
    * - Macro
      - Orient
@@ -519,81 +566,103 @@ south-west corner.
      - y
    * - Reference, path A
      - MY
-     - 53.56 to 61.92
-     - 106.40 to 140.00
+     - 2.160 to 10.520
+     - 63.216 to 96.816
    * - Reference, path B
      - R0
-     - 75.92 to 84.28
-     - 106.40 to 140.00
-   * - Feedback, samples 0 to 3
-     - MY
-     - 88.28 to 105.00
-     - 118.40 to 140.00
+     - 24.570 to 32.930
+     - 63.216 to 96.816
    * - Feedback, samples 4 to 7
+     - MY
+     - 54.000 to 70.720
+     - 75.360 to 96.960
+   * - Feedback, samples 0 to 3
      - R0
-     - 119.00 to 135.72
-     - 118.40 to 140.00
+     - 84.726 to 101.446
+     - 75.360 to 96.960
    * - Profile, path A
      - MY
-     - 139.72 to 148.08
-     - 106.40 to 140.00
+     - 101.520 to 109.880
+     - 63.216 to 96.816
    * - Profile, path B
      - R0
-     - 162.08 to 170.44
-     - 106.40 to 140.00
+     - 123.930 to 132.290
+     - 63.216 to 96.816
 
-The macro row region is the north 40 um of the core (y 100 to 140), which takes the register-file
-height of 33.6 um and a 6.4 um strip of full-width rows below it. Its free space holds the logic
-that is not datapath. The reference capture control and the crossings between tx and fb use the
-west end (x 0 to 53.56). The feedback capture, the fb_data registers, the fb controller and the fb
-control use the feedback pair's channel and the pocket under the feedback pair (y 100 to 118.4).
-The LMS engine sits in the strip under the feedback and profile pairs and in the profile channel.
-The register block and the crossings to and from h use the east end (x 170.44 to 224).
+The macro row is the north 33.7 um of the core (y 63.2 to 96.9). Its free space is the 21 um
+between the reference and feedback pairs, the 21 um east of the profile pair and the 12 um pocket
+under the feedback pair. Half-density placement blockages over each pair's channel keep room for
+the pins' buffers and the macro wiring, except in the channel's top 10.8 um, which in the feedback
+pair's channel is left for the fb controller and the fb_data registers.
 
 Datapath bands
 ~~~~~~~~~~~~~~
 
-Below the row the datapath runs west to east in two bands, path A above path B, from the input
-flops at the west pins to the output flops at the east pins. The input register and prefilter
-straddle the two bands at the west end. The tap loader sits at the top of path A's band under the
-profile pair. The tx controller and the test logic sit at the centre of the south edge beside the
-tx_clk pin, and the fb controller in the feedback pair's channel beside the fb_clk pin.
+Below the row the datapath runs west to east, from the input flops at the west pins to the output
+flops at the east pins, path A's band above path B's. Only the two controllers are fenced, each
+into a box 12 um wide and 10.8 um deep beside its clock pin, the tx controller at the centre of the
+south edge and the fb controller at the centre of the north edge. Other cells may share the boxes,
+and the placer places every other unit by its connections and timing. The density report after
+placement splits the core below the macro row at its middle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 18 18 20 20
+   :widths: 40 30 30
 
    * - Region
-     - Area (um\ :sup:`2`)
-     - Cells
-     - Cell area (um\ :sup:`2`)
-     - Utilization
-   * - Macro row, y 100 to 140
-     - 8,960
-     - 9,260
-     - 2,778 + 1,846 macros
-     - 51.6%
-   * - Path A band, y 48 to 100
-     - 11,648
-     - 20,090
-     - 6,026
-     - 51.7%
-   * - Path B band, y 0 to 48
-     - 10,752
-     - 18,650
-     - 5,597
-     - 52.1%
+     - y (um)
+     - Density after placement
+   * - Macro row
+     - 63.2 to 96.9
+     - 30.5%
+   * - Path A band
+     - 32.7 to 63.2
+     - 57.5%
+   * - Path B band
+     - 2.2 to 32.7
+     - 49.0%
+   * - Whole core
+     - 2.2 to 96.9
+     - 54.1%, macros included
 
-Every region starts at about 52%. Path B's band is 4 um lower than path A's because path A's band
-also holds the tap loader.
+Each density is of the region's free area, with the cells that placement adds for timing. The plan
+had every region start at about 52%. Without fences the placer fills path A's band further and
+leaves part of the macro row's free space empty.
 
 Pins
 ~~~~
 
-The pin sides follow the data flow: waveform and profile select west (137 pins on M4), DAC ports
-east in their own bands (100 on M4), feedback port north above the feedback pair (113 on M5), and
-tx_clk, the tester pins, the resets and the AHB-Lite port south. The order is given in the
-integration notes.
+The pins are constrained by edge and placed by the pin placer within their regions, wave_data and
+fb_data in bit order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 64
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports and region
+   * - West
+     - M4
+     - 137
+     - wave_data, wave_valid, prof_sel and prof_strobe, between the core's south edge and the macro
+       row.
+   * - East
+     - M4
+     - 100
+     - Path A's DAC ports between the middle of the bands and the macro row, path B's below the
+       middle.
+   * - North
+     - M5
+     - 114
+     - fb_data and fb_valid over the feedback pair, and fb_clk at the centre of the edge.
+   * - South
+     - M5
+     - 116
+     - tx_clk at the centre of the edge, and the clocks, resets, tester pins and AHB-Lite port.
+
+The integration notes give the placed positions.
 
 Clocking
 --------
@@ -613,12 +682,11 @@ skew over all sinks. The insertion budget is the same for both.
      - Controller placed beside its pin, under 10 um of wire.
    * - Controller
      - 70
-     - ICGx8DC gate and a two-NAND mux in low threshold voltage cells.
+     - ICGx8DC gate and a NAND-gate mux two gates deep, in low threshold voltage cells.
    * - Tree
      - 250
-     - LVT or SLVT buffers on M5 clock wire. The longest tx run is 252 um, from the south centre
-       to the north-west and north-east corners of the macro row. The longest fb run is 152 um,
-       from the north centre to the fb ends of the crossings at the east end of the row.
+     - LVT or SLVT buffers on M5 clock wire. The longest runs are about 170 um, from the centre
+       of the south edge (tx) or the north edge (fb) to the far corners of the core.
    * - Total
      - 340
      - 10 ps under the cap.
@@ -673,8 +741,7 @@ offset.
      - 1,100 out
      - 75
      - 0
-     - 1,325 ps, which covers the route from the register block in the north-east to the south
-       pins
+     - 1,325 ps, which covers the route from the register block to the south pins
 
 Times are in ps. With minimum input delays of 0, a west input flop whose clock is 25 ps late
 needs 33 ps plus its hold time of input path delay, which comes out of the 243 ps.
@@ -689,14 +756,18 @@ limits bind it. Clock-gating checks on both controllers must pass in all three m
 Power grid and IR drop
 ----------------------
 
-The grid has M1 and M2 rails on every row, M5 and M6 straps, and M8 and M9 straps, with the block's
-VDD and VSS pins on its M9 straps. Signals use M1 to M7, and M8 and M9 carry only supply. The
-macros' M4 supply rails connect to the M5 straps above them. The static drop is at most 3% per rail
-of the nominal 0.7 V, which is 21 mV, measured from the block's pins.
+The grid has M1 and M2 rails on every row, M5 and M6 straps at a pitch of 5.4 um per net, M7 straps
+at 10.8 um, and M8 and M9 straps at 21.6 um, with the block's VDD and VSS pins on its M9 straps.
+Signals use M1 to M7, so M7 carries straps and signals, and M8 and M9 carry only supply. The
+macros' M4 supply rails connect to M5 straps over each macro, which join the core grid's M6. The
+static drop is at most 3% per rail of the nominal 0.7 V, which is 21 mV, counted from feed points
+at both ends and the middle of each M9 strap, as the integration notes require of the chip.
 
-The drop is derived for a planned 70 mW (an estimated 1.25 uW per cell at 1.2 GHz, and 10.8 mW
-for the macros), 100 mA per rail or 3.19 uA/um\ :sup:`2`, with the kit's resistances and each
-strap taken as a uniform load fed from the straps above it.
+The drop is derived for 70 mW, the planned power, which covers the built design's estimate of
+59 mW (38,700 cells at an estimated 1.25 uW each at 1.2 GHz, and 10.8 mW for the macros). That is
+100 mA per rail, or 6.98 uA/um\ :sup:`2` over the core. Each strap is taken as a uniform load fed
+from the straps above it, with the kit's resistances as the flow uses them, and the via counts are
+those that the grid script places. The figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -709,43 +780,60 @@ strap taken as a uniform load fed from the straps above it.
    * - M1 and M2 rails
      - 0.018 each, 0.54
      - 5.4 between M5 straps
-     - 0.18
+     - 0.38
    * - Vias M2 to M5
-     - 2 cuts a crossing
+     - 3, 2 and 2 cuts a crossing
      - 2.9 um\ :sup:`2` a crossing
-     - 0.21
+     - 0.41
    * - M5 straps
      - 0.12, 5.4
      - 5.4 between M6 straps
-     - 0.24
+     - 0.53
    * - Vias M5 to M6
-     - 4 cuts a crossing
+     - 2 long cuts, each taken as one cut
      - 29 um\ :sup:`2` a crossing
-     - 0.27
+     - 1.20
    * - M6 straps
      - 0.288, 5.4
-     - 10.8 between M9 straps
-     - 0.33
-   * - Vias M6 to M9
-     - 6 cuts a stack
+     - 10.8 between M7 straps
+     - 0.72
+   * - Vias M6 to M7
+     - 6 cuts a crossing
      - 58 um\ :sup:`2` a crossing
-     - 0.70
+     - 0.56
+   * - M7 straps
+     - 0.544, 10.8
+     - 21.6 between M8 straps
+     - 3.24
+   * - Vias M7 to M8
+     - 147 cuts a crossing
+     - 233 um\ :sup:`2` a crossing
+     - 0.09
+   * - M8 straps
+     - 1.6, 21.6
+     - 21.6 between M9 straps
+     - 1.85
+   * - Vias M8 to M9
+     - 196 cuts a crossing
+     - 467 um\ :sup:`2` a crossing
+     - 0.10
+   * - M9 straps
+     - 1.6, 21.6
+     - 47 between feed points
+     - 9.42
    * - Total at average density
      -
      -
-     - 1.9 (0.28%)
-   * - Total at three times average
-     -
-     -
-     - 5.8 (0.83%)
+     - 18.5 (2.6%)
 
-M8 and M9 straps are 1.6 um wide at a pitch of 10.8 um per net. The three-times case covers the
-multiplier arrays and the macros (a macro's 1.8 mW over its footprint is up to 2.2 times the
-average). The margin of 15 mV covers an error of more than three times in the power estimate, which
-the sign-off workload power replaces. The analysis holds every M9 strap at the supply along its
-whole length. The chip's own drop to those pins, and any drop along the M9 straps when the chip
-feeds them only at points, add to this and belong to the chip's budget. The integration notes give
-the figures.
+The derivation is conservative, since each level is fed only from the level above, but its margin
+of 2.5 mV is small. A local density three times the average on the levels below M7 would take the
+drop past the limit, so the grid rests on the workload power staying well below 70 mW. The flow's
+own analysis of the routed layout, also an estimate, at its own power figure of 38.2 mW at SS and
+with every M9 strap held at the supply along its whole length, reads 7.8 mV on VDD and 8.1 mV on
+VSS. Sign-off's analysis at the workload power, fed at the points above, has not run yet. The
+chip's drop to the feed points adds to the block's and belongs to the chip's budget. The
+integration notes give the figures.
 
 Sizes and margins
 -----------------
@@ -755,7 +843,7 @@ Sizes and margins
    :widths: 40 20 20 20
 
    * - Quantity
-     - Planned
+     - Design
      - Limit
      - Margin
    * - Sample to DAC pins
@@ -775,21 +863,24 @@ Sizes and margins
      - 30 ps
      - 5 ps
    * - Starting utilization
-     - 51.8%
+     - 51.99%
      - 52%
-     - 0.2 points
+     - 0.01 points
    * - Static IR drop per rail
-     - 5.8 mV
+     - 18.5 mV
      - 21 mV
-     - 15 mV
-   * - Cells
-     - 48,000
+     - 2.5 mV
+   * - Cells after synthesis
+     - 33,243
      - 96,000
-     - twice the plan
+     - 62,757
    * - SLVT share of cells
      - set by synthesis
      - 35%
-     - measured after synthesis
+     - checked on each layout
 
-Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, with hold at FF as well. Setup uncertainty
-is 3% of each period and hold uncertainty is 8 ps.
+The insertion and port-register figures are the budgets of Clocking, and the IR drop is the
+derivation of Power grid and IR drop. The plan's 48,000 cells set the locked ceiling of twice that
+figure. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, with hold at FF as well. Setup
+uncertainty is 3% of each period and hold uncertainty is 8 ps. The figures measured on each layout
+are in the run records.
