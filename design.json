@@ -86,6 +86,7 @@
       "+test=collisions",
       "+test=capture",
       "+test=registers",
+      "+test=scan_capture",
       "+test=resets +reset=tx",
       "+test=resets +reset=fb",
       "+test=resets +reset=h",

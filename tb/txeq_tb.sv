@@ -180,11 +180,20 @@ module txeq_tb;
   logic        fb_reset_drive;
   logic        h_reset_drive;
 
-  assign scan_en = 1'b0;
-  assign test_mode = 1'b0;
-  assign test_tx_capture = 1'b0;
-  assign test_fb_capture = 1'b0;
   assign scan_in = '0;
+
+  // test mode: the scan run asks for each scan_clk pulse, and drives the data pins itself while
+  // pins_by_scan_run is set
+  bit           scan_clock_by_run;
+  bit           scan_pulse_wanted;
+  bit           pins_by_scan_run;
+  logic         scan_en_drive;
+  logic         test_mode_drive;
+  logic         tx_capture_drive;
+  logic         fb_capture_drive;
+  logic [127:0] scan_wave_drive;
+  logic [111:0] scan_fb_drive;
+  logic         scan_fb_valid_drive;
 
   // run state
   string test_name;
@@ -309,6 +318,11 @@ module txeq_tb;
   bit          model_cancel;
   logic [95:0] result_raw;
 
+  // one high phase of hclk held for an extra fb_clk period, which moves the hclk edges onto the fb_clk
+  // edges between those they met before
+  bit          hclk_stretch;
+  bit          stretch_before_commit;
+
   // test state
   int          last_strobed_row;
   int          last_pass_cycles;
@@ -316,6 +330,17 @@ module txeq_tb;
   logic [63:0] stable_ref;
   logic [63:0] stable_fb;
   logic [95:0] stable_result;
+
+  // test mode: the word and feedback marker that each domain took at each of its edges
+  logic [127:0] scan_words [$];
+  int           scan_markers [$];
+  int           scan_step;
+  bit           scan_feedback_on;
+  logic [95:0]  scan_raw;
+  logic [27:0]  scan_settings;
+  int           window_marker [$];
+  int           window_fb_edges [$];
+  string        window_name [$];
 
   // bench steps, as static methods so that each is built once
   class bench;
@@ -1193,10 +1218,12 @@ module txeq_tb;
       bit written;
       bit late;
       int start_edge;
+      int passes_before;
       write_okay(REG_LMS_CTRL, {21'd0, 3'(passes), 2'd0, 6'(mu)});
       write_okay(REG_ALIGN, 32'(lag) & 32'h0000_0fff);
       read_status(status);
       check(status[ALIGN_FRESH] == 1'b1, "align_fresh not set by an ALIGN write");
+      passes_before = model_passes_done;
       final_pass = model_pass(lag, mu, passes, written, updated);
       late = commit_mode == 2 && commit_row_number == model_row && final_pass && written;
       if (commit_mode == 1 && commit_row_number == model_row) begin
@@ -1213,6 +1240,9 @@ module txeq_tb;
       read_status(status);
       check(status[ALIGN_FRESH] == 1'b0, "align_fresh still set after LMS_START");
       check(status[LMS_BUSY] == 1'b1, "lms_busy not set by LMS_START");
+      if (passes_before > 0)
+        check(status[15:12] == 4'(passes_before),
+              $sformatf("passes done %0d at the start of pass %0d of an update", status[15:12], passes_before + 1));
       write_error(REG_LMS_START, 32'd1, "LMS_START while the engine is busy");
 
       // triggers in every phase of the pass are refused, and buffer reads are served
@@ -1232,6 +1262,10 @@ module txeq_tb;
       end
 
       if (commit_mode != 0) begin
+        if (stretch_before_commit) begin
+          hclk_stretch = 1'b1;
+          wait_h(2);
+        end
         while (h_edge < start_edge + commit_delay)
           wait_h(1);
         commit_row(commit_row_number, commit_raw, 1'b0);
@@ -1847,6 +1881,7 @@ module txeq_tb;
       logic [95:0] raw;
       logic [95:0] staged;
       int row;
+      int pass_length;
       bit gap;
       watchdog_ns = $realtime + 300000.0;
       row = 2;
@@ -1909,6 +1944,34 @@ module txeq_tb;
       capture(0, ok);
       find_lag(32, 32, lag);
       lms_pass_checked(lag, 26, 2, 1, 6, random_row(200), 40, 1'b0);
+
+      // a commit to the captured row after its capture and before the first pass is not seen, so
+      // the update starts from the taps latched at that capture, not from the committed ones
+      activity = "a commit to the captured row before the first pass";
+      adapt_step(32, 32, 26, 1);
+      capture(0, ok);
+      find_lag(32, 32, lag);
+      raw = row_content[row];
+      raw[23:12] = raw[23:12] + 12'd37;
+      raw[71:60] = raw[71:60] - 12'd29;
+      commit_row(row, raw, 1'b1);
+      wait_tx(40);
+      lms_pass_checked(lag, 26, 3, 0, 0, '0, 0, 1'b0);
+      adapt_step(32, 32, 26, 3);
+      adapt_step(32, 32, 26, 3);
+
+      // a commit of another row that reaches fb with the write-back request is served first, then
+      // the write-back; hclk is stretched once in each pass so that the commit's arrival moves onto
+      // the fb_clk edges that an hclk-aligned write cannot otherwise reach
+      activity = "a commit of another row that meets the write-back request";
+      capture(0, ok);
+      find_lag(32, 32, lag);
+      lms_pass_checked(lag, 26, 1, 0, 0, '0, 0, 1'b0);
+      pass_length = last_pass_cycles;
+      stretch_before_commit = 1'b1;
+      for (int delay = pass_length - 44; delay <= pass_length - 20; delay++)
+        lms_pass_checked(lag, 26, 1, 1, 6, random_row(200), delay, 1'b0);
+      stretch_before_commit = 1'b0;
 
       // commits near the end of the last pass, before or after its write-back request
       activity = "commits near the end of the last pass, before or after its write-back request";
@@ -2239,7 +2302,9 @@ module txeq_tb;
       logic [31:0] info;
       int response;
       bit ok;
+      int high_rows [5];
       watchdog_ns = $realtime + 60000.0;
+      high_rows = '{37, 64, 101, 127, 32};
 
       // a buffer is locked from the trigger's own cycle
       activity = "a buffer is locked from the trigger's own cycle";
@@ -2274,6 +2339,18 @@ module txeq_tb;
       if (ok)
         check_buffers(4, 4);
 
+      // CAPTURE_INFO reports rows from the whole range
+      activity = "CAPTURE_INFO reports rows from the whole range";
+      foreach (high_rows[i]) begin
+        commit_row(high_rows[i], random_row(300), 1'b1);
+        strobe_at(tx_edge + 4, high_rows[i]);
+        wait_tx(40);
+        capture(0, ok);
+        check(ok, $sformatf("capture with row %0d active", high_rows[i]));
+      end
+      strobe_at(tx_edge + 4, 1);
+      wait_tx(40);
+
       // a capture ended by a reset of tx or fb is aborted, and the next one is clean
       activity = "a capture ended by a reset of tx or fb is aborted, and the next one is clean";
       for (int domain = DOMAIN_TX; domain <= DOMAIN_FB; domain++) begin
@@ -2288,7 +2365,17 @@ module txeq_tb;
         check(info[10] == 1'b1 && info[8] == 1'b0 && info[6:0] == 7'd0,
               $sformatf("CAPTURE_INFO 0x%08h after an aborted capture", info));
         write_okay(REG_ALIGN, 32'd5);
+        read_status(status);
+        check(status[CAPTURE_ABORTED], "capture_aborted cleared by a write to ALIGN");
         write_error(REG_LMS_START, 32'd1, "LMS_START with no capture available after an abort");
+
+        // capture_aborted is cleared only by a STATUS write with bit 2 at 1
+        write_okay(REG_STATUS, 32'h0000_00e2);
+        read_status(status);
+        check(status[CAPTURE_ABORTED], $sformatf("capture_aborted cleared by a STATUS write of 0x000000e2 (0x%08h)", status));
+        write_okay(REG_STATUS, 32'h0000_0004);
+        read_status(status);
+        check(!status[CAPTURE_ABORTED], $sformatf("capture_aborted not cleared by writing 1 to STATUS bit 2 (0x%08h)", status));
         write_okay(REG_STATUS, 32'h0000_00e6);
         if (domain == DOMAIN_TX) begin
           strobe_at(tx_edge + 12, 2);
@@ -2871,6 +2958,284 @@ module txeq_tb;
       first_cycles_after(DOMAIN_FB);
     endtask
 
+    // test mode
+
+    // one tester cycle of 10 ns, from one tick after a fall of scan_clk, so that no clock edge meets a
+    // change of a pin; the clock process gives the pulse 5 ns into the cycle when asked
+    static task scan_cycle(bit pulse);
+      scan_pulse_wanted = pulse;
+      #(12.0 * period_ns);
+    endtask
+
+    static function logic [111:0] feedback_marker(int marker);
+      logic [111:0] data;
+      for (int i = 0; i < 8; i++)
+        data[14 * i +: 14] = 14'(8 * marker + i);
+      return data;
+    endfunction
+
+    static function logic [63:0] marker_half(int marker, int high);
+      logic [63:0] data;
+      for (int i = 0; i < 4; i++)
+        data[16 * i +: 16] = {14'(8 * marker + 4 * high + i), 2'b00};
+      return data;
+    endfunction
+
+    // new data for the edges to come, set at the start of a cycle
+    static function void scan_next_data();
+      scan_step++;
+      scan_wave_drive = random_word();
+      scan_fb_drive = feedback_marker(scan_step);
+    endfunction
+
+    static function void scan_count(int tx_edges, int fb_edges);
+      repeat (tx_edges)
+        scan_words.push_back(scan_wave_drive);
+      if (scan_feedback_on)
+        repeat (fb_edges)
+          scan_markers.push_back(scan_step);
+    endfunction
+
+    // DAC pins after the given number of tx-domain edges, from the words taken in test mode
+    static function bit scan_dac_expected(int edges, output logic [99:0] expected);
+      int j;
+      j = edges - latency - 1;
+      expected = '0;
+      if (j < 2 || j + 1 >= scan_words.size())
+        return 1'b0;
+      for (int path = 0; path < 2; path++) begin
+        expected[48 * path +: 48] = reference::dac_word(scan_words[j - 2], scan_words[j - 1], scan_words[j],
+                                                        scan_words[j + 1], path,
+                                                        reference::recode_path(scan_raw[48 * path +: 48]), taps,
+                                                        config_mode(scan_settings, path),
+                                                        config_dc(scan_settings, path));
+        expected[96 + 2 * path +: 2] = config_mode(scan_settings, path);
+      end
+      return 1'b1;
+    endfunction
+
+    static function logic [99:0] dac_pins();
+      return {dac_b_mode, dac_a_mode, dac_b_data, dac_a_data};
+    endfunction
+
+    static function void scan_check_dac(string what);
+      logic [99:0] expected;
+      logic [99:0] seen;
+      if (!scan_dac_expected(scan_words.size(), expected))
+        return;
+      seen = dac_pins();
+      checks++;
+      if (seen !== expected)
+        fail($sformatf("%s, %0d tx-domain edges: dac a %s b %s, expected a %s b %s", what, scan_words.size(),
+                       lanes(seen[47:0]), lanes(seen[95:48]), lanes(expected[47:0]), lanes(expected[95:48])));
+    endfunction
+
+    // steps that the tx pipeline advanced since the last counted edge, found from the DAC pins
+    static function int scan_advance();
+      logic [99:0] expected;
+      int counted;
+      counted = scan_words.size();
+      for (int k = 0; k <= 4; k++)
+        if (scan_dac_expected(counted + k, expected) && expected === dac_pins())
+          return k;
+      return -1;
+    endfunction
+
+    static task scan_shift(int cycles);
+      repeat (cycles) begin
+        scan_next_data();
+        scan_cycle(1'b1);
+        scan_count(1, 1);
+        scan_check_dac("shift");
+      end
+    endtask
+
+    // C0 lowers scan_en, C1 stays low for the controllers' pulses, C2 has one scan_clk pulse or
+    // none, and C3 raises scan_en again
+    static task scan_window(bit tx_select, bit fb_select, bit slow_pulse);
+      int tx_edges;
+      int fb_edges;
+      int advance;
+      string what;
+      what = $sformatf("capture window with test_tx_capture %0d, test_fb_capture %0d, %0d scan_clk pulses in C2",
+                       tx_select, fb_select, slow_pulse);
+      activity = what;
+      tx_edges = tx_select ? 2 : int'(slow_pulse);
+      fb_edges = fb_select ? 2 : int'(slow_pulse);
+
+      // the selects change in shift, in a cycle with scan_clk low
+      tx_capture_drive = tx_select;
+      fb_capture_drive = fb_select;
+      scan_cycle(1'b0);
+
+      scan_next_data();
+      scan_en_drive = 1'b0;
+      scan_cycle(1'b0);
+      scan_cycle(1'b0);
+      scan_cycle(slow_pulse);
+
+      advance = scan_advance();
+      check(advance == tx_edges, $sformatf("%s: tx pipeline advanced %0d steps, expected %0d", what, advance, tx_edges));
+      $display("%s: tx advanced %0d steps", what, advance);
+      scan_count(tx_edges, fb_edges);
+      window_marker.push_back(scan_step);
+      window_fb_edges.push_back(fb_edges);
+      window_name.push_back(what);
+      scan_en_drive = 1'b1;
+      scan_cycle(1'b0);
+    endtask
+
+    // feedback words recorded in test mode, read back in func: one word per fb-domain edge
+    static task scan_check_feedback();
+      logic [63:0] data [2];
+      int response;
+      int count;
+      int mismatches;
+      int words;
+      int marker [$];
+      words = scan_markers.size() + 1;
+      if (words > BUFFER_WORDS)
+        words = BUFFER_WORDS;
+      mismatches = 0;
+      for (int w = 0; w < words; w++) begin
+        read_buffer_word(FB_LOW, w, data[0], response);
+        check(response == RESPONSE_OKAY, $sformatf("FB_LO word %0d read after test mode: %s", w, response_name(response)));
+        read_buffer_word(FB_HIGH, w, data[1], response);
+        check(response == RESPONSE_OKAY, $sformatf("FB_HI word %0d read after test mode: %s", w, response_name(response)));
+        marker.push_back(-1);
+        for (int m = 1; m <= scan_step; m++)
+          if (data[0] === marker_half(m, 0) && data[1] === marker_half(m, 1))
+            marker[w] = m;
+        if (w < scan_markers.size()) begin
+          checks++;
+          if (marker[w] != scan_markers[w]) begin
+            mismatches++;
+            if (mismatches <= 8)
+              fail($sformatf("feedback word %0d recorded in test mode: marker %0d (%h %h), expected %0d", w, marker[w],
+                             data[1], data[0], scan_markers[w]));
+          end
+        end
+      end
+
+      // the word after the exit capture's two is from func, never a third exit word
+      if (words > scan_markers.size())
+        check(marker[words - 1] != scan_markers[scan_markers.size() - 1],
+              $sformatf("feedback word %0d repeats the exit capture's marker", words - 1));
+
+      foreach (window_marker[i]) begin
+        count = 0;
+        foreach (marker[w])
+          if (marker[w] == window_marker[i])
+            count++;
+        check(count == window_fb_edges[i], $sformatf("%s: fb domain took %0d words, expected %0d", window_name[i],
+                                                     count, window_fb_edges[i]));
+        $display("%s: fb took %0d words", window_name[i], count);
+      end
+    endtask
+
+    static task run_scan_capture();
+      int response;
+      int advance;
+      logic [31:0] status;
+      bit ok;
+      watchdog_ns = $realtime + 60000.0;
+
+      // a feedback capture armed in func waits for valid data, and then records one word at each
+      // fb-domain edge in test mode
+      activity = "scan: feedback capture armed in func";
+      fb_valid_force_low = 1'b1;
+      wait_h(4);
+      start_capture(response);
+      check(response == RESPONSE_OKAY, $sformatf("CAPTURE write before test mode: %s", response_name(response)));
+      wait_tx(500);
+      read_status(status);
+      check(status[CAPTURE_BUSY] == 1'b1, $sformatf("capture ended without valid feedback (status 0x%08h)", status));
+      check(checked_word > tx_edge - latency - 4 && taps_sure_log[checked_word & MASK],
+            "bench: DAC checker not settled before test mode");
+
+      // the tester takes the pins, with scan_clk low
+      scan_raw = taps_log[checked_word & MASK];
+      scan_settings = config_value[config_current];
+      check_enabled = 1'b0;
+      scan_step = 0;
+      scan_feedback_on = 1'b0;
+      scan_words.delete();
+      scan_markers.delete();
+      scan_fb_valid_drive = 1'b0;
+      scan_next_data();
+      @(negedge scan_clk);
+      scan_clock_by_run = 1'b1;
+      pins_by_scan_run = 1'b1;
+      #(tick_ns);
+
+      // entry: both selects at 1, test_mode up, one cycle for the gates to close, then scan_en up
+      activity = "scan: entry";
+      tx_capture_drive = 1'b1;
+      fb_capture_drive = 1'b1;
+      scan_cycle(1'b0);
+      test_mode_drive = 1'b1;
+      scan_cycle(1'b0);
+      scan_cycle(1'b0);
+      scan_en_drive = 1'b1;
+      scan_cycle(1'b0);
+
+      // shift: every domain advances one step per scan_clk pulse
+      activity = "scan: shift";
+      scan_fb_valid_drive = 1'b1;
+      scan_feedback_on = 1'b1;
+      scan_shift(latency + 6);
+
+      // each capture-select pair, with and without the slow pulse in C2
+      for (int variant = 7; variant >= 0; variant--) begin
+        scan_window(variant[2], variant[1], variant[0]);
+        scan_shift(latency + 2);
+      end
+
+      // exit: both selects at 1, a last capture of two pulses each, then test_mode down
+      activity = "scan: exit";
+      tx_capture_drive = 1'b1;
+      fb_capture_drive = 1'b1;
+      scan_cycle(1'b0);
+      scan_next_data();
+      scan_en_drive = 1'b0;
+      scan_cycle(1'b0);
+      scan_cycle(1'b0);
+      advance = scan_advance();
+      check(advance == 2, $sformatf("exit capture: tx pipeline advanced %0d steps, expected 2", advance));
+      scan_count(2, 2);
+      test_mode_drive = 1'b0;
+      pins_by_scan_run = 1'b0;
+      scan_cycle(1'b0);
+      scan_cycle(1'b0);
+      scan_clock_by_run = 1'b0;
+
+      // every domain is reset before functional use
+      activity = "scan: reset after test mode";
+      pulse_domain(DOMAIN_ALL);
+      fb_valid_force_low = 1'b0;
+      wait_h(4);
+      wait_status_clear(32'h0000_0c00, 400.0, "domains leaving reset after test mode", status);
+      check((status & 32'h0000_ffff) == 0, $sformatf("STATUS after the resets that end test mode 0x%08h", status));
+
+      activity = "scan: feedback words recorded in test mode";
+      scan_check_feedback();
+
+      // func again: DAC words from unity taps, a committed and strobed row, and a clean capture
+      activity = "scan: functional operation after test mode";
+      wait_tx(latency + 16);
+      resume_checker();
+      wait_tx(60);
+      commit_row(9, random_row(300), 1'b1);
+      strobe_at(tx_edge + 4, 9);
+      wait_tx(40);
+      random_config();
+      wait_tx(40);
+      capture(0, ok);
+      check(ok, "capture after test mode");
+      if (ok)
+        check_buffers(8, 8);
+    endtask
+
     // work of the processes below at each edge, with the pins passed as arguments so that the
     // simulator sees the order of reads and writes
 
@@ -2971,6 +3336,40 @@ module txeq_tb;
     prof_strobe = 1'b0;
     fb_data = '0;
     fb_valid = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    test_tx_capture = 1'b0;
+    test_fb_capture = 1'b0;
+    scan_clock_by_run = 1'b0;
+    scan_pulse_wanted = 1'b0;
+    pins_by_scan_run = 1'b0;
+    hclk_stretch = 1'b0;
+    stretch_before_commit = 1'b0;
+    scan_en_drive = 1'b0;
+    test_mode_drive = 1'b0;
+    tx_capture_drive = 1'b0;
+    fb_capture_drive = 1'b0;
+    scan_wave_drive = '0;
+    scan_fb_drive = '0;
+    scan_fb_valid_drive = 1'b0;
+  end
+
+  // test pins, and the data pins in test mode, change one tick after a fall of hclk, where no
+  // clock has an edge. They are written here and not in the bench's methods, because Verilator
+  // then missed scan_clk edges behind the controller muxes.
+  always @(negedge hclk) begin : test_pin_driver
+    #(tick_ns);
+    scan_en = scan_en_drive;
+    test_mode = test_mode_drive;
+    test_tx_capture = tx_capture_drive;
+    test_fb_capture = fb_capture_drive;
+    if (pins_by_scan_run) begin
+      wave_data = scan_wave_drive;
+      wave_valid = 1'b1;
+      prof_strobe = 1'b0;
+      fb_data = scan_fb_drive;
+      fb_valid = scan_fb_valid_drive;
+    end
   end
 
   always @(negedge hclk) begin : bus_driver
@@ -3007,11 +3406,13 @@ module txeq_tb;
     logic valid;
     logic strobe;
     logic [6:0] sel;
-    bench::drive_tx(tx_rst_n, word, valid, strobe, sel);
-    wave_data = word;
-    wave_valid = valid;
-    prof_strobe = strobe;
-    prof_sel = sel;
+    if (!pins_by_scan_run) begin
+      bench::drive_tx(tx_rst_n, word, valid, strobe, sel);
+      wave_data = word;
+      wave_valid = valid;
+      prof_strobe = strobe;
+      prof_sel = sel;
+    end
   end
 
   always @(posedge tx_clk)
@@ -3020,9 +3421,11 @@ module txeq_tb;
   always @(negedge fb_clk) begin : fb_driver
     logic [111:0] data;
     logic valid;
-    bench::drive_fb(data, valid);
-    fb_data = data;
-    fb_valid = valid;
+    if (!pins_by_scan_run) begin
+      bench::drive_fb(data, valid);
+      fb_data = data;
+      fb_valid = valid;
+    end
   end
 
   always @(negedge tx_clk)
@@ -3057,12 +3460,22 @@ module txeq_tb;
         fb_clk = !fb_clk;
       end
       if (tick % 18 == 0) begin
-        if (!hclk)
-          h_edge++;
-        hclk = !hclk;
+        if (hclk && hclk_stretch) begin
+          hclk_stretch = 1'b0;
+        end else begin
+          if (!hclk)
+            h_edge++;
+          hclk = !hclk;
+        end
       end
-      if (tick % 72 == 0)
-        scan_clk = !scan_clk;
+      if (tick % 72 == 0) begin
+        if (!scan_clock_by_run || scan_clk) begin
+          scan_clk = !scan_clk;
+        end else if (scan_pulse_wanted) begin
+          scan_clk = 1'b1;
+          scan_pulse_wanted = 1'b0;
+        end
+      end
       tick++;
       while (tick % 6 != 0 && tick % 9 != 0)
         tick++;
@@ -3098,6 +3511,7 @@ module txeq_tb;
       "collisions": bench::run_collisions();
       "capture": bench::run_capture();
       "registers": bench::run_registers();
+      "scan_capture": bench::run_scan_capture();
       "resets": begin
         if (!$value$plusargs("reset=%s", reset_name))
           reset_name = "all";
