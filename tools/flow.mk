@@ -64,8 +64,69 @@ endef
 define run_cts
 	$(call restore,place,3_place)
 	@$(ORFS) do-cts > $(BUILD)/logs/cts.log 2>&1 || { tail -30 $(BUILD)/logs/cts.log; exit 1; }
-	@grep -h "^cts:" $(BUILD)/logs/cts.log
+	@grep -h "^cts:\|^timing:\|^ports:" $(BUILD)/logs/cts.log
 	$(call save,cts,4_cts)
+endef
+
+define run_grt
+	$(call restore,cts,4_cts)
+	@$(ORFS) do-5_1_grt > $(BUILD)/logs/grt.log 2>&1 || { tail -30 $(BUILD)/logs/grt.log; exit 1; }
+	@grep -h "^timing:\|^ports:\|overflow" $(BUILD)/logs/grt.log
+	@cp $(ORFS_WORK)/reports/asap7/txeq/base/congestion.rpt $(BUILD)/reports/grt_congestion.rpt 2>/dev/null || true
+	$(call save,grt,5_1_grt)
+endef
+
+# detailed routing, its antenna repair and the filler cells
+define run_route
+	$(call restore,grt,5_1_grt)
+	@$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/logs/route.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/route.log; exit 1; }
+	@grep -h "violations\|antenna" $(BUILD)/logs/route.log | tail -5
+	@cp $(ORFS_WORK)/reports/asap7/txeq/base/5_route_drc.rpt $(BUILD)/reports/route_drc.rpt
+	$(call save,route,5_route)
+endef
+
+# the routed database timed in every mode on extracted wires, and repaired there if a check fails
+define run_eco
+	@mkdir -p $(BUILD)/logs
+	@TXEQ_ECO_IN=$(BUILD)/route.odb TXEQ_ECO_OUT=$(BUILD)/eco.odb TXEQ_FLOW_DIR=$(PROJECT_DIR)/flow \
+	TXEQ_CONSTRAINTS=$(PROJECT_DIR)/constraints CORNERS="slow fast" \
+	SLOW_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" FAST_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" \
+	FILL_CELLS="$(call orfs_value,FILL_CELLS)" PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" THREADS=$(THREADS) \
+	$(LAYPNR) -exit flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -20 $(BUILD)/logs/eco.log; exit 1; }
+	@grep -h "^eco:\|^timing:" $(BUILD)/logs/eco.log
+	@cp $(BUILD)/route.sdc $(BUILD)/eco.sdc
+	@printf 'read_db %s\nwrite_def %s\n' $(BUILD)/eco.odb $(BUILD)/eco.def > $(BUILD)/logs/eco_def.tcl
+	@$(LAYPNR) -exit $(BUILD)/logs/eco_def.tcl > $(BUILD)/logs/eco_def.log 2>&1
+endef
+
+define run_final
+	$(call restore,eco,5_route)
+	@$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(BUILD)/logs/final.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/final.log; exit 1; }
+	@grep -h "^timing:\|^ports:\|Worstcase voltage\|Average IR drop\|Worstcase IR drop\|^Design area" $(BUILD)/logs/final.log
+	@cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
+	@cp $(ORFS_RESULTS)/6_final.spef $(BUILD)/final.spef
+	$(call save,final,6_final)
+endef
+
+# the macros' layouts are empty stubs in the kit, so GDS_ALLOW_EMPTY lets the merge pass them
+define run_gds
+	$(call restore,final,6_final)
+	@cp $(BUILD)/final.def $(ORFS_RESULTS)/6_final.def
+	@$(ORFS) do-gds > $(BUILD)/logs/gds.log 2>&1 || { tail -30 $(BUILD)/logs/gds.log; exit 1; }
+	@cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+endef
+
+# hand-off views from the final database, each in a session of its own
+define run_view
+	@mkdir -p $(BUILD)/views $(BUILD)/logs
+	@TXEQ_VIEW=$(1) TXEQ_VIEW_FILE=$(2) TXEQ_VIEW_CORNER=$(3) TXEQ_VIEW_DB=$(BUILD)/final.odb \
+	TXEQ_VIEW_SPEF=$(BUILD)/final.spef TXEQ_FLOW_DIR=$(PROJECT_DIR)/flow TXEQ_CONSTRAINTS=$(PROJECT_DIR)/constraints \
+	CORNERS="$(3)" $(shell echo $(3) | tr a-z A-Z)_LIB_FILES="$(call orfs_value,$(shell echo $(3) | tr a-z A-Z)_LIB_FILES)" \
+	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" THREADS=$(THREADS) \
+	$(LAYPNR) -exit flow/views.tcl > $(BUILD)/logs/view_$(notdir $(2)).log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/view_$(notdir $(2)).log; exit 1; }
 endef
 
 # the placed-design check and the picture use OpenROAD on the DEF, since it can't read laypnr's database
@@ -76,7 +137,7 @@ endef
 
 define run_image
 	@PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2) \
-	$(OPENROAD) -no_splash -gui -exit scripts/layout_image.tcl > $(BUILD)/logs/image.log 2>&1
+	$(OPENROAD) -no_splash -gui -exit $(if $(3),$(3),scripts/layout_image.tcl) > $(BUILD)/logs/image.log 2>&1
 endef
 
 TOOL_VERSIONS = $$($(GATESYN) --version; $(LAYPNR) -version)
