@@ -6,12 +6,24 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts check image clean FORCE
+.PHONY: synth floorplan place cts grt route eco final gds views check image picture signoff own-checks clean FORCE
 .DELETE_ON_ERROR:
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+CORNER_NAMES := slow fast
+MODE_NAMES := func shift capture
+VIEWS := $(BUILD)/views/txeq.gds $(BUILD)/views/txeq.lef $(BUILD)/views/txeq.v \
+         $(CORNER_NAMES:%=$(BUILD)/views/txeq_%.lib) $(CORNER_NAMES:%=$(BUILD)/views/txeq_%.spef) \
+         $(MODE_NAMES:%=$(BUILD)/views/txeq_%.sdc)
+views: $(VIEWS)
 
 # a stage is redone when the content of its inputs changes: each .inputs file holds their hashes
 # and is rewritten only when one differs.
@@ -30,8 +42,21 @@ $(BUILD)/floorplan.inputs: $(BUILD)/synth.odb $(wildcard constraints/*.sdc) flow
 $(BUILD)/place.inputs: $(BUILD)/floorplan.odb flow/config.mk flow/scan.tcl flow/report_density.tcl tools/hooks.mk \
                        tools/flow.mk FORCE
 	$(hash_inputs)
-$(BUILD)/cts.inputs: $(BUILD)/place.odb $(wildcard constraints/*.sdc) flow/config.mk flow/cts.tcl tools/hooks.mk \
+$(BUILD)/cts.inputs: $(BUILD)/place.odb $(wildcard constraints/*.sdc) flow/config.mk flow/cts.tcl flow/modes.tcl \
+                     flow/report_port_skew.tcl tools/hooks.mk tools/flow.mk FORCE
+	$(hash_inputs)
+$(BUILD)/grt.inputs: $(BUILD)/cts.odb $(wildcard constraints/*.sdc) flow/config.mk flow/global_route.tcl flow/modes.tcl \
+                     flow/report_port_skew.tcl tools/hooks.mk tools/flow.mk FORCE
+	$(hash_inputs)
+$(BUILD)/route.inputs: $(BUILD)/grt.odb flow/config.mk tools/hooks.mk tools/flow.mk FORCE
+	$(hash_inputs)
+$(BUILD)/eco.inputs: $(BUILD)/route.odb $(wildcard constraints/*.sdc) flow/config.mk flow/eco.tcl flow/modes.tcl \
                      tools/flow.mk FORCE
+	$(hash_inputs)
+$(BUILD)/final.inputs: $(BUILD)/eco.odb $(wildcard constraints/*.sdc) flow/config.mk flow/final_report.tcl \
+                       flow/modes.tcl flow/report_port_skew.tcl tools/hooks.mk tools/flow.mk FORCE
+	$(hash_inputs)
+$(BUILD)/gds.inputs: $(BUILD)/final.odb flow/config.mk tools/flow.mk FORCE
 	$(hash_inputs)
 
 $(BUILD)/synth.odb: $(BUILD)/synth.inputs
@@ -42,6 +67,32 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(run_place)
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(run_cts)
+$(BUILD)/grt.odb: $(BUILD)/grt.inputs
+	$(run_grt)
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(run_route)
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	$(run_eco)
+$(BUILD)/final.odb: $(BUILD)/final.inputs
+	$(run_final)
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	$(run_gds)
+
+# hand-off views
+$(BUILD)/views/txeq.gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(BUILD)/views/txeq.v: $(BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.v $@
+$(BUILD)/views/txeq.lef: $(BUILD)/final.odb flow/views.tcl
+	$(call run_view,lef,$@,slow)
+$(BUILD)/views/txeq_%.spef: $(BUILD)/final.odb flow/views.tcl
+	$(call run_view,spef,$@,$*)
+$(BUILD)/views/txeq_%.lib: $(BUILD)/final.odb flow/views.tcl $(wildcard constraints/*.sdc)
+	$(call run_view,lib,$@,$*)
+$(BUILD)/views/txeq_%.sdc: $(BUILD)/final.odb flow/views.tcl flow/modes.tcl $(wildcard constraints/*.sdc)
+	$(call run_view,sdc,$@,slow)
 
 check: $(BUILD)/place.odb
 	$(call run_check,$(BUILD)/place.def)
@@ -49,5 +100,29 @@ check: $(BUILD)/place.odb
 image: $(BUILD)/place.odb
 	$(call run_image,$(BUILD)/place.def,$(BUILD)/place.png)
 
+# a small picture of the routed block, for the run records
+picture: $(BUILD)/final.odb flow/picture.tcl
+	$(call run_image,$(BUILD)/final.def,$(BUILD)/final.png,flow/picture.tcl)
+
+# the whole sign-off and the project's own checks on the layout that make rebuilds from the committed files
+signoff: gds views
+	@status=0; \
+	signoff run signoff/txeq.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: gds views
+	@status=0; \
+	for target in eqcheck check-clock-tree check-gating check-slvt check-utilization check; do \
+	  $(MAKE) --no-print-directory $$target TIMING_DEF=$(BUILD)/final.def TIMING_SPEF=$(BUILD)/views/txeq_slow.spef \
+	    LAYOUT_DEF=$(BUILD)/final.def || { echo "own check $$target failed"; status=1; }; \
+	done; \
+	bash tests/occ/run.sh || status=1; \
+	bash tests/xstate/run.sh || status=1; \
+	bash tests/scan/run.sh $(BUILD)/final.def || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
+
+include tools/checks.mk

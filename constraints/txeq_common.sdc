@@ -91,9 +91,12 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 
 # drivers and loads
-set clock_ports [get_ports {tx_clk fb_clk hclk scan_clk}]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# the block's timing views are written without the outside drivers, which would count into every arc
+if {![info exists ::txeq_timing_view]} {
+    set clock_ports [get_ports {tx_clk fb_clk hclk scan_clk}]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_ports
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 5 [all_outputs]
 
 # west: waveform and profile select, tx_clk
@@ -123,10 +126,16 @@ set_output_delay {*}$outside -min 0 $ahb_outputs
 
 # south: scan data, scan_clk
 set outside [at_mean_arrival [expr {$behind_muxes ? "scan_clk_tx" : "scan_clk"}]]
-set_input_delay {*}$outside -max 3000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+if {$txeq_mode eq "func"} {
+    # in func no register takes scan_clk, whose ideal edge would shorten the budget by the tree's
+    # latency, so the scan inputs count from the main clock's mean arrival. scan_en keeps them off
+    # every flop in this mode.
+    set outside [at_mean_arrival $tx_clock]
+}
+set_input_delay {*}$outside -max 3000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 
 # south: test mode pins, scan_clk
 # the tester changes these only in cycles in which scan_clk stays low, so they count from its falling

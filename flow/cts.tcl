@@ -27,7 +27,9 @@ proc is_register_clock {iterm} {
     return [get_property $pin is_register_clock]
 }
 
-# each macro clock pin joins the leaf net of its own tree that is driven nearest to it
+# each macro clock pin gets a buffer of its own beside the leaf buffer of its tree that is nearest to
+# it, driven from the same net as that leaf buffer, so it keeps the registers' depth. On a leaf net the
+# macro's pin and wire slowed the registers' edges past the clock slew limit.
 foreach {iterm root} $::macro_clock_pins {
     set leaves {}
     set todo [list $root]
@@ -61,6 +63,7 @@ foreach {iterm root} $::macro_clock_pins {
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $net
+                set best_driver [$driver getInst]
                 set best_distance $distance
             }
         }
@@ -68,20 +71,34 @@ foreach {iterm root} $::macro_clock_pins {
     if {$best eq ""} {
         error "cts: no register tree below [$root getName] for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+    set parent "NULL"
+    foreach input [$best_driver getITerms] {
+        if {[$input isInputSignal]} {
+            set parent [$input getNet]
+        }
+    }
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    $iterm connect $parent
+    lassign [$best_driver getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [[$best_driver getMaster] getName] -load_pins [get_pins $pin_name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_macro -net_name clknet_macro]
+    puts "cts: $pin_name on a buffer of its own below [$parent getName], beside [$best_driver getName]"
 }
+global_connect
 unset ::macro_clock_pins
 
-# port budgets follow the tree
-set ::clock_tree_built 1
-source $::env(TXEQ_FLOW_SDC)
+# port budgets follow the tree, so every mode's constraints are read again and repaired at both corners
+source $::env(TXEQ_FLOW_DIR)/modes.tcl
+source $::env(TXEQ_FLOW_DIR)/report_port_skew.tcl
+estimate_parasitics -placement
+read_signoff_modes
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-report_clock_skew -setup
+estimate_parasitics -placement
 report_clock_latency
-report_worst_slack -max
-report_worst_slack -min
+report_signoff_modes
+report_port_skew

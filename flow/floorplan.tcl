@@ -102,10 +102,13 @@ proc place_pair {members left channel top} {
     foreach name [list $west $east] orientation {MY R0} {
         set master [[$block findInst $name] getMaster]
         set y [snap [expr {$top - [um [$master getHeight]]}] $::row_height [um [$core yMin]]]
-        place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-        [$block findInst $name] setPlacementStatus FIRM
-        puts [format "floorplan: %s %s at %.3f %.3f" $name $orientation $x $y]
-        set right [expr {$x + [um [$master getWidth]]}]
+        # without -exact the macro is moved onto the routing tracks, so that the router reaches its pins
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+        set inst [$block findInst $name]
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        puts [format "floorplan: %s %s at %.3f %.3f" $name $orientation [um [$box xMin]] [um [$box yMin]]]
+        set right [um [$box xMax]]
         set x [snap [expr {$right + $channel}] $::site_width [um [$core xMin]] ceil]
     }
     return $right
@@ -123,7 +126,11 @@ proc pair_width {members channel} {
 set feedback_left [snap [expr {$core_middle - [pair_width $feedback $channel] / 2}] $::site_width $core_left]
 set reference_right [place_pair $reference $core_left $channel $core_top]
 set feedback_right [place_pair $feedback $feedback_left $channel $core_top]
-set profile_left [snap $feedback_right $::site_width $core_left ceil]
+# the register file pins lie within 24 nm of the macro edge, and the router reaches them cleanly only
+# where the M3 and M5 tracks cross them as they cross the reference pair's. The profile pair therefore
+# keeps the reference pair's offset on the 0.432 um grid that the sites and both track pitches share.
+set track_period 0.432
+set profile_left [snap $feedback_right $track_period $core_left ceil]
 set profile_right [place_pair $profile $profile_left $channel $core_top]
 foreach {gap where} [list [expr {$feedback_left - $reference_right}] "between the reference and feedback pairs" \
                          [expr {$core_right - $profile_right}] "east of the profile pair"] {

@@ -23,7 +23,7 @@ ci:
 	 echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-signoff-function:
-	signoff run signoff/txeq.toml --only lock,design,bench,mutants
+	signoff run signoff/txeq.toml --only lock,design,bench,coverage,mutants
 
 ci-place-flow: place
 

@@ -2,9 +2,31 @@ include = "signoff/txeq.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# every M9 strap fed at its ends and its middle, points 47 um apart, as the integration notes assume
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9", 7.76, 2.5], ["M9", 7.76, 49.5], ["M9", 7.76, 96.5],
+    ["M9", 29.36, 2.5], ["M9", 29.36, 49.5], ["M9", 29.36, 96.5],
+    ["M9", 50.96, 2.5], ["M9", 50.96, 49.5], ["M9", 50.96, 96.5],
+    ["M9", 72.56, 2.5], ["M9", 72.56, 49.5], ["M9", 72.56, 96.5],
+    ["M9", 94.16, 2.5], ["M9", 94.16, 49.5], ["M9", 94.16, 96.5],
+    ["M9", 115.76, 2.5], ["M9", 115.76, 49.5], ["M9", 115.76, 96.5],
+    ["M9", 137.36, 2.5], ["M9", 137.36, 49.5], ["M9", 137.36, 96.5],
+]
+sources.VSS = [
+    ["M9", 4.16, 2.5], ["M9", 4.16, 49.5], ["M9", 4.16, 96.5],
+    ["M9", 25.76, 2.5], ["M9", 25.76, 49.5], ["M9", 25.76, 96.5],
+    ["M9", 47.36, 2.5], ["M9", 47.36, 49.5], ["M9", 47.36, 96.5],
+    ["M9", 68.96, 2.5], ["M9", 68.96, 49.5], ["M9", 68.96, 96.5],
+    ["M9", 90.56, 2.5], ["M9", 90.56, 49.5], ["M9", 90.56, 96.5],
+    ["M9", 112.16, 2.5], ["M9", 112.16, 49.5], ["M9", 112.16, 96.5],
+    ["M9", 133.76, 2.5], ["M9", 133.76, 49.5], ["M9", 133.76, 96.5],
+]
 
 [[mode]]
 name = "func"
@@ -58,3 +80,52 @@ name = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hrea
 modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.1]
+
+# AHB-Lite: a slave tells NONSEQ and SEQ from IDLE and BUSY by htrans[1] alone, and the register
+# block handles NONSEQ and SEQ alike
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[0] only tells SEQ from NONSEQ, which the register block treats alike"
+
+# crossings: the handshake toggles are synchronized, two flops deep (three into tx_clk), and each
+# bundle is held from its request until the acknowledge returns
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_*_cdc.req_toggle", "u_*_cdc.req_seen"]
+reason = "request and acknowledge toggles of the handshakes, each into a synchronizer of the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_*_cdc.hold"]
+to = ["u_*_cdc.dst_data"]
+reason = "the source holds the bundle from its request toggle until the acknowledge returns, and the destination loads it on the synchronized toggle"
+
+# resets: asynchronous assertion, release through the receiving domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n", "fb_rst_n", "hresetn"]
+to = ["u_*_rst_sync.stage"]
+reason = "each link and domain reset is asserted from the pins and released by a synchronizer in its own domain"
+
+# hresetn is named above, for the tx and fb ends of the links, so its use in hclk needs its own entry
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.*"]
+reason = "hresetn is synchronous to hclk, as AHB-Lite requires, and is timed as an hclk input; the register block uses it as a synchronous reset"
+
+# scan outputs in func and capture
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func", "capture"]
+reason = "the last flop of each chain reaches scan_out, which the tester reads only in shift"
+
+# capture selects, static through a capture
+[[crossing]]
+scheme = "static"
+from = ["test_tx_capture", "test_fb_capture"]
+modes = ["capture"]
+reason = "the tester changes the capture selects only in scan_clk cycles with scan_clk low and the controller gates closed"

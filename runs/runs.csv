@@ -1,0 +1,9 @@
+run,stage reached,timing from,setup WNS (ps),setup TNS (ps),hold WNS (ps),global route overflow (tracks),router markers,DRC (sign-off),design area (um2),record
+1,cts (global route stopped: 1031 macro pins without access),flow estimate after the tree,+22.3,0,+10.0,,,,,layout_1.rst
+2,route (639 router markers; final extraction stopped),flow extraction,+29.8,0,+8.2,0,639,,8063,layout_2.rst
+3,gds,sign-off whole run,+20.9,0,-4.5,0,0,pass,8066,signoff_1.rst
+4,gds (hold ECO),sign-off timing and layout groups,met,0,met,0,0,pass,8070,signoff_1.rst
+5,gds (one macro clock pin a leaf),sign-off timing and layout groups,+35.8,0,+9.6,0,0,pass,8052,signoff_1.rst
+6,gds (run 5 with the func scan input budget),sign-off timing groups,+35.8,0,+9.6,0,0,,8052,signoff_1.rst
+7,gds (new RTL; a buffer for each macro clock pin),sign-off whole run,+37.8,0,+12.2,0,0,pass,8004,signoff_2.rst
+8,gds (scan_en slew in the ECO),sign-off timing layout and decks,+37.8,0,+12.2,0,0,pass,8004,signoff_2.rst
