@@ -1,5 +1,4 @@
 include Makefile
-include tools/checks.mk
 
 CI_LOG := build/ci
 CI_STEPS := signoff-function place-flow placed-check placed-check-fails floorplan-check early eqcheck \
