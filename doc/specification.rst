@@ -113,6 +113,10 @@ shared by every tap and by the lanes that reuse the previous word. No logic is a
 size. Scan insertion swaps flops one for one, and the clock trees and timing repair add buffers, so
 the latest routed layout holds about 38,700 standard cells, tap and filler cells aside.
 
+The RTL is frozen at commit f6e3154. A later RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and is recorded with it. The die outline that the frozen RTL
+gives is 155.52 x 99.09 um (15,410 um2).
+
 Pipeline and latency
 --------------------
 

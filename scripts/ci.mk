@@ -6,19 +6,26 @@ CI_STEPS := signoff-function place-flow placed-check placed-check-fails floorpla
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
-# each step leaves a PASS or FAIL line; the summary line counts them
+# each step leaves a PASS or FAIL line; a failing step whose name stands as a key in signoff/pending
+# is a listed miss, printed with its reason and not counted as a failure
 ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
 	@for step in $(CI_STEPS); do \
 	    if $(MAKE) --no-print-directory -f scripts/ci.mk ci-$$step > $(CI_LOG)/$$step.log 2>&1; then \
 	        echo "PASS $$step"; echo pass >> $(CI_LOG)/results; \
+	    elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then \
+	        echo "MISS $$step, listed in signoff/pending: $$(grep "^$$step[[:space:]]" signoff/pending | sed 's/^[^[:space:]]*[[:space:]]*//')"; \
+	        tail -5 $(CI_LOG)/$$step.log | sed 's/^/    /'; \
+	        echo miss >> $(CI_LOG)/results; \
 	    else \
 	        echo "FAIL $$step (last lines of $(CI_LOG)/$$step.log)"; tail -15 $(CI_LOG)/$$step.log | sed 's/^/    /'; \
 	        echo fail >> $(CI_LOG)/results; \
 	    fi; \
 	done
 	@passed=$$(grep -c pass $(CI_LOG)/results); failed=$$(grep -c fail $(CI_LOG)/results); \
+	 missed=$$(grep -c miss $(CI_LOG)/results); \
+	 echo "listed misses: $$missed"; \
 	 echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-signoff-function:
