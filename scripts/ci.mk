@@ -1,7 +1,7 @@
 include Makefile
 
 CI_LOG := build/ci
-CI_STEPS := signoff-function place-flow placed-check placed-check-fails floorplan-check early eqcheck \
+CI_STEPS := signoff-function place-flow placed-check placed-check-fails floorplan-check floorplan-check-fails early eqcheck \
             occ xstate xstate-fails scan scan-fails
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -42,6 +42,12 @@ ci-placed-check-fails: place
 	! DEF=$(CI_LOG)/bad_macro.def openroad -exit -no_splash scripts/check_placed.tcl
 
 ci-floorplan-check: check
+
+# the floorplan check must reject a layout with one macro of a pair turned away from its channel
+ci-floorplan-check-fails: place
+	sed -E 's/(u_ref_a_ram\.u_macro fakeregfile_128x64 \+ FIXED \( [0-9]+ [0-9]+ \) )FN/\1N/' $(BUILD)/place.def > $(CI_LOG)/bad_orientation.def
+	grep -q 'u_ref_a_ram.u_macro fakeregfile_128x64 + FIXED ( [0-9]* [0-9]* ) N ;' $(CI_LOG)/bad_orientation.def
+	$(call run_check,$(CI_LOG)/bad_orientation.def); test $$? -ne 0
 
 ci-early: place
 	signoff run signoff/txeq.toml --early $(BUILD)/place.def
