@@ -7,7 +7,7 @@ TIMING_SPEF ?=
 LAYOUT_DEF ?= $(BUILD)/cts.def
 FLOORPLAN_DEF ?= $(BUILD)/floorplan.def
 
-.PHONY: eqcheck checks check-clock-tree check-gating check-slvt check-utilization
+.PHONY: eqcheck eqcheck-fails checks check-clock-tree check-gating check-slvt check-utilization
 
 checks: check-clock-tree check-gating check-slvt check-utilization
 
@@ -19,6 +19,16 @@ eqcheck: $(BUILD)/place.odb
 	DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
 	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
 	tools/eqcheck/run.sh $(EQCHECK_INPUT)
+
+# the same proof must find one gate of the placed netlist changed
+eqcheck-fails: $(BUILD)/place.odb
+	@SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
+	SYNTH_LEF_FILES="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	TECH_LEF="$(call orfs_value,TECH_LEF)" \
+	DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
+	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
+	EQCHECK_DIR=build/eqcheck_fails \
+	tools/eqcheck/run.sh $(EQCHECK_INPUT) --self-test
 
 check_env = PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
 	LEF_FILES="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)"
