@@ -1,7 +1,7 @@
 include Makefile
 
 CI_LOG := build/ci
-CI_STEPS := signoff-function place-flow placed-check placed-check-fails floorplan-check floorplan-check-fails early eqcheck \
+CI_STEPS := signoff-function place-flow placed-check placed-check-fails floorplan-check floorplan-check-fails early eqcheck eqcheck-fails \
             occ xstate xstate-fails scan scan-fails
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -53,6 +53,8 @@ ci-early: place
 	signoff run signoff/txeq.toml --early $(BUILD)/place.def
 
 ci-eqcheck: eqcheck
+
+ci-eqcheck-fails: eqcheck-fails
 
 ci-occ:
 	bash tests/occ/run.sh

@@ -63,7 +63,7 @@ and below.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing check (the project's test command): sign-off's function group with mutants, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist, and the project's own checks; it ends with a line `N passed, N failed` |
+| `make -f scripts/ci.mk ci` | the test command: sign-off's function group with coverage and mutants, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), and the project's own checks, each shown failing once on a bad input; it ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
 | `make synth`, `floorplan`, `place`, `cts`, ... | one stage of the flow; each saves its database under `build/flow/` and is redone only when the content of its inputs changes |
 | `make signoff` | rebuilds every stage to GDS and the hand-off views and runs the whole sign-off and the project's own checks |
 | `make eqcheck`, `make checks` | the equivalence proof and the target checks that sign-off does not measure |
