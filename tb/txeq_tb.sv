@@ -159,14 +159,41 @@ module txeq_tb;
 
   int ahb_violations;
   int ahb_error_responses;
+  int ahb_set_aside;
+
+  // test mode on a netlist with stitched scan chains: a shift replaces every register's state with
+  // its chain neighbour's, where the RTL, whose flops have no scan input, goes on as in func. The
+  // checks of function in test mode then cannot hold, so their misses are set aside while scan_judging
+  // is set, and judged when the run leaves test mode: kept where scan_out never toggled (the RTL ties
+  // it low), dropped with a note where it toggled in test mode.
+  bit    scan_judging;
+  bit    scan_chains_seen;
+  logic [7:0] scan_out_last;
+  string scan_misses [$];
+
+  initial begin
+    scan_judging = 1'b0;
+    scan_chains_seen = 1'b0;
+  end
+
+  always @(scan_out) begin
+    if (scan_judging && !scan_chains_seen && !$isunknown({scan_out, scan_out_last}) && scan_out != scan_out_last) begin
+      scan_chains_seen = 1'b1;
+      $display("note: scan_out toggled from %b to %b at %0t: the scan chains are stitched", scan_out_last, scan_out,
+               $time);
+    end
+    scan_out_last = scan_out;
+  end
 
   txeq_ahb_monitor ahb_monitor (
     .hclk            (hclk),
     .hresetn         (hresetn),
     .hreadyout       (hreadyout),
     .hresp           (hresp),
+    .set_aside       (scan_judging),
     .violations      (ahb_violations),
-    .error_responses (ahb_error_responses)
+    .error_responses (ahb_error_responses),
+    .set_aside_count (ahb_set_aside)
   );
 
   // pin drives, copied to the pins by the processes below
@@ -357,9 +384,34 @@ module txeq_tb;
     endfunction
 
     static function void fail(string message);
+      string text;
+      text = $sformatf("%s (tx edge %0d, during %s)", message, tx_edge, activity);
+      if (scan_judging) begin
+        scan_misses.push_back(text);
+        if (scan_misses.size() <= 5)
+          $display("held for the test-mode verdict: %s", text);
+        return;
+      end
       errors++;
       if (errors <= 40)
-        $display("BENCH FAIL %s (tx edge %0d, during %s)", message, tx_edge, activity);
+        $display("BENCH FAIL %s", text);
+    endfunction
+
+    // the end of the checks of function in test mode: their misses count unless chains were seen
+    static function void scan_judge();
+      scan_judging = 1'b0;
+      if (scan_chains_seen) begin
+        $display("note: scan chains stitched: %0d misses of the checks of function in test mode and %0d bus protocol misses there are left out; the run checks entry, exit, the resets after test mode and operation after them",
+                 scan_misses.size(), ahb_set_aside);
+      end else begin
+        errors += ahb_set_aside;
+        foreach (scan_misses[i]) begin
+          errors++;
+          if (errors <= 40)
+            $display("BENCH FAIL %s", scan_misses[i]);
+        end
+      end
+      scan_misses.delete();
     endfunction
 
     static function void check(logic condition, string message);
@@ -3170,6 +3222,7 @@ module txeq_tb;
 
       // entry: both selects at 1, test_mode up, one cycle for the gates to close, then scan_en up
       activity = "scan: entry";
+      scan_judging = 1'b1;
       tx_capture_drive = 1'b1;
       fb_capture_drive = 1'b1;
       scan_cycle(1'b0);
@@ -3219,6 +3272,7 @@ module txeq_tb;
 
       activity = "scan: feedback words recorded in test mode";
       scan_check_feedback();
+      scan_judge();
 
       // func again: DAC words from unity taps, a committed and strobed row, and a clean capture
       activity = "scan: functional operation after test mode";
