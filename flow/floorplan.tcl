@@ -105,6 +105,16 @@ proc place_pair {members left channel top} {
         # without -exact the macro is moved onto the routing tracks, so that the router reaches its pins
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation
         set inst [$block findInst $name]
+        # moving onto the tracks can lift the macro past the core's top edge (30 nm for the feedback
+        # pair): then ask for a place lower by twice that, so that the nearest track is below the edge
+        set over [expr {[um [[$inst getBBox] yMax]] - $top}]
+        if {$over > 1e-6} {
+            $inst setPlacementStatus PLACED
+            place_macro -macro_name $name -location [list $x [expr {$y - 2 * $over}]] -orientation $orientation
+            if {[um [[$inst getBBox] yMax]] > $top + 1e-6} {
+                error [format "floorplan: %s ends %.3f um above the core" $name [expr {[um [[$inst getBBox] yMax]] - $top}]]
+            }
+        }
         $inst setPlacementStatus FIRM
         set box [$inst getBBox]
         puts [format "floorplan: %s %s at %.3f %.3f" $name $orientation [um [$box xMin]] [um [$box yMin]]]

@@ -131,8 +131,18 @@ dict for {clock flops} $domains {
             odb::dbNet_destroy $net
             set net $next
         }
-        $output connect $previous
+        # the last QN also feeds the flop's own logic, so the port gets a buffer of its own, placed at
+        # the flop for the detailed placement to legalize
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+        set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $port_net
+        $output connect $port_net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
         puts "scan: chain $chain on $clock, [expr {$last - $first + 1}] flops"
         incr chain
     }
 }
+global_connect
+
