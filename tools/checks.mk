@@ -7,12 +7,12 @@ TIMING_SPEF ?=
 LAYOUT_DEF ?= $(BUILD)/cts.def
 FLOORPLAN_DEF ?= $(BUILD)/floorplan.def
 
-.PHONY: eqcheck eqcheck-fails checks check-clock-tree check-gating check-slvt check-utilization
+.PHONY: equivalence equivalence-fails checks check-clock-tree check-gating check-slvt check-utilization
 
 checks: check-clock-tree check-gating check-slvt check-utilization
 
 # equivalence of the stitched, placed netlist with the RTL
-eqcheck: $(BUILD)/place.odb
+equivalence: $(BUILD)/place.odb
 	@SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
 	SYNTH_LEF_FILES="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
 	TECH_LEF="$(call orfs_value,TECH_LEF)" \
@@ -21,7 +21,7 @@ eqcheck: $(BUILD)/place.odb
 	tools/eqcheck/run.sh $(EQCHECK_INPUT)
 
 # the same proof must find one gate of the placed netlist changed
-eqcheck-fails: $(BUILD)/place.odb
+equivalence-fails: $(BUILD)/place.odb
 	@SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
 	SYNTH_LEF_FILES="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
 	TECH_LEF="$(call orfs_value,TECH_LEF)" \
