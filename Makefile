@@ -113,7 +113,7 @@ signoff: gds views
 
 own-checks: gds views
 	@status=0; \
-	for target in eqcheck check-clock-tree check-gating check-slvt check-utilization check; do \
+	for target in equivalence check-clock-tree check-gating check-slvt check-utilization check; do \
 	  $(MAKE) --no-print-directory $$target TIMING_DEF=$(BUILD)/final.def TIMING_SPEF=$(BUILD)/views/txeq_slow.spef \
 	    LAYOUT_DEF=$(BUILD)/final.def || { echo "own check $$target failed"; status=1; }; \
 	done; \

@@ -171,8 +171,9 @@ The plan was reviewed again after it changed the crossings, the adaptation and t
      - test=resets applies each reset at its minimum length, alone (reset=tx, fb, h) and together
        and overlapping (reset=all), in each cycle of a transfer between clocks. The four-state
        check (``tests/xstate``) starts from an unknown state and finds no unknown control output
-       after each reset. The runs from a random two-state start are sign-off's gate-level runs,
-       which have not run yet.
+       after each reset. Sign-off's gate-level runs repeat every bench run, these included, on the
+       synthesized and the final netlist from three random two-state starts and from all ones,
+       and pass (sign-off runs 4 and 5, runs/signoff_3.rst).
    * - S2
      - A capture trigger during an LMS pass overwrites the buffers that the pass reads.
      - high
@@ -198,4 +199,4 @@ The plan was reviewed again after it changed the crossings, the adaptation and t
        and hclk in func and between tx_clk_fast and fb_clk_fast in capture, and keeps hold
        between a fast clock and another domain's scan_clk clock. Sign-off's timing in capture
        mode times scan_clk_tx, scan_clk_fb and scan_clk_h against each other for setup and hold
-       at SS and FF, and every slack item passed on layout run 5.
+       at SS, TT and FF, and every slack item passed on layout runs 5 to 10.

@@ -126,9 +126,9 @@ The planned power is 70 mW per block, 100 mA per rail, an estimate that the sign
 replaces. At that power each M9 strap carries about 14.3 mA. Fed only at its two ends, a strap
 would drop about 38 mV along its own length, more than the block's whole budget, so end feeding
 alone is not acceptable. Between feed points about 47 um apart the drop along M9 is about 9.4 mV,
-and the block's figure includes it. The specification derives the block's drop as 18.5 mV at this
-power, an estimate with little margin, and sign-off's analysis at the workload power has not run
-yet.
+and the block's figure includes it. The specification derives the block's drop as 15.2 mV at this
+power, an estimate. Sign-off's analysis at the workload power of 61.7 mW, fed at these points,
+reads 1.97% on VDD and 2.20% on VSS (layout run 9).
 
 Resets
 ------

@@ -761,9 +761,12 @@ Power grid and IR drop
 ----------------------
 
 The grid has M1 and M2 rails on every row, M5 and M6 straps at a pitch of 5.4 um per net, M7 straps
-at 10.8 um, and M8 and M9 straps at 21.6 um, with the block's VDD and VSS pins on its M9 straps.
+at 10.8 um, M8 straps at 11.28 um and M9 straps at 21.6 um, with the block's VDD and VSS pins on
+its M9 straps. The M8 pitch puts an M8 strap of each net at or just beside every feed point on the
+M9 straps.
 Signals use M1 to M7, so M7 carries straps and signals, and M8 and M9 carry only supply. The
-macros' M4 supply rails connect to M5 straps over each macro, which join the core grid's M6. The
+macros' M4 supply rails connect to M5 straps over each macro, 0.312 um wide at a pitch of 2.16 um
+(five V5 cuts at each M6 crossing, for a register file's 10 mA), which join the core grid's M6. The
 static drop is at most 3% per rail of the nominal 0.7 V, which is 21 mV, counted from feed points
 at both ends and the middle of each M9 strap, as the integration notes require of the chip.
 
@@ -807,20 +810,20 @@ those that the grid script places. The figures are estimates.
      - 0.56
    * - M7 straps
      - 0.544, 10.8
-     - 21.6 between M8 straps
-     - 3.24
+     - 11.28 between M8 straps
+     - 0.88
    * - Vias M7 to M8
      - 147 cuts a crossing
-     - 233 um\ :sup:`2` a crossing
-     - 0.09
+     - 122 um\ :sup:`2` a crossing
+     - 0.05
    * - M8 straps
-     - 1.6, 21.6
+     - 1.6, 11.28
      - 21.6 between M9 straps
-     - 1.85
+     - 0.97
    * - Vias M8 to M9
      - 196 cuts a crossing
-     - 467 um\ :sup:`2` a crossing
-     - 0.10
+     - 244 um\ :sup:`2` a crossing
+     - 0.05
    * - M9 straps
      - 1.6, 21.6
      - 47 between feed points
@@ -828,14 +831,17 @@ those that the grid script places. The figures are estimates.
    * - Total at average density
      -
      -
-     - 18.5 (2.6%)
+     - 15.2 (2.2%)
 
-The derivation is conservative, since each level is fed only from the level above, but its margin
-of 2.5 mV is small. A local density three times the average on the levels below M7 would take the
-drop past the limit, so the grid rests on the workload power staying well below 70 mW. The flow's
+The derivation is conservative, since each level is fed only from the level above; its margin is
+5.8 mV. The M9 straps between feed points are most of it, so the grid rests on the chip feeding
+them at least as densely as the integration notes ask. The flow's
 own analysis of the routed layout, also an estimate, at its own power figure of 38.2 mW at SS and
 with every M9 strap held at the supply along its whole length, reads 7.8 mV on VDD and 8.1 mV on
-VSS. Sign-off's analysis at the workload power, fed at the points above, has not run yet. The
+VSS. Sign-off's analysis at the workload power (61.7 mW, with the macros at their stated power),
+fed at the points above, reads 13.8 mV (1.97%) on VDD and 15.4 mV (2.20%) on VSS, both at the
+profile register file u_prof_a_ram, on layout run 9 (runs/signoff_3.rst). With M8 straps at 21.6 um
+and macro straps of 0.12 um (layout run 8) it read 2.43% and 3.23%. The
 chip's drop to the feed points adds to the block's and belongs to the chip's budget. The
 integration notes give the figures.
 
@@ -871,9 +877,9 @@ Sizes and margins
      - 52%
      - 0.01 points
    * - Static IR drop per rail
-     - 18.5 mV
+     - 15.2 mV
      - 21 mV
-     - 2.5 mV
+     - 5.8 mV
    * - Cells after synthesis
      - 33,243
      - 96,000

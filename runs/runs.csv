@@ -7,3 +7,6 @@ run,stage reached,timing from,setup WNS (ps),setup TNS (ps),hold WNS (ps),global
 6,gds (run 5 with the func scan input budget),sign-off timing groups,+35.8,0,+9.6,0,0,,8052,signoff_1.rst
 7,gds (new RTL; a buffer for each macro clock pin),sign-off whole run,+37.8,0,+12.2,0,0,pass,8004,signoff_2.rst
 8,gds (scan_en slew in the ECO),sign-off timing layout and decks,+37.8,0,+12.2,0,0,pass,8004,signoff_2.rst
+9,gds (M8 at the feed points; wider macro straps),sign-off whole run,+34.8,0,+11.3,0,0,pass,7998,signoff_3.rst
+10,gds (feedback macros inside the core),sign-off whole run,+36.0,0,+12.8,0,0,pass,8014,signoff_3.rst
+11,gds (a buffer before each scan output),sign-off whole run,+23.5,0,+13.2,0,0,pass,8004,signoff_3.rst

@@ -1,7 +1,7 @@
 include Makefile
 
 CI_LOG := build/ci
-CI_STEPS := signoff-function place-flow placed-check placed-check-fails floorplan-check floorplan-check-fails early eqcheck eqcheck-fails \
+CI_STEPS := signoff-function place-flow placed-check placed-check-fails floorplan-check floorplan-check-fails early equivalence equivalence-fails \
             occ xstate xstate-fails scan scan-fails
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -52,9 +52,9 @@ ci-floorplan-check-fails: place
 ci-early: place
 	signoff run signoff/txeq.toml --early $(BUILD)/place.def
 
-ci-eqcheck: eqcheck
+ci-equivalence: equivalence
 
-ci-eqcheck-fails: eqcheck-fails
+ci-equivalence-fails: equivalence-fails
 
 ci-occ:
 	bash tests/occ/run.sh

@@ -21,43 +21,47 @@ The RTL is frozen at commit f6e3154; later RTL changes need a reason from a repo
 a failing test. The die outline that the freeze gives is 155.52 x 99.09 um (15,410 um2), with a
 core of 151.20 x 94.77 um.
 
-The block is **not signed off**. The figures below come from layout run 8, built from commit
-f6e3154's RTL with the flow of commit 116a7b9, and from sign-off's whole run 2 and its later
-partial runs on that layout (runs/signoff_2.rst). Every function, logic, timing, layout and deck
-check passes there except the static drop on VSS. What stays open is listed in `signoff/pending`
-and below.
+The installed sign-off command gives **SIGNOFF PASS** on layout run 11, built by `make gds views`
+from commit 3ecc8d8 (the frozen RTL of f6e3154 with the flow of 3ecc8d8), in its whole run 6
+(runs/signoff_3.rst): every check of function, logic, timing, layout, decks, power and IR drop
+passes in func, shift and capture at SS, TT and FF. The figures below come from that run and from
+the project's own checks on the same layout. What stays open lies outside sign-off's checks:
 
 | open item | figure | where |
 |---|---|---|
-| static IR drop on VSS | 3.23% against 3% (VDD 2.43%) | `signoff/pending`, runs/signoff_2.rst |
-| clock-gating check of the controller muxes' fast leg in capture mode | the check is disabled in the capture SDC, so it is not timed; func and shift pass | `make check-gating` |
-| equivalence proof of the placed netlist in the landing check | inconclusive after 570 s since commit f6e3154 (it passed in 87 s before); sign-off's own equiv and rtl checks pass on the final netlist | `make eqcheck` |
+| clock-gating check of the controller muxes' fast legs in capture mode | the capture constraints disable the fast legs' select pins, so the project's check finds them untimed; func and shift pass, and the slow legs' gating checks in capture pass (hold +16.1 ps at FF) | `signoff/pending` (check-gating), `make check-gating` |
 | register block and a partner's reset | for two hclk cycles after tx_rst_n or fb_rst_n falls, the register block still takes a transfer to that domain, which the reset then undoes | doc/specification.rst, Resets |
-| datapath band density | path A's band places at 57.5% against the plan's 52% | runs/layout_2.rst |
-| cell count | 33,243 synthesized and 38,693 placed, against the plan's 48,000; no logic is added to reach a size | runs/trial_synthesis.rst |
+| the bench's test-mode run on the final netlist | on the stitched netlist a shift replaces the state, so the run's checks of function in test mode (107 of them, and the bus monitor there) are left out with a note; two pulses per capture are checked on the RTL and in `tests/occ` only | runs/signoff_3.rst |
+| mutant survivor 97 | rtl/txeq_regs.sv:378, `u_lms_start_cdc.src_req` stuck at 0 in the condition that sets lms_busy; by reasoning it cannot be reached from the ports, which was not proved | sign-off mutants |
+| sign-off's logic check | 37 of 22,075 compare points (in u_lms) rest on 20,000 random cycles, not on a proof | sign-off rtl note, runs/signoff_3.rst |
+| datapath band density | path A's band places at 57.2% against the plan's 52% | flow placement log |
+| cell count | 32,975 synthesized and 38,510 placed, against the plan's 48,000; no logic is added to reach a size | runs/trial_synthesis.rst |
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| tx_clk setup, every mode, SS with 5% OCV | 0 ps or more | +37.8 ps (func and capture), +383 ps (shift) | sign-off, layout run 8 |
-| hold, every mode, FF | 0 ps or more | +12.2 ps (shift), +15.9 ps (func, capture) | sign-off, layout run 8 |
-| tx_clk and fb_clk insertion with the controller, SS | 350 ps | 222 ps worst mean arrival (tx 213, fb 178) | sign-off clocks, layout run 8 |
-| clock skew | 80 ps | 17 ps | sign-off clocks, layout run 8 |
-| port registers from their mean | 25 ps | 8.5 ps | sign-off clocks, layout run 8 |
-| clock pin slew at TT | 60 ps | 28.6 ps | sign-off clocks, layout run 8 |
-| SLVT share of cells | 35% | 3.7% | `make check-slvt` |
+| tx_clk setup, every mode, SS with 5% OCV | 0 ps or more | +23.5 ps (func and capture), +403 ps (shift) | sign-off run 6, layout run 11 |
+| hold, every mode, FF | 0 ps or more | +13.2 ps (shift), +15.6 ps (func), +16.1 ps (capture) | sign-off run 6, layout run 11 |
+| tx_clk and fb_clk insertion with the controller, SS | 350 ps | tx_clk 234.7 ps, fb_clk 220.1 ps (latest sink); sign-off's worst mean arrival 206 ps | `make check-clock-tree`, sign-off clocks |
+| clock skew | 80 ps | tx_clk 28.0 ps, fb_clk 26.1 ps at SS; sign-off 20 ps | `make check-clock-tree`, sign-off clocks |
+| port registers from their mean | 25 ps | 7.1 ps (own check); 9.5 ps in sign-off, worst of all clocks | `make check-clock-tree`, sign-off clocks |
+| clock pin slew at TT | 60 ps | 29.3 ps | sign-off run 6 |
+| SLVT share of cells | 35% | 3.0% | `make check-slvt`, layout run 11 |
 | starting utilization, outline | 52%, 1.6:1 | 52.1%, 151.20 x 94.77 um core (1.595:1) | `make check-utilization`, `make check` |
 | signal layers | M1 to M7 | M2 to M7 | sign-off routing |
-| static IR drop per rail | 3% | VDD 2.43%, **VSS 3.23%** | sign-off ir, layout run 8 |
-| DRC, LVS, router markers | none | pass, pass, 0 | sign-off, layout run 8 |
+| static IR drop per rail | 3% | VDD 1.97%, VSS 2.20% | sign-off run 6 |
+| DRC, LVS, router markers | none | pass, pass, 0 | sign-off run 6 |
 | throughput | 8 samples per tx_clk cycle | 8.0 | testbench workload run |
 | input sample to DAC pins | 13 tx_clk cycles | 8 | testbench workload run |
 | profile strobe to taps in effect | 5 tx_clk cycles | 4 | testbench workload run |
-| two pulses per capture, no runt | exactly 2 | 2 in every window, protocol breach caught | `tests/occ`, bench run test=scan_capture |
-| coverage, lines and branches | 90% | 98.4%, 97.8% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 30 of 30, 19 of 20 | sign-off mutants (build of commit d22887c) |
-| power at the workload, TT | none | 61.8 mW | sign-off power, layout run 8 |
+| two pulses per capture, no runt | exactly 2 | 2 in every window, protocol breach caught | `tests/occ`, bench run test=scan_capture on the RTL |
+| coverage, lines and branches | 90% | 98.4%, 97.75% | sign-off run 6 |
+| mutants caught, all and control | 85%, 70% | 30 of 30, 19 of 20 | sign-off run 6 |
+| gate-level runs, synthesized and final netlist | every bench run | 22 of 22 | sign-off run 6 |
+| scan chains | 8, each in one domain | 8 (595 to 996 flops), all flushed on the routed netlist | `tests/scan`, `make check` |
+| equivalence of the placed netlist with the RTL | proved | proved in two steps through the synthesized netlist | `make equivalence` |
+| power at the workload, TT | none | 61.8 mW (37.4 mW counted in the macros) | sign-off run 6 |
 
 ## Building
 
@@ -66,7 +70,7 @@ and below.
 | `make -f scripts/ci.mk ci` | the test command: sign-off's function group with coverage and mutants, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), and the project's own checks, each shown failing once on a bad input; it ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
 | `make synth`, `floorplan`, `place`, `cts`, ... | one stage of the flow; each saves its database under `build/flow/` and is redone only when the content of its inputs changes |
 | `make signoff` | rebuilds every stage to GDS and the hand-off views and runs the whole sign-off and the project's own checks |
-| `make eqcheck`, `make checks` | the equivalence proof and the target checks that sign-off does not measure |
+| `make equivalence`, `make checks` | the equivalence proof and the target checks that sign-off does not measure |
 | `bash tests/occ/run.sh`, `tests/xstate/run.sh`, `tests/scan/run.sh` | the clock controller simulation, the four-state reset check and the scan shift simulation |
 
 `build/` may be a link to a folder elsewhere, so that a fresh checkout starts empty.
