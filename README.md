@@ -22,8 +22,8 @@ a failing test. The die outline that the freeze gives is 155.52 x 99.09 um (15,4
 core of 151.20 x 94.77 um.
 
 The installed sign-off command gives **SIGNOFF PASS** on layout run 11, built by `make gds views`
-from commit 3ecc8d8 (the frozen RTL of f6e3154 with the flow of 3ecc8d8), in its whole run 6
-(runs/signoff_3.rst): every check of function, logic, timing, layout, decks, power and IR drop
+from commit 3ecc8d8 (the frozen RTL of f6e3154 with the flow of 3ecc8d8), in its whole runs 6
+and 7 (runs/signoff_3.rst; run 7 compares the figures with runs/signoff.csv): every check of function, logic, timing, layout, decks, power and IR drop
 passes in func, shift and capture at SS, TT and FF. The figures below come from that run and from
 the project's own checks on the same layout. What stays open lies outside sign-off's checks:
 
