@@ -104,6 +104,19 @@ the figures with ``runs/signoff.csv``:
 The landing check (``.ci/run`` with an empty HOME) on a fresh clone of commit bca8ddd passed 14 of
 14 steps in 17 min 49 s.
 
+What sign-off left out or estimated, as its notes in run 7 say: the deck ran on 36 of the die's
+160 windows, and 27,071 markers in 15 rules that stock blocks also break were not judged; the kit
+has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was
+extracted; the six macros are black boxes taken as their LEF pins, their timing views are typical
+only (paths that touch them are estimates) and their power is only what Liberty states, so power and
+IR drop are estimates; activity comes from a run without cell delays (no glitch power); the logic
+check compares with scan_en, test_mode and both capture selects at 0, leaves out scan_out, and
+rests 37 of its 22,075 compare points (in u_lms) on 20,000 random cycles instead of a proof; the
+crossing check reads structure only, leaves crossings inside the register files unseen and takes
+hresetn, the other listed inputs and test_tx_capture as listed, unverified; paths through the arcs
+that constraints/txeq_common.sdc disables (lines 39 and 233) are not timed; tx_rst_n and fb_rst_n
+are timed by set_max_delay alone.
+
 Layout run 11 is the one handed off. The setup margin at SS fell from +34.8 ps (run 9) to +23.5 ps
 on the same path, the prefilter's path A register into the equalizer's 7x multiple; the placement
 moved with the two changes above, and no timing repair was changed.
