@@ -6,6 +6,11 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 
 include tools/flow.mk
 
+# make alone rebuilds every result: each stage to GDS, the hand-off views and the picture
+.DEFAULT_GOAL := all
+.PHONY: all
+all: gds views picture
+
 .PHONY: synth floorplan place cts grt route eco final gds views check image picture signoff own-checks clean FORCE
 .DELETE_ON_ERROR:
 synth: $(BUILD)/synth.odb
