@@ -1,7 +1,7 @@
 # Quillback-TXEQ, one flat level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 96000                      # twice the planned 48,000, since synthesis settings alone move the count by half
+cells = 66000                      # twice the 33,000 synthesized at TAPS = 4, since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 3.0                  # static drop per rail
@@ -98,3 +98,8 @@ max = 13.0
 [[goal]]
 figure = "bench_profile_latency_cycles"
 max = 5.0
+
+# outline frozen with the RTL: 155.52 x 99.09 um, 52% starting utilization, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 15410.5
