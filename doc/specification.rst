@@ -106,10 +106,12 @@ gates, clock muxes, synchronizers and memories sit behind wrappers (``txeq_clock
 
 ``TAPS`` is 4. It was set after trial synthesis of the whole design at 2, 3 and 4 taps, which gave
 25,637, 30,311 and 33,243 cells (run record Trial synthesis at 2, 3 and 4 taps), because 4 taps
-comes nearest the plan's 48,000 cells. The design stays about 31% under that figure because each
-equalizer came out at 8,751 cells, where the plan had estimated 17,350 at 4 taps. The Booth selects
-are static, so no recode logic is needed, and the hard multiples of a sample are formed once and
-shared by every tap and by the lanes that reuse the previous word. No logic is added to reach a
+comes nearest the first estimate of 48,000 cells. The planned size is corrected to about 33,000
+cells after synthesis at 4 taps, and the locked cell ceiling is twice that, 66,000, because
+synthesis settings alone move the count by half. The first estimate was about 31% high because
+each equalizer came out at 8,751 cells, where the plan had estimated 17,350 at 4 taps. The Booth
+selects are static, so no recode logic is needed, and the hard multiples of a sample are formed once
+and shared by every tap and by the lanes that reuse the previous word. No logic is added to reach a
 size. Scan insertion swaps flops one for one, and the clock trees and timing repair add buffers, so
 the latest routed layout holds about 38,700 standard cells, tap and filler cells aside.
 
@@ -882,15 +884,19 @@ Sizes and margins
      - 5.8 mV
    * - Cells after synthesis
      - 33,243
-     - 96,000
-     - 62,757
+     - 66,000
+     - 32,757
+   * - Die area
+     - 15,410.5 um2
+     - 15,410.5 um2
+     - none, the outline is frozen
    * - SLVT share of cells
      - set by synthesis
      - 35%
      - checked on each layout
 
 The insertion and port-register figures are the budgets of Clocking, and the IR drop is the
-derivation of Power grid and IR drop. The plan's 48,000 cells set the locked ceiling of twice that
-figure. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, with hold at FF as well. Setup
+derivation of Power grid and IR drop. The corrected 33,000 cells set the locked ceiling of twice that
+figure, and the die area is held to the outline frozen with the RTL. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, with hold at FF as well. Setup
 uncertainty is 3% of each period and hold uncertainty is 8 ps. The figures measured on each layout
 are in the run records.
