@@ -31,7 +31,7 @@ if [ "$self_test" = 1 ]; then
   rm -rf "$broken"
   mkdir -p "$broken"
   cp -r "$root/rtl" "$broken/rtl"
-  if ! patch -s -p1 -d "$broken" < "$root/tests/xstate/tx_config_without_reset.patch"; then
+  if ! patch -s -p1 -d "$broken" < "$root/tests/cases/tx_config_without_reset.patch"; then
     echo "XSTATE SELF-TEST FAIL: the patch does not apply"
     exit 1
   fi
