@@ -105,9 +105,12 @@ check: $(BUILD)/place.odb
 image: $(BUILD)/place.odb
 	$(call run_image,$(BUILD)/place.def,$(BUILD)/place.png)
 
-# a small picture of the routed block, for the run records
-picture: $(BUILD)/final.odb flow/picture.tcl
-	$(call run_image,$(BUILD)/final.def,$(BUILD)/final.png,flow/picture.tcl)
+# the README's picture of the routed block: cells coloured by unit, macros by role, the clock pins
+KLAYOUT ?= klayout
+picture: $(BUILD)/final.png
+$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.py
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -rd def_file=$(BUILD)/final.def -rd image=$@ \
+	  -rd lef_files="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" -r flow/picture.py
 
 # the whole sign-off and the project's own checks on the layout that make rebuilds from the committed files
 signoff: gds views
