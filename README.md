@@ -8,7 +8,11 @@ A capture unit records 1,024 reference and 1,024 feedback samples, an LMS engine
 profiles from them, and an AHB-Lite register block controls it all. The block is one flat level,
 top module `txeq`, with six SRAM macros, and is placed once in each of the chip's four channels.
 
-![Routed layout](runs/txeq_final.png)
+![Routed layout, cells coloured by unit](runs/txeq_final.png)
+
+`make picture` draws the routed layout from the final DEF. A register takes the colour of the unit
+whose instance holds it, and a gate the colour of most of the registers that it feeds. The clock
+tree and repair buffers that the flow adds are grey.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip integrator's notes in
