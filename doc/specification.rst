@@ -445,15 +445,44 @@ clock, and the hclk domain and unselected domains capture on one scan_clk pulse,
 cross-domain paths are captured on scan_clk only.
 
 Both controllers are alike. Each has an ICG clock gate on the fast clock, a pulse generator on the
-free-running fast clock, and a NAND-gate mux to scan_clk. The mux selects scan_clk when test_mode
-is 1 and either scan_en is 1 or the capture select is 0. The pulse generator synchronizes scan_en,
-test_mode and the capture select into the fast domain, and on a fall of scan_en in test mode with
-the select at 1 it opens the gate for exactly two fast edges. In func the gate is enabled by a
-register driven from the synchronized test_mode, not by a constant, because an ICG held enabled by
-a constant passes no edge in the timer. The two pulses are whole fast-clock cycles and end within 8
-fast-clock cycles after scan_en falls. The hclk test mux selects scan_clk whenever test_mode is 1.
-The mux switches only while both of its inputs are low, which the tester protocol guarantees for
-scan_clk and the closed gate guarantees for the fast clock.
+free-running fast clock, and a glitch-free mux of two NAND legs that passes either the gated fast
+clock or scan_clk. The pulse generator synchronizes scan_en, test_mode and the capture select into
+the fast domain (two stages, three into tx_clk), and on a fall of scan_en in test mode with the
+select at 1 it opens the gate for exactly two fast edges. In func the gate is enabled by a register
+driven from the synchronized test_mode, not by a constant, because an ICG held enabled by a
+constant passes no edge in the timer. The two pulses are whole fast-clock cycles and end within 8
+fast-clock cycles after scan_en falls.
+
+Each leg of the mux has its own enable, and each enable is launched by a register on the falling
+edge of the clock that its leg passes, so that it changes only while that clock is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Leg
+     - Enable
+     - Retiming register
+   * - fast
+     - not test_mode, or fast_select while scan_en is 0
+     - fast_select, on the falling edge of the free-running fast clock, loads 1 when the
+       synchronized test_mode is 0 or the synchronized capture select is 1
+   * - scan
+     - test_mode, and scan_en or scan_select
+     - scan_select, on the falling edge of scan_clk, loads the inverse of the capture select
+
+test_mode and scan_en enter the enables directly, as the terms that the timing modes fix by case
+analysis. In func the fast leg is on and the scan leg off, and in shift the reverse, whatever the
+registers hold. In capture both legs follow their registers, so every clock-gating check at the
+mux is a check within one clock: the fast leg's enable against the gated fast clock, from the fast
+clock's falling edge, and the scan leg's enable against scan_clk, from its falling edge. The ICG's
+own enable is launched on the fast clock as well. A change of test_mode or scan_en moves a leg only
+while its clock is low, which the tester protocol guarantees for scan_clk and the closed gate for
+the fast clock. The registers are loaded during shift, so the fast leg and the scan leg are never
+both enabled in a capture.
+
+The hclk test mux has the same two legs, with the enables fixed by test_mode alone, and selects
+scan_clk whenever test_mode is 1. Its enables are constant in every timing mode.
 
 Tester protocol
 ~~~~~~~~~~~~~~~
@@ -466,14 +495,16 @@ The test pins follow three rules:
   stays low,
 - test_mode changes only while scan_en is 0 and both capture selects are 1, so that its change
   never moves a controller mux,
-- a capture select changes only while scan_en is 1 or test_mode is 0.
+- a capture select changes only while scan_en is 1 or test_mode is 0, and in test mode at least
+  one scan_clk pulse follows the change before scan_en falls, so that scan_select holds the new
+  value for the next capture.
 
 The sequences below keep these rules.
 
 1. Entry. From func, with scan_en at 0, set both capture selects to 1, then raise test_mode in a
    cycle with scan_clk low. Wait one more such cycle, so that both gates close, then raise scan_en.
 2. Shift. With scan_en at 1, pulse scan_clk once per bit. The capture selects for the next capture
-   may be changed in any cycle with scan_clk low.
+   may be changed in any cycle with scan_clk low that at least one shift pulse follows.
 3. Capture. Lower scan_en in a cycle with scan_clk low (C0) and keep scan_clk low in the next cycle
    (C1), in which the selected controllers finish their two pulses. In C2 pulse scan_clk once for
    the domains on scan_clk, or leave it low. In C3, with scan_clk low, raise scan_en.
@@ -483,13 +514,15 @@ The sequences below keep these rules.
    functional use.
 
 A change in a cycle in which scan_clk rises can give every register of a domain a third edge or a
-runt pulse, which no timing mode covers.
+runt pulse, which no timing mode covers. A capture select changed with no scan_clk pulse before the
+fall of scan_en leaves scan_select stale: a domain moved to scan_clk then gets no capture edge, and
+a domain moved to its fast clock gets its two pulses and also the C2 scan_clk pulse.
 
 Scan is inserted by script after the floorplan (ASAP7 scan flops have no asynchronous reset and an
 inverting output). Every flop that scan_clk reaches through a controller or the hclk test mux takes
-its scan twin. Controller flops see no scan_clk, and the kit has no scan twin for a flop with an
-asynchronous reset (the handshake toggles and their synchronizers, and the reset synchronizers), so
-these stay off the chains. After the first global placement the scan flops are stitched by location
+its scan twin. Controller flops are clocked ahead of the muxes (scan_select by scan_clk itself),
+and the kit has no scan twin for a flop with an asynchronous reset (the handshake toggles and their
+synchronizers, and the reset synchronizers), so these stay off the chains. After the first global placement the scan flops are stitched by location
 into 8 chains, scan_in[i] to scan_out[i], each within one clock domain, so no lockup latch is
 needed. The chains are shared out by flop count, with at least one a domain.
 
