@@ -484,6 +484,27 @@ both enabled in a capture.
 The hclk test mux has the same two legs, with the enables fixed by test_mode alone, and selects
 scan_clk whenever test_mode is 1. Its enables are constant in every timing mode.
 
+The controller registers are clocked at the root, ahead of the ICG and the mux, and are not
+balanced with the domain's tree. scan_clk is defined in every timing mode, func included, so
+scan_select is always clocked. The budgets of the enables at the mux follow from that:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Budget
+   * - fast leg, setup
+     - Half a fast period, less the setup uncertainty, the register's clock-to-output and the
+       enable logic, plus the ICG's delay: about 330 ps for tx_clk and 560 ps for fb_clk at SS.
+   * - fast leg, hold
+     - The register's clock-to-output and the enable logic must exceed the ICG's falling delay and
+       the 8 ps hold uncertainty. At FF that margin is a few picoseconds, so the flow may place a
+       delay cell in the path.
+   * - scan leg
+     - Half of scan_clk's 10 ns period less 300 ps of uncertainty for setup; hold as for the fast
+       leg.
+
 Tester protocol
 ~~~~~~~~~~~~~~~
 
@@ -501,22 +522,41 @@ The test pins follow three rules:
 
 The sequences below keep these rules.
 
-1. Entry. From func, with scan_en at 0, set both capture selects to 1, then raise test_mode in a
-   cycle with scan_clk low. Wait one more such cycle, so that both gates close, then raise scan_en.
+1. Entry. From func, with scan_en at 0, set both capture selects to 1 and pulse scan_clk once, so
+   that both scan_select registers hold 0 (test_mode at 0 keeps the scan legs off meanwhile). Then
+   raise test_mode in a cycle with scan_clk low. Wait one more such cycle, so that both gates close,
+   then raise scan_en.
 2. Shift. With scan_en at 1, pulse scan_clk once per bit. The capture selects for the next capture
    may be changed in any cycle with scan_clk low that at least one shift pulse follows.
 3. Capture. Lower scan_en in a cycle with scan_clk low (C0) and keep scan_clk low in the next cycle
    (C1), in which the selected controllers finish their two pulses. In C2 pulse scan_clk once for
    the domains on scan_clk, or leave it low. In C3, with scan_clk low, raise scan_en.
-4. Exit. After the last shift, set both capture selects to 1, then lower scan_en in a cycle with
-   scan_clk low, which gives both domains a last capture of two pulses, and keep scan_clk low in the
-   next cycle. Then lower test_mode in a cycle with scan_clk low, and reset all three domains before
-   functional use.
+4. Exit. Set both capture selects to 1 during the last shift, with at least one shift pulse after
+   the change. Then lower scan_en in a cycle with scan_clk low, which gives both domains a last
+   capture of two pulses, and keep scan_clk low from there until test_mode has fallen. Lower
+   test_mode in a cycle with scan_clk low, no earlier than the cycle after the fall of scan_en, and
+   reset all three domains before functional use.
 
 A change in a cycle in which scan_clk rises can give every register of a domain a third edge or a
 runt pulse, which no timing mode covers. A capture select changed with no scan_clk pulse before the
 fall of scan_en leaves scan_select stale: a domain moved to scan_clk then gets no capture edge, and
 a domain moved to its fast clock gets its two pulses and also the C2 scan_clk pulse.
+
+Kept to this protocol, a controller behaves as follows, which the controller simulation checks at
+the domain clock behind each mux:
+
+- while test_mode is 1 and scan_en is 0, the fast leg's enable and the scan leg's enable are never
+  both 1,
+- each leg's enable changes only while the clock that the leg passes is low,
+- every high and every low phase of a domain clock lasts at least the matching phase of its source
+  clock (half a period for tx_clk and fb_clk, 5 ns for scan_clk),
+- each capture gives a domain on its fast clock exactly two edges, and a domain on scan_clk exactly
+  the C2 edge if scan_clk pulses there.
+
+The hclk test mux is not glitch-free. Its enables follow the test_mode pin, which changes out of
+step with hclk, so hclk's domain can see a short pulse when test mode is entered or left. This does
+no harm, because shift follows entry and hresetn follows exit, and the runt rule above does not
+apply to hclk at those two changes.
 
 Scan is inserted by script after the floorplan (ASAP7 scan flops have no asynchronous reset and an
 inverting output). Every flop that scan_clk reaches through a controller or the hclk test mux takes
