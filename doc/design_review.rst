@@ -200,3 +200,61 @@ The plan was reviewed again after it changed the crossings, the adaptation and t
        between a fast clock and another domain's scan_clk clock. Sign-off's timing in capture
        mode times scan_clk_tx, scan_clk_fb and scan_clk_h against each other for setup and hold
        at SS, TT and FF, and every slack item passed on layout runs 5 to 10.
+
+The controller mux was changed so that its gating checks can be timed in capture mode, and the
+changed sections of the specification (Test and Tester protocol) were reviewed before the RTL was
+written.
+
+.. list-table:: Controller mux review
+   :header-rows: 1
+   :widths: 5 27 8 29 31
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The exit sequence set both capture selects to 1 and lowered scan_en with no scan_clk pulse
+       between, so a scan_select left at 1 by the last pattern enabled both legs in the exit
+       capture, and a scan_clk pulse before test_mode fell reached tx as a third edge.
+     - medium
+     - The selects are set during the last shift with at least one shift pulse after them, and
+       scan_clk stays low from the exit's fall of scan_en until test_mode has fallen.
+     - tests/occ: exit with the last pattern's select at 0, counting edges and checking that the
+       legs are never both enabled.
+   * - C2
+     - The fast leg's enable is a half-period path, and a register balanced with the domain's tree
+       would leave about 12 ps of setup slack at the 350 ps insertion cap.
+     - medium
+     - The controller registers are clocked at the root, ahead of the gate, and the specification
+       states the setup and hold budgets of both legs.
+     - make check-gating in capture at SS and FF; sign-off timing in capture.
+   * - C3
+     - At entry, scan_select still held what func left (unknown after power-up), so the scan leg
+       could turn on while the fast leg still passed clocks.
+     - low
+     - Entry pulses scan_clk once in func after the selects are set to 1, so scan_select starts at
+       0 before test_mode rises.
+     - tests/occ: entry from an unknown scan_select, checking that the legs are never both enabled
+       once test_mode is 1.
+   * - C4
+     - The hclk test mux follows the test_mode pin, so hclk's domain can see a short pulse when test
+       mode is entered or left.
+     - low
+     - None in the RTL, because shift follows entry and hresetn follows exit. The specification
+       states it and exempts hclk from the runt rule at those two changes.
+     - Specification, Tester protocol.
+   * - C5
+     - The integration notes restated the tester rules without the scan_clk pulse now needed after a
+       select change.
+     - low
+     - The integration notes give the new rule.
+     - doc/integration.rst, Test access.
+   * - C6
+     - The register counts in the specification predate the two new registers of each controller,
+       and scan_select needs scan_clk defined in func.
+     - low
+     - The counts are updated from the new synthesis, and the specification states that scan_clk is
+       defined in every mode.
+     - Specification, Test; sign-off's early constraint check finds no unclocked register.
