@@ -68,11 +68,13 @@ module txeq #(
     .clk_out        (fb_gclk)
   );
 
+  // test_mode changes only at entry and exit, where a short hclk pulse does no harm
   txeq_clock_mux u_h_mux (
-    .clk_a   (hclk),
-    .clk_b   (scan_clk),
-    .select  (test_mode),
-    .clk_out (h_gclk)
+    .clk_a    (hclk),
+    .clk_b    (scan_clk),
+    .enable_a (!test_mode),
+    .enable_b (test_mode),
+    .clk_out  (h_gclk)
   );
 
   // scan chains are stitched after placement

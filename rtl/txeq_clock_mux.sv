@@ -1,28 +1,24 @@
 module txeq_clock_mux (
   input  logic clk_a,
   input  logic clk_b,
-  input  logic select,
+  input  logic enable_a,
+  input  logic enable_b,
   output logic clk_out
 );
 
-  logic select_n;
   logic leg_a_n;
   logic leg_b_n;
 
-  INVx1_ASAP7_75t_L u_select_inv (
-    .A (select),
-    .Y (select_n)
-  );
-
+  // each enable changes only while its own clock is low, so neither leg can glitch
   NAND2x1_ASAP7_75t_L u_leg_a (
     .A (clk_a),
-    .B (select_n),
+    .B (enable_a),
     .Y (leg_a_n)
   );
 
   NAND2x1_ASAP7_75t_L u_leg_b (
     .A (clk_b),
-    .B (select),
+    .B (enable_b),
     .Y (leg_b_n)
   );
 

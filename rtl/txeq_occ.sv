@@ -19,7 +19,10 @@ module txeq_occ #(
   logic pulse_enable;
   logic gate_enable;
   logic fast_gated;
-  logic select_scan;
+  logic fast_select;
+  logic scan_select;
+  logic fast_enable;
+  logic scan_enable;
 
   // test inputs into the fast domain
   txeq_cdc_sync #(
@@ -75,16 +78,27 @@ module txeq_occ #(
     .gated_clk   (fast_gated)
   );
 
-  // scan clock mux
-  // select comes straight from the pins, so case analysis fixes it in each mode; the tester
-  // protocol and the closed gate keep both mux inputs low whenever it changes
-  assign select_scan = test_mode && (scan_en || !capture_select);
+  // leg enables, each retimed on the falling edge of the clock its leg passes
+  always_ff @(negedge fast_clk) begin
+    fast_select <= !test_mode_sync || capture_sync;
+  end
 
+  always_ff @(negedge scan_clk) begin
+    scan_select <= !capture_select;
+  end
+
+  // test_mode and scan_en stay direct terms, so case analysis fixes both legs in func and shift;
+  // the tester protocol and the closed gate keep each leg's clock low whenever they change
+  assign fast_enable = !test_mode || (!scan_en && fast_select);
+  assign scan_enable = test_mode && (scan_en || scan_select);
+
+  // scan clock mux
   txeq_clock_mux u_mux (
-    .clk_a   (fast_gated),
-    .clk_b   (scan_clk),
-    .select  (select_scan),
-    .clk_out (clk_out)
+    .clk_a    (fast_gated),
+    .clk_b    (scan_clk),
+    .enable_a (fast_enable),
+    .enable_b (scan_enable),
+    .clk_out  (clk_out)
   );
 
 endmodule
