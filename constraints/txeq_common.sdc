@@ -228,9 +228,6 @@ if {$txeq_mode eq "capture"} {
     set live_mode_pins {scan_en test_mode test_tx_capture test_fb_capture}
 }
 if {[llength $live_mode_pins]} {
-    # the selects change only while the controller gates are closed, so the fast legs of the muxes see
-    # no edge against them; their gating checks on tx_clk and fb_clk would time a pulse that never comes
-    set_disable_timing [get_pins {u_tx_occ.u_mux.u_leg_a/B u_fb_occ.u_mux.u_leg_a/B}]
     foreach clock [get_clocks -quiet {tx_clk* fb_clk* hclk*}] {
         # the pins are static through a capture: the tester's 3.0 ns and one period of the receiving clock
         set_max_delay -ignore_clock_latency -from [get_ports $live_mode_pins] -to $clock [expr {3000 + [get_property $clock period]}]

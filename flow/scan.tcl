@@ -31,8 +31,8 @@ foreach inst [$block getInsts] {
 # this script runs twice: after the floorplan it swaps the flops, after global placement it stitches them.
 if {![llength $scan_flops]} {
 
-    # flops behind a controller mux take the scan twin. Controller flops see no scan_clk, and flops
-    # with an asynchronous reset (synchronizers, reset synchronizers) have no twin in the kit.
+    # flops behind a controller mux take the scan twin. Controller flops are clocked ahead of the
+    # muxes, and flops with an asynchronous reset (synchronizers, reset synchronizers) have no twin.
     set scan_enable [port_net scan_en]
     set swapped 0
     foreach inst [$block getInsts] {
