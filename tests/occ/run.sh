@@ -36,13 +36,31 @@ record() {
 # arguments: name, fast period in ps, synchronizer stages
 build() {
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    --x-assign unique --x-initial unique \
     --top-module occ_tb -GFAST_PS=$2 -GSYNC_STAGES=$3 -Mdir "$out/$1" -o occ_tb $sources \
     > "$out/$1.build.log" 2>&1
 }
 
-# a run outside the protocol counts only if it failed on a stray edge or a runt
+# cases outside the protocol, each with the findings that its run must report
+outside="scan_en_high:scan.leg.enable.changed:runt
+fast_en_high:fast.leg.enable.changed:runt
+stale_to_scan:edges:
+stale_to_fast:both.leg.enables:
+entry_no_pulse:both.leg.enables:
+exit_no_pulse:both.leg.enables:edges"
+
+# a run outside the protocol counts only if it failed with every finding named for it
 flagged() {
-  [ "$2" != 0 ] && grep -q -E "no clock edge behind it|runt:" "$1"
+  local log=$1 status=$2 finding
+  shift 2
+  [ "$status" != 0 ] || return 1
+  grep -q "OCC FAIL" "$log" || return 1
+  grep -q "watchdog" "$log" && return 1
+  for finding in "$@"; do
+    [ -z "$finding" ] && continue
+    grep -q "ERROR .*: $finding" "$log" || return 1
+  done
+  return 0
 }
 
 for config in "tx 833 3" "fb 1250 2"; do
@@ -54,16 +72,19 @@ for config in "tx 833 3" "fb 1250 2"; do
   fi
   for seed in 1 2 3 4; do
     log=$out/$name.seed$seed.log
-    "$out/$name/occ_tb" +seed=$seed > "$log" 2>&1
+    "$out/$name/occ_tb" +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1
     status=$?
     grep -q "OCC PASS" "$log" && [ $status = 0 ]
     record $? "$name seed $seed, two-state"
   done
-  log=$out/$name.outside.log
-  "$out/$name/occ_tb" +seed=1 +outside > "$log" 2>&1
-  status=$?
-  flagged "$log" $status
-  record $? "$name outside the protocol is flagged, two-state"
+  for case in $outside; do
+    IFS=: read -r breach first second <<< "$case"
+    log=$out/$name.$breach.log
+    "$out/$name/occ_tb" +seed=1 +outside=$breach +verilator+rand+reset+2 +verilator+seed+1 > "$log" 2>&1
+    status=$?
+    flagged "$log" $status "$first" "$second"
+    record $? "$name outside the protocol ($breach) fails, two-state"
+  done
 done
 
 if [ -z "${FOUR_STATE_SIM:-}" ]; then
@@ -78,11 +99,14 @@ else
     grep -q "OCC PASS" "$log" && [ $status = 0 ]
     record $? "$name seed $4, four-state"
   done
-  log=$out/tx.four_state.outside.log
-  $FOUR_STATE_SIM $sources --top occ_tb -GFAST_PS=833 -GSYNC_STAGES=3 +seed=7 +outside > "$log" 2>&1
-  status=$?
-  flagged "$log" $status
-  record $? "tx outside the protocol is flagged, four-state"
+  for case in $outside; do
+    IFS=: read -r breach first second <<< "$case"
+    log=$out/tx.four_state.$breach.log
+    $FOUR_STATE_SIM $sources --top occ_tb -GFAST_PS=833 -GSYNC_STAGES=3 +seed=7 +outside=$breach > "$log" 2>&1
+    status=$?
+    flagged "$log" $status "$first" "$second"
+    record $? "tx outside the protocol ($breach) fails, four-state"
+  done
 fi
 
 echo "$passed passed, $failed failed"
