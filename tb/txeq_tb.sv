@@ -3115,10 +3115,12 @@ module txeq_tb;
       tx_edges = tx_select ? 2 : int'(slow_pulse);
       fb_edges = fb_select ? 2 : int'(slow_pulse);
 
-      // the selects change in shift, in a cycle with scan_clk low
+      // the selects change in shift, in a cycle with scan_clk low, and a shift pulse follows so
+      // that each controller's scan_select takes the new value before scan_en falls
       tx_capture_drive = tx_select;
       fb_capture_drive = fb_select;
       scan_cycle(1'b0);
+      scan_shift(1);
 
       scan_next_data();
       scan_en_drive = 1'b0;
@@ -3220,12 +3222,14 @@ module txeq_tb;
       pins_by_scan_run = 1'b1;
       #(tick_ns);
 
-      // entry: both selects at 1, test_mode up, one cycle for the gates to close, then scan_en up
+      // entry: both selects at 1 and one scan_clk pulse in func, which clears each controller's
+      // scan_select, then test_mode up, one cycle for the gates to close, then scan_en up
       activity = "scan: entry";
       scan_judging = 1'b1;
       tx_capture_drive = 1'b1;
       fb_capture_drive = 1'b1;
       scan_cycle(1'b0);
+      scan_cycle(1'b1);
       test_mode_drive = 1'b1;
       scan_cycle(1'b0);
       scan_cycle(1'b0);
@@ -3244,11 +3248,13 @@ module txeq_tb;
         scan_shift(latency + 2);
       end
 
-      // exit: both selects at 1, a last capture of two pulses each, then test_mode down
+      // exit: both selects at 1 in the last shift, a last capture of two pulses each, then
+      // test_mode down with scan_clk low
       activity = "scan: exit";
       tx_capture_drive = 1'b1;
       fb_capture_drive = 1'b1;
       scan_cycle(1'b0);
+      scan_shift(1);
       scan_next_data();
       scan_en_drive = 1'b0;
       scan_cycle(1'b0);
