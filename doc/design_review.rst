@@ -76,10 +76,10 @@ check that does not pass yet is marked as such.
        change only in cycles in which scan_clk stays low, and test_mode only while scan_en is 0
        and both capture selects are 1.
      - The controller simulation (``tests/occ``) runs both controllers through the protocol, in
-       two states with four seeds and in four states, and counts exactly two pulses a capture with
-       no runt. A run with scan_en rising 3 ns into a pulsing cycle must fail, and does. The gating
-       check (check-gating) passes in func and shift but fails in capture, where the constraints
-       disable the fast leg's gating pin of both controller muxes, so that pin is not timed.
+       two states and in four states, with the fall of scan_en swept over every phase of each fast
+       clock, and counts exactly two pulses a capture with no runt. Six runs outside the protocol
+       (scan_en rising 3 ns into a scan_clk pulse among them) must fail, and do. The gating check
+       (check-gating) times every gating pin of both controllers in func, shift and capture.
    * - R7
      - hresetn alone returns the hclk trigger toggle to 0 after a finished handshake, and tx and fb
        read that as a new capture request that overwrites the buffers under adaptation.

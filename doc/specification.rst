@@ -532,10 +532,13 @@ The sequences below keep these rules.
    (C1), in which the selected controllers finish their two pulses. In C2 pulse scan_clk once for
    the domains on scan_clk, or leave it low. In C3, with scan_clk low, raise scan_en.
 4. Exit. Set both capture selects to 1 during the last shift, with at least one shift pulse after
-   the change. Then lower scan_en in a cycle with scan_clk low, which gives both domains a last
-   capture of two pulses, and keep scan_clk low from there until test_mode has fallen. Lower
-   test_mode in a cycle with scan_clk low, no earlier than the cycle after the fall of scan_en, and
-   reset all three domains before functional use.
+   the change. Then lower scan_en in a cycle with scan_clk low, and keep scan_clk low from there
+   until test_mode has fallen. Lower test_mode in a cycle with scan_clk low, no earlier than the
+   cycle after the fall of scan_en, and reset all three domains before functional use. Both domains
+   get a last capture of two pulses when test_mode falls 8 or more fast-clock cycles after scan_en.
+   When it falls earlier, the two synchronizers can fall together and the fast clock returns
+   free-running without the two pulses, with no runt, which does no harm because the resets
+   follow.
 
 A change in a cycle in which scan_clk rises can give every register of a domain a third edge or a
 runt pulse, which no timing mode covers. A capture select changed with no scan_clk pulse before the
