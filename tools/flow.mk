@@ -118,17 +118,6 @@ define run_gds
 	@cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
 endef
 
-# hand-off views from the final database, each in a session of its own
-define run_view
-	@mkdir -p $(BUILD)/views $(BUILD)/logs
-	@TXEQ_VIEW=$(1) TXEQ_VIEW_FILE=$(2) TXEQ_VIEW_CORNER=$(3) TXEQ_VIEW_DB=$(BUILD)/final.odb \
-	TXEQ_VIEW_SPEF=$(BUILD)/final.spef TXEQ_FLOW_DIR=$(PROJECT_DIR)/flow TXEQ_CONSTRAINTS=$(PROJECT_DIR)/constraints \
-	CORNERS="$(3)" $(shell echo $(3) | tr a-z A-Z)_LIB_FILES="$(call orfs_value,$(shell echo $(3) | tr a-z A-Z)_LIB_FILES)" \
-	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" THREADS=$(THREADS) \
-	$(LAYPNR) -exit flow/views.tcl > $(BUILD)/logs/view_$(notdir $(2)).log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/view_$(notdir $(2)).log; exit 1; }
-endef
-
 # the placed-design check and the picture use OpenROAD on the DEF, since it can't read laypnr's database
 define run_check
 	@PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" DEF=$(1) CONFIG=flow/config.mk \
