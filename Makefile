@@ -5,6 +5,7 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))[
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 include tools/flow.mk
+include tools/views.mk
 
 # make alone rebuilds every result: each stage to GDS, the hand-off views and the picture
 .DEFAULT_GOAL := all
@@ -23,11 +24,13 @@ eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-CORNER_NAMES := slow fast
+# hand-off views: a Liberty model for each mode at each corner, one SDC for each mode, and one SPEF,
+# since the kit has one set of extraction rules
+CORNER_NAMES := ss tt ff
 MODE_NAMES := func shift capture
-VIEWS := $(BUILD)/views/txeq.gds $(BUILD)/views/txeq.lef $(BUILD)/views/txeq.v \
-         $(CORNER_NAMES:%=$(BUILD)/views/txeq_%.lib) $(CORNER_NAMES:%=$(BUILD)/views/txeq_%.spef) \
-         $(MODE_NAMES:%=$(BUILD)/views/txeq_%.sdc)
+MODELS := $(foreach mode,$(MODE_NAMES),$(CORNER_NAMES:%=$(BUILD)/views/txeq_$(mode)_%.lib))
+VIEWS := $(BUILD)/views/txeq.gds $(BUILD)/views/txeq.lef $(BUILD)/views/txeq.v $(BUILD)/views/txeq.spef \
+         $(MODE_NAMES:%=$(BUILD)/views/txeq_%.sdc) $(MODELS)
 views: $(VIEWS)
 
 # a stage is redone when the content of its inputs changes: each .inputs file holds their hashes
@@ -90,14 +93,20 @@ $(BUILD)/views/txeq.gds: $(BUILD)/final.gds
 $(BUILD)/views/txeq.v: $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.v $@
-$(BUILD)/views/txeq.lef: $(BUILD)/final.odb flow/views.tcl
-	$(call run_view,lef,$@,slow)
-$(BUILD)/views/txeq_%.spef: $(BUILD)/final.odb flow/views.tcl
-	$(call run_view,spef,$@,$*)
-$(BUILD)/views/txeq_%.lib: $(BUILD)/final.odb flow/views.tcl $(wildcard constraints/*.sdc)
-	$(call run_view,lib,$@,$*)
-$(BUILD)/views/txeq_%.sdc: $(BUILD)/final.odb flow/views.tcl flow/modes.tcl $(wildcard constraints/*.sdc)
-	$(call run_view,sdc,$@,slow)
+$(BUILD)/views/txeq.lef: $(BUILD)/final.odb flow/views.tcl tools/views.mk
+	$(call run_view,lef,$@,,ss)
+$(BUILD)/views/txeq.spef: $(BUILD)/final.odb flow/views.tcl tools/views.mk
+	$(call run_view,spef,$@,,ss)
+$(BUILD)/views/txeq_%.sdc: $(BUILD)/final.odb $(BUILD)/views/txeq.spef flow/views.tcl tools/views.mk \
+                           constraints/txeq_%.sdc constraints/txeq_common.sdc
+	$(call run_view,sdc,$@,$*,ss)
+
+# a model is named by mode and corner, txeq_MODE_CORNER.lib
+model_mode = $(word 1,$(subst _, ,$(1)))
+model_corner = $(word 2,$(subst _, ,$(1)))
+$(MODELS): $(BUILD)/views/txeq_%.lib: $(BUILD)/final.odb $(BUILD)/views/txeq.spef flow/views.tcl tools/views.mk \
+                                      $(MODE_NAMES:%=constraints/txeq_%.sdc) constraints/txeq_common.sdc
+	$(call run_view,lib,$@,$(call model_mode,$*),$(call model_corner,$*))
 
 check: $(BUILD)/place.odb
 	$(call run_check,$(BUILD)/place.def)
@@ -122,7 +131,7 @@ signoff: gds views
 own-checks: gds views
 	@status=0; \
 	for target in equivalence check-clock-tree check-gating check-slvt check-utilization check; do \
-	  $(MAKE) --no-print-directory $$target TIMING_DEF=$(BUILD)/final.def TIMING_SPEF=$(BUILD)/views/txeq_slow.spef \
+	  $(MAKE) --no-print-directory $$target TIMING_DEF=$(BUILD)/final.def TIMING_SPEF=$(BUILD)/views/txeq.spef \
 	    LAYOUT_DEF=$(BUILD)/final.def || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	bash tests/occ/run.sh || status=1; \
