@@ -12,7 +12,8 @@ include tools/views.mk
 .PHONY: all
 all: gds views picture
 
-.PHONY: synth floorplan place cts grt route eco final gds views check image picture signoff own-checks clean FORCE
+.PHONY: synth floorplan place cts grt route eco final gds views pin-table handoff-check handoff-check-fails check image \
+        picture signoff own-checks clean FORCE
 .DELETE_ON_ERROR:
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
@@ -108,6 +109,39 @@ $(MODELS): $(BUILD)/views/txeq_%.lib: $(BUILD)/final.odb $(BUILD)/views/txeq.spe
                                       $(MODE_NAMES:%=constraints/txeq_%.sdc) constraints/txeq_common.sdc
 	$(call run_view,lib,$@,$(call model_mode,$*),$(call model_corner,$*))
 
+# the outline and pin table of the integration notes, from the LEF abstract
+pin-table: $(BUILD)/views/txeq.lef scripts/pin_table.py
+	python3 scripts/pin_table.py $< doc/integration_pins.rst
+
+# the views as the channel integrator reads them, in fresh OpenROAD sessions on the kit's files alone,
+# against the figures of the sign-off run
+HANDOFF_REPORT ?= build/signoff/txeq/report.json
+handoff_env = TECH_LEF="$(call orfs_value,TECH_LEF)" \
+	KIT_LEF_FILES="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	SS_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" TT_LIB_FILES="$(call orfs_value,TYPICAL_LIB_FILES)" \
+	FF_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" LAYER_MAP="$(call orfs_value,PLATFORM_DIR)/KLayout/asap7.lyt" \
+	OPENROAD=$(OPENROAD) HANDOFF_JOBS=$(THREADS)
+
+handoff-check: $(VIEWS) doc/integration_pins.rst
+	@$(handoff_env) python3 scripts/handoff_check.py $(BUILD)/views build/handoff $(HANDOFF_REPORT) \
+	  doc/integration_pins.rst
+
+# the same reading must fail on a copy of the views whose LEF calls wave_valid wave_vld
+handoff-check-fails: $(VIEWS) doc/integration_pins.rst
+	@rm -rf build/handoff_fails
+	@mkdir -p build/handoff_fails/views
+	@for view in $(notdir $(VIEWS)); do ln -s $(CURDIR)/$(BUILD)/views/$$view build/handoff_fails/views/$$view; done
+	@rm build/handoff_fails/views/txeq.lef
+	@sed 's/\bwave_valid\b/wave_vld/' $(BUILD)/views/txeq.lef > build/handoff_fails/views/txeq.lef
+	@if $(handoff_env) python3 scripts/handoff_check.py build/handoff_fails/views build/handoff_fails/work \
+	    $(HANDOFF_REPORT) doc/integration_pins.rst > build/handoff_fails/check.log 2>&1; then \
+	  cat build/handoff_fails/check.log; echo "handoff-check-fails: FAIL, the check passed a renamed pin"; exit 1; \
+	fi
+	@grep "FAIL" build/handoff_fails/check.log
+	@grep -q "FAIL pin wave_vld" build/handoff_fails/check.log \
+	  || { echo "handoff-check-fails: FAIL, the check failed but did not name the renamed pin"; exit 1; }
+	@echo "handoff-check-fails: PASS, the check fails on the renamed pin"
+
 check: $(BUILD)/place.odb
 	$(call run_check,$(BUILD)/place.def)
 
@@ -121,11 +155,13 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.py
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -rd def_file=$(BUILD)/final.def -rd image=$@ \
 	  -rd lef_files="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" -r flow/picture.py
 
-# the whole sign-off and the project's own checks on the layout that make rebuilds from the committed files
+# the whole sign-off, the project's own checks and the reading of the hand-off against that sign-off, on
+# the layout that make rebuilds from the committed files
 signoff: gds views
 	@status=0; \
 	signoff run signoff/txeq.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 own-checks: gds views

@@ -74,7 +74,9 @@ the project's own checks on the same layout. What stays open lies outside sign-o
 | `make -f scripts/ci.mk ci` | the test command: sign-off's function group with coverage and mutants, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), and the project's own checks, each shown failing once on a bad input; it ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
 | `make` | every stage to GDS, the hand-off views under `build/flow/views/` and the picture `build/flow/final.png`, of which runs/txeq_final.png is a copy |
 | `make synth`, `floorplan`, `place`, `cts`, ... | one stage of the flow; each saves its database under `build/flow/` and is redone only when the content of its inputs changes |
-| `make signoff` | rebuilds every stage to GDS and the hand-off views and runs the whole sign-off and the project's own checks |
+| `make signoff` | rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the project's own checks and the reading of the hand-off |
+| `make handoff-check` | reads the hand-off views as the channel integrator's flow would, on the kit's files alone, and compares each mode's and corner's slack with the sign-off report; `make handoff-check-fails` shows it failing on a renamed pin. `make signoff` runs it last |
+| `make pin-table` | writes the outline and pin tables of the integration notes from the LEF abstract |
 | `make equivalence`, `make checks` | the equivalence proof and the target checks that sign-off does not measure |
 | `bash tests/occ/run.sh`, `tests/xstate/run.sh`, `tests/scan/run.sh` | the clock controller simulation, the four-state reset check and the scan shift simulation |
 
