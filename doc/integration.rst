@@ -12,8 +12,8 @@ Outline and pins
 
 The die is 155.52 x 99.09 um, wider east-west, with a core of 151.20 x 94.77 um inside a margin of
 2.16 um. The six SRAM macros stand in a row along the north edge. Signal pins are on M4 on the west
-and east edges and on M5 on the north and south edges. Coordinates are in um from the die's
-south-west corner.
+and east edges and on M5 on the north and south edges, and the supply pins are the M9 straps over
+the core.
 
 .. list-table::
    :header-rows: 1
@@ -24,20 +24,26 @@ south-west corner.
      - Placement
    * - West
      - wave_data[127:0] in bit order, wave_valid, prof_sel[6:0], prof_strobe
-     - Within y 2.16 to 63.22, below the macro row. wave_data lies over y 24.9 to 37.1 with bit
-       127 southmost, and prof_sel and prof_strobe near y 62.5 to 63.2.
+     - Below the macro row, wave_data with bit 127 southmost, and prof_sel and prof_strobe at the
+       north end of the span.
    * - East
      - dac_a_data[47:0], dac_a_mode[1:0], dac_b_data[47:0], dac_b_mode[1:0]
-     - Path A's pins within y 32.69 to 63.22 and path B's within y 2.16 to 32.69, facing the
-       abutting DAC. They lie over y 25.4 to 37.5.
+     - Path B's pins south of path A's, facing the abutting DAC.
    * - North
      - fb_data[111:0] in bit order, fb_valid, fb_clk
-     - fb_data and fb_valid within x 54.00 to 101.45, above the feedback macros, over x 66.2 to
-       77.7 with bit 0 eastmost. fb_clk at x 77.77, the centre of the edge.
+     - fb_data and fb_valid above the feedback macros, with bit 0 eastmost, and fb_clk at the
+       centre of the edge.
    * - South
      - tx_clk, hclk, scan_clk, the resets, the tester pins and the AHB-Lite port
-     - tx_clk at x 77.77, the centre of the edge. The others anywhere along the edge, placed by
-       the pin placer, most of them over x 65 to 102 and scan_in spread along the whole edge.
+     - tx_clk at the centre of the edge, with hclk, scan_clk and the test mode pins beside it. The
+       others are placed by the pin placer, most of them east of the centre, and scan_in is spread
+       along the whole edge.
+
+The tables that follow are generated from the LEF abstract of the hand-off by
+``scripts/pin_table.py`` (``make pin-table``), and the reading of the hand-off below fails when they
+differ from that LEF.
+
+.. include:: integration_pins.rst
 
 Signals use M1 to M7 inside the block. M7 also carries supply straps, and M8 and M9 carry only the
 supply straps.
@@ -165,32 +171,179 @@ and no timing mode covers that case.
 Hand-off views
 --------------
 
-The Makefile builds these from the final routed database of one clean rebuild.
+The Makefile builds the views under ``build/flow/views/`` from the final routed database
+(``make views``). Each is cut in a session of its own, and each Liberty model in a session that
+loads its corner alone, because with several corners loaded the fast model gets the slow corner's
+delays and hides hold misses at the chip. The run records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 14 26 60
 
    * - View
+     - Files
      - Contents
    * - GDS
-     - The routed block. The kit's fake SRAMs have no layout, so their cells are empty in the GDS,
-       and the chip must substitute real memories with the same abstract.
+     - ``txeq.gds``
+     - The routed block, with one top cell, ``txeq``. The kit's fake SRAMs have no layout, so their
+       cells (``fakeram7_128x64``, ``fakeregfile_128x64``) are empty, and the chip must substitute
+       real memories with the same abstract.
    * - LEF abstract
+     - ``txeq.lef``
      - Outline, signal pins on M4 and M5, supply pins on the M9 straps, and obstructions over the
        whole block on M1 to M9, so no chip wiring crosses the block.
    * - Liberty
-     - A timing model for the SS corner (0.63 V, 100 C) and one for FF, in func mode, with the
-       clock insertion of tx_clk and fb_clk. Each corner is written in its own session from
-       constraints without driving cells, so that the chip's own drivers are not counted twice.
+     - ``txeq_MODE_CORNER.lib``
+     - A timing model for each mode (func, shift, capture) at each corner (ss, tt, ff), library
+       ``txeq_MODE_CORNER`` and cell ``txeq``, with the clock insertion of every clock and the die
+       area as the cell's area.
    * - Netlist
+     - ``txeq.v``
      - Verilog of the routed block with the scan chains stitched.
    * - SPEF
-     - Extracted parasitics, under a slow and a fast name. The kit has one set of extraction
-       rules, so the two files hold the same extraction.
+     - ``txeq.spef``
+     - Parasitics extracted with the kit's rules. The kit has one set of extraction rules, so there
+       is one SPEF, which serves SS, TT and FF alike.
    * - SDC
-     - The constraints of each mode, func, shift and capture, as signed off.
+     - ``txeq_func.sdc``, ``txeq_shift.sdc``, ``txeq_capture.sdc``
+     - The constraints of each mode as signed off, written by the timer from the mode's constraints
+       on the routed design.
 
-Timing figures that rest on the macros' views are estimates, because the kit's views are typical
-only. Each macro carries a 10% derate in the block's constraints, and the chip should carry the
-same until real memories replace them.
+Timing models
+~~~~~~~~~~~~~
+
+The chip times the block through the model of the analysis at hand. The func models serve mission
+timing, the shift and capture models the chip's scan shift and at-speed capture timing. The SS
+models (0.63 V, 100 C) serve setup, the FF models hold, and the TT models typical timing and power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Chip-level analysis
+     - Setup (SS)
+     - Typical (TT)
+     - Hold (FF)
+   * - Functional
+     - ``txeq_func_ss.lib``
+     - ``txeq_func_tt.lib``
+     - ``txeq_func_ff.lib``
+   * - Scan shift
+     - ``txeq_shift_ss.lib``
+     - ``txeq_shift_tt.lib``
+     - ``txeq_shift_ff.lib``
+   * - At-speed capture
+     - ``txeq_capture_ss.lib``
+     - ``txeq_capture_tt.lib``
+     - ``txeq_capture_ff.lib``
+
+The models are written from constraints without driving cells, so that the chip's own drivers are
+not counted twice, and their clock pins carry the insertion delay of the trees at that corner. The
+model writer leaves out path exceptions given with ``-through`` or ``-to``. In these constraints
+they are the bounds on paths from the reset and test mode pins and to scan_out, and the hold
+exceptions at the links' reset pins, so the models time those paths as ordinary single-cycle
+paths, tighter than the block's constraints do.
+
+The kit's macro views are typical only, and the block uses the same views at every corner with a
+10% derate. Every path through a macro, in every model and in the block's own figures, therefore
+rests on typical-only views and is an estimate. The chip should carry the same derate until real
+memories replace them.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC reads alone in a fresh timer on the netlist, with nothing sourced from elsewhere,
+and names only objects of the hand-off netlist. It keeps the drivers and loads that the block was
+signed off with, and names library cells by cell name (``*/CELL``), so that it reads at every
+corner. Its port delays count from a fixed register of each domain, the one nearest the domain's
+mean clock arrival at SS. The clocks are the block's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Mode
+     - Clocks
+   * - func, shift
+     - tx_clk, fb_clk, hclk, scan_clk on their ports
+   * - capture
+     - The four above, and behind the controllers tx_clk_fast and scan_clk_tx (tx controller
+       output), fb_clk_fast and scan_clk_fb (fb controller output) and scan_clk_h (hclk test mux
+       output)
+
+Reading the hand-off
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads the views as the channel integrator's flow would, in fresh OpenROAD
+sessions with only the kit's files and the views. It reads the LEF on the kit's technology LEF, the
+nine Liberty models, the GDS with the kit's layer map, and, at each corner and in each mode, the
+netlist on the kit's cells with the SPEF and the mode's SDC. It fails on a pin that one view has and
+another lacks, on a direction, layer or shape that differs, on an outline or model area that
+differs from the LEF's, on a GDS with another top cell than ``txeq``, on an SDC warning (an object
+that matches nothing) and on a clock not named after its port or master. It also fails when the
+pin tables above differ from the LEF.
+
+The worst setup and hold slack of each mode and corner must lie within 6 ps of the sign-off run's
+figure, and the check fails when the sign-off report is missing, lacks a figure, or judged another
+GDS than the hand-off's. Sign-off extracts the layout again with settings of its own and picks the
+reference register of each port budget at each corner. On the signed-off layout the hand-off reads
+4.1 ps less setup slack at SS (the same figure on sign-off's own extraction) and is within 2.0 ps
+of sign-off elsewhere, so a gap of more than 6 ps means views or constraints other than those
+signed off. This is a reading of the hand-off, not a second sign-off, and it repeats none of the
+sign-off checks. ``make handoff-check-fails`` shows it failing on a copy of the views whose LEF
+names wave_valid wave_vld.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode, corner
+     - Setup, hand-off
+     - Setup, sign-off
+     - Hold, hand-off
+     - Hold, sign-off
+   * - func, SS
+     - +19.4 ps
+     - +23.5 ps
+     - +43.9 ps
+     - +42.6 ps
+   * - func, TT
+     - +119.0 ps
+     - +119.8 ps
+     - +25.2 ps
+     - +26.1 ps
+   * - func, FF
+     - +158.8 ps
+     - +159.8 ps
+     - +13.6 ps
+     - +15.6 ps
+   * - shift, SS
+     - +401.1 ps
+     - +403.3 ps
+     - +29.9 ps
+     - +29.8 ps
+   * - shift, TT
+     - +527.6 ps
+     - +529.0 ps
+     - +20.4 ps
+     - +20.3 ps
+   * - shift, FF
+     - +597.1 ps
+     - +598.2 ps
+     - +13.3 ps
+     - +13.2 ps
+   * - capture, SS
+     - +19.4 ps
+     - +23.5 ps
+     - +39.8 ps
+     - +39.0 ps
+   * - capture, TT
+     - +127.9 ps
+     - +128.6 ps
+     - +25.0 ps
+     - +24.3 ps
+   * - capture, FF
+     - +165.5 ps
+     - +166.3 ps
+     - +16.8 ps
+     - +16.1 ps
