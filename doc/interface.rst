@@ -414,23 +414,67 @@ sequence of single transfers.
 
 Responses are OKAY with no wait state, OKAY after wait states (hreadyout 0, hresp 0), or ERROR.
 ERROR takes two cycles, the first with hreadyout 0 and hresp 1 and the second with hreadyout 1 and
-hresp 1, as AHB-Lite requires. A transfer that ends in ERROR changes no register and starts no
-action. The conditions for ERROR are checked in every cycle of a data phase, so a transfer waiting
-for a domain that enters reset ends in ERROR.
+hresp 1, as AHB-Lite requires, and it may follow wait states. A transfer that ends in ERROR changes
+no register and starts no action. A transfer that ends in OKAY is never undone by a reset of tx or
+fb. Either the register block keeps its effect and delivers it once the domain is out of reset, or
+the domain has acknowledged the request before the response.
 
 A transfer gets ERROR when:
 
 - hsize is not 2 or haddr[1:0] is not 0,
 - haddr is outside 0x0000 to 0x003F and 0x1000 to 0x1FFF,
 - it writes to a buffer window (0x1000 to 0x1FFF),
-- it is refused by the register's own rule in the table of actions below.
+- it is refused by the register's own rule in the table of actions below,
+- a domain that it waits for is reset before its last wait state ends (see Resets).
 
-Every register access completes in one data-phase cycle with no wait state, except a buffer read,
-which waits for its data, and a CTRL or DC_OFFSET write while a configuration transfer is open,
-which waits for it to close. A write updates its register at the edge that ends the data phase, so a
-read in the next transfer returns the new value. Reads of the write-only registers CAPTURE,
-LMS_START and COMMIT return 0 with OKAY. Writes to ID, CAPTURE_INFO and RESULT0 to RESULT2 are
-ignored with OKAY. Unused bits read as 0 and are ignored on write. Reads have no side effect.
+The shape, address and refusal checks are made in the first cycle of the data phase and look only
+at the address phase and the register block's own state, never at hwdata. The table gives the
+response of each transfer that is not refused. Wait states are counted with no LMS pass using the
+macro that a buffer read needs, and each range allows for the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Transfer
+     - Waits for
+     - Response
+   * - Read of 0x000 to 0x03C, write of ID, STATUS, ALIGN, LMS_CTRL, STAGE0 to STAGE2,
+       CAPTURE_INFO or RESULT0 to RESULT2
+     - nothing
+     - OKAY with no wait state.
+   * - CTRL or DC_OFFSET write
+     - nothing
+     - OKAY with no wait state, whatever the state of tx. The register block sends the settings to
+       tx, again after every tx reset, as described under Actions.
+   * - COMMIT write
+     - nothing
+     - OKAY with no wait state. The register block keeps the commit and sends it until fb reports
+       its row written, across resets of tx and fb.
+   * - CAPTURE or LMS_START write with bit 0 at 0
+     - nothing
+     - OKAY after 1 wait state. Nothing else happens.
+   * - CAPTURE write with bit 0 at 1
+     - tx and fb
+     - OKAY after 4 or 5 wait states, once tx and fb have both acknowledged the trigger.
+   * - LMS_START write with bit 0 at 1
+     - fb
+     - OKAY after 4 or 5 wait states, once fb has acknowledged the start.
+   * - Buffer read
+     - fb
+     - OKAY after 8 or 9 wait states, with the word that fb read. While an LMS pass uses the macro
+       the wait is longer (see Actions).
+
+The CAPTURE and LMS_START writes always have the first wait state, because hwdata arrives 1.0 ns
+into the 2.5 ns data phase and hreadyout must leave by 1.4 ns. The request crosses at the end of
+that cycle if bit 0 is 1. A simulation that does not model a synchronizer resolving early gives 5
+wait states for CAPTURE and LMS_START, and 8 or 9 for a buffer read, depending on the phase of
+fb_clk.
+
+A write updates its register at the edge that ends the data phase, so a read in the next transfer
+returns the new value. Reads of the write-only registers CAPTURE, LMS_START and COMMIT return 0
+with OKAY. Writes to ID, CAPTURE_INFO and RESULT0 to RESULT2 are ignored with OKAY. Unused bits
+read as 0 and are ignored on write. Reads have no side effect.
 
 Register map
 ------------
@@ -589,8 +633,8 @@ started from.
      - update_discarded
      - W1C
      - An update ended without a write, because a capture saw a strobe or an active-row swap,
-       the capture row changed between passes, the tx side was reset, or the write-back was
-       dropped.
+       the capture row changed between passes, the tx side was reset, the write-back was dropped,
+       or fb was reset while the update was open.
    * - 7
      - update_cancelled
      - W1C
@@ -598,11 +642,12 @@ started from.
    * - 8
      - commit_busy
      - RO
-     - A commit is being written.
+     - A commit is waiting to be written. It stays 1 across resets of tx and fb.
    * - 9
      - config_busy
      - RO
-     - A CTRL or DC_OFFSET value is crossing to tx.
+     - tx may not yet use the settings in CTRL and DC_OFFSET, after a write to them or a tx
+       reset.
    * - 10
      - tx_in_reset
      - RO
@@ -630,14 +675,16 @@ padded to 16 bits as {fb_data sample, 2'b00}. Buffers hold unknown data until a 
 written them.
 
 A buffer read is answered after wait states, while the fb side fetches the word, and returns the
-word as stored. It gets ERROR while capture_busy is 1 or fb is in reset.
+word as stored. It is refused while capture_busy is 1 or fb is in reset, and it ends with ERROR if
+fb is reset before its last wait state ends (see Resets).
 
 Capture
 -------
 
-A CAPTURE write with bit 0 at 1 starts a capture unless refused (see Actions). capture_busy is set
-at the edge that ends the write's data phase, align_fresh is cleared, and the trigger crosses to tx
-and fb. On the trigger:
+A CAPTURE write with bit 0 at 1 starts a capture unless refused (see Actions). The trigger crosses
+to tx and fb during the write's wait states, and the write completes with OKAY once both have
+acknowledged it. capture_busy is then set and align_fresh cleared at the edge that ends the data
+phase. On the trigger:
 
 - The feedback capture waits for the first word with fb_valid at 1 and records it and the 127
   words after it into FB_LO and FB_HI, words 0 to 127. A word with fb_valid at 0 among them is
@@ -655,7 +702,7 @@ each capture. The tx bundle leaves no earlier than 208 tx_clk cycles after the r
 starts, so a capture takes at least 173 ns. The capture finishes when fb has its own 128 words and
 the tx bundle. capture_busy then clears, capture_done is set and CAPTURE_INFO is loaded with the
 row, flag and fb_gap, with aborted at 0. The capture is then the one that LMS passes run on, until
-the next CAPTURE write, an abort or a reset of h or fb.
+the next capture starts, an abort or a reset of h or fb.
 
 A capture is aborted when a link to tx or fb resets while it runs. capture_busy clears,
 capture_aborted is set, CAPTURE_INFO reads aborted at 1 with row and flag at 0, and no capture is
@@ -667,11 +714,13 @@ LMS pass
 --------
 
 An LMS_START write with bit 0 at 1 starts one pass on the last capture unless refused (see Actions).
-lms_busy is set, align_fresh is cleared, and the lag L from ALIGN, with mu and passes from LMS_CTRL,
-crosses to fb. The first pass of an update (the first after a reset or after the previous update has
-ended) clears the accumulators and latches the capture's row and taps, mu and the pass count. Later
-passes of the update use their own lag, and their mu and passes fields are ignored. The fields sent
-are those in ALIGN and LMS_CTRL at the LMS_START write, with passes at 0 sent as 1.
+The lag L from ALIGN, with mu and passes from LMS_CTRL, crosses to fb during the write's wait
+states, and the write completes with OKAY once fb has acknowledged it. lms_busy is then set and
+align_fresh cleared at the edge that ends the data phase. The first pass of an update (the first
+after a reset or after the previous update has ended) clears the accumulators and latches the
+capture's row and taps, mu and the pass count. Later passes of the update use their own lag, and
+their mu and passes fields are ignored. The fields sent are those in ALIGN and LMS_CTRL at the
+LMS_START write, with passes at 0 sent as 1.
 
 A pass visits feedback samples k = 0 to 1023, where sample k is sample k mod 8 of feedback word
 k/8 (rounded down), with f[k] its 16-bit padded value. For each k::
@@ -703,6 +752,10 @@ reported at the end of the last one. Each pass ends with pass-done, which clears
 passes_done. The last pass-done comes after the write-back, if any, has finished. It sets
 update_written and loads RESULT if the row was written, and otherwise sets update_discarded,
 update_cancelled or both.
+
+An update is open from the OKAY of its first LMS_START until its last pass-done. A reset of fb ends
+a running pass and the open update. lms_busy clears, passes_done returns to 0 and, if an update was
+open, update_discarded is set, at the edge where STATUS.fb_in_reset rises.
 
 Programming sequences
 ---------------------
@@ -742,18 +795,19 @@ Actions and requests that meet
    * - Request or case
      - Outcome
    * - CAPTURE write
-     - ERROR if capture_busy, lms_busy, tx or fb in reset, or the previous trigger is still
-       crossing, whatever the write data. Otherwise a write with bit 0 at 1 starts the capture as
-       described under Capture, and a write with bit 0 at 0 does nothing and gets OKAY. The refusal
-       does not look at the data because hwdata arrives 1.0 ns into the 2.5 ns data phase and hresp
-       must leave by 1.4 ns.
+     - ERROR if capture_busy, lms_busy, or tx or fb in reset, whatever the write data. Otherwise a
+       write with bit 0 at 1 starts the capture as described under Capture, and a write with bit 0
+       at 0 does nothing and gets OKAY. The refusal does not look at the data because hwdata
+       arrives 1.0 ns into the 2.5 ns data phase and hresp must leave by 1.4 ns.
    * - Capture trigger during an LMS pass
      - ERROR, since lms_busy is 1, so the buffers that the pass reads are never overwritten.
    * - Capture trigger between the passes of an update
      - Accepted. This is how each later pass gets its own capture.
    * - Buffer read while the buffer is locked
-     - ERROR, two cycles, and the fb side is not accessed. The lock covers a read whose address
-       phase falls in the CAPTURE write's data phase, and every read until capture_busy clears.
+     - ERROR, two cycles, and the fb side is not accessed. The lock covers the read whose address
+       phase is taken at the edge that ends the CAPTURE write's data phase, and every read until
+       capture_busy clears. No read can meet the trigger earlier, because the CAPTURE write holds
+       the bus in wait states until tx and fb have taken it.
    * - Buffer read during an LMS pass
      - Served with wait states. On the feedback macros the capture has priority, then the LMS
        pass, then readback, and on the reference macros the LMS pass comes before readback. The
@@ -764,22 +818,31 @@ Actions and requests that meet
    * - ALIGN write
      - ERROR if capture_busy. Otherwise L is written and align_fresh is set.
    * - LMS_START write
-     - ERROR if lms_busy, capture_busy, align_fresh at 0, fb in reset, no capture available, or
-       the previous start is still crossing, whatever the write data. Otherwise a write with bit 0
-       at 1 starts the pass as described under LMS pass, and a write with bit 0 at 0 does nothing
-       and gets OKAY.
+     - ERROR if lms_busy, capture_busy, align_fresh at 0, fb in reset, or no capture available,
+       whatever the write data. Otherwise a write with bit 0 at 1 starts the pass as described
+       under LMS pass, and a write with bit 0 at 0 does nothing and gets OKAY.
    * - CTRL or DC_OFFSET write
-     - ERROR if tx is in reset. Otherwise the register is written and all four settings are sent
-       to tx as one bundle, and config_busy is set until tx acknowledges.
-   * - CTRL or DC_OFFSET write while a configuration transfer is open
-     - Wait states until the open transfer closes, then the write completes and a new bundle is
-       sent. Each bundle is applied whole. After a read of STATUS that returns config_busy at 0,
-       every DAC word leaving the pins uses the last settings written.
+     - Never refused. The register is written and config_busy is set. Whenever config_busy is 1,
+       tx is not in reset and no bundle is crossing, the register block sends all four current
+       settings to tx's shadow as one bundle. config_busy clears when tx has acknowledged a bundle
+       that holds the current settings. CTRL and DC_OFFSET are reset only by hresetn.
+   * - CTRL or DC_OFFSET write while a bundle is crossing
+     - OKAY with no wait state. The bundle in flight is applied whole, and a new bundle with the
+       settings then in CTRL and DC_OFFSET follows it. After a read of STATUS that returns
+       config_busy at 0, every DAC word leaving the pins uses the settings in CTRL and DC_OFFSET
+       until the next write or tx reset.
+   * - CTRL or DC_OFFSET write while tx is in reset
+     - OKAY with no wait state. The settings are sent after the release (see Resets).
    * - COMMIT write
-     - ERROR if commit_busy, tx or fb in reset, or the previous commit is still crossing.
-       Otherwise commit_busy is set and the row number and staged row cross to fb, which recodes
-       and writes them through the hand-over. commit_busy clears when fb has finished the commit.
-       The staged row is copied at the write, so STAGE0 to STAGE2 may be written again at once.
+     - ERROR if commit_busy, or tx or fb in reset. Otherwise commit_busy is set and the row number
+       and staged row cross to fb, which recodes and writes them through the hand-over.
+       commit_busy clears when fb reports the row written. The staged row is copied at the write,
+       so STAGE0 to STAGE2 may be written again at once.
+   * - Commit met by a reset of tx or fb
+     - commit_busy stays 1. If fb reports that the hand-over ended before the macro write, or the
+       register block sees fb in reset before fb reports, the register block sends the same commit
+       again once tx and fb are both out of reset. A row may be written twice with the same taps
+       this way, and never with a mix of old and new taps.
    * - Commit during an update, to the latched row, before the write-back is requested
      - The update is cancelled, no row is written by it, RESULT is unchanged, and the commit is
        written. This holds from the moment the first pass reaches fb, including the time between
@@ -832,12 +895,14 @@ Resets.
      - After the release
    * - tx_rst_n
      - From the first tx_clk edge after tx_rst_n falls, the DAC pins carry 0 with mode 0, and
-       wave_valid and prof_strobe are ignored.
+       wave_valid and prof_strobe are ignored. tx's shadow of CTRL and DC_OFFSET returns to NRZ
+       with zero offset, and CTRL and DC_OFFSET keep their values.
      - With E1 the first tx_clk edge after tx_rst_n rises, words and strobes sampled at E1, E2 and
        E3 are ignored, those at E4 may be taken or ignored, and from E5 on they are taken. Until
        the first taken word reaches the pins, the DAC pins carry the formatter's output for zero
-       samples, which is 0 with mode 0 unless CTRL or DC_OFFSET was written since the reset. The
-       active row is 0 with unity taps.
+       samples. Words are formatted with NRZ and zero offset until the register block has reloaded
+       the shadow from CTRL and DC_OFFSET, and every DAC word that leaves the pins at E28 or later
+       uses the settings in those registers. The active row is 0 with unity taps.
    * - fb_rst_n
      - fb_valid is ignored and no feedback word is recorded. tx keeps a handed-over copy that it
        holds, and strobes of its row read it until the next hand-over reaches tx.
@@ -846,20 +911,53 @@ Resets.
    * - hresetn
      - At every hclk edge that samples hresetn at 0, the register block resets and takes no
        transfer. hreadyout is 1 and hresp is 0.
-     - A transfer that needs neither tx nor fb is served from the first edge with hresetn at 1 on.
-       A transfer that needs tx or fb (CTRL, DC_OFFSET, CAPTURE, LMS_START, COMMIT and the buffer
-       windows) gets ERROR if its address phase is sampled at the first, second or third such
-       edge, because the links to tx and fb are released through two synchronizer stages and the
+     - A transfer that needs neither tx nor fb is served from the first edge with hresetn at 1 on,
+       and so are CTRL and DC_OFFSET writes. CAPTURE, LMS_START and COMMIT writes and buffer reads
+       get ERROR if their address phase is sampled at the first, second or third such edge,
+       because the links to tx and fb are released through two synchronizer stages and the
        register block's own two. STATUS bits 10 and 11 read 1 for those transfers.
 
 After tx_rst_n or fb_rst_n falls, the register block sees the reset at the second hclk edge, or at
 the third when the fall comes close to the first, and STATUS.tx_in_reset or fb_in_reset rises
-there. A transfer that needs that domain and whose data phase ends after the fall, at that edge or
-earlier, is taken as if the domain were running, and the reset then undoes it. A CTRL or DC_OFFSET
-write taken this way gets OKAY and is cleared with the rest of those registers. A capture started
-this way ends as aborted, a commit or LMS pass started this way is dropped and its busy bit clears,
-and a buffer read still waiting ends in ERROR. Wherever a rule of the register block names tx or fb
-in reset, it means STATUS.tx_in_reset or fb_in_reset at 1.
+there. After the pin rises, the bit falls 4 or 5 hclk edges later. Wherever a rule of the register
+block names tx or fb in reset, it means STATUS.tx_in_reset or fb_in_reset at 1. config_busy is 1
+from the edge where tx_in_reset rises until tx has acknowledged the reload of its shadow.
 
-After tx_rst_n or fb_rst_n rises, STATUS.tx_in_reset or fb_in_reset falls 4 or 5 hclk edges later,
-and transfers that need that domain are refused until then.
+Transfers and resets
+~~~~~~~~~~~~~~~~~~~~
+
+A transfer waits for tx, fb or both as listed under Register interface. For a reset of a domain
+that a transfer waits for, the response depends only on when the reset pin falls. The edge that
+ends the last wait state is the one after which hreadyout is 1 in the final cycle of an OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Reset pin falls
+     - Response and effect
+   * - Early enough that the register block sees the reset by the first cycle of the data phase
+     - ERROR with no wait state. Nothing is sent.
+   * - Later, but before the edge that ends the last wait state
+     - Wait states until the edge at which the register block sees the reset, then ERROR, whose
+       first cycle follows that edge. No register changes and the domain that was reset keeps
+       nothing of the request. For a CAPTURE write the other domain may already have taken its
+       trigger, so the buffers hold unknown data until the next capture. An LMS pass on the
+       previous capture is refused or discarded as after any reset of that domain.
+   * - After the edge that ends the last wait state
+     - OKAY, because the domain took the request before the reset. A capture then ends as
+       aborted (see Capture), and a pass ends as described under LMS pass. A buffer read returns
+       the word that fb read before the reset.
+   * - At the edge that ends the last wait state
+     - Either of the two rows above. The register block's state always agrees with the response
+       that it gave.
+
+A reset of a domain that the transfer does not wait for leaves its response as in the table under
+Register interface. A CTRL or DC_OFFSET write is then reloaded into tx after the release, a COMMIT
+is handled as under Actions, an LMS pass met by a tx reset has its update discarded, and a buffer
+read is not affected by a tx reset. A CAPTURE or LMS_START write with bit 0 at 0 that is not
+refused in its first cycle gets OKAY whatever resets follow.
+
+From the edge at which STATUS.tx_in_reset or fb_in_reset falls, transfers that need that domain are
+served as in normal operation, including a transfer whose first data-phase cycle follows that edge.
+Both ends of every link and the domain's own logic are out of reset by then.

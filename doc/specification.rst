@@ -350,8 +350,8 @@ The handshakes are listed below with their payload widths.
      - Row and staged taps.
    * - commit_done
      - fb, h
-     - event
-     - Commit finished.
+     - 1
+     - Commit finished, and whether its row was written.
    * - handover
      - fb, tx
      - 127
@@ -381,8 +381,20 @@ and is released through the synchronizer of its own domain. It resets both ends 
 on the link, so after any reset both toggle levels start equal and no old level is taken for a
 new event. A domain in reset makes its partners abandon open handshakes. The register block passes
 the h ends of its two links through two more hclk stages, so that every decision in a cycle sees one
-value, and it therefore sees a reset of tx or fb two hclk cycles after the link's own h end. The
-interface document, section Resets, gives what a transfer taken in those cycles does.
+value, and it therefore sees a reset of tx or fb two hclk cycles after the link's own h end.
+
+In those two cycles the register block may still send a request into a link that is already in
+reset, so no response rests on that view alone. State that software owns (CTRL, DC_OFFSET and a
+commit) stays in h, untouched by a reset of tx or fb, and the register block sends it again after
+each release until the partner confirms it. A write that starts an action in tx or fb (CAPTURE,
+LMS_START) and a buffer read wait until every domain that they need has acknowledged the request or
+answered it, so an OKAY means that the domain took it, and a reset that falls before then ends the
+transfer with ERROR. The acknowledges and the readback response are registered in hclk flops that no
+link reset clears, and hreadyout and hresp depend only on such flops and the synchronized link
+states. A link reset that asserts in mid-cycle therefore never changes a response within the cycle.
+One that asserts at the edge that registers an acknowledge may let it through or not, and the
+response then follows the registered value, which is one of the two outcomes that the interface
+document, section Resets, allows for that case.
 
 .. list-table::
    :header-rows: 1
@@ -404,37 +416,47 @@ interface document, section Resets, gives what a transfer taken in those cycles 
      - Every h register, and the h ends of the (h, tx) and (h, fb) handshakes.
 
 Each length also covers at least 4 cycles of every other clock, so every partner's link reset sees
-clock edges. The resets may come alone or together, in any order. A reset of one domain alone has
-the effects below, and the port-level timing of each release is in the interface document, section
-Resets.
+clock edges and the register block sees every reset of tx and fb. A CAPTURE write that ends in
+ERROR because one domain was reset may leave the other domain's acknowledge crossing. It arrives
+within 4 hclk edges of the request, while the domain that was reset is still refused, and the
+register block clears its acknowledge flags whenever it sends a request, so the late acknowledge is
+never taken for a later request's own. The resets may come alone or together, in any order. A reset
+of one domain alone has the effects below, and the port-level timing of each release is in the
+interface document, section Resets.
 
 tx_rst_n alone
    The DAC pins carry 0 with mode 0, the active row is 0 with unity taps, the handed-over copy and
    any reference capture are dropped, and the configuration shadow returns to NRZ with zero offset.
-   In h, a running capture ends as aborted, CTRL and DC_OFFSET return to 0, together with a write
-   to them that was taken before the register block saw the reset, and accesses that need tx are
-   refused while STATUS shows tx in reset. In fb, an open LMS update is discarded, and so is
-   a later update whose pass runs on a capture taken before the reset. An open hand-over is dropped.
-   Its row counts as written if the macro write had taken place and otherwise keeps its old
-   contents, and a commit dropped this way still returns commit-done.
+   In h, a running capture ends as aborted, a CAPTURE write still waiting for tx's acknowledge ends
+   with ERROR, and accesses that need tx are refused while STATUS shows tx in reset. CTRL and
+   DC_OFFSET keep their values, and the register block reloads the shadow from them after the
+   release, with config_busy at 1 until tx acknowledges. In fb, an open LMS update is discarded,
+   and so is a later update whose pass runs on a capture taken before the reset. An open hand-over
+   is dropped. Its row counts as written if the macro write had taken place and otherwise keeps its
+   old contents. commit-done tells the register block which, and it sends a commit whose row was not
+   written again once tx is out of reset.
 
 fb_rst_n alone
    The LMS engine loses its pass and update, and queued commits and write-backs are dropped. A
    macro write is a single fb_clk edge, so a profile row is written in both macros or in neither.
    No capture is available for adaptation afterwards. In h, a running capture ends as aborted,
-   lms_busy and commit_busy clear, the pass count returns to 0, a buffer read in wait states ends
-   with ERROR, and accesses that need fb are refused while STATUS shows fb in reset. In tx, a
-   reference capture is dropped and the datapath is not disturbed. If the reset interrupts a
-   hand-over, tx keeps the handed-over copy, so strobes of that row read the new taps until the
-   next hand-over replaces the copy. After that they read the macro, which holds the new taps only
-   if its write had taken place, so software should commit such a row again.
+   lms_busy clears, the pass count returns to 0, an open update is reported as discarded, and a
+   CAPTURE or LMS_START write or a buffer read still waiting for fb ends with ERROR. Accesses that
+   need fb are refused while STATUS shows fb in reset. A commit that fb had not reported written is
+   sent again after the release, and commit_busy stays 1 until it is. In tx, a reference capture is
+   dropped and the datapath is not disturbed. If the reset interrupts a hand-over, tx keeps the
+   handed-over copy, so strobes of that row read the new taps until the next hand-over replaces the
+   copy. For a commit that is the commit sent again. After an LMS write-back, strobes read the
+   macro once the copy is replaced, and the macro holds the new taps only if its write had taken
+   place, so software should commit such a row or run the update again.
 
 hresetn alone
-   Every register of the register block returns to its reset value. In tx, a reference capture is
-   dropped and the configuration shadow returns to NRZ with zero offset, matching CTRL and
-   DC_OFFSET. In fb, the feedback capture and the LMS pass and update are abandoned, and commits and
-   write-backs not yet handed to tx are dropped. A hand-over already offered to tx is completed, so
-   its row is written whole. The datapath and the active taps are not disturbed.
+   Every register of the register block returns to its reset value, and a commit that the register
+   block still held is forgotten. In tx, a reference capture is dropped and the configuration shadow
+   returns to NRZ with zero offset, matching CTRL and DC_OFFSET. In fb, the feedback capture and the
+   LMS pass and update are abandoned, and commits and write-backs not yet handed to tx are dropped.
+   A hand-over already offered to tx is completed, so its row is written whole. The datapath and the
+   active taps are not disturbed.
 
 Test
 ----
