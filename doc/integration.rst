@@ -145,6 +145,11 @@ synchronizer. The minimum lengths, given in the specification, section Resets, a
 cycles of a running clock, so each clock must run while its reset is held, and the release of
 tx_rst_n and fb_rst_n needs their clocks as well.
 
+Each clock must also run whenever its reset is high. To stop tx_clk or fb_clk, assert its reset
+before the clock stops and release it only after the clock runs again. A register transfer that
+waits for a domain whose clock has stopped with its reset high holds hreadyout at 0, and so the
+whole bus, until the clock runs again.
+
 At power-up all three resets are held low until the clocks run and each reset has had its minimum
 length, then released in any order. Afterwards each reset may be applied alone, at any time and in
 mid-traffic. What a reset of one domain alone does is given in the specification, section Resets.

@@ -415,9 +415,10 @@ sequence of single transfers.
 Responses are OKAY with no wait state, OKAY after wait states (hreadyout 0, hresp 0), or ERROR.
 ERROR takes two cycles, the first with hreadyout 0 and hresp 1 and the second with hreadyout 1 and
 hresp 1, as AHB-Lite requires, and it may follow wait states. A transfer that ends in ERROR changes
-no register and starts no action. A transfer that ends in OKAY is never undone by a reset of tx or
-fb. Either the register block keeps its effect and delivers it once the domain is out of reset, or
-the domain has acknowledged the request before the response.
+no register and starts no action, with one exception: a CAPTURE write that ends in ERROR after its
+trigger was sent leaves a capture that ends as aborted (see Capture). A transfer that ends in OKAY
+is never undone by a reset of tx or fb. Either the register block keeps its effect and delivers it
+once the domain is out of reset, or the domain has acknowledged the request before the response.
 
 A transfer gets ERROR when:
 
@@ -456,20 +457,23 @@ macro that a buffer read needs, and each range allows for the synchronizers.
      - OKAY after 1 wait state. Nothing else happens.
    * - CAPTURE write with bit 0 at 1
      - tx and fb
-     - OKAY after 4 or 5 wait states, once tx and fb have both acknowledged the trigger.
+     - OKAY after 5 or 6 wait states, once tx and fb have both acknowledged the trigger.
    * - LMS_START write with bit 0 at 1
      - fb
-     - OKAY after 4 or 5 wait states, once fb has acknowledged the start.
+     - OKAY after 5 or 6 wait states, once fb has acknowledged the start.
    * - Buffer read
      - fb
-     - OKAY after 8 or 9 wait states, with the word that fb read. While an LMS pass uses the macro
+     - OKAY after 9 or 10 wait states, with the word that fb read. While an LMS pass uses the macro
        the wait is longer (see Actions).
 
 The CAPTURE and LMS_START writes always have the first wait state, because hwdata arrives 1.0 ns
-into the 2.5 ns data phase and hreadyout must leave by 1.4 ns. The request crosses at the end of
-that cycle if bit 0 is 1. A simulation that does not model a synchronizer resolving early gives 5
-wait states for CAPTURE and LMS_START, and 8 or 9 for a buffer read, depending on the phase of
-fb_clk.
+into the 2.5 ns data phase and hreadyout must leave by 1.4 ns. The request is sent at the edge that
+ends that cycle if bit 0 is 1. The register block registers each acknowledge, and fb's answer to a
+buffer read, at one hclk edge, the acknowledge edge of that domain, and takes one more hclk stage
+before it answers, so the cycle after the acknowledge edge is the last wait state. A simulation that
+does not model a synchronizer resolving early gives 6 wait states for CAPTURE and LMS_START, with
+the acknowledge edge of tx and of fb 4 edges after the request is sent, and 9 or 10 for a buffer
+read, depending on the phase of fb_clk.
 
 A write updates its register at the edge that ends the data phase, so a read in the next transfer
 returns the new value. Reads of the write-only registers CAPTURE, LMS_START and COMMIT return 0
@@ -506,7 +510,7 @@ Register map
    * - 0x00C
      - STATUS
      - RO, W1C
-     - 0
+     - 0x0000_0E00
      - See the STATUS table.
    * - 0x010
      - CAPTURE
@@ -632,9 +636,10 @@ started from.
    * - 6
      - update_discarded
      - W1C
-     - An update ended without a write, because a capture saw a strobe or an active-row swap,
-       the capture row changed between passes, the tx side was reset, the write-back was dropped,
-       or fb was reset while the update was open.
+     - An update ended and no write of its row was confirmed, because a capture saw a strobe or
+       an active-row swap, the capture row changed between passes, the tx side was reset, the
+       write-back was dropped, or fb was reset while the update was open. After an fb reset the
+       row may hold its old taps or the update's new ones.
    * - 7
      - update_cancelled
      - W1C
@@ -646,8 +651,8 @@ started from.
    * - 9
      - config_busy
      - RO
-     - tx may not yet use the settings in CTRL and DC_OFFSET, after a write to them or a tx
-       reset.
+     - tx may not yet use the settings in CTRL and DC_OFFSET, after a write to them, a tx reset
+       or hresetn.
    * - 10
      - tx_in_reset
      - RO
@@ -664,6 +669,11 @@ started from.
 Writing 1 to a W1C bit clears it, and writing 0 leaves it. An event that sets a W1C bit in the
 same cycle as a write that clears it leaves the bit set.
 
+The reset value of STATUS is the value read by a transfer whose address phase is taken at the first
+edge with hresetn at 1. tx_in_reset and fb_in_reset then read 1 until the links are released (see
+Resets), and config_busy until tx has acknowledged the settings sent after that release. Every
+other bit reads 0.
+
 Buffer windows
 --------------
 
@@ -676,15 +686,15 @@ written them.
 
 A buffer read is answered after wait states, while the fb side fetches the word, and returns the
 word as stored. It is refused while capture_busy is 1 or fb is in reset, and it ends with ERROR if
-fb is reset before its last wait state ends (see Resets).
+fb is reset before its acknowledge edge (see Resets).
 
 Capture
 -------
 
-A CAPTURE write with bit 0 at 1 starts a capture unless refused (see Actions). The trigger crosses
-to tx and fb during the write's wait states, and the write completes with OKAY once both have
-acknowledged it. capture_busy is then set and align_fresh cleared at the edge that ends the data
-phase. On the trigger:
+A CAPTURE write with bit 0 at 1 starts a capture unless refused (see Actions). The trigger is sent
+to tx and fb at the edge that ends the write's first data-phase cycle, and capture_busy is set and
+align_fresh cleared at that edge. The write completes with OKAY once tx and fb have both
+acknowledged the trigger. On the trigger:
 
 - The feedback capture waits for the first word with fb_valid at 1 and records it and the 127
   words after it into FB_LO and FB_HI, words 0 to 127. A word with fb_valid at 0 among them is
@@ -704,11 +714,25 @@ the tx bundle. capture_busy then clears, capture_done is set and CAPTURE_INFO is
 row, flag and fb_gap, with aborted at 0. The capture is then the one that LMS passes run on, until
 the next capture starts, an abort or a reset of h or fb.
 
-A capture is aborted when a link to tx or fb resets while it runs. capture_busy clears,
-capture_aborted is set, CAPTURE_INFO reads aborted at 1 with row and flag at 0, and no capture is
-available for LMS passes. capture_done and fb_gap may be set as well, by the aborted capture's own
-completion message from fb. If fb_valid never rises, the capture does not finish, and only a reset
-of one of the domains ends it.
+A capture is aborted when tx or fb is reset while capture_busy is 1, whether its CAPTURE write got
+OKAY or ended in ERROR. The rule is level-sensitive: a capture is marked as aborted at every edge at
+which capture_busy is 1 and STATUS shows tx or fb in reset. capture_busy stays 1, and the buffers
+stay locked, until the capture has ended in every domain that is not in reset:
+
+- After a tx reset, capture_busy clears when fb's capture-done message arrives. fb stops a running
+  capture when tx is reset, and a trigger that reaches fb while fb's end of the (tx, fb) link is in
+  reset is ignored, and in both cases fb sends capture-done at once, marked aborted. capture_done is
+  set with capture_aborted, and CAPTURE_INFO reads fb_gap as fb saw it.
+- After an fb reset, capture_busy clears at the first edge at which STATUS shows fb in reset and tx
+  has acknowledged the trigger or has been seen in reset since it was sent. tx ignores a trigger
+  that reaches it while its end of the (tx, fb) link is in reset, and a reference capture is
+  dropped. capture_done is not set, and CAPTURE_INFO reads fb_gap at 0.
+
+When an aborted capture clears capture_busy, capture_aborted is set, CAPTURE_INFO reads aborted at
+1 with row and flag at 0, and no capture is available for LMS passes. The buffers hold unknown data
+until the next capture that completes. When tx and fb are both reset, the capture ends by whichever
+of the two rules applies first. If fb_valid never rises, the capture does not finish, and only a
+reset of one of the domains ends it.
 
 LMS pass
 --------
@@ -753,9 +777,12 @@ passes_done. The last pass-done comes after the write-back, if any, has finished
 update_written and loads RESULT if the row was written, and otherwise sets update_discarded,
 update_cancelled or both.
 
-An update is open from the OKAY of its first LMS_START until its last pass-done. A reset of fb ends
-a running pass and the open update. lms_busy clears, passes_done returns to 0 and, if an update was
-open, update_discarded is set, at the edge where STATUS.fb_in_reset rises.
+An update is open from the OKAY of its first LMS_START until its last pass-done is taken. A reset
+of fb ends a running pass and the open update. The rule is level-sensitive: at every edge at which
+STATUS shows fb in reset, lms_busy clears, passes_done returns to 0 and an open update is closed
+with update_discarded set. A pass-done that is still crossing when the register block sees the
+reset is lost. update_discarded then means that no write was confirmed, and the row holds either
+its old taps or the update's new ones.
 
 Programming sequences
 ---------------------
@@ -773,8 +800,9 @@ Commit a row
    its next strobe, or at once if it is the active row. commit_busy reads 0 when it is written.
 
 Adaptation update
-   For each pass, write CAPTURE with bit 0 at 1 and poll STATUS until capture_busy reads 0. If
-   capture_aborted is set, clear it and capture again. Read REF_A, REF_B, FB_LO and FB_HI, find
+   For each pass, write CAPTURE with bit 0 at 1 and poll STATUS until capture_busy reads 0, also
+   after an ERROR response to that write. If capture_aborted is set, clear it and capture_done,
+   wait for tx_in_reset and fb_in_reset to read 0, and capture again. Read REF_A, REF_B, FB_LO and FB_HI, find
    the whole-sample lag L between feedback and reference (the lag at which feedback sample k
    matches input time 1.5k - L), and write it to ALIGN. Write LMS_START with bit 0 at 1 and poll
    until lms_busy reads 0. After the number of passes set in LMS_CTRL, read STATUS. update_written
@@ -804,10 +832,10 @@ Actions and requests that meet
    * - Capture trigger between the passes of an update
      - Accepted. This is how each later pass gets its own capture.
    * - Buffer read while the buffer is locked
-     - ERROR, two cycles, and the fb side is not accessed. The lock covers the read whose address
-       phase is taken at the edge that ends the CAPTURE write's data phase, and every read until
-       capture_busy clears. No read can meet the trigger earlier, because the CAPTURE write holds
-       the bus in wait states until tx and fb have taken it.
+     - ERROR, two cycles, and the fb side is not accessed. The lock is set at the edge that sends
+       the trigger and covers every read until capture_busy clears, also after a CAPTURE write
+       that ended in ERROR. No read can meet the trigger earlier, because the CAPTURE write holds
+       the bus in wait states until it completes.
    * - Buffer read during an LMS pass
      - Served with wait states. On the feedback macros the capture has priority, then the LMS
        pass, then readback, and on the reference macros the LMS pass comes before readback. The
@@ -839,9 +867,9 @@ Actions and requests that meet
        commit_busy clears when fb reports the row written. The staged row is copied at the write,
        so STAGE0 to STAGE2 may be written again at once.
    * - Commit met by a reset of tx or fb
-     - commit_busy stays 1. If fb reports that the hand-over ended before the macro write, or the
-       register block sees fb in reset before fb reports, the register block sends the same commit
-       again once tx and fb are both out of reset. A row may be written twice with the same taps
+     - commit_busy stays 1. If fb reports that the hand-over ended before the macro write, or
+       STATUS shows fb in reset at any edge while commit_busy is 1, the register block sends the
+       same commit again once tx and fb are both out of reset. A row may be written twice with the same taps
        this way, and never with a mix of old and new taps.
    * - Commit during an update, to the latched row, before the write-back is requested
      - The update is cancelled, no row is written by it, RESULT is unchanged, and the commit is
@@ -902,7 +930,9 @@ Resets.
        the first taken word reaches the pins, the DAC pins carry the formatter's output for zero
        samples. Words are formatted with NRZ and zero offset until the register block has reloaded
        the shadow from CTRL and DC_OFFSET, and every DAC word that leaves the pins at E28 or later
-       uses the settings in those registers. The active row is 0 with unity taps.
+       uses the settings written to those registers before tx_rst_n rose. For a write after the
+       rise, config_busy tells when tx uses it, as under Actions. The active row is 0 with unity
+       taps.
    * - fb_rst_n
      - fb_valid is ignored and no feedback word is recorded. tx keeps a handed-over copy that it
        holds, and strobes of its row read it until the next hand-over reaches tx.
@@ -921,34 +951,42 @@ After tx_rst_n or fb_rst_n falls, the register block sees the reset at the secon
 the third when the fall comes close to the first, and STATUS.tx_in_reset or fb_in_reset rises
 there. After the pin rises, the bit falls 4 or 5 hclk edges later. Wherever a rule of the register
 block names tx or fb in reset, it means STATUS.tx_in_reset or fb_in_reset at 1. config_busy is 1
-from the edge where tx_in_reset rises until tx has acknowledged the reload of its shadow.
+at every edge at which tx_in_reset is 1 and then until tx has acknowledged the reload of its
+shadow.
+
+Each clock must run whenever its reset pin is high. To stop tx_clk or fb_clk, assert its reset
+first and keep it asserted until the clock runs again. A transfer that waits for a domain whose
+clock is stopped while its reset is high holds hreadyout at 0 until the clock runs again.
 
 Transfers and resets
 ~~~~~~~~~~~~~~~~~~~~
 
-A transfer waits for tx, fb or both as listed under Register interface. For a reset of a domain
-that a transfer waits for, the response depends only on when the reset pin falls. The edge that
-ends the last wait state is the one after which hreadyout is 1 in the final cycle of an OKAY.
+A transfer waits for tx, fb or both as listed under Register interface. For a reset of a domain D
+that a transfer waits for, the response depends only on when D's reset pin falls, compared with the
+edge that takes the address phase and with D's acknowledge edge. A CAPTURE write has one
+acknowledge edge for tx and one for fb, and the table applies to each domain on its own. Without a
+reset, the acknowledge edge of the domain that acknowledges last is the edge that begins the last
+wait state, and in a simulation that models no early synchronizer resolution both domains of a
+CAPTURE write acknowledge at that edge (see Register interface).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
-   * - Reset pin falls
+   * - Reset pin of D falls
      - Response and effect
-   * - Early enough that the register block sees the reset by the first cycle of the data phase
+   * - Early enough that STATUS shows D in reset at the edge that takes the address phase
      - ERROR with no wait state. Nothing is sent.
-   * - Later, but before the edge that ends the last wait state
-     - Wait states until the edge at which the register block sees the reset, then ERROR, whose
-       first cycle follows that edge. No register changes and the domain that was reset keeps
-       nothing of the request. For a CAPTURE write the other domain may already have taken its
-       trigger, so the buffers hold unknown data until the next capture. An LMS pass on the
-       previous capture is refused or discarded as after any reset of that domain.
-   * - After the edge that ends the last wait state
-     - OKAY, because the domain took the request before the reset. A capture then ends as
-       aborted (see Capture), and a pass ends as described under LMS pass. A buffer read returns
-       the word that fb read before the reset.
-   * - At the edge that ends the last wait state
+   * - Later, but before D's acknowledge edge
+     - Wait states until the edge at which STATUS shows D in reset, then ERROR, whose first cycle
+       follows that edge. D keeps nothing of the request. After an LMS_START or a buffer read no
+       register changes. After a CAPTURE write the capture ends as aborted (see Capture), and the
+       other domain may have taken its trigger, so the buffers hold unknown data.
+   * - After D's acknowledge edge
+     - D took the request before the reset, and the response is that of the other domain, or OKAY
+       if there is none. A capture then ends as aborted (see Capture), a pass ends as described
+       under LMS pass, and a buffer read returns the word that fb read before the reset.
+   * - At D's acknowledge edge
      - Either of the two rows above. The register block's state always agrees with the response
        that it gave.
 

@@ -389,12 +389,25 @@ commit) stays in h, untouched by a reset of tx or fb, and the register block sen
 each release until the partner confirms it. A write that starts an action in tx or fb (CAPTURE,
 LMS_START) and a buffer read wait until every domain that they need has acknowledged the request or
 answered it, so an OKAY means that the domain took it, and a reset that falls before then ends the
-transfer with ERROR. The acknowledges and the readback response are registered in hclk flops that no
-link reset clears, and hreadyout and hresp depend only on such flops and the synchronized link
-states. A link reset that asserts in mid-cycle therefore never changes a response within the cycle.
-One that asserts at the edge that registers an acknowledge may let it through or not, and the
-response then follows the registered value, which is one of the two outcomes that the interface
-document, section Resets, allows for that case.
+transfer with ERROR. Each acknowledge and each message from fb (readback response, capture-done,
+pass-done, commit-done) is taken by one hclk flop that no link reset clears, and passes through one
+more such flop before it reaches hreadyout, hresp or any state of the register block. The first
+flop may go metastable when a link reset asserts at its edge, and the second gives it a cycle to
+resolve. hreadyout and hresp depend only on the second flops, the address-phase registers, the
+register block's own state and the synchronized link states, so a link reset that asserts in
+mid-cycle never changes a response within the cycle. One that asserts at the edge of the first flop
+may let the acknowledge through or not, and the response follows the resolved value, which is one
+of the two outcomes that the interface document, section Resets, allows for that case. A payload
+is used only in the cycle that the second flop selects. The payload registers at each end of a
+handshake have no reset and change only on a new event, so they are stable from the edge at which
+the destination's valid flop is set until the next request.
+
+The register block sends a request only into an idle handshake. Every request except a capture
+trigger is acknowledged before the register block can send the next one, or its link is reset. A
+capture whose write ended in ERROR may leave one domain's trigger acknowledge crossing, and
+capture_busy, which refuses the next CAPTURE write, stays 1 until that acknowledge has arrived or its
+link has been reset (interface document, section Capture). No timing margin is needed for a late
+acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -416,19 +429,30 @@ document, section Resets, allows for that case.
      - Every h register, and the h ends of the (h, tx) and (h, fb) handshakes.
 
 Each length also covers at least 4 cycles of every other clock, so every partner's link reset sees
-clock edges and the register block sees every reset of tx and fb. A CAPTURE write that ends in
-ERROR because one domain was reset may leave the other domain's acknowledge crossing. It arrives
-within 4 hclk edges of the request, while the domain that was reset is still refused, and the
-register block clears its acknowledge flags whenever it sends a request, so the late acknowledge is
-never taken for a later request's own. The resets may come alone or together, in any order. A reset
-of one domain alone has the effects below, and the port-level timing of each release is in the
-interface document, section Resets.
+clock edges and the register block sees every reset of tx and fb. The lengths also hold each end
+of the (tx, fb) link in reset until a trigger sent before the register block saw the reset has
+reached that capture unit. The register block sees a fall within 5 ns, so a trigger is sent at
+most 5 ns after the pin falls, and a capture unit acts on it at most 4.2 ns (tx) or 5 ns (fb)
+after it is sent. An fb reset of 10 ns with at least 1.7 ns for the release through tx's
+synchronizer holds tx's end of the link for 11.7 ns, against 9.2 ns needed, and a tx reset of
+13.3 ns with at least 1.25 ns for fb's release holds fb's end for 14.6 ns, against 10 ns. A
+capture unit therefore either took the trigger before the reset and is stopped by it, or ignores
+it, and never starts a capture that the register block no longer waits for.
+
+Every clock must run whenever its reset pin is high. A clock is stopped only with its reset held
+low, from before the last edge until after the clock runs again. A transfer that waits for a domain
+whose clock stops while its reset is high keeps hreadyout at 0 until that clock runs again, and
+the bus is held.
+
+The resets may come alone or together, in any order. A reset of one domain alone has the effects
+below, and the port-level timing of each release is in the interface document, section Resets.
 
 tx_rst_n alone
    The DAC pins carry 0 with mode 0, the active row is 0 with unity taps, the handed-over copy and
    any reference capture are dropped, and the configuration shadow returns to NRZ with zero offset.
-   In h, a running capture ends as aborted, a CAPTURE write still waiting for tx's acknowledge ends
-   with ERROR, and accesses that need tx are refused while STATUS shows tx in reset. CTRL and
+   In h, a CAPTURE write still waiting for tx's acknowledge ends with ERROR, a running capture ends
+   as aborted once fb has reported its own part stopped, and accesses that need tx are refused
+   while STATUS shows tx in reset. CTRL and
    DC_OFFSET keep their values, and the register block reloads the shadow from them after the
    release, with config_busy at 1 until tx acknowledges. In fb, an open LMS update is discarded,
    and so is a later update whose pass runs on a capture taken before the reset. An open hand-over
@@ -439,9 +463,10 @@ tx_rst_n alone
 fb_rst_n alone
    The LMS engine loses its pass and update, and queued commits and write-backs are dropped. A
    macro write is a single fb_clk edge, so a profile row is written in both macros or in neither.
-   No capture is available for adaptation afterwards. In h, a running capture ends as aborted,
-   lms_busy clears, the pass count returns to 0, an open update is reported as discarded, and a
-   CAPTURE or LMS_START write or a buffer read still waiting for fb ends with ERROR. Accesses that
+   No capture is available for adaptation afterwards. In h, a running capture ends as aborted once
+   tx has acknowledged its trigger, lms_busy clears, the pass count returns to 0, an open update
+   is reported as discarded, and a CAPTURE or LMS_START write or a buffer read still waiting for
+   fb ends with ERROR. Accesses that
    need fb are refused while STATUS shows fb in reset. A commit that fb had not reported written is
    sent again after the release, and commit_busy stays 1 until it is. In tx, a reference capture is
    dropped and the datapath is not disturbed. If the reset interrupts a hand-over, tx keeps the
