@@ -258,3 +258,97 @@ written.
      - The counts are updated from the new synthesis, and the specification states that scan_clk is
        defined in every mode.
      - Specification, Test; sign-off's early constraint check finds no unclocked register.
+
+The register block's handling of tx and fb resets was reviewed after the interface was changed so
+that no OKAY is undone by a reset. The failing case that started the change is T0, and T1 to T7 are
+the faults that the review found in the first version of that change.
+
+.. list-table:: Register block reset review
+   :header-rows: 1
+   :widths: 5 27 8 29 31
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T0
+     - tx_rst_n falls half an hclk cycle before the data phase of a DC_OFFSET write ends. The
+       register block sees the reset two hclk edges later, answers OKAY, and the reset then clears
+       the register. A CAPTURE, COMMIT or LMS_START taken in the same window is answered OKAY and
+       then dropped.
+     - high
+     - CTRL, DC_OFFSET and a commit are kept in h and sent again after each release until the
+       partner confirms them. CAPTURE and LMS_START with bit 0 at 1 and buffer reads wait for the
+       acknowledge or answer of every domain they need, and a reset before it gives ERROR.
+     - test=resets with reset=tx and reset=fb, with cases added for each transfer class and a
+       reset falling in each hclk cycle of its data phase. The cases are being added to the
+       testbench and do not pass yet.
+   * - T1
+     - A CAPTURE write ends in ERROR because tx was reset, after fb has taken its trigger. The
+       buffer lock was set only at OKAY, so fb's capture and its late acknowledge and capture-done
+       were left running with the buffers unlocked, and only a timing margin of about one hclk
+       edge kept the acknowledge away from the next trigger.
+     - high
+     - capture_busy is set when the trigger is sent and cleared only when every domain that is not
+       in reset has ended its part: fb's aborted capture-done after a tx reset, tx's acknowledge
+       after an fb reset. A capture unit ignores a trigger while its end of the (tx, fb) link is in
+       reset, and the minimum reset lengths are shown to cover the trigger's flight.
+     - test=resets with reset=tx and reset=fb: a reset in each cycle of a CAPTURE write's wait
+       states, expecting ERROR, capture_busy until the abort, capture_aborted, and ERROR for
+       buffer reads until capture_busy clears. Not yet in the testbench.
+   * - T2
+     - For a CAPTURE write, tx can acknowledge before fb. A tx reset that falls after tx's
+       acknowledge but before the last wait state was specified as ERROR, although tx had taken
+       the trigger. An abort rule tied to the edge where tx_in_reset rises misses a capture whose
+       trigger is sent at or after that edge.
+     - medium
+     - The OKAY/ERROR boundary is given per domain, at the edge where that domain's acknowledge is
+       registered, with both outcomes allowed at that edge. The abort, discard and resend rules act
+       at every edge at which the reset is seen.
+     - test=resets with reset=tx and reset=fb, with a reset on each side of each domain's
+       acknowledge edge. Not yet in the testbench.
+   * - T3
+     - A link reset that asserts at the hclk edge that registers an acknowledge can leave that
+       flop metastable, and it drove hreadyout, hresp and the busy bits directly. A readback valid
+       and its data taken from different flops could disagree.
+     - medium
+     - Each acknowledge and each message from fb is taken by one flop that no link reset clears
+       and passes one more hclk flop before the response or any state, at the cost of one wait
+       state. Payloads are used only in the cycle that this second flop selects, and the payload
+       registers have no reset.
+     - test=resets with reset=tx and reset=fb, with a reset at and around each acknowledge edge,
+       and a check of the wait states of each class against the interface document. Not yet in
+       the testbench.
+   * - T4
+     - tx_clk or fb_clk stops while its reset is high. A CAPTURE, LMS_START or buffer read waiting
+       for that domain never completes, and the bus is held.
+     - medium
+     - None in the design, since the waiting transfer cannot tell a stopped clock from a slow one.
+       The specification and the integration notes require each clock to run whenever its reset
+       is high, and the reset to be asserted before a clock is stopped.
+     - Integration rule. No testbench run stops a clock.
+   * - T5
+     - fb is reset while the last pass-done of an update is crossing, after the row was written.
+       update_discarded was described as no write, but the row may hold the new taps.
+     - low
+     - update_discarded now means that no write was confirmed, and the interface document says
+       that the row may hold its old taps or the new ones after an fb reset.
+     - test=resets with reset=fb during a write-back. Not yet in the testbench.
+   * - T6
+     - STATUS was given a reset value of 0, but a read in the first cycles after hresetn shows
+       tx_in_reset, fb_in_reset and config_busy at 1.
+     - low
+     - The reset value is given as read after hresetn, 0x0000_0E00, with the rule for each of the
+       three bits.
+     - test=resets with reset=h, reading STATUS in each of the first cycles after hresetn. Not
+       yet in the testbench.
+   * - T7
+     - A CTRL write after tx_rst_n rises is sent to tx after the reload bundle, so a DAC word at
+       E28 can still carry the old setting, against the rule that every word from E28 on uses the
+       registers.
+     - low
+     - The E28 bound covers the settings written before the release. A later write is governed by
+       config_busy, as in normal operation.
+     - test=resets with reset=tx, writing CTRL before and after the release. Not yet in the
+       testbench.
