@@ -166,14 +166,14 @@ module txeq #(
 
   // crossing signals
   logic         trig_tx_send;
-  logic         trig_tx_ready;
+  logic         trig_tx_done;
   logic         trig_tx_valid;
   logic         trig_fb_send;
-  logic         trig_fb_ready;
+  logic         trig_fb_done;
   logic         trig_fb_valid;
   logic         config_send;
   logic [27:0]  config_data;
-  logic         config_ready;
+  logic         config_done;
   logic         config_valid;
   logic [27:0]  config_tx_data;
   logic         ref_done_req;
@@ -188,7 +188,6 @@ module txeq #(
   logic [9:0]   cap_done_h_data;
   logic         rb_req_send;
   logic [9:0]   rb_req_data;
-  logic         rb_req_ready;
   logic         rb_req_valid;
   logic [9:0]   rb_req_fb_data;
   logic         rb_resp_req;
@@ -198,7 +197,7 @@ module txeq #(
   logic [31:0]  rb_resp_h_data;
   logic         lms_start_send;
   logic [20:0]  lms_start_data;
-  logic         lms_start_ready;
+  logic         lms_start_done;
   logic         lms_start_valid;
   logic [20:0]  lms_start_fb_data;
   logic         pass_done_req;
@@ -208,12 +207,14 @@ module txeq #(
   logic [103:0] pass_done_h_data;
   logic         commit_send;
   logic [102:0] commit_data;
-  logic         commit_ready;
+  logic         commit_resend_send;
   logic         commit_valid;
   logic [102:0] commit_fb_data;
   logic         commit_done_req;
+  logic         commit_done_written;
   logic         commit_done_ready;
   logic         commit_done_valid;
+  logic         commit_done_h_written;
   logic         handover_req;
   logic [126:0] handover_data;
   logic         handover_ready;
@@ -231,16 +232,17 @@ module txeq #(
     .DST_STAGES (3),
     .SRC_STAGES (2)
   ) u_trig_tx_cdc (
-    .src_clk   (h_gclk),
-    .src_rst_n (htx_h_rst_n),
-    .src_req   (trig_tx_send),
-    .src_data  (1'b0),
-    .src_ready (trig_tx_ready),
-    .src_done  (),
-    .dst_clk   (tx_gclk),
-    .dst_rst_n (htx_tx_rst_n),
-    .dst_valid (trig_tx_valid),
-    .dst_data  ()
+    .src_clk    (h_gclk),
+    .src_rst_n  (htx_h_rst_n),
+    .src_req    (trig_tx_send),
+    .src_resend (1'b0),
+    .src_data   (1'b0),
+    .src_ready  (),
+    .src_done   (trig_tx_done),
+    .dst_clk    (tx_gclk),
+    .dst_rst_n  (htx_tx_rst_n),
+    .dst_valid  (trig_tx_valid),
+    .dst_data   ()
   );
 
   txeq_cdc_handshake #(
@@ -248,16 +250,17 @@ module txeq #(
     .DST_STAGES (3),
     .SRC_STAGES (2)
   ) u_config_cdc (
-    .src_clk   (h_gclk),
-    .src_rst_n (htx_h_rst_n),
-    .src_req   (config_send),
-    .src_data  (config_data),
-    .src_ready (config_ready),
-    .src_done  (),
-    .dst_clk   (tx_gclk),
-    .dst_rst_n (htx_tx_rst_n),
-    .dst_valid (config_valid),
-    .dst_data  (config_tx_data)
+    .src_clk    (h_gclk),
+    .src_rst_n  (htx_h_rst_n),
+    .src_req    (config_send),
+    .src_resend (1'b0),
+    .src_data   (config_data),
+    .src_ready  (),
+    .src_done   (config_done),
+    .dst_clk    (tx_gclk),
+    .dst_rst_n  (htx_tx_rst_n),
+    .dst_valid  (config_valid),
+    .dst_data   (config_tx_data)
   );
 
   // hclk to fb
@@ -266,16 +269,17 @@ module txeq #(
     .DST_STAGES (2),
     .SRC_STAGES (2)
   ) u_trig_fb_cdc (
-    .src_clk   (h_gclk),
-    .src_rst_n (hfb_h_rst_n),
-    .src_req   (trig_fb_send),
-    .src_data  (1'b0),
-    .src_ready (trig_fb_ready),
-    .src_done  (),
-    .dst_clk   (fb_gclk),
-    .dst_rst_n (hfb_fb_rst_n),
-    .dst_valid (trig_fb_valid),
-    .dst_data  ()
+    .src_clk    (h_gclk),
+    .src_rst_n  (hfb_h_rst_n),
+    .src_req    (trig_fb_send),
+    .src_resend (1'b0),
+    .src_data   (1'b0),
+    .src_ready  (),
+    .src_done   (trig_fb_done),
+    .dst_clk    (fb_gclk),
+    .dst_rst_n  (hfb_fb_rst_n),
+    .dst_valid  (trig_fb_valid),
+    .dst_data   ()
   );
 
   txeq_cdc_handshake #(
@@ -283,16 +287,17 @@ module txeq #(
     .DST_STAGES (2),
     .SRC_STAGES (2)
   ) u_rb_req_cdc (
-    .src_clk   (h_gclk),
-    .src_rst_n (hfb_h_rst_n),
-    .src_req   (rb_req_send),
-    .src_data  (rb_req_data),
-    .src_ready (rb_req_ready),
-    .src_done  (),
-    .dst_clk   (fb_gclk),
-    .dst_rst_n (hfb_fb_rst_n),
-    .dst_valid (rb_req_valid),
-    .dst_data  (rb_req_fb_data)
+    .src_clk    (h_gclk),
+    .src_rst_n  (hfb_h_rst_n),
+    .src_req    (rb_req_send),
+    .src_resend (1'b0),
+    .src_data   (rb_req_data),
+    .src_ready  (),
+    .src_done   (),
+    .dst_clk    (fb_gclk),
+    .dst_rst_n  (hfb_fb_rst_n),
+    .dst_valid  (rb_req_valid),
+    .dst_data   (rb_req_fb_data)
   );
 
   txeq_cdc_handshake #(
@@ -300,16 +305,17 @@ module txeq #(
     .DST_STAGES (2),
     .SRC_STAGES (2)
   ) u_lms_start_cdc (
-    .src_clk   (h_gclk),
-    .src_rst_n (hfb_h_rst_n),
-    .src_req   (lms_start_send),
-    .src_data  (lms_start_data),
-    .src_ready (lms_start_ready),
-    .src_done  (),
-    .dst_clk   (fb_gclk),
-    .dst_rst_n (hfb_fb_rst_n),
-    .dst_valid (lms_start_valid),
-    .dst_data  (lms_start_fb_data)
+    .src_clk    (h_gclk),
+    .src_rst_n  (hfb_h_rst_n),
+    .src_req    (lms_start_send),
+    .src_resend (1'b0),
+    .src_data   (lms_start_data),
+    .src_ready  (),
+    .src_done   (lms_start_done),
+    .dst_clk    (fb_gclk),
+    .dst_rst_n  (hfb_fb_rst_n),
+    .dst_valid  (lms_start_valid),
+    .dst_data   (lms_start_fb_data)
   );
 
   txeq_cdc_handshake #(
@@ -317,16 +323,17 @@ module txeq #(
     .DST_STAGES (2),
     .SRC_STAGES (2)
   ) u_commit_cdc (
-    .src_clk   (h_gclk),
-    .src_rst_n (hfb_h_rst_n),
-    .src_req   (commit_send),
-    .src_data  (commit_data),
-    .src_ready (commit_ready),
-    .src_done  (),
-    .dst_clk   (fb_gclk),
-    .dst_rst_n (hfb_fb_rst_n),
-    .dst_valid (commit_valid),
-    .dst_data  (commit_fb_data)
+    .src_clk    (h_gclk),
+    .src_rst_n  (hfb_h_rst_n),
+    .src_req    (commit_send),
+    .src_resend (commit_resend_send),
+    .src_data   (commit_data),
+    .src_ready  (),
+    .src_done   (),
+    .dst_clk    (fb_gclk),
+    .dst_rst_n  (hfb_fb_rst_n),
+    .dst_valid  (commit_valid),
+    .dst_data   (commit_fb_data)
   );
 
   // fb to hclk
@@ -335,16 +342,17 @@ module txeq #(
     .DST_STAGES (2),
     .SRC_STAGES (2)
   ) u_cap_done_cdc (
-    .src_clk   (fb_gclk),
-    .src_rst_n (hfb_fb_rst_n),
-    .src_req   (cap_done_req),
-    .src_data  (cap_done_data),
-    .src_ready (cap_done_ready),
-    .src_done  (),
-    .dst_clk   (h_gclk),
-    .dst_rst_n (hfb_h_rst_n),
-    .dst_valid (cap_done_valid),
-    .dst_data  (cap_done_h_data)
+    .src_clk    (fb_gclk),
+    .src_rst_n  (hfb_fb_rst_n),
+    .src_req    (cap_done_req),
+    .src_resend (1'b0),
+    .src_data   (cap_done_data),
+    .src_ready  (cap_done_ready),
+    .src_done   (),
+    .dst_clk    (h_gclk),
+    .dst_rst_n  (hfb_h_rst_n),
+    .dst_valid  (cap_done_valid),
+    .dst_data   (cap_done_h_data)
   );
 
   txeq_cdc_handshake #(
@@ -352,16 +360,17 @@ module txeq #(
     .DST_STAGES (2),
     .SRC_STAGES (2)
   ) u_rb_resp_cdc (
-    .src_clk   (fb_gclk),
-    .src_rst_n (hfb_fb_rst_n),
-    .src_req   (rb_resp_req),
-    .src_data  (rb_resp_data),
-    .src_ready (rb_resp_ready),
-    .src_done  (),
-    .dst_clk   (h_gclk),
-    .dst_rst_n (hfb_h_rst_n),
-    .dst_valid (rb_resp_valid),
-    .dst_data  (rb_resp_h_data)
+    .src_clk    (fb_gclk),
+    .src_rst_n  (hfb_fb_rst_n),
+    .src_req    (rb_resp_req),
+    .src_resend (1'b0),
+    .src_data   (rb_resp_data),
+    .src_ready  (rb_resp_ready),
+    .src_done   (),
+    .dst_clk    (h_gclk),
+    .dst_rst_n  (hfb_h_rst_n),
+    .dst_valid  (rb_resp_valid),
+    .dst_data   (rb_resp_h_data)
   );
 
   txeq_cdc_handshake #(
@@ -369,16 +378,17 @@ module txeq #(
     .DST_STAGES (2),
     .SRC_STAGES (2)
   ) u_pass_done_cdc (
-    .src_clk   (fb_gclk),
-    .src_rst_n (hfb_fb_rst_n),
-    .src_req   (pass_done_req),
-    .src_data  (pass_done_data),
-    .src_ready (pass_done_ready),
-    .src_done  (),
-    .dst_clk   (h_gclk),
-    .dst_rst_n (hfb_h_rst_n),
-    .dst_valid (pass_done_valid),
-    .dst_data  (pass_done_h_data)
+    .src_clk    (fb_gclk),
+    .src_rst_n  (hfb_fb_rst_n),
+    .src_req    (pass_done_req),
+    .src_resend (1'b0),
+    .src_data   (pass_done_data),
+    .src_ready  (pass_done_ready),
+    .src_done   (),
+    .dst_clk    (h_gclk),
+    .dst_rst_n  (hfb_h_rst_n),
+    .dst_valid  (pass_done_valid),
+    .dst_data   (pass_done_h_data)
   );
 
   txeq_cdc_handshake #(
@@ -386,16 +396,17 @@ module txeq #(
     .DST_STAGES (2),
     .SRC_STAGES (2)
   ) u_commit_done_cdc (
-    .src_clk   (fb_gclk),
-    .src_rst_n (hfb_fb_rst_n),
-    .src_req   (commit_done_req),
-    .src_data  (1'b0),
-    .src_ready (commit_done_ready),
-    .src_done  (),
-    .dst_clk   (h_gclk),
-    .dst_rst_n (hfb_h_rst_n),
-    .dst_valid (commit_done_valid),
-    .dst_data  ()
+    .src_clk    (fb_gclk),
+    .src_rst_n  (hfb_fb_rst_n),
+    .src_req    (commit_done_req),
+    .src_resend (1'b0),
+    .src_data   (commit_done_written),
+    .src_ready  (commit_done_ready),
+    .src_done   (),
+    .dst_clk    (h_gclk),
+    .dst_rst_n  (hfb_h_rst_n),
+    .dst_valid  (commit_done_valid),
+    .dst_data   (commit_done_h_written)
   );
 
   // tx to fb
@@ -404,16 +415,17 @@ module txeq #(
     .DST_STAGES (2),
     .SRC_STAGES (3)
   ) u_ref_done_cdc (
-    .src_clk   (tx_gclk),
-    .src_rst_n (txfb_tx_rst_n),
-    .src_req   (ref_done_req),
-    .src_data  (ref_done_data),
-    .src_ready (ref_done_ready),
-    .src_done  (),
-    .dst_clk   (fb_gclk),
-    .dst_rst_n (txfb_fb_rst_n),
-    .dst_valid (ref_done_valid),
-    .dst_data  (ref_done_fb_data)
+    .src_clk    (tx_gclk),
+    .src_rst_n  (txfb_tx_rst_n),
+    .src_req    (ref_done_req),
+    .src_resend (1'b0),
+    .src_data   (ref_done_data),
+    .src_ready  (ref_done_ready),
+    .src_done   (),
+    .dst_clk    (fb_gclk),
+    .dst_rst_n  (txfb_fb_rst_n),
+    .dst_valid  (ref_done_valid),
+    .dst_data   (ref_done_fb_data)
   );
 
   // fb to tx
@@ -422,16 +434,17 @@ module txeq #(
     .DST_STAGES (3),
     .SRC_STAGES (2)
   ) u_handover_cdc (
-    .src_clk   (fb_gclk),
-    .src_rst_n (txfb_fb_rst_n),
-    .src_req   (handover_req),
-    .src_data  (handover_data),
-    .src_ready (handover_ready),
-    .src_done  (handover_done),
-    .dst_clk   (tx_gclk),
-    .dst_rst_n (txfb_tx_rst_n),
-    .dst_valid (handover_valid),
-    .dst_data  (handover_tx_data)
+    .src_clk    (fb_gclk),
+    .src_rst_n  (txfb_fb_rst_n),
+    .src_req    (handover_req),
+    .src_resend (1'b0),
+    .src_data   (handover_data),
+    .src_ready  (handover_ready),
+    .src_done   (handover_done),
+    .dst_clk    (tx_gclk),
+    .dst_rst_n  (txfb_tx_rst_n),
+    .dst_valid  (handover_valid),
+    .dst_data   (handover_tx_data)
   );
 
   txeq_cdc_handshake #(
@@ -439,59 +452,60 @@ module txeq #(
     .DST_STAGES (3),
     .SRC_STAGES (2)
   ) u_written_cdc (
-    .src_clk   (fb_gclk),
-    .src_rst_n (txfb_fb_rst_n),
-    .src_req   (written_req),
-    .src_data  (1'b0),
-    .src_ready (written_ready),
-    .src_done  (written_done),
-    .dst_clk   (tx_gclk),
-    .dst_rst_n (txfb_tx_rst_n),
-    .dst_valid (written_valid),
-    .dst_data  ()
+    .src_clk    (fb_gclk),
+    .src_rst_n  (txfb_fb_rst_n),
+    .src_req    (written_req),
+    .src_resend (1'b0),
+    .src_data   (1'b0),
+    .src_ready  (written_ready),
+    .src_done   (written_done),
+    .dst_clk    (tx_gclk),
+    .dst_rst_n  (txfb_tx_rst_n),
+    .dst_valid  (written_valid),
+    .dst_data   ()
   );
 
   // register block
   txeq_regs #(
     .TAPS (TAPS)
   ) u_regs (
-    .hclk              (h_gclk),
-    .hresetn           (hresetn),
-    .hsel              (hsel),
-    .haddr             (haddr),
-    .htrans            (htrans),
-    .hwrite            (hwrite),
-    .hsize             (hsize),
-    .hwdata            (hwdata),
-    .hready            (hready),
-    .hreadyout         (hreadyout),
-    .hresp             (hresp),
-    .hrdata            (hrdata),
-    .tx_link_rst_n     (htx_h_rst_n),
-    .fb_link_rst_n     (hfb_h_rst_n),
-    .trig_tx_send      (trig_tx_send),
-    .trig_tx_ready     (trig_tx_ready),
-    .trig_fb_send      (trig_fb_send),
-    .trig_fb_ready     (trig_fb_ready),
-    .config_send       (config_send),
-    .config_data       (config_data),
-    .config_ready      (config_ready),
-    .cap_done_valid    (cap_done_valid),
-    .cap_done_data     (cap_done_h_data),
-    .rb_req_send       (rb_req_send),
-    .rb_req_data       (rb_req_data),
-    .rb_req_ready      (rb_req_ready),
-    .rb_resp_valid     (rb_resp_valid),
-    .rb_resp_data      (rb_resp_h_data),
-    .lms_start_send    (lms_start_send),
-    .lms_start_data    (lms_start_data),
-    .lms_start_ready   (lms_start_ready),
-    .pass_done_valid   (pass_done_valid),
-    .pass_done_data    (pass_done_h_data),
-    .commit_send       (commit_send),
-    .commit_data       (commit_data),
-    .commit_ready      (commit_ready),
-    .commit_done_valid (commit_done_valid)
+    .hclk                (h_gclk),
+    .hresetn             (hresetn),
+    .hsel                (hsel),
+    .haddr               (haddr),
+    .htrans              (htrans),
+    .hwrite              (hwrite),
+    .hsize               (hsize),
+    .hwdata              (hwdata),
+    .hready              (hready),
+    .hreadyout           (hreadyout),
+    .hresp               (hresp),
+    .hrdata              (hrdata),
+    .tx_link_rst_n       (htx_h_rst_n),
+    .fb_link_rst_n       (hfb_h_rst_n),
+    .trig_tx_send        (trig_tx_send),
+    .trig_tx_done        (trig_tx_done),
+    .trig_fb_send        (trig_fb_send),
+    .trig_fb_done        (trig_fb_done),
+    .config_send         (config_send),
+    .config_data         (config_data),
+    .config_done         (config_done),
+    .cap_done_valid      (cap_done_valid),
+    .cap_done_data       (cap_done_h_data),
+    .rb_req_send         (rb_req_send),
+    .rb_req_data         (rb_req_data),
+    .rb_resp_valid       (rb_resp_valid),
+    .rb_resp_data        (rb_resp_h_data),
+    .lms_start_send      (lms_start_send),
+    .lms_start_data      (lms_start_data),
+    .lms_start_done      (lms_start_done),
+    .pass_done_valid     (pass_done_valid),
+    .pass_done_data      (pass_done_h_data),
+    .commit_send         (commit_send),
+    .commit_data         (commit_data),
+    .commit_resend_send  (commit_resend_send),
+    .commit_done_valid   (commit_done_valid),
+    .commit_done_written (commit_done_h_written)
   );
 
   // tx datapath
@@ -551,7 +565,7 @@ module txeq #(
     .acc     (acc_b)
   );
 
-  // the register block clears its copy on either reset, so the tx copy follows the link reset
+  // the register block keeps its settings across a tx reset and sends them again after the release
   txeq_tx_config u_tx_config (
     .clk    (tx_gclk),
     .rst_n  (htx_tx_rst_n),
@@ -806,6 +820,7 @@ module txeq #(
     .pass_done_data        (pass_done_data),
     .pass_done_ready       (pass_done_ready),
     .commit_done_req       (commit_done_req),
+    .commit_done_written   (commit_done_written),
     .commit_done_ready     (commit_done_ready),
     .ref_done_valid        (ref_done_valid),
     .ref_done_data         (ref_done_fb_data),

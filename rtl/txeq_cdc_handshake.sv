@@ -6,6 +6,7 @@ module txeq_cdc_handshake #(
   input  logic             src_clk,
   input  logic             src_rst_n,
   input  logic             src_req,
+  input  logic             src_resend,
   input  logic [WIDTH-1:0] src_data,
   output logic             src_ready,
   output logic             src_done,
@@ -37,7 +38,7 @@ module txeq_cdc_handshake #(
       ack_seen   <= 1'b0;
     end else begin
       ack_seen <= ack_sync;
-      if (src_req && !busy) begin
+      if ((src_req || src_resend) && !busy) begin
         req_toggle <= !req_toggle;
         busy       <= 1'b1;
       end else if (ack_event) begin
@@ -47,6 +48,7 @@ module txeq_cdc_handshake #(
   end
 
   // the bundle registers need no reset: the toggles qualify them, and without a reset they can join the scan chains
+  // a resend keeps the held bundle, which survives a reset of the link
   always_ff @(posedge src_clk) begin
     if (src_req && !busy) begin
       hold <= src_data;

@@ -20,6 +20,7 @@ module txeq_fb_ctrl (
   output logic [103:0] pass_done_data,
   input  logic         pass_done_ready,
   output logic         commit_done_req,
+  output logic         commit_done_written,
   input  logic         commit_done_ready,
   input  logic         ref_done_valid,
   input  logic [127:0] ref_done_data,
@@ -90,8 +91,9 @@ module txeq_fb_ctrl (
   logic         cap_done_pend;
   logic [127:0] bundle;
 
-  assign capture_start = trig_valid;
-  assign capture_stop = cap_open & (~h_link_rst_n | (~tx_link_rst_n & ~cap_ref_done));
+  // a trigger that arrives while the tx link is in reset is answered as aborted at once
+  assign capture_start = trig_valid & tx_link_rst_n;
+  assign capture_stop = cap_open & (~h_link_rst_n | ~tx_link_rst_n);
   assign cap_complete = cap_open & cap_fb_done & cap_ref_done;
   assign cap_done_req = cap_done_pend & cap_done_ready;
 
@@ -100,7 +102,7 @@ module txeq_fb_ctrl (
       cap_open <= 1'b0;
       cap_fb_done <= 1'b0;
       cap_ref_done <= 1'b0;
-    end else if (trig_valid) begin
+    end else if (capture_start) begin
       cap_open <= 1'b1;
       cap_fb_done <= 1'b0;
       cap_ref_done <= 1'b0;
@@ -139,6 +141,9 @@ module txeq_fb_ctrl (
       cap_done_data <= '0;
     end else if (~h_link_rst_n) begin
       cap_done_pend <= 1'b0;
+    end else if (trig_valid & ~capture_start) begin
+      cap_done_pend <= 1'b1;
+      cap_done_data <= 10'b10_0000_0000;
     end else if (capture_stop & ~trig_valid) begin
       cap_done_pend <= 1'b1;
       cap_done_data <= {1'b1, capture_gap, 8'h00};
@@ -543,6 +548,13 @@ module txeq_fb_ctrl (
       end else if (commit_done_req) begin
         commit_done_pend <= 1'b0;
       end
+    end
+  end
+
+  // the pending flag qualifies it, so it needs no reset
+  always_ff @(posedge clk) begin
+    if (ho_finish & ~ho_from_lms & ho_notify & h_link_rst_n) begin
+      commit_done_written <= ho_written;
     end
   end
 

@@ -16,28 +16,28 @@ module txeq_regs #(
   input  logic         tx_link_rst_n,
   input  logic         fb_link_rst_n,
   output logic         trig_tx_send,
-  input  logic         trig_tx_ready,
+  input  logic         trig_tx_done,
   output logic         trig_fb_send,
-  input  logic         trig_fb_ready,
+  input  logic         trig_fb_done,
   output logic         config_send,
   output logic [27:0]  config_data,
-  input  logic         config_ready,
+  input  logic         config_done,
   input  logic         cap_done_valid,
   input  logic [9:0]   cap_done_data,
   output logic         rb_req_send,
   output logic [9:0]   rb_req_data,
-  input  logic         rb_req_ready,
   input  logic         rb_resp_valid,
   input  logic [31:0]  rb_resp_data,
   output logic         lms_start_send,
   output logic [20:0]  lms_start_data,
-  input  logic         lms_start_ready,
+  input  logic         lms_start_done,
   input  logic         pass_done_valid,
   input  logic [103:0] pass_done_data,
   output logic         commit_send,
   output logic [102:0] commit_data,
-  input  logic         commit_ready,
-  input  logic         commit_done_valid
+  output logic         commit_resend_send,
+  input  logic         commit_done_valid,
+  input  logic         commit_done_written
 );
 
   localparam logic [3:0] REG_ID           = 4'd0;
@@ -75,6 +75,7 @@ module txeq_regs #(
   logic        in_regs;
   logic        in_buffer;
   logic        active;
+  logic        first;
   logic        write_ctrl;
   logic        write_dc;
   logic        write_config;
@@ -82,19 +83,43 @@ module txeq_regs #(
   logic        write_capture;
   logic        write_align;
   logic        write_lms_start;
-  logic        start_capture;
-  logic        start_lms;
   logic        write_commit;
   logic        capture_refused;
   logic        lms_refused;
   logic        commit_refused;
+  logic        error_first;
+  logic        error_late;
+  logic        answered;
+  logic        needs_wait;
   logic        error_now;
-  logic        buffer_wait;
-  logic        config_wait;
   logic        stall;
   logic        done;
-  logic        rb_sent;
+  logic        send_ok;
+
+  // wait states
+  logic        wait_q;
+  logic        go_q;
+
+  // acknowledges and messages, each taken by one flop and used one stage later
+  logic        tx_acked;
+  logic        tx_acked_q;
+  logic        fb_acked;
+  logic        fb_acked_q;
+  logic        lms_acked;
+  logic        lms_acked_q;
+  logic        config_acked;
+  logic        config_acked_q;
   logic        rb_back;
+  logic        rb_back_q;
+  logic        cap_done_seen;
+  logic        cap_done_q;
+  logic        pass_done_seen;
+  logic        pass_done_q;
+  logic        commit_done_seen;
+  logic        commit_done_q;
+  logic        cap_done_take;
+  logic        pass_done_take;
+  logic        commit_done_take;
 
   // registers
   logic [1:0]  mode_a;
@@ -111,16 +136,29 @@ module txeq_regs #(
   logic [3:0]  passes_done;
 
   // status
+  logic        start_capture;
   logic        capture_busy;
   logic        capture_done;
   logic        capture_aborted;
   logic        capture_valid;
+  logic        capture_lost;
+  logic        capture_end_reset;
+  logic        capture_end_done;
+  logic        capture_abort;
   logic        align_fresh;
+  logic        lms_okay;
   logic        lms_busy;
+  logic        update_open;
   logic        update_written;
   logic        update_discarded;
   logic        update_cancelled;
+  logic        commit_first;
+  logic        commit_retry;
   logic        commit_busy;
+  logic        commit_resend;
+  logic        config_pending;
+  logic        config_wait;
+  logic        config_busy;
   logic [31:0] status_value;
   logic [31:0] read_value;
 
@@ -164,6 +202,7 @@ module txeq_regs #(
   assign in_regs   = (addr_q[15:6] == 10'd0);
   assign in_buffer = (addr_q[15:12] == 4'h1);
   assign active    = pending && !error_second;
+  assign first     = active && !wait_q;
 
   assign write_ctrl      = write_q && in_regs && (index == REG_CTRL);
   assign write_dc        = write_q && in_regs && (index == REG_DC_OFFSET);
@@ -174,39 +213,51 @@ module txeq_regs #(
   assign write_lms_start = write_q && in_regs && (index == REG_LMS_START);
   assign write_commit    = write_q && in_regs && (index == REG_COMMIT);
 
-  assign capture_refused = capture_busy || lms_busy || !tx_up || !fb_up || !trig_tx_ready || !trig_fb_ready;
-  assign lms_refused     = lms_busy || capture_busy || !align_fresh || !capture_valid || !fb_up || !lms_start_ready;
-  assign commit_refused  = commit_busy || !tx_up || !fb_up || !commit_ready;
+  assign capture_refused = capture_busy || lms_busy || !tx_up || !fb_up;
+  assign lms_refused     = lms_busy || capture_busy || !align_fresh || !capture_valid || !fb_up;
+  assign commit_refused  = commit_busy || !tx_up || !fb_up;
 
-  // error, checked in every cycle of a data phase until it completes
+  // refusal in the first data-phase cycle
   // the checks leave hwdata out, so that no path runs from an AHB input to hresp or hreadyout
   always_comb begin
-    error_now = 1'b0;
+    error_first = 1'b0;
     if (!shape_ok_q) begin
-      error_now = 1'b1;
+      error_first = 1'b1;
     end else if (!in_regs && !in_buffer) begin
-      error_now = 1'b1;
+      error_first = 1'b1;
     end else if (in_buffer) begin
-      error_now = write_q || capture_busy || !fb_up;
-    end else if (write_config) begin
-      error_now = !tx_up;
+      error_first = write_q || capture_busy || !fb_up;
     end else if (write_capture) begin
-      error_now = capture_refused;
+      error_first = capture_refused;
     end else if (write_align) begin
-      error_now = capture_busy;
+      error_first = capture_busy;
     end else if (write_lms_start) begin
-      error_now = lms_refused;
+      error_first = lms_refused;
     end else if (write_commit) begin
-      error_now = commit_refused;
+      error_first = commit_refused;
     end
   end
 
-  // wait states
-  assign rb_back     = rb_sent && rb_resp_valid;
-  assign buffer_wait = in_buffer && !rb_back;
-  assign config_wait = write_config && !config_ready;
-  assign stall       = buffer_wait || config_wait;
-  assign done        = active && !error_now && !stall;
+  assign needs_wait = in_buffer || write_capture || write_lms_start;
+
+  // later wait states end when every domain that the transfer needs has answered, or with ERROR
+  // once one that has not answered is seen in reset
+  always_comb begin
+    if (in_buffer) begin
+      answered   = rb_back_q;
+      error_late = !rb_back_q && !fb_up;
+    end else if (write_capture) begin
+      answered   = !go_q || (tx_acked_q && fb_acked_q);
+      error_late = go_q && ((!tx_acked_q && !tx_up) || (!fb_acked_q && !fb_up));
+    end else begin
+      answered   = !go_q || lms_acked_q;
+      error_late = go_q && !lms_acked_q && !fb_up;
+    end
+  end
+
+  assign error_now = wait_q ? error_late : error_first;
+  assign stall     = wait_q ? !answered : needs_wait;
+  assign done      = active && !error_now && !stall;
 
   // response
   assign hreadyout = !(active && (error_now || stall));
@@ -215,51 +266,97 @@ module txeq_regs #(
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       error_second <= 1'b0;
+      wait_q       <= 1'b0;
     end else begin
       error_second <= active && error_now;
+      wait_q       <= active && !error_now && stall;
     end
   end
-
-  // buffer readback
-  assign rb_req_send = active && in_buffer && !error_now && !rb_sent && rb_req_ready;
-  assign rb_req_data = addr_q[11:2];
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      rb_sent <= 1'b0;
-    end else if (rb_req_send) begin
-      rb_sent <= 1'b1;
-    end else if (done || (active && error_now)) begin
-      rb_sent <= 1'b0;
+    if (first) begin
+      go_q <= hwdata[0];
     end
   end
 
-  // commands
-  assign start_capture  = done && write_capture && hwdata[0];
-  assign start_lms      = done && write_lms_start && hwdata[0];
+  // requests, sent at the end of the first data-phase cycle
+  assign send_ok        = first && !error_now;
+  assign start_capture  = send_ok && write_capture && hwdata[0];
   assign trig_tx_send   = start_capture;
   assign trig_fb_send   = start_capture;
-  assign config_send    = done && write_config;
-  assign lms_start_send = start_lms;
-  assign commit_send    = done && write_commit;
-
-  // the bundle always carries all four fields, with the written half taken from hwdata
-  always_comb begin
-    if (write_ctrl) begin
-      config_data = {dc_b, dc_a, hwdata[3:2], hwdata[1:0]};
-    end else begin
-      config_data = {hwdata[27:16], hwdata[11:0], mode_b, mode_a};
-    end
-  end
+  assign lms_start_send = send_ok && write_lms_start && hwdata[0];
+  assign rb_req_send    = send_ok && in_buffer;
+  assign rb_req_data    = addr_q[11:2];
 
   assign passes_used    = (passes == 3'd0) ? 3'd1 : passes;
   assign lms_start_data = {passes_used, mu, lag};
-  assign commit_data    = {stage, hwdata[6:0]};
 
-  // formatter settings
-  // tx drops its copy when its link resets, so this one is cleared with it
+  // acknowledges, cleared at their request
   always_ff @(posedge hclk) begin
-    if (!hresetn || !tx_up) begin
+    if (!hresetn) begin
+      tx_acked    <= 1'b0;
+      tx_acked_q  <= 1'b0;
+      fb_acked    <= 1'b0;
+      fb_acked_q  <= 1'b0;
+      lms_acked   <= 1'b0;
+      lms_acked_q <= 1'b0;
+    end else begin
+      if (trig_tx_send) begin
+        tx_acked <= 1'b0;
+      end else if (trig_tx_done) begin
+        tx_acked <= 1'b1;
+      end
+      if (trig_fb_send) begin
+        fb_acked <= 1'b0;
+      end else if (trig_fb_done) begin
+        fb_acked <= 1'b1;
+      end
+      if (lms_start_send) begin
+        lms_acked <= 1'b0;
+      end else if (lms_start_done) begin
+        lms_acked <= 1'b1;
+      end
+      tx_acked_q  <= tx_acked && !trig_tx_send;
+      fb_acked_q  <= fb_acked && !trig_fb_send;
+      lms_acked_q <= lms_acked && !lms_start_send;
+    end
+  end
+
+  // messages from the handshakes; their payloads hold until the next event
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      config_acked     <= 1'b0;
+      config_acked_q   <= 1'b0;
+      rb_back          <= 1'b0;
+      rb_back_q        <= 1'b0;
+      cap_done_seen    <= 1'b0;
+      cap_done_q       <= 1'b0;
+      pass_done_seen   <= 1'b0;
+      pass_done_q      <= 1'b0;
+      commit_done_seen <= 1'b0;
+      commit_done_q    <= 1'b0;
+    end else begin
+      config_acked     <= config_done;
+      config_acked_q   <= config_acked;
+      rb_back          <= wait_q && in_buffer && rb_resp_valid;
+      rb_back_q        <= rb_back;
+      cap_done_seen    <= cap_done_valid;
+      cap_done_q       <= cap_done_seen;
+      pass_done_seen   <= pass_done_valid;
+      pass_done_q      <= pass_done_seen;
+      commit_done_seen <= commit_done_valid;
+      commit_done_q    <= commit_done_seen;
+    end
+  end
+
+  // a message that fb sent before a reset that the register block already sees is dropped
+  assign cap_done_take    = cap_done_q && fb_up;
+  assign pass_done_take   = pass_done_q && fb_up;
+  assign commit_done_take = commit_done_q && fb_up;
+
+  // formatter settings, kept across tx resets and sent again after each release
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
       mode_a <= 2'd0;
       mode_b <= 2'd0;
       dc_a   <= 12'd0;
@@ -270,6 +367,30 @@ module txeq_regs #(
     end else if (done && write_dc) begin
       dc_a <= hwdata[11:0];
       dc_b <= hwdata[27:16];
+    end
+  end
+
+  assign config_send = config_pending && tx_up && !config_wait;
+  assign config_data = {dc_b, dc_a, mode_b, mode_a};
+  assign config_busy = config_pending || config_wait;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      config_pending <= 1'b1;
+      config_wait    <= 1'b0;
+    end else begin
+      if ((done && write_config) || !tx_up) begin
+        config_pending <= 1'b1;
+      end else if (config_send) begin
+        config_pending <= 1'b0;
+      end
+      if (!tx_up) begin
+        config_wait <= 1'b0;
+      end else if (config_send) begin
+        config_wait <= 1'b1;
+      end else if (config_acked_q) begin
+        config_wait <= 1'b0;
+      end
     end
   end
 
@@ -305,12 +426,19 @@ module txeq_regs #(
   end
 
   // capture
+  // the lock stays until every domain not in reset has ended its part, so no trigger
+  // acknowledge or capture-done is still crossing when the next capture is sent
+  assign capture_end_reset = capture_busy && !fb_up && (tx_acked_q || capture_lost || !tx_up);
+  assign capture_end_done  = capture_busy && cap_done_take;
+  assign capture_abort     = cap_done_data[9] || capture_lost || !tx_up;
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       capture_busy    <= 1'b0;
       capture_done    <= 1'b0;
       capture_aborted <= 1'b0;
       capture_valid   <= 1'b0;
+      capture_lost    <= 1'b0;
       capture_info    <= '0;
     end else begin
       if (done && write_status && hwdata[1]) begin
@@ -319,33 +447,41 @@ module txeq_regs #(
       if (done && write_status && hwdata[2]) begin
         capture_aborted <= 1'b0;
       end
-      if (!fb_up) begin
-        capture_valid <= 1'b0;
+      if (capture_busy && !tx_up) begin
+        capture_lost <= 1'b1;
       end
       if (start_capture) begin
         capture_busy  <= 1'b1;
         capture_valid <= 1'b0;
-      end else if (capture_busy && (!tx_up || !fb_up)) begin
+        capture_lost  <= 1'b0;
+      end else if (capture_end_reset) begin
         capture_busy    <= 1'b0;
         capture_aborted <= 1'b1;
         capture_info    <= 10'b10_0000_0000;
-      end else if (capture_busy && cap_done_valid) begin
-        capture_busy  <= 1'b0;
-        capture_done  <= 1'b1;
-        capture_valid <= !cap_done_data[9];
-        capture_info  <= cap_done_data;
-        if (cap_done_data[9]) begin
+      end else if (capture_end_done) begin
+        capture_busy <= 1'b0;
+        capture_done <= 1'b1;
+        if (capture_abort) begin
           capture_aborted <= 1'b1;
+          capture_info    <= {1'b1, cap_done_data[8], 8'h00};
+        end else begin
+          capture_valid <= 1'b1;
+          capture_info  <= cap_done_data;
         end
+      end
+      if (!fb_up) begin
+        capture_valid <= 1'b0;
       end
     end
   end
 
   // alignment
+  assign lms_okay = done && write_lms_start && go_q;
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       align_fresh <= 1'b0;
-    end else if (start_capture || start_lms) begin
+    end else if (start_capture || lms_okay) begin
       align_fresh <= 1'b0;
     end else if (done && write_align) begin
       align_fresh <= 1'b1;
@@ -356,6 +492,7 @@ module txeq_regs #(
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       lms_busy         <= 1'b0;
+      update_open      <= 1'b0;
       update_written   <= 1'b0;
       update_discarded <= 1'b0;
       update_cancelled <= 1'b0;
@@ -373,12 +510,20 @@ module txeq_regs #(
       end
       if (!fb_up) begin
         lms_busy    <= 1'b0;
+        update_open <= 1'b0;
         passes_done <= 4'd0;
-      end else if (start_lms) begin
-        lms_busy <= 1'b1;
-      end else if (pass_done_valid) begin
+        if (update_open || lms_okay) begin
+          update_discarded <= 1'b1;
+        end
+      end else if (lms_okay) begin
+        lms_busy    <= 1'b1;
+        update_open <= 1'b1;
+      end else if (pass_done_take) begin
         lms_busy    <= 1'b0;
         passes_done <= pass_done_data[7:4];
+        if (pass_done_data[0]) begin
+          update_open <= 1'b0;
+        end
         if (pass_done_data[1]) begin
           update_written <= 1'b1;
           result         <= pass_done_data[103:8];
@@ -394,18 +539,33 @@ module txeq_regs #(
   end
 
   // profile commit
+  // a retry resends the handshake's own copy, since the staged row may have changed meanwhile
+  assign commit_first       = done && write_commit;
+  assign commit_retry       = commit_resend && tx_up && fb_up;
+  assign commit_send        = commit_first;
+  assign commit_resend_send = commit_retry;
+  assign commit_data        = {stage, hwdata[6:0]};
+
   always_ff @(posedge hclk) begin
-    if (!hresetn || !fb_up) begin
-      commit_busy <= 1'b0;
-    end else if (done && write_commit) begin
-      commit_busy <= 1'b1;
-    end else if (commit_done_valid) begin
-      commit_busy <= 1'b0;
+    if (!hresetn) begin
+      commit_busy   <= 1'b0;
+      commit_resend <= 1'b0;
+    end else begin
+      if (commit_first) begin
+        commit_busy <= 1'b1;
+      end else if (commit_done_take && commit_done_written) begin
+        commit_busy <= 1'b0;
+      end
+      if (commit_busy && (!fb_up || (commit_done_take && !commit_done_written))) begin
+        commit_resend <= 1'b1;
+      end else if (commit_retry) begin
+        commit_resend <= 1'b0;
+      end
     end
   end
 
   // read data
-  assign status_value = {16'd0, passes_done, !fb_up, !tx_up, !config_ready, commit_busy,
+  assign status_value = {16'd0, passes_done, !fb_up, !tx_up, config_busy, commit_busy,
                          update_cancelled, update_discarded, update_written, lms_busy,
                          align_fresh, capture_aborted, capture_done, capture_busy};
 

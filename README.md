@@ -34,7 +34,7 @@ the project's own checks on the same layout. What stays open lies outside sign-o
 | open item | figure | where |
 |---|---|---|
 | clock-gating check of the controller muxes' fast legs in capture mode | the capture constraints disable the fast legs' select pins, so the project's check finds them untimed; func and shift pass, and the slow legs' gating checks in capture pass (hold +16.1 ps at FF) | `signoff/pending` (check-gating), `make check-gating` |
-| register block and a partner's reset | for two hclk cycles after tx_rst_n or fb_rst_n falls, the register block still takes a transfer to that domain, which the reset then undoes | doc/specification.rst, Resets |
+| register block and a partner's reset | the RTL no longer takes a transfer that a reset undoes, but the testbench still expects the earlier responses (CTRL refused during a tx reset, no wait states on CAPTURE, STATUS at 0 once the links are up), so every bench run fails at start-up until the bench follows the interface document, and the sign-off above predates the change | doc/interface.rst, Resets; doc/design_review.rst, T0 to T7 |
 | the bench's test-mode run on the final netlist | on the stitched netlist a shift replaces the state, so the run's checks of function in test mode (107 of them, and the bus monitor there) are left out with a note; two pulses per capture are checked on the RTL and in `tests/occ` only | runs/signoff_3.rst |
 | mutant survivor 97 | rtl/txeq_regs.sv:378, `u_lms_start_cdc.src_req` stuck at 0 in the condition that sets lms_busy; by reasoning it cannot be reached from the ports, which was not proved | sign-off mutants |
 | sign-off's logic check | 37 of 22,075 compare points (in u_lms) rest on 20,000 random cycles, not on a proof | sign-off rtl note, runs/signoff_3.rst |
