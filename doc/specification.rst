@@ -639,11 +639,11 @@ asynchronous reset.
 Floorplan
 ---------
 
-Data flows west to east. The floorplan script sizes the outline from the synthesized netlist, the
-kit's macros and the 52% starting utilization (standard cells after scan insertion, and macros,
-over the core), so the outline follows the netlist by a few sites from one synthesis to the next.
-The figures below are those of the latest layout, whose synthesis gave 32,981 cells with the flow's
-constraints.
+Data flows west to east. The outline is frozen with the RTL: the die is 155.52 x 99.09 um and the
+core 151.20 x 94.77 um (351 rows of 2,800 sites) inside a margin of 2.16 um. The flow's settings
+fix both, so that a new synthesis does not move the outline, and the floorplan script reports the
+starting utilization that the netlist gives in the fixed core. The outline was derived from the
+frozen RTL's synthesis (32,981 cells with the flow's constraints) as follows.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +658,7 @@ constraints.
      - 6,905 flops swapped for their scan twins, 505.1 um\ :sup:`2`
    * - Macro area
      - 4 x 8.36 x 33.6 + 2 x 16.72 x 21.6 = 1,123.6 + 722.3 = 1,845.9 um\ :sup:`2`
-   * - Core area at 52%
+   * - Core area at the 52% starting utilization
      - (5,098.1 + 505.1 + 1,845.9) / 0.52 = 7,449.1 / 0.52 = 14,325 um\ :sup:`2`
    * - Core at 1.6:1
      - Height (14,325 / 1.6)\ :sup:`1/2` = 94.62 um, rounded up to 351 rows of 0.27 um, 94.77 um.
@@ -667,10 +667,12 @@ constraints.
    * - Starting utilization
      - 7,449.1 / 14,329 = 51.99%
    * - Die
-     - The core with a margin of 2.16 um (8 rows) on each side, 155.52 x 99.09 um (1.57:1)
+     - The core with a margin of 2.16 um (8 rows) on each side, 155.52 x 99.09 um
+       (15,410.5 um\ :sup:`2`, 1.57:1)
 
 The utilization check reads 52.10% on the floorplan after scan insertion, because it also counts
-the buffers at the ports.
+the buffers at the ports. It holds the starting utilization to 52% within half a point, so a netlist
+that no longer fits the frozen core fails there rather than moving the outline.
 
 Macro row
 ~~~~~~~~~

@@ -24,10 +24,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 export SDC_FILE = $(PROJECT_DIR)/constraints/txeq_flow.sdc
 
 # floorplan
+export DIE_AREA = 0 0 155.52 99.09
+export CORE_AREA = 2.16 2.16 153.36 96.93
 export CORE_UTILIZATION_TARGET = 52
 export PLACED_UTILIZATION_MAX = 62
-export CORE_ASPECT = 1.6
-export CORE_MARGIN_UM = 2.16
 export MACRO_CHANNEL_UM = 14
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

@@ -10,7 +10,8 @@ proc master_area {master} {
     return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# this script runs twice: before the rows exist it sizes the die, after them it places macros and pins.
+# this script runs twice: before the rows exist it reports the starting utilization in the fixed
+# core, after them it places macros and pins.
 if {![llength [$block getRows]]} {
 
     # cell area after scan, and macros
@@ -31,19 +32,14 @@ if {![llength [$block getRows]]} {
         }
     }
 
-    # core at the target utilization, 1.6 times as wide as tall
-    set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-    set aspect $::env(CORE_ASPECT)
-    set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-    set rows [expr {int(ceil(sqrt($core_area / $aspect) / $::row_height))}]
-    set height [expr {$rows * $::row_height}]
-    set sites [expr {int(ceil($core_area / $height / $::site_width))}]
-    set width [expr {$sites * $::site_width}]
-    set margin $::env(CORE_MARGIN_UM)
-    set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
-    set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+    lassign $::env(CORE_AREA) left bottom right top
+    set width [expr {$right - $left}]
+    set height [expr {$top - $bottom}]
+    set utilization [expr {100 * ($cell_area + $scan_growth + $macro_area) / ($width * $height)}]
     puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
-    puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites) at %.0f%%" $width $height $rows $sites [expr {100 * $utilization}]]
+    puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), starting utilization %.2f%% (%s%% planned)" \
+              $width $height [expr {round($height / $::row_height)}] [expr {round($width / $::site_width)}] \
+              $utilization $::env(CORE_UTILIZATION_TARGET)]
     return
 }
 

@@ -46,10 +46,28 @@ set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
-# core shape and utilization
+# outline: the frozen die and core, in the layout and in the flow's settings
+set frozen_die {0 0 155.52 99.09}
+set frozen_core {2.16 2.16 153.36 96.93}
+proc corners {box} {
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [um $value]}]
+}
+proc same_box {box frozen} {
+    foreach value $box wanted $frozen {
+        if {$value eq "" || $wanted eq "" || abs($value - $wanted) > 0.0005} {
+            return 0
+        }
+    }
+    return 1
+}
+check [same_box [corners $die] $frozen_die] "die [corners $die] um (frozen $frozen_die)"
+check [same_box [corners $core] $frozen_core] "core [corners $core] um (frozen $frozen_core)"
+check [same_box [dict get $settings DIE_AREA] $frozen_die] "DIE_AREA [dict get $settings DIE_AREA] in the flow's settings"
+check [same_box [dict get $settings CORE_AREA] $frozen_core] "CORE_AREA [dict get $settings CORE_AREA] in the flow's settings"
 set aspect [expr {$core_width / $core_height}]
-check [expr {abs($aspect - [dict get $settings CORE_ASPECT]) < 0.03}] \
-    [format "core %.2f x %.2f um, %.3f:1 (wanted %s:1)" $core_width $core_height $aspect [dict get $settings CORE_ASPECT]]
+check [expr {abs($aspect - 1.6) < 0.03}] [format "core %.2f x %.2f um, %.3f:1 (1.6:1 planned)" $core_width $core_height $aspect]
+
+# core utilization
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
@@ -68,7 +86,7 @@ set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_h
 set target [dict get $settings CORE_UTILIZATION_TARGET]
 set ceiling [dict get $settings PLACED_UTILIZATION_MAX]
 check [expr {$utilization >= $target - 2 && $utilization <= $ceiling}] \
-    [format "placed utilization %.1f%% (sized at %s%%, at most %s%% after placement)" $utilization $target $ceiling]
+    [format "placed utilization %.1f%% (%s%% at the start, at most %s%% after placement)" $utilization $target $ceiling]
 
 # macros: a north row of mirrored pairs whose pin edges face a channel
 check [expr {[llength $macros] == 6}] "[llength $macros] macros"
