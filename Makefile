@@ -45,7 +45,7 @@ endef
 $(BUILD)/synth.inputs: $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk \
                        flow/config.mk FORCE
 	$(hash_inputs)
-$(BUILD)/floorplan.inputs: $(BUILD)/synth.odb $(wildcard constraints/*.sdc) flow/config.mk flow/floorplan.tcl \
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.odb $(wildcard constraints/*.sdc) flow/config.mk flow/floorplan.tcl flow/pin_plan.tcl \
                            flow/pdn.tcl flow/scan.tcl tools/hooks.mk tools/flow.mk FORCE
 	$(hash_inputs)
 $(BUILD)/place.inputs: $(BUILD)/floorplan.odb flow/config.mk flow/scan.tcl flow/report_density.tcl tools/hooks.mk \

@@ -4,40 +4,61 @@ Quillback-TXEQ Integration Notes
 Quillback-TXEQ (``txeq``) is placed once in each of the chip's four transmit channels. The
 synthesizer drives it from the west, the channel's DAC abuts it on the east, the feedback ADC
 interface arrives from the north, and the fabric and the tester reach it from the south. The
-figures below are those of the latest layout. The floorplan script sizes the outline from each
-synthesis, so the LEF abstract of the hand-off is the reference for the outline and the pins.
+figures below are those of the latest layout. The outline and every signal pin are fixed by the
+floorplan, so a new synthesis moves neither, and the LEF abstract of the hand-off shows the same
+outline and pins.
 
 Outline and pins
 ----------------
 
 The die is 155.52 x 99.09 um, wider east-west, with a core of 151.20 x 94.77 um inside a margin of
 2.16 um. The six SRAM macros stand in a row along the north edge. Signal pins are on M4 on the west
-and east edges and on M5 on the north and south edges, and the supply pins are the M9 straps over
-the core.
+and east edges and on M5 on the north and south edges, at a pitch of 0.096 um within each group,
+and the supply pins are the M9 straps over the core. Coordinates are the pin centres along the
+edge, in um from the die's south-west corner, and a bus runs from its most significant bit at the
+first coordinate to bit 0 at the last.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 50
+   :widths: 10 50 40
 
    * - Side
-     - Pins
-     - Placement
+     - Pins, in order
+     - Position along the edge
    * - West
-     - wave_data[127:0] in bit order, wave_valid, prof_sel[6:0], prof_strobe
-     - Below the macro row, wave_data with bit 127 southmost, and prof_sel and prof_strobe at the
-       north end of the span.
+     - wave_data[127:0], wave_valid
+     - y 26.604 to 38.796, and 38.892
+   * - West
+     - prof_strobe, prof_sel[6:0]
+     - y 62.508, and 62.604 to 63.180
    * - East
-     - dac_a_data[47:0], dac_a_mode[1:0], dac_b_data[47:0], dac_b_mode[1:0]
-     - Path B's pins south of path A's, facing the abutting DAC.
+     - dac_b_data[47:0], dac_b_mode[1:0]
+     - y 27.948 to 32.460, and 32.556 to 32.652
+   * - East
+     - dac_a_data[47:0], dac_a_mode[1:0]
+     - y 32.748 to 37.260, and 37.356 to 37.452
    * - North
-     - fb_data[111:0] in bit order, fb_valid, fb_clk
-     - fb_data and fb_valid above the feedback macros, with bit 0 eastmost, and fb_clk at the
-       centre of the edge.
+     - fb_valid, fb_data[111:56]
+     - x 72.204, and 72.300 to 77.580
+   * - North
+     - fb_clk, the centre of the edge
+     - x 77.772
+   * - North
+     - fb_data[55:0]
+     - x 77.964 to 83.244
    * - South
-     - tx_clk, hclk, scan_clk, the resets, the tester pins and the AHB-Lite port
-     - tx_clk at the centre of the edge, with hclk, scan_clk and the test mode pins beside it. The
-       others are placed by the pin placer, most of them east of the centre, and scan_in is spread
-       along the whole edge.
+     - scan_in[7:0], scan_out[7:0], test_fb_capture, test_tx_capture, test_mode, scan_en, scan_clk
+     - x 75.660 to 77.580
+   * - South
+     - tx_clk, the centre of the edge
+     - x 77.772
+   * - South
+     - tx_rst_n, fb_rst_n
+     - x 77.964 and 78.060
+   * - South
+     - hclk, hresetn, hsel, htrans[1:0], hwrite, hsize[2:0], hready, haddr[15:0], hwdata[31:0],
+       hreadyout, hresp, hrdata[31:0]
+     - x 78.252 to 86.988
 
 The tables that follow are generated from the LEF abstract of the hand-off by
 ``scripts/pin_table.py`` (``make pin-table``), and the reading of the hand-off below fails when they

@@ -763,37 +763,66 @@ leaves part of the macro row's free space empty.
 Pins
 ~~~~
 
-The pins are constrained by edge and placed by the pin placer within their regions, wave_data and
-fb_data in bit order.
+Every signal pin has a fixed place in the pin plan, a table by interface that the floorplan script
+reads. Each row gives an edge, the position of its first pin on a routing track and its pins in
+order, and the pins of a row follow at two tracks (0.096 um). The script places each pin there and
+fixes it, so that the pin placement of the place stage finds no pin to move. The floorplan check
+holds every pin to its edge, its position and its order. The table below lists the pins in their
+order along the edge, south to north on the west and east edges and west to east on the north and
+south edges. A bus runs in bit order from its most significant bit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 14 64
+   :widths: 18 9 8 65
 
-   * - Edge
+   * - Interface
+     - Edge
      - Layer
-     - Pins
-     - Ports and region
-   * - West
+     - Pins in order
+   * - Waveform
+     - West
      - M4
-     - 137
-     - wave_data, wave_valid, prof_sel and prof_strobe, between the core's south edge and the macro
-       row.
-   * - East
+     - wave_data[127:0], wave_valid
+   * - Profile select
+     - West
      - M4
-     - 100
-     - Path A's DAC ports between the middle of the bands and the macro row, path B's below the
-       middle.
-   * - North
+     - prof_strobe, prof_sel[6:0]
+   * - DAC, path B
+     - East
+     - M4
+     - dac_b_data[47:0], dac_b_mode[1:0]
+   * - DAC, path A
+     - East
+     - M4
+     - dac_a_data[47:0], dac_a_mode[1:0]
+   * - Feedback
+     - North
      - M5
-     - 114
-     - fb_data and fb_valid over the feedback pair, and fb_clk at the centre of the edge.
-   * - South
+     - fb_valid, fb_data[111:56], fb_clk, fb_data[55:0]
+   * - Tester
+     - South
      - M5
-     - 116
-     - tx_clk at the centre of the edge, and the clocks, resets, tester pins and AHB-Lite port.
+     - scan_in[7:0], scan_out[7:0], test_fb_capture, test_tx_capture, test_mode, scan_en,
+       scan_clk
+   * - tx_clk and resets
+     - South
+     - M5
+     - tx_clk, tx_rst_n, fb_rst_n
+   * - AHB-Lite
+     - South
+     - M5
+     - hclk, hresetn, hsel, htrans[1:0], hwrite, hsize[2:0], hready, haddr[15:0], hwdata[31:0],
+       hreadyout, hresp, hrdata[31:0]
 
-The integration notes give the placed positions.
+The waveform pins are centred on the boundary between the two bands, because the prefilter feeds
+both paths, and the profile select pins lie at the north end of the west edge, just below the
+macro row. On the east edge path B's DAC pins end just below the boundary and path A's start just
+above it. fb_clk and tx_clk are at the centres of their edges, beside their controllers. The
+feedback pins lie over the feedback pair's channel and are split at fb_clk, samples 4 to 7 to the
+west, toward the macro that stores them, and samples 0 to 3 to the east. On the south edge the
+tester pins lie west of tx_clk, near the tx controller and the test logic, and the AHB-Lite port
+lies east of it, toward the register block. tx_clk and fb_clk each have one free place on either
+side. The integration notes give the positions.
 
 Clocking
 --------

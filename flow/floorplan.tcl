@@ -145,14 +145,6 @@ foreach {gap where} [list [expr {$feedback_left - $reference_right}] "between th
     }
 }
 
-# the macro row's lowest edge bounds the datapath bands
-set row_bottom $core_top
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set row_bottom [expr {min($row_bottom, [um [[$inst getBBox] yMin]])}]
-    }
-}
-
 # pin channels: half-density blockages keep room for the pins' buffers and the macro wiring. They stop
 # short of the rows' ends, since the end caps there are fixed cells that no blockage may cover, and
 # below the top of the channel, where the fb controller and the fb_data flops sit.
@@ -167,24 +159,40 @@ foreach members [list $reference $feedback $profile] {
                                   [expr {[um [$east_box xMin]] - $inset}] [expr {$core_top - $fence_depth}]] -max_density 50
 }
 
-# pins by edge
-set die_top [um [[$block getDieArea] yMax]]
-set band_middle [expr {($core_bottom + $row_bottom) / 2}]
-set_io_pin_constraint -pin_names [get_ports {wave_data[*] wave_valid prof_sel[*] prof_strobe}] -region left:[format %.3f-%.3f $core_bottom $row_bottom]
-set_io_pin_constraint -pin_names [get_ports {wave_data[*]}] -group -order
-set_io_pin_constraint -pin_names [get_ports {dac_a_data[*] dac_a_mode[*]}] -region right:[format %.3f-%.3f $band_middle $row_bottom]
-set_io_pin_constraint -pin_names [get_ports {dac_b_data[*] dac_b_mode[*]}] -region right:[format %.3f-%.3f $core_bottom $band_middle]
-set_io_pin_constraint -pin_names [get_ports {fb_data[*] fb_valid}] -region top:[format %.3f-%.3f $feedback_left $feedback_right]
-set_io_pin_constraint -pin_names [get_ports {fb_data[*]}] -group -order
-set south [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hreadyout hresp hrdata[*]
-                      hclk hresetn tx_rst_n fb_rst_n scan_clk scan_en test_mode test_tx_capture test_fb_capture
-                      scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $south -region bottom:*
-
-# clock pins at the centres of the south and north edges, beside their controllers
-place_pin -pin_name tx_clk -layer $::env(PIN_LAYER_VERTICAL) -location [list $core_middle 0] -force_to_die_boundary
-place_pin -pin_name fb_clk -layer $::env(PIN_LAYER_VERTICAL) -location [list $core_middle $die_top] -force_to_die_boundary
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 2 -min_distance_in_tracks
+# every pin at its place in the pin plan, fixed, so that no later pin placement moves it
+source $::env(TXEQ_FLOW_DIR)/pin_plan.tcl
+set die [$block getDieArea]
+set die_right [um [$die xMax]]
+set die_top [um [$die yMax]]
+set planned {}
+foreach entry [pin_plan_pins] {
+    lassign $entry name edge position
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "floorplan: $name in the pin plan is no port of the design"
+    }
+    if {[dict exists $planned $name]} {
+        error "floorplan: $name stands twice in the pin plan"
+    }
+    dict set planned $name 1
+    switch $edge {
+        west  {set layer $::env(PIN_LAYER_HORIZONTAL); set location [list 0 $position]}
+        east  {set layer $::env(PIN_LAYER_HORIZONTAL); set location [list $die_right $position]}
+        south {set layer $::env(PIN_LAYER_VERTICAL); set location [list $position 0]}
+        north {set layer $::env(PIN_LAYER_VERTICAL); set location [list $position $die_top]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set box [[$block findBTerm $name] getBBox]
+    set placed [um [expr {$edge in {west east} ? [$box yCenter] : [$box xCenter]}]]
+    if {abs($placed - $position) > 0.0005} {
+        error [format "floorplan: %s placed at %.3f um, off its track at %.3f um in the pin plan" $name $placed $position]
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $planned [$bterm getName]]} {
+        error "floorplan: [$bterm getName] is missing from the pin plan"
+    }
+}
+puts "floorplan: [dict size $planned] pins placed from the pin plan"
 
 # each controller is fenced into a 12 um wide box beside its clock pin, so that the trunk before it
 # stays short; other cells may share the box

@@ -129,16 +129,33 @@ foreach inst [$block getInsts] {
 }
 check [expr {$intruders == 0}] "$intruders cells inside the macros' keep-outs ($halo_x x $halo_y um)"
 
-# pins by edge, the clocks at the centres
+# pins: each port on its edge by the architecture's Ports table, and at its place in the pin plan
 set sides {
-    left {wave_data wave_valid prof_sel prof_strobe}
-    right {dac_a_data dac_b_data dac_a_mode dac_b_mode}
-    top {fb_data fb_valid fb_clk}
-    bottom {hsel haddr htrans hwrite hsize hwdata hready hreadyout hresp hrdata hclk hresetn tx_rst_n fb_rst_n
-            tx_clk scan_clk scan_en test_mode test_tx_capture test_fb_capture scan_in scan_out}
+    west {wave_data wave_valid prof_sel prof_strobe}
+    east {dac_a_data dac_b_data dac_a_mode dac_b_mode}
+    north {fb_data fb_valid fb_clk}
+    south {hsel haddr htrans hwrite hsize hwdata hready hreadyout hresp hrdata hclk hresetn tx_rst_n fb_rst_n
+           tx_clk scan_clk scan_en test_mode test_tx_capture test_fb_capture scan_in scan_out}
 }
+source [file join [file dirname [info script]] .. flow pin_plan.tcl]
+set plan {}
+set order {}
+foreach entry [pin_plan_pins] {
+    lassign $entry name edge position
+    if {[dict exists $plan $name]} {
+        check 0 "$name stands twice in the pin plan"
+    }
+    dict set plan $name [list $edge $position]
+    dict lappend order $edge $name
+}
+
 set misplaced 0
+set moved 0
+set loose 0
+set unplanned 0
+set wrong_layer 0
 set layers {}
+set placed {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -155,21 +172,79 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set box [lindex [$pin getBoxes] 0]
-    dict set layers [[$box getTechLayer] getName] 1
+    set layer [[$box getTechLayer] getName]
+    dict set layers $layer 1
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set side [expr {$x <= [um [$die xMin]] + 0.5 ? "left" : $x >= [um [$die xMax]] - 0.5 ? "right" :
-                    $y <= [um [$die yMin]] + 0.5 ? "bottom" : $y >= [um [$die yMax]] - 0.5 ? "top" : "inside"}]
+    set side [expr {$x <= [um [$die xMin]] + 0.5 ? "west" : $x >= [um [$die xMax]] - 0.5 ? "east" :
+                    $y <= [um [$die yMin]] + 0.5 ? "south" : $y >= [um [$die yMax]] - 0.5 ? "north" : "inside"}]
+    set along [expr {$side in {west east} ? $y : $x}]
     if {$side ne $wanted} {
         incr misplaced
-        puts "  $name on the $side edge, wanted $wanted"
+        puts "  $name on the $side edge, the Ports table has $wanted"
     }
+    if {[$pin getPlacementStatus] ni {FIRM LOCKED}} {
+        incr loose
+        puts "  $name [$pin getPlacementStatus], not fixed"
+    }
+    set layer_wanted [dict get $settings [expr {$side in {west east} ? "PIN_LAYER_HORIZONTAL" : "PIN_LAYER_VERTICAL"}]]
+    if {$layer ne $layer_wanted} {
+        incr wrong_layer
+        puts "  $name on $layer, the $side edge has $layer_wanted"
+    }
+    if {![dict exists $plan $name]} {
+        incr unplanned
+        puts "  $name is missing from the pin plan"
+        continue
+    }
+    lassign [dict get $plan $name] plan_edge plan_position
+    if {$side ne $plan_edge || abs($along - $plan_position) > 0.0005} {
+        incr moved
+        if {$moved <= 10} {
+            puts [format "  %s at %.3f um on the %s edge, planned at %.3f um on the %s edge" \
+                      $name $along $side $plan_position $plan_edge]
+        }
+    }
+    dict lappend placed $side [list $along $name]
     if {$name in {tx_clk fb_clk}} {
         set middle [um [expr {([$die xMin] + [$die xMax]) / 2}]]
-        check [expr {abs($x - $middle) < 1.0}] [format "%s at x %.2f um, the edge's centre is %.2f um" $name $x $middle]
+        check [expr {abs($x - $middle) < 0.1}] [format "%s at x %.3f um, the edge's centre is %.3f um" $name $x $middle]
     }
 }
-check [expr {$misplaced == 0}] "$misplaced pins off their edge"
+foreach name [dict keys $plan] {
+    if {[$block findBTerm $name] eq "NULL"} {
+        incr unplanned
+        puts "  $name in the pin plan is no port of the design"
+    }
+}
+check [expr {$unplanned == 0}] "[dict size $plan] pins in the pin plan, $unplanned ports missing from it or pins not in the design"
+check [expr {$misplaced == 0}] "$misplaced pins off their edge in the Ports table"
+check [expr {$loose == 0}] "$loose pins not fixed"
+check [expr {$wrong_layer == 0}] "$wrong_layer pins off their edge's layer"
+check [expr {$moved == 0}] "$moved pins away from their place in the pin plan (1 nm)"
+
+# order along each edge, west to east and south to north
+foreach edge {west east north south} {
+    set wanted [expr {[dict exists $order $edge] ? [dict get $order $edge] : {}}]
+    set found [expr {[dict exists $placed $edge] ? [lmap entry [lsort -real -index 0 [dict get $placed $edge]] {lindex $entry 1}] : {}}]
+    set first "in the plan's order"
+    foreach planned $wanted actual $found {
+        if {$planned ne $actual} {
+            set first "$actual where the plan has $planned"
+            break
+        }
+    }
+    check [expr {$found eq $wanted}] "$edge edge: [llength $found] pins of [llength $wanted] planned, $first"
+    set crowded 0
+    set previous ""
+    foreach entry [lsort -real -index 0 [expr {[dict exists $placed $edge] ? [dict get $placed $edge] : {}}]] {
+        if {$previous ne "" && [lindex $entry 0] - $previous < $::pin_pitch - 0.0005} {
+            incr crowded
+        }
+        set previous [lindex $entry 0]
+    }
+    check [expr {$crowded == 0}] "$edge edge: $crowded pins nearer than $::pin_pitch um to the one before"
+}
 
 # routing layers
 set top_layer [dict get $settings MAX_ROUTING_LAYER]

@@ -1,7 +1,7 @@
 include Makefile
 
 CI_LOG := build/ci
-CI_STEPS := signoff-function place-flow placed-check placed-check-fails floorplan-check floorplan-check-fails early equivalence equivalence-fails \
+CI_STEPS := signoff-function place-flow placed-check placed-check-fails floorplan-check floorplan-check-fails floorplan-check-pin-fails early equivalence equivalence-fails \
             occ xstate xstate-fails scan scan-fails
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -48,6 +48,15 @@ ci-floorplan-check-fails: place
 	sed -E 's/(u_ref_a_ram\.u_macro fakeregfile_128x64 \+ FIXED \( [0-9]+ [0-9]+ \) )FN/\1N/' $(BUILD)/place.def > $(CI_LOG)/bad_orientation.def
 	grep -q 'u_ref_a_ram.u_macro fakeregfile_128x64 + FIXED ( [0-9]* [0-9]* ) N ;' $(CI_LOG)/bad_orientation.def
 	$(call run_check,$(CI_LOG)/bad_orientation.def); test $$? -ne 0
+
+# and a layout with one AHB-Lite pin moved along its own edge, out of the pin plan's order
+ci-floorplan-check-pin-fails: place
+	@mkdir -p $(CI_LOG)
+	sed -E '/^ *- haddr\[3\] \+ NET/,/;$$/ s/(FIXED \( )[0-9]+ /\190012 /' $(BUILD)/place.def > $(CI_LOG)/moved_pin.def
+	grep -A3 -e '- haddr\[3\] + NET' $(CI_LOG)/moved_pin.def | grep -q 'FIXED ( 90012 42 )'
+	$(call run_check,$(CI_LOG)/moved_pin.def) > $(CI_LOG)/moved_pin.log; test $$? -ne 0
+	grep "FAIL\|haddr\[3\]" $(CI_LOG)/moved_pin.log
+	grep -q "FAIL  south edge" $(CI_LOG)/moved_pin.log
 
 ci-early: place
 	signoff run signoff/txeq.toml --early $(BUILD)/place.def
