@@ -10,3 +10,4 @@ run,stage reached,timing from,setup WNS (ps),setup TNS (ps),hold WNS (ps),global
 9,gds (M8 at the feed points; wider macro straps),sign-off whole run,+34.8,0,+11.3,0,0,pass,7998,signoff_3.rst
 10,gds (feedback macros inside the core),sign-off whole run,+36.0,0,+12.8,0,0,pass,8014,signoff_3.rst
 11,gds (a buffer before each scan output),sign-off whole run,+23.5,0,+13.2,0,0,pass,8004,signoff_3.rst
+12,final (outline and pins fixed from the pin plan),sign-off slack and clocks groups,+28.9,0,+10.9,0,0,,7981,layout_3.rst
