@@ -66,8 +66,18 @@ differ from that LEF.
 
 .. include:: integration_pins.rst
 
+Routing over and around the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 Signals use M1 to M7 inside the block. M7 also carries supply straps, and M8 and M9 carry only the
-supply straps.
+supply straps: M8 straps beside every feed point and the M9 straps that are the block's supply pins.
+The LEF abstract obstructs M1 to M9 over the whole outline, so chip wiring goes around the block,
+and the chip reaches the signal pins on M4 (west and east) and M5 (north and south) from outside the
+outline. The chip's supply reaches the M9 straps from above, through V9 from the kit's Pad layer
+or from bumps, at the feed points stated under Supplies and IR drop. Inside the block each macro
+carries a 1 um halo, and the block assumes no keep-out outside its outline. The DAC abuts the east
+edge, so the east pins face it directly, and the other three edges need a channel wide enough for
+their buses.
 
 The block's timing assumes that every input is driven as by a BUFx4_ASAP7_75t_R (BUFx8_ASAP7_75t_R
 for the four clocks) and that every output drives 5 fF. Minimum input and output delays are 0.
@@ -131,6 +141,37 @@ registers, that is, from the pin clock plus the block's insertion delay. The chi
 that insertion when it clocks the synthesizer, the DAC and the feedback interface, using the figures
 in the block's timing views for each corner.
 
+The chip delivers each clock at its pin as a free-running clock with no gate or mux of its own,
+driven as by a BUFx8_ASAP7_75t_R. The clock controllers of tx_clk and fb_clk and the hclk test mux
+sit inside the block at the root of each tree, beside the tx_clk pin at the centre of the south edge
+and the fb_clk pin at the centre of the north edge, so the chip's own source latency ends at the
+pins and the block's insertion follows from the Liberty model of the corner. The block's budgets
+assume an ideal edge at the pin plus the driver's delay, so any skew between the chip's clock
+arrivals at the four channels' pins belongs to the chip's clock budget. tx_clk and fb_clk must keep
+running in shift and capture, because the controllers take their capture pulses from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Pin
+     - Delivered by the chip
+     - Inside the block
+   * - tx_clk
+     - 1.2 GHz, driven as by BUFx8_ASAP7_75t_R
+     - The tx controller at the root, then the tx tree; insertion at most 350 ps at SS, controller
+       included
+   * - fb_clk
+     - 800 MHz, driven as by BUFx8_ASAP7_75t_R
+     - The fb controller at the root, then the fb tree; insertion at most 350 ps at SS
+   * - hclk
+     - 400 MHz, with hresetn from an hclk register
+     - The hclk test mux, then the hclk tree
+   * - scan_clk
+     - 100 MHz from the tester, low in func
+     - Into each controller's scan leg and the hclk test mux, and the two controllers' scan_select
+       registers
+
 The adaptation assumes that tx_clk and fb_clk come from one reference at exactly 3:2, and that the
 feedback ADC's sampling phase is set at integration so that its sample instants fall on input
 sample instants (one feedback sample every 1.5 input samples). The block still treats the two
@@ -189,10 +230,41 @@ their domain, and the hclk domain and unselected domains capture on scan_clk.
 
 The tester must follow the protocol in the specification, section Tester protocol. scan_en,
 test_mode, test_tx_capture and test_fb_capture change only in scan_clk cycles in which scan_clk
-stays low, test_mode changes only while scan_en is 0 and both capture selects are 1, and the pins
-change in the order given there for entering test mode, for each capture and for leaving test mode.
-A change in a cycle in which scan_clk rises can clip a pulse or add a third edge in a whole domain,
-and no timing mode covers that case.
+stays low, test_mode changes only while scan_en is 0 and both capture selects are 1, and a capture
+select changed in test mode must be followed by at least one scan_clk pulse before scan_en falls,
+so that the controller's scan leg register holds it. Entry pulses scan_clk once in func after both
+capture selects are set to 1, and exit sets both selects to 1 during the last shift and keeps
+scan_clk low until test_mode has fallen. A change in a cycle in which scan_clk rises can clip a
+pulse or add a third edge in a whole domain, and no timing mode covers that case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 28 28
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - test_tx_capture, test_fb_capture
+     - Clocks and resets
+   * - func
+     - 0
+     - 0
+     - 0 (any static value is allowed)
+     - All four clocks free-running, scan_clk may idle low
+   * - shift
+     - 1
+     - 1
+     - May change, each change followed by a shift pulse
+     - scan_clk pulses once a bit, tx_clk and fb_clk running, resets high
+   * - capture
+     - 1
+     - 0
+     - Static through the capture, 1 selects the fast pulses for that domain
+     - scan_clk low in the cycle after the fall of scan_en, one optional pulse in the next
+
+The three sign-off modes fix these pins by case analysis: func holds all four at 0, shift holds
+test_mode and scan_en at 1 and the selects at 0, and capture holds test_mode at 1 and scan_en at 0
+with the selects live.
 
 Hand-off views
 --------------
@@ -373,3 +445,14 @@ names wave_valid wave_vld.
      - +166.3 ps
      - +16.8 ps
      - +16.1 ps
+
+Figures that are estimates
+--------------------------
+
+Every figure that rests on the kit's macro views is an estimate, because those views are typical
+only and the layouts of the fake SRAMs are empty: the timing of every path into or out of a macro
+(with the 10% derate), the macros' share of the power (1.8 mW each in the IR analysis, and their
+internal power in the workload figure), and the IR drop at and near the macros. The power at the
+workload comes from the testbench's activity at TT, and the IR-drop figure assumes the feed points
+stated under Supplies and IR drop. The block was not timed at the chip level with its models, and
+no chip router has read its LEF.
