@@ -296,6 +296,8 @@ module txeq_tb;
   logic [27:0] h_config;
   int          config_resets;
   int          tx_reset_h_edge;
+  int          tx_reset_version;
+  int          tx_reload_deadline;
 
   // checker state
   bit          check_enabled;
@@ -368,6 +370,49 @@ module txeq_tb;
   int           window_marker [$];
   int           window_fb_edges [$];
   string        window_name [$];
+
+  // reset sweep: transfer classes, and what each sweep trial saw
+  localparam int SWEEP_CTRL_WRITE = 0;
+  localparam int SWEEP_DC_WRITE = 1;
+  localparam int SWEEP_CTRL_READ = 2;
+  localparam int SWEEP_CAPTURE = 3;
+  localparam int SWEEP_CAPTURE_ZERO = 4;
+  localparam int SWEEP_LMS = 5;
+  localparam int SWEEP_COMMIT = 6;
+  localparam int SWEEP_BUFFER = 7;
+  localparam int SWEEP_CLASSES = 8;
+
+  realtime     h_rise_time;
+  int          sweep_delay [2][36];
+  int          sweep_waits [SWEEP_CLASSES][2];
+  bit          sweep_falling [3];
+  int          sweep_fall_edge [3];
+  int          sweep_fall_tick [3];
+  int          sweep_rise_edge [3];
+  int          sweep_pending;
+  int          sweep_trials;
+  int          sweep_release [2][36];
+  int          sweep_outcomes [4];
+
+  initial begin
+    sweep_trials = 0;
+    sweep_pending = 0;
+    sweep_outcomes = '{0, 0, 0, 0};
+    for (int d = 0; d < 3; d++) begin
+      sweep_falling[d] = 1'b0;
+      sweep_fall_edge[d] = -1000;
+      sweep_fall_tick[d] = 0;
+      sweep_rise_edge[d] = -1000;
+    end
+    for (int d = 0; d < 2; d++)
+      for (int t = 0; t < 36; t++) begin
+        sweep_delay[d][t] = 0;
+        sweep_release[d][t] = 0;
+      end
+    for (int k = 0; k < SWEEP_CLASSES; k++)
+      for (int phase = 0; phase < 2; phase++)
+        sweep_waits[k][phase] = -1;
+  end
 
   // bench steps, as static methods so that each is built once
   class bench;
@@ -520,22 +565,16 @@ module txeq_tb;
         h_config[3:0] = transfer_data[slot][3:0];
       else
         h_config[27:4] = {transfer_data[slot][27:16], transfer_data[slot][11:0]};
-      push_config(h_config, tx_edge, tx_edge + CONFIG_DEADLINE);
-      transfer_version[slot] = config_value.size() - 1;
 
-      // the register block sees a tx reset two hclk cycles late, and a write taken meanwhile is
-      // cleared with CTRL and DC_OFFSET by the reset, as if it had come just before it
-      if (tx_rst_n !== 1'b1 || tx_reset_drive !== 1'b1) begin
-        config_valid[transfer_version[slot]] = 1'b0;
-        h_config = '0;
-      end
+      // a write soon after a tx release is sent after the reload, so it gets its margin from there
+      push_config(h_config, tx_edge, tx_edge + CONFIG_DEADLINE > tx_reload_deadline + CONFIG_DEADLINE ?
+                                     tx_edge + CONFIG_DEADLINE : tx_reload_deadline + CONFIG_DEADLINE);
+      transfer_version[slot] = config_value.size() - 1;
     endfunction
 
+    // a tx reset neither refuses nor clears a CTRL or DC_OFFSET write
     static function void config_taken(int slot);
       checks++;
-      if (transfer_version[slot] >= 0 && !config_valid[transfer_version[slot]] && h_edge > tx_reset_h_edge + 3)
-        fail($sformatf("%s write taken with OKAY %0d hclk cycles into a tx reset",
-                       transfer_address[slot] == REG_CTRL ? "CTRL" : "DC_OFFSET", h_edge - tx_reset_h_edge));
     endfunction
 
     static function void config_refused(int slot);
@@ -1388,6 +1427,7 @@ module txeq_tb;
           note_tx_reset();
           repeat (cycles) @(negedge tx_clk);
           tx_reset_drive = 1'b1;
+          note_tx_release();
         end
         DOMAIN_FB: begin
           @(negedge fb_clk);
@@ -1411,12 +1451,23 @@ module txeq_tb;
       reset_edge = tx_edge + 1;
       push_tap_event(reset_edge, EVENT_RESET, 0, '0);
       push_config('0, reset_edge, reset_edge + 12);
+      tx_reset_version = config_value.size() - 1;
       zero_from_edge = reset_edge;
       zero_to_edge = reset_edge + 12;
       tx_reset_h_edge = h_edge;
-      h_config = '0;
       config_resets++;
       model_passes_done = 0;
+    endfunction
+
+    // the shadow is reloaded from CTRL and DC_OFFSET after the release, and from E28 on every DAC
+    // word uses them. A write while tx was in reset reaches tx only through that reload.
+    static function void note_tx_release();
+      int first_edge;
+      first_edge = tx_edge + 1;
+      for (int v = tx_reset_version + 1; v < config_value.size(); v++)
+        config_valid[v] = 1'b0;
+      push_config(h_config, first_edge, first_edge + 27);
+      tx_reload_deadline = first_edge + 27;
     endfunction
 
     static function void note_h_reset();
@@ -1536,7 +1587,7 @@ module txeq_tb;
       if (taps < 2 || taps > 4)
         taps = 3;
       $display("TAPS %0d", taps);
-      wait_status_clear(32'h0000_0c00, 200.0, "domains leaving reset", status);
+      wait_status_clear(32'h0000_0e00, 400.0, "domains leaving reset and the settings reloaded", status);
       check((status & 32'h0000_ffff) == 0, $sformatf("STATUS after reset 0x%08h", status));
       read_okay(REG_LMS_CTRL, data);
       check(data[5:0] == 6'd32 && data[10:8] == 3'd3, $sformatf("LMS_CTRL reset value 0x%08h", data));
@@ -1610,6 +1661,8 @@ module txeq_tb;
       h_config = '0;
       config_resets = 0;
       tx_reset_h_edge = -1000;
+      tx_reset_version = 0;
+      tx_reload_deadline = -1000;
       config_current = 0;
       push_config('0, -1000, -1000);
       capture_flag = 1'b0;
@@ -2257,10 +2310,43 @@ module txeq_tb;
       check(!status[CAPTURE_DONE], "capture_done not cleared by writing 1");
       locate_capture(ok);
 
-      // wait states: buffer reads and a CTRL write behind an open configuration transfer
-      activity = "wait states: buffer reads and a CTRL write behind an open configuration transfer";
+      // wait states of each class, and a CTRL write while a bundle crosses
+      activity = "wait states of each class, and a CTRL write while a bundle crosses";
       read_okay(buffer_address(REF_B, 3, 1), data);
-      check(transfer_waits[0] > 0, "buffer read completed without wait states");
+      check(transfer_waits[0] >= 9 && transfer_waits[0] <= 10,
+            $sformatf("buffer read after %0d wait states, expected 9 or 10", transfer_waits[0]));
+      write_okay(REG_CAPTURE, 32'h0000_0002);
+      check(transfer_waits[0] == 1, $sformatf("CAPTURE write of 0 after %0d wait states, expected 1", transfer_waits[0]));
+      start_capture(response);
+      check(response == RESPONSE_OKAY && transfer_waits[0] >= 5 && transfer_waits[0] <= 6,
+            $sformatf("CAPTURE write: %s after %0d wait states, expected OKAY after 5 or 6", response_name(response),
+                      transfer_waits[0]));
+      wait_status_clear(32'd1 << CAPTURE_BUSY, 5000.0, "capture", status);
+      write_okay(REG_STATUS, 32'h0000_00e6);
+      locate_capture(ok);
+      write_okay(REG_LMS_CTRL, 32'h0000_0120);
+      write_okay(REG_ALIGN, 32'(true_lag()));
+      write_okay(REG_LMS_START, 32'h0000_0000);
+      check(transfer_waits[0] == 1, $sformatf("LMS_START write of 0 after %0d wait states, expected 1", transfer_waits[0]));
+      begin
+        bit written;
+        logic [95:0] updated;
+        model_passes_done = 0;
+        void'(model_pass(true_lag(), 32, 1, written, updated));
+        if (written)
+          push_tap_event(tx_edge - 8, EVENT_PENDING, model_row, updated);
+        write_okay(REG_LMS_START, 32'd1);
+        check(transfer_waits[0] >= 5 && transfer_waits[0] <= 6,
+              $sformatf("LMS_START write after %0d wait states, expected 5 or 6", transfer_waits[0]));
+        wait_status_clear(32'd1 << LMS_BUSY, 20000.0, "LMS pass", status);
+        if (written) begin
+          push_tap_event(tx_edge + 1 - latency, EVENT_STABLE, model_row, '0);
+          row_content[model_row] = updated;
+          result_raw = updated;
+        end
+        write_okay(REG_STATUS, 32'h0000_00e0);
+        write_okay(REG_LMS_CTRL, 32'h0000_0320);
+      end
       start_edge = tx_edge;
       for (int i = 0; i < 2; i++) begin
         transfer_address[i] = REG_CTRL;
@@ -2272,7 +2358,9 @@ module txeq_tb;
       ahb_run(2);
       check(transfer_response[0] == RESPONSE_OKAY && transfer_response[1] == RESPONSE_OKAY,
             "back-to-back CTRL writes refused");
-      check(transfer_waits[1] > 0, "second CTRL write completed without wait states while the first was in transfer");
+      check(transfer_waits[0] == 0 && transfer_waits[1] == 0,
+            $sformatf("back-to-back CTRL writes after %0d and %0d wait states, expected none", transfer_waits[0],
+                      transfer_waits[1]));
       read_okay(REG_CTRL, data);
       check(data == 32'd2, $sformatf("CTRL 0x%08h after two writes", data));
       write_config(2'd0, 2'd0, 12'd0, 12'd0);
@@ -2286,15 +2374,24 @@ module txeq_tb;
       wait_h(6);
       read_status(status);
       check(status[TX_IN_RESET], $sformatf("tx_in_reset clear while tx_rst_n is low (0x%08h)", status));
-      write_error(REG_CTRL, 32'd3, "CTRL while tx is in reset");
-      write_error(REG_DC_OFFSET, 32'd5, "DC_OFFSET while tx is in reset");
+      write_okay(REG_CTRL, 32'd3);
+      check(transfer_waits[0] == 0, "CTRL write while tx is in reset had wait states");
+      write_okay(REG_DC_OFFSET, 32'h0005_fff0);
+      check(transfer_waits[0] == 0, "DC_OFFSET write while tx is in reset had wait states");
+      check_config_registers();
       write_error(REG_CAPTURE, 32'd1, "CAPTURE while tx is in reset");
       stage_row(random_row(100));
       write_error(REG_COMMIT, 32'd6, "COMMIT while tx is in reset");
       read_okay(REG_ID, data);
       @(negedge tx_clk);
       tx_reset_drive = 1'b1;
+      note_tx_release();
       wait_status_clear(32'd1 << TX_IN_RESET, 500.0, "tx leaving reset", status);
+      wait_status_clear(32'd1 << CONFIG_BUSY, 500.0, "settings reloaded after tx reset", status);
+      check_config_registers();
+      config_deadline[config_deadline.size() - 1] = tx_edge + 1;
+      wait_tx(latency + 8);
+      write_config(2'd0, 2'd0, 12'd0, 12'd0);
       wait_tx(20);
       strobe_at(tx_edge + 4, 2);
       wait_tx(20);
@@ -2667,8 +2764,9 @@ module txeq_tb;
                   $sformatf("write %0d cycles after hresetn rises was lost: read back 0x%08h", delay, transfer_read[1]));
           end
 
-          // transfers that need tx are refused for the first three edges after the release
-          activity = "transfers that need tx are refused for the first three edges after the release";
+          // a CTRL write is served from the first edge, a CAPTURE write is refused for the first three,
+          // and STATUS reads its reset value there
+          activity = "CTRL, CAPTURE and STATUS in each of the first edges after hresetn rises";
           for (int delay = 0; delay < 5; delay++) begin
             @(negedge hclk);
             h_reset_drive = 1'b0;
@@ -2683,20 +2781,64 @@ module txeq_tb;
             transfer_gap[0] = delay;
             ahb_start_now = 1'b1;
             ahb_run(1);
+            check(transfer_response[0] == RESPONSE_OKAY && transfer_waits[0] == 0,
+                  $sformatf("CTRL write %0d cycles after hresetn rises: %s after %0d wait states, expected OKAY without",
+                            delay, response_name(transfer_response[0]), transfer_waits[0]));
+            wait_status_clear(32'h0000_0e00, 500.0, "settings after hresetn", status);
+            config_deadline[config_deadline.size() - 1] = tx_edge + 1;
+
+            @(negedge hclk);
+            h_reset_drive = 1'b0;
+            note_h_reset();
+            repeat (H_RESET_CYCLES - 1) @(negedge hclk);
+            @(negedge hclk);
+            h_reset_drive = 1'b1;
+            transfer_address[0] = REG_CAPTURE;
+            transfer_write[0] = 1'b1;
+            transfer_data[0] = 32'h0000_0002;
+            transfer_size[0] = 3'd2;
+            transfer_gap[0] = delay;
+            ahb_start_now = 1'b1;
+            ahb_run(1);
             if (delay < 3)
-              check(transfer_response[0] == RESPONSE_ERROR,
-                    $sformatf("CTRL write %0d cycles after hresetn rises: %s, expected ERROR", delay,
-                              response_name(transfer_response[0])));
+              check(transfer_response[0] == RESPONSE_ERROR && transfer_waits[0] == 1,
+                    $sformatf("CAPTURE write %0d cycles after hresetn rises: %s, expected ERROR without wait states",
+                              delay, response_name(transfer_response[0])));
             else
               check(transfer_response[0] == RESPONSE_OKAY,
-                    $sformatf("CTRL write %0d cycles after hresetn rises: %s, expected OKAY", delay,
+                    $sformatf("CAPTURE write %0d cycles after hresetn rises: %s, expected OKAY", delay,
                               response_name(transfer_response[0])));
+
+            @(negedge hclk);
+            h_reset_drive = 1'b0;
+            note_h_reset();
+            repeat (H_RESET_CYCLES - 1) @(negedge hclk);
+            @(negedge hclk);
+            h_reset_drive = 1'b1;
+            transfer_address[0] = REG_STATUS;
+            transfer_write[0] = 1'b0;
+            transfer_size[0] = 3'd2;
+            transfer_gap[0] = delay;
+            ahb_start_now = 1'b1;
+            ahb_run(1);
+            if (delay < 3)
+              check(transfer_read[0] === 32'h0000_0e00,
+                    $sformatf("STATUS 0x%08h %0d cycles after hresetn rises, expected 0x00000e00", transfer_read[0], delay));
+            else
+              check((transfer_read[0] & 32'hffff_fdff) === 32'h0000_0000,
+                    $sformatf("STATUS 0x%08h %0d cycles after hresetn rises, expected 0 but for config_busy",
+                              transfer_read[0], delay));
+            wait_status_clear(32'h0000_0e00, 500.0, "settings after hresetn", status);
+            config_deadline[config_deadline.size() - 1] = tx_edge + 1;
             wait_h(20);
           end
         end
         DOMAIN_TX: begin
           // input words from the first edge after the release
           activity = "input words from the first edge after the release";
+
+          // the shadow is reloaded after the release, so the words are compared with zero settings
+          write_config(2'd0, 2'd0, 12'd0, 12'd0);
           check_enabled = 1'b0;
           drive_after_release = 1'b1;
           @(negedge tx_clk);
@@ -2704,29 +2846,36 @@ module txeq_tb;
           note_tx_reset();
           repeat (TX_RESET_CYCLES) @(negedge tx_clk);
           tx_reset_drive = 1'b1;
+          note_tx_release();
           wait_tx(latency + 40);
           drive_after_release = 1'b0;
           find_tx_cut();
 
-          // configuration writes from the first hclk cycle after the release until one is taken
-          activity = "configuration writes from the first hclk cycle after the release until one is taken";
+          // CTRL written while tx is in reset and again in the first hclk cycle after the release: the
+          // first from E28 on at the latest, the second once config_busy reads 0
+          activity = "CTRL writes before and right after the tx release";
+          write_config(2'd1, 2'd2, 12'd40, -12'sd40);
           @(negedge tx_clk);
           tx_reset_drive = 1'b0;
           note_tx_reset();
-          repeat (TX_RESET_CYCLES) @(negedge tx_clk);
+          wait_h(2);
+          write_okay(REG_CTRL, 32'h0000_000b);
+          check(transfer_waits[0] == 0, "CTRL write while tx is in reset had wait states");
+          wait (tx_edge >= zero_from_edge + TX_RESET_CYCLES - 1);
+          @(negedge tx_clk);
           tx_reset_drive = 1'b1;
-          first_okay = -1;
-          for (int i = 0; i < 12 && first_okay < 0; i++) begin
-            ahb_write(REG_CTRL, 32'h0000_0006, response);
-            if (response == RESPONSE_OKAY)
-              first_okay = i;
-          end
-          check(first_okay >= 0, "CTRL writes after tx reset: none taken in twelve tries");
-          if (first_okay >= 0) begin
-            read_okay(REG_CTRL, data);
-            check(data == 32'd6, $sformatf("CTRL 0x%08h after the write taken right after tx reset", data));
-          end
-          wait_tx(CONFIG_DEADLINE + latency);
+          note_tx_release();
+          @(negedge hclk);
+          ahb_start_now = 1'b1;
+          ahb_write(REG_CTRL, 32'h0000_0006, response);
+          check(response == RESPONSE_OKAY && transfer_waits[0] == 0,
+                $sformatf("CTRL write in the first hclk cycle after the tx release: %s after %0d wait states",
+                          response_name(response), transfer_waits[0]));
+          read_okay(REG_CTRL, data);
+          check(data == 32'd6, $sformatf("CTRL 0x%08h after the write right after tx reset", data));
+          wait_status_clear(32'd1 << CONFIG_BUSY, 2000.0, "CTRL write right after tx reset", status);
+          config_deadline[config_deadline.size() - 1] = tx_edge + 1;
+          wait_tx(latency + 20);
         end
         default: begin
           @(negedge fb_clk);
@@ -2854,6 +3003,12 @@ module txeq_tb;
           end
         $display("%s reset: %0d cycles to the end of %s, trials up to offset %0d", domain_name(domain), length,
                  op_name(ops[i]), last);
+      end
+      if (domain == DOMAIN_H) begin
+        reset_sweep_h();
+      end else begin
+        reset_sweep(domain);
+        sweep_first_access(domain);
       end
       first_cycles_after(domain);
       capture(2, ok);
@@ -3005,9 +3160,812 @@ module txeq_tb;
             reset_trial(DOMAIN_ALL, op, offset);
       end
 
+      reset_sweep_both();
       first_cycles_after(DOMAIN_H);
       first_cycles_after(DOMAIN_TX);
       first_cycles_after(DOMAIN_FB);
+    endtask
+
+    // reset sweep
+
+    static function string sweep_class_name(int kind);
+      case (kind)
+        SWEEP_CTRL_WRITE: return "CTRL write";
+        SWEEP_DC_WRITE: return "DC_OFFSET write";
+        SWEEP_CTRL_READ: return "CTRL read";
+        SWEEP_CAPTURE: return "CAPTURE write of 1";
+        SWEEP_CAPTURE_ZERO: return "CAPTURE write of 0";
+        SWEEP_LMS: return "LMS_START write of 1";
+        SWEEP_COMMIT: return "COMMIT write";
+        default: return "buffer read";
+      endcase
+    endfunction
+
+    static function string sweep_domains_name(int domains);
+      case (domains)
+        1: return "tx_rst_n";
+        2: return "fb_rst_n";
+        3: return "tx_rst_n and fb_rst_n";
+        5: return "hresetn and tx_rst_n";
+        6: return "hresetn and fb_rst_n";
+        default: return "no reset";
+      endcase
+    endfunction
+
+    // a domain in reset refuses these classes in their first data-phase cycle
+    static function bit sweep_needs(int kind, int domain);
+      case (kind)
+        SWEEP_CAPTURE, SWEEP_CAPTURE_ZERO, SWEEP_COMMIT: return 1'b1;
+        SWEEP_LMS, SWEEP_BUFFER: return domain == DOMAIN_FB;
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    // and these wait for its acknowledge or answer
+    static function bit sweep_waits_for(int kind, int domain);
+      case (kind)
+        SWEEP_CAPTURE: return 1'b1;
+        SWEEP_LMS, SWEEP_BUFFER: return domain == DOMAIN_FB;
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    // wait states of the class without a reset, from the table under Register interface
+    static function void sweep_wait_range(int kind, output int low, output int high);
+      case (kind)
+        SWEEP_CAPTURE, SWEEP_LMS: begin
+          low = 5;
+          high = 6;
+        end
+        SWEEP_CAPTURE_ZERO: begin
+          low = 1;
+          high = 1;
+        end
+        SWEEP_BUFFER: begin
+          low = 9;
+          high = 10;
+        end
+        default: begin
+          low = 0;
+          high = 0;
+        end
+      endcase
+    endfunction
+
+    // 0 while the hclk edges fall on tx_clk edges, 1 after an odd number of stretches
+    static function int hclk_phase();
+      longint tick;
+      tick = longint'(h_rise_time / tick_ns + 0.5);
+      return (tick % 12 == 0) ? 0 : 1;
+    endfunction
+
+    static task sweep_set_phase(int phase);
+      if (hclk_phase() != phase) begin
+        hclk_stretch = 1'b1;
+        wait_h(3);
+      end
+    endtask
+
+    // the reset of a domain at its minimum length, the pin falling in the hclk cycle that ends at
+    // cycle_edge. For tx and fb, position picks the domain's falling clock edge in that cycle, and
+    // the pin falls one tick after it.
+    static task sweep_drop(int domain, int cycle_edge, int position);
+      int period_ticks;
+      sweep_falling[domain] = 1'b1;
+      if (domain == DOMAIN_H) begin
+        if (h_edge >= cycle_edge - 1)
+          fail($sformatf("bench: hresetn drop for cycle %0d scheduled at edge %0d", cycle_edge, h_edge));
+        do
+          @(negedge hclk);
+        while (h_edge < cycle_edge - 1);
+        h_reset_drive = 1'b0;
+        note_h_reset();
+        sweep_fall_edge[domain] = cycle_edge;
+        repeat (H_RESET_CYCLES) @(negedge hclk);
+        h_reset_drive = 1'b1;
+        sweep_rise_edge[domain] = h_edge + 1;
+      end else begin
+        period_ticks = domain == DOMAIN_TX ? 12 : 18;
+        if (h_edge >= cycle_edge - 2)
+          fail($sformatf("bench: reset drop for cycle %0d scheduled at edge %0d", cycle_edge, h_edge));
+        while (h_edge < cycle_edge - 2)
+          @(posedge hclk);
+
+        // half a tick before the next hclk edge, where no clock has an edge
+        #((35.5 + real'(position * period_ticks)) * tick_ns);
+        if (domain == DOMAIN_TX) begin
+          tx_reset_drive = 1'b0;
+          @(negedge tx_clk);
+          note_tx_reset();
+        end else begin
+          fb_reset_drive = 1'b0;
+          @(negedge fb_clk);
+          note_fb_reset();
+        end
+        sweep_fall_edge[domain] = h_edge + 1;
+        sweep_fall_tick[domain] = int'(($realtime + tick_ns - h_rise_time) / tick_ns + 0.5);
+        if (domain == DOMAIN_TX) begin
+          repeat (TX_RESET_CYCLES) @(negedge tx_clk);
+          tx_reset_drive = 1'b1;
+          note_tx_release();
+        end else begin
+          repeat (FB_RESET_CYCLES) @(negedge fb_clk);
+          fb_reset_drive = 1'b1;
+        end
+        sweep_rise_edge[domain] = h_edge + 1;
+      end
+      sweep_falling[domain] = 1'b0;
+      sweep_pending--;
+    endtask
+
+    // one transfer with its address phase at address_edge, seen at the middle of each cycle as the
+    // master sees it at the next edge
+    static task sweep_transfer(int kind, int address_edge, logic [15:0] address, logic [31:0] data,
+                               output int response, output int waits, output logic [31:0] read_data,
+                               output bit shape_ok, output int end_edge);
+      bit error_cycle;
+      logic ready;
+      logic resp;
+      shape_ok = 1'b1;
+      waits = 0;
+      read_data = '0;
+      response = RESPONSE_ABORTED;
+      end_edge = -1;
+      error_cycle = 1'b0;
+      transfer_version[15] = -1;
+      if (h_edge >= address_edge - 1)
+        fail($sformatf("bench: transfer for edge %0d started at edge %0d", address_edge, h_edge));
+      do
+        @(negedge hclk);
+      while (h_edge < address_edge - 1);
+      transfer_address[15] = address;
+      transfer_write[15] = !(kind == SWEEP_CTRL_READ || kind == SWEEP_BUFFER);
+      transfer_data[15] = data;
+      transfer_size[15] = 3'd2;
+      bus_select = 1'b1;
+      bus_trans = 2'b10;
+      bus_address = address;
+      bus_write = transfer_write[15];
+      bus_size = 3'd2;
+      @(negedge hclk);
+      bus_idle();
+      bus_wdata = data;
+      if (hresetn === 1'b1 && transfer_write[15])
+        config_sent(15);
+      for (int cycle = 1; cycle < 400; cycle++) begin
+        if (hresetn !== 1'b1) begin
+          if (transfer_write[15] && transfer_version[15] >= 0)
+            config_valid[transfer_version[15]] = 1'b0;
+          return;
+        end
+        ready = hreadyout;
+        resp = hresp;
+        if (ready === 1'b1) begin
+          read_data = hrdata;
+          end_edge = address_edge + cycle;
+          if (resp === 1'b1) begin
+            response = RESPONSE_ERROR;
+            shape_ok = error_cycle;
+            if (transfer_write[15])
+              config_refused(15);
+          end else begin
+            response = RESPONSE_OKAY;
+            shape_ok = shape_ok && !error_cycle;
+          end
+          return;
+        end
+        if (resp === 1'b1) begin
+          if (error_cycle)
+            shape_ok = 1'b0;
+          error_cycle = 1'b1;
+        end else begin
+          if (error_cycle || ready !== 1'b0)
+            shape_ok = 1'b0;
+          waits++;
+        end
+        @(negedge hclk);
+      end
+      fail($sformatf("%s at edge %0d never completed", sweep_class_name(kind), address_edge));
+    endtask
+
+    // the response that the interface document gives for resets of the domains in the mask
+    static function void sweep_expect(int kind, int domains, int address_edge, int normal_waits,
+                                      output int response, output int waits, output bit sent, output int active);
+      int seen;
+      int first;
+      int ack_edge;
+      ack_edge = address_edge + normal_waits - 1;
+      for (int d = 0; d < 2; d++)
+        if (sweep_release[d][sweep_fall_tick[d]] > 0
+            && sweep_rise_edge[d] + sweep_release[d][sweep_fall_tick[d]] <= address_edge)
+          domains[d] = 1'b0;
+      active = domains;
+      for (int d = 0; d < 2; d++)
+        if (domains[d] && sweep_needs(kind, d)
+            && sweep_fall_edge[d] + sweep_delay[d][sweep_fall_tick[d]] <= address_edge) begin
+          response = RESPONSE_ERROR;
+          waits = 0;
+          sent = 1'b0;
+          return;
+        end
+      first = 1 << 30;
+      for (int d = 0; d < 2; d++)
+        if (domains[d] && sweep_waits_for(kind, d) && sweep_fall_edge[d] <= ack_edge) begin
+          seen = sweep_fall_edge[d] + sweep_delay[d][sweep_fall_tick[d]];
+          if (seen < first)
+            first = seen;
+        end
+      sent = 1'b1;
+      if (first < (1 << 30)) begin
+        response = RESPONSE_ERROR;
+        waits = first - address_edge;
+      end else begin
+        response = RESPONSE_OKAY;
+        waits = normal_waits;
+      end
+    endfunction
+
+    static task sweep_random_traffic();
+      int response;
+      logic [31:0] data;
+      repeat (random_range(0, 3))
+        case (random_range(0, 4))
+          0: ahb_write(REG_CTRL, 32'(random_range(0, 15)), response);
+          1: ahb_write(REG_DC_OFFSET, {4'd0, 12'(random_range(-300, 300)), 4'd0, 12'(random_range(-300, 300))}, response);
+          2: ahb_write(REG_STAGE0 + 16'(4 * random_range(0, 2)), next_random(main_state), response);
+          3: ahb_read(REG_STATUS, data, response);
+          default: strobe_at(tx_edge + 3, random_known_row());
+        endcase
+      wait_h(random_range(0, 4));
+    endtask
+
+    // polls STATUS until nothing is busy and no domain is in reset, checking the rules that hold
+    // on the way: the buffer lock while capture_busy, config_busy while tx is in reset, and a
+    // commit that stays waiting until it is written
+    static task sweep_settle(string what, bit probe_lock, bit commit_open, output logic [31:0] status);
+      logic [31:0] data;
+      int response;
+      bit commit_cleared;
+      realtime limit;
+      limit = $realtime + 6000.0;
+      commit_cleared = 1'b0;
+      forever begin
+        if (probe_lock)
+          ahb_read(buffer_address(REF_A, 0, 0), data, response);
+        read_status(status);
+        if (probe_lock && status[CAPTURE_BUSY])
+          check(response == RESPONSE_ERROR,
+                $sformatf("%s: buffer read answered %s while capture_busy", what, response_name(response)));
+        if (status[TX_IN_RESET])
+          check(status[CONFIG_BUSY], $sformatf("%s: config_busy 0 while tx_in_reset (0x%08h)", what, status));
+        if (commit_open) begin
+          if (!status[COMMIT_BUSY])
+            commit_cleared = 1'b1;
+          else
+            check(!commit_cleared, $sformatf("%s: commit_busy set again (0x%08h)", what, status));
+        end
+        if ((status & (BUSY_BITS | 32'h0000_0c00)) == 0 && sweep_pending == 0)
+          break;
+        if ($realtime > limit) begin
+          fail($sformatf("%s: status 0x%08h still busy after the resets", what, status));
+          break;
+        end
+      end
+      config_deadline[config_deadline.size() - 1] = tx_edge + 1;
+    endtask
+
+    // one trial: random start, the transfer at edge A, resets of the domains in the mask falling in
+    // the cycle that ends at A + offset, then the response and the effect against the document
+    static task sweep_trial(int kind, int domains, int offset, int position_tx, int position_fb, int phase);
+      logic [15:0] address;
+      logic [31:0] data;
+      logic [31:0] read_data;
+      logic [31:0] expected_data;
+      logic [31:0] status;
+      logic [31:0] info;
+      logic [95:0] raw;
+      logic [95:0] result_before;
+      logic [63:0] ref_before;
+      logic [63:0] fb_before;
+      logic [63:0] word;
+      int response;
+      int waits;
+      int end_edge;
+      int expected_response;
+      int expected_waits;
+      int normal;
+      int low;
+      int high;
+      int address_edge;
+      int row;
+      int buffer;
+      int buffer_word;
+      int half;
+      bit shape_ok;
+      bit sent;
+      bit ok;
+      int unknown;
+      int active;
+      string what;
+
+      // random start, then what the class needs
+      sweep_random_traffic();
+      if (phase < 0)
+        phase = random_range(0, 1);
+      sweep_set_phase(phase);
+      write_okay(REG_STATUS, 32'h0000_00e6);
+      data = '0;
+      row = 0;
+      raw = '0;
+      expected_data = '0;
+      case (kind)
+        SWEEP_CTRL_WRITE: begin
+          address = REG_CTRL;
+          data = 32'(random_range(0, 15));
+        end
+        SWEEP_DC_WRITE: begin
+          address = REG_DC_OFFSET;
+          data = {4'd0, 12'(random_range(-300, 300)), 4'd0, 12'(random_range(-300, 300))};
+        end
+        SWEEP_CTRL_READ: begin
+          address = REG_CTRL;
+          expected_data = {28'd0, h_config[3:0]};
+        end
+        SWEEP_CAPTURE, SWEEP_CAPTURE_ZERO: begin
+          address = REG_CAPTURE;
+          data = kind == SWEEP_CAPTURE ? 32'h0000_0001 : 32'h0000_0006;
+          read_buffer_word(REF_A, 0, ref_before, response);
+          read_buffer_word(FB_LOW, 0, fb_before, response);
+        end
+        SWEEP_LMS: begin
+          capture(2, ok);
+          write_okay(REG_LMS_CTRL, 32'h0000_0120);
+          write_okay(REG_ALIGN, 32'(true_lag()));
+          model_passes_done = 0;
+          read_result(result_before);
+          address = REG_LMS_START;
+          data = 32'h0000_0001;
+        end
+        SWEEP_COMMIT: begin
+          row = random_known_row();
+          strobe_at(tx_edge + 4, row);
+          wait_tx(latency + 8);
+          raw = random_row(300);
+          stage_row(raw);
+          address = REG_COMMIT;
+          data = 32'(row);
+        end
+        default: begin
+          buffer = random_range(0, 3);
+          buffer_word = random_range(0, BUFFER_WORDS - 1);
+          half = random_range(0, 1);
+          address = buffer_address(buffer, buffer_word, half);
+          word = expected_buffer(buffer, capture_reference_start, capture_feedback_start, buffer_word);
+          expected_data = word[32 * half +: 32];
+        end
+      endcase
+
+      // the transfer and the resets
+      @(negedge hclk);
+      address_edge = h_edge + 16;
+      what = $sformatf("%s in cycle %0d of a %s (edge %0d, hclk phase %0d, positions %0d %0d)",
+                       sweep_domains_name(domains), offset, sweep_class_name(kind), address_edge, phase,
+                       position_tx, position_fb);
+      activity = what;
+      sweep_pending = 0;
+      for (int d = 0; d < 3; d++)
+        if (domains[d]) begin
+          sweep_pending++;
+          fork
+            automatic int domain = d;
+            sweep_drop(domain, address_edge + offset, domain == DOMAIN_TX ? position_tx : position_fb);
+          join_none
+        end
+      sweep_transfer(kind, address_edge, address, data, response, waits, read_data, shape_ok, end_edge);
+      if (kind == SWEEP_CAPTURE) begin
+        capture_trigger_tx = tx_edge;
+        capture_trigger_fb = fb_edge;
+      end
+      if (kind == SWEEP_COMMIT && response == RESPONSE_OKAY) begin
+        push_tap_event(tx_edge - 8, EVENT_PENDING, row, raw);
+        row_content[row] = raw;
+
+        // the staged row is copied at the write, so a resend must not take these
+        stage_row(~raw);
+      end
+      wait (sweep_pending == 0);
+      sweep_trials++;
+
+      // calibration: the edge after the fall at which STATUS shows the reset, from a CAPTURE write of
+      // 0 with the fall in the cycle before its address phase
+      normal = sweep_waits[kind][phase];
+      unknown = -1;
+      for (int d = 0; d < 2; d++)
+        if (domains[d] && sweep_delay[d][sweep_fall_tick[d]] == 0) begin
+          unknown = d;
+          if (kind != SWEEP_CAPTURE_ZERO || offset != -1 || domains != (1 << d))
+            continue;
+          unknown = -1;
+          sweep_delay[d][sweep_fall_tick[d]] = response == RESPONSE_ERROR ? 1 : 2;
+          $display("%s reset falling %0d ticks into an hclk cycle: seen at the %s hclk edge after it",
+                   domain_name(d), sweep_fall_tick[d], response == RESPONSE_ERROR ? "second" : "third");
+          check(response == RESPONSE_ERROR || sweep_fall_tick[d] >= 27,
+                $sformatf("%s: STATUS shows the reset at the third edge after a fall %0d ticks into the cycle",
+                          what, sweep_fall_tick[d]));
+        end
+      if (normal < 0) begin
+        sweep_wait_range(kind, low, high);
+        check(response == RESPONSE_OKAY && waits >= low && waits <= high,
+              $sformatf("%s: %s after %0d wait states with the reset after the data phase, expected OKAY after %0d to %0d",
+                        what, response_name(response), waits, low, high));
+        sweep_waits[kind][phase] = waits;
+        normal = waits;
+        $display("%s without a reset in hclk phase %0d: %0d wait states", sweep_class_name(kind), phase, waits);
+      end
+
+      // the response
+      if (unknown >= 0) begin
+        int other_response;
+        int other_waits;
+        bit other_sent;
+        sweep_delay[unknown][sweep_fall_tick[unknown]] = 1;
+        sweep_expect(kind, domains, address_edge, normal, expected_response, expected_waits, sent, active);
+        sweep_delay[unknown][sweep_fall_tick[unknown]] = 2;
+        sweep_expect(kind, domains, address_edge, normal, other_response, other_waits, other_sent, active);
+        sweep_delay[unknown][sweep_fall_tick[unknown]] = 0;
+        if (other_response != expected_response || other_waits != expected_waits) begin
+          fail($sformatf("bench: %s: no calibration for a fall %0d ticks into the hclk cycle", what,
+                         sweep_fall_tick[unknown]));
+          return;
+        end
+      end else begin
+        sweep_expect(kind, domains, address_edge, normal, expected_response, expected_waits, sent, active);
+      end
+      check(shape_ok, $sformatf("%s: response shape broken (%s after %0d wait states)", what,
+                                response_name(response), waits));
+      check(response == expected_response && waits == expected_waits,
+            $sformatf("%s: %s after %0d wait states, expected %s after %0d (fall at the edge %0d, %0d ticks before it)",
+                      what, response_name(response), waits, response_name(expected_response), expected_waits,
+                      sweep_fall_edge[domains[0] ? 0 : 1], 36 - sweep_fall_tick[domains[0] ? 0 : 1]));
+      if (response == RESPONSE_OKAY && waits > 0)
+        sweep_outcomes[0]++;
+      else if (response == RESPONSE_OKAY)
+        sweep_outcomes[1]++;
+      else if (waits > 0)
+        sweep_outcomes[2]++;
+      else
+        sweep_outcomes[3]++;
+      if (kind == SWEEP_CTRL_READ || (kind == SWEEP_BUFFER && response == RESPONSE_OKAY))
+        check(read_data === expected_data, $sformatf("%s: read 0x%08h, expected 0x%08h", what, read_data, expected_data));
+
+      // the effect, once every domain is out of reset
+      sweep_settle(what, kind == SWEEP_CAPTURE, kind == SWEEP_COMMIT && response == RESPONSE_OKAY, status);
+      case (kind)
+        SWEEP_CTRL_WRITE, SWEEP_DC_WRITE, SWEEP_CTRL_READ: begin
+          check_config_registers();
+          wait_tx(latency + 8);
+        end
+        SWEEP_CAPTURE: begin
+          if (active == 0) begin
+            check(response == RESPONSE_OKAY && status[CAPTURE_DONE] && !status[CAPTURE_ABORTED],
+                  $sformatf("%s: capture after the release did not complete (0x%08h)", what, status));
+            locate_capture(ok);
+            if (ok)
+              check_buffers(2, 2);
+          end else if (sent) begin
+            check(status[CAPTURE_ABORTED], $sformatf("%s: capture_aborted not set (0x%08h)", what, status));
+            if (domains == 1)
+              check(status[CAPTURE_DONE], $sformatf("%s: capture_done not set after a tx reset (0x%08h)", what, status));
+            if (domains == 2)
+              check(!status[CAPTURE_DONE], $sformatf("%s: capture_done set after an fb reset (0x%08h)", what, status));
+            read_okay(REG_CAPTURE_INFO, info);
+            check(info == 32'h0000_0400, $sformatf("%s: CAPTURE_INFO 0x%08h after the abort", what, info));
+            write_okay(REG_ALIGN, 32'd3);
+            write_error(REG_LMS_START, 32'd1, {what, ": LMS_START after an aborted capture"});
+          end else begin
+            check((status & 32'h0000_0007) == 0, $sformatf("%s: capture flags 0x%08h after a refused trigger", what, status));
+            read_buffer_word(REF_A, 0, word, response);
+            check(word === ref_before, $sformatf("%s: REF_A changed by a refused trigger", what));
+            read_buffer_word(FB_LOW, 0, word, response);
+            check(word === fb_before, $sformatf("%s: FB_LO changed by a refused trigger", what));
+          end
+          write_okay(REG_STATUS, 32'h0000_00e6);
+          if (sent && active != 0) begin
+            capture(2, ok);
+            check(ok, {what, ": no clean capture after the abort"});
+          end
+        end
+        SWEEP_CAPTURE_ZERO: begin
+          check((status & 32'h0000_0007) == 0, $sformatf("%s: capture flags 0x%08h after a CAPTURE write of 0", what, status));
+          read_buffer_word(REF_A, 0, word, response);
+          check(word === ref_before, $sformatf("%s: REF_A changed by a CAPTURE write of 0", what));
+          read_buffer_word(FB_LOW, 0, word, response);
+          check(word === fb_before, $sformatf("%s: FB_LO changed by a CAPTURE write of 0", what));
+        end
+        SWEEP_LMS: begin
+          check(!status[UPDATE_WRITTEN] && status[UPDATE_DISCARDED] == (response == RESPONSE_OKAY)
+                && status[ALIGN_FRESH] == (response != RESPONSE_OKAY) && status[15:12] == 4'd0,
+                $sformatf("%s: STATUS 0x%08h after the fb reset", what, status));
+          read_result(raw);
+          check(raw === result_before, $sformatf("%s: RESULT changed by a pass that an fb reset ended", what));
+          write_okay(REG_ALIGN, 32'(true_lag()));
+          write_error(REG_LMS_START, 32'd1, {what, ": LMS_START on a capture taken before an fb reset"});
+          write_okay(REG_STATUS, 32'h0000_00e6);
+          write_okay(REG_LMS_CTRL, 32'h0000_0320);
+        end
+        SWEEP_COMMIT: begin
+          if (response == RESPONSE_OKAY)
+            push_tap_event(tx_edge + 1 - latency, EVENT_STABLE, row, '0);
+          strobe_at(tx_edge + 4, row);
+          wait_tx(latency + 12);
+        end
+        default: begin
+          ahb_read(address, read_data, response);
+          check(response == RESPONSE_OKAY && read_data === expected_data,
+                $sformatf("%s: read afterwards %s 0x%08h, expected 0x%08h", what, response_name(response), read_data,
+                          expected_data));
+        end
+      endcase
+    endtask
+
+    // every class that needs the domain, with the reset falling in each hclk cycle from two before
+    // the address phase to three after the data phase, at each of the domain's clock edges there
+    static task reset_sweep(int domain);
+      int classes [$];
+      int low;
+      int high;
+      int positions;
+      int first_trial;
+      watchdog_ns = $realtime + 2000000.0;
+      positions = domain == DOMAIN_TX ? 3 : 2;
+      first_trial = sweep_trials;
+      sweep_outcomes = '{0, 0, 0, 0};
+
+      // calibration first, in both hclk phases
+      activity = $sformatf("%s reset sweep calibration", domain_name(domain));
+      for (int phase = 0; phase < 2; phase++)
+        for (int position = 0; position < positions; position++)
+          for (int offset = 5; offset >= -2; offset--)
+            sweep_trial(SWEEP_CAPTURE_ZERO, 1 << domain, offset, position, position, phase);
+      if (domain == DOMAIN_TX)
+        classes = '{SWEEP_CTRL_WRITE, SWEEP_DC_WRITE, SWEEP_CTRL_READ, SWEEP_CAPTURE, SWEEP_COMMIT, SWEEP_BUFFER};
+      else
+        classes = '{SWEEP_CAPTURE, SWEEP_LMS, SWEEP_COMMIT, SWEEP_BUFFER};
+      foreach (classes[i]) begin
+        sweep_wait_range(classes[i], low, high);
+        if (classes[i] == SWEEP_BUFFER) begin
+          bit ok;
+          capture(2, ok);
+        end
+        for (int offset = high + 4; offset >= -2; offset--)
+          for (int position = 0; position < positions; position++)
+            sweep_trial(classes[i], 1 << domain, offset, position, position,
+                        offset == high + 4 ? position % 2 : -1);
+      end
+      $display("%s reset sweep: %0d trials, %0d OKAY after wait states, %0d OKAY without, %0d ERROR after wait states, %0d ERROR without",
+               domain_name(domain), sweep_trials - first_trial, sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2],
+               sweep_outcomes[3]);
+    endtask
+
+    // edges from the first hclk edge after a release to the one at which STATUS shows it, from
+    // CAPTURE writes of 0 after the release
+    static task sweep_release_calibrate(int domain, int position, int phase, output int lead);
+      int response;
+      int waits;
+      int end_edge;
+      int first;
+      logic [31:0] read_data;
+      logic [31:0] status;
+      bit shape_ok;
+      first = -1;
+      lead = 0;
+      activity = $sformatf("%s release calibration", domain_name(domain));
+      for (int j = 1; j <= 6; j++) begin
+        sweep_set_phase(phase);
+        @(negedge hclk);
+        sweep_pending = 1;
+        fork
+          sweep_drop(domain, h_edge + 4, position);
+        join_none
+        wait (sweep_pending == 0);
+        lead = sweep_rise_edge[domain] - sweep_fall_edge[domain];
+        sweep_transfer(SWEEP_CAPTURE_ZERO, sweep_rise_edge[domain] + j, REG_CAPTURE, 32'h0000_0002, response, waits,
+                       read_data, shape_ok, end_edge);
+        check(shape_ok && (response == RESPONSE_ERROR && waits == 0 || response == RESPONSE_OKAY && waits == 1),
+              $sformatf("CAPTURE write of 0 at edge %0d after a %s release: %s after %0d wait states", j,
+                        domain_name(domain), response_name(response), waits));
+        if (first < 0 && response == RESPONSE_OKAY)
+          first = j;
+        if (first >= 0)
+          check(response == RESPONSE_OKAY, $sformatf("CAPTURE write of 0 at edge %0d after a %s release refused after one at edge %0d was taken",
+                                                     j, domain_name(domain), first));
+        wait_status_clear(BUSY_BITS | 32'h0000_0c00, 4000.0, "after a release", status);
+        config_deadline[config_deadline.size() - 1] = tx_edge + 1;
+      end
+      $display("%s reset falling %0d ticks into an hclk cycle: released at the hclk edge %0d after the pin rises",
+               domain_name(domain), sweep_fall_tick[domain], first + 1);
+      check(first == 3 || first == 4, $sformatf("%s release: STATUS shows it at hclk edge %0d after the pin rises, expected 4 or 5",
+                                                domain_name(domain), first + 1));
+      sweep_release[domain][sweep_fall_tick[domain]] = first < 0 ? 7 : first;
+    endtask
+
+    // each class that needs the domain, with its address phase at the last edge at which STATUS
+    // shows the domain in reset and at the first at which it does not
+    static task sweep_first_access(int domain);
+      int classes [$];
+      int lead;
+      int first;
+      for (int phase = 0; phase < 2; phase++) begin
+        sweep_release_calibrate(domain, phase, phase, lead);
+        first = sweep_release[domain][sweep_fall_tick[domain]];
+        if (domain == DOMAIN_TX)
+          classes = '{SWEEP_CTRL_WRITE, SWEEP_CAPTURE, SWEEP_COMMIT};
+        else
+          classes = '{SWEEP_CAPTURE, SWEEP_COMMIT, SWEEP_BUFFER};
+        foreach (classes[i]) begin
+          if (classes[i] == SWEEP_BUFFER) begin
+            bit ok;
+            capture(2, ok);
+          end
+          for (int j = first - 1; j <= first + 1; j++)
+            sweep_trial(classes[i], 1 << domain, -lead - j, phase, phase, phase);
+        end
+      end
+    endtask
+
+    // tx_rst_n and fb_rst_n together, at their minimum lengths, in each cycle of the transfers that
+    // need both or fb
+    static task reset_sweep_both();
+      int classes [$];
+      int low;
+      int high;
+      int first_trial;
+      watchdog_ns = $realtime + 2000000.0;
+      first_trial = sweep_trials;
+      sweep_outcomes = '{0, 0, 0, 0};
+      for (int domain = 0; domain < 2; domain++) begin
+        activity = $sformatf("%s reset sweep calibration", domain_name(domain));
+        for (int phase = 0; phase < 2; phase++)
+          for (int position = 0; position < (domain == DOMAIN_TX ? 3 : 2); position++)
+            sweep_trial(SWEEP_CAPTURE_ZERO, 1 << domain, -1, position, position, phase);
+      end
+      classes = '{SWEEP_CAPTURE, SWEEP_COMMIT, SWEEP_LMS, SWEEP_BUFFER};
+      foreach (classes[i]) begin
+        sweep_wait_range(classes[i], low, high);
+        if (classes[i] == SWEEP_BUFFER) begin
+          bit ok;
+          capture(2, ok);
+        end
+        for (int offset = high + 4; offset >= -2; offset--)
+          for (int sample = 0; sample < 2; sample++)
+            sweep_trial(classes[i], 3, offset, random_range(0, 2), random_range(0, 1),
+                        offset == high + 4 ? sample : -1);
+      end
+      $display("tx and fb reset sweep: %0d trials, %0d OKAY after wait states, %0d OKAY without, %0d ERROR after wait states, %0d ERROR without",
+               sweep_trials - first_trial, sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2], sweep_outcomes[3]);
+    endtask
+
+    // hresetn with tx_rst_n or fb_rst_n, both at their minimum lengths and falling in one hclk cycle
+    // of a transfer: the block answers the transfer as for the partner alone if it ends before
+    // hresetn is sampled, and then starts from its reset values
+    static task sweep_h_trial(int kind, int partner, int offset);
+      logic [15:0] address;
+      logic [31:0] data;
+      logic [31:0] read_data;
+      logic [95:0] raw;
+      int response;
+      int waits;
+      int end_edge;
+      int expected_response;
+      int expected_waits;
+      int address_edge;
+      int row;
+      int op;
+      int active;
+      bit shape_ok;
+      bit sent;
+      bit ok;
+      string what;
+      sweep_random_traffic();
+      sweep_set_phase(random_range(0, 1));
+      write_okay(REG_STATUS, 32'h0000_00e6);
+      row = 0;
+      raw = '0;
+      case (kind)
+        SWEEP_CTRL_WRITE: begin
+          address = REG_CTRL;
+          data = 32'(random_range(1, 15));
+          op = OP_CONFIG;
+        end
+        SWEEP_CAPTURE: begin
+          address = REG_CAPTURE;
+          data = 32'd1;
+          op = OP_CAPTURE;
+        end
+        default: begin
+          row = random_known_row();
+          strobe_at(tx_edge + 4, row);
+          wait_tx(latency + 8);
+          raw = random_row(300);
+          stage_row(raw);
+          address = REG_COMMIT;
+          data = 32'(row);
+          op = OP_COMMIT;
+        end
+      endcase
+      @(negedge hclk);
+      address_edge = h_edge + 16;
+      what = $sformatf("%s in cycle %0d of a %s (edge %0d, hclk phase %0d)", sweep_domains_name(4 + (1 << partner)),
+                       offset, sweep_class_name(kind), address_edge, hclk_phase());
+      activity = what;
+      sweep_pending = 2;
+      fork
+        sweep_drop(DOMAIN_H, address_edge + offset, 0);
+        sweep_drop(partner, address_edge + offset, random_range(0, partner == DOMAIN_TX ? 2 : 1));
+      join_none
+      sweep_transfer(kind, address_edge, address, data, response, waits, read_data, shape_ok, end_edge);
+      if (kind == SWEEP_CAPTURE) begin
+        capture_trigger_tx = tx_edge;
+        capture_trigger_fb = fb_edge;
+      end
+
+      // a commit taken before hresetn may have been handed to tx, which then completes it
+      if (kind == SWEEP_COMMIT && response != RESPONSE_ERROR)
+        push_tap_event(tx_edge - 8, EVENT_UNSURE, row, raw);
+      wait (sweep_pending == 0);
+      sweep_trials++;
+      if (response != RESPONSE_ABORTED) begin
+        sweep_expect(kind, 1 << partner, address_edge, sweep_waits[kind][hclk_phase()], expected_response,
+                     expected_waits, sent, active);
+        check(shape_ok && response == expected_response && waits == expected_waits,
+              $sformatf("%s: %s after %0d wait states, expected %s after %0d", what, response_name(response), waits,
+                        response_name(expected_response), expected_waits));
+      end
+      recover(DOMAIN_H, op, what);
+      check_config_registers();
+      write_okay(REG_LMS_CTRL, 32'h0000_0320);
+
+      // the block works again
+      case (kind)
+        SWEEP_CTRL_WRITE: random_config();
+        SWEEP_CAPTURE: begin
+          capture(2, ok);
+          check(ok, {what, ": no clean capture afterwards"});
+        end
+        default: begin
+          commit_row(row, random_row(300), 1'b1);
+          strobe_at(tx_edge + 4, row);
+          wait_tx(latency + 10);
+        end
+      endcase
+    endtask
+
+    static task reset_sweep_h();
+      int classes [$];
+      int low;
+      int high;
+      int first_trial;
+      watchdog_ns = $realtime + 2000000.0;
+      first_trial = sweep_trials;
+      for (int domain = 0; domain < 2; domain++) begin
+        activity = $sformatf("%s reset sweep calibration", domain_name(domain));
+        for (int phase = 0; phase < 2; phase++)
+          for (int position = 0; position < (domain == DOMAIN_TX ? 3 : 2); position++) begin
+            sweep_trial(SWEEP_CAPTURE_ZERO, 1 << domain, 5, position, position, phase);
+            sweep_trial(SWEEP_CAPTURE_ZERO, 1 << domain, -1, position, position, phase);
+          end
+      end
+      classes = '{SWEEP_CTRL_WRITE, SWEEP_CAPTURE, SWEEP_COMMIT};
+      foreach (classes[i]) begin
+        sweep_wait_range(classes[i], low, high);
+        for (int phase = 0; phase < 2; phase++)
+          if (sweep_waits[classes[i]][phase] < 0)
+            sweep_trial(classes[i], 1, high + 4, 0, 0, phase);
+        for (int partner = 0; partner < 2; partner++)
+          for (int offset = high + 4; offset >= -2; offset--)
+            sweep_h_trial(classes[i], partner, offset);
+      end
+      $display("hresetn with a partner reset: %0d trials", sweep_trials - first_trial);
     endtask
 
     // test mode
@@ -3487,6 +4445,9 @@ module txeq_tb;
       fb_valid = valid;
     end
   end
+
+  always @(posedge hclk)
+    h_rise_time = $realtime;
 
   always @(negedge tx_clk)
     bench::monitor_dac({dac_b_mode, dac_a_mode, dac_b_data, dac_a_data});
