@@ -385,7 +385,6 @@ module txeq_tb;
   realtime     h_rise_time;
   int          sweep_delay [2][36];
   int          sweep_waits [SWEEP_CLASSES][2];
-  bit          sweep_falling [3];
   int          sweep_fall_edge [3];
   int          sweep_fall_tick [3];
   int          sweep_rise_edge [3];
@@ -399,7 +398,6 @@ module txeq_tb;
     sweep_pending = 0;
     sweep_outcomes = '{0, 0, 0, 0};
     for (int d = 0; d < 3; d++) begin
-      sweep_falling[d] = 1'b0;
       sweep_fall_edge[d] = -1000;
       sweep_fall_tick[d] = 0;
       sweep_rise_edge[d] = -1000;
@@ -566,9 +564,13 @@ module txeq_tb;
       else
         h_config[27:4] = {transfer_data[slot][27:16], transfer_data[slot][11:0]};
 
-      // a write soon after a tx release is sent after the reload, so it gets its margin from there
-      push_config(h_config, tx_edge, tx_edge + CONFIG_DEADLINE > tx_reload_deadline + CONFIG_DEADLINE ?
-                                     tx_edge + CONFIG_DEADLINE : tx_reload_deadline + CONFIG_DEADLINE);
+      // a write while tx is in reset reaches it only through the reload, and one soon after the
+      // release is sent after the reload, so it gets its margin from there
+      if (tx_rst_n !== 1'b1 || tx_reset_drive !== 1'b1)
+        push_config(h_config, tx_edge, tx_edge + RING);
+      else
+        push_config(h_config, tx_edge, tx_edge + CONFIG_DEADLINE > tx_reload_deadline + CONFIG_DEADLINE ?
+                                       tx_edge + CONFIG_DEADLINE : tx_reload_deadline + CONFIG_DEADLINE);
       transfer_version[slot] = config_value.size() - 1;
     endfunction
 
@@ -1033,10 +1035,11 @@ module txeq_tb;
       endcase
     endfunction
 
+    // the trigger is sent during the write's wait states, so the search for word 0 starts before them
     static task start_capture(output int response);
-      ahb_write(REG_CAPTURE, 32'd1, response);
       capture_trigger_tx = tx_edge;
       capture_trigger_fb = fb_edge;
+      ahb_write(REG_CAPTURE, 32'd1, response);
     endtask
 
     // finds the capture's first reference and feedback words from buffer word 0
@@ -2639,6 +2642,12 @@ module txeq_tb;
       string what;
       what = $sformatf("%s reset %0d cycles into %s", domain_name(domain), offset, op_name(op));
       activity = what;
+
+      // the ring of input words holds the last capture's words only for RING edges
+      if (tx_edge - capture_reference_start > RING / 2) begin
+        capture(2, ok);
+        check(ok, "capture before a reset trial");
+      end
       row = 1 + offset % 3;
       raw = random_row(300);
       case (op)
@@ -3235,7 +3244,7 @@ module txeq_tb;
     // 0 while the hclk edges fall on tx_clk edges, 1 after an odd number of stretches
     static function int hclk_phase();
       longint tick;
-      tick = longint'(h_rise_time / tick_ns + 0.5);
+      tick = longint'(h_rise_time / tick_ns);
       return (tick % 12 == 0) ? 0 : 1;
     endfunction
 
@@ -3251,7 +3260,8 @@ module txeq_tb;
     // the pin falls one tick after it.
     static task sweep_drop(int domain, int cycle_edge, int position);
       int period_ticks;
-      sweep_falling[domain] = 1'b1;
+      int ticks;
+      realtime start;
       if (domain == DOMAIN_H) begin
         if (h_edge >= cycle_edge - 1)
           fail($sformatf("bench: hresetn drop for cycle %0d scheduled at edge %0d", cycle_edge, h_edge));
@@ -3270,6 +3280,7 @@ module txeq_tb;
           fail($sformatf("bench: reset drop for cycle %0d scheduled at edge %0d", cycle_edge, h_edge));
         while (h_edge < cycle_edge - 2)
           @(posedge hclk);
+        start = $realtime;
 
         // half a tick before the next hclk edge, where no clock has an edge
         #((35.5 + real'(position * period_ticks)) * tick_ns);
@@ -3282,8 +3293,11 @@ module txeq_tb;
           @(negedge fb_clk);
           note_fb_reset();
         end
-        sweep_fall_edge[domain] = h_edge + 1;
-        sweep_fall_tick[domain] = int'(($realtime + tick_ns - h_rise_time) / tick_ns + 0.5);
+
+        // where the pin falls, in ticks from the hclk edge before it
+        ticks = int'(($realtime + tick_ns - start) / tick_ns);
+        sweep_fall_edge[domain] = cycle_edge - 1 + ticks / 36;
+        sweep_fall_tick[domain] = ticks % 36;
         if (domain == DOMAIN_TX) begin
           repeat (TX_RESET_CYCLES) @(negedge tx_clk);
           tx_reset_drive = 1'b1;
@@ -3294,7 +3308,6 @@ module txeq_tb;
         end
         sweep_rise_edge[domain] = h_edge + 1;
       end
-      sweep_falling[domain] = 1'b0;
       sweep_pending--;
     endtask
 
@@ -3489,6 +3502,10 @@ module txeq_tb;
       string what;
 
       // random start, then what the class needs
+      if (tx_edge - capture_reference_start > RING / 2) begin
+        capture(2, ok);
+        check(ok, "capture before a sweep trial");
+      end
       sweep_random_traffic();
       if (phase < 0)
         phase = random_range(0, 1);
@@ -3561,11 +3578,11 @@ module txeq_tb;
             sweep_drop(domain, address_edge + offset, domain == DOMAIN_TX ? position_tx : position_fb);
           join_none
         end
-      sweep_transfer(kind, address_edge, address, data, response, waits, read_data, shape_ok, end_edge);
       if (kind == SWEEP_CAPTURE) begin
-        capture_trigger_tx = tx_edge;
-        capture_trigger_fb = fb_edge;
+        capture_trigger_tx = tx_edge + 3 * (address_edge - h_edge);
+        capture_trigger_fb = fb_edge + 2 * (address_edge - h_edge);
       end
+      sweep_transfer(kind, address_edge, address, data, response, waits, read_data, shape_ok, end_edge);
       if (kind == SWEEP_COMMIT && response == RESPONSE_OKAY) begin
         push_tap_event(tx_edge - 8, EVENT_PENDING, row, raw);
         row_content[row] = raw;
@@ -3826,8 +3843,10 @@ module txeq_tb;
       for (int domain = 0; domain < 2; domain++) begin
         activity = $sformatf("%s reset sweep calibration", domain_name(domain));
         for (int phase = 0; phase < 2; phase++)
-          for (int position = 0; position < (domain == DOMAIN_TX ? 3 : 2); position++)
+          for (int position = 0; position < (domain == DOMAIN_TX ? 3 : 2); position++) begin
+            sweep_trial(SWEEP_CAPTURE_ZERO, 1 << domain, 5, position, position, phase);
             sweep_trial(SWEEP_CAPTURE_ZERO, 1 << domain, -1, position, position, phase);
+          end
       end
       classes = '{SWEEP_CAPTURE, SWEEP_COMMIT, SWEEP_LMS, SWEEP_BUFFER};
       foreach (classes[i]) begin
@@ -3903,11 +3922,11 @@ module txeq_tb;
         sweep_drop(DOMAIN_H, address_edge + offset, 0);
         sweep_drop(partner, address_edge + offset, random_range(0, partner == DOMAIN_TX ? 2 : 1));
       join_none
-      sweep_transfer(kind, address_edge, address, data, response, waits, read_data, shape_ok, end_edge);
       if (kind == SWEEP_CAPTURE) begin
-        capture_trigger_tx = tx_edge;
-        capture_trigger_fb = fb_edge;
+        capture_trigger_tx = tx_edge + 3 * (address_edge - h_edge);
+        capture_trigger_fb = fb_edge + 2 * (address_edge - h_edge);
       end
+      sweep_transfer(kind, address_edge, address, data, response, waits, read_data, shape_ok, end_edge);
 
       // a commit taken before hresetn may have been handed to tx, which then completes it
       if (kind == SWEEP_COMMIT && response != RESPONSE_ERROR)
@@ -4231,7 +4250,7 @@ module txeq_tb;
       pulse_domain(DOMAIN_ALL);
       fb_valid_force_low = 1'b0;
       wait_h(4);
-      wait_status_clear(32'h0000_0c00, 400.0, "domains leaving reset after test mode", status);
+      wait_status_clear(32'h0000_0e00, 400.0, "domains leaving reset after test mode", status);
       check((status & 32'h0000_ffff) == 0, $sformatf("STATUS after the resets that end test mode 0x%08h", status));
 
       activity = "scan: feedback words recorded in test mode";
@@ -4279,6 +4298,10 @@ module txeq_tb;
         void'(strobe_edges.pop_front());
         void'(strobe_rows.pop_front());
       end
+
+      // a strobe at E4 after a tx release may be taken or not, so none is driven up to there
+      if (strobe && edge_next <= tx_low_edge + TX_ACCEPT_MAX && !drive_in_reset)
+        strobe = 1'b0;
       word = random_word();
     endfunction
 
