@@ -1448,7 +1448,7 @@ module txeq_tb;
       endcase
     endtask
 
-    // the tx side restarts from unity taps and a cleared configuration
+    // the tx side restarts from unity taps and a cleared shadow, and CTRL and DC_OFFSET keep their values
     static function void note_tx_reset();
       int reset_edge;
       reset_edge = tx_edge + 1;
