@@ -281,9 +281,11 @@ the faults that the review found in the first version of that change.
      - CTRL, DC_OFFSET and a commit are kept in h and sent again after each release until the
        partner confirms them. CAPTURE and LMS_START with bit 0 at 1 and buffer reads wait for the
        acknowledge or answer of every domain they need, and a reset before it gives ERROR.
-     - test=resets with reset=tx and reset=fb, with cases added for each transfer class and a
-       reset falling in each hclk cycle of its data phase. The cases are being added to the
-       testbench and do not pass yet.
+     - test=resets with reset=tx (222 trials) and reset=fb (132 trials): the reset at its minimum
+       length falls in every hclk cycle from two before the address phase to three after the data
+       phase of a CTRL, DC_OFFSET, CAPTURE, LMS_START, COMMIT and buffer-window transfer, after
+       random traffic, and each response and effect is checked against the interface document.
+       The same runs fail on the RTL before the change.
    * - T1
      - A CAPTURE write ends in ERROR because tx was reset, after fb has taken its trigger. The
        buffer lock was set only at OKAY, so fb's capture and its late acknowledge and capture-done
@@ -296,7 +298,7 @@ the faults that the review found in the first version of that change.
        reset, and the minimum reset lengths are shown to cover the trigger's flight.
      - test=resets with reset=tx and reset=fb: a reset in each cycle of a CAPTURE write's wait
        states, expecting ERROR, capture_busy until the abort, capture_aborted, and ERROR for
-       buffer reads until capture_busy clears. Not yet in the testbench.
+       buffer reads until capture_busy clears.
    * - T2
      - For a CAPTURE write, tx can acknowledge before fb. A tx reset that falls after tx's
        acknowledge but before the last wait state was specified as ERROR, although tx had taken
@@ -306,8 +308,10 @@ the faults that the review found in the first version of that change.
      - The OKAY/ERROR boundary is given per domain, at the edge where that domain's acknowledge is
        registered, with both outcomes allowed at that edge. The abort, discard and resend rules act
        at every edge at which the reset is seen.
-     - test=resets with reset=tx and reset=fb, with a reset on each side of each domain's
-       acknowledge edge. Not yet in the testbench.
+     - test=resets with reset=tx and reset=fb, with a reset in every hclk cycle on each side of
+       each domain's acknowledge. The testbench's clocks keep a fixed phase relation, so no reset
+       falls exactly at an acknowledge edge, and the case where either outcome is allowed is not
+       reached.
    * - T3
      - A link reset that asserts at the hclk edge that registers an acknowledge can leave that
        flop metastable, and it drove hreadyout, hresp and the busy bits directly. A readback valid
@@ -318,8 +322,9 @@ the faults that the review found in the first version of that change.
        state. Payloads are used only in the cycle that this second flop selects, and the payload
        registers have no reset.
      - test=resets with reset=tx and reset=fb, with a reset at and around each acknowledge edge,
-       and a check of the wait states of each class against the interface document. Not yet in
-       the testbench.
+       and a check of the wait states of each class against the interface document (1 for a
+       CAPTURE or LMS_START of 0, 5 or 6 of 1, 9 or 10 for a buffer read). Metastability itself is
+       not simulated.
    * - T4
      - tx_clk or fb_clk stops while its reset is high. A CAPTURE, LMS_START or buffer read waiting
        for that domain never completes, and the bus is held.
@@ -334,15 +339,16 @@ the faults that the review found in the first version of that change.
      - low
      - update_discarded now means that no write was confirmed, and the interface document says
        that the row may hold its old taps or the new ones after an fb reset.
-     - test=resets with reset=fb during a write-back. Not yet in the testbench.
+     - test=resets with reset=fb during an LMS pass, expecting update_discarded, RESULT unchanged
+       and passes_done back at 0. No trial aims the reset at the write-back of the last pass.
    * - T6
      - STATUS was given a reset value of 0, but a read in the first cycles after hresetn shows
        tx_in_reset, fb_in_reset and config_busy at 1.
      - low
      - The reset value is given as read after hresetn, 0x0000_0E00, with the rule for each of the
        three bits.
-     - test=resets with reset=h, reading STATUS in each of the first cycles after hresetn. Not
-       yet in the testbench.
+     - test=resets with reset=h, reading STATUS in each of the first cycles after hresetn and
+       expecting 0x0000_0E00.
    * - T7
      - A CTRL write after tx_rst_n rises is sent to tx after the reload bundle, so a DAC word at
        E28 can still carry the old setting, against the rule that every word from E28 on uses the
@@ -350,5 +356,5 @@ the faults that the review found in the first version of that change.
      - low
      - The E28 bound covers the settings written before the release. A later write is governed by
        config_busy, as in normal operation.
-     - test=resets with reset=tx, writing CTRL before and after the release. Not yet in the
-       testbench.
+     - test=resets with reset=tx, writing CTRL while tx is in reset and in the first hclk cycle
+       after the release, and checking the DAC output settings from E28 on.
