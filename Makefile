@@ -173,6 +173,28 @@ own-checks: gds views
 	bash tests/occ/run.sh || status=1; \
 	bash tests/xstate/run.sh || status=1; \
 	bash tests/scan/run.sh $(BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory netlist-pulses || status=1; \
+	exit $$status
+
+# the bench's test-mode run on the final netlist with the routed delays, counting the clock edges
+# at the flops near the far end of each tree; -fails shows the count failing on a wrong expectation
+netlist_env = $(check_env) LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" OPENROAD=$(OPENROAD) \
+	NETLIST=$(CURDIR)/$(BUILD)/final.v DEF=$(CURDIR)/$(BUILD)/final.def SPEF=$(CURDIR)/$(BUILD)/final.spef
+
+.PHONY: netlist-pulses netlist-pulses-fails far-flops
+netlist-pulses: $(BUILD)/final.odb
+	@$(netlist_env) bash tests/netlist/run.sh
+
+netlist-pulses-fails: $(BUILD)/final.odb
+	@$(netlist_env) bash tests/netlist/run.sh --self-test
+
+# the committed list of far flops, rewritten from the final layout
+far-flops: $(BUILD)/final.odb
+	@mkdir -p $(CHECKS)
+	@$(netlist_env) SDC=constraints/txeq_func.sdc CORNER=SS INCLUDE=tb/txeq_far_flops.svh \
+	  $(OPENROAD) -no_splash -exit scripts/far_clock_flops.tcl > $(CHECKS)/far_flops.log 2>&1; \
+	status=$$?; \
+	grep -h "^far flops:" $(CHECKS)/far_flops.log; \
 	exit $$status
 
 clean:

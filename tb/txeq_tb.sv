@@ -21,6 +21,10 @@ module txeq_tb;
   localparam int H_RESET_CYCLES = 4;
   localparam int TX_ACCEPT_MAX = 4;
 
+  // a clock phase at the far flops counts as whole down to 48% of its period, which allows for the
+  // tree's duty-cycle distortion (about 3 ps at SS) and the simulator's rounding
+  localparam real MIN_PHASE_SHARE = 0.48;
+
   // register map
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CTRL = 16'h0004;
@@ -176,13 +180,17 @@ module txeq_tb;
     scan_chains_seen = 1'b0;
   end
 
+  // bit by bit and known values only, since a netlist with delays can shift x out of some chains
   always @(scan_out) begin
-    if (scan_judging && !scan_chains_seen && !$isunknown({scan_out, scan_out_last}) && scan_out != scan_out_last) begin
-      scan_chains_seen = 1'b1;
-      $display("note: scan_out toggled from %b to %b at %0t: the scan chains are stitched", scan_out_last, scan_out,
-               $time);
+    for (int i = 0; i < 8; i++) begin
+      if (!$isunknown(scan_out[i])) begin
+        if (scan_judging && !scan_chains_seen && !$isunknown(scan_out_last[i]) && scan_out[i] != scan_out_last[i]) begin
+          scan_chains_seen = 1'b1;
+          $display("note: scan_out[%0d] toggled to %b at %0t: the scan chains are stitched", i, scan_out[i], $time);
+        end
+        scan_out_last[i] = scan_out[i];
+      end
     end
-    scan_out_last = scan_out;
   end
 
   txeq_ahb_monitor ahb_monitor (
@@ -410,6 +418,42 @@ module txeq_tb;
     for (int k = 0; k < SWEEP_CLASSES; k++)
       for (int phase = 0; phase < 2; phase++)
         sweep_waits[k][phase] = -1;
+
+  // clock pins of flops near the far end of each tree. A netlist run defines TXEQ_FAR_FLOPS and
+  // names them in a generated include; the RTL has no such pins, so its runs count none.
+`ifdef TXEQ_FAR_FLOPS
+  `include "txeq_far_flops.svh"
+`else
+  localparam int FAR_FLOPS = 0;
+  wire   far_clock_pin [1];
+  int    far_flop_domain [1] = '{DOMAIN_TX};
+  string far_flop_name [1] = '{""};
+`endif
+  localparam int FAR_SLOTS = FAR_FLOPS > 0 ? FAR_FLOPS : 1;
+
+  // edges and narrowest phases at those pins while pulse_window is set
+  bit      pulse_window;
+  int      pulses_at_speed;
+  int      far_edges [FAR_SLOTS];
+  realtime far_high_min [FAR_SLOTS];
+  realtime far_low_min [FAR_SLOTS];
+
+  for (genvar i = 0; i < FAR_FLOPS; i++) begin : g_far_flop
+    realtime last_rise;
+    realtime last_fall;
+    always @(far_clock_pin[i]) begin
+      if (pulse_window && far_clock_pin[i] === 1'b1) begin
+        if (far_edges[i] > 0 && $realtime - last_fall < far_low_min[i])
+          far_low_min[i] = $realtime - last_fall;
+        far_edges[i]++;
+      end
+      if (pulse_window && far_clock_pin[i] === 1'b0 && far_edges[i] > 0 && $realtime - last_rise < far_high_min[i])
+        far_high_min[i] = $realtime - last_rise;
+      if (far_clock_pin[i] === 1'b1)
+        last_rise = $realtime;
+      else
+        last_fall = $realtime;
+    end
   end
 
   // bench steps, as static methods so that each is built once
@@ -461,6 +505,15 @@ module txeq_tb;
       checks++;
       if (condition !== 1'b1)
         fail(message);
+    endfunction
+
+    static function void check_now(logic condition, string message);
+      checks++;
+      if (condition !== 1'b1) begin
+        errors++;
+        if (errors <= 40)
+          $display("BENCH FAIL %s (tx edge %0d, during %s)", message, tx_edge, activity);
+      end
     endfunction
 
     static task finish_run();
@@ -4079,6 +4132,57 @@ module txeq_tb;
       end
     endtask
 
+    // edges at the far flops' clock pins, from the start of C0 to the end of the window
+    static function void far_window_open();
+      for (int i = 0; i < FAR_FLOPS; i++) begin
+        far_edges[i] = 0;
+        far_high_min[i] = 1.0e6;
+        far_low_min[i] = 1.0e6;
+      end
+      pulse_window = 1'b1;
+    endfunction
+
+    // exactly two edges at speed on a selected domain and the scan_clk pulse, or none, on the
+    // other, with no high or low phase narrower than half the period of the clock that gave it.
+    // These hold on a stitched netlist too, so they count at once and not at the test-mode verdict.
+    static function void far_window_close(string what, bit tx_select, bit fb_select, bit slow_pulse);
+      pulse_window = 1'b0;
+      for (int domain = DOMAIN_TX; domain <= DOMAIN_FB; domain++) begin
+        bit      selected;
+        int      expected;
+        int      flops;
+        realtime min_phase_ns;
+        realtime narrowest;
+        string   counts;
+        selected = domain == DOMAIN_TX ? tx_select : fb_select;
+        expected = selected ? pulses_at_speed : int'(slow_pulse);
+        min_phase_ns = (selected ? (domain == DOMAIN_TX ? 12.0 : 18.0) : 144.0) * tick_ns * MIN_PHASE_SHARE;
+        flops = 0;
+        narrowest = 1.0e6;
+        counts = "";
+        for (int i = 0; i < FAR_FLOPS; i++) begin
+          if (far_flop_domain[i] != domain)
+            continue;
+          flops++;
+          counts = {counts, $sformatf(" %0d", far_edges[i])};
+          if (far_high_min[i] < narrowest)
+            narrowest = far_high_min[i];
+          if (far_low_min[i] < narrowest)
+            narrowest = far_low_min[i];
+          check_now(far_edges[i] == expected, $sformatf("%s: %0d edges at the clock pin of %s, expected %0d", what,
+                                                        far_edges[i], far_flop_name[i], expected));
+          check_now(far_high_min[i] >= min_phase_ns && far_low_min[i] >= min_phase_ns,
+                    $sformatf("%s: a phase of %0.3f ns at the clock pin of %s, at least %0.3f ns expected", what,
+                              far_high_min[i] < far_low_min[i] ? far_high_min[i] : far_low_min[i], far_flop_name[i],
+                              min_phase_ns));
+        end
+        if (flops > 0)
+          $display("%s: %s far flops, edges%s (expected %0d), narrowest phase %s", what,
+                   domain == DOMAIN_TX ? "tx" : "fb", counts, expected,
+                   narrowest < 1.0e5 ? $sformatf("%0.3f ns", narrowest) : "none");
+      end
+    endfunction
+
     // C0 lowers scan_en, C1 stays low for the controllers' pulses, C2 has one scan_clk pulse or
     // none, and C3 raises scan_en again
     static task scan_window(bit tx_select, bit fb_select, bit slow_pulse);
@@ -4100,6 +4204,7 @@ module txeq_tb;
       scan_shift(1);
 
       scan_next_data();
+      far_window_open();
       scan_en_drive = 1'b0;
       scan_cycle(1'b0);
       scan_cycle(1'b0);
@@ -4114,6 +4219,7 @@ module txeq_tb;
       window_name.push_back(what);
       scan_en_drive = 1'b1;
       scan_cycle(1'b0);
+      far_window_close(what, tx_select, fb_select, slow_pulse);
     endtask
 
     // feedback words recorded in test mode, read back in func: one word per fb-domain edge
@@ -4233,9 +4339,11 @@ module txeq_tb;
       scan_cycle(1'b0);
       scan_shift(1);
       scan_next_data();
+      far_window_open();
       scan_en_drive = 1'b0;
       scan_cycle(1'b0);
       scan_cycle(1'b0);
+      far_window_close("exit capture", 1'b1, 1'b1, 1'b0);
       advance = scan_advance();
       check(advance == 2, $sformatf("exit capture: tx pipeline advanced %0d steps, expected 2", advance));
       scan_count(2, 2);
@@ -4539,6 +4647,9 @@ module txeq_tb;
     bench::init_state();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    pulse_window = 1'b0;
+    if (!$value$plusargs("pulses_at_speed=%d", pulses_at_speed))
+      pulses_at_speed = 2;
     begin
       int seed;
       if ($value$plusargs("seed=%d", seed)) begin

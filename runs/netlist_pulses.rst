@@ -1,0 +1,80 @@
+Capture pulses at the far flops of layout run 11
+===============================================
+
+The bench's test-mode run (test=scan_capture) now counts the clock edges at the clock pins of 15
+flops of the final netlist of layout run 11, one on each top-level branch of the two trees behind
+the controllers. There are 7 branches on tx_clk and 8 on fb_clk, each 3 buffers deep (root, branch
+and leaf buffer), and on each the flop of latest clock arrival at SS (198.6 to 221.2 ps) is taken.
+``make netlist-pulses`` writes the SDF of the routed layout from ``final.def`` and ``final.spef`` at
+SS, finds the flops again on that layout and runs the bench on ``final.v`` in the four-state
+simulator twice, once with the SDF (every cell and interconnect delay annotated, timing checks off)
+and once without delays.
+
+Sign-off's own gate-level runs cannot carry this count. They flatten the netlist and rename
+every net and register, keeping the instance names in comments only, and they run Verilator
+without cell delays. The count is therefore bound only where ``TXEQ_FAR_FLOPS`` is defined, which
+sign-off never does, and its RTL and netlist runs go on as before.
+
+.. code-block:: text
+
+   delays: capture window with test_tx_capture 1, test_fb_capture 0, 1 scan_clk pulses in C2:
+           tx far flops, edges 2 2 2 2 2 2 2 (expected 2), narrowest phase 0.415 ns
+   delays: capture window with test_tx_capture 1, test_fb_capture 0, 1 scan_clk pulses in C2:
+           fb far flops, edges 1 1 1 1 1 1 1 1 (expected 1), narrowest phase 5.010 ns
+   delays: exit capture: tx far flops, edges 2 2 2 2 2 2 2 (expected 2), narrowest phase 0.414 ns
+   delays: exit capture: fb far flops, edges 2 2 2 2 2 2 2 2 (expected 2), narrowest phase 0.622 ns
+   pass: test=scan_capture on final.v with the routed delays, 15 far flops
+   pass: test=scan_capture on final.v without delays
+   NETLIST PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (selects tx, fb; scan_clk pulse in C2)
+     - tx far flops, edges
+     - fb far flops, edges
+   * - 1, 1; 1 and 1, 1; 0
+     - 2 at each
+     - 2 at each
+   * - 1, 0; 1
+     - 2 at each
+     - 1 at each
+   * - 1, 0; 0
+     - 2 at each
+     - 0 at each
+   * - 0, 1; 1
+     - 1 at each
+     - 2 at each
+   * - 0, 1; 0
+     - 0 at each
+     - 2 at each
+   * - 0, 0; 1
+     - 1 at each
+     - 1 at each
+   * - 0, 0; 0
+     - 0 at each
+     - 0 at each
+   * - exit capture
+     - 2 at each
+     - 2 at each
+
+The narrowest phase with the routed delays is 414 ps on tx_clk and 622 ps on fb_clk, 2.7 and 3 ps
+short of half the period, because the tree's buffers rise and fall at slightly different speeds.
+The bench holds every phase to 48% of its clock's period. With the bench expecting three pulses at
+speed (``make netlist-pulses-fails``) the same run fails with 75 errors, one at each far flop of
+each selected domain in each window (5 windows select tx, 5 select fb).
+
+.. code-block:: text
+
+   BENCH FAIL capture window with test_tx_capture 1, test_fb_capture 1, 1 scan_clk pulses in C2:
+              2 edges at the clock pin of u_eq_a.g_lane[2].u_lane.carry_q[19]$_DFF_P_, expected 3
+   BENCH FAIL 75 errors in 5045 checks
+   pass: a run that expects three pulses at speed fails on the count
+
+Still left out on the stitched netlist, as before: the 107 checks of function in test mode (DAC
+words after each shift and capture, the tx pipeline's advance in each window and the feedback
+words recorded there) and the 438 to 442 bus protocol misses that the scrambled register block
+gives, because a shift replaces every register's state with its chain neighbour's. The run
+still checks entry, exit, the resets after test mode, the operation after them and, now, the
+pulses at the far flops. The flop list is the committed ``tb/txeq_far_flops.svh``, written by
+``make far-flops``; the run uses the list of the layout under test and says so where the two differ.

@@ -35,7 +35,7 @@ the project's own checks on the same layout. What stays open lies outside sign-o
 |---|---|---|
 | clock-gating check of the controller muxes' fast legs in capture mode | the capture constraints disable the fast legs' select pins, so the project's check finds them untimed; func and shift pass, and the slow legs' gating checks in capture pass (hold +16.1 ps at FF) | `signoff/pending` (check-gating), `make check-gating` |
 | register block and a partner's reset | the RTL no longer takes a transfer that a reset undoes, but the testbench still expects the earlier responses (CTRL refused during a tx reset, no wait states on CAPTURE, STATUS at 0 once the links are up), so every bench run fails at start-up until the bench follows the interface document, and the sign-off above predates the change | doc/interface.rst, Resets; doc/design_review.rst, T0 to T7 |
-| the bench's test-mode run on the final netlist | on the stitched netlist a shift replaces the state, so the run's checks of function in test mode (107 of them, and the bus monitor there) are left out with a note; two pulses per capture are checked on the RTL and in `tests/occ` only | runs/signoff_3.rst |
+| the bench's test-mode run on the final netlist | on the stitched netlist a shift replaces the state, so the run's checks of function in test mode (107 of them, and 438 to 442 bus protocol misses there) are left out with a note. The clock edges at 15 flops near the far end of the tx_clk and fb_clk trees are counted in every capture window of that run on the final netlist, with the routed delays, by `make netlist-pulses`; sign-off's own gate-level runs, which flatten and rename the netlist, cannot name those pins and run without delays | runs/netlist_pulses.rst |
 | mutant survivor 97 | rtl/txeq_regs.sv:378, `u_lms_start_cdc.src_req` stuck at 0 in the condition that sets lms_busy; by reasoning it cannot be reached from the ports, which was not proved | sign-off mutants |
 | sign-off's logic check | 37 of 22,075 compare points (in u_lms) rest on 20,000 random cycles, not on a proof | sign-off rtl note, runs/signoff_3.rst |
 | datapath band density | path A's band places at 57.2% against the plan's 52% | flow placement log |
@@ -59,7 +59,7 @@ the project's own checks on the same layout. What stays open lies outside sign-o
 | throughput | 8 samples per tx_clk cycle | 8.0 | testbench workload run |
 | input sample to DAC pins | 13 tx_clk cycles | 8 | testbench workload run |
 | profile strobe to taps in effect | 5 tx_clk cycles | 4 | testbench workload run |
-| two pulses per capture, no runt | exactly 2 | 2 in every window, protocol breach caught | `tests/occ`, bench run test=scan_capture on the RTL |
+| two pulses per capture, no runt | exactly 2 | 2 in every window at every far flop of the final netlist, narrowest phase 414 ps (tx) and 622 ps (fb) with the routed delays; protocol breach caught | `make netlist-pulses`, `tests/occ`, bench run test=scan_capture on the RTL |
 | coverage, lines and branches | 90% | 98.4%, 97.75% | sign-off run 6 |
 | mutants caught, all and control | 85%, 70% | 30 of 30, 19 of 20 | sign-off run 6 |
 | gate-level runs, synthesized and final netlist | every bench run | 22 of 22 | sign-off run 6 |
@@ -78,6 +78,7 @@ the project's own checks on the same layout. What stays open lies outside sign-o
 | `make handoff-check` | reads the hand-off views as the channel integrator's flow would, on the kit's files alone, and compares each mode's and corner's slack with the sign-off report; `make handoff-check-fails` shows it failing on a renamed pin. `make signoff` runs it last |
 | `make pin-table` | writes the outline and pin tables of the integration notes from the LEF abstract |
 | `make equivalence`, `make checks` | the equivalence proof and the target checks that sign-off does not measure |
+| `make netlist-pulses`, `make far-flops` | the bench's test-mode run on the final netlist with the routed delays, counting the clock edges at the flops near the far end of each tree (`netlist-pulses-fails` shows the count failing), and the committed list of those flops rewritten from the layout |
 | `bash tests/occ/run.sh`, `tests/xstate/run.sh`, `tests/scan/run.sh` | the clock controller simulation, the four-state reset check and the scan shift simulation |
 
 `build/` may be a link to a folder elsewhere, so that a fresh checkout starts empty.
