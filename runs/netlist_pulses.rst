@@ -1,5 +1,5 @@
 Capture pulses at the far flops of layout run 11
-===============================================
+================================================
 
 The bench's test-mode run (test=scan_capture) now counts the clock edges at the clock pins of 15
 flops of the final netlist of layout run 11, one on each top-level branch of the two trees behind
