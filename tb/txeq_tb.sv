@@ -418,6 +418,7 @@ module txeq_tb;
     for (int k = 0; k < SWEEP_CLASSES; k++)
       for (int phase = 0; phase < 2; phase++)
         sweep_waits[k][phase] = -1;
+  end
 
   // clock pins of flops near the far end of each tree. A netlist run defines TXEQ_FAR_FLOPS and
   // names them in a generated include; the RTL has no such pins, so its runs count none.
