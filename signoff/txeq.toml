@@ -40,6 +40,13 @@ sdc = ["constraints/txeq_shift.sdc"]
 name = "capture"
 sdc = ["constraints/txeq_capture.sdc"]
 
+# the top-level bench in test mode with the controller mux legs observed at their cell pins, which
+# the bench itself must not reach
+[[extra_bench]]
+top = "txeq_tb"
+files = ["model/txeq_model.sv", "tb/txeq_ahb_monitor.sv", "tb/txeq_tb.sv", "tb/txeq_leg_rules.sv"]
+plusargs = ["+test=scan_capture"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
