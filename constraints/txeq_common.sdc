@@ -143,6 +143,18 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set mode_pins [get_ports {scan_en test_mode test_tx_capture test_fb_capture}]
 set_input_delay -clock scan_clk -clock_fall -max 3000 $mode_pins
 set_input_delay -clock scan_clk -clock_fall -min 0 $mode_pins
+if {$tree_built} {
+    foreach {port controller} {test_tx_capture u_tx_occ test_fb_capture u_fb_occ} {
+        # each capture select is taken by its controller's scan_select register on scan_clk's falling
+        # edge, the one scan_clk register it reaches, so its budget counts from that register's clock.
+        # Sign-off counts from the register's mean falling-edge arrival, which lay 13 to 15 ps after
+        # the reference pin's arrival on the layout of the new controllers, so both budgets carry
+        # 20 ps more than the tester's 3.0 ns and 0.
+        set reference [get_pins $controller.scan_select*/CLK]
+        set_input_delay -clock scan_clk -clock_fall -reference_pin $reference -max 3020 [get_ports $port]
+        set_input_delay -clock scan_clk -clock_fall -reference_pin $reference -min -20 [get_ports $port]
+    }
+}
 
 # asynchronous resets
 set_input_delay -clock $tx_clock 0 [get_ports tx_rst_n]
