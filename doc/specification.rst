@@ -625,16 +625,18 @@ needed. The chains are shared out by flop count, with at least one a domain.
      - Flops
    * - 0
      - hclk
-     - 595
+     - 619
    * - 1 to 3
      - fb_clk
-     - 776, 776, 777
+     - 777, 778, 778
    * - 4 to 7
      - tx_clk
      - 995, 995, 995, 996
 
-The chains hold 6,905 flops. The other 164 registers are the controllers' flops and those with an
-asynchronous reset.
+The chains hold 6,933 flops of the 7,101 registers that synthesis gives. The other 168 are the
+controllers' flops and those with an asynchronous reset. The register block's handling of
+partner resets added 24 flops to chain 0 and 4 to the fb chains, and the controllers' leg registers
+added 4 off the chains.
 
 Floorplan
 ---------
