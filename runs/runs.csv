@@ -11,3 +11,5 @@ run,stage reached,timing from,setup WNS (ps),setup TNS (ps),hold WNS (ps),global
 10,gds (feedback macros inside the core),sign-off whole run,+36.0,0,+12.8,0,0,pass,8014,signoff_3.rst
 11,gds (a buffer before each scan output),sign-off whole run,+23.5,0,+13.2,0,0,pass,8004,signoff_3.rst
 12,final (outline and pins fixed from the pin plan),sign-off slack and clocks groups,+28.9,0,+10.9,0,0,,7981,layout_3.rst
+13,gds (new controllers and register block; sign-off sdc and record failed),sign-off whole run,+34.4,0,+12.9,1 (free tracks),0,pass,7989,layout_4.rst
+14,gds (capture select budgets from scan_select),sign-off whole run,+37.8,0,+13.0,4 (free tracks),0,pass,7993,layout_4.rst
