@@ -195,8 +195,8 @@ replaces. At that power each M9 strap carries about 14.3 mA. Fed only at its two
 would drop about 38 mV along its own length, more than the block's whole budget, so end feeding
 alone is not acceptable. Between feed points about 47 um apart the drop along M9 is about 9.4 mV,
 and the block's figure includes it. The specification derives the block's drop as 15.2 mV at this
-power, an estimate. Sign-off's analysis at the workload power of 61.7 mW, fed at these points,
-reads 1.97% on VDD and 2.20% on VSS (layout run 9).
+power, an estimate. Sign-off's analysis at the workload power of 61.5 mW, fed at these points,
+reads 1.98% on VDD and 2.21% on VSS on the release layout (layout run 15).
 
 Resets
 ------
@@ -384,12 +384,12 @@ pin tables above differ from the LEF.
 The worst setup and hold slack of each mode and corner must lie within 6 ps of the sign-off run's
 figure, and the check fails when the sign-off report is missing, lacks a figure, or judged another
 GDS than the hand-off's. Sign-off extracts the layout again with settings of its own and picks the
-reference register of each port budget at each corner. On the signed-off layout the hand-off reads
-4.1 ps less setup slack at SS (the same figure on sign-off's own extraction) and is within 2.0 ps
-of sign-off elsewhere, so a gap of more than 6 ps means views or constraints other than those
-signed off. This is a reading of the hand-off, not a second sign-off, and it repeats none of the
-sign-off checks. ``make handoff-check-fails`` shows it failing on a copy of the views whose LEF
-names wave_valid wave_vld.
+reference register of each port budget at each corner. On the release layout (layout run 15) the
+hand-off reads 3.1 ps less setup slack at SS than sign-off and lies within 2.7 ps of it elsewhere,
+so a gap of more than 6 ps means views or constraints other than those signed off. This is a
+reading of the hand-off, not a second sign-off, and it repeats none of the sign-off checks.
+``make handoff-check-fails`` shows it failing on a copy of the views whose LEF names wave_valid
+wave_vld.
 
 .. list-table::
    :header-rows: 1
@@ -401,50 +401,50 @@ names wave_valid wave_vld.
      - Hold, hand-off
      - Hold, sign-off
    * - func, SS
-     - +19.4 ps
-     - +23.5 ps
-     - +43.9 ps
-     - +42.6 ps
+     - +34.7 ps
+     - +37.8 ps
+     - +50.4 ps
+     - +50.3 ps
    * - func, TT
-     - +119.0 ps
-     - +119.8 ps
-     - +25.2 ps
-     - +26.1 ps
+     - +122.8 ps
+     - +124.3 ps
+     - +30.2 ps
+     - +30.2 ps
    * - func, FF
-     - +158.8 ps
-     - +159.8 ps
-     - +13.6 ps
-     - +15.6 ps
+     - +162.1 ps
+     - +163.6 ps
+     - +14.5 ps
+     - +14.8 ps
    * - shift, SS
-     - +401.1 ps
-     - +403.3 ps
-     - +29.9 ps
-     - +29.8 ps
+     - +256.4 ps
+     - +257.7 ps
+     - +33.5 ps
+     - +32.7 ps
    * - shift, TT
-     - +527.6 ps
-     - +529.0 ps
-     - +20.4 ps
-     - +20.3 ps
+     - +292.2 ps
+     - +293.0 ps
+     - +22.5 ps
+     - +22.0 ps
    * - shift, FF
-     - +597.1 ps
-     - +598.2 ps
-     - +13.3 ps
-     - +13.2 ps
+     - +315.7 ps
+     - +316.2 ps
+     - +13.1 ps
+     - +13.0 ps
    * - capture, SS
-     - +19.4 ps
-     - +23.5 ps
-     - +39.8 ps
-     - +39.0 ps
+     - +34.7 ps
+     - +37.8 ps
+     - +50.4 ps
+     - +50.3 ps
    * - capture, TT
-     - +127.9 ps
-     - +128.6 ps
-     - +25.0 ps
-     - +24.3 ps
+     - +134.9 ps
+     - +133.5 ps
+     - +31.4 ps
+     - +31.4 ps
    * - capture, FF
-     - +165.5 ps
-     - +166.3 ps
-     - +16.8 ps
-     - +16.1 ps
+     - +173.2 ps
+     - +170.6 ps
+     - +18.1 ps
+     - +18.0 ps
 
 Figures that are estimates
 --------------------------

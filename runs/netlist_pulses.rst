@@ -78,3 +78,31 @@ gives, because a shift replaces every register's state with its chain neighbour'
 still checks entry, exit, the resets after test mode, the operation after them and, now, the
 pulses at the far flops. The flop list is the committed ``tb/txeq_far_flops.svh``, written by
 ``make far-flops``; the run uses the list of the layout under test and says so where the two differ.
+
+Layout run 15
+-------------
+
+On the release layout the same run counts 12 far flops (7 branches on tx_clk and 5 on fb_clk,
+each 3 buffers deep, latest arrivals 205.7 to 220.4 ps at SS), and every count is right in all 18
+windows, with narrowest phases of 412 ps on tx_clk and 624 ps on fb_clk. The run with the routed
+delays nevertheless fails, on data checks in func before test mode:
+
+.. code-block:: text
+
+   BENCH FAIL no latency from 1 to 24 cycles gives the model's DAC words (unity taps) for words
+              from edge 88 (tx edge 796, during start-up)
+   BENCH FAIL dac a at edge 837 (word sampled at edge 829, row 1, 1 tap candidates, config 0 of
+              0): expected 496 418 290 -402 mode 0, seen 496 416 290 -402 mode 0
+   BENCH FAIL 541 errors in 5570 checks
+   FAIL: test=scan_capture on final.v with the routed delays, 12 far flops
+   pass: test=scan_capture on final.v without delays
+   NETLIST FAIL
+
+Every DAC word that differs differs in lane 1 of path A, in bit 1 (16 words), bit 7 (20) or both
+(2), always a 1 read as a 0. Those bits come from u_fmt_a.dac_data[13] and [19], whose D inputs
+are each driven by an OA331x1 cell. Static timing of the same layout and SPEF at SS gives the path
+into u_fmt_a.dac_data[13] +236.3 ps of setup and +137.2 ps of hold, and the zero-delay run of the
+same netlist passes, as the run with delays did on layout run 11. The annotation reports every
+cell matched and no parse error. The cause was not found, and the miss stands in signoff/pending
+(netlist-pulses). The checks left out on the stitched netlist number 116 on this layout, with 263
+to 295 bus protocol misses there.

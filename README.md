@@ -21,51 +21,71 @@ in [doc/interface.rst](doc/interface.rst), the chip integrator's notes in
 
 ## Status
 
-The RTL is frozen at commit f6e3154; later RTL changes need a reason from a report, a review or
-a failing test. The die outline that the freeze gives is 155.52 x 99.09 um (15,410 um2), with a
-core of 151.20 x 94.77 um.
+Release 1.0 is commit ee198b4. Its layout, layout run 15, was rebuilt from a fresh clone with an
+empty build folder by `make signoff` at commit f5ff6c7 (the same design files; the later commits
+change only records and documents), and repeats layout run 14 exactly (the same final DEF). On it
+the installed sign-off command gives **SIGNOFF PASS** in func, shift and capture at SS, TT and FF
+(sign-off run 10, 29 checks passed, record 18 of 18), and `signoff run --release` was run on the
+release commit (runs/release_1.rst). The figures below come from that rebuild.
 
-The installed sign-off command gives **SIGNOFF PASS** on layout run 11, built by `make gds views`
-from commit 3ecc8d8 (the frozen RTL of f6e3154 with the flow of 3ecc8d8), in its whole runs 6
-and 7 (runs/signoff_3.rst; run 7 compares the figures with runs/signoff.csv): every check of function, logic, timing, layout, decks, power and IR drop
-passes in func, shift and capture at SS, TT and FF. The figures below come from that run and from
-the project's own checks on the same layout. What stays open lies outside sign-off's checks:
+Since the RTL freeze at f6e3154, two RTL changes were made, each reviewed before it was written
+(doc/design_review.rst): the clock controllers' mux now launches each leg's enable on the falling
+edge of the clock that the leg passes, so every gating check of both controllers is timed in all
+three modes, and the register block no longer answers a transfer with an OKAY that a tx or fb reset
+then undoes. The die and pins are fixed by the floorplan and the pin plan.
+
+The block is not fully signed off: two of the project's own checks fail and stand in
+`signoff/pending`.
 
 | open item | figure | where |
 |---|---|---|
-| clock-gating check of the controller muxes' fast legs in capture mode | the capture constraints disable the fast legs' select pins, so the project's check finds them untimed; func and shift pass, and the slow legs' gating checks in capture pass (hold +16.1 ps at FF) | `signoff/pending` (check-gating), `make check-gating` |
-| register block and a partner's reset | the RTL no longer takes a transfer that a reset undoes, but the testbench still expects the earlier responses (CTRL refused during a tx reset, no wait states on CAPTURE, STATUS at 0 once the links are up), so every bench run fails at start-up until the bench follows the interface document, and the sign-off above predates the change | doc/interface.rst, Resets; doc/design_review.rst, T0 to T7 |
-| the bench's test-mode run on the final netlist | on the stitched netlist a shift replaces the state, so the run's checks of function in test mode (107 of them, and 438 to 442 bus protocol misses there) are left out with a note. The clock edges at 15 flops near the far end of the tx_clk and fb_clk trees are counted in every capture window of that run on the final netlist, with the routed delays, by `make netlist-pulses`; sign-off's own gate-level runs, which flatten and rename the netlist, cannot name those pins and run without delays | runs/netlist_pulses.rst |
-| mutant survivor 97 | rtl/txeq_regs.sv:378, `u_lms_start_cdc.src_req` stuck at 0 in the condition that sets lms_busy; by reasoning it cannot be reached from the ports, which was not proved | sign-off mutants |
-| sign-off's logic check | 37 of 22,075 compare points (in u_lms) rest on 20,000 random cycles, not on a proof | sign-off rtl note, runs/signoff_3.rst |
-| datapath band density | path A's band places at 57.2% against the plan's 52% | flow placement log |
-| cell count | 32,975 synthesized and 38,510 placed, against the plan's 48,000; no logic is added to reach a size | runs/trial_synthesis.rst |
+| starting utilization | 52.52% in the frozen core against the specification's 52%, held within 0.5 point: the two RTL changes added 285 cells, and the outline is frozen with the RTL | `signoff/pending` (check-utilization), runs/layout_4.rst |
+| the bench's test-mode run on the final netlist with the routed delays | the edge counts at the 12 far flops are right in all 18 capture windows, but the run fails on 541 data checks in func (path A lane 1 bits 1 and 7), where static timing has wide margins and the zero-delay run passes; cause not found | `signoff/pending` (netlist-pulses), runs/release_1.rst |
+| pulse width at the far flops | the check holds each phase to 48% of a period, not half: with the routed delays the narrowest phases are 412 ps (tx_clk) and 624 ps (fb_clk), 3 to 5 ps under half a period | runs/netlist_pulses.rst |
+| checks left out on the stitched netlist | a shift replaces the state, so the test-mode run's checks of function in test mode (116 on this layout) and the bus monitor's misses there are left out with a note; sign-off's own gate-level runs rename the netlist, run without delays and cannot count edges at the far flops | runs/netlist_pulses.rst |
+| mutant survivor 18 | `rtl/txeq_occ.sv:83` stuck at 1 is caught only by the extra bench that checks the controller leg rules at the mux leg pins; sign-off does not count an extra bench at a release, where the design's bench alone catches 29 of 30 | signoff/txeq.toml, runs/layout_4.rst |
+| reset cases the bench does not reach | the bench's clocks keep one phase relation, so no reset falls exactly at an acknowledge edge, and no trial aims a reset at the last write-back of an update | doc/design_review.rst, T2 and T5 |
+| sign-off's logic check | 36 of 22,159 compare points (in u_lms) rest on 20,000 random cycles, not on a proof | runs/release_1.rst |
+| datapath placement | the equalizers do not place as two east-west bands, path A above path B, as the plan has them: path A's cells gather in the west half and path B's in the east (see the picture) | flow placement, runs/txeq_final.png |
+
+Noticed and left alone: the DRC deck ran on 36 of 160 windows, and 28,152 markers in rules that
+stock blocks break too were not judged; asap7 has no LVS deck, so metal was traced to the cells'
+pins and no devices were extracted; the macros have typical-only views, so every figure through
+them is an estimate; the Liberty models drop the path exceptions given with `-through` or `-to`.
 
 ## Targets and results
 
+From layout run 15 (commit f5ff6c7), sign-off run 10 and the project's own checks on it.
+
 | target | limit | measured | source |
 |---|---|---|---|
-| tx_clk setup, every mode, SS with 5% OCV | 0 ps or more | +23.5 ps (func and capture), +403 ps (shift) | sign-off run 6, layout run 11 |
-| hold, every mode, FF | 0 ps or more | +13.2 ps (shift), +15.6 ps (func), +16.1 ps (capture) | sign-off run 6, layout run 11 |
-| tx_clk and fb_clk insertion with the controller, SS | 350 ps | tx_clk 234.7 ps, fb_clk 220.1 ps (latest sink); sign-off's worst mean arrival 206 ps | `make check-clock-tree`, sign-off clocks |
-| clock skew | 80 ps | tx_clk 28.0 ps, fb_clk 26.1 ps at SS; sign-off 20 ps | `make check-clock-tree`, sign-off clocks |
-| port registers from their mean | 25 ps | 7.1 ps (own check); 9.5 ps in sign-off, worst of all clocks | `make check-clock-tree`, sign-off clocks |
-| clock pin slew at TT | 60 ps | 29.3 ps | sign-off run 6 |
-| SLVT share of cells | 35% | 3.0% | `make check-slvt`, layout run 11 |
-| starting utilization, outline | 52%, 1.6:1 | 52.1%, 151.20 x 94.77 um core (1.595:1) | `make check-utilization`, `make check` |
+| setup, every mode, SS with 5% OCV | 0 ps or more | +37.8 ps (func and capture), +257.7 ps (shift) | sign-off slack |
+| hold, every mode, FF | 0 ps or more | +14.8 ps (func), +13.0 ps (shift), +18.0 ps (capture) | sign-off slack |
+| clock-gating checks of both controllers | pass in func, shift and capture | every gating pin timed in every mode; capture SS: tx fast leg +94.0 ps, fb +234.9 ps, scan legs over +4.2 ns | `make check-gating`, sign-off slack (gating_setup/capture/SS +94.6 ps) |
+| tx_clk and fb_clk insertion with the controller, SS | 350 ps | tx_clk 225.5 ps, fb_clk 220.7 ps (latest sink); sign-off's worst mean arrival 204 ps | `make check-clock-tree`, sign-off clocks |
+| clock skew | 80 ps | tx_clk 35.8 ps, fb_clk 32.6 ps over all sinks (19.6 and 19.3 ps behind the controllers); sign-off 30.6 ps | `make check-clock-tree`, sign-off clocks |
+| port registers from their mean | 25 ps | 7.8 ps (own check); 8.7 ps in sign-off, worst of all clocks | `make check-clock-tree`, sign-off clocks |
+| clock pin slew at TT | 60 ps | 31.1 ps | sign-off clocks |
+| SLVT share of cells | 35% | 3.5% | `make check-slvt` |
+| starting utilization, outline | 52%, 1.6:1 | **52.52%, a miss**; core 151.20 x 94.77 um (1.595:1), die 155.52 x 99.09 um | `make check-utilization`, `make check` |
+| die area (goal frozen with the RTL) | 15,410.5 um2 | 15,410.5 um2 | sign-off goals |
+| pins | fixed by the pin plan | 467 pins at their planned places, edges and order | `make check` |
 | signal layers | M1 to M7 | M2 to M7 | sign-off routing |
-| static IR drop per rail | 3% | VDD 1.97%, VSS 2.20% | sign-off run 6 |
-| DRC, LVS, router markers | none | pass, pass, 0 | sign-off run 6 |
+| static IR drop per rail | 3% | VDD 1.98%, VSS 2.21% | sign-off ir |
+| DRC, LVS, router markers | none | pass, pass, 0 | sign-off drc, lvs, routing |
 | throughput | 8 samples per tx_clk cycle | 8.0 | testbench workload run |
 | input sample to DAC pins | 13 tx_clk cycles | 8 | testbench workload run |
 | profile strobe to taps in effect | 5 tx_clk cycles | 4 | testbench workload run |
-| two pulses per capture, no runt | exactly 2 | 2 in every window at every far flop of the final netlist, narrowest phase 414 ps (tx) and 622 ps (fb) with the routed delays; protocol breach caught | `make netlist-pulses`, `tests/occ`, bench run test=scan_capture on the RTL |
-| coverage, lines and branches | 90% | 98.4%, 97.75% | sign-off run 6 |
-| mutants caught, all and control | 85%, 70% | 30 of 30, 19 of 20 | sign-off run 6 |
-| gate-level runs, synthesized and final netlist | every bench run | 22 of 22 | sign-off run 6 |
-| scan chains | 8, each in one domain | 8 (595 to 996 flops), all flushed on the routed netlist | `tests/scan`, `make check` |
+| two pulses per capture, no runt | exactly 2 | 2 in every window at the 12 far flops of the final netlist with the routed delays, narrowest phase 412 ps (tx) and 624 ps (fb); **that run fails on data checks, a miss**; `tests/occ` 28 of 28, protocol breaches caught | `make netlist-pulses`, `tests/occ` |
+| no transfer taken by a domain in reset | every outcome as the interface document states | resets swept over every cycle of each register transfer class, 222 tx and 132 fb trials, pass on the RTL and both netlists | bench test=resets, sign-off bench and gatesim |
+| coverage, lines and branches | 90% | 98.8%, 98.2% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 (29 of 30 by the design's bench alone) | sign-off mutants |
+| gate-level runs, synthesized and final netlist | every bench run | 22 of 22 | sign-off gatesim |
+| scan chains | 8, each in one domain | 8 (619 to 996 flops, 6,933 in all), all flushed on the routed netlist | `tests/scan`, `make check` |
 | equivalence of the placed netlist with the RTL | proved | proved in two steps through the synthesized netlist | `make equivalence` |
-| power at the workload, TT | none | 61.8 mW (37.4 mW counted in the macros) | sign-off run 6 |
+| hand-off views | read unchanged by the integrator's flow | pass, every mode and corner within 3.1 ps of sign-off | `make handoff-check` |
+| cells after synthesis | 66,000 at most | 33,260 (38,425 placed) | sign-off size |
+| power at the workload, TT | none | 61.5 mW (37.4 mW counted in the macros) | sign-off power |
 
 ## Building
 
@@ -99,7 +119,7 @@ OpenROAD and KLayout do the rest.
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `macros/` | behavioural models of the two kit memories, under the kit's pin names |
 | `model/`, `tb/` | the reference model and the self-checking top-level testbench |
-| `tests/` | the clock controller simulation, the four-state reset check and the scan shift simulation |
+| `tests/` | the clock controller simulation, the four-state reset check, the scan shift simulation and the netlist run with the routed delays; `tests/cases/` holds the project's own test inputs |
 | `constraints/` | the SDC of each mode (func, shift, capture) and of the flow |
 | `flow/` | floorplan, power grid, scan, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks of the layout and of the targets |
