@@ -25,8 +25,9 @@ Release 1.0 is commit ee198b4. Its layout, layout run 15, was rebuilt from a fre
 empty build folder by `make signoff` at commit f5ff6c7 (the same design files; the later commits
 change only records and documents), and repeats layout run 14 exactly (the same final DEF). On it
 the installed sign-off command gives **SIGNOFF PASS** in func, shift and capture at SS, TT and FF
-(sign-off run 10, 29 checks passed, record 18 of 18), and `signoff run --release` was run on the
-release commit (runs/release_1.rst). The figures below come from that rebuild.
+(sign-off run 10, 29 checks passed, record 18 of 18), and `signoff run --release` on the release
+commit gave SIGNOFF PASS as well (sign-off run 11, runs/release_1.rst). The figures below come from
+that rebuild.
 
 Since the RTL freeze at f6e3154, two RTL changes were made, each reviewed before it was written
 (doc/design_review.rst): the clock controllers' mux now launches each leg's enable on the falling
