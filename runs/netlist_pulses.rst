@@ -103,6 +103,9 @@ Every DAC word that differs differs in lane 1 of path A, in bit 1 (16 words), bi
 are each driven by an OA331x1 cell. Static timing of the same layout and SPEF at SS gives the path
 into u_fmt_a.dac_data[13] +236.3 ps of setup and +137.2 ps of hold, and the zero-delay run of the
 same netlist passes, as the run with delays did on layout run 11. The annotation reports every
-cell matched and no parse error. The cause was not found, and the miss stands in signoff/pending
-(netlist-pulses). The checks left out on the stitched netlist number 116 on this layout, with 263
+cell matched and no parse error. A second run with the timing checks on (``-tchk_report``)
+reported 64 violations, none at the formatter and none before 1,158 ns, while the first wrong DAC
+word comes at about 663 ns (tx edge 796): 32 at the feedback capture's input registers, where the
+bench drives fb_data, and 10 at the tap loader's registers later in the run. The cause was not
+found, and the miss stands in signoff/pending (netlist-pulses). The checks left out on the stitched netlist number 116 on this layout, with 263
 to 295 bus protocol misses there.
