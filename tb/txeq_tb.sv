@@ -4581,8 +4581,13 @@ module txeq_tb;
   always @(posedge hclk)
     h_rise_time = $realtime;
 
-  always @(negedge tx_clk)
+  // The DAC pins are sampled one tick before the rising edge and not at the falling edge, because
+  // they are only sure to be valid once the output delay's budget has passed after the port
+  // registers' clock edge. With routed delays they still change after the falling edge.
+  always @(negedge tx_clk) begin : dac_monitor
+    #(5 * tick_ns);
     bench::monitor_dac({dac_b_mode, dac_a_mode, dac_b_data, dac_a_data});
+  end
 
   // clocks from one reference: a tick is a twelfth of the tx_clk period
 
