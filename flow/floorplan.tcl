@@ -213,3 +213,58 @@ foreach {controller pin bottom} [list u_tx_occ tx_clk $core_bottom u_fb_occ fb_c
     }
     puts "floorplan: $controller, $members cells, fenced beside $pin"
 }
+
+# constant macro inputs (the register files' write masks) share a tie cell, eight neighbouring bits
+# of one bus to each; the flow's tie repair, which follows, would else give every pin a tie cell of
+# its own (256 for the write masks). Each shared net is kept whole by dont_touch.
+set tie_group 8
+set shared_ties 0
+set tied_pins 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set buses {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        set value ""
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set driver_master [[$driver getInst] getMaster]
+            foreach {kind cell_and_port} [list 1 $::env(TIEHI_CELL_AND_PORT) 0 $::env(TIELO_CELL_AND_PORT)] {
+                if {[$driver_master getName] eq [lindex $cell_and_port 0]} {
+                    set value $kind
+                }
+            }
+        }
+        if {$value eq ""} continue
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {^(.*)\[([0-9]+)\]$} $pin -> bus bit]} {
+            set bus $pin
+            set bit 0
+        }
+        dict lappend buses "$bus $value" [list $bit $iterm]
+    }
+    dict for {key members} $buses {
+        lassign $key bus value
+        set cell_and_port [expr {$value ? $::env(TIEHI_CELL_AND_PORT) : $::env(TIELO_CELL_AND_PORT)}]
+        set tie_master [[ord::get_db] findMaster [lindex $cell_and_port 0]]
+        set members [lsort -integer -index 0 $members]
+        for {set first 0} {$first < [llength $members]} {incr first $tie_group} {
+            set name [format "tie_%s_%s_%d" [$inst getName] $bus [lindex $members $first 0]]
+            regsub -all {[^A-Za-z0-9_]} $name _ name
+            set tie [odb::dbInst_create $block $tie_master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            [$tie findITerm [lindex $cell_and_port 1]] connect $net
+            foreach member [lrange $members $first [expr {$first + $tie_group - 1}]] {
+                set iterm [lindex $member 1]
+                $iterm disconnect
+                $iterm connect $net
+                incr tied_pins
+            }
+            $net setDoNotTouch 1
+            incr shared_ties
+        }
+    }
+}
+puts "floorplan: $tied_pins constant macro pins on $shared_ties shared tie cells"
