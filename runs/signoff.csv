@@ -2,16 +2,16 @@ name,figure,value
 txeq,bench_dac_samples_per_cycle,8
 txeq,bench_profile_latency_cycles,4
 txeq,bench_sample_latency_cycles,8
-txeq,cell_area_um2,6078.01
+txeq,cell_area_um2,6078.52
 txeq,core_area_um2,14329.2
 txeq,die_area_um2,15410.5
 txeq,excepted_endpoints,9839
 txeq,exceptions,20
-txeq,hold_slack_ns,0.013008
+txeq,hold_slack_ns,0.011377
 txeq,max_delays_ns,32.25
 txeq,period_ns,0.833333
-txeq,power_mw,61.4796
-txeq,setup_slack_ns,0.03777
+txeq,power_mw,61.5703
+txeq,setup_slack_ns,0.03302
 txeq,synth_cells,33260
 txeq,timed_endpoints,30425
-txeq,wire_length_um,296392
+txeq,wire_length_um,288737
