@@ -672,9 +672,13 @@ frozen RTL's synthesis (32,981 cells with the flow's constraints) as follows.
      - The core with a margin of 2.16 um (8 rows) on each side, 155.52 x 99.09 um
        (15,410.5 um\ :sup:`2`, 1.57:1)
 
-The utilization check reads 52.10% on the floorplan after scan insertion, because it also counts
-the buffers at the ports. It holds the starting utilization to 52% within half a point, so a netlist
-that no longer fits the frozen core fails there rather than moving the outline.
+The utilization check reads the floorplan after scan insertion, so it also counts the buffers at
+the ports and the tie cells. It holds the starting utilization to 52% within half a point, so a
+netlist that no longer fits the frozen core fails there rather than moving the outline. The two RTL
+changes after the freeze (the controllers' leg registers and the register block's handling of
+partner resets) added 285 cells, which took the check to 52.52%. The constant write-mask pins of
+the four register files therefore share their tie cells, eight neighbouring bits to one, where
+the flow's tie repair would give each of the 256 pins its own. The check then reads 52.45%.
 
 Macro row
 ~~~~~~~~~

@@ -109,3 +109,37 @@ word comes at about 663 ns (tx edge 796): 32 at the feedback capture's input reg
 bench drives fb_data, and 10 at the tap loader's registers later in the run. The cause was not
 found, and the miss stands in signoff/pending (netlist-pulses). The checks left out on the stitched netlist number 116 on this layout, with 263
 to 295 bus protocol misses there.
+
+
+Layout run 16: the cause, and the run passing
+---------------------------------------------
+
+The bench read the DAC pins at the falling edge of tx_clk, 417 ps after the rising edge that
+launches them. The constraints give the DAC outputs an outside delay of 333 ps, so a word is only
+sure to be valid 500 ps after that edge, and with the routed delays the output path of
+u_fmt_a.dac_data[13] ends at about 453 ps at SS. The failing bits were those whose last transition
+came after the sample. Static timing and the zero-delay run were right, and the bench was wrong.
+The monitor now samples five ticks after the falling edge (764 ps after the rising edge), inside
+the window between the outside delay's two bounds (commit 5c40681).
+
+Layout run 16 (shared write-mask ties, runs/layout_5.rst) has 3 top-level branches on tx_clk, each
+4 buffers deep, and 5 on fb_clk, 3 deep, so the run counts 8 far flops (latest arrivals 204.9 to
+233.3 ps at SS). With the new sampling the run with the routed delays passes:
+
+.. code-block:: text
+
+   delays: capture window with test_tx_capture 1, test_fb_capture 0, 1 scan_clk pulses in C2:
+           tx far flops, edges 2 2 2 (expected 2), narrowest phase 0.411 ns
+   delays: capture window with test_tx_capture 1, test_fb_capture 0, 1 scan_clk pulses in C2:
+           fb far flops, edges 1 1 1 1 1 (expected 1), narrowest phase 5.008 ns
+   delays: exit capture: tx far flops, edges 2 2 2 (expected 2), narrowest phase 0.410 ns
+   delays: exit capture: fb far flops, edges 2 2 2 2 2 (expected 2), narrowest phase 0.624 ns
+   pass: test=scan_capture on final.v with the routed delays, 8 far flops
+   pass: test=scan_capture on final.v without delays
+   NETLIST PASS
+
+``make netlist-pulses-fails`` still fails the count when three pulses at speed are expected. The
+narrowest phases with the routed delays are 410 ps on tx_clk and 624 ps on fb_clk, 6.7 and 1 ps
+under half a period, which the bench's bound of 48% of a period accepts. The checks left out on the
+stitched netlist number 116, with 427 bus protocol misses there. The old sampling was not run
+again on layout run 16.

@@ -14,3 +14,4 @@ run,stage reached,timing from,setup WNS (ps),setup TNS (ps),hold WNS (ps),global
 13,gds (new controllers and register block; sign-off sdc and record failed),sign-off whole run,+34.4,0,+12.9,1 (free tracks),0,pass,7989,layout_4.rst
 14,gds (capture select budgets from scan_select),sign-off whole run,+37.8,0,+13.0,4 (free tracks),0,pass,7993,layout_4.rst
 15,gds (clean rebuild for release 1.0; the same DEF as run 14),sign-off whole run,+37.8,0,+13.0,4 (free tracks),0,pass,7993,release_1.rst
+16,gds (shared write-mask ties; sign-off record failed on run 12 and was rewritten by run 13),sign-off whole run,+33.0,0,+11.4,4 (free tracks),0,pass,7993,layout_5.rst
