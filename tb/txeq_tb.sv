@@ -391,6 +391,7 @@ module txeq_tb;
   localparam int SWEEP_CLASSES = 8;
 
   realtime     h_rise_time;
+  realtime     h_edge_times [64];
   int          sweep_delay [2][36];
   int          sweep_waits [SWEEP_CLASSES][2];
   int          sweep_fall_edge [3];
@@ -401,10 +402,21 @@ module txeq_tb;
   int          sweep_release [2][36];
   int          sweep_outcomes [4];
 
+  // resets aimed to the tick
+  localparam int NO_AIM = 1000;
+
+  event        aim_fall;
+  int          aim_domain;
+  realtime     aim_fall_time;
+  int          ack_edge_trials;
+  int          ack_edge_hits [2];
+
   initial begin
     sweep_trials = 0;
     sweep_pending = 0;
     sweep_outcomes = '{0, 0, 0, 0};
+    ack_edge_trials = 0;
+    ack_edge_hits = '{0, 0};
     for (int d = 0; d < 3; d++) begin
       sweep_fall_edge[d] = -1000;
       sweep_fall_tick[d] = 0;
@@ -3071,6 +3083,7 @@ module txeq_tb;
         reset_sweep_h();
       end else begin
         reset_sweep(domain);
+        ack_edge_sweep(domain);
         sweep_first_access(domain);
       end
       first_cycles_after(domain);
@@ -3311,11 +3324,48 @@ module txeq_tb;
 
     // the reset of a domain at its minimum length, the pin falling in the hclk cycle that ends at
     // cycle_edge. For tx and fb, position picks the domain's falling clock edge in that cycle, and
-    // the pin falls one tick after it.
-    static task sweep_drop(int domain, int cycle_edge, int position);
+    // the pin falls one tick after it. An aim other than NO_AIM places the fall that many ticks
+    // from cycle_edge instead.
+    static task sweep_drop(int domain, int cycle_edge, int position, int aim = NO_AIM);
       int period_ticks;
       int ticks;
+      longint fall_tick;
       realtime start;
+      if (domain != DOMAIN_H && aim != NO_AIM) begin
+        if (h_edge >= cycle_edge - 1)
+          fail($sformatf("bench: aimed reset for edge %0d scheduled at edge %0d", cycle_edge, h_edge));
+        while (h_edge < cycle_edge - 1)
+          @(posedge hclk);
+
+        // the clock generator's own arithmetic, so that an aim of 0 lands on the edge itself
+        fall_tick = longint'($realtime / tick_ns) + 36 + aim;
+        #(real'(fall_tick) * tick_ns - $realtime);
+        aim_domain = domain;
+        aim_fall_time = $realtime;
+        -> aim_fall;
+        if (domain == DOMAIN_TX) begin
+          tx_reset_drive = 1'b0;
+          note_tx_reset();
+        end else begin
+          fb_reset_drive = 1'b0;
+          note_fb_reset();
+        end
+        sweep_fall_edge[domain] = aim >= 0 ? cycle_edge + 1 : cycle_edge;
+        sweep_fall_tick[domain] = (36 + aim) % 36;
+
+        // one more edge than usual, since the fall comes between the driver's edges
+        if (domain == DOMAIN_TX) begin
+          repeat (TX_RESET_CYCLES + 1) @(negedge tx_clk);
+          tx_reset_drive = 1'b1;
+          note_tx_release();
+        end else begin
+          repeat (FB_RESET_CYCLES + 1) @(negedge fb_clk);
+          fb_reset_drive = 1'b1;
+        end
+        sweep_rise_edge[domain] = h_edge + 1;
+        sweep_pending--;
+        return;
+      end
       if (domain == DOMAIN_H) begin
         if (h_edge >= cycle_edge - 1)
           fail($sformatf("bench: hresetn drop for cycle %0d scheduled at edge %0d", cycle_edge, h_edge));
@@ -3472,6 +3522,20 @@ module txeq_tb;
       end
     endfunction
 
+    // a reset aimed near the edge at which its domain's acknowledge is registered: ERROR before that
+    // edge, once STATUS shows the reset at the second or third edge after the fall, OKAY after it,
+    // and either at the edge itself. Gives the allowed outcome nearest to the one seen.
+    static function void ack_edge_expect(int aim, int normal, int response, int waits,
+                                         output int expected_response, output int expected_waits);
+      if (aim > 0 || (aim == 0 && response == RESPONSE_OKAY)) begin
+        expected_response = RESPONSE_OKAY;
+        expected_waits = normal;
+      end else begin
+        expected_response = RESPONSE_ERROR;
+        expected_waits = waits == normal + 1 ? normal + 1 : normal;
+      end
+    endfunction
+
     static task sweep_random_traffic();
       int response;
       logic [31:0] data;
@@ -3522,8 +3586,10 @@ module txeq_tb;
     endtask
 
     // one trial: random start, the transfer at edge A, resets of the domains in the mask falling in
-    // the cycle that ends at A + offset, then the response and the effect against the document
-    static task sweep_trial(int kind, int domains, int offset, int position_tx, int position_fb, int phase);
+    // the cycle that ends at A + offset, or aim ticks from edge A + offset, then the response and
+    // the effect against the document
+    static task sweep_trial(int kind, int domains, int offset, int position_tx, int position_fb, int phase,
+                            int aim = NO_AIM);
       logic [15:0] address;
       logic [31:0] data;
       logic [31:0] read_data;
@@ -3619,9 +3685,13 @@ module txeq_tb;
       // the transfer and the resets
       @(negedge hclk);
       address_edge = h_edge + 16;
-      what = $sformatf("%s in cycle %0d of a %s (edge %0d, hclk phase %0d, positions %0d %0d)",
-                       sweep_domains_name(domains), offset, sweep_class_name(kind), address_edge, phase,
-                       position_tx, position_fb);
+      if (aim == NO_AIM)
+        what = $sformatf("%s in cycle %0d of a %s (edge %0d, hclk phase %0d, positions %0d %0d)",
+                         sweep_domains_name(domains), offset, sweep_class_name(kind), address_edge, phase,
+                         position_tx, position_fb);
+      else
+        what = $sformatf("%s %0d ticks from edge %0d of a %s (edge %0d, hclk phase %0d)",
+                         sweep_domains_name(domains), aim, offset, sweep_class_name(kind), address_edge, phase);
       activity = what;
       sweep_pending = 0;
       for (int d = 0; d < 3; d++)
@@ -3629,7 +3699,7 @@ module txeq_tb;
           sweep_pending++;
           fork
             automatic int domain = d;
-            sweep_drop(domain, address_edge + offset, domain == DOMAIN_TX ? position_tx : position_fb);
+            sweep_drop(domain, address_edge + offset, domain == DOMAIN_TX ? position_tx : position_fb, aim);
           join_none
         end
       if (kind == SWEEP_CAPTURE) begin
@@ -3675,7 +3745,11 @@ module txeq_tb;
       end
 
       // the response
-      if (unknown >= 0) begin
+      if (aim != NO_AIM) begin
+        ack_edge_expect(aim, normal, response, waits, expected_response, expected_waits);
+        sent = 1'b1;
+        active = domains;
+      end else if (unknown >= 0) begin
         int other_response;
         int other_waits;
         bit other_sent;
@@ -3698,6 +3772,16 @@ module txeq_tb;
             $sformatf("%s: %s after %0d wait states, expected %s after %0d (fall at the edge %0d, %0d ticks before it)",
                       what, response_name(response), waits, response_name(expected_response), expected_waits,
                       sweep_fall_edge[domains[0] ? 0 : 1], 36 - sweep_fall_tick[domains[0] ? 0 : 1]));
+      if (aim != NO_AIM) begin
+        int measured;
+        measured = int'((aim_fall_time - h_edge_times[(address_edge + offset) & 63]) / tick_ns);
+        check(measured == aim, $sformatf("bench: %s: the reset fell %0d ticks from the edge", what, measured));
+        ack_edge_trials++;
+        $display("%s %0d ticks from the acknowledge edge, hclk phase %0d: %s after %0d wait states",
+                 sweep_domains_name(domains), measured, phase, response_name(response), waits);
+        if (measured == 0)
+          ack_edge_hits[response == RESPONSE_OKAY ? 0 : 1]++;
+      end
       if (response == RESPONSE_OKAY && waits > 0)
         sweep_outcomes[0]++;
       else if (response == RESPONSE_OKAY)
@@ -3816,6 +3900,37 @@ module txeq_tb;
       $display("%s reset sweep: %0d trials, %0d OKAY after wait states, %0d OKAY without, %0d ERROR after wait states, %0d ERROR without",
                domain_name(domain), sweep_trials - first_trial, sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2],
                sweep_outcomes[3]);
+    endtask
+
+    // the reset falling 3 ticks before to 3 ticks after the edge at which the domain's acknowledge
+    // of a CAPTURE write is registered, which is the edge that begins the last wait state in the
+    // runs without a reset. A tx reset is aimed only in hclk phase 1, where that edge meets a
+    // falling edge of tx_clk, because a fall on a rising edge leaves the first zero DAC word open.
+    static task ack_edge_sweep(int domain);
+      int phases [$];
+      int first_trial;
+      int hits [2];
+      first_trial = ack_edge_trials;
+      hits = ack_edge_hits;
+      activity = $sformatf("%s reset at the acknowledge edge", domain_name(domain));
+      if (domain == DOMAIN_TX)
+        phases = '{1};
+      else
+        phases = '{0, 1};
+      foreach (phases[i]) begin
+        if (sweep_waits[SWEEP_CAPTURE][phases[i]] < 0) begin
+          fail($sformatf("bench: no CAPTURE wait states measured in hclk phase %0d", phases[i]));
+          return;
+        end
+        for (int aim = -3; aim <= 3; aim++)
+          sweep_trial(SWEEP_CAPTURE, 1 << domain, sweep_waits[SWEEP_CAPTURE][phases[i]] - 1, 0, 0, phases[i], aim);
+      end
+      hits[0] = ack_edge_hits[0] - hits[0];
+      hits[1] = ack_edge_hits[1] - hits[1];
+      $display("%s reset at the acknowledge edge of a CAPTURE write: %0d trials, %0d with the fall on the edge (%0d OKAY, %0d ERROR)",
+               domain_name(domain), ack_edge_trials - first_trial, hits[0] + hits[1], hits[0], hits[1]);
+      check(hits[0] + hits[1] == phases.size(), $sformatf("%s reset at the acknowledge edge: %0d of %0d trials fell on it",
+                                                          domain_name(domain), hits[0] + hits[1], phases.size()));
     endtask
 
     // edges from the first hclk edge after a release to the one at which STATUS shows it, from
@@ -4578,8 +4693,19 @@ module txeq_tb;
     end
   end
 
-  always @(posedge hclk)
+  always @(posedge hclk) begin
     h_rise_time = $realtime;
+    h_edge_times[h_edge & 63] = $realtime;
+  end
+
+  // an aimed fall is written here, like the other pin drives; the domain's driver holds the pin low
+  // from its next edge on
+  always @(aim_fall) begin : aimed_reset_driver
+    if (aim_domain == DOMAIN_TX)
+      tx_rst_n = 1'b0;
+    else
+      fb_rst_n = 1'b0;
+  end
 
   // The DAC pins are sampled one tick before the rising edge and not at the falling edge, because
   // they are only sure to be valid once the output delay's budget has passed after the port
