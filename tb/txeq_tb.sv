@@ -411,12 +411,23 @@ module txeq_tb;
   int          ack_edge_trials;
   int          ack_edge_hits [2];
 
+  // fb resets at the end of an update: discarded with the old row, discarded with the new row, written
+  localparam int WRITEBACK_OLD = 0;
+  localparam int WRITEBACK_NEW = 1;
+  localparam int WRITEBACK_WRITTEN = 2;
+  localparam int WRITEBACK_ROW = 9;
+  localparam int EVICT_ROW = 10;
+  localparam int WRITEBACK_LEAD = 14;
+
+  int          writeback_outcomes [3];
+
   initial begin
     sweep_trials = 0;
     sweep_pending = 0;
     sweep_outcomes = '{0, 0, 0, 0};
     ack_edge_trials = 0;
     ack_edge_hits = '{0, 0};
+    writeback_outcomes = '{0, 0, 0};
     for (int d = 0; d < 3; d++) begin
       sweep_fall_edge[d] = -1000;
       sweep_fall_tick[d] = 0;
@@ -3084,6 +3095,8 @@ module txeq_tb;
       end else begin
         reset_sweep(domain);
         ack_edge_sweep(domain);
+        if (domain == DOMAIN_FB)
+          writeback_sweep();
         sweep_first_access(domain);
       end
       first_cycles_after(domain);
@@ -3931,6 +3944,115 @@ module txeq_tb;
                domain_name(domain), ack_edge_trials - first_trial, hits[0] + hits[1], hits[0], hits[1]);
       check(hits[0] + hits[1] == phases.size(), $sformatf("%s reset at the acknowledge edge: %0d of %0d trials fell on it",
                                                           domain_name(domain), hits[0] + hits[1], phases.size()));
+    endtask
+
+    // a row of known taps made active and captured, for a one-pass update of that row
+    static task writeback_prepare(int row);
+      bit ok;
+      commit_row(row, random_row(300), 1'b1);
+      strobe_at(tx_edge + 4, row);
+      wait_tx(latency + 8);
+      capture(2, ok);
+      check(ok && capture_row == row && !capture_flag,
+            $sformatf("capture of row %0d before an update: row %0d, flag %0d", row, capture_row, capture_flag));
+      write_okay(REG_LMS_CTRL, 32'h0000_0120);
+      write_okay(REG_ALIGN, 32'(true_lag()));
+      model_passes_done = 0;
+    endtask
+
+    // an fb reset falling in the hclk cycle that ends fall_cycle edges after LMS_START completes.
+    // The update is written, or discarded with RESULT unchanged, and passes_done is 0 either way.
+    static task writeback_trial(int fall_cycle, int position, output int outcome);
+      int row;
+      int response;
+      int start_edge;
+      bit written;
+      bit new_taps;
+      logic [31:0] status;
+      logic [95:0] updated;
+      logic [95:0] result;
+      logic [95:0] result_before;
+      string what;
+      row = WRITEBACK_ROW;
+      what = $sformatf("fb_rst_n %0d hclk cycles after LMS_START (position %0d)", fall_cycle, position);
+      activity = what;
+      writeback_prepare(row);
+      read_result(result_before);
+      void'(model_pass(true_lag(), 32, 1, written, updated));
+      check(written && updated !== row_content[row],
+            $sformatf("bench: %s: the model gives no change to row %0d", what, row));
+      push_tap_event(tx_edge - 8, EVENT_UNSURE, row, updated);
+      ahb_write(REG_LMS_START, 32'd1, response);
+      check(response == RESPONSE_OKAY, $sformatf("%s: LMS_START %s", what, response_name(response)));
+      start_edge = h_edge;
+      sweep_pending = 1;
+      fork
+        sweep_drop(DOMAIN_FB, start_edge + fall_cycle, position);
+      join_none
+      wait (sweep_pending == 0);
+      wait_status_clear(BUSY_BITS | 32'h0000_0c00, 8000.0, {what, ": recovery"}, status);
+      read_result(result);
+      check(status[15:12] == 4'd0 && !status[UPDATE_CANCELLED] && status[UPDATE_WRITTEN] != status[UPDATE_DISCARDED],
+            $sformatf("%s: STATUS 0x%08h, expected update_written or update_discarded and passes_done 0", what, status));
+      if (status[UPDATE_WRITTEN])
+        check(result === updated, $sformatf("%s: RESULT %s after update_written, model %s", what, raw_text(result),
+                                            raw_text(updated)));
+      else
+        check(result === result_before, $sformatf("%s: RESULT changed to %s by a discarded update", what,
+                                                  raw_text(result)));
+
+      // tx keeps a handed-over copy through an fb reset, so another row's hand-over replaces it
+      // before the row is read from the macro
+      commit_row(EVICT_ROW, random_row(300), 1'b1);
+      strobe_at(tx_edge + 4, EVICT_ROW);
+      wait_tx(latency + 8);
+      row_seen_new[row] = 1'b0;
+      strobe_at(tx_edge + 4, row);
+      wait_tx(latency + 24);
+      new_taps = row_seen_new[row];
+      push_tap_event(tx_edge + 1 - latency, new_taps ? EVENT_CONFIRM : EVENT_STABLE, row, '0);
+      if (status[UPDATE_WRITTEN])
+        check(new_taps, $sformatf("%s: row %0d holds its old taps after update_written", what, row));
+      if (new_taps)
+        row_content[row] = updated;
+      if (status[UPDATE_WRITTEN])
+        result_raw = updated;
+      outcome = status[UPDATE_WRITTEN] ? WRITEBACK_WRITTEN : new_taps ? WRITEBACK_NEW : WRITEBACK_OLD;
+      writeback_outcomes[outcome]++;
+      $display("%s: %s", what, outcome == WRITEBACK_WRITTEN ? "update written" :
+               outcome == WRITEBACK_NEW ? "discarded, row holds the new taps" : "discarded, row holds the old taps");
+      write_okay(REG_STATUS, 32'h0000_00e6);
+    endtask
+
+    // fb resets from WRITEBACK_LEAD to 1 hclk cycles before the end of a one-pass update, at both
+    // fb_clk falling edges of each cycle. The end is where STATUS first reads lms_busy at 0 in the
+    // same update without a reset, and the write-back and the last pass-done come before it.
+    static task writeback_sweep();
+      int end_cycles;
+      int outcome;
+      int last;
+      int outcomes [3];
+      outcomes = writeback_outcomes;
+      last = WRITEBACK_OLD;
+      activity = "update without a reset, to find its end";
+      writeback_prepare(WRITEBACK_ROW);
+      lms_pass_checked(true_lag(), 32, 1, 0, 0, '0, 0, 1'b0);
+      end_cycles = last_pass_cycles;
+      $display("update of one pass: lms_busy reads 0 %0d hclk cycles after LMS_START completes", end_cycles);
+
+      // a later reset never finds less done: old row, then new row, then written
+      for (int lead = WRITEBACK_LEAD; lead >= 1; lead--)
+        for (int position = 0; position < 2; position++) begin
+          writeback_trial(end_cycles - lead, position, outcome);
+          check(outcome >= last, $sformatf("fb reset %0d hclk cycles before the end of an update (position %0d) found less done than an earlier one",
+                                           lead, position));
+          last = outcome;
+        end
+      for (int k = 0; k < 3; k++)
+        outcomes[k] = writeback_outcomes[k] - outcomes[k];
+      $display("fb reset at the end of an update: %0d trials, %0d discarded with the old row, %0d discarded with the new row, %0d written",
+               outcomes[0] + outcomes[1] + outcomes[2], outcomes[0], outcomes[1], outcomes[2]);
+      check(outcomes[WRITEBACK_NEW] > 0, "fb reset at the end of an update: no trial fell between the row write and pass-done");
     endtask
 
     // edges from the first hclk edge after a release to the one at which STATUS shows it, from
