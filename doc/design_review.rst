@@ -309,9 +309,15 @@ the faults that the review found in the first version of that change.
        registered, with both outcomes allowed at that edge. The abort, discard and resend rules act
        at every edge at which the reset is seen.
      - test=resets with reset=tx and reset=fb, with a reset in every hclk cycle on each side of
-       each domain's acknowledge. The testbench's clocks keep a fixed phase relation, so no reset
-       falls exactly at an acknowledge edge, and the case where either outcome is allowed is not
-       reached.
+       each domain's acknowledge. The same runs take the acknowledge edge of a CAPTURE write from
+       the wait states seen without a reset and place the fall from 3 ticks (69 ps) before that edge
+       to 3 ticks after it, in both hclk phases for fb and in the phase where the edge meets a
+       falling edge of tx_clk for tx (14 and 7 trials). Every fall before the edge must give ERROR
+       and every fall after it OKAY, each with the abort checked. A fall on the edge itself (2 fb
+       trials and 1 tx trial) is answered OKAY in the four-state simulation and in sign-off's bench
+       runs alike, because every flop at that edge samples before the reset acts. The ERROR
+       outcome that the interface also allows there is therefore not reached, and no tx fall is
+       placed on a rising edge of tx_clk.
    * - T3
      - A link reset that asserts at the hclk edge that registers an acknowledge can leave that
        flop metastable, and it drove hreadyout, hresp and the busy bits directly. A readback valid
@@ -340,7 +346,14 @@ the faults that the review found in the first version of that change.
      - update_discarded now means that no write was confirmed, and the interface document says
        that the row may hold its old taps or the new ones after an fb reset.
      - test=resets with reset=fb during an LMS pass, expecting update_discarded, RESULT unchanged
-       and passes_done back at 0. No trial aims the reset at the write-back of the last pass.
+       and passes_done back at 0. The same run finds the end of a one-pass update as the first
+       STATUS read with lms_busy at 0, then drops fb_rst_n at both fb_clk falling edges of each of
+       the 14 hclk cycles before it. Each trial expects update_written with the new RESULT or
+       update_discarded with RESULT unchanged, and passes_done at 0, and reads the row from the
+       macro after another row's hand-over has replaced tx's copy. Of the 28 trials, 4 leave the
+       old taps, 18 fall after the row write and find the new taps with update_discarded, and 6
+       find the update written. Only one-pass updates are aimed at, so the last pass-done of a
+       longer update is not.
    * - T6
      - STATUS was given a reset value of 0, but a read in the first cycles after hresetn shows
        tx_in_reset, fb_in_reset and config_busy at 1.
