@@ -349,10 +349,10 @@ the faults that the review found in the first version of that change.
        and passes_done back at 0. The same run finds the end of a one-pass update as the first
        STATUS read with lms_busy at 0, then drops fb_rst_n at both fb_clk falling edges of each of
        the 14 hclk cycles before it. Each trial expects update_written with the new RESULT or
-       update_discarded with RESULT unchanged, and passes_done at 0, and reads the row from the
-       macro after another row's hand-over has replaced tx's copy. Of the 28 trials, 4 leave the
-       old taps, 18 fall after the row write and find the new taps with update_discarded, and 6
-       find the update written. Only one-pass updates are aimed at, so the last pass-done of a
+       update_discarded with RESULT unchanged, and passes_done at 0. It tells old from new taps by
+       the DAC words, after another row's hand-over has replaced tx's copy. Of the 28 trials, 4
+       leave the old taps, 18 fall after the row write and find the new taps with update_discarded,
+       and 6 find the update written. Only one-pass updates are aimed at, so the last pass-done of a
        longer update is not.
    * - T6
      - STATUS was given a reset value of 0, but a read in the first cycles after hresetn shows
