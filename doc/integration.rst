@@ -195,8 +195,8 @@ replaces. At that power each M9 strap carries about 14.3 mA. Fed only at its two
 would drop about 38 mV along its own length, more than the block's whole budget, so end feeding
 alone is not acceptable. Between feed points about 47 um apart the drop along M9 is about 9.4 mV,
 and the block's figure includes it. The specification derives the block's drop as 15.2 mV at this
-power, an estimate. Sign-off's analysis at the workload power of 61.5 mW, fed at these points,
-reads 1.98% on VDD and 2.21% on VSS on the release layout (layout run 15).
+power, an estimate. Sign-off's analysis at the workload power of 61.6 mW, fed at these points,
+reads 1.94% on VDD and 2.15% on VSS on the release layout (layout run 18).
 
 Resets
 ------
@@ -384,8 +384,8 @@ pin tables above differ from the LEF.
 The worst setup and hold slack of each mode and corner must lie within 6 ps of the sign-off run's
 figure, and the check fails when the sign-off report is missing, lacks a figure, or judged another
 GDS than the hand-off's. Sign-off extracts the layout again with settings of its own and picks the
-reference register of each port budget at each corner. On the release layout (layout run 15) the
-hand-off reads 3.1 ps less setup slack at SS than sign-off and lies within 2.7 ps of it elsewhere,
+reference register of each port budget at each corner. On the release layout (layout run 18) the
+hand-off reads up to 2.4 ps less setup slack than sign-off and lies within 2.4 ps of it elsewhere,
 so a gap of more than 6 ps means views or constraints other than those signed off. This is a
 reading of the hand-off, not a second sign-off, and it repeats none of the sign-off checks.
 ``make handoff-check-fails`` shows it failing on a copy of the views whose LEF names wave_valid
@@ -401,50 +401,50 @@ wave_vld.
      - Hold, hand-off
      - Hold, sign-off
    * - func, SS
-     - +34.7 ps
-     - +37.8 ps
-     - +50.4 ps
-     - +50.3 ps
+     - +30.8 ps
+     - +33.0 ps
+     - +49.1 ps
+     - +47.5 ps
    * - func, TT
-     - +122.8 ps
-     - +124.3 ps
-     - +30.2 ps
-     - +30.2 ps
+     - +117.5 ps
+     - +119.0 ps
+     - +30.9 ps
+     - +29.1 ps
    * - func, FF
-     - +162.1 ps
-     - +163.6 ps
-     - +14.5 ps
-     - +14.8 ps
+     - +157.1 ps
+     - +158.3 ps
+     - +17.3 ps
+     - +16.0 ps
    * - shift, SS
-     - +256.4 ps
-     - +257.7 ps
-     - +33.5 ps
-     - +32.7 ps
+     - +224.7 ps
+     - +227.1 ps
+     - +34.2 ps
+     - +33.6 ps
    * - shift, TT
-     - +292.2 ps
-     - +293.0 ps
-     - +22.5 ps
-     - +22.0 ps
+     - +270.5 ps
+     - +272.0 ps
+     - +22.1 ps
+     - +19.7 ps
    * - shift, FF
-     - +315.7 ps
-     - +316.2 ps
-     - +13.1 ps
-     - +13.0 ps
+     - +299.1 ps
+     - +300.1 ps
+     - +12.2 ps
+     - +11.4 ps
    * - capture, SS
-     - +34.7 ps
-     - +37.8 ps
-     - +50.4 ps
-     - +50.3 ps
+     - +30.8 ps
+     - +33.0 ps
+     - +47.3 ps
+     - +45.5 ps
    * - capture, TT
-     - +134.9 ps
-     - +133.5 ps
-     - +31.4 ps
-     - +31.4 ps
+     - +126.8 ps
+     - +128.0 ps
+     - +30.1 ps
+     - +28.9 ps
    * - capture, FF
-     - +173.2 ps
-     - +170.6 ps
-     - +18.1 ps
-     - +18.0 ps
+     - +164.1 ps
+     - +165.2 ps
+     - +16.7 ps
+     - +15.5 ps
 
 Figures that are estimates
 --------------------------

@@ -15,3 +15,5 @@ run,stage reached,timing from,setup WNS (ps),setup TNS (ps),hold WNS (ps),global
 14,gds (capture select budgets from scan_select),sign-off whole run,+37.8,0,+13.0,4 (free tracks),0,pass,7993,layout_4.rst
 15,gds (clean rebuild for release 1.0; the same DEF as run 14),sign-off whole run,+37.8,0,+13.0,4 (free tracks),0,pass,7993,release_1.rst
 16,gds (shared write-mask ties; sign-off record failed on run 12 and was rewritten by run 13),sign-off whole run,+33.0,0,+11.4,4 (free tracks),0,pass,7993,layout_5.rst
+17,gds (clean rebuild at be72fca; the same DEF as run 16),sign-off whole run,+33.0,0,+11.4,4 (free tracks),0,pass,7993,release_2.rst
+18,gds (clean rebuild for release 1.1 at 2c751b7; the same DEF as run 16),sign-off whole run,+33.0,0,+11.4,4 (free tracks),0,pass,7993,release_2.rst
