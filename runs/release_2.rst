@@ -65,4 +65,19 @@ netlist against the RTL covers those registers too and passes.
 The release run (sign-off run 16)
 ---------------------------------
 
-RELEASERUN
+``signoff run signoff/txeq.toml --release`` ran on the same build, at commit b98526c, which adds
+only records and documents to 2c751b7. It took 14 min 59 s and gave the same figures as sign-off
+run 15. At a release only the design's own bench counts, so the mutant check reads 29 of 30 there,
+with survivor 18 named, and coverage reads 98.8% of lines and 98.2% of branches from that bench:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+         note: survivor 18 (all): rtl/txeq_occ.sv:83: '!test_mode_sync || capture_sync' stuck at
+         1, in the logic of u_tx_occ.fast_select
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS txeq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The report marks the run as a release. No own-check row is pending, so release 1.1 goes out from
+layout run 18 with no known miss. The weaknesses that the README lists fail no check.

@@ -21,7 +21,7 @@ in [doc/interface.rst](doc/interface.rst), the chip integrator's notes in
 
 ## Status
 
-Release 1.1 is recorded in runs/release_2.rst. Its layout, layout run 18, was rebuilt from a fresh clone with an
+Release 1.1 is commit b98526c (runs/release_2.rst). Its layout, layout run 18, was rebuilt from a fresh clone with an
 empty build folder by `make signoff` at commit 2c751b7 (the same design files; the later commits
 change only records and documents). On it the installed sign-off command gives **SIGNOFF PASS** in
 func, shift and capture at SS, TT and FF (sign-off run 15, 29 checks passed, record 18 of 18), every
