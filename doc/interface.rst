@@ -371,9 +371,29 @@ Sample inversion is then applied per lane with ``neg(v) = -v`` for v > -2048 and
      - Inverted
      - Every lane negated.
 
+Each path's coding bit then selects the number format on its DAC pins. Bit 11 is inverted last,
+after rounding, DC offset, saturation and the mode's sample inversion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - code
+     - Coding
+     - Sample driven
+   * - 0
+     - Two's complement
+     - y after inversion, as above. The zero sample reads 0x000.
+   * - 1
+     - Offset binary
+     - The same word with bit 11 inverted, so -2048 reads 0x000, the zero sample 0x800 and 2047
+       0xFFF.
+
 dac_a_mode and dac_b_mode carry the mode with which the word on the same pins was formatted.
-The four settings (mode_a, mode_b, dc_a, dc_b) change together, at a word boundary, so every DAC
-word is formatted with one set of settings.
+The six settings (mode_a, mode_b, dc_a, dc_b, code_a, code_b) change together, at a word boundary,
+so every DAC word is formatted with one set of settings. The first word that leaves a path's pins
+with a new mode on dac_a_mode or dac_b_mode is also the first with the new offset and coding of
+that path.
 
 Profiles
 --------
@@ -501,7 +521,7 @@ Register map
      - CTRL
      - RW
      - 0
-     - [1:0] mode_a, [3:2] mode_b.
+     - [1:0] mode_a, [3:2] mode_b, [4] code_a, [5] code_b. Bits [31:6] read 0.
    * - 0x008
      - DC_OFFSET
      - RW
@@ -851,7 +871,7 @@ Actions and requests that meet
        under LMS pass, and a write with bit 0 at 0 does nothing and gets OKAY.
    * - CTRL or DC_OFFSET write
      - Never refused. The register is written and config_busy is set. Whenever config_busy is 1,
-       tx is not in reset and no bundle is crossing, the register block sends all four current
+       tx is not in reset and no bundle is crossing, the register block sends all six current
        settings to tx's shadow as one bundle. config_busy clears when tx has acknowledged a bundle
        that holds the current settings. CTRL and DC_OFFSET are reset only by hresetn.
    * - CTRL or DC_OFFSET write while a bundle is crossing
@@ -922,15 +942,21 @@ Resets.
      - During the reset
      - After the release
    * - tx_rst_n
-     - From the first tx_clk edge after tx_rst_n falls, the DAC pins carry 0 with mode 0, and
-       wave_valid and prof_strobe are ignored. tx's shadow of CTRL and DC_OFFSET returns to NRZ
-       with zero offset, and CTRL and DC_OFFSET keep their values.
+     - From the first tx_clk edge after tx_rst_n falls, each path's DAC pins carry mode 0 and the
+       mid-scale of the path's coding in every lane: 0x000 in two's complement and 0x800 in offset
+       binary, because a DAC at rest expects mid-scale. The coding of each such word is the one
+       that tx's shadow held two edges earlier, as for any word. wave_valid and prof_strobe are
+       ignored. tx's shadow of CTRL and DC_OFFSET returns to NRZ with zero offset and keeps its
+       coding bits, and CTRL and DC_OFFSET keep their values. A bundle that tx takes at the edge
+       at which its reset asserts may or may not set the kept coding, and the reload after the
+       release restores the coding in CTRL.
      - With E1 the first tx_clk edge after tx_rst_n rises, words and strobes sampled at E1, E2 and
        E3 are ignored, those at E4 may be taken or ignored, and from E5 on they are taken. Until
        the first taken word reaches the pins, the DAC pins carry the formatter's output for zero
-       samples. Words are formatted with NRZ and zero offset until the register block has reloaded
-       the shadow from CTRL and DC_OFFSET, and every DAC word that leaves the pins at E28 or later
-       uses the settings written to those registers before tx_rst_n rose. For a write after the
+       samples, which is mid-scale in the kept coding. Words are formatted with NRZ, zero offset
+       and the coding that tx held when the reset began, until the register block has reloaded the
+       shadow from CTRL and DC_OFFSET, and every DAC word that leaves the pins at E28 or later uses
+       the settings written to those registers before tx_rst_n rose. For a write after the
        rise, config_busy tells when tx uses it, as under Actions. The active row is 0 with unity
        taps.
    * - fb_rst_n
@@ -940,7 +966,12 @@ Resets.
        ignored, at E3 may be taken, and from E4 on is taken.
    * - hresetn
      - At every hclk edge that samples hresetn at 0, the register block resets and takes no
-       transfer. hreadyout is 1 and hresp is 0.
+       transfer. hreadyout is 1 and hresp is 0. tx's shadow returns to NRZ, zero offset and two's
+       complement on both paths, matching CTRL and DC_OFFSET. The six settings change at one word
+       boundary. The shadow changes at the third tx_clk edge after the fall, or at the fourth when
+       the fall comes close to the first, and the DAC pins show the change two edges later. The
+       datapath keeps running, so a DAC set for offset binary receives two's complement words
+       until CTRL is written again.
      - A transfer that needs neither tx nor fb is served from the first edge with hresetn at 1 on,
        and so are CTRL and DC_OFFSET writes. CAPTURE, LMS_START and COMMIT writes and buffer reads
        get ERROR if their address phase is sampled at the first, second or third such edge,

@@ -157,7 +157,7 @@ uncertainty.
      - Rounding, DC offset and saturation.
    * - 8
      - Formatter
-     - Sample inversion and the output register that drives the DAC pins.
+     - Sample inversion, coding and the output register that drives the DAC pins.
 
 A sample reaches the DAC pins 8 cycles after it is sampled, against the bound of 13. The layouts
 close timing with these eight stages, so no stage has been split and the 5 spare cycles are unused.
@@ -203,7 +203,8 @@ Number formats
      - Signed, exact.
    * - DAC sample
      - 12
-     - Signed two's complement.
+     - Signed two's complement, or offset binary (bit 11 inverted) on a path whose coding bit in
+       CTRL is 1.
    * - DC offset
      - 12
      - Signed, in DAC steps.
@@ -318,8 +319,8 @@ The handshakes are listed below with their payload widths.
      - Capture trigger.
    * - config
      - h, tx
-     - 28
-     - Both paths' mode and DC offset.
+     - 30
+     - Both paths' mode, DC offset and coding.
    * - ref_done
      - tx, fb
      - 128
@@ -426,7 +427,8 @@ acknowledge.
        of the (h, fb) and (tx, fb) handshakes.
    * - hresetn
      - 4 hclk cycles
-     - Every h register, and the h ends of the (h, tx) and (h, fb) handshakes.
+     - Every h register, the h ends of the (h, tx) and (h, fb) handshakes, and the coding bits of
+       tx's configuration shadow, through their own synchronizer.
 
 Each length also covers at least 4 cycles of every other clock, so every partner's link reset sees
 clock edges and the register block sees every reset of tx and fb. The lengths also hold each end
@@ -444,12 +446,26 @@ low, from before the last edge until after the clock runs again. A transfer that
 whose clock stops while its reset is high keeps hreadyout at 0 until that clock runs again, and
 the bus is held.
 
+A DAC at rest expects mid-scale, which is 0x000 in two's complement and 0x800 in offset binary, so
+tx keeps each path's coding through its own reset and drives that mid-scale while the datapath is
+held. The coding bits of tx's shadow are therefore cleared by hresetn alone. hresetn passes a
+three-stage reset synchronizer in tx, which asserts asynchronously and holds the clear while tx_clk
+is stopped, and then two plain flops, which turn that assertion into one clear at one tx_clk edge.
+The clear returns all six settings of the shadow to NRZ, zero offset and two's complement at the
+same edge, while tx's own reset returns only the modes and offsets. The formatter's coding
+register, which stands beside its mode register, has no reset and follows the shadow in every
+cycle, and the output registers load the mid-scale of that register's coding while tx is held in
+reset. Both resets are asserted when the block is powered up, so the coding starts at two's
+complement.
+
 The resets may come alone or together, in any order. A reset of one domain alone has the effects
 below, and the port-level timing of each release is in the interface document, section Resets.
 
 tx_rst_n alone
-   The DAC pins carry 0 with mode 0, the active row is 0 with unity taps, the handed-over copy and
-   any reference capture are dropped, and the configuration shadow returns to NRZ with zero offset.
+   The DAC pins carry mode 0 and the mid-scale of each path's coding (0x000 in two's complement,
+   0x800 in offset binary), the active row is 0 with unity taps, the handed-over copy and any
+   reference capture are dropped, and the configuration shadow returns to NRZ with zero offset and
+   keeps its coding.
    In h, a CAPTURE write still waiting for tx's acknowledge ends with ERROR, a running capture ends
    as aborted once fb has reported its own part stopped, and accesses that need tx are refused
    while STATUS shows tx in reset. CTRL and
@@ -478,7 +494,7 @@ fb_rst_n alone
 hresetn alone
    Every register of the register block returns to its reset value, and a commit that the register
    block still held is forgotten. In tx, a reference capture is dropped and the configuration shadow
-   returns to NRZ with zero offset, matching CTRL and DC_OFFSET. In fb, the feedback capture and the
+   returns to NRZ with zero offset and two's complement, matching CTRL and DC_OFFSET. In fb, the feedback capture and the
    LMS pass and update are abandoned, and commits and write-backs not yet handed to tx are dropped.
    A hand-over already offered to tx is completed, so its row is written whole. The datapath and the
    active taps are not disturbed.
