@@ -201,3 +201,36 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/checks.mk
+include tools/eco_synth.mk
+
+# ECO 1 on release 1.1: the patches in eco/ applied to a copy of the RTL, model and bench, and the
+# synthesized netlist of that copy. Release 1.1 is built from the files above, which stay as released.
+ECO1 := build/eco1
+ECO1_JSON := eco/txeq_eco1.json
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch
+ECO1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_JSON)"))["files"]))')
+
+.PHONY: eco1-sources eco1-synth
+eco1-sources:
+	@rm -rf $(ECO1)/src.new
+	@mkdir -p $(ECO1)/src.new
+	@cp -r rtl model tb macros $(ECO1)/src.new/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $(ECO1)/src.new < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@if [ -d $(ECO1)/src ] && diff -r -q $(ECO1)/src $(ECO1)/src.new > /dev/null; then \
+	  rm -rf $(ECO1)/src.new; \
+	else \
+	  rm -rf $(ECO1)/src; mv $(ECO1)/src.new $(ECO1)/src; echo "eco1 sources changed"; \
+	fi
+
+eco1-synth: $(ECO1)/synth.v
+
+$(ECO1)/synth.inputs: eco1-sources $(ECO1_JSON) $(ECO1_PATCHES) $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) \
+                      tools/synth.tcl tools/eco_synth.mk flow/config.mk FORCE
+	@mkdir -p $(ECO1)
+	@{ sha256sum $(filter-out FORCE eco1-sources,$^) $(ECO1_RTL_FILES); echo "$(TOOL_VERSIONS) $(THREADS) $(TOP)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+
+$(ECO1)/synth.v: $(ECO1)/synth.inputs
+	$(call run_eco_synth,$(ECO1),$(ECO1_RTL_FILES))
