@@ -258,13 +258,18 @@ foreach layer [dict keys $layers] {
     }
 }
 check [expr {$high == 0}] "pins on [lsort [dict keys $layers]]"
+# a routed layout's wires are read path by path, since dbWire gives no list of shapes here
 set above 0
+set decoder [odb::dbWireDecoder]
+set wire_starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                     $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $wire_starts && [[$decoder getLayer] getRoutingLevel] > $top_level} {
             incr above
             break
         }
