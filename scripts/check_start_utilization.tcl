@@ -28,6 +28,33 @@ foreach inst [$block getInsts] {
     }
 }
 
+# an ECO's patch adds its cells to the floorplan's, as the scan twins that the layout gives its registers
+if {[info exists ::env(PATCH)] && $::env(PATCH) ne ""} {
+    package require json
+    set in [open $::env(PATCH)]
+    set patch [json::json2dict [read $in]]
+    close $in
+    set db [ord::get_db]
+    set added 0
+    set added_area 0.0
+    foreach cell [dict get $patch cells] {
+        set master_name [dict get $cell master]
+        if {[dict get $cell register] && ![dict get $cell reset] && (![dict exists $cell scan] || [dict get $cell scan])} {
+            regsub {^DFFHQNx([123])_} $master_name {SDFHx\1_} master_name
+        }
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            puts "utilization: FAIL  the patch names $master_name, which no library holds"
+            exit 1
+        }
+        set added_area [expr {$added_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+        incr added
+    }
+    puts [format "utilization: the patch %s adds %d cells, %.1f um2" $::env(PATCH) $added $added_area]
+    set cell_area [expr {$cell_area + $added_area}]
+    incr cells $added
+}
+
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization: core %.2f x %.2f um, %.1f um2" [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $core_area]
 puts [format "utilization: %d standard cells %.1f um2, macros %.1f um2, taps and other physical cells %.1f um2 (not counted)" \

@@ -71,8 +71,10 @@ for flavour in L R SL; do
   done
 done
 
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# the bench of the design file named by DESIGN_JSON, which an ECO sets to its own
+design=${DESIGN_JSON:-design.json}
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 sources=""
 for file in $bench_files; do
   sources="$sources $root/$file"
