@@ -371,3 +371,59 @@ the faults that the review found in the first version of that change.
        config_busy, as in normal operation.
      - test=resets with reset=tx, writing CTRL while tx is in reset and in the first hclk cycle
        after the release, and checking the DAC output settings from E28 on.
+
+ECO 1, selectable DAC sample coding
+-----------------------------------
+
+The change that adds CTRL's coding bits was reviewed against the specification before its RTL was
+written, by working the bundle's crossing, the word boundary and every reset through it cycle by
+cycle. The plan then cleared the shadow's coding with hresetn's synchronizer in tx directly, and
+its modes and offsets with both resets.
+
+.. list-table:: ECO 1 review
+   :header-rows: 1
+   :widths: 5 27 8 29 31
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - hresetn falls at a random phase of tx_clk. Its synchronizer in tx asserts asynchronously and
+       reaches the coding bits and the mode and offset bits of the shadow through different gates,
+       so a fall inside that spread clears the coding at one edge and the mode and offset at the
+       next, or splits bits of one offset. One DAC word then leaves with a mixed set, and a bit
+       whose clear changes inside its setup window can go metastable. The timer does not see the
+       path.
+     - medium
+     - The synchronizer of hresetn in tx is followed by two plain flops, and their output clears
+       all six settings at one edge. The interface document gives the third or fourth tx_clk edge
+       after the fall for the shadow and two more for the pins.
+     - test=coding and test=resets with reset=h and reset=all. Every hresetn, with random coding
+       bits, must switch the pins to NRZ, zero offset and two's complement in one whole word, four
+       edges after the first tx_clk edge after the fall. The asynchronous spread itself cannot show
+       in RTL simulation, and no netlist run with the routed delays sweeps the fall across a
+       tx_clk period. Sign-off timing holds the two flops' paths.
+   * - E2
+     - tx_rst_n falls within about 200 ps before the edge at which a bundle with a new coding
+       loads. The mode and offset are cleared at that edge, while the coding bits, which only
+       hresetn clears, may load the new value. The interface document said the pins carry the
+       coding held when the reset began.
+     - low
+     - The interface document says that a bundle taken at the edge at which tx's reset asserts may
+       or may not set the kept coding, and that the reload after the release restores CTRL's.
+     - test=resets with reset=tx and reset=all, with tx resets in every cycle of a CTRL write with
+       random coding bits, accept either coding at the reset's edge and require the reload by E28.
+       RTL simulation gives only the outcome in which the clear wins.
+   * - E3
+     - A bundle sets the coding at edge N and tx_rst_n falls before N+1. The word loaded at N+1
+       carries the old coding's mid-scale, because the formatter's coding register follows the
+       shadow one edge later, while the document said every word of the reset carries the kept
+       coding.
+     - low
+     - The interface document says that each word in a reset carries the coding that the shadow
+       held two edges earlier, as every word does.
+     - The same runs accept the old coding's mid-scale and then the new one, in that order. In 2
+       of the 18 resets that fell with a coding bundle in flight the resting level moved to the
+       new coding. The exact two-edge step is not checked.

@@ -391,9 +391,9 @@ after rounding, DC offset, saturation and the mode's sample inversion.
 
 dac_a_mode and dac_b_mode carry the mode with which the word on the same pins was formatted.
 The six settings (mode_a, mode_b, dc_a, dc_b, code_a, code_b) change together, at a word boundary,
-so every DAC word is formatted with one set of settings. The first word that leaves a path's pins
-with a new mode on dac_a_mode or dac_b_mode is also the first with the new offset and coding of
-that path.
+so every DAC word is formatted with one set of settings. A CTRL write carries a path's mode and
+coding in one bundle, so the first word that leaves the path's pins with the new mode on dac_a_mode
+or dac_b_mode is also the first with the new coding.
 
 Profiles
 --------
@@ -953,7 +953,7 @@ Resets.
      - With E1 the first tx_clk edge after tx_rst_n rises, words and strobes sampled at E1, E2 and
        E3 are ignored, those at E4 may be taken or ignored, and from E5 on they are taken. Until
        the first taken word reaches the pins, the DAC pins carry the formatter's output for zero
-       samples, which is mid-scale in the kept coding. Words are formatted with NRZ, zero offset
+       samples, which is mid-scale in the kept coding until the reload. Words are formatted with NRZ, zero offset
        and the coding that tx held when the reset began, until the register block has reloaded the
        shadow from CTRL and DC_OFFSET, and every DAC word that leaves the pins at E28 or later uses
        the settings written to those registers before tx_rst_n rose. For a write after the
