@@ -1,7 +1,7 @@
 include Makefile
 
 CI_LOG := build/ci
-CI_STEPS := signoff-function place-flow placed-check placed-check-fails floorplan-check floorplan-check-fails floorplan-check-pin-fails early equivalence equivalence-fails \
+CI_STEPS := signoff-function eco1-function place-flow placed-check placed-check-fails floorplan-check floorplan-check-fails floorplan-check-pin-fails early equivalence equivalence-fails \
             occ xstate xstate-fails scan scan-fails
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -30,6 +30,11 @@ ci:
 
 ci-signoff-function:
 	signoff run signoff/txeq.toml --only lock,design,bench,coverage,mutants
+
+# the ECO's configuration on the patched copy of the RTL, model and bench
+ci-eco1-function:
+	$(MAKE) --no-print-directory eco1-sources
+	signoff run signoff/txeq_eco1.toml --only lock,design,bench --out build/signoff/txeq_eco1_function
 
 ci-place-flow: place
 
