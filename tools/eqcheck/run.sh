@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # usage: tools/eqcheck/run.sh [LAYOUT.def | NETLIST.v] [--self-test], from the repository root, with
 # the variables that tools/checks.mk sets. With --self-test the first AND2x2 of the layout becomes an
-# OR2x2, and the run passes only if the layout proof finds the netlists different.
+# OR2x2, and the run passes only if the layout proof finds the netlists different. An ECO's netlist
+# is proved against its patched RTL with DESIGN_JSON set to the ECO's design file and
+# REFERENCE_NETLIST to the synthesized netlist of that RTL.
 set -u
 
 fail() {
@@ -20,9 +22,18 @@ self_test=0
 [ -f "$input" ] || fail "no netlist or layout $input"
 shown=$input
 input=$(realpath "$input")
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-clocks=$(python3 -c 'import json; print(", ".join(repr(c["port"]) for c in json.load(open("design.json"))["clocks"]))')
+design=${DESIGN_JSON:-design.json}
+reference_netlist=${REFERENCE_NETLIST:-build/flow/synth.v}
+reference_shown="the flow's netlist"
+[ -n "${REFERENCE_NETLIST:-}" ] && reference_shown=$REFERENCE_NETLIST
+[ -f "$design" ] || fail "no design file $design"
+[ -z "${REFERENCE_NETLIST:-}" ] || [ -f "$REFERENCE_NETLIST" ] || fail "no reference netlist $REFERENCE_NETLIST"
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+clocks=$(python3 -c 'import json, sys; print(", ".join(repr(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]))' "$design")
+for source in $sources; do
+  [ -f "$source" ] || fail "no source $source of $design"
+done
 
 # the checker refuses a path through a symbolic link and inputs in its own folder
 work=${EQCHECK_DIR:-build/eqcheck}
@@ -33,7 +44,7 @@ for step in rtl layout; do
   rm -f "$work/report_$step.json" "$work/eqcheck_$step.log" "$work/run_$step.log"
 done
 mkdir -p "$work/in"
-echo "eqcheck: $shown against the RTL of $top"
+echo "eqcheck: $shown against the RTL of $top${DESIGN_JSON:+ in $design}"
 
 # reference, without the scan outputs that the RTL ties low
 lib_options=""
@@ -46,10 +57,10 @@ gatesyn ref --top "$top" $lib_options --remove-port scan_out --findings "$work/i
 # inner stages of the flow's synthesis, which guide the search
 SYNTH_THREADS=4 gatesyn tools/eqcheck/synth_stages.tcl "$work/in/stages" "$top" "$work/in/synth.v" \
   constraints/txeq_flow.sdc $sources > "$work/synth.log" 2>&1 || { tail -5 "$work/synth.log"; fail "no stages (log $work/synth.log)"; }
-if cmp -s "$work/in/synth.v" build/flow/synth.v; then
-  echo "eqcheck: stages from a synthesis run that gives the flow's netlist"
+if cmp -s "$work/in/synth.v" "$reference_netlist"; then
+  echo "eqcheck: stages from a synthesis run that gives $reference_shown"
 else
-  echo "eqcheck: stages from a synthesis run whose netlist differs from build/flow/synth.v"
+  echo "eqcheck: stages from a synthesis run whose netlist differs from $reference_netlist"
 fi
 
 # the candidate, written from the layout
