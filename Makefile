@@ -12,8 +12,8 @@ include tools/views.mk
 .PHONY: all
 all: gds views picture
 
-.PHONY: synth floorplan place cts grt route eco final gds views pin-table handoff-check handoff-check-fails check image \
-        picture signoff own-checks clean FORCE
+.PHONY: synth floorplan place cts grt route eco final gds views pin-table handoff-check handoff-check-fails \
+        handoff-check-exceptions-fails check image picture signoff own-checks clean FORCE
 .DELETE_ON_ERROR:
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
@@ -114,17 +114,19 @@ pin-table: $(BUILD)/views/txeq.lef scripts/pin_table.py
 	python3 scripts/pin_table.py $< doc/integration_pins.rst
 
 # the views as the channel integrator reads them, in fresh OpenROAD sessions on the kit's files alone,
-# against the figures of the sign-off run
+# against the figures of the sign-off run, with the chip lines of the integration notes on the models
 HANDOFF_REPORT ?= build/signoff/txeq/report.json
+HANDOFF_LINES := doc/integration_exceptions.sdc
+HANDOFF_JOBS ?= $(THREADS)
 handoff_env = TECH_LEF="$(call orfs_value,TECH_LEF)" \
 	KIT_LEF_FILES="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
 	SS_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" TT_LIB_FILES="$(call orfs_value,TYPICAL_LIB_FILES)" \
 	FF_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" LAYER_MAP="$(call orfs_value,PLATFORM_DIR)/KLayout/asap7.lyt" \
-	OPENROAD=$(OPENROAD) HANDOFF_JOBS=$(THREADS)
+	OPENROAD=$(OPENROAD) HANDOFF_JOBS=$(HANDOFF_JOBS)
 
-handoff-check: $(VIEWS) doc/integration_pins.rst
+handoff-check: $(VIEWS) doc/integration_pins.rst $(HANDOFF_LINES)
 	@$(handoff_env) python3 scripts/handoff_check.py $(BUILD)/views build/handoff $(HANDOFF_REPORT) \
-	  doc/integration_pins.rst
+	  doc/integration_pins.rst $(HANDOFF_LINES)
 
 # the same reading must fail on a copy of the views whose LEF calls wave_valid wave_vld
 handoff-check-fails: $(VIEWS) doc/integration_pins.rst
@@ -134,13 +136,30 @@ handoff-check-fails: $(VIEWS) doc/integration_pins.rst
 	@rm build/handoff_fails/views/txeq.lef
 	@sed 's/\bwave_valid\b/wave_vld/' $(BUILD)/views/txeq.lef > build/handoff_fails/views/txeq.lef
 	@if $(handoff_env) python3 scripts/handoff_check.py build/handoff_fails/views build/handoff_fails/work \
-	    $(HANDOFF_REPORT) doc/integration_pins.rst > build/handoff_fails/check.log 2>&1; then \
+	    $(HANDOFF_REPORT) doc/integration_pins.rst $(HANDOFF_LINES) > build/handoff_fails/check.log 2>&1; then \
 	  cat build/handoff_fails/check.log; echo "handoff-check-fails: FAIL, the check passed a renamed pin"; exit 1; \
 	fi
 	@grep "FAIL" build/handoff_fails/check.log
 	@grep -q "FAIL pin wave_vld" build/handoff_fails/check.log \
 	  || { echo "handoff-check-fails: FAIL, the check failed but did not name the renamed pin"; exit 1; }
 	@echo "handoff-check-fails: PASS, the check fails on the renamed pin"
+
+# the same reading must fail with chip lines that lack the bound on tx_rst_n and fb_rst_n
+handoff-check-exceptions-fails: $(VIEWS) doc/integration_pins.rst $(HANDOFF_LINES)
+	@rm -rf build/handoff_fails/exceptions
+	@mkdir -p build/handoff_fails/exceptions
+	@grep -v -- '-through $$txeq_resets' $(HANDOFF_LINES) > build/handoff_fails/exceptions/lines.sdc
+	@if $(handoff_env) python3 scripts/handoff_check.py $(BUILD)/views build/handoff_fails/exceptions/work \
+	    $(HANDOFF_REPORT) doc/integration_pins.rst build/handoff_fails/exceptions/lines.sdc \
+	    > build/handoff_fails/exceptions/check.log 2>&1; then \
+	  cat build/handoff_fails/exceptions/check.log; \
+	  echo "handoff-check-exceptions-fails: FAIL, the check passed chip lines without the reset bound"; exit 1; \
+	fi
+	@grep "FAIL" build/handoff_fails/exceptions/check.log
+	@grep -q "FAIL func at SS: tx_rst_n to fb_clk (setup): the block's constraints give bound 1250.000 ps" \
+	    build/handoff_fails/exceptions/check.log \
+	  || { echo "handoff-check-exceptions-fails: FAIL, the check failed but did not name the reset path"; exit 1; }
+	@echo "handoff-check-exceptions-fails: PASS, the check fails on chip lines without the reset bound"
 
 check: $(BUILD)/place.odb
 	$(call run_check,$(BUILD)/place.def)
@@ -201,6 +220,7 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/checks.mk
+include tools/eco.mk
 include tools/eco_synth.mk
 
 # ECO 1 on release 1.1: the patches in eco/ applied to a copy of the RTL, model and bench, and the
@@ -234,3 +254,22 @@ $(ECO1)/synth.inputs: eco1-sources $(ECO1_JSON) $(ECO1_PATCHES) $(wildcard rtl/*
 
 $(ECO1)/synth.v: $(ECO1)/synth.inputs
 	$(call run_eco_synth,$(ECO1),$(ECO1_RTL_FILES))
+
+# the functional patch: the patched RTL's synthesized netlist against release 1.1's final netlist,
+# as new cells, reused nets and reconnected pins. Release 1.1's netlist is hashed but no
+# prerequisite, so that no ECO target rebuilds a stage of the release.
+.PHONY: eco1-patch
+eco1-patch: $(ECO1)/netlist/patch.json
+
+$(ECO1)/netlist/patch.inputs: $(ECO1)/synth.v flow/eco_netlist.py FORCE
+	@mkdir -p $(@D)
+	@test -f $(BUILD)/final.v || { echo "$(BUILD)/final.v is missing, build release 1.1 first"; exit 1; }
+	@{ sha256sum $(filter-out FORCE,$^) $(BUILD)/final.v; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+
+$(ECO1)/netlist/patch.json: $(ECO1)/netlist/patch.inputs
+	@python3 flow/eco_netlist.py --start $(BUILD)/final.v --reference $(ECO1)/synth.v \
+	  --liberty $(call orfs_value,SLOW_LIB_FILES) --out $(ECO1)/netlist/eco1 > $(ECO1)/netlist/patch.log 2>&1 \
+	  || { tail -20 $(ECO1)/netlist/patch.log; exit 1; }
+	@grep -h "cells added\|nets reused\|endpoints" $(ECO1)/netlist/patch.log
+	@cp $(ECO1)/netlist/eco1/eco1_patch.json $@
