@@ -74,3 +74,14 @@ check-slvt: $(BUILD)/cts.odb
 
 check-utilization: $(BUILD)/floorplan.odb
 	$(call run_layout_check,check_start_utilization,$(FLOORPLAN_DEF),utilization)
+
+# equivalence of ECO 1's routed netlist with the patched RTL, through that RTL's synthesized netlist
+eco1-equivalence: $(ECO1)/synth.v
+	@test -f $(ECO1)/layout/final.def || { echo "no ECO layout $(ECO1)/layout/final.def"; exit 1; }
+	@SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
+	SYNTH_LEF_FILES="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	TECH_LEF="$(call orfs_value,TECH_LEF)" \
+	DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
+	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
+	DESIGN_JSON=$(ECO1_JSON) REFERENCE_NETLIST=$(ECO1)/synth.v EQCHECK_DIR=build/eqcheck_eco1 \
+	tools/eqcheck/run.sh $(ECO1)/layout/final.def
