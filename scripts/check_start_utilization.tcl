@@ -39,7 +39,7 @@ if {[info exists ::env(PATCH)] && $::env(PATCH) ne ""} {
     set added_area 0.0
     foreach cell [dict get $patch cells] {
         set master_name [dict get $cell master]
-        if {[dict get $cell register] && ![dict get $cell reset] && (![dict exists $cell scan] || [dict get $cell scan])} {
+        if {[dict get $cell register] && ![dict get $cell reset] && ![string match {u_*_sync.stage*} [dict get $cell name]]} {
             regsub {^DFFHQNx([123])_} $master_name {SDFHx\1_} master_name
         }
         set master [$db findMaster $master_name]
