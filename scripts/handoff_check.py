@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Reads the hand-off views as a chip integrator's flow would, and fails on any disagreement.
 
-Usage: handoff_check.py VIEWS WORK REPORT NOTES
+Usage: handoff_check.py VIEWS WORK REPORT NOTES LINES
 """
 
 import concurrent.futures
@@ -30,6 +30,23 @@ SLACK_TOLERANCE_PS = 6.0
 
 # shapes and outlines agree to the LEF's grid of 1 nm
 GRID_UM = 0.001
+
+# Pins whose paths the block's constraints bound with -through or -to exceptions, which the Liberty
+# models drop. The chip read places the model as a channel's instance, with the chip's own names for
+# the clocks at its pins. The clock drivers' delay is the only chip latency there, and it is enough to
+# move a bound written without -ignore_clock_latency off its value.
+EXCEPTION_INPUTS = ("tx_rst_n", "fb_rst_n", "hresetn", "test_tx_capture", "test_fb_capture", "test_mode", "scan_en")
+EXCEPTION_OUTPUTS = ("scan_out",)
+CHIP_TOP = "txeq_chip"
+CHIP_INSTANCE = "u_channel/u_txeq"
+CHIP_CLOCKS = {"tx_clk": "ch0_tx_clk", "fb_clk": "ch0_fb_clk", "hclk": "ch0_hclk", "scan_clk": "ch0_scan_clk"}
+LINE_VARIABLES = {"tx_clk": "txeq_tx_clock", "fb_clk": "txeq_fb_clock", "hclk": "txeq_h_clock",
+                  "scan_clk": "txeq_scan_clock"}
+BOUND_TOLERANCE_PS = 0.01
+
+PORT_DELAY = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+?)\}\]"
+                        r"((?: -(?:clock_fall|min|max|add_delay))*)"
+                        r"(?: -reference_pin \[get_pins \{(.+?)\}\])? \[get_ports \{(.+?)\}\]$", re.M)
 
 failures = []
 
@@ -127,6 +144,195 @@ def sdc_clocks(path):
     return clocks
 
 
+def marked_warnings(text, mark):
+    found = re.search(rf"^handoff: {mark} begin$(.*?)^handoff: {mark} end$", text, re.S | re.M)
+    if not found:
+        return None
+    return [line for line in found.group(1).splitlines() if "WARNING" in line or "ERROR" in line]
+
+
+def netlist_ports(path):
+    """(direction, range, name) of each port of the netlist's module txeq, in declaration order."""
+    ports = []
+    with open(path) as file:
+        inside = False
+        for line in file:
+            if line.startswith("module txeq "):
+                inside = True
+            elif inside and re.match(r"\s*(wire|endmodule)\b", line):
+                break
+            elif inside:
+                found = re.match(r"\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+);", line)
+                if found:
+                    ports.append(found.groups())
+    return ports
+
+
+def exception_ports(ports):
+    """Names of the block's ports, bit by bit, whose paths the chip lines cover."""
+    names = [name for _, _, name in ports if name in EXCEPTION_INPUTS]
+    for _, bits, name in ports:
+        if name in EXCEPTION_OUTPUTS and bits:
+            msb, lsb = (int(value) for value in bits[1:-1].split(":"))
+            names += [f"{name}[{bit}]" for bit in range(msb, lsb - 1, -1)]
+        elif name in EXCEPTION_OUTPUTS:
+            names.append(name)
+    return names
+
+
+def write_chip_netlist(ports, path):
+    """A chip's channel holding one txeq, its ports wired straight to the block's pins."""
+    names = [name for _, _, name in ports]
+    declarations = [f"  {direction} {bits + ' ' if bits else ''}{name};" for direction, bits, name in ports]
+    connections = ", ".join(f".{name}({name})" for name in names)
+    lines = []
+    for module, cell, instance in (("txeq_channel", "txeq", "u_txeq"), (CHIP_TOP, "txeq_channel", "u_channel")):
+        lines += [f"module {module} ({', '.join(names)});", *declarations, f"  {cell} {instance} ({connections});",
+                  "endmodule", ""]
+    with open(path, "w") as file:
+        file.write("\n".join(lines))
+
+
+def clock_pin(clock):
+    """The block's clock port that a clock of its constraints comes from, by name."""
+    return next((port for port in sorted(CLOCK_PORTS, key=len, reverse=True) if clock.startswith(port)), None)
+
+
+def port_delays(sdc_text, names):
+    """The port delays of the hand-off SDC at the named ports."""
+    delays = []
+    for kind, value, clock, options, reference, port in PORT_DELAY.findall(sdc_text):
+        if port in names:
+            delays.append({"kind": kind, "value": float(value), "clock": clock, "fall": "-clock_fall" in options,
+                           "sides": [side for side in ("min", "max") if f"-{side}" in options] or ["min", "max"],
+                           "reference": reference, "port": port})
+    return delays
+
+
+def write_chip_sdc(path, sdc_text, delays, references):
+    """The chip's constraints around the block in one mode: its clocks at the block's pins, the drivers
+    and loads the block assumes, the mode's pin values, and the block's budgets at the pins that the
+    chip lines cover, counted from the pin clock plus the clock arrival at the budget's reference
+    register. Returns the problems that keep it from being written."""
+    periods = dict(re.findall(r"^create_clock -name (\S+) -period (\S+) ", sdc_text, re.M))
+    lines = []
+    for pin in CLOCK_PORTS:
+        if pin not in periods:
+            return [f"the hand-off SDC creates no clock on {pin}"]
+        lines.append(f"create_clock -name {CHIP_CLOCKS[pin]} -period {periods[pin]} [get_ports {pin}]")
+    lines.append("set_propagated_clock [all_clocks]")
+    for check, value, clock in re.findall(r"^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$", sdc_text, re.M):
+        if clock in CLOCK_PORTS:
+            lines.append(f"set_clock_uncertainty -{check} {value} [get_clocks {CHIP_CLOCKS[clock]}]")
+    lines += ["set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {" + " ".join(CLOCK_PORTS) + "}]",
+              "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]",
+              "set_load 5 [all_outputs]"]
+    lines += re.findall(r"^set_case_analysis \d+ \[get_ports \{\S+\}\]$", sdc_text, re.M)
+    problems = []
+    for delay in delays:
+        value = delay["value"]
+        pin = clock_pin(delay["clock"])
+        if pin is None:
+            problems.append(f"the budget of {delay['port']} counts from {delay['clock']}, which no clock pin gives")
+            continue
+        for side in delay["sides"]:
+            shift = 0.0
+            if delay["reference"]:
+                # an input counts from the launching register's arrival, late for setup, and an output from
+                # the capturing one's, early for setup, which moves its required time the other way
+                late = (side == "max") == (delay["kind"] == "input")
+                arrival = references.get(delay["reference"], {}).get(("max" if late else "min", delay["fall"]))
+                if arrival is None:
+                    problems.append(f"no clock arrival at the reference pin {delay['reference']} of {delay['port']}")
+                    continue
+                edge = float(periods[pin]) / 2 if delay["fall"] else 0.0
+                shift = arrival - edge if delay["kind"] == "input" else edge - arrival
+            lines.append(f"set_{delay['kind']}_delay {value + shift:.3f} -clock [get_clocks {CHIP_CLOCKS[pin]}]"
+                         f"{' -clock_fall' if delay['fall'] else ''} -{side} -add_delay "
+                         f"[get_ports {{{delay['port']}}}]")
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+    return problems
+
+
+def read_references(rows):
+    """{pin: {(side, fall): clock arrival in ps}} of the reference registers, late for max, early for min."""
+    references = {}
+    for row in rows:
+        if row[0] == "reference":
+            _, pin, max_rise, max_fall, min_rise, min_fall = row
+            values = {}
+            for key, text in ((("max", False), max_rise), (("max", True), max_fall),
+                              (("min", False), min_rise), (("min", True), min_fall)):
+                try:
+                    value = float(text)
+                except ValueError:
+                    continue
+                if abs(value) < 1e29:
+                    values[key] = value
+            references[pin] = values
+    return references
+
+
+def timing_and_chip(work, mode, corner, environment, chip):
+    """The mode's netlist read at the corner, then the model in the chip with the lines and without."""
+    results = {f"timing_{mode}_{corner}": run_openroad(work, f"timing_{mode}_{corner}", environment)}
+    rows = results[f"timing_{mode}_{corner}"][1]
+    sdc = os.path.join(work, f"chip_{mode}_{corner}.sdc")
+    problems = write_chip_sdc(sdc, chip["sdc_text"][mode], chip["delays"][mode], read_references(rows))
+    results[f"problems_{mode}_{corner}"] = problems
+    session = dict(environment, HANDOFF_READ="chip", HANDOFF_CORNER=corner, HANDOFF_CHIP_SDC=sdc,
+                   HANDOFF_CHIP_NETLIST=chip["netlist"], HANDOFF_CHIP_TOP=CHIP_TOP, HANDOFF_INSTANCE=CHIP_INSTANCE,
+                   HANDOFF_CHIP_CLOCKS=" ".join(f"{LINE_VARIABLES[pin]} {CHIP_CLOCKS[pin]}" for pin in CLOCK_PORTS))
+    results[f"chip_{mode}_{corner}"] = run_openroad(work, f"chip_{mode}_{corner}",
+                                                    dict(session, HANDOFF_LINES=chip["lines"]))
+    results[f"bare_{mode}_{corner}"] = run_openroad(work, f"bare_{mode}_{corner}", dict(session, HANDOFF_LINES=""))
+    return results
+
+
+def path_figures(rows, pin_of):
+    """{(port, clock pin, side): (slack, kind, bound)} of the worst path of each clock pin."""
+    figures = {}
+    for row in rows:
+        if row[0] != "path":
+            continue
+        _, port, clock, side, kind, bound, slack = row
+        key = (port, pin_of(clock), side)
+        entry = (float(slack), kind, float(bound) if bound else None)
+        if key not in figures or entry[0] < figures[key][0]:
+            figures[key] = entry
+    return figures
+
+
+def path_text(key):
+    port, pin, side = key
+    check = "setup" if side == "max" else "hold"
+    if port.split("[")[0] in EXCEPTION_OUTPUTS:
+        return f"{pin} to {port} ({check})"
+    return f"{port} to {pin} ({check})"
+
+
+def timing_text(entry):
+    if entry is None:
+        return "not timed"
+    slack, kind, bound = entry
+    if kind == "bound":
+        return f"bound {bound:.3f} ps, slack {slack:+.1f} ps"
+    return f"clock check, slack {slack:+.1f} ps"
+
+
+def differences(block, read):
+    """The paths that the read times otherwise than the block's own constraints do."""
+    found = []
+    for key in sorted(set(block) | set(read), key=lambda key: (pin_table.natural(key[0]), key[1], key[2])):
+        ours, theirs = block.get(key), read.get(key)
+        if ours is None or theirs is None or ours[1] != theirs[1]:
+            found.append(key)
+        elif ours[1] == "bound" and abs(ours[2] - theirs[2]) > BOUND_TOLERANCE_PS:
+            found.append(key)
+    return found
+
+
 def compare_directions(what, pins, lef_signal):
     missing = sorted(set(lef_signal) - set(pins), key=pin_table.natural)
     extra = sorted(set(pins) - set(lef_signal), key=pin_table.natural)
@@ -141,9 +347,9 @@ def compare_directions(what, pins, lef_signal):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) != 6:
         sys.exit(__doc__.strip())
-    views, work, report_path, notes = sys.argv[1:]
+    views, work, report_path, notes, lines = sys.argv[1:]
     os.makedirs(work, exist_ok=True)
 
     # the views that the integrator receives
@@ -156,16 +362,36 @@ def main():
         return finish()
     report(f"views in {views}: {', '.join(expected)}")
 
-    kit = {"TECH_LEF": os.environ["TECH_LEF"], "KIT_LEF_FILES": os.environ["KIT_LEF_FILES"], "HANDOFF_VIEWS": views}
-    sessions = {"abstract": dict(kit, HANDOFF_READ="abstract")}
+    # the chip around the model: a channel holding the block, and the block's budgets at the pins that
+    # the integration notes' lines cover
+    if not os.path.isfile(lines):
+        fail(f"the integration notes' chip lines {lines} are missing")
+        return finish()
+    ports = netlist_ports(os.path.join(views, "txeq.v"))
+    exceptions = exception_ports(ports)
+    chip = {"netlist": os.path.join(work, "chip.v"), "lines": os.path.abspath(lines), "sdc_text": {}, "delays": {}}
+    write_chip_netlist(ports, chip["netlist"])
+    references = set()
     for mode in MODES:
-        for corner in CORNERS:
-            sessions[f"timing_{mode}_{corner}"] = dict(kit, HANDOFF_READ="timing", HANDOFF_MODE=mode,
-                                                       KIT_LIB_FILES=os.environ[f"{corner.upper()}_LIB_FILES"])
+        with open(os.path.join(views, f"txeq_{mode}.sdc")) as file:
+            chip["sdc_text"][mode] = file.read()
+        chip["delays"][mode] = port_delays(chip["sdc_text"][mode], exceptions)
+        references |= {delay["reference"] for delay in chip["delays"][mode] if delay["reference"]}
+
+    kit = {"TECH_LEF": os.environ["TECH_LEF"], "KIT_LEF_FILES": os.environ["KIT_LEF_FILES"], "HANDOFF_VIEWS": views}
     with concurrent.futures.ThreadPoolExecutor(max_workers=int(os.environ.get("HANDOFF_JOBS", "4"))) as pool:
-        futures = {name: pool.submit(run_openroad, work, name, environment) for name, environment in sessions.items()}
+        futures = [pool.submit(lambda: {"abstract": run_openroad(work, "abstract", dict(kit, HANDOFF_READ="abstract"))})]
+        for mode in MODES:
+            for corner in CORNERS:
+                environment = dict(kit, HANDOFF_READ="timing", HANDOFF_MODE=mode,
+                                   KIT_LIB_FILES=os.environ[f"{corner.upper()}_LIB_FILES"],
+                                   HANDOFF_EXCEPTION_PORTS=" ".join(exceptions),
+                                   HANDOFF_REFERENCE_PINS=" ".join(sorted(references)))
+                futures.append(pool.submit(timing_and_chip, work, mode, corner, environment, chip))
         gds = read_gds(os.path.join(views, "txeq.gds"), read_layer_map(os.environ["LAYER_MAP"]))
-        results = {name: future.result() for name, future in futures.items()}
+        results = {}
+        for future in futures:
+            results.update(future.result())
 
     # LEF abstract on the kit's technology LEF
     status, rows, text, log = results["abstract"]
@@ -321,6 +547,48 @@ def main():
                          f"by more than {SLACK_TOLERANCE_PS:.0f} ps")
             report(f"{where}: txeq.v, txeq.spef and txeq_{mode}.sdc with {len(warnings or [])} warnings, "
                    f"clocks {' '.join(read_clocks)}; {', '.join(line)}")
+
+            # the model in a chip, with the lines of the integration notes and without them
+            block = path_figures(rows, lambda clock: clock_pin(clock) or clock)
+            for problem in results[f"problems_{mode}_{corner}"]:
+                fail(f"{where}: the chip's constraints: {problem}")
+            chip_pins = {clock: pin for pin, clock in CHIP_CLOCKS.items()}
+            reads = {}
+            for read in ("chip", "bare"):
+                status, chip_rows, chip_text, chip_log = results[f"{read}_{mode}_{corner}"]
+                if status != 0:
+                    fail(f"{where}: OpenROAD stopped in the chip read of txeq_{mode}_{corner}.lib "
+                         f"(exit {status}, {chip_log})")
+                reads[read] = path_figures(chip_rows, lambda clock: chip_pins.get(clock, clock))
+            _, chip_rows, chip_text, chip_log = results[f"chip_{mode}_{corner}"]
+            line_warnings = marked_warnings(chip_text, "lines")
+            if line_warnings is None:
+                fail(f"{where}: the chip lines {lines} were never read ({chip_log})")
+            for warning in line_warnings or []:
+                fail(f"{where}: {lines}: {warning.strip()}")
+            for row in chip_rows:
+                if row[0] == "lines_error":
+                    fail(f"{where}: {lines} stops: {row[1]}")
+            if not block:
+                fail(f"{where}: the netlist read times no path through {', '.join(EXCEPTION_INPUTS)} or "
+                     f"{', '.join(EXCEPTION_OUTPUTS)} ({log})")
+            disagree = differences(block, reads["chip"])
+            for key in disagree:
+                fail(f"{where}: {path_text(key)}: the block's constraints give {timing_text(block.get(key))}, "
+                     f"the model with the chip lines {timing_text(reads['chip'].get(key))}")
+            bare = differences(block, reads["bare"])
+            table = os.path.join(work, f"exceptions_{mode}_{corner}.txt")
+            with open(table, "w") as file:
+                file.write("path\tblock\twith the chip lines\twithout them\n")
+                for key in sorted(set(block) | set(reads["chip"]) | set(reads["bare"]),
+                                  key=lambda key: (pin_table.natural(key[0]), key[1], key[2])):
+                    file.write("\t".join([path_text(key)] + [timing_text(figures.get(key))
+                                                            for figures in (block, reads["chip"], reads["bare"])]) + "\n")
+            bounds = sum(1 for entry in block.values() if entry[1] == "bound")
+            report(f"{where}: txeq_{mode}_{corner}.lib in a chip with {os.path.basename(lines)}: "
+                   f"{len(set(block) - set(disagree))} of {len(block)} paths through the reset, "
+                   f"select and scan_out pins timed as the block's constraints time them ({bounds} by a bound); "
+                   f"without the lines {len(bare)} differ ({table})")
 
     # the integration notes' pin table against the LEF
     generated = pin_table.render(os.path.join(views, "txeq.lef"), "txeq.lef")
