@@ -146,18 +146,18 @@ handoff-check-fails: $(VIEWS) doc/integration_pins.rst
 
 # the same reading must fail with chip lines that lack the bound on tx_rst_n and fb_rst_n
 handoff-check-exceptions-fails: $(VIEWS) doc/integration_pins.rst $(HANDOFF_LINES)
-	@rm -rf build/handoff_fails/exceptions
-	@mkdir -p build/handoff_fails/exceptions
-	@grep -v -- '-through $$txeq_resets' $(HANDOFF_LINES) > build/handoff_fails/exceptions/lines.sdc
-	@if $(handoff_env) python3 scripts/handoff_check.py $(BUILD)/views build/handoff_fails/exceptions/work \
-	    $(HANDOFF_REPORT) doc/integration_pins.rst build/handoff_fails/exceptions/lines.sdc \
-	    > build/handoff_fails/exceptions/check.log 2>&1; then \
-	  cat build/handoff_fails/exceptions/check.log; \
+	@rm -rf build/handoff_exceptions_fails
+	@mkdir -p build/handoff_exceptions_fails
+	@grep -v -- '-through $$txeq_resets' $(HANDOFF_LINES) > build/handoff_exceptions_fails/lines.sdc
+	@if $(handoff_env) python3 scripts/handoff_check.py $(BUILD)/views build/handoff_exceptions_fails/work \
+	    $(HANDOFF_REPORT) doc/integration_pins.rst build/handoff_exceptions_fails/lines.sdc \
+	    > build/handoff_exceptions_fails/check.log 2>&1; then \
+	  cat build/handoff_exceptions_fails/check.log; \
 	  echo "handoff-check-exceptions-fails: FAIL, the check passed chip lines without the reset bound"; exit 1; \
 	fi
-	@grep "FAIL" build/handoff_fails/exceptions/check.log
+	@grep "FAIL" build/handoff_exceptions_fails/check.log
 	@grep -q "FAIL func at SS: tx_rst_n to fb_clk (setup): the block's constraints give bound 1250.000 ps" \
-	    build/handoff_fails/exceptions/check.log \
+	    build/handoff_exceptions_fails/check.log \
 	  || { echo "handoff-check-exceptions-fails: FAIL, the check failed but did not name the reset path"; exit 1; }
 	@echo "handoff-check-exceptions-fails: PASS, the check fails on chip lines without the reset bound"
 
@@ -181,7 +181,51 @@ signoff: gds views
 	signoff run signoff/txeq.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
+
+# ECO 1 on release 1.1's routed layout: its own sign-off, the project's checks and the hand-off read
+.PHONY: eco1 eco1-signoff eco1-own-checks eco1-netlist-pulses eco1-handoff-check
+eco1: eco1-gds eco1-views
+
+eco1-signoff: eco1
+	@status=0; \
+	signoff run signoff/txeq_eco1.toml || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-handoff-check || status=1; \
+	exit $$status
+
+eco1_check_files = TIMING_DEF=$(ECO1)/layout/final.def TIMING_SPEF=$(ECO1)/layout/views/txeq.spef \
+	LAYOUT_DEF=$(ECO1)/layout/final.def CHECKS=build/checks_eco1
+
+eco1-own-checks: eco1
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-equivalence || { echo "own check eco1-equivalence failed"; status=1; }; \
+	for target in check-clock-tree check-gating check-slvt; do \
+	  $(MAKE) --no-print-directory $$target $(eco1_check_files) || { echo "own check $$target failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory check-utilization PATCH=$(ECO1)/netlist/patch.json CHECKS=build/checks_eco1 \
+	  || { echo "own check check-utilization failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco1-check || { echo "own check eco1-check failed"; status=1; }; \
+	bash tests/occ/run.sh || status=1; \
+	bash tests/xstate/run.sh --rtl $(ECO1)/src/rtl || status=1; \
+	bash tests/scan/run.sh $(ECO1)/layout/final.def || status=1; \
+	$(MAKE) --no-print-directory eco1-netlist-pulses || status=1; \
+	exit $$status
+
+eco1-check: eco1
+	$(call run_check,$(ECO1)/layout/final.def)
+
+eco1-netlist-pulses: eco1
+	@$(check_env) LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" OPENROAD=$(OPENROAD) DESIGN_JSON=$(ECO1_JSON) \
+	NETLIST=$(CURDIR)/$(ECO1)/layout/final.v DEF=$(CURDIR)/$(ECO1)/layout/final.def \
+	SPEF=$(CURDIR)/$(ECO1)/layout/views/txeq.spef bash tests/netlist/run.sh
+
+# the ECO's views against its own sign-off report
+ECO1_HANDOFF_REPORT ?= build/signoff/txeq_eco1/report.json
+eco1-handoff-check: eco1
+	@$(handoff_env) python3 scripts/handoff_check.py $(ECO1)/layout/views build/handoff_eco1 $(ECO1_HANDOFF_REPORT) \
+	  doc/integration_pins.rst $(HANDOFF_LINES)
 
 own-checks: gds views
 	@status=0; \

@@ -266,6 +266,28 @@ The three sign-off modes fix these pins by case analysis: func holds all four at
 test_mode and scan_en at 1 and the selects at 0, and capture holds test_mode at 1 and scan_en at 0
 with the selects live.
 
+Release 1.2 and ECO 1
+---------------------
+
+Release 1.2 is release 1.1 with ECO 1, which makes the coding on the DAC pins selectable for each
+path. CTRL gains code_a (bit 4) and code_b (bit 5), read and write, reset 0. At 0 a path's pins
+carry two's complement as in release 1.1, and at 1 offset binary, with bit 11 of every sample
+inverted after rounding, DC offset, saturation and the mode's sample inversion, so that the zero
+sample reads 0x800. The coding must match what the channel's DAC is set to expect, and software
+writes it before the DAC output is enabled. While tx_rst_n is held, the pins rest at the mid-scale
+of the coding that tx holds (0x000 or 0x800), because a tx reset keeps the coding. hresetn returns
+both paths to two's complement, so a DAC set for offset binary receives two's complement words
+after an hresetn until CTRL is written again. The interface document gives the exact edges.
+
+The ECO was made on release 1.1's routed database without moving, resizing or removing any of its
+cells, so the outline, the pins and the LEF abstract are unchanged, and ``txeq.lef`` of release 1.2
+equals that of release 1.1 byte for byte. Every other view is rebuilt from the ECO's database under
+``build/eco1/layout/views/`` (``make eco1``): the GDS and netlist hold the ECO's cells, the SPEF its
+wires, and the Liberty models its timing. The SDC of each mode holds the same constraints. The
+false hold path from hresetn to the reset pins of synchronizers names the three flops of the new
+synchronizer as well, and the reference registers that the port budgets count from, which the
+writer picks from the tree, are named differently. The chip lines under Path exceptions at the chip apply to both releases.
+
 Hand-off views
 --------------
 
@@ -339,8 +361,9 @@ The models are written from constraints without driving cells, so that the chip'
 not counted twice, and their clock pins carry the insertion delay of the trees at that corner. The
 model writer leaves out path exceptions given with ``-through`` or ``-to``. In these constraints
 they are the bounds on paths from the reset and test mode pins and to scan_out, and the hold
-exceptions at the links' reset pins, so the models time those paths as ordinary single-cycle
-paths, tighter than the block's constraints do.
+exceptions at the links' reset pins, so the models time those paths as ordinary clocked paths,
+which can read more or less slack than the block's bounds. The chip restores the bounds with the
+lines under Path exceptions at the chip.
 
 The kit's macro views are typical only, and the block uses the same views at every corner with a
 10% derate. Every path through a macro, in every model and in the block's own figures, therefore
@@ -368,6 +391,132 @@ mean clock arrival at SS. The clocks are the block's own:
      - The four above, and behind the controllers tx_clk_fast and scan_clk_tx (tx controller
        output), fb_clk_fast and scan_clk_fb (fb controller output) and scan_clk_h (hclk test mux
        output)
+
+Path exceptions at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's constraints bound the paths from its reset pins and capture selects, and those to
+scan_out, by ``set_max_delay -ignore_clock_latency``, and take the hold check off some of them. The
+Liberty models leave out every exception given with ``-through`` or ``-to``, so a chip that times the
+block through a model must add these exceptions itself, on the pins of the block's instance. The lines
+below do so in every mode. They are sourced after the chip's own constraints, with these variables
+set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Variable
+     - Value
+   * - ``txeq_instance``
+     - The block's instance, for example ``u_channel0/u_txeq``
+   * - ``txeq_mode``
+     - ``func``, ``shift`` or ``capture``, the mode of the model in use
+   * - ``txeq_tx_clock``, ``txeq_fb_clock``, ``txeq_h_clock``, ``txeq_scan_clock``
+     - The chip's clock at tx_clk, fb_clk, hclk and scan_clk
+
+.. include:: integration_exceptions.sdc
+   :literal:
+
+The lines are fitted to what the models hold at each pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 34 34
+
+   * - Pins
+     - Modes
+     - The model holds
+     - The lines give
+   * - tx_rst_n, fb_rst_n
+     - all
+     - A setup check against each clock pin whose registers the reset reaches, and no hold check
+     - A bound of one period of the receiving clock
+   * - hresetn
+     - all
+     - Setup and hold checks against each clock pin
+     - Towards tx_clk and fb_clk a bound of 1.0 ns and one period, and no hold check. The checks
+       against hclk (scan_clk in shift and capture) stay.
+   * - test_tx_capture, test_fb_capture
+     - capture
+     - Checks against the falling edge of scan_clk, and against tx_clk or fb_clk
+     - Towards tx_clk or fb_clk a bound of 3.0 ns and one period, and no hold check. The scan_clk
+       checks stay.
+   * - test_tx_capture, test_fb_capture, test_mode, scan_en
+     - where the mode fixes them
+     - No check
+     - Nothing. The chip holds the values of the mode.
+   * - scan_out
+     - func, capture
+     - Clock-to-output arcs from the clock pins of each chain's domain
+     - From tx_clk, fb_clk and hclk a bound of 10 ns. In capture the tx chains have no hold check from
+       tx_clk, because their flops take either tx_clk pulses or scan_clk.
+
+The model cannot separate hresetn's removal checks at the hclk ends of the links, which the block
+does not time, from its hold checks at the hclk registers, and keeps both. In capture at SS, the one
+case compared, the removal checks have 99.1 ps of slack and the hold checks 76.0 ps, so the hold
+checks bind.
+
+A model counts the block's clock insertion into each check and arc. Under a bound that ignores clock
+latency the chip therefore reads a reset or select path with the receiving register's insertion as
+added slack, and a path to scan_out with the launching register's insertion as added delay. On the
+release views the chip reads 64 to 242 ps more slack than the block on the reset and select paths,
+and up to 196 ps less on scan_out. Any delay that the chip adds up to a reset or select pin beyond
+the block's budget must fit in the block's slack of the path, not in the slack that the chip reads.
+
+In capture the model also times the tx and fb data pins (wave_data, wave_valid, prof_sel,
+prof_strobe, fb_data, fb_valid, dac_a_*, dac_b_*) against scan_clk, for the registers that capture
+on scan_clk while their domain's select is 0. The block's constraints leave those paths untimed,
+because each domain takes either its fast pulses or scan_clk, and the lines do not cover them. The
+chip decides them with its own test clocking. At SS the model reads them as misses of up to 236 ps
+(wave_valid), on the pins compared (wave_valid, prof_strobe, fb_valid, dac_a_mode[0] and
+dac_b_mode[0]).
+
+The reading of the hand-off places each model as the instance ``u_channel/u_txeq`` of a chip whose
+ports drive the block's pins, with clock names of the chip's own, the drivers and loads given above,
+the mode's pin values, and the block's budgets at these pins. It sources the lines and compares the
+worst path of each clock through these pins with the block's own timing of it on the netlist. Each
+must be timed in the same way, by a bound, by a clock check or not at all, and a bound must have the
+same value to 0.01 ps. It reads the models once more without the lines and lists what differs then.
+``make handoff-check-exceptions-fails`` shows the reading failing on lines without the bound on
+tx_rst_n and fb_rst_n. The figures below come from the release views (layout run 18) at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Path, mode
+     - Block
+     - Model with the lines
+     - Model without them
+   * - tx_rst_n to fb_clk, setup, func
+     - 1250 ps bound, +1171.9 ps
+     - 1250 ps bound, +1327.7 ps
+     - single-cycle, +464.0 ps
+   * - hresetn to tx_clk, setup, func
+     - 1833.333 ps bound, +489.8 ps
+     - 1833.333 ps bound, +672.6 ps
+     - single-cycle, -346.7 ps
+   * - hresetn to tx_clk, hold, func
+     - not timed
+     - not timed
+     - +29.9 ps
+   * - hclk to scan_out[0], setup, func
+     - 10 ns bound, +6829.7 ps
+     - 10 ns bound, +6713.5 ps
+     - single-cycle, -1090.5 ps
+   * - test_tx_capture to tx_clk, setup, capture
+     - 3833.333 ps bound, +533.6 ps
+     - 3833.333 ps bound, +730.1 ps
+     - single-cycle, -2289.2 ps
+   * - test_tx_capture to tx_clk, hold, capture
+     - not timed
+     - not timed
+     - -45.0 ps
+   * - tx_clk to scan_out[7], hold, capture
+     - not timed
+     - not timed
+     - +166.2 ps
 
 Reading the hand-off
 ~~~~~~~~~~~~~~~~~~~~
