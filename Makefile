@@ -1,5 +1,7 @@
 PROJECT_DIR := $(CURDIR)
 BUILD := build/flow
+ECO1 := build/eco1
+ECO1_JSON := eco/txeq_eco1.json
 DESIGN_JSON ?= design.json
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -269,8 +271,6 @@ include tools/eco_synth.mk
 
 # ECO 1 on release 1.1: the patches in eco/ applied to a copy of the RTL, model and bench, and the
 # synthesized netlist of that copy. Release 1.1 is built from the files above, which stay as released.
-ECO1 := build/eco1
-ECO1_JSON := eco/txeq_eco1.json
 ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch
 ECO1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_JSON)"))["files"]))')
 
