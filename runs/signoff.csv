@@ -15,3 +15,19 @@ txeq,setup_slack_ns,0.03302
 txeq,synth_cells,33260
 txeq,timed_endpoints,30425
 txeq,wire_length_um,288737
+txeq_eco1,bench_dac_samples_per_cycle,8
+txeq_eco1,bench_profile_latency_cycles,4
+txeq_eco1,bench_sample_latency_cycles,8
+txeq_eco1,cell_area_um2,6088.78
+txeq_eco1,core_area_um2,14329.2
+txeq_eco1,die_area_um2,15410.5
+txeq_eco1,excepted_endpoints,9885
+txeq_eco1,exceptions,20
+txeq_eco1,hold_slack_ns,0.009857
+txeq_eco1,max_delays_ns,32.25
+txeq_eco1,period_ns,0.833333
+txeq_eco1,power_mw,61.6613
+txeq_eco1,setup_slack_ns,0.033277
+txeq_eco1,synth_cells,33532
+txeq_eco1,timed_endpoints,30486
+txeq_eco1,wire_length_um,289770
