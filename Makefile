@@ -187,8 +187,14 @@ signoff: gds views
 	exit $$status
 
 # ECO 1 on release 1.1's routed layout: its own sign-off, the project's checks and the hand-off read
-.PHONY: eco1 eco1-signoff eco1-own-checks eco1-netlist-pulses eco1-handoff-check
-eco1: eco1-gds eco1-views
+.PHONY: eco1 eco1-signoff eco1-own-checks eco1-netlist-pulses eco1-handoff-check eco1-picture
+eco1: eco1-gds eco1-views eco1-picture
+
+# the README's picture of release 1.2, drawn as the release's is
+eco1-picture: $(ECO1)/layout/final.png
+$(ECO1)/layout/final.png: $(ECO1)/layout/final.odb flow/picture.py
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -rd def_file=$(ECO1)/layout/final.def -rd image=$@ \
+	  -rd lef_files="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" -r flow/picture.py
 
 eco1-signoff: eco1
 	@status=0; \
