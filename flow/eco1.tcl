@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# A helper checks the patch and turns it into a Tcl dict, because the layout tool's Tcl has no JSON
+# flow/eco1_patch.py checks the patch and turns it into a Tcl dict, because the layout tool's Tcl has no JSON
 # reader.
 set patch [exec python3 $::env(TXEQ_FLOW_DIR)/eco1_patch.py $::env(TXEQ_ECO1_PATCH)]
 
