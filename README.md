@@ -8,98 +8,109 @@ A capture unit records 1,024 reference and 1,024 feedback samples, an LMS engine
 profiles from them, and an AHB-Lite register block controls it all. The block is one flat level,
 top module `txeq`, with six SRAM macros, and is placed once in each of the chip's four channels.
 
-![Routed layout, cells coloured by unit](runs/txeq_final.png)
+![Routed layout of release 1.2, cells coloured by unit](runs/txeq_eco1.png)
 
-`make picture` draws the routed layout from the final DEF. A register takes the colour of the unit
-whose instance holds it, and a gate the colour of most of the registers that it feeds. The clock
-tree and repair buffers that the flow adds are grey.
+`make picture` draws the routed layout from the final DEF, and `make eco1-picture` that of release
+1.2, above. A register takes the colour of the unit whose instance holds it, and a gate the colour
+of most of the registers that it feeds. The clock tree and repair buffers that the flow adds are
+grey.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip integrator's notes in
 [doc/integration.rst](doc/integration.rst) and the review findings in
-[doc/design_review.rst](doc/design_review.rst). The run records are in [runs/](runs/).
+[doc/design_review.rst](doc/design_review.rst). The documents describe release 1.2. The run
+records are in [runs/](runs/).
 
 ## Status
 
-Release 1.1 is commit b98526c (runs/release_2.rst). Its layout, layout run 18, was rebuilt from a fresh clone with an
-empty build folder by `make signoff` at commit 2c751b7 (the same design files; the later commits
-change only records and documents). On it the installed sign-off command gives **SIGNOFF PASS** in
-func, shift and capture at SS, TT and FF (sign-off run 15, 29 checks passed, record 18 of 18), every
-project check passes, and `signoff run --release` on the release commit gave SIGNOFF PASS as well
-(sign-off run 16, runs/release_2.rst). The figures below come from that rebuild.
+Release 1.2 is release 1.1 with ECO 1, which makes the coding on the DAC pins selectable for each
+path (CTRL bits 4 and 5, two's complement or offset binary, kept through a tx reset so that the
+pins rest at the coding's mid-scale). It is commit RELEASE_COMMIT (runs/release_3.rst). The ECO was
+made on release 1.1's routed database: its RTL, model and bench changes are the patches in `eco/`,
+which `make` applies to a copy, and `flow/eco1.tcl` adds the 52 cells of the netlist patch and 19
+repair buffers in filler sites, with no start cell moved, resized or removed (runs/eco1.rst). The
+clean rebuild, `make signoff` on a fresh clone of CLEAN_COMMIT with an empty build folder, built
+release 1.1's database again (the same final DEF, sha256 4a97b16a...c4479a0) and then the ECO, and
+the installed sign-off command gave **SIGNOFF PASS** to both: `signoff/txeq.toml` on release 1.1
+and `signoff/txeq_eco1.toml` on release 1.2, in func, shift and capture at SS, TT and FF. `signoff
+run signoff/txeq_eco1.toml --release` on the release commit gave RELEASE_VERDICT (sign-off run 19).
+The figures below are those of the rebuild's ECO layout.
 
-Release 1.0 (commit ee198b4, runs/release_1.rst) went out with two of the project's own checks
-failing. Release 1.1 closes both. The constant write-mask pins of the register files now share
-their tie cells, which brings the starting utilization back to 52.45%, and the testbench samples
-the DAC pins within the outside delay's window, so the test-mode run on the final netlist passes
-with the routed delays (runs/layout_5.rst, runs/netlist_pulses.rst). `signoff/pending` is gone,
-because no row is left in it.
+Release 1.2 is not clean in one project check. Its starting utilization is 52.52%, 0.02 point
+over the bound of 52% within 0.5 point that the project's check holds, because the ECO's cells join
+a frozen floorplan that stood at 52.45% (listed in `signoff/pending`).
 
-Since the RTL freeze at f6e3154, two RTL changes were made, each reviewed before it was written
-(doc/design_review.rst): the clock controllers' mux now launches each leg's enable on the falling
-edge of the clock that the leg passes, so every gating check of both controllers is timed in all
-three modes, and the register block no longer answers a transfer with an OKAY that a tx or fb reset
-then undoes. The die and pins are fixed by the floorplan and the pin plan.
+Release 1.1 (commit b98526c, runs/release_2.rst) stays buildable and unchanged: `make` builds it
+from the same files, and its figures stand in runs/release_2.rst.
 
-These weaknesses remain. None of them fails a check.
+These weaknesses remain. Apart from the starting utilization, none of them fails a check.
 
 | open item | figure | where |
 |---|---|---|
+| starting utilization of release 1.2 | 52.52% against 52% within 0.5 point: release 1.1's floorplan (52.45%) with the patch's 9.1 um2 | runs/eco1.rst, signoff/pending |
+| hresetn's assertion across a tx_clk edge | the shadow's clear is registered at one edge by design (review row E1), but no netlist run with the routed delays sweeps the fall across a period | doc/design_review.rst, runs/eco1.rst |
+| dead gates of the ECO | six start gates lost their last load to the patch and stay in place, since an ECO removes no cell | runs/eco1.rst |
+| chip lines and model slack | with the chip's lines the models time every reset, select and scan_out path as the block does, but their slack includes the block's insertion delay (64 to 242 ps more on the reset and select paths, up to 196 ps less on scan_out), and in capture the data ports are timed against scan_clk, which the block leaves untimed | doc/integration.rst, Path exceptions at the chip |
 | pulse width at the far flops | the bench holds each phase to 48% of a period, not half: with the routed delays the narrowest phases are 410 ps (tx_clk) and 624 ps (fb_clk), 6.7 and 1 ps under half a period | runs/netlist_pulses.rst |
 | checks left out on the stitched netlist | a shift replaces the state, so the test-mode run's checks of function in test mode (116) and the bus monitor's misses there (427) are left out with a note; sign-off's own gate-level runs rename the netlist, run without delays and cannot count edges at the far flops | runs/netlist_pulses.rst |
 | mutant survivor 18 | `rtl/txeq_occ.sv:83` stuck at 1 is caught only by the extra bench that checks the controller leg rules at the mux leg pins; at a release sign-off counts the design's bench alone, which catches 29 of 30 | signoff/txeq.toml, runs/layout_4.rst |
-| reset cases the bench does not reach | a reset that falls exactly at an acknowledge edge is answered OKAY in every simulation, so the ERROR outcome allowed there is not reached; only CAPTURE writes are aimed to the tick, and only one-pass updates at the write-back | doc/design_review.rst, T2 and T5 |
-| sign-off's logic check | 36 of 22,159 compare points (in u_lms) rest on 20,000 random cycles, not on a proof; the project's own proof of the placed netlist against the RTL (`make equivalence`) passes | runs/release_2.rst |
+| reset cases the bench does not reach | a reset that falls exactly at an acknowledge edge is answered OKAY in every simulation, so the ERROR outcome allowed there is not reached; only CAPTURE writes are aimed to the tick, and only one-pass updates at the write-back. A tx reset in the cycle of a coding bundle's load is accepted with either coding, and the two-edge step of the resting level is not checked | doc/design_review.rst, T2, T5, E2, E3 |
+| sign-off's logic check | 37 of 22,204 compare points (in u_lms) rest on 20,000 random cycles, not on a proof; the project's own proof of the ECO's layout against the patched RTL passes | runs/eco1.rst |
 | tx fast leg gating margin | +38.1 ps in capture at SS: the leg register is clocked at the end of the balanced tree while the mux leg sits at the clock pin | runs/layout_5.rst |
-| datapath placement | the equalizers do not place as two east-west bands, path A above path B, as the plan has them: path A's cells gather in the west half and path B's in the east (see the picture) | flow placement, runs/txeq_final.png |
+| datapath placement | the equalizers do not place as two east-west bands, path A above path B, as the plan has them: path A's cells gather in the west half and path B's in the east (see the picture) | flow placement, runs/txeq_eco1.png |
 
-Noticed and left alone: the DRC deck ran on 36 of 160 windows, and 27,424 markers in rules that
+Noticed and left alone: the DRC deck ran on 36 of 160 windows, and 27,459 markers in rules that
 stock blocks break too were not judged; asap7 has no LVS deck, so metal was traced to the cells'
 pins and no devices were extracted; the macros have typical-only views, so every figure through
-them is an estimate; the Liberty models drop the path exceptions given with `-through` or `-to`.
+them is an estimate.
 
 ## Targets and results
 
-From layout run 18 (commit 2c751b7), sign-off run 15 and the project's own checks on it.
+From the ECO layout of the clean rebuild (layout run 21, commit CLEAN_COMMIT), its sign-off run
+(sign-off run 21) and the project's own checks on it. Release 1.1's figures are in
+runs/release_2.rst.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV | 0 ps or more | +33.0 ps (func and capture), +227.1 ps (shift) | sign-off slack |
-| hold, every mode, FF | 0 ps or more | +16.0 ps (func), +11.4 ps (shift), +15.5 ps (capture) | sign-off slack |
-| clock-gating checks of both controllers | pass in func, shift and capture | every gating pin timed in every mode; capture SS: tx fast leg +37.4 ps, fb +225.8 ps, scan legs over +4.2 ns | `make check-gating`, sign-off slack (gating_setup/capture/SS +38.1 ps) |
+| setup, every mode, SS with 5% OCV | 0 ps or more | +33.3 ps (func and capture), +227.1 ps (shift) | sign-off slack |
+| hold, every mode, FF | 0 ps or more | +16.0 ps (func), +9.9 ps (shift), +15.8 ps (capture) | sign-off slack |
+| clock-gating checks of both controllers | pass in func, shift and capture | every gating pin timed in every mode | `make check-gating`, sign-off slack |
 | tx_clk and fb_clk insertion with the controller, SS | 350 ps | tx_clk 246.6 ps, fb_clk 218.0 ps (latest sink); sign-off's worst mean arrival 219 ps | `make check-clock-tree`, sign-off clocks |
-| clock skew | 80 ps | tx_clk 34.8 ps, fb_clk 32.0 ps over all sinks (24.2 and 20.0 ps behind the controllers); sign-off 33.8 ps | `make check-clock-tree`, sign-off clocks |
-| port registers from their mean | 25 ps | 3.5 ps (own check); 8.1 ps in sign-off, worst of all clocks | `make check-clock-tree`, sign-off clocks |
-| clock pin slew at TT | 60 ps | 31.5 ps | sign-off clocks |
+| clock skew | 80 ps | tx_clk 34.8 ps, fb_clk 32.0 ps over all sinks; sign-off 34.0 ps | `make check-clock-tree`, sign-off clocks |
+| port registers from their mean | 25 ps | 3.9 ps (own check); 8.0 ps in sign-off, worst of all clocks | `make check-clock-tree`, sign-off clocks |
+| clock pin slew at TT | 60 ps | 31.7 ps | sign-off clocks |
 | SLVT share of cells | 35% | 2.0% | `make check-slvt` |
-| starting utilization, outline | 52%, 1.6:1 | 52.45%; core 151.20 x 94.77 um (1.595:1), die 155.52 x 99.09 um | `make check-utilization`, `make check` |
+| starting utilization, outline | 52%, 1.6:1 | **52.52% (miss)**; core 151.20 x 94.77 um (1.595:1), die 155.52 x 99.09 um | `make check-utilization` with the patch |
 | die area (goal frozen with the RTL) | 15,410.5 um2 | 15,410.5 um2 | sign-off goals |
-| pins | fixed by the pin plan | 467 pins at their planned places, edges and order | `make check` |
-| signal layers | M1 to M7 | M2 to M7 | sign-off routing |
+| ECO: start cells moved, resized, removed; cells added | 0, 0, 0; 71 | 0, 0, 0; 71 (52 of the patch, 19 of the repair) | sign-off frozen and goals |
+| pins | fixed by the pin plan | 467 pins at their planned places, edges and order; LEF equal to release 1.1's | `make eco1-check` |
+| signal layers | M1 to M7 | M2 to M7 | sign-off routing, `make eco1-check` |
 | static IR drop per rail | 3% | VDD 1.94%, VSS 2.15% | sign-off ir |
 | DRC, LVS, router markers | none | pass, pass, 0 | sign-off drc, lvs, routing |
 | throughput | 8 samples per tx_clk cycle | 8.0 | testbench workload run |
 | input sample to DAC pins | 13 tx_clk cycles | 8 | testbench workload run |
 | profile strobe to taps in effect | 5 tx_clk cycles | 4 | testbench workload run |
-| two pulses per capture, no runt | exactly 2 | 2 in every window at the 8 far flops of the final netlist, with the routed delays and without; narrowest phase 410 ps (tx) and 624 ps (fb); `tests/occ` 28 of 28, protocol breaches caught | `make netlist-pulses`, `tests/occ` |
-| no transfer taken by a domain in reset | every outcome as the interface document states | resets swept over every cycle of each register transfer class, and aimed to the tick across the CAPTURE acknowledge edge (7 tx and 14 fb trials) and an update's write-back (28 fb trials); pass on the RTL and both netlists | bench test=resets, sign-off bench and gatesim |
+| two pulses per capture, no runt | exactly 2 | 2 in every window at the far flops of the ECO's netlist, with the routed delays and without; `tests/occ` 28 of 28 | `make eco1-netlist-pulses`, `tests/occ` |
+| DAC coding | two's complement or offset binary per path, as the interface document states | each coding in every mode, changes in mid-traffic, tx resets and hresetn under each coding, CTRL in the first cycle after each reset; 10 deliberate RTL faults caught | bench test=coding and the reset runs |
 | coverage, lines and branches | 90% | 98.8%, 98.2% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 (29 of 30 by the design's bench alone) | sign-off mutants |
-| gate-level runs, synthesized and final netlist | every bench run | 22 of 22 | sign-off gatesim |
-| scan chains | 8, each in one domain | 8 (619 to 996 flops, 6,933 in all), all flushed on the routed netlist | `tests/scan`, `make check` |
-| equivalence of the placed netlist with the RTL | proved | proved in two steps through the synthesized netlist | `make equivalence` |
-| hand-off views | read unchanged by the integrator's flow | pass, every mode and corner within 2.4 ps of sign-off | `make handoff-check` |
-| cells after synthesis | 66,000 at most | 33,260 (38,433 placed) | sign-off size |
-| power at the workload, TT | none | 61.6 mW (37.4 mW counted in the macros) | sign-off power |
+| gate-level runs, synthesized and final netlist | every bench run | 24 of 24 | sign-off gatesim |
+| scan chains | 8, each in one domain | 8 (623 to 1,000 flops, 6,943 in all), all flushed on the routed netlist | `tests/scan` |
+| equivalence of the ECO's netlist with the patched RTL | proved | proved in two steps through the patched synthesis; sign-off equiv and rtl pass | `make eco1-equivalence` |
+| hand-off views | read unchanged by the integrator's flow, with the chip's lines | HANDOFF_RESULT | `make eco1-handoff-check` |
+| cells after synthesis | 66,000 at most | 33,532 (38,310 placed) | sign-off size |
+| power at the workload, TT | none | 61.7 mW (37.4 mW counted in the macros) | sign-off power |
 
 ## Building
 
 | command | what it does |
 |---|---|
-| `make -f scripts/ci.mk ci` | the test command: sign-off's function group with coverage and mutants, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), and the project's own checks, each shown failing once on a bad input; it ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
+| `make -f scripts/ci.mk ci` | the test command: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's configuration on the patched copy, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), and the project's own checks, each shown failing once on a bad input; it ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
 | `make` | every stage to GDS, the hand-off views under `build/flow/views/` and the picture `build/flow/final.png`, of which runs/txeq_final.png is a copy |
 | `make synth`, `floorplan`, `place`, `cts`, ... | one stage of the flow; each saves its database under `build/flow/` and is redone only when the content of its inputs changes |
-| `make signoff` | rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the project's own checks and the reading of the hand-off |
+| `make signoff` | rebuilds every stage of release 1.1 to GDS and the hand-off views, runs its whole sign-off, the project's own checks and the reading of the hand-off, then builds ECO 1 on that database and does the same for it (`make eco1-signoff`) |
+| `make eco1-sources`, `eco1-synth`, `eco1-patch`, `eco1` | the patches of `eco/` applied to a copy of the RTL, model and bench, its synthesis, the netlist patch against release 1.1's final netlist, and the ECO's layout, GDS, views and picture under `build/eco1/` |
+| `make eco1-own-checks`, `eco1-handoff-check` | the project's checks and the hand-off read on the ECO's layout |
 | `make handoff-check` | reads the hand-off views as the channel integrator's flow would, on the kit's files alone, and compares each mode's and corner's slack with the sign-off report; `make handoff-check-fails` shows it failing on a renamed pin. `make signoff` runs it last |
 | `make pin-table` | writes the outline and pin tables of the integration notes from the LEF abstract |
 | `make equivalence`, `make checks` | the equivalence proof and the target checks that sign-off does not measure |
@@ -110,9 +121,9 @@ From layout run 18 (commit 2c751b7), sign-off run 15 and the project's own check
 
 ## Tools
 
-The project needs the installed sign-off command `signoff`, which judges the design from
-`signoff/txeq.toml` and the locked limits in `signoff/txeq.limits.toml`. Synthesis, placement and
-routing, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst),
+The project needs the installed sign-off command `signoff`, which judges release 1.1 from
+`signoff/txeq.toml` and release 1.2 from `signoff/txeq_eco1.toml`, each with its locked limits.
+Synthesis, placement and routing, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst),
 with their versions and the step each one runs; the layout runs OpenROAD-flow-scripts for ASAP7
 with the team's floorplan, power grid, scan, clock tree and repair scripts in `flow/`. Verilator,
 OpenROAD and KLayout do the rest.
@@ -121,7 +132,8 @@ OpenROAD and KLayout do the rest.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the SystemVerilog RTL, one module per file |
+| `rtl/` | the SystemVerilog RTL of release 1.1, one module per file |
+| `eco/` | ECO 1: the RTL and bench patches that make applies to a copy, and the design file of the patched copy |
 | `macros/` | behavioural models of the two kit memories, under the kit's pin names |
 | `model/`, `tb/` | the reference model and the self-checking top-level testbench |
 | `tests/` | the clock controller simulation, the four-state reset check, the scan shift simulation and the netlist run with the routed delays; `tests/cases/` holds the project's own test inputs |
@@ -129,5 +141,5 @@ OpenROAD and KLayout do the rest.
 | `flow/` | floorplan, power grid, scan, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks of the layout and of the targets |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations of release 1.1 (`txeq.toml`) and ECO 1 (`txeq_eco1.toml`), the locked limits and the pending list |
 | `doc/`, `runs/` | the specification and the run records |
