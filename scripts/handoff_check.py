@@ -484,7 +484,9 @@ def main():
         figures = signoff.get("figures", {})
         with open(os.path.join(views, "txeq.gds"), "rb") as file:
             digest = hashlib.file_digest(file, "sha256").hexdigest()
-        signed = signoff.get("inputs", {}).get("build/flow/final.gds")
+        # the report names the GDS by the path of its configuration: the release's or an ECO's
+        signed_gds = [name for name in signoff.get("inputs", {}) if name.endswith("/final.gds")]
+        signed = signoff["inputs"][signed_gds[0]] if len(signed_gds) == 1 else None
         if signed != digest:
             fail(f"the sign-off report {report_path} judged a GDS of sha256 {signed}, "
                  f"and the hand-off GDS is {digest}")
