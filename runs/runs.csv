@@ -19,3 +19,4 @@ run,stage reached,timing from,setup WNS (ps),setup TNS (ps),hold WNS (ps),global
 18,gds (clean rebuild for release 1.1 at 2c751b7; the same DEF as run 16),sign-off whole run,+33.0,0,+11.4,4 (free tracks),0,pass,7993,release_2.rst
 19,gds (ECO 1 on run 18's routed database; synchronizer stages of the hresetn clear on the chains),sign-off whole run,+33.3,0,+9.9,,0,pass,8004,eco1.rst
 20,gds (ECO 1 as released: 71 cells added, none moved; sign-off run 18 with --record),sign-off whole run,+33.3,0,+9.9,,0,pass,8004,eco1.rst
+21,gds (clean rebuild at ec483bf: release 1.1's DEF of run 18 and ECO 1's DEF of run 20 again),sign-off whole run,+33.3,0,+9.9,,0,pass,8004,release_3.rst

@@ -25,16 +25,21 @@ records are in [runs/](runs/).
 
 Release 1.2 is release 1.1 with ECO 1, which makes the coding on the DAC pins selectable for each
 path (CTRL bits 4 and 5, two's complement or offset binary, kept through a tx reset so that the
-pins rest at the coding's mid-scale). It is commit RELEASE_COMMIT (runs/release_3.rst). The ECO was
+pins rest at the coding's mid-scale). It is commit 79a0f9e (runs/release_3.rst). The ECO was
 made on release 1.1's routed database: its RTL, model and bench changes are the patches in `eco/`,
 which `make` applies to a copy, and `flow/eco1.tcl` adds the 52 cells of the netlist patch and 19
 repair buffers in filler sites, with no start cell moved, resized or removed (runs/eco1.rst). The
-clean rebuild, `make signoff` on a fresh clone of CLEAN_COMMIT with an empty build folder, built
+clean rebuild, `make signoff` on a fresh clone of ec483bf with an empty build folder, built
 release 1.1's database again (the same final DEF, sha256 4a97b16a...c4479a0) and then the ECO, and
 the installed sign-off command gave **SIGNOFF PASS** to both: `signoff/txeq.toml` on release 1.1
-and `signoff/txeq_eco1.toml` on release 1.2, in func, shift and capture at SS, TT and FF. `signoff
-run signoff/txeq_eco1.toml --release` on the release commit gave RELEASE_VERDICT (sign-off run 19).
-The figures below are those of the rebuild's ECO layout.
+and `signoff/txeq_eco1.toml` on release 1.2, in func, shift and capture at SS, TT and FF (sign-off
+runs 20 and 21). The ECO's final DEF is the same file as that of the development run (sha256
+ef0ffcf3...3d83d4). `signoff run signoff/txeq_eco1.toml --release` on the release commit gave
+SIGNOFF PASS with the release bars as well (sign-off run 22, 30 checks passed). `make signoff` at
+ec483bf exited 1, on the starting utilization below and on the hand-off read of the ECO, whose
+script looked for the signed-off GDS under release 1.1's path. The script was mended in the release
+commit, and the read then passed on the rebuild's views. The figures below are those of the
+rebuild's ECO layout.
 
 Release 1.2 is not clean in one project check. Its starting utilization is 52.52%, 0.02 point
 over the bound of 52% within 0.5 point that the project's check holds, because the ECO's cells join
@@ -66,7 +71,7 @@ them is an estimate.
 
 ## Targets and results
 
-From the ECO layout of the clean rebuild (layout run 21, commit CLEAN_COMMIT), its sign-off run
+From the ECO layout of the clean rebuild (layout run 21, commit ec483bf), its sign-off run
 (sign-off run 21) and the project's own checks on it. Release 1.1's figures are in
 runs/release_2.rst.
 
@@ -97,7 +102,7 @@ runs/release_2.rst.
 | gate-level runs, synthesized and final netlist | every bench run | 24 of 24 | sign-off gatesim |
 | scan chains | 8, each in one domain | 8 (623 to 1,000 flops, 6,943 in all), all flushed on the routed netlist | `tests/scan` |
 | equivalence of the ECO's netlist with the patched RTL | proved | proved in two steps through the patched synthesis; sign-off equiv and rtl pass | `make eco1-equivalence` |
-| hand-off views | read unchanged by the integrator's flow, with the chip's lines | HANDOFF_RESULT | `make eco1-handoff-check` |
+| hand-off views | read unchanged by the integrator's flow, with the chip's lines | pass, every mode and corner within 2.7 ps of sign-off; with the chip's lines every reset, select and scan_out path timed as the block times it; LEF equal to release 1.1's | `make eco1-handoff-check` |
 | cells after synthesis | 66,000 at most | 33,532 (38,310 placed) | sign-off size |
 | power at the workload, TT | none | 61.7 mW (37.4 mW counted in the macros) | sign-off power |
 
