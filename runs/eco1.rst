@@ -172,7 +172,7 @@ The project's own checks on the ECO layout
 =================================  ======================================================  =======
 Check                              Result                                                  Verdict
 =================================  ======================================================  =======
-equivalence                        patched RTL to its synthesis, then to the ECO's DEF      pass
+equivalence                        patched RTL to its synthesis, then to the ECO's DEF     pass
 clock tree, SS                     tx_clk 246.6 ps, skew 34.8 ps (4,045 sinks); fb 218.0    pass
                                    ps, 32.0 ps
 port registers from their mean     at most 3.9 ps                                          pass

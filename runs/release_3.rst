@@ -57,7 +57,7 @@ ECO 1's sign-off (sign-off run 21) and its checks:
 =================================  ======================================================  =======
 Check on the ECO layout            Result                                                  Verdict
 =================================  ======================================================  =======
-equivalence                        patched RTL to its synthesis, then to the ECO's DEF      pass
+equivalence                        patched RTL to its synthesis, then to the ECO's DEF     pass
 clock tree, SS                     tx_clk 246.6 ps, skew 34.8 ps; fb 218.0 ps, 32.0 ps     pass
 port registers from their mean     at most 3.9 ps                                          pass
 gating, func/shift/capture, SS/FF  every gating pin of both controllers timed              pass
@@ -67,9 +67,9 @@ floorplan, pins, chains, layers    0 failed                                     
 controller simulation              28 of 28                                                pass
 four-state reset check             8 of 8 on the patched RTL                               pass
 scan flush                         8 chains, 6,943 scan flops                              pass
-netlist run, routed and zero      2 pulses at 8 far flops in every window, narrowest      pass
+netlist run, routed and zero       2 pulses at 8 far flops in every window, narrowest      pass
                                    phase 411 ps (tx_clk), as in release 1.1
-reading of the hand-off            failed on one item in the rebuild, then pass             pass
+reading of the hand-off            failed on one item in the rebuild, then passed          pass
 =================================  ======================================================  =======
 
 The reading of the ECO's hand-off failed in the rebuild on one item. The script looked for the
