@@ -42,7 +42,7 @@ define run_timing_check
 	  for corner in $(3); do \
 	    if [ $$corner = SS ]; then libs="$(call orfs_value,SLOW_LIB_FILES)"; else libs="$(call orfs_value,FAST_LIB_FILES)"; fi; \
 	    log=$(CHECKS)/$(1)_$${mode}_$$corner.log; \
-	    $(check_env) LIB_FILES="$$libs" DEF=$(TIMING_DEF) SPEF="$(TIMING_SPEF)" SDC=constraints/txeq_$$mode.sdc \
+	    $(check_env) LIB_FILES="$$libs" DEF=$(TIMING_DEF) SPEF="$(TIMING_SPEF)" SDC=$(CONSTRAINTS_DIR)/txeq_$$mode.sdc \
 	      CORNER=$$corner REPORT=$(CHECKS)/$(1)_$${mode}_$$corner.rpt \
 	      $(OPENROAD) -no_splash -exit scripts/$(1).tcl > $$log 2>&1; \
 	    result=$$?; \

@@ -8,7 +8,7 @@ include $(PROJECT_DIR)/tools/hooks.mk
 
 ORFS_WORK := $(PROJECT_DIR)/$(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/txeq/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_DIR)/config.mk \
        WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
        PROJECT_DIR=$(PROJECT_DIR)
 orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
@@ -35,11 +35,11 @@ define run_synth
 	TECH_LEF="$(call orfs_value,TECH_LEF)" \
 	DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
 	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
-	$(GATESYN) tools/synth.tcl $(TOP) $(BUILD)/synth.v constraints/txeq_flow.sdc $(RTL_FILES) > $(BUILD)/logs/synth.log 2>&1 \
+	$(GATESYN) tools/synth.tcl $(TOP) $(BUILD)/synth.v $(CONSTRAINTS_DIR)/txeq_flow.sdc $(RTL_FILES) > $(BUILD)/logs/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040\|^cells\|^worst slack" $(BUILD)/logs/synth.log
 	@cp $(BUILD)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
-	@echo 'source $(PROJECT_DIR)/constraints/txeq_flow.sdc' > $(ORFS_RESULTS)/1_2_yosys.sdc
+	@echo 'source $(PROJECT_DIR)/$(CONSTRAINTS_DIR)/txeq_flow.sdc' > $(ORFS_RESULTS)/1_2_yosys.sdc
 	@$(ORFS) do-1_synth > $(BUILD)/logs/synth_odb.log 2>&1 || { tail -20 $(BUILD)/logs/synth_odb.log; exit 1; }
 	$(call save,synth,1_synth)
 endef
@@ -56,7 +56,7 @@ define run_place
 	@$(ORFS) do-place > $(BUILD)/logs/place.log 2>&1 || { tail -30 $(BUILD)/logs/place.log; exit 1; }
 	@grep -h "^scan:" $(BUILD)/logs/place.log
 	$(call save,place,3_place)
-	@printf 'read_db %s\nsource flow/report_density.tcl\n' $(BUILD)/place.odb > $(BUILD)/logs/place_density.tcl
+	@printf 'read_db %s\nsource $(FLOW_DIR)/report_density.tcl\n' $(BUILD)/place.odb > $(BUILD)/logs/place_density.tcl
 	@$(LAYPNR) -exit $(BUILD)/logs/place_density.tcl > $(BUILD)/reports/place_density.txt 2>&1
 	@grep "^density:" $(BUILD)/reports/place_density.txt
 endef
@@ -89,11 +89,11 @@ endef
 # the routed database timed in every mode on extracted wires, and repaired there if a check fails
 define run_eco
 	@mkdir -p $(BUILD)/logs
-	@TXEQ_ECO_IN=$(BUILD)/route.odb TXEQ_ECO_OUT=$(BUILD)/eco.odb TXEQ_FLOW_DIR=$(PROJECT_DIR)/flow \
-	TXEQ_CONSTRAINTS=$(PROJECT_DIR)/constraints CORNERS="slow fast" \
+	@TXEQ_ECO_IN=$(BUILD)/route.odb TXEQ_ECO_OUT=$(BUILD)/eco.odb TXEQ_FLOW_DIR=$(PROJECT_DIR)/$(FLOW_DIR) \
+	TXEQ_CONSTRAINTS=$(PROJECT_DIR)/$(CONSTRAINTS_DIR) CORNERS="slow fast" \
 	SLOW_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" FAST_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" \
 	FILL_CELLS="$(call orfs_value,FILL_CELLS)" PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" THREADS=$(THREADS) \
-	$(LAYPNR) -exit flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -20 $(BUILD)/logs/eco.log; exit 1; }
+	$(LAYPNR) -exit $(FLOW_DIR)/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -20 $(BUILD)/logs/eco.log; exit 1; }
 	@grep -h "^eco:\|^timing:" $(BUILD)/logs/eco.log
 	@cp $(BUILD)/route.sdc $(BUILD)/eco.sdc
 	@printf 'read_db %s\nwrite_def %s\n' $(BUILD)/eco.odb $(BUILD)/eco.def > $(BUILD)/logs/eco_def.tcl
@@ -120,7 +120,7 @@ endef
 
 # the placed-design check and the picture use OpenROAD on the DEF, since it can't read laypnr's database
 define run_check
-	@PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" DEF=$(1) CONFIG=flow/config.mk \
+	@PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" DEF=$(1) CONFIG=$(FLOW_DIR)/config.mk \
 	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 endef
 

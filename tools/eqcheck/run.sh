@@ -56,7 +56,7 @@ gatesyn ref --top "$top" $lib_options --remove-port scan_out --findings "$work/i
 
 # inner stages of the flow's synthesis, which guide the search
 SYNTH_THREADS=4 gatesyn tools/eqcheck/synth_stages.tcl "$work/in/stages" "$top" "$work/in/synth.v" \
-  constraints/txeq_flow.sdc $sources > "$work/synth.log" 2>&1 || { tail -5 "$work/synth.log"; fail "no stages (log $work/synth.log)"; }
+  "${CONSTRAINTS_DIR:-constraints}/txeq_flow.sdc" $sources > "$work/synth.log" 2>&1 || { tail -5 "$work/synth.log"; fail "no stages (log $work/synth.log)"; }
 if cmp -s "$work/in/synth.v" "$reference_netlist"; then
   echo "eqcheck: stages from a synthesis run that gives $reference_shown"
 else
