@@ -3,6 +3,8 @@ BUILD := build/flow
 ECO1 := build/eco1
 ECO1_JSON := eco/txeq_eco1.json
 DESIGN_JSON ?= design.json
+FLOW_DIR ?= flow
+CONSTRAINTS_DIR ?= constraints
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -44,30 +46,31 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-$(BUILD)/synth.inputs: $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk \
-                       flow/config.mk FORCE
+$(BUILD)/synth.inputs: $(DESIGN_JSON) $(RTL_FILES) $(wildcard $(CONSTRAINTS_DIR)/*.sdc) tools/synth.tcl tools/flow.mk \
+                       $(FLOW_DIR)/config.mk FORCE
 	$(hash_inputs)
-$(BUILD)/floorplan.inputs: $(BUILD)/synth.odb $(wildcard constraints/*.sdc) flow/config.mk flow/floorplan.tcl flow/pin_plan.tcl \
-                           flow/pdn.tcl flow/scan.tcl tools/hooks.mk tools/flow.mk FORCE
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.odb $(wildcard $(CONSTRAINTS_DIR)/*.sdc) $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pin_plan.tcl \
+                           $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl tools/hooks.mk tools/flow.mk FORCE
 	$(hash_inputs)
-$(BUILD)/place.inputs: $(BUILD)/floorplan.odb flow/config.mk flow/scan.tcl flow/report_density.tcl tools/hooks.mk \
+$(BUILD)/place.inputs: $(BUILD)/floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/report_density.tcl \
+                       $(wildcard $(FLOW_DIR)/bands.tcl) tools/hooks.mk \
                        tools/flow.mk FORCE
 	$(hash_inputs)
-$(BUILD)/cts.inputs: $(BUILD)/place.odb $(wildcard constraints/*.sdc) flow/config.mk flow/cts.tcl flow/modes.tcl \
-                     flow/report_port_skew.tcl tools/hooks.mk tools/flow.mk FORCE
+$(BUILD)/cts.inputs: $(BUILD)/place.odb $(wildcard $(CONSTRAINTS_DIR)/*.sdc) $(FLOW_DIR)/config.mk $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/modes.tcl \
+                     $(FLOW_DIR)/report_port_skew.tcl tools/hooks.mk tools/flow.mk FORCE
 	$(hash_inputs)
-$(BUILD)/grt.inputs: $(BUILD)/cts.odb $(wildcard constraints/*.sdc) flow/config.mk flow/global_route.tcl flow/modes.tcl \
-                     flow/report_port_skew.tcl tools/hooks.mk tools/flow.mk FORCE
+$(BUILD)/grt.inputs: $(BUILD)/cts.odb $(wildcard $(CONSTRAINTS_DIR)/*.sdc) $(FLOW_DIR)/config.mk $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/modes.tcl \
+                     $(FLOW_DIR)/report_port_skew.tcl tools/hooks.mk tools/flow.mk FORCE
 	$(hash_inputs)
-$(BUILD)/route.inputs: $(BUILD)/grt.odb flow/config.mk tools/hooks.mk tools/flow.mk FORCE
+$(BUILD)/route.inputs: $(BUILD)/grt.odb $(FLOW_DIR)/config.mk tools/hooks.mk tools/flow.mk FORCE
 	$(hash_inputs)
-$(BUILD)/eco.inputs: $(BUILD)/route.odb $(wildcard constraints/*.sdc) flow/config.mk flow/eco.tcl flow/modes.tcl \
+$(BUILD)/eco.inputs: $(BUILD)/route.odb $(wildcard $(CONSTRAINTS_DIR)/*.sdc) $(FLOW_DIR)/config.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/modes.tcl \
                      tools/flow.mk FORCE
 	$(hash_inputs)
-$(BUILD)/final.inputs: $(BUILD)/eco.odb $(wildcard constraints/*.sdc) flow/config.mk flow/final_report.tcl \
-                       flow/modes.tcl flow/report_port_skew.tcl tools/hooks.mk tools/flow.mk FORCE
+$(BUILD)/final.inputs: $(BUILD)/eco.odb $(wildcard $(CONSTRAINTS_DIR)/*.sdc) $(FLOW_DIR)/config.mk $(FLOW_DIR)/final_report.tcl \
+                       $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/report_port_skew.tcl tools/hooks.mk tools/flow.mk FORCE
 	$(hash_inputs)
-$(BUILD)/gds.inputs: $(BUILD)/final.odb flow/config.mk tools/flow.mk FORCE
+$(BUILD)/gds.inputs: $(BUILD)/final.odb $(FLOW_DIR)/config.mk tools/flow.mk FORCE
 	$(hash_inputs)
 
 $(BUILD)/synth.odb: $(BUILD)/synth.inputs
@@ -96,19 +99,19 @@ $(BUILD)/views/txeq.gds: $(BUILD)/final.gds
 $(BUILD)/views/txeq.v: $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.v $@
-$(BUILD)/views/txeq.lef: $(BUILD)/final.odb flow/views.tcl tools/views.mk
+$(BUILD)/views/txeq.lef: $(BUILD)/final.odb $(FLOW_DIR)/views.tcl tools/views.mk
 	$(call run_view,lef,$@,,ss)
-$(BUILD)/views/txeq.spef: $(BUILD)/final.odb flow/views.tcl tools/views.mk
+$(BUILD)/views/txeq.spef: $(BUILD)/final.odb $(FLOW_DIR)/views.tcl tools/views.mk
 	$(call run_view,spef,$@,,ss)
-$(BUILD)/views/txeq_%.sdc: $(BUILD)/final.odb $(BUILD)/views/txeq.spef flow/views.tcl tools/views.mk \
-                           constraints/txeq_%.sdc constraints/txeq_common.sdc
+$(BUILD)/views/txeq_%.sdc: $(BUILD)/final.odb $(BUILD)/views/txeq.spef $(FLOW_DIR)/views.tcl tools/views.mk \
+                           $(CONSTRAINTS_DIR)/txeq_%.sdc $(CONSTRAINTS_DIR)/txeq_common.sdc
 	$(call run_view,sdc,$@,$*,ss)
 
 # a model is named by mode and corner, txeq_MODE_CORNER.lib
 model_mode = $(word 1,$(subst _, ,$(1)))
 model_corner = $(word 2,$(subst _, ,$(1)))
-$(MODELS): $(BUILD)/views/txeq_%.lib: $(BUILD)/final.odb $(BUILD)/views/txeq.spef flow/views.tcl tools/views.mk \
-                                      $(MODE_NAMES:%=constraints/txeq_%.sdc) constraints/txeq_common.sdc
+$(MODELS): $(BUILD)/views/txeq_%.lib: $(BUILD)/final.odb $(BUILD)/views/txeq.spef $(FLOW_DIR)/views.tcl tools/views.mk \
+                                      $(MODE_NAMES:%=$(CONSTRAINTS_DIR)/txeq_%.sdc) $(CONSTRAINTS_DIR)/txeq_common.sdc
 	$(call run_view,lib,$@,$(call model_mode,$*),$(call model_corner,$*))
 
 # the outline and pin table of the integration notes, from the LEF abstract
@@ -262,7 +265,7 @@ netlist-pulses-fails: $(BUILD)/final.odb
 # the committed list of far flops, rewritten from the final layout
 far-flops: $(BUILD)/final.odb
 	@mkdir -p $(CHECKS)
-	@$(netlist_env) SDC=constraints/txeq_func.sdc CORNER=SS INCLUDE=tb/txeq_far_flops.svh \
+	@$(netlist_env) SDC=$(CONSTRAINTS_DIR)/txeq_func.sdc CORNER=SS INCLUDE=tb/txeq_far_flops.svh \
 	  $(OPENROAD) -no_splash -exit scripts/far_clock_flops.tcl > $(CHECKS)/far_flops.log 2>&1; \
 	status=$$?; \
 	grep -h "^far flops:" $(CHECKS)/far_flops.log; \
@@ -323,3 +326,111 @@ $(ECO1)/netlist/patch.json: $(ECO1)/netlist/patch.inputs
 	  || { tail -20 $(ECO1)/netlist/patch.log; exit 1; }
 	@grep -h "cells added\|nets reused\|endpoints" $(ECO1)/netlist/patch.log
 	@cp $(ECO1)/netlist/eco1/eco1_patch.json $@
+
+# speed grade 1400: ECO 1's sources with the grade's own patches, constraints and flow variant, built
+# under build/g1400 by the same stages as the release
+G1400 := build/g1400
+G1400_JSON := g1400/txeq_1400.json
+G1400_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard g1400/*.patch))
+G1400_MAKE = $(MAKE) --no-print-directory BUILD=$(G1400)/layout DESIGN_JSON=$(G1400_JSON) FLOW_DIR=flow/g1400 \
+	CONSTRAINTS_DIR=constraints/g1400
+
+.PHONY: g1400-sources g1400 g1400-synth g1400-floorplan g1400-place g1400-cts g1400-grt g1400-route g1400-final
+g1400-sources:
+	@rm -rf $(G1400)/src.new
+	@mkdir -p $(G1400)/src.new
+	@cp -r rtl model tb macros $(G1400)/src.new/
+	@for patch in $(G1400_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $(G1400)/src.new < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@cp g1400/txeq_far_flops.svh $(G1400)/src.new/tb/txeq_far_flops.svh
+	@if [ -d $(G1400)/src ] && diff -r -q $(G1400)/src $(G1400)/src.new > /dev/null; then \
+	  rm -rf $(G1400)/src.new; \
+	else \
+	  rm -rf $(G1400)/src; mv $(G1400)/src.new $(G1400)/src; echo "g1400 sources changed"; \
+	fi
+
+g1400-synth g1400-floorplan g1400-place g1400-cts g1400-grt g1400-route g1400-final: g1400-%: g1400-sources
+	@$(G1400_MAKE) $*
+
+g1400: g1400-sources
+	@$(G1400_MAKE) gds views picture
+
+# the 1400 grade's datapath bands and formatter placement on a layout. Release 1.1 does not place its
+# datapath in bands, so its final layout must fail the same check on both equalizers and formatter A.
+.PHONY: check-bands check-bands-fails
+check-bands: $(BUILD)/cts.odb
+	$(call run_layout_check,check_bands,$(LAYOUT_DEF),bands)
+
+check-bands-fails: $(BUILD)/final.odb
+	@mkdir -p $(CHECKS)
+	@if $(check_env) DEF=$(BUILD)/final.def $(OPENROAD) -no_splash -exit scripts/check_bands.tcl \
+	    > $(CHECKS)/check_bands_fails.log 2>&1; then \
+	  grep -h "^bands:" $(CHECKS)/check_bands_fails.log; \
+	  echo "check-bands-fails: FAIL, the check passed release 1.1's layout"; exit 1; \
+	fi
+	@grep -h "^bands:" $(CHECKS)/check_bands_fails.log \
+	  || { echo "check-bands-fails: FAIL, the check did not run, log $(CHECKS)/check_bands_fails.log"; exit 1; }
+	@for unit in "equalizer A" "equalizer B" "formatter A"; do \
+	  grep -q "^bands: FAIL.*$$unit [0-9]" $(CHECKS)/check_bands_fails.log \
+	    || { echo "check-bands-fails: FAIL, the check failed but did not name $$unit"; exit 1; }; \
+	done
+	@echo "check-bands-fails: PASS, the check fails on release 1.1's layout"
+
+# the 1400 grade's sign-off, the project's checks on its final layout and the read of its hand-off
+.PHONY: g1400-signoff g1400-own-checks g1400-check g1400-netlist-pulses g1400-far-flops g1400-handoff-check \
+        g1400-equivalence
+g1400_check_files = TIMING_DEF=$(G1400)/layout/final.def TIMING_SPEF=$(G1400)/layout/views/txeq.spef \
+	LAYOUT_DEF=$(G1400)/layout/final.def FLOORPLAN_DEF=$(G1400)/layout/floorplan.def CHECKS=$(G1400)/checks
+
+g1400-signoff: g1400
+	@status=0; \
+	signoff run signoff/txeq_1400.toml || status=1; \
+	$(MAKE) --no-print-directory g1400-own-checks || status=1; \
+	$(MAKE) --no-print-directory g1400-handoff-check || status=1; \
+	exit $$status
+
+g1400-equivalence: g1400-sources
+	@$(G1400_MAKE) equivalence EQCHECK_INPUT=$(G1400)/layout/final.def EQCHECK_DIR=$(G1400)/eqcheck \
+	  REFERENCE_NETLIST=$(G1400)/layout/synth.v
+
+g1400-check: g1400-sources
+	@$(G1400_MAKE) check-final
+
+check-final: $(BUILD)/final.odb
+	$(call run_check,$(BUILD)/final.def)
+
+g1400-own-checks: g1400
+	@status=0; \
+	$(MAKE) --no-print-directory g1400-equivalence || { echo "own check equivalence failed"; status=1; }; \
+	for target in check-clock-tree check-gating check-slvt check-utilization check-bands check-final; do \
+	  $(G1400_MAKE) $$target $(g1400_check_files) || { echo "own check $$target failed"; status=1; }; \
+	done; \
+	TX_PS=714 FB_PS=1071 OCC_OUT=$(G1400)/occ bash tests/occ/run.sh || status=1; \
+	XSTATE_OUT=$(G1400)/xstate bash tests/xstate/run.sh --rtl $(G1400)/src/rtl || status=1; \
+	SCAN_OUT=$(G1400)/scan bash tests/scan/run.sh $(G1400)/layout/final.def || status=1; \
+	$(MAKE) --no-print-directory g1400-netlist-pulses || status=1; \
+	exit $$status
+
+g1400-netlist-pulses: g1400-sources
+	@$(check_env) LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" OPENROAD=$(OPENROAD) DESIGN_JSON=$(G1400_JSON) \
+	CONSTRAINTS_DIR=constraints/g1400 FAR_FLOPS_FILE=g1400/txeq_far_flops.svh NETLIST_OUT=$(G1400)/netlist \
+	NETLIST=$(CURDIR)/$(G1400)/layout/final.v DEF=$(CURDIR)/$(G1400)/layout/final.def \
+	SPEF=$(CURDIR)/$(G1400)/layout/final.spef bash tests/netlist/run.sh
+
+# the committed far-flop list of the grade, which its copy of the bench includes
+g1400-far-flops: g1400-sources
+	@mkdir -p $(G1400)/checks
+	@$(check_env) LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" DEF=$(CURDIR)/$(G1400)/layout/final.def \
+	SPEF=$(CURDIR)/$(G1400)/layout/final.spef SDC=constraints/g1400/txeq_func.sdc CORNER=SS \
+	INCLUDE=g1400/txeq_far_flops.svh $(OPENROAD) -no_splash -exit scripts/far_clock_flops.tcl \
+	  > $(G1400)/checks/far_flops.log 2>&1; \
+	status=$$?; \
+	grep -h "^far flops:" $(G1400)/checks/far_flops.log; \
+	exit $$status
+
+# the grade's views against its own sign-off report
+G1400_HANDOFF_REPORT ?= build/signoff/txeq_1400/report.json
+g1400-handoff-check: g1400
+	@$(handoff_env) python3 scripts/handoff_check.py $(G1400)/layout/views $(G1400)/handoff $(G1400_HANDOFF_REPORT) \
+	  doc/integration_pins_1400.rst $(HANDOFF_LINES)

@@ -14,7 +14,7 @@ case ${1:-} in
 esac
 
 root=$(pwd)
-out=$root/build/netlist
+out=$root/${NETLIST_OUT:-build/netlist}
 if [ ! -f "$root/design.json" ]; then
   echo "NETLIST FAIL: run from the repository root"
   exit 1
@@ -44,7 +44,7 @@ mkdir -p "$out/cells"
 
 # delays of the routed layout, and the far flops of its clock trees
 export DEF SPEF LEF_FILES LIB_FILES PLATFORM_DIR
-export SDC=$root/constraints/txeq_func.sdc CORNER=SS SDF=$out/final.sdf INCLUDE=$out/txeq_far_flops.svh
+export SDC=$root/${CONSTRAINTS_DIR:-constraints}/txeq_func.sdc CORNER=SS SDF=$out/final.sdf INCLUDE=$out/txeq_far_flops.svh
 if ! "$OPENROAD" -no_splash -exit "$root/scripts/write_sdf.tcl" > "$out/sdf.log" 2>&1 || [ ! -s "$SDF" ]; then
   echo "NETLIST FAIL: no SDF from $DEF (log $out/sdf.log)"
   exit 1
@@ -58,8 +58,9 @@ grep "^far flops:" "$out/far_flops.log"
 flops=$(sed -n 's/^localparam int FAR_FLOPS = \([0-9]*\);$/\1/p' "$INCLUDE")
 
 # the run names the flops of this layout; the committed list is that of the handed-off one
-if ! cmp -s "$INCLUDE" "$root/tb/txeq_far_flops.svh"; then
-  echo "note: tb/txeq_far_flops.svh differs from the list of $DEF, which this run uses; make far-flops rewrites it"
+committed=${FAR_FLOPS_FILE:-tb/txeq_far_flops.svh}
+if ! cmp -s "$INCLUDE" "$root/$committed"; then
+  echo "note: $committed differs from the list of $DEF, which this run uses; make far-flops rewrites it"
 fi
 
 # kit models under every threshold voltage's cell names, made at run time

@@ -2,7 +2,7 @@
 set -u
 
 root=$(pwd)
-out=$root/build/occ
+out=$root/${OCC_OUT:-build/occ}
 cells=$out/cells
 mkdir -p "$cells"
 
@@ -63,7 +63,11 @@ flagged() {
   return 0
 }
 
-for config in "tx 833 3" "fb 1250 2"; do
+# the controllers' fast periods in ps; a speed grade sets its own
+tx_ps=${TX_PS:-833}
+fb_ps=${FB_PS:-1250}
+
+for config in "tx $tx_ps 3" "fb $fb_ps 2"; do
   set -- $config
   name=$1
   if ! build "$name" "$2" "$3"; then
@@ -90,7 +94,7 @@ done
 if [ -z "${FOUR_STATE_SIM:-}" ]; then
   record 1 "four-state runs: FOUR_STATE_SIM is not set"
 else
-  for config in "tx 833 3 5" "fb 1250 2 6"; do
+  for config in "tx $tx_ps 3 5" "fb $fb_ps 2 6"; do
     set -- $config
     name=$1
     log=$out/$name.four_state.log
@@ -102,7 +106,7 @@ else
   for case in $outside; do
     IFS=: read -r breach first second <<< "$case"
     log=$out/tx.four_state.$breach.log
-    $FOUR_STATE_SIM $sources --top occ_tb -GFAST_PS=833 -GSYNC_STAGES=3 +seed=7 +outside=$breach > "$log" 2>&1
+    $FOUR_STATE_SIM $sources --top occ_tb -GFAST_PS=$tx_ps -GSYNC_STAGES=3 +seed=7 +outside=$breach > "$log" 2>&1
     status=$?
     flagged "$log" $status "$first" "$second"
     record $? "tx outside the protocol ($breach) fails, four-state"

@@ -7,7 +7,7 @@ usage() {
 }
 
 root=$(pwd)
-out=$root/build/scan
+out=$root/${SCAN_OUT:-build/scan}
 netlist=""
 chains=""
 self_test=0
