@@ -15,8 +15,8 @@ foreach inst [$block getInsts] {
 set row_height 0.27
 set band_middle [expr {$core_bottom + floor(($row_bottom - $core_bottom) / 2 / $row_height) * $row_height}]
 
-# a unit is its registers and every gate whose output reaches only that unit's registers. The
-# registers alone keep their names through synthesis, so the gates are found by their fan-out.
+# a unit is its registers and the gates of their fan-in cones, back to the registers before them. The
+# registers alone keep their names through synthesis, so the gates are found by their connections.
 proc unit_cells {pattern} {
     set block [ord::get_db_block]
     set todo {}
@@ -58,8 +58,9 @@ foreach {name pattern} {band_a u_eq_a.* band_b u_eq_b.* formatter_a u_fmt_a.* fo
     }
 }
 
-# gates that feed both paths (the odd multiples of shared samples) stay free
-set density 0.58
+# gates in the cones of two units stay free. The regions are filled to half their area, since the first
+# routes of bands at 58% overflowed along the boundary between them, where both paths' data crosses.
+set density 0.50
 set areas {}
 foreach name [dict keys $units] {
     set cells {}
@@ -80,26 +81,69 @@ set west_width 14.0
 set formatter_width 12.0
 set band_left [expr {$core_left + $west_width}]
 set band_right [expr {$core_right - $formatter_width}]
+# the equalizers stand apart by a channel of ten rows for the shared gates and the buffers of both
+set channel [expr {10 * $row_height}]
 set boxes {}
 foreach path {a b} {
     set height [expr {[dict get $areas band_$path] / $density / ($band_right - $band_left)}]
-    set bottom [expr {$path eq "a" ? $band_middle : $band_middle - $height}]
+    set bottom [expr {$path eq "a" ? $band_middle + $channel / 2 : $band_middle - $channel / 2 - $height}]
     dict set boxes band_$path [list $band_left $bottom $band_right [expr {$bottom + $height}]]
     set height [expr {[dict get $areas formatter_$path] / $density / $formatter_width}]
     set bottom [expr {$path eq "a" ? $band_middle : $band_middle - $height}]
     dict set boxes formatter_$path [list $band_right $bottom $core_right [expr {$bottom + $height}]]
 }
 
+# a box less a hole, as the pieces left, right, below and above the hole
+proc cut_box {box hole} {
+    lassign $box left bottom right top
+    lassign $hole hole_left hole_bottom hole_right hole_top
+    if {$hole_left >= $right || $hole_right <= $left || $hole_bottom >= $top || $hole_top <= $bottom} {
+        return [list $box]
+    }
+    set pieces {}
+    if {$hole_left > $left} {
+        lappend pieces [list $left $bottom $hole_left $top]
+    }
+    if {$hole_right < $right} {
+        lappend pieces [list $hole_right $bottom $right $top]
+    }
+    set middle_left [expr {max($left, $hole_left)}]
+    set middle_right [expr {min($right, $hole_right)}]
+    if {$hole_bottom > $bottom} {
+        lappend pieces [list $middle_left $bottom $middle_right $hole_bottom]
+    }
+    if {$hole_top < $top} {
+        lappend pieces [list $middle_left $hole_top $middle_right $top]
+    }
+    return $pieces
+}
+
+# the controllers' fences from the floorplan stay out of the bands
+set holes {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend holes [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+                            [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    }
+}
+
 foreach name [dict keys $units] {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
+    set pieces [list [dict get $boxes $name]]
+    foreach hole $holes {
+        set pieces [concat {*}[lmap piece $pieces {cut_box $piece $hole}]]
+    }
+    foreach piece $pieces {
+        lassign $piece piece_left piece_bottom piece_right piece_top
+        odb::dbBox_create $region [expr {round($piece_left * $dbu)}] [expr {round($piece_bottom * $dbu)}] \
+            [expr {round($piece_right * $dbu)}] [expr {round($piece_top * $dbu)}]
+    }
     lassign [dict get $boxes $name] left bottom right top
-    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
     set group [odb::dbGroup_create $region $name]
     foreach inst [dict get $units $name] {
         $group addInst $inst
     }
-    puts [format "bands: %s, %d cells, %.1f um2, in x %.2f to %.2f and y %.2f to %.2f um" $name \
-              [llength [dict get $units $name]] [dict get $areas $name] $left $right $bottom $top]
+    puts [format "bands: %s, %d cells, %.1f um2, in x %.2f to %.2f and y %.2f to %.2f um, %d boxes" $name \
+              [llength [dict get $units $name]] [dict get $areas $name] $left $right $bottom $top [llength $pieces]]
 }

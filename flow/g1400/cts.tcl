@@ -120,11 +120,22 @@ foreach {iterm root} $::macro_clock_pins {
     puts "cts: $pin_name on a buffer of its own below [$parent getName], beside [$best_driver getName]"
 }
 
-# each controller register on the net that clocks its gate, or the mux leg of its clock
+# the controller registers of each clock share one buffer on the net that clocks their gate, or the
+# mux leg of their clock. A register straight on the clock port would meet the port with no buffer.
+set loads {}
 foreach {iterm root} $::controller_clock_pins {
     set net [[dict get $::controller_roots $root] getNet]
     $iterm connect $net
-    puts "cts: [[$iterm getInst] getName] on [$net getName] at the clock root"
+    dict lappend loads $root [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {root pins} $loads {
+    set gate [[dict get $::controller_roots $root] getInst]
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_controller_$root -net_name clknet_controller_$root
+    puts "cts: [llength $pins] controller registers of $root on a buffer beside [$gate getName]"
 }
 global_connect
 unset ::macro_clock_pins ::controller_clock_pins ::controller_roots

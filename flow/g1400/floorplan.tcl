@@ -195,7 +195,8 @@ foreach bterm [$block getBTerms] {
 puts "floorplan: [dict size $planned] pins placed from the pin plan"
 
 # each controller is fenced into a 12 um wide box beside its clock pin, so that the trunk before it
-# stays short; other cells may share the box
+# stays short; other cells may share the box. The hclk test mux shares the tx controller's box, beside
+# the hclk and scan_clk pins, since the bands would else draw it to the middle of the die.
 foreach {controller pin bottom} [list u_tx_occ tx_clk $core_bottom u_fb_occ fb_clk [expr {$core_top - $fence_depth}]] {
     set region [odb::dbRegion_create $block $controller]
     $region setRegionType INCLUSIVE
@@ -206,7 +207,7 @@ foreach {controller pin bottom} [list u_tx_occ tx_clk $core_bottom u_fb_occ fb_c
     set group [odb::dbGroup_create $region $controller]
     set members 0
     foreach inst [$block getInsts] {
-        if {[string match $controller.* [$inst getName]]} {
+        if {[string match $controller.* [$inst getName]] || ($controller eq "u_tx_occ" && [string match u_h_mux.* [$inst getName]])} {
             $group addInst $inst
             incr members
         }

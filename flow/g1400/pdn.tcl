@@ -11,10 +11,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.576 -pitch 10.8 -offset 1.0
-# at this pitch and offset each net has an M8 strap at or just beside every feed point that the
-# integration notes assume on the M9 straps (both ends and the middle, y 2.95, 49.5 and 96.1), so that
-# no feed reaches the grid through several um of the thin M9. 1.0 um between the nets is the spacing
-# of wide M8.
+# 1.0 um between the nets is the spacing of wide M8
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 11.28 -offset 1.12
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
