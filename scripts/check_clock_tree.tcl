@@ -60,49 +60,44 @@ foreach inst [$block getInsts] {
 }
 set sinks [dict values $found]
 
-# insertion and skew over every sink, the controller included
+# insertion over every sink, the controller included. Skew is held within two groups: the sinks behind
+# the controller's gate and mux, and the controller's own registers, which share no path with them and
+# may hang on the clock root beside the gate.
 foreach clock {tx_clk fb_clk} {
-    set count 0
-    set earliest ""
-    set latest ""
+    set controller [dict get {tx_clk u_tx_occ fb_clk u_fb_occ} $clock]
+    set groups [dict create behind {} own {}]
     foreach pin $sinks {
         if {$clock ni [clock_names $pin]} continue
-        incr count
-        set time [arrival $pin]
-        if {$earliest eq "" || $time < $earliest} {
-            set earliest $time
-            set earliest_pin [get_full_name $pin]
-        }
-        if {$latest eq "" || $time > $latest} {
-            set latest $time
-            set latest_pin [get_full_name $pin]
-        }
+        set group [expr {[string match $controller.* [get_full_name $pin]] ? "own" : "behind"}]
+        dict lappend groups $group [list [arrival $pin] [get_full_name $pin]]
     }
-    if {!$count} {
-        check 0 "$clock reaches no register"
+    set all [lsort -real -index 0 [concat [dict get $groups behind] [dict get $groups own]]]
+    if {![llength [dict get $groups behind]]} {
+        check 0 "$clock reaches no register behind $controller"
         continue
     }
-    set skew [expr {$latest - $earliest}]
-
-    # the controller's own flops sit ahead of its gate and mux, so the spread behind it is shown as well
-    set controller [dict get {tx_clk u_tx_occ fb_clk u_fb_occ} $clock]
-    set behind {}
-    foreach pin $sinks {
-        if {$clock in [clock_names $pin] && ![string match $controller.* [get_full_name $pin]]} {
-            lappend behind [arrival $pin]
-        }
-    }
-    set behind [lsort -real $behind]
-    set text [format "%s, %d sinks: insertion %.1f ps, skew %.1f ps (earliest %s at %.1f ps, latest %s)" \
-        $clock $count $latest $skew $earliest_pin $earliest $latest_pin]
+    lassign [lindex $all 0] earliest earliest_pin
+    lassign [lindex $all end] latest latest_pin
+    set text [format "%s, %d sinks: insertion %.1f ps (latest %s), spread %.1f ps from %s at %.1f ps" \
+        $clock [llength $all] $latest $latest_pin [expr {$latest - $earliest}] $earliest_pin $earliest]
     if {$slow} {
-        check [expr {$latest <= $insertion_limit && $skew <= $skew_limit}] \
-            "$text; limits $insertion_limit and $skew_limit ps"
+        check [expr {$latest <= $insertion_limit}] "$text; limit $insertion_limit ps"
     } else {
         puts "clock tree: info  $text"
     }
-    puts [format "clock tree: info  %s, %d sinks behind %s: skew %.1f ps (%.1f to %.1f ps)" $clock [llength $behind] \
-              $controller [expr {[lindex $behind end] - [lindex $behind 0]}] [lindex $behind 0] [lindex $behind end]]
+    foreach group {behind own} label [list "behind $controller" "of $controller itself"] {
+        set arrivals [lsort -real -index 0 [dict get $groups $group]]
+        if {![llength $arrivals]} continue
+        lassign [lindex $arrivals 0] first first_pin
+        lassign [lindex $arrivals end] last last_pin
+        set text [format "%s, %d sinks %s: skew %.1f ps (%.1f to %.1f ps, latest %s)" $clock [llength $arrivals] \
+            $label [expr {$last - $first}] $first $last $last_pin]
+        if {$slow} {
+            check [expr {$last - $first <= $skew_limit}] "$text; limit $skew_limit ps"
+        } else {
+            puts "clock tree: info  $text"
+        }
+    }
 }
 
 # port registers, found from the timing paths of each port group

@@ -47,8 +47,13 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
 # outline: the frozen die and core, in the layout and in the flow's settings
+# a speed grade with an outline of its own gives it in FROZEN_DIE and FROZEN_CORE
 set frozen_die {0 0 155.52 99.09}
 set frozen_core {2.16 2.16 153.36 96.93}
+if {[info exists ::env(FROZEN_DIE)]} {
+    set frozen_die $::env(FROZEN_DIE)
+    set frozen_core $::env(FROZEN_CORE)
+}
 proc corners {box} {
     return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [um $value]}]
 }
