@@ -179,14 +179,31 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.py
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -rd def_file=$(BUILD)/final.def -rd image=$@ \
 	  -rd lef_files="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" -r flow/picture.py
 
-# the whole sign-off, the project's own checks and the reading of the hand-off against that sign-off, on
-# the layout that make rebuilds from the committed files
-signoff: gds views
+# every level that make rebuilds from the committed files: release 1.1 and ECO 1 on it, and the 1400
+# grade beside them. Each configuration's sign-off runs alone, while the project's checks and the
+# hand-off read of the layout signed off before it run alongside.
+signoff:
+	@mkdir -p build/logs
 	@status=0; \
+	{ $(MAKE) --no-print-directory gds views && $(MAKE) --no-print-directory eco1; } > build/logs/build_release.log 2>&1 & \
+	release=$$!; \
+	$(MAKE) --no-print-directory g1400 > build/logs/build_g1400.log 2>&1 & \
+	grade=$$!; \
+	wait $$release || { status=1; echo "release 1.1 or ECO 1 did not build"; tail -20 build/logs/build_release.log; }; \
+	wait $$grade || { status=1; echo "the 1400 grade did not build"; tail -20 build/logs/build_g1400.log; }; \
 	signoff run signoff/txeq.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory handoff-check || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks handoff-check > build/logs/checks_release.log 2>&1 & \
+	checks=$$!; \
+	signoff run signoff/txeq_eco1.toml || status=1; \
+	wait $$checks || status=1; \
+	cat build/logs/checks_release.log; \
+	$(MAKE) --no-print-directory eco1-own-checks eco1-handoff-check > build/logs/checks_eco1.log 2>&1 & \
+	checks=$$!; \
+	signoff run signoff/txeq_1400.toml || status=1; \
+	wait $$checks || status=1; \
+	cat build/logs/checks_eco1.log; \
+	$(MAKE) --no-print-directory g1400-own-checks || status=1; \
+	$(MAKE) --no-print-directory g1400-handoff-check || status=1; \
 	exit $$status
 
 # ECO 1 on release 1.1's routed layout: its own sign-off, the project's checks and the hand-off read
@@ -336,18 +353,19 @@ G1400_MAKE = $(MAKE) --no-print-directory BUILD=$(G1400)/layout DESIGN_JSON=$(G1
 	CONSTRAINTS_DIR=constraints/g1400
 
 .PHONY: g1400-sources g1400 g1400-synth g1400-floorplan g1400-place g1400-cts g1400-grt g1400-route g1400-final
+
 g1400-sources:
-	@rm -rf $(G1400)/src.new
-	@mkdir -p $(G1400)/src.new
-	@cp -r rtl model tb macros $(G1400)/src.new/
-	@for patch in $(G1400_PATCHES); do \
-	  patch --quiet --no-backup-if-mismatch -p1 -d $(G1400)/src.new < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@cp g1400/txeq_far_flops.svh $(G1400)/src.new/tb/txeq_far_flops.svh
-	@if [ -d $(G1400)/src ] && diff -r -q $(G1400)/src $(G1400)/src.new > /dev/null; then \
-	  rm -rf $(G1400)/src.new; \
+	@mkdir -p $(G1400)
+	@new=$$(mktemp -d $(G1400)/src.XXXXXX); \
+	cp -r rtl model tb macros $$new/; \
+	for patch in $(G1400_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $$new < $$patch || { echo "$$patch does not apply"; rm -rf $$new; exit 1; }; \
+	done; \
+	cp g1400/txeq_far_flops.svh $$new/tb/txeq_far_flops.svh; \
+	if [ -d $(G1400)/src ] && diff -r -q $(G1400)/src $$new > /dev/null; then \
+	  rm -rf $$new; \
 	else \
-	  rm -rf $(G1400)/src; mv $(G1400)/src.new $(G1400)/src; echo "g1400 sources changed"; \
+	  rm -rf $(G1400)/src; mv $$new $(G1400)/src; chmod 755 $(G1400)/src; echo "g1400 sources changed"; \
 	fi
 
 g1400-synth g1400-floorplan g1400-place g1400-cts g1400-grt g1400-route g1400-final: g1400-%: g1400-sources
@@ -357,14 +375,17 @@ g1400: g1400-sources
 	@$(G1400_MAKE) gds views picture
 
 # the 1400 grade's datapath bands and formatter placement on a layout. Release 1.1 does not place its
-# datapath in bands, so its final layout must fail the same check on both equalizers and formatter A.
+# datapath in bands, so its layout (final, or placed in CI) must fail the same check on both equalizers
+# and formatter A. Each target needs only the database of the DEF it reads.
+BANDS_FAILS_DEF ?= $(BUILD)/final.def
+
 .PHONY: check-bands check-bands-fails
-check-bands: $(BUILD)/cts.odb
+check-bands: $(LAYOUT_DEF:.def=.odb)
 	$(call run_layout_check,check_bands,$(LAYOUT_DEF),bands)
 
-check-bands-fails: $(BUILD)/final.odb
+check-bands-fails: $(BANDS_FAILS_DEF:.def=.odb)
 	@mkdir -p $(CHECKS)
-	@if $(check_env) DEF=$(BUILD)/final.def $(OPENROAD) -no_splash -exit scripts/check_bands.tcl \
+	@if $(check_env) DEF=$(BANDS_FAILS_DEF) $(OPENROAD) -no_splash -exit scripts/check_bands.tcl \
 	    > $(CHECKS)/check_bands_fails.log 2>&1; then \
 	  grep -h "^bands:" $(CHECKS)/check_bands_fails.log; \
 	  echo "check-bands-fails: FAIL, the check passed release 1.1's layout"; exit 1; \
@@ -379,7 +400,7 @@ check-bands-fails: $(BUILD)/final.odb
 
 # the 1400 grade's sign-off, the project's checks on its final layout and the read of its hand-off
 .PHONY: g1400-signoff g1400-own-checks g1400-check g1400-netlist-pulses g1400-far-flops g1400-handoff-check \
-        g1400-equivalence
+        g1400-equivalence check-final
 g1400_check_files = TIMING_DEF=$(G1400)/layout/final.def TIMING_SPEF=$(G1400)/layout/views/txeq.spef \
 	LAYOUT_DEF=$(G1400)/layout/final.def FLOORPLAN_DEF=$(G1400)/layout/floorplan.def CHECKS=$(G1400)/checks
 
@@ -394,8 +415,11 @@ g1400-equivalence: g1400-sources
 	@$(G1400_MAKE) equivalence EQCHECK_INPUT=$(G1400)/layout/final.def EQCHECK_DIR=$(G1400)/eqcheck \
 	  REFERENCE_NETLIST=$(G1400)/layout/synth.v
 
+# the grade's outline, frozen with its RTL
+G1400_OUTLINE = FROZEN_DIE="0 0 156.816 99.63" FROZEN_CORE="2.16 2.16 154.656 97.47"
+
 g1400-check: g1400-sources
-	@$(G1400_MAKE) check-final
+	@$(G1400_OUTLINE) $(G1400_MAKE) check-final
 
 check-final: $(BUILD)/final.odb
 	$(call run_check,$(BUILD)/final.def)
@@ -404,7 +428,7 @@ g1400-own-checks: g1400
 	@status=0; \
 	$(MAKE) --no-print-directory g1400-equivalence || { echo "own check equivalence failed"; status=1; }; \
 	for target in check-clock-tree check-gating check-slvt check-utilization check-bands check-final; do \
-	  $(G1400_MAKE) $$target $(g1400_check_files) || { echo "own check $$target failed"; status=1; }; \
+	  $(G1400_OUTLINE) $(G1400_MAKE) $$target $(g1400_check_files) || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	TX_PS=714 FB_PS=1071 OCC_OUT=$(G1400)/occ bash tests/occ/run.sh || status=1; \
 	XSTATE_OUT=$(G1400)/xstate bash tests/xstate/run.sh --rtl $(G1400)/src/rtl || status=1; \
@@ -429,8 +453,14 @@ g1400-far-flops: g1400-sources
 	grep -h "^far flops:" $(G1400)/checks/far_flops.log; \
 	exit $$status
 
-# the grade's views against its own sign-off report
+# the grade's views against its own sign-off report, with the chip lines at the grade's periods
 G1400_HANDOFF_REPORT ?= build/signoff/txeq_1400/report.json
+G1400_HANDOFF_LINES := doc/integration_exceptions_1400.sdc
 g1400-handoff-check: g1400
 	@$(handoff_env) python3 scripts/handoff_check.py $(G1400)/layout/views $(G1400)/handoff $(G1400_HANDOFF_REPORT) \
-	  doc/integration_pins_1400.rst $(HANDOFF_LINES)
+	  doc/integration_pins_1400.rst $(G1400_HANDOFF_LINES)
+
+# the grade's outline and pin table for the integration notes, from its LEF abstract
+.PHONY: g1400-pin-table
+g1400-pin-table: g1400
+	python3 scripts/pin_table.py $(G1400)/layout/views/txeq.lef doc/integration_pins_1400.rst

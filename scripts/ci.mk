@@ -1,32 +1,65 @@
 include Makefile
 
 CI_LOG := build/ci
-CI_STEPS := signoff-function eco1-function place-flow placed-check placed-check-fails floorplan-check floorplan-check-fails floorplan-check-pin-fails early equivalence equivalence-fails \
-            occ xstate xstate-fails scan scan-fails
+
+# Two lanes run side by side, each step after the one before it in its lane: release 1.1 with its
+# function groups, and the 1400 grade with the release's RTL tests at the end. Each lane places with
+# 8 threads, so the machine runs at most two placements at once.
+CI_RELEASE := signoff-function eco1-function place-flow placed-check placed-check-fails floorplan-check \
+              floorplan-check-fails floorplan-check-pin-fails equivalence equivalence-fails early scan scan-fails
+CI_GRADE := g1400-function g1400-place-flow g1400-early g1400-equivalence g1400-equivalence-fails g1400-bands \
+            g1400-bands-fails g1400-floorplan-check occ xstate xstate-fails
+CI_LANES := CI_RELEASE CI_GRADE
+CI_STEPS := $(foreach lane,$(CI_LANES),$($(lane)))
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 # each step leaves a PASS or FAIL line; a failing step whose name stands as a key in signoff/pending
-# is a listed miss, printed with its reason and not counted as a failure
+# is a listed miss, printed with its reason and not counted as a failure. A step without a result
+# counts as failed.
 ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
+	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) -f scripts/ci.mk $(CI_STEPS:%=$(CI_LOG)/%.result) \
+	  || echo "the lanes stopped early"
 	@for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory -f scripts/ci.mk ci-$$step > $(CI_LOG)/$$step.log 2>&1; then \
-	        echo "PASS $$step"; echo pass >> $(CI_LOG)/results; \
-	    elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then \
-	        echo "MISS $$step, listed in signoff/pending: $$(grep "^$$step[[:space:]]" signoff/pending | sed 's/^[^[:space:]]*[[:space:]]*//')"; \
-	        tail -5 $(CI_LOG)/$$step.log | sed 's/^/    /'; \
-	        echo miss >> $(CI_LOG)/results; \
-	    else \
-	        echo "FAIL $$step (last lines of $(CI_LOG)/$$step.log)"; tail -15 $(CI_LOG)/$$step.log | sed 's/^/    /'; \
-	        echo fail >> $(CI_LOG)/results; \
-	    fi; \
+	    if [ -f $(CI_LOG)/$$step.result ]; then cat $(CI_LOG)/$$step.result >> $(CI_LOG)/results; \
+	    else echo "FAIL $$step (no result)"; echo fail >> $(CI_LOG)/results; fi; \
 	done
 	@passed=$$(grep -c pass $(CI_LOG)/results); failed=$$(grep -c fail $(CI_LOG)/results); \
 	 missed=$$(grep -c miss $(CI_LOG)/results); \
 	 echo "listed misses: $$missed"; \
 	 echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# lane order
+lane_order = $(foreach rule,$(join $(patsubst %,$(CI_LOG)/%.result:,$(wordlist 2,$(words $(1)),$(1))), \
+                                   $(patsubst %,$(CI_LOG)/%.result,$(filter-out $(lastword $(1)),$(1)))),$(eval $(rule)))
+$(foreach lane,$(CI_LANES),$(call lane_order,$($(lane))))
+
+# the grade's band check must fail on release 1.1's placed layout
+$(CI_LOG)/g1400-bands-fails.result: $(CI_LOG)/place-flow.result
+
+# both proofs with a changed gate work in build/eqcheck_fails
+$(CI_LOG)/g1400-equivalence-fails.result: $(CI_LOG)/equivalence-fails.result
+
+# A step runs in a make of its own without the lanes' job slots, because the flow's stages must run
+# one at a time. Its report is printed with one write, so that the lanes' lines don't mix, and its
+# time goes to build/ci/seconds.
+$(CI_LOG)/%.result:
+	@start=$$(date +%s); \
+	if MAKEFLAGS= $(MAKE) --no-print-directory -f scripts/ci.mk ci-$* > $(CI_LOG)/$*.log 2>&1; then \
+	    echo "PASS $*" > $(CI_LOG)/$*.report; echo pass > $@.new; \
+	elif grep -q "^$*[[:space:]]" signoff/pending 2>/dev/null; then \
+	    { echo "MISS $*, listed in signoff/pending: $$(grep "^$*[[:space:]]" signoff/pending | sed 's/^[^[:space:]]*[[:space:]]*//')"; \
+	      tail -5 $(CI_LOG)/$*.log | sed 's/^/    /'; } > $(CI_LOG)/$*.report; \
+	    echo miss > $@.new; \
+	else \
+	    { echo "FAIL $* (last lines of $(CI_LOG)/$*.log)"; tail -15 $(CI_LOG)/$*.log | sed 's/^/    /'; } > $(CI_LOG)/$*.report; \
+	    echo fail > $@.new; \
+	fi; \
+	echo "$* $$(( $$(date +%s) - start ))" >> $(CI_LOG)/seconds
+	@cat $(CI_LOG)/$*.report
+	@mv $@.new $@
 
 ci-signoff-function:
 	signoff run signoff/txeq.toml --only lock,design,bench,coverage,mutants
@@ -84,3 +117,31 @@ ci-scan: place
 
 ci-scan-fails: place
 	bash tests/scan/run.sh $(BUILD)/place.def --self-test
+
+# the 1400 grade's configuration on its patched copy, then its flow through global placement
+ci-g1400-function:
+	$(MAKE) --no-print-directory g1400-sources
+	signoff run signoff/txeq_1400.toml --only lock,design,bench --out build/signoff/txeq_1400_function
+
+ci-g1400-place-flow: g1400-place
+
+ci-g1400-early: g1400-place
+	signoff run signoff/txeq_1400.toml --early $(G1400)/layout/place.def
+
+ci-g1400-equivalence: g1400-place
+	$(G1400_MAKE) equivalence EQCHECK_INPUT=$(G1400)/layout/place.def EQCHECK_DIR=$(G1400)/eqcheck_place \
+	  REFERENCE_NETLIST=$(G1400)/layout/synth.v
+
+ci-g1400-equivalence-fails: g1400-place
+	$(G1400_MAKE) equivalence-fails EQCHECK_INPUT=$(G1400)/layout/place.def REFERENCE_NETLIST=$(G1400)/layout/synth.v
+
+ci-g1400-bands: g1400-place
+	$(G1400_MAKE) check-bands LAYOUT_DEF=$(G1400)/layout/place.def CHECKS=$(G1400)/checks_ci
+
+# Release 1.1's placed layout, which must fail the band check, is taken as it stands: place as a
+# prerequisite would hash the release's stage inputs while its own lane does the same.
+ci-g1400-bands-fails:
+	$(G1400_MAKE) check-bands-fails BANDS_FAILS_DEF=$(BUILD)/place.def CHECKS=$(G1400)/checks_ci
+
+ci-g1400-floorplan-check: g1400-place
+	$(G1400_OUTLINE) $(G1400_MAKE) check

@@ -12,6 +12,12 @@ gds = "build/g1400/layout/final.gds"
 start = "build/flow/final.def"
 keep = ["pin_order"]
 
+# outline frozen with the grade's RTL: 156.816 x 99.63 um, 52% starting utilization from its own
+# synthesis, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 15623.6
+
 # every M9 strap fed at its ends and its middle, points 47.3 um apart on the grade's die
 [power]
 mode = "func"
