@@ -427,3 +427,173 @@ its modes and offsets with both resets.
      - The same runs accept the old coding's mid-scale and then the new one, in that order. In 2
        of the 18 resets that fell with a coding bundle in flight the resting level moved to the
        new coding. The exact two-edge step is not checked.
+
+Speed grade 1400
+----------------
+
+The grade's section of the plan was read by a reviewer with no part in the grade before the grade's
+constraints and floorplan were written, against the requirements, the released figures and the
+grade's limits (G1 to G5). A second reading checked the same section and G1 to G5 against the
+released specification and testbench and the grade's first constraints, pin plan and configuration
+(H1 to H7). Each fault was shown with its failing case, and the plan, the grade's limits and its
+files were changed as stated. The last column names the groups of the sign-off configuration
+txeq_1400 and the targets that ``make g1400-own-checks`` runs. Of these, only the band check has a
+result on a layout of the grade so far (layout run 22), and the rows name the checks that will
+cover the rest.
+
+.. list-table:: Speed grade 1400, plan review
+   :header-rows: 1
+   :widths: 5 27 8 29 31
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The plan kept fb_clk at 800 MHz. The adaptation pairs samples at exactly 3:2, and the
+       testbench derives fb_clk, hclk and scan_clk from the tx_clk period, so at 714 ps it drives
+       fb_clk at 1.071 ns. Sign-off's bench check, which holds each clock to 1% of the design
+       file, fails, and on the chip an 800 MHz ADC pairs the wrong samples.
+     - high
+     - fb_clk is 1,071 ps (933 MHz), with its port budget kept at 50% of the period (535.5 ps).
+       The design file and the constraints time hclk at 2,142 ps and scan_clk at 8,568 ps, which
+       covers the chip's 400 and 100 MHz.
+     - Sign-off's bench group of txeq_1400 at 714 ps, test=adapt's convergence to the model's taps
+       among its runs, and its sdc and clocks groups.
+   * - G2
+     - Splitting a compressor level adds a stage after the partial-product register. The testbench
+       reads the profile latency as the strobe offset plus the sample latency less 4, so one split
+       reads 5 (true latency 4), and a second split, or one split and a stage on the profile path,
+       reads 6 against the bound of 5.
+     - high
+     - Stages are added only ahead of the partial-product register, with logic rebalanced among
+       the four stages after it. One unavoidable split after it excludes any stage on the profile
+       path. No stage is split so far, because the trial run met setup at +16.1 ps with the eight
+       released stages.
+     - The workload run of sign-off's bench group of txeq_1400, against the grade's goals of at
+       most 5 cycles for bench_profile_latency_cycles and 13 for bench_sample_latency_cycles.
+   * - G3
+     - The tx fast leg's gating check in capture is a half-period check, which release 1.1 passes
+       by 38.1 ps with the leg register 246 ps late at the end of the balanced tree. At 714 ps the
+       half period is 59.7 ps shorter, which leaves about -18 ps, beyond the reach of SLVT or
+       placement.
+     - high
+     - The controllers' 27 registers leave the tree builder and are connected after the tree at
+       the clock root, beside the gate and mux, as the specification states. Hold repair may add a
+       delay cell where FF hold needs one.
+     - make check-gating in func, shift and capture at SS and FF on the grade's layout, the
+       controller simulation (``tests/occ``) at 714 and 1,071 ps and make g1400-netlist-pulses, all
+       three in make g1400-own-checks, and sign-off's slack group of txeq_1400 in capture.
+   * - G4
+     - The plan kept release 1.1's outline and allowed 60% starting utilization. Release 1.2
+       already stands at 52.52% there, and the grade's larger netlist goes further over the
+       requirement of 52%.
+     - high
+     - The outline follows from the grade's own synthesis at 52% within half a point and 1.6:1.
+       That synthesis reads 52.88% in release 1.1's core, so the grade has its own core of
+       152.496 x 95.310 um (52.13%), and the pins keep their edges and order. The die-area goal
+       joins txeq_1400 at the grade's RTL freeze.
+     - make check-utilization on the grade's floorplan. Sign-off's frozen group of txeq_1400, which
+       keeps the pin order of release 1.1's final layout. The floorplan check (make check-final)
+       of the grade's final layout.
+   * - G5
+     - The plan put the grade's RTL changes into the releases' RTL behind parameters. That
+       RTL is frozen, ECO 1's patch applies to a copy of those files, and only the final DEF hashes
+       would show that the defaults still build the releases.
+     - medium
+     - rtl/ and eco/ stay as released. make g1400-sources copies the sources under build/g1400 and
+       applies ECO 1's patches and the grade's own, of which there are none so far, to the copy.
+     - A make signoff from a clean checkout, whose final DEFs of release 1.1 and ECO 1 must keep
+       the sha256 in the run record of release 1.2.
+
+.. list-table:: Speed grade 1400, second reading
+   :header-rows: 1
+   :widths: 5 27 8 29 31
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The grade's constraints set one maximum port delay for every mode (464.1, 321.3, 285.6 and
+       535.5 ps), timed on scan_clk in shift. Shift budgets copied from release 1.2's
+       configuration (540, 375, 333 and 625 ps) fail sign-off's sdc check, and budgets written as
+       shares are shares of scan_clk (65% of 8,568 ps is 5,569 ps) and fail as well. The plan also
+       rounded two budgets below their shares, 464 and 321 ps.
+     - low
+     - The grade's configuration gives the shift budgets in ns at the grade's values (0.4641,
+       0.3213 and 0.5355 ns in, 0.2856 ns out, 1.0 and 1.1 ns on AHB-Lite), and the specification
+       gives 464.1 and 321.3 ps.
+     - Sign-off's sdc group of txeq_1400 in shift.
+   * - H2
+     - With the LMS engine under the feedback and profile pairs and the tap loader at path A's band,
+       release 1.2's unit counts put path A's half of the region below the macro row at 61.4% at
+       the start and path B's at 38.1%, against the plan's 52%.
+     - medium
+     - The regions hold only each path's equalizer and formatter, each sized from the unit's own
+       cell area at a set density (58% in layout run 22). The LMS engine, the tap loader and the gates that both paths share are
+       placed by connections and timing, and the regions are removed after global placement.
+     - The band lines that the flow prints before global placement (cells, area and box of each
+       region). make check-bands: on layout run 22, 99.8% of equalizer A's registers and 99.4% of
+       equalizer B's lie in their halves. The density report after placement.
+   * - H3
+     - A whole formatter within 10 um of its DAC pins does not fit. Inside the core about
+       151 um\ :sup:`2` lies within 10 um of each path's pins, 189 um\ :sup:`2` for both since the
+       areas overlap, while the two formatters take 185 um\ :sup:`2` of cells and 356 um\ :sup:`2`
+       at 52%.
+     - medium
+     - The bound is on the formatter's centroid, within 10 um of its DAC pins' centroid. Each
+       formatter is held in a region 12 um wide against the east end of the core, sized at the
+       same density as the equalizers.
+     - make check-bands: formatter A 7.5 um and formatter B 7.1 um from their pins on layout run 22.
+       The check also prints each path's farthest output flop from its nearest DAC pin, which it
+       does not bound.
+   * - H4
+     - The plan put wave_data and the DAC pins at the middle of the west and east edges, about
+       y 49.5 um, inside path A's band, so path B would be fed and drained across path A. It also
+       contradicted the plan's own rule of pins scaled with the outline.
+     - medium
+     - The grade keeps release 1.1's pin rows, with the waveform pins centred on the boundary
+       between the paths and the DAC rows meeting there. Each row's first pin moves along its edge
+       in proportion to the die, onto the nearest track.
+     - Sign-off's frozen group of txeq_1400 (pin order against release 1.1's final layout). The
+       floorplan script stops on a pin off its planned track, and the floorplan check (make
+       check-final) holds every pin to its edge, position and order on the grade's final layout.
+   * - H5
+     - On the chip hclk stays at 400 MHz. fb_rst_n's minimum of 8 fb_clk cycles is 8.57 ns at
+       1,071 ps, 3.4 cycles of a 2.5 ns hclk, where each reset must cover at least 4 cycles of
+       every other clock, and the derivation still assumed an fb reset of 10 ns. The testbench
+       cannot show it, because its hclk is 2,142 ps, and 8 fb_clk cycles are then exactly 4 hclk
+       cycles.
+     - low
+     - fb_rst_n is held for at least 10 fb_clk cycles (10.71 ns) in the grade. The specification
+       restates the minimum lengths and the derivation at the grade's periods, and the released
+       rules stay as they are.
+     - test=resets with reset=fb and reset=all at the testbench's clocks in sign-off's bench group
+       of txeq_1400. No run applies a 2.5 ns hclk, because the testbench derives hclk from tx_clk,
+       so the chip's case rests on the derivation.
+   * - H6
+     - An added input stage also delays prof_sel and prof_strobe, which the input register takes
+       with the word, and so adds a stage to the profile path. A stage between the prefilter and
+       the partial-product register moves the products of a capture's first word one edge later,
+       while the reference capture still takes the taps two edges after that word, so a strobe
+       just before the capture reaches every captured word while CAPTURE_INFO names the old row.
+       The testbench treats strobes near a capture start as unsure and does not see it.
+     - low
+     - None needed while no stage is split. The specification states both conditions for a later
+       stage: an input stage retimes only wave_data and wave_valid, and a stage ahead of the
+       partial-product register delays the reference capture's taps by as many edges.
+     - The workload run of sign-off's bench group of txeq_1400 (bench_profile_latency_cycles).
+       A stage ahead of the partial-product register needs a testbench run with a strobe at each
+       edge from three before to three after a capture start, checking CAPTURE_INFO's row.
+   * - H7
+     - Logic and macro power both scale by 7/6, so release 1.2's 61.7 mW at TT becomes about
+       72 mW, above the 70 mW and 100 mA per rail on which the integration notes' grid and strap
+       currents rest. Static IR still passes by estimate.
+     - low
+     - The integration notes restate the power, rail current and strap current for the grade as
+       estimates, and each macro counts 2.1 mW in IR analysis.
+     - Sign-off's ir group of txeq_1400 and its power at the workload, on the grade's routed
+       layout.

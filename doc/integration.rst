@@ -595,6 +595,68 @@ wave_vld.
      - +16.7 ps
      - +15.5 ps
 
+Speed grade 1400
+----------------
+
+The 1400 grade is release 1.2's function at tx_clk 1.4 GHz, described in the specification, section
+Speed grade 1400. Its function, registers, modes, port names, pin layers and test access are those
+of release 1.2, but it is a new layout, so every hand-off view differs from release 1.2's and the
+block is not a drop-in replacement. ``make g1400`` builds the grade's views under
+``build/g1400/layout/views/``, with the file names of the release's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Difference from release 1.2
+   * - GDS
+     - The grade's own layout, 156.816 x 99.630 um. The fake SRAM cells are empty, as released.
+   * - LEF abstract
+     - The outline and every signal pin position. Pins keep their edges, layers, pitch and order,
+       and the supply pins are the M9 straps at the release's x positions over the grade's core.
+   * - Liberty
+     - A model for each mode at each corner, timed at the grade's clocks on the grade's netlist,
+       with the grade's insertion delays and die area.
+   * - Netlist
+     - The grade's synthesis, scan chains, clock trees and repair.
+   * - SPEF
+     - The grade's wires.
+   * - SDC
+     - Each mode with the grade's periods, uncertainties and port budgets.
+
+The chip must change the following for the grade:
+
+- The outline. The die is 156.816 x 99.630 um, with a core of 152.496 x 95.310 um inside a margin
+  of 2.16 um.
+- The pin positions. Each row of pins keeps its edge and order, and its first pin moves along its
+  edge in proportion to the die, onto the nearest track. The positions are in the grade's pin
+  table, ``integration_pins_1400.rst`` beside these notes, generated from the grade's LEF abstract.
+  The reading of the grade's hand-off (``make g1400-handoff-check``) fails when the table and the
+  LEF differ.
+- The clocks. tx_clk runs at 1.4 GHz (714 ps, the 5.6 GHz DAC clock divided by four) and fb_clk at
+  933 MHz (1,071 ps), from one reference at exactly 3:2 with the feedback ADC's phase set as for
+  release 1.2. hclk stays at 400 MHz and scan_clk at up to 100 MHz. The grade's views time them at
+  2,142 ps and 8,568 ps, the periods that the testbench derives from tx_clk, which covers the
+  chip's slower clocks.
+- The port budgets. The chip must meet input delays of 464.1 ps on wave_data and wave_valid,
+  321.3 ps on prof_sel and prof_strobe and 535.5 ps on fb_data and fb_valid, and an output delay of
+  285.6 ps to the DAC. The AHB-Lite and tester budgets are unchanged.
+- The path exceptions. The lines under Path exceptions at the chip carry release 1.2's periods. The
+  grade's constraints bound the same paths by one period of the grade's clocks (714, 1,071, 2,142
+  and 8,568 ps), with the same 1.0 ns on hresetn and 3.0 ns on the capture selects, so lines used
+  with the grade's models must carry those periods.
+- The resets. fb_rst_n must be held for at least 10 fb_clk cycles, as the specification's section
+  Speed grade 1400 states, so that it covers 4 cycles of a 2.5 ns hclk. The other minimum lengths
+  are in cycles as released.
+- The power. The grade's power is estimated at about 72 mW at TT, release 1.2's 61.7 mW at the
+  workload scaled by 7/6 with both clocks. That is above the 70 mW on which the figures under
+  Supplies and IR drop rest, about 103 mA per rail and 14.7 mA on each of the seven M9 straps of a
+  net. Scaled the same way, release 1.1's sign-off drop (layout run 18) becomes about 2.3% on VDD
+  and 2.5% on VSS, under the 3% limit. These figures are estimates until sign-off's power and IR
+  analysis reads the grade's routed layout. The feed points stay at both ends and the middle of
+  each M9 strap, at y 2.5, 49.8 and 97.1 um on the grade's die.
+
 Figures that are estimates
 --------------------------
 

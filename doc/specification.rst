@@ -752,11 +752,20 @@ Datapath bands
 ~~~~~~~~~~~~~~
 
 Below the row the datapath runs west to east, from the input flops at the west pins to the output
-flops at the east pins, path A's band above path B's. Only the two controllers are fenced, each
-into a box 12 um wide and 10.8 um deep beside its clock pin, the tx controller at the centre of the
-south edge and the fb controller at the centre of the north edge. Other cells may share the boxes,
-and the placer places every other unit by its connections and timing. The density report after
-placement splits the core below the macro row at its middle.
+flops at the east pins. Only the two controllers are fenced, each into a box 12 um wide and 10.8 um
+deep beside its clock pin, the tx controller at the centre of the south edge and the fb controller
+at the centre of the north edge. Other cells may share the boxes, and the placer places every other
+unit by its connections and timing. The density report after placement splits the core below the
+macro row at its middle, and the table names the two halves after the bands that the plan drew,
+path A's above path B's.
+
+Release 1.1 does not build those bands. Its placer puts equalizer A in the west half of the region
+below the macro row and equalizer B in the east half, each across both halves in height, so only
+53.9% of equalizer A's registers and 72.7% of equalizer B's lie in their planned bands. Formatter
+A's cells lie 88.7 um from its DAC pins and formatter B's 5.8 um, centroid to centroid. The release
+closes timing at 833 ps with this placement. The 1400 grade holds each path's equalizer and
+formatter in regions of their own during global placement, so that its layout follows the data
+flow, with each formatter beside its DAC pins at the shorter period (section Speed grade 1400).
 
 .. list-table::
    :header-rows: 1
@@ -836,15 +845,16 @@ south edges. A bus runs in bit order from its most significant bit.
      - hclk, hresetn, hsel, htrans[1:0], hwrite, hsize[2:0], hready, haddr[15:0], hwdata[31:0],
        hreadyout, hresp, hrdata[31:0]
 
-The waveform pins are centred on the boundary between the two bands, because the prefilter feeds
-both paths, and the profile select pins lie at the north end of the west edge, just below the
-macro row. On the east edge path B's DAC pins end just below the boundary and path A's start just
-above it. fb_clk and tx_clk are at the centres of their edges, beside their controllers. The
-feedback pins lie over the feedback pair's channel and are split at fb_clk, samples 4 to 7 to the
-west, toward the macro that stores them, and samples 0 to 3 to the east. On the south edge the
-tester pins lie west of tx_clk, near the tx controller and the test logic, and the AHB-Lite port
-lies east of it, toward the register block. tx_clk and fb_clk each have one free place on either
-side. The integration notes give the positions.
+The waveform pins are centred on the middle height of the core below the macro row, the boundary
+that the plan drew between the two paths' bands, because the prefilter feeds both paths, and the
+profile select pins lie at the north end of the west edge, just below the macro row. On the east
+edge path B's DAC pins end just below the boundary and path A's start just above it. fb_clk and
+tx_clk are at the centres of their edges, beside their controllers. The feedback pins lie over the
+feedback pair's channel and are split at fb_clk, samples 4 to 7 to the west, toward the macro that
+stores them, and samples 0 to 3 to the east. On the south edge the tester pins lie west of tx_clk,
+near the tx controller and the test logic, and the AHB-Lite port lies east of it, toward the
+register block. tx_clk and fb_clk each have one free place on either side. The integration notes
+give the positions.
 
 Clocking
 --------
@@ -1076,3 +1086,291 @@ derivation of Power grid and IR drop. The corrected 33,000 cells set the locked 
 figure, and the die area is held to the outline frozen with the RTL. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, with hold at FF as well. Setup
 uncertainty is 3% of each period and hold uncertainty is 8 ps. The figures measured on each layout
 are in the run records.
+
+Speed grade 1400
+----------------
+
+The 1400 grade is release 1.2's function at tx_clk 1.4 GHz (714 ps), for a DAC clock of 5.6 GHz and
+11.2 GS/s. It is built from a copy of ECO 1's patched sources, with its own design file, constraints,
+flow settings and sign-off configuration (txeq_1400), and has no RTL change of its own. The
+function, the RTL, the three modes, the port, register and level names, the register map, the eight
+pipeline stages, the tester protocol and the eight scan chains are those of release 1.2, and the
+grade is judged by release 1.2's testbench, unchanged. The sections above hold for the grade except
+where this section states otherwise.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+tx_clk and fb_clk stay at exactly 3:2, because the adaptation pairs feedback and reference samples
+on that ratio, so the grade's feedback ADC runs at 933 MHz. The testbench derives fb_clk, hclk and
+scan_clk from the tx_clk period (3:2, 1:3 and 1:12), and sign-off holds the design file's clocks to
+the testbench's, so the design file and the constraints time hclk at 2,142 ps and scan_clk at
+8,568 ps. The grade's limits give 2.5 ns and 10 ns as the longest periods of these two clocks, so
+the shorter periods also cover the chip's 400 MHz and 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - Clock
+     - Period in the design file and constraints
+     - On the chip
+     - Setup uncertainty
+   * - tx_clk
+     - 714 ps
+     - 1.4 GHz
+     - 21.5 ps
+   * - fb_clk
+     - 1,071 ps
+     - 933 MHz
+     - 32.2 ps
+   * - hclk
+     - 2,142 ps
+     - 400 MHz
+     - 75 ps
+   * - scan_clk
+     - 8,568 ps
+     - 100 MHz from the tester
+     - 300 ps
+
+The setup uncertainty is 3% of the tx_clk and fb_clk periods, rounded up, and for hclk and scan_clk
+3% of the chip's periods, as released. Hold uncertainty stays 8 ps. The insertion cap, the skew, the
+port registers' spread, the SLVT share and both latency bounds are those of the sections above. The
+port budgets keep the release's shares of each period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 14 12 10 24
+
+   * - Ports
+     - Period
+     - Share
+     - Outside delay
+     - Uncertainty
+     - Offset
+     - Left inside the block
+   * - wave_data, wave_valid
+     - 714
+     - 65%
+     - 464.1 in
+     - 21.5
+     - 25
+     - 203.4 ps to the first flop
+   * - prof_sel, prof_strobe
+     - 714
+     - 45%
+     - 321.3 in
+     - 21.5
+     - 25
+     - 346.2 ps
+   * - dac_a_*, dac_b_*
+     - 714
+     - 40%
+     - 285.6 out
+     - 21.5
+     - 25
+     - 381.9 ps from the clock pin
+   * - fb_data, fb_valid
+     - 1,071
+     - 50%
+     - 535.5 in
+     - 32.2
+     - 25
+     - 478.3 ps
+   * - AHB inputs
+     - 2,142
+     -
+     - 1,000 in
+     - 75
+     - 0
+     - 1,067 ps
+   * - AHB outputs
+     - 2,142
+     -
+     - 1,100 out
+     - 75
+     - 0
+     - 967 ps
+
+Times are in ps. The AHB-Lite and tester budgets stay in ns as released, and in shift every port
+keeps its functional budget, timed on scan_clk.
+
+Outline
+~~~~~~~
+
+The grade's synthesis at its own constraints gives 33,925 cells, which do not fit release 1.1's
+core at 52% within half a point. The grade therefore has its own outline, derived as the release's
+was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Derivation
+   * - Standard-cell area
+     - 33,925 cells, 5,223.4 um\ :sup:`2` by their LEF outlines
+   * - Scan growth
+     - 508.0 um\ :sup:`2`
+   * - Macro area
+     - 1,845.9 um\ :sup:`2`, as released
+   * - In release 1.1's core
+     - 7,577.3 / 14,329 = 52.88%, more than half a point over 52%
+   * - Core area at 52%
+     - 7,577.3 / 0.52 = 14,571.7 um\ :sup:`2`
+   * - Core at 1.6:1
+     - Height (14,571.7 / 1.6)\ :sup:`1/2` = 95.43 um, to the nearest row 353 rows of 0.27 um,
+       95.310 um. Width 1.6 x 95.310 = 152.496 um, 2,824 sites of 0.054 um. The core is
+       152.496 x 95.310 um (14,534.4 um\ :sup:`2`, 1.600:1).
+   * - Starting utilization
+     - 7,577.3 / 14,534.4 = 52.13%
+   * - Die
+     - The core with a margin of 2.16 um on each side, 156.816 x 99.630 um
+       (15,623.6 um\ :sup:`2`)
+
+The macro row, its channels and the controller boxes are placed by the same queries in the grade's
+core. The pins keep their edges, layers, pitch and order. The first pin of each row of the pin plan
+moves along its edge in proportion to the die, onto the nearest track, so the waveform pins stay
+centred on the boundary between the two paths and the DAC rows still meet there. The grade's LEF
+abstract is therefore not a drop-in for release 1.2's, and the integration notes give what the chip
+must change.
+
+Datapath regions
+~~~~~~~~~~~~~~~~
+
+Below the macro row the grade places each path's datapath by data flow. Before global placement the
+flow finds each path's equalizer and formatter by query: the registers by their instance names
+(u_eq_a, u_eq_b, u_fmt_a and u_fmt_b), and the gates as the fan-in cones of those registers, less
+every gate that lies in the cones of more than one unit. Each unit is held in a placement region
+sized from its own cell area at a set density, 58% in layout run 22. The boundary between the paths
+is the middle height of the rows below the macro row, rounded down to a row, y 32.94 um. The west
+14 um of the core are left to the input register and the prefilter beside the waveform pins, and each
+formatter's region is 12 um wide against the east end of the core, on its path's side of the
+boundary. The regions of layout run 22 are given below, in um from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - Equalizer, path A
+     - 16.16 to 142.66
+     - 32.94 to 51.52
+   * - Equalizer, path B
+     - 16.16 to 142.66
+     - 14.31 to 32.94
+   * - Formatter, path A
+     - 142.66 to 154.66
+     - 32.94 to 46.34
+   * - Formatter, path B
+     - 142.66 to 154.66
+     - 19.61 to 32.94
+
+A region closes its rows to every other cell, so the regions are removed once global placement is
+done, and clock, repair and scan buffers can then go anywhere. The LMS engine, the tap loader and
+every other unit are placed by their connections and timing. The band check holds at least 90% of
+each equalizer's registers in its path's half of the core below the macro row, and each formatter's
+centroid within 10 um of the centroid of its DAC pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check
+     - Bound
+     - Layout run 22
+     - Release 1.1
+   * - Equalizer A registers in path A's half
+     - 90% at least
+     - 99.8%
+     - 53.9%
+   * - Equalizer B registers in path B's half
+     - 90% at least
+     - 99.4%
+     - 72.7%
+   * - Formatter A from its DAC pins
+     - 10 um at most
+     - 7.5 um
+     - 88.7 um
+   * - Formatter B from its DAC pins
+     - 10 um at most
+     - 7.1 um
+     - 5.8 um
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+Section Test places the controllers' registers at the clock root, ahead of the gate and the mux.
+In release 1.1 the tree builder nevertheless balanced them with the domain's tree, so the tx fast
+leg's register was 246 ps late and the leg's gating check in capture, a half-period check, passed
+by 38.1 ps (layout run 16). At 714 ps the half period is 59.7 ps shorter. In the grade the 27 registers of the two controllers
+leave the tree builder, and after the tree each is connected to the net that clocks its controller's
+gate (the fast clock registers) or to the scan_clk leg of its controller's mux. Hold repair may add
+a delay cell where FF hold needs one. The fast leg's setup budget is then half of 714 ps less the
+setup uncertainty, the register's clock-to-output and the enable logic, plus the ICG's delay.
+Capture mode times both controllers and the scan muxes at 714 and 1,071 ps, and the controller
+simulation and the two-pulse netlist run are repeated at those periods.
+
+Pipeline
+~~~~~~~~
+
+The grade keeps the eight stages, and the latencies stay 8 and 4 cycles. The trial run at 714 ps,
+on release 1.1's floorplan without the bands, met setup after the clock tree at +16.1 ps at SS in
+func and hold at +10.0 ps at FF, with synthesis and repair choosing SLVT for the critical cells
+(6.6% of the cells at placement, against the cap of 35%), so no stage is split.
+
+A stage that proves necessary later is added ahead of the partial-product register, and logic is
+rebalanced among the four stages after it, because the testbench reads the profile latency as the
+strobe offset plus the sample latency less 4. An added input stage retimes only wave_data and
+wave_valid, since prof_sel and prof_strobe enter the same input register and would lengthen the
+profile path. A stage between the prefilter output and the partial-product register delays the
+first products of each word, so the reference capture must take the taps in effect as many edges
+later. If one split after the partial-product register cannot be avoided, the profile latency reads
+5 cycles, and no stage may then be added on the profile path.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+The rules of section Resets hold, with the minimum lengths below. On the chip hclk can be as slow
+as 2.5 ns, and 8 fb_clk cycles (8.57 ns) are only 3.4 of its cycles, short of the 4 cycles of every
+other clock that each length must cover. fb_rst_n is therefore held for 10 fb_clk cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 26 40
+
+   * - Reset
+     - Minimum length
+     - At the grade's periods
+     - Cycles of the other clocks
+   * - tx_rst_n
+     - 16 tx_clk cycles
+     - 11.42 ns
+     - 10.7 fb_clk, 4.6 hclk at 2.5 ns
+   * - fb_rst_n
+     - 10 fb_clk cycles
+     - 10.71 ns
+     - 15.0 tx_clk, 4.3 hclk at 2.5 ns
+   * - hresetn
+     - 4 hclk cycles
+     - 10 ns at 400 MHz, 8.57 ns at 2,142 ps
+     - 12.0 tx_clk and 8.0 fb_clk at 2,142 ps
+
+The lengths also cover a trigger's flight. The register block sees a fall within two hclk cycles
+(5 ns at 400 MHz), and a capture unit acts on a trigger at most 5 tx_clk cycles (3.57 ns) or
+4 fb_clk cycles (4.28 ns) after it is sent. An fb reset of 10.71 ns with at least 1.43 ns for the
+release through tx's synchronizer holds tx's end of the link for 12.14 ns, against 8.57 ns needed,
+and a tx reset of 11.42 ns with at least 1.07 ns for fb's release holds fb's end for 12.50 ns,
+against 9.28 ns. The testbench, whose hclk runs at 2,142 ps, holds fb_rst_n for 8 fb_clk cycles,
+exactly 4 of its hclk cycles, so no testbench run applies the chip's 2.5 ns hclk.
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.1's, laid on the grade's core with seven M9 straps for each net. Each macro
+counts 2.1 mW in IR analysis, release 1.2's 1.8 mW scaled by 7/6 with both clocks. The feed points
+stay at both ends and the middle of each M9 strap and move with the outline to y 2.5, 49.8 and
+97.1 um, 47.3 um apart. The static drop is held to 3% per rail, as released, and the integration
+notes give the grade's estimated power.
