@@ -15,6 +15,22 @@ txeq,setup_slack_ns,0.03302
 txeq,synth_cells,33260
 txeq,timed_endpoints,30425
 txeq,wire_length_um,288737
+txeq_1400,bench_dac_samples_per_cycle,8
+txeq_1400,bench_profile_latency_cycles,4
+txeq_1400,bench_sample_latency_cycles,8
+txeq_1400,cell_area_um2,6338.23
+txeq_1400,core_area_um2,14534.4
+txeq_1400,die_area_um2,15623.6
+txeq_1400,excepted_endpoints,9885
+txeq_1400,exceptions,20
+txeq_1400,hold_slack_ns,0.013308
+txeq_1400,max_delays_ns,29.207
+txeq_1400,period_ns,0.714
+txeq_1400,power_mw,74.2194
+txeq_1400,setup_slack_ns,0.020282
+txeq_1400,synth_cells,33919
+txeq_1400,timed_endpoints,30488
+txeq_1400,wire_length_um,400456
 txeq_eco1,bench_dac_samples_per_cycle,8
 txeq_eco1,bench_profile_latency_cycles,4
 txeq_eco1,bench_sample_latency_cycles,8
