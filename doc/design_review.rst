@@ -437,9 +437,9 @@ grade's limits (G1 to G5). A second reading checked the same section and G1 to G
 released specification and testbench and the grade's first constraints, pin plan and configuration
 (H1 to H7). Each fault was shown with its failing case, and the plan, the grade's limits and its
 files were changed as stated. The last column names the groups of the sign-off configuration
-txeq_1400 and the targets that ``make g1400-own-checks`` runs. Of these, only the band check has a
-result on a layout of the grade so far (layout run 22), and the rows name the checks that will
-cover the rest.
+txeq_1400 and the targets that ``make g1400-own-checks`` runs. Each ran on the grade's layout
+(layout run 26): sign-off run 25 gave SIGNOFF PASS and every one of those checks passed
+(runs/g1400_layout_1.rst).
 
 .. list-table:: Speed grade 1400, plan review
    :header-rows: 1
@@ -533,11 +533,12 @@ cover the rest.
        the start and path B's at 38.1%, against the plan's 52%.
      - medium
      - The regions hold only each path's equalizer and formatter, each sized from the unit's own
-       cell area at a set density (58% in layout run 22). The LMS engine, the tap loader and the gates that both paths share are
+       cell area at half density (58% overflowed the first routes in layout run 23). The LMS engine, the
+       tap loader and the gates that both paths share are
        placed by connections and timing, and the regions are removed after global placement.
      - The band lines that the flow prints before global placement (cells, area and box of each
-       region). make check-bands: on layout run 22, 99.8% of equalizer A's registers and 99.4% of
-       equalizer B's lie in their halves. The density report after placement.
+       region). make check-bands: on layout run 26 every register of each equalizer lies in its
+       path's half. The density report after placement.
    * - H3
      - A whole formatter within 10 um of its DAC pins does not fit. Inside the core about
        151 um\ :sup:`2` lies within 10 um of each path's pins, 189 um\ :sup:`2` for both since the
@@ -547,7 +548,7 @@ cover the rest.
      - The bound is on the formatter's centroid, within 10 um of its DAC pins' centroid. Each
        formatter is held in a region 12 um wide against the east end of the core, sized at the
        same density as the equalizers.
-     - make check-bands: formatter A 7.5 um and formatter B 7.1 um from their pins on layout run 22.
+     - make check-bands: formatter A 8.5 um and formatter B 8.2 um from their pins on layout run 26.
        The check also prints each path's farthest output flop from its nearest DAC pin, which it
        does not bound.
    * - H4

@@ -1242,11 +1242,15 @@ Below the macro row the grade places each path's datapath by data flow. Before g
 flow finds each path's equalizer and formatter by query: the registers by their instance names
 (u_eq_a, u_eq_b, u_fmt_a and u_fmt_b), and the gates as the fan-in cones of those registers, less
 every gate that lies in the cones of more than one unit. Each unit is held in a placement region
-sized from its own cell area at a set density, 58% in layout run 22. The boundary between the paths
-is the middle height of the rows below the macro row, rounded down to a row, y 32.94 um. The west
+sized from its own cell area at half density. The boundary between the paths is the middle height
+of the rows below the macro row, rounded down to a row, y 32.94 um. The equalizers' regions stand
+ten rows (2.7 um) apart, a channel for the gates both paths share and for buffers, and the tx
+controller's fence is cut out of path B's region. The west
 14 um of the core are left to the input register and the prefilter beside the waveform pins, and each
 formatter's region is 12 um wide against the east end of the core, on its path's side of the
-boundary. The regions of layout run 22 are given below, in um from the die's south-west corner.
+boundary. The regions of layout run 26 are given below, in um from the die's south-west corner.
+At 58% density (layout run 23) the first routes overflowed along the boundary, where both paths'
+data crosses (runs/g1400_layout_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1257,16 +1261,16 @@ boundary. The regions of layout run 22 are given below, in um from the die's sou
      - y (um)
    * - Equalizer, path A
      - 16.16 to 142.66
-     - 32.94 to 51.52
+     - 34.29 to 55.85
    * - Equalizer, path B
      - 16.16 to 142.66
-     - 14.31 to 32.94
+     - 9.98 to 31.59, less the tx controller's fence
    * - Formatter, path A
      - 142.66 to 154.66
-     - 32.94 to 46.34
+     - 32.94 to 48.48
    * - Formatter, path B
      - 142.66 to 154.66
-     - 19.61 to 32.94
+     - 17.48 to 32.94
 
 A region closes its rows to every other cell, so the regions are removed once global placement is
 done, and clock, repair and scan buffers can then go anywhere. The LMS engine, the tap loader and
@@ -1280,23 +1284,23 @@ centroid within 10 um of the centroid of its DAC pins.
 
    * - Check
      - Bound
-     - Layout run 22
+     - Layout run 26
      - Release 1.1
    * - Equalizer A registers in path A's half
      - 90% at least
-     - 99.8%
+     - 100%
      - 53.9%
    * - Equalizer B registers in path B's half
      - 90% at least
-     - 99.4%
+     - 100%
      - 72.7%
    * - Formatter A from its DAC pins
      - 10 um at most
-     - 7.5 um
+     - 8.5 um
      - 88.7 um
    * - Formatter B from its DAC pins
      - 10 um at most
-     - 7.1 um
+     - 8.2 um
      - 5.8 um
 
 Clock controllers
@@ -1305,10 +1309,16 @@ Clock controllers
 Section Test places the controllers' registers at the clock root, ahead of the gate and the mux.
 In release 1.1 the tree builder nevertheless balanced them with the domain's tree, so the tx fast
 leg's register was 246 ps late and the leg's gating check in capture, a half-period check, passed
-by 38.1 ps (layout run 16). At 714 ps the half period is 59.7 ps shorter. In the grade the 27 registers of the two controllers
-leave the tree builder, and after the tree each is connected to the net that clocks its controller's
-gate (the fast clock registers) or to the scan_clk leg of its controller's mux. Hold repair may add
-a delay cell where FF hold needs one. The fast leg's setup budget is then half of 714 ps less the
+by 38.1 ps (layout run 16). At 714 ps the half period is 59.7 ps shorter. In the grade the 27
+registers of the two controllers leave the tree builder. After the tree the registers of each clock
+share one buffer on the net that clocks their controller's gate (the fast clock registers) or the
+scan_clk leg of the mux, since a register straight on a clock port meets the port with no buffer.
+Hold repair may add a delay cell where FF hold needs one. On layout run 26 the tx fast leg passes
+its gating check in capture by 171.8 ps at SS, with 43.3 ps of hold at FF. The controllers' own
+registers sit about 50 ps after the clock pin and about 190 ps ahead of the tree's end, so the
+clock skew limit of 80 ps is held within the sinks behind each controller (23.8 ps for tx_clk) and
+within each controller's own registers, and the insertion limit over all of them. The hclk test mux
+shares the tx controller's fence beside the hclk and scan_clk pins. The fast leg's setup budget is then half of 714 ps less the
 setup uncertainty, the register's clock-to-output and the enable logic, plus the ICG's delay.
 Capture mode times both controllers and the scan muxes at 714 and 1,071 ps, and the controller
 simulation and the two-pulse netlist run are repeated at those periods.
@@ -1316,10 +1326,11 @@ simulation and the two-pulse netlist run are repeated at those periods.
 Pipeline
 ~~~~~~~~
 
-The grade keeps the eight stages, and the latencies stay 8 and 4 cycles. The trial run at 714 ps,
-on release 1.1's floorplan without the bands, met setup after the clock tree at +16.1 ps at SS in
-func and hold at +10.0 ps at FF, with synthesis and repair choosing SLVT for the critical cells
-(6.6% of the cells at placement, against the cap of 35%), so no stage is split.
+The grade keeps the eight stages, and the latencies stay 8 and 4 cycles. The trial at 714 ps
+(layout run 22, release 1.1's floorplan without the bands) met setup after the clock tree at
++16.1 ps at SS, with synthesis and repair choosing SLVT for the critical cells (6.6% of the cells
+at placement, against the cap of 35%), so no stage is split. The grade's layout (run 26) signs off
+at +20.3 ps of setup, through the waveform inputs' 65% budget, with 9.7% of its cells SLVT.
 
 A stage that proves necessary later is added ahead of the partial-product register, and logic is
 rebalanced among the four stages after it, because the testbench reads the profile latency as the

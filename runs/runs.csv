@@ -20,3 +20,8 @@ run,stage reached,timing from,setup WNS (ps),setup TNS (ps),hold WNS (ps),global
 19,gds (ECO 1 on run 18's routed database; synchronizer stages of the hresetn clear on the chains),sign-off whole run,+33.3,0,+9.9,,0,pass,8004,eco1.rst
 20,gds (ECO 1 as released: 71 cells added, none moved; sign-off run 18 with --record),sign-off whole run,+33.3,0,+9.9,,0,pass,8004,eco1.rst
 21,gds (clean rebuild at ec483bf: release 1.1's DEF of run 18 and ECO 1's DEF of run 20 again),sign-off whole run,+33.3,0,+9.9,,0,pass,8004,release_3.rst
+22,cts (1400 grade trial on release 1.1's outline and floorplan; starting utilization 52.88%),flow estimate after the tree,+16.1,0,+10.0,,,,,g1400_layout_1.rst
+23,grt (1400 grade with bands at 58%; stopped on overflow at the band boundary),flow estimate at global route,+9.8,0,+10.0,184,,,,g1400_layout_1.rst
+24,gds (1400 grade with bands at 50% and a channel; sign-off run 23 failed clocks and electrical),sign-off whole run,+9.8,0,+12.7,40,0,pass,8190,g1400_layout_1.rst
+25,gds (1400 grade with the controller registers on a buffer; sign-off run 24 SIGNOFF PASS),sign-off whole run,+13.9,0,+9.8,46,0,pass,8157,g1400_layout_1.rst
+26,gds (1400 grade with the hclk test mux beside its pin; sign-off run 25 SIGNOFF PASS with --record),sign-off whole run,+20.3,0,+13.3,103,0,pass,8253,g1400_layout_1.rst

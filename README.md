@@ -106,14 +106,77 @@ runs/release_2.rst.
 | cells after synthesis | 66,000 at most | 33,532 (38,310 placed) | sign-off size |
 | power at the workload, TT | none | 61.7 mW (37.4 mW counted in the macros) | sign-off power |
 
+## Speed grade 1400 (release 1.3)
+
+![Routed layout of the 1400 grade, cells coloured by unit](runs/txeq_1400.png)
+
+The 1400 grade is release 1.2's function, bit for bit, at tx_clk 1.4 GHz (714 ps, 11.2 GS/s), with
+fb_clk at 1,071 ps to keep the 3:2 ratio that the adaptation's sample pairing needs. It is built
+from a copy of ECO 1's patched sources with no RTL change of its own, under its own design file
+(`g1400/txeq_1400.json`), constraints (`constraints/g1400/`), flow variant (`flow/g1400/`) and
+sign-off configuration (`signoff/txeq_1400.toml`, which includes the locked limits of that name),
+and is judged by release 1.2's testbench unchanged. Its synthesis does not fit release 1.1's outline
+at 52% (52.88%), so it has its own outline, 156.816 x 99.63 um, with every pin on its release edge
+and in its release order at a position scaled with the die. Below the macro row each path's
+equalizer and formatter are placed as an east-west band, path A's above path B's, from the input
+and prefilter at the west pins to each formatter beside its DAC pins, and the clock controllers'
+registers hang on the clock root (doc/specification.rst, section Speed grade 1400). The picture
+above is `make g1400`'s `build/g1400/layout/final.png`.
+
+The grade's layout is layout run 26 (runs/g1400_layout_1.rst). Sign-off run 25 gave **SIGNOFF
+PASS** to `signoff/txeq_1400.toml` on it, in func, shift and capture at SS, TT and FF, with the
+figures recorded in runs/signoff.csv. No stage was split: the time came from synthesis and repair
+choosing SLVT for the critical cells and from the placement by data flow.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| setup, every mode, SS with 5% OCV | 0 ps or more | +20.3 ps (func), +23.5 ps (capture), +183.9 ps (shift) | sign-off slack |
+| hold, every mode, FF | 0 ps or more | +14.7 ps (func), +13.3 ps (shift), +13.9 ps (capture) | sign-off slack |
+| clock-gating checks of both controllers | pass in func, shift and capture | pass in every mode and corner; the tx fast leg +171.8 ps in capture at SS, 43.3 ps of hold at FF | `make check-gating`, sign-off slack |
+| tx_clk and fb_clk insertion with the controller, SS | 350 ps | tx_clk 246.3 ps, fb_clk 235.4 ps (latest sink) | `make check-clock-tree` |
+| clock skew | 80 ps | tx_clk 23.8 ps and fb_clk 23.6 ps behind the controllers, 0.4 and 0.3 ps among the controllers' own registers at the root | `make check-clock-tree` |
+| port registers from their mean | 25 ps | 7.0 ps (own check, SS); 9.3 ps in sign-off, worst of all clocks | `make check-clock-tree`, sign-off clocks |
+| clock pin slew at TT | 60 ps | 37.1 ps | sign-off clocks |
+| SLVT share of cells | 35% | 9.7% | `make check-slvt` |
+| starting utilization, outline | 52% within 0.5 point, 1.6:1 | 52.30% (52.13% by the floorplan's count); core 152.496 x 95.31 um (1.600:1) | `make check-utilization` |
+| die area (goal frozen with the RTL) | 15,623.6 um2 | 15,623.6 um2 | sign-off goals |
+| pins | release 1.1's edges and order | 467 pins, 0 changes of order; each at its scaled place | sign-off frozen, floorplan check |
+| datapath bands | 90% of each equalizer in its band, formatter within 10 um of its pins | 100%, 100%; formatter A 8.5 um, B 8.2 um (release 1.1: 53.9%, 72.7%, 88.7 um, 5.8 um) | `make check-bands` |
+| signal layers | M1 to M7 | M2 to M7 | sign-off routing, floorplan check |
+| static IR drop per rail, 2.1 mW per macro | 3% | VDD 2.32%, VSS 2.38% | sign-off ir |
+| DRC, LVS, router markers | none | pass, pass, 0 | sign-off drc, lvs, routing |
+| throughput | 8 samples per tx_clk cycle | 8.0 | testbench workload run |
+| input sample to DAC pins, profile strobe to taps | 13, 5 tx_clk cycles | 8, 4 | testbench workload run |
+| two pulses per capture, no runt, at 1.4 GHz | exactly 2 | 2 in every window at the 14 far flops of the final netlist, with the routed delays and without; `tests/occ` 28 of 28 at 714 and 1,071 ps | `make g1400-netlist-pulses`, `tests/occ` |
+| pulse width at the far flops | 357 ps (half of 714) | narrowest tx_clk phase 355 ps, fb_clk 532 ps; the bench's bound is 48% of a period (342.7 ps) | `make g1400-netlist-pulses` |
+| coverage, lines and branches | 90% | 98.8%, 98.2% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | sign-off mutants |
+| gate-level runs, synthesized and final netlist | every bench run | 24 of 24 | sign-off gatesim |
+| scan chains | 8, each in one domain | 8 (623 to 998 flops, 6,945 in all), all flushed on the routed netlist | `tests/scan` |
+| equivalence of the final netlist with the grade's RTL | proved | proved | `make g1400-equivalence`, sign-off equiv and rtl |
+| cells after synthesis | 72,000 at most | 33,919 (40,566 placed) | sign-off size |
+| power at the workload, TT | none | 74.2 mW (43.5 mW in the macros) | sign-off power |
+
+These remain open for the grade:
+
+| open item | figure | where |
+|---|---|---|
+| pulse width at the far flops | the narrowest tx_clk phase is 355 ps, 2 ps under half of 714 ps; the bench holds each phase to 48% of a period, as for release 1.1 | runs/g1400_layout_1.rst |
+| chip's reset length at 400 MHz | the grade asks fb_rst_n for 10 fb_clk cycles because the chip's hclk is 2.5 ns; the testbench runs hclk at 2.142 ns and cannot show the chip's case | doc/specification.rst, doc/design_review.rst H5 |
+| LEF is no drop-in | the grade's outline and pin positions differ from release 1.2's, so the chip must take the grade's LEF and pin table | doc/integration.rst, doc/integration_pins_1400.rst |
+| hand-off read of the grade's views | not yet run to its end on this layout | `make g1400-handoff-check` |
+
 ## Building
 
 | command | what it does |
 |---|---|
-| `make -f scripts/ci.mk ci` | the test command: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's configuration on the patched copy, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), and the project's own checks, each shown failing once on a bad input; it ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
+| `make -f scripts/ci.mk ci` | the test command, in two lanes side by side (about 19 minutes on this machine). Release 1.1's lane: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's configuration on the patched copy, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), and the project's own checks, each shown failing once on a bad input. The 1400 grade's lane: the lock, design and bench groups of `signoff/txeq_1400.toml`, the grade's flow through global placement, sign-off's early check on its placed DEF, the equivalence proof of its placed netlist (and failing on a changed gate), the band check (passing on the grade, failing on release 1.1's placement) and the floorplan check. It ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
 | `make` | every stage to GDS, the hand-off views under `build/flow/views/` and the picture `build/flow/final.png`, of which runs/txeq_final.png is a copy |
 | `make synth`, `floorplan`, `place`, `cts`, ... | one stage of the flow; each saves its database under `build/flow/` and is redone only when the content of its inputs changes |
-| `make signoff` | rebuilds every stage of release 1.1 to GDS and the hand-off views, runs its whole sign-off, the project's own checks and the reading of the hand-off, then builds ECO 1 on that database and does the same for it (`make eco1-signoff`) |
+| `make signoff` | rebuilds release 1.1 to GDS and the hand-off views and ECO 1 on it, and beside them the 1400 grade, then runs each configuration's whole sign-off in turn (`txeq`, `txeq_eco1`, `txeq_1400`), with the project's own checks and the reading of the hand-off of each layout alongside the next sign-off |
+| `make g1400`, `g1400-synth`, `g1400-place`, ... | the 1400 grade's copy of the sources (`g1400-sources`), its stages to GDS, its views and picture under `build/g1400/` |
+| `make g1400-signoff`, `g1400-own-checks`, `g1400-handoff-check` | the grade's sign-off, the project's checks on its final layout (equivalence, clock tree, gating, SLVT, utilization, bands, floorplan, `tests/occ` at 714 and 1,071 ps, the four-state check, the scan flush and the netlist pulses) and the hand-off read with the chip's lines at the grade's periods |
+| `make g1400-far-flops`, `g1400-pin-table` | the grade's committed far-flop list and pin table, rewritten from its layout |
 | `make eco1-sources`, `eco1-synth`, `eco1-patch`, `eco1` | the patches of `eco/` applied to a copy of the RTL, model and bench, its synthesis, the netlist patch against release 1.1's final netlist, and the ECO's layout, GDS, views and picture under `build/eco1/` |
 | `make eco1-own-checks`, `eco1-handoff-check` | the project's checks and the hand-off read on the ECO's layout |
 | `make handoff-check` | reads the hand-off views as the channel integrator's flow would, on the kit's files alone, and compares each mode's and corner's slack with the sign-off report; `make handoff-check-fails` shows it failing on a renamed pin. `make signoff` runs it last |
@@ -127,7 +190,8 @@ runs/release_2.rst.
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges release 1.1 from
-`signoff/txeq.toml` and release 1.2 from `signoff/txeq_eco1.toml`, each with its locked limits.
+`signoff/txeq.toml`, release 1.2 from `signoff/txeq_eco1.toml` and the 1400 grade from
+`signoff/txeq_1400.toml`, each with its locked limits.
 Synthesis, placement and routing, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst),
 with their versions and the step each one runs; the layout runs OpenROAD-flow-scripts for ASAP7
 with the team's floorplan, power grid, scan, clock tree and repair scripts in `flow/`. Verilator,
@@ -139,6 +203,7 @@ OpenROAD and KLayout do the rest.
 |---|---|
 | `rtl/` | the SystemVerilog RTL of release 1.1, one module per file |
 | `eco/` | ECO 1: the RTL and bench patches that make applies to a copy, and the design file of the patched copy |
+| `g1400/` | the 1400 grade's design file and its far-flop list; `constraints/g1400/` and `flow/g1400/` hold its constraints and flow variant |
 | `macros/` | behavioural models of the two kit memories, under the kit's pin names |
 | `model/`, `tb/` | the reference model and the self-checking top-level testbench |
 | `tests/` | the clock controller simulation, the four-state reset check, the scan shift simulation and the netlist run with the routed delays; `tests/cases/` holds the project's own test inputs |
@@ -146,5 +211,5 @@ OpenROAD and KLayout do the rest.
 | `flow/` | floorplan, power grid, scan, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks of the layout and of the targets |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configurations of release 1.1 (`txeq.toml`) and ECO 1 (`txeq_eco1.toml`), the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.1 (`txeq.toml`), ECO 1 (`txeq_eco1.toml`) and the 1400 grade (`txeq_1400.toml`), the locked limits and the pending list |
 | `doc/`, `runs/` | the specification and the run records |
