@@ -154,6 +154,7 @@ choosing SLVT for the critical cells and from the placement by data flow.
 | gate-level runs, synthesized and final netlist | every bench run | 24 of 24 | sign-off gatesim |
 | scan chains | 8, each in one domain | 8 (623 to 998 flops, 6,945 in all), all flushed on the routed netlist | `tests/scan` |
 | equivalence of the final netlist with the grade's RTL | proved | proved | `make g1400-equivalence`, sign-off equiv and rtl |
+| hand-off views | read unchanged by the integrator's flow, with the chip's lines | pass, every mode and corner within 4.0 ps of sign-off; with the chip's lines at the grade's periods every reset, select and scan_out path timed as the block times it | `make g1400-handoff-check` |
 | cells after synthesis | 72,000 at most | 33,919 (40,566 placed) | sign-off size |
 | power at the workload, TT | none | 74.2 mW (43.5 mW in the macros) | sign-off power |
 
@@ -164,7 +165,6 @@ These remain open for the grade:
 | pulse width at the far flops | the narrowest tx_clk phase is 355 ps, 2 ps under half of 714 ps; the bench holds each phase to 48% of a period, as for release 1.1 | runs/g1400_layout_1.rst |
 | chip's reset length at 400 MHz | the grade asks fb_rst_n for 10 fb_clk cycles because the chip's hclk is 2.5 ns; the testbench runs hclk at 2.142 ns and cannot show the chip's case | doc/specification.rst, doc/design_review.rst H5 |
 | LEF is no drop-in | the grade's outline and pin positions differ from release 1.2's, so the chip must take the grade's LEF and pin table | doc/integration.rst, doc/integration_pins_1400.rst |
-| hand-off read of the grade's views | not yet run to its end on this layout | `make g1400-handoff-check` |
 
 ## Building
 
