@@ -83,7 +83,9 @@ Run 26: hclk test mux beside its pin
 ------------------------------------
 
 The hclk test mux now shares the tx controller's fence beside the hclk and scan_clk pins, as the
-test logic should. It placed 5.7 um from the south edge. Global routing took 6% more wire
+test logic should. It placed 5.7 um from the south edge. After the first tree, on the placed wires, the tx fast
+leg's gating check in capture passed by 170.4 ps at SS with 43.3 ps of hold at FF (fb: 296.0 and
+57.8 ps), where G3 foresaw about -18 ps with the leg register at the end of the tree. Global routing took 6% more wire
 (500,789 um against 471,504) and ended with 10 congested gcells after repair, and the detailed
 router again finished with no violation. Sign-off run 25 (whole, ``--record``) gave SIGNOFF PASS,
 and this is the grade's layout:
