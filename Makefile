@@ -181,7 +181,8 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.py
 
 # every level that make rebuilds from the committed files: release 1.1 and ECO 1 on it, and the 1400
 # grade beside them. Each configuration's sign-off runs alone, while the project's checks and the
-# hand-off read of the layout signed off before it run alongside.
+# hand-off read of the layout signed off before it run alongside, each check even where one before it
+# fails.
 signoff:
 	@mkdir -p build/logs
 	@status=0; \
@@ -192,12 +193,12 @@ signoff:
 	wait $$release || { status=1; echo "release 1.1 or ECO 1 did not build"; tail -20 build/logs/build_release.log; }; \
 	wait $$grade || { status=1; echo "the 1400 grade did not build"; tail -20 build/logs/build_g1400.log; }; \
 	signoff run signoff/txeq.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks handoff-check > build/logs/checks_release.log 2>&1 & \
+	$(MAKE) --no-print-directory -k own-checks handoff-check > build/logs/checks_release.log 2>&1 & \
 	checks=$$!; \
 	signoff run signoff/txeq_eco1.toml || status=1; \
 	wait $$checks || status=1; \
 	cat build/logs/checks_release.log; \
-	$(MAKE) --no-print-directory eco1-own-checks eco1-handoff-check > build/logs/checks_eco1.log 2>&1 & \
+	$(MAKE) --no-print-directory -k eco1-own-checks eco1-handoff-check > build/logs/checks_eco1.log 2>&1 & \
 	checks=$$!; \
 	signoff run signoff/txeq_1400.toml || status=1; \
 	wait $$checks || status=1; \
