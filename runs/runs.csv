@@ -25,3 +25,4 @@ run,stage reached,timing from,setup WNS (ps),setup TNS (ps),hold WNS (ps),global
 24,gds (1400 grade with bands at 50% and a channel; sign-off run 23 failed clocks and electrical),sign-off whole run,+9.8,0,+12.7,40,0,pass,8190,g1400_layout_1.rst
 25,gds (1400 grade with the controller registers on a buffer; sign-off run 24 SIGNOFF PASS),sign-off whole run,+13.9,0,+9.8,46,0,pass,8157,g1400_layout_1.rst
 26,gds (1400 grade with the hclk test mux beside its pin; sign-off run 25 SIGNOFF PASS with --record),sign-off whole run,+20.3,0,+13.3,103,0,pass,8253,g1400_layout_1.rst
+27,gds (clean rebuild at c7411fc: release 1.1 and ECO 1 byte for byte and the 1400 grade as run 26; sign-off SIGNOFF PASS for all three),sign-off whole run,+20.3,0,+13.3,103,0,pass,8253,release_4.rst

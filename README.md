@@ -18,7 +18,7 @@ grey.
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip integrator's notes in
 [doc/integration.rst](doc/integration.rst) and the review findings in
-[doc/design_review.rst](doc/design_review.rst). The documents describe release 1.2. The run
+[doc/design_review.rst](doc/design_review.rst). The documents describe release 1.2, and the 1400 grade in sections of its own. The run
 records are in [runs/](runs/).
 
 ## Status
@@ -44,6 +44,8 @@ rebuild's ECO layout.
 Release 1.2 is not clean in one project check. Its starting utilization is 52.52%, 0.02 point
 over the bound of 52% within 0.5 point that the project's check holds, because the ECO's cells join
 a frozen floorplan that stood at 52.45% (listed in `signoff/pending`).
+
+The 1400 speed grade, release 1.3, follows in its own section below.
 
 Release 1.1 (commit b98526c, runs/release_2.rst) stays buildable and unchanged: `make` builds it
 from the same files, and its figures stand in runs/release_2.rst.
@@ -123,10 +125,15 @@ and prefilter at the west pins to each formatter beside its DAC pins, and the cl
 registers hang on the clock root (doc/specification.rst, section Speed grade 1400). The picture
 above is `make g1400`'s `build/g1400/layout/final.png`.
 
-The grade's layout is layout run 26 (runs/g1400_layout_1.rst). Sign-off run 25 gave **SIGNOFF
-PASS** to `signoff/txeq_1400.toml` on it, in func, shift and capture at SS, TT and FF, with the
-figures recorded in runs/signoff.csv. No stage was split: the time came from synthesis and repair
-choosing SLVT for the critical cells and from the placement by data flow.
+Release 1.3 is the grade at commit c992429 (runs/release_4.rst). Its layout is layout run 26
+(runs/g1400_layout_1.rst). The clean rebuild, `make signoff` on a fresh clone of c7411fc with an
+empty build folder (layout run 27), built release 1.1 and ECO 1 again byte for byte and the grade's
+layout again as the same final DEF (sha256 3fbc50a9...db35ab7), and the installed sign-off command
+gave **SIGNOFF PASS** to all three configurations, `signoff/txeq_1400.toml` in func, shift and
+capture at SS, TT and FF with the figures of sign-off run 25. `signoff run
+signoff/txeq_1400.toml --release` on the release commit gave SIGNOFF PASS, 30 checks passed. The
+figures below are those of layout run 27. No stage was split: the time came from synthesis and
+repair choosing SLVT for the critical cells and from the placement by data flow.
 
 | target | limit | measured | source |
 |---|---|---|---|
