@@ -71,4 +71,6 @@ layout of run 26 (the same DEF):
    SIGNOFF PASS txeq_1400: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The landing check, ``.ci/run`` with an empty HOME on a fresh clone of c992429, gave 24 passed and
-0 failed in 24 min 56 s, while the clean rebuild ran beside it on the same machine.
+0 failed in 24 min 56 s, while the clean rebuild ran beside it on the same machine. On a fresh clone
+of 6851409, the commit that records the release, with nothing else running, it gave 24 passed and
+0 failed in 15 min 27 s.

@@ -177,7 +177,7 @@ These remain open for the grade:
 
 | command | what it does |
 |---|---|
-| `make -f scripts/ci.mk ci` | the test command, in two lanes side by side (about 19 minutes on this machine). Release 1.1's lane: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's configuration on the patched copy, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), and the project's own checks, each shown failing once on a bad input. The 1400 grade's lane: the lock, design and bench groups of `signoff/txeq_1400.toml`, the grade's flow through global placement, sign-off's early check on its placed DEF, the equivalence proof of its placed netlist (and failing on a changed gate), the band check (passing on the grade, failing on release 1.1's placement) and the floorplan check. It ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
+| `make -f scripts/ci.mk ci` | the test command, in two lanes side by side (15.5 minutes on this machine with nothing else running). Release 1.1's lane: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's configuration on the patched copy, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), and the project's own checks, each shown failing once on a bad input. The 1400 grade's lane: the lock, design and bench groups of `signoff/txeq_1400.toml`, the grade's flow through global placement, sign-off's early check on its placed DEF, the equivalence proof of its placed netlist (and failing on a changed gate), the band check (passing on the grade, failing on release 1.1's placement) and the floorplan check. It ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
 | `make` | every stage to GDS, the hand-off views under `build/flow/views/` and the picture `build/flow/final.png`, of which runs/txeq_final.png is a copy |
 | `make synth`, `floorplan`, `place`, `cts`, ... | one stage of the flow; each saves its database under `build/flow/` and is redone only when the content of its inputs changes |
 | `make signoff` | rebuilds release 1.1 to GDS and the hand-off views and ECO 1 on it, and beside them the 1400 grade, then runs each configuration's whole sign-off in turn (`txeq`, `txeq_eco1`, `txeq_1400`), with the project's own checks and the reading of the hand-off of each layout alongside the next sign-off |
