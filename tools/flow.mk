@@ -35,6 +35,8 @@ define run_synth
 	TECH_LEF="$(call orfs_value,TECH_LEF)" \
 	DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
 	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
+	SYNTH_KEEP_CONSTANT_REGISTERS="$(call orfs_value,SYNTH_KEEP_CONSTANT_REGISTERS)" \
+	SYNTH_DRAWS="$(call orfs_value,SYNTH_DRAWS)" \
 	$(GATESYN) tools/synth.tcl $(TOP) $(BUILD)/synth.v $(CONSTRAINTS_DIR)/txeq_flow.sdc $(RTL_FILES) > $(BUILD)/logs/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040\|^cells\|^worst slack" $(BUILD)/logs/synth.log
