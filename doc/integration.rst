@@ -649,13 +649,94 @@ The chip must change the following for the grade:
 - The resets. fb_rst_n must be held for at least 10 fb_clk cycles, as the specification's section
   Speed grade 1400 states, so that it covers 4 cycles of a 2.5 ns hclk. The other minimum lengths
   are in cycles as released.
-- The power. The grade's power is estimated at about 72 mW at TT, release 1.2's 61.7 mW at the
-  workload scaled by 7/6 with both clocks. That is above the 70 mW on which the figures under
-  Supplies and IR drop rest, about 103 mA per rail and 14.7 mA on each of the seven M9 straps of a
-  net. Scaled the same way, release 1.1's sign-off drop (layout run 18) becomes about 2.3% on VDD
-  and 2.5% on VSS, under the 3% limit. These figures are estimates until sign-off's power and IR
-  analysis reads the grade's routed layout. The feed points stay at both ends and the middle of
-  each M9 strap, at y 2.5, 49.8 and 97.1 um on the grade's die.
+- The power. The grade takes more power than release 1.2, as given under Power and IR drop of the
+  grade below. The feed points stay at both ends and the middle of each M9 strap, at y 2.5, 49.8
+  and 97.1 um on the grade's die.
+
+Power and IR drop of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off run 25 measured 74.22 mW on the grade's routed layout (layout run 26), at TT in func with
+the testbench's workload at 714 and 1,071 ps. At that power, fed at the points above, the static
+drop is 2.32% on VDD and 2.38% on VSS (16.3 and 16.6 mV, both at the profile macro
+``u_prof_a_ram``), under the 3% limit. The split below and the place of the worst drop are read
+from the report of the release run on the same layout (runs/release_4.rst), whose total and drops
+equal those of run 25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 34 16
+
+   * - By kind
+     - Power
+     - By group
+     - Power
+   * - Internal
+     - 48.2 mW
+     - Clock
+     - 4.6 mW
+   * - Switching
+     - 12.6 mW
+     - Sequential
+     - 14.1 mW
+   * - Leakage
+     - 0.8 mW
+     - Combinational
+     - 12.0 mW
+   * - Added for the macros, 2.1 mW each
+     - 12.6 mW
+     - Macros
+     - 43.5 mW
+   * - Total
+     - 74.2 mW
+     - Total
+     - 74.2 mW
+
+The grade's 74.2 mW is above the 70 mW per block on which the figures under Supplies and IR drop
+rest, and for which the specification derives the drop (section Power grid and IR drop). It draws
+about 106 mA per rail and 15.1 mA on each of the seven M9 straps of a net, against 100 mA and
+14.3 mA.
+
+The six macros take 43.5 mW of it, against the 2.1 mW a macro (12.6 mW in all) that the
+specification counts for IR analysis (section Speed grade 1400, Supply and IR drop). Sign-off adds
+those 2.1 mW to each macro's own figure. The other 30.9 mW comes from the kit's typical-only macro
+models, nearly all of it the internal energy of each edge at the macros' clock pins. The IR
+analysis carries the whole 74.2 mW, so the macro share, and the drop at and near the macros,
+are estimates.
+
+Power plan
+~~~~~~~~~~
+
+The chip's power plan must take each block at the measured power of the release that it places,
+as given below. Release 1.2 takes 61.7 mW (sign-off run 21). Release 1.3 takes 74.2 mW as
+measured (sign-off run 25), of which the 43.5 mW in the macros rests on the kit's typical-only
+models, so the plan must be revised when real memories replace them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 16 14 14 16
+
+   * - Release
+     - tx_clk
+     - Power at TT
+     - In the macros
+     - IR drop, VDD
+     - IR drop, VSS
+     - Sign-off run
+   * - 1.2
+     - 833 ps
+     - 61.7 mW
+     - 37.4 mW
+     - 1.94%
+     - 2.15%
+     - 21
+   * - 1.3
+     - 714 ps
+     - 74.2 mW
+     - 43.5 mW
+     - 2.32%
+     - 2.38%
+     - 25
 
 Figures that are estimates
 --------------------------

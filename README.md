@@ -132,16 +132,19 @@ layout again as the same final DEF (sha256 3fbc50a9...db35ab7), and the installe
 gave **SIGNOFF PASS** to all three configurations, `signoff/txeq_1400.toml` in func, shift and
 capture at SS, TT and FF with the figures of sign-off run 25. `signoff run
 signoff/txeq_1400.toml --release` on the release commit gave SIGNOFF PASS, 30 checks passed. The
-figures below are those of layout run 27. No stage was split: the time came from synthesis and
-repair choosing SLVT for the critical cells and from the placement by data flow.
+figures below are those of layout run 27, and sign-off's are those of sign-off run 25. Sign-off's
+clock latency and skew, which runs/signoff.csv does not record, are read from the release run's
+report on the same layout, which repeats every figure that run 25 recorded. No stage was split: the
+time came from synthesis and repair choosing SLVT for the critical cells and from the placement by
+data flow.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | setup, every mode, SS with 5% OCV | 0 ps or more | +20.3 ps (func), +23.5 ps (capture), +183.9 ps (shift) | sign-off slack |
 | hold, every mode, FF | 0 ps or more | +14.7 ps (func), +13.3 ps (shift), +13.9 ps (capture) | sign-off slack |
 | clock-gating checks of both controllers | pass in func, shift and capture | pass in every mode and corner; the tx fast leg +171.8 ps in capture at SS, 43.3 ps of hold at FF | `make check-gating`, sign-off slack |
-| tx_clk and fb_clk insertion with the controller, SS | 350 ps | tx_clk 246.3 ps, fb_clk 235.4 ps (latest sink) | `make check-clock-tree` |
-| clock skew | 80 ps | tx_clk 23.8 ps and fb_clk 23.6 ps behind the controllers, 0.4 and 0.3 ps among the controllers' own registers at the root | `make check-clock-tree` |
+| tx_clk and fb_clk insertion with the controller, SS | 350 ps | tx_clk 246.3 ps, fb_clk 235.4 ps (latest sink); sign-off's worst mean arrival 208 ps | `make check-clock-tree`, sign-off clocks |
+| clock skew | 80 ps | tx_clk 23.8 ps and fb_clk 23.6 ps behind the controllers, 0.4 and 0.3 ps among the controllers' own registers at the root; sign-off 170.3 ps over all tx_clk pins, from the controller's own registers at the root to the end of the tree (12.3 ps behind it, in capture) | `make check-clock-tree`, sign-off clocks |
 | port registers from their mean | 25 ps | 7.0 ps (own check, SS); 9.3 ps in sign-off, worst of all clocks | `make check-clock-tree`, sign-off clocks |
 | clock pin slew at TT | 60 ps | 37.1 ps | sign-off clocks |
 | SLVT share of cells | 35% | 9.7% | `make check-slvt` |
