@@ -465,3 +465,94 @@ g1400-handoff-check: g1400
 .PHONY: g1400-pin-table
 g1400-pin-table: g1400
 	python3 scripts/pin_table.py $(G1400)/layout/views/txeq.lef doc/integration_pins_1400.rst
+
+# the 1400 grade in release 1.2's slot: the grade's sources and constraints in release 1.1's outline,
+# pins and power grid, built under build/g1400_slot by its own flow variant
+SLOT := build/g1400_slot
+SLOT_JSON := g1400/txeq_1400_slot.json
+SLOT_MAKE = $(MAKE) --no-print-directory BUILD=$(SLOT)/layout DESIGN_JSON=$(SLOT_JSON) FLOW_DIR=flow/g1400_slot \
+	CONSTRAINTS_DIR=constraints/g1400
+
+.PHONY: slot slot-synth slot-floorplan slot-place slot-cts slot-grt slot-route slot-final
+slot-synth slot-floorplan slot-place slot-cts slot-grt slot-route slot-final: slot-%: g1400-sources
+	@$(SLOT_MAKE) $*
+
+slot: g1400-sources
+	@$(SLOT_MAKE) gds views picture
+
+# the slot grade's LEF abstract must equal release 1.2's (ECO 1's views) in size and in every signal
+# and supply pin shape, and the same comparison must fail on release 1.3's LEF
+.PHONY: slot-lef-check slot-lef-check-fails
+slot-lef-check: $(ECO1_VIEWS_DIR)/txeq.lef
+	@test -f $(SLOT)/layout/views/txeq.lef || { echo "lef: no slot grade LEF $(SLOT)/layout/views/txeq.lef"; exit 1; }
+	python3 scripts/check_lef_abstract.py $(ECO1_VIEWS_DIR)/txeq.lef $(SLOT)/layout/views/txeq.lef
+
+slot-lef-check-fails: $(ECO1_VIEWS_DIR)/txeq.lef
+	@test -f $(G1400)/layout/views/txeq.lef || { echo "lef: no release 1.3 LEF $(G1400)/layout/views/txeq.lef"; exit 1; }
+	@mkdir -p $(SLOT)/checks
+	@python3 scripts/check_lef_abstract.py $(ECO1_VIEWS_DIR)/txeq.lef $(G1400)/layout/views/txeq.lef \
+	  > $(SLOT)/checks/lef_fails.log 2>&1; \
+	status=$$?; \
+	tail -1 $(SLOT)/checks/lef_fails.log; \
+	if [ $$status != 1 ] || ! grep -q "^lef: FAIL SIZE" $(SLOT)/checks/lef_fails.log; then \
+	  echo "slot-lef-check-fails: FAIL, the comparison did not fail on release 1.3's outline (exit $$status)"; exit 1; \
+	fi
+	@echo "slot-lef-check-fails: PASS, the comparison fails on release 1.3's LEF"
+
+# the slot grade's sign-off, the project's checks on its final layout and the read of its hand-off
+.PHONY: slot-signoff slot-own-checks slot-check slot-equivalence slot-netlist-pulses slot-far-flops slot-handoff-check
+slot_check_files = TIMING_DEF=$(SLOT)/layout/final.def TIMING_SPEF=$(SLOT)/layout/views/txeq.spef \
+	LAYOUT_DEF=$(SLOT)/layout/final.def FLOORPLAN_DEF=$(SLOT)/layout/floorplan.def CHECKS=$(SLOT)/checks
+
+slot-signoff: slot
+	@status=0; \
+	signoff run signoff/txeq_1400_slot.toml || status=1; \
+	$(MAKE) --no-print-directory slot-own-checks || status=1; \
+	$(MAKE) --no-print-directory slot-handoff-check || status=1; \
+	exit $$status
+
+slot-equivalence: g1400-sources
+	@$(SLOT_MAKE) equivalence EQCHECK_INPUT=$(SLOT)/layout/final.def EQCHECK_DIR=$(SLOT)/eqcheck \
+	  REFERENCE_NETLIST=$(SLOT)/layout/synth.v
+
+# release 1.1's outline, which the floorplan check holds by default
+slot-check: g1400-sources
+	@$(SLOT_MAKE) check-final
+
+slot-own-checks: slot
+	@status=0; \
+	$(MAKE) --no-print-directory slot-equivalence || { echo "own check equivalence failed"; status=1; }; \
+	for target in check-clock-tree check-gating check-slvt check-utilization check-bands check-final; do \
+	  $(SLOT_MAKE) $$target $(slot_check_files) || { echo "own check $$target failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory slot-lef-check || { echo "own check slot-lef-check failed"; status=1; }; \
+	$(MAKE) --no-print-directory slot-lef-check-fails || { echo "own check slot-lef-check-fails failed"; status=1; }; \
+	TX_PS=714 FB_PS=1071 OCC_OUT=$(SLOT)/occ bash tests/occ/run.sh || status=1; \
+	XSTATE_OUT=$(SLOT)/xstate bash tests/xstate/run.sh --rtl $(G1400)/src/rtl || status=1; \
+	SCAN_OUT=$(SLOT)/scan bash tests/scan/run.sh $(SLOT)/layout/final.def || status=1; \
+	$(MAKE) --no-print-directory slot-netlist-pulses || status=1; \
+	exit $$status
+
+slot-netlist-pulses: g1400-sources
+	@$(check_env) LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" OPENROAD=$(OPENROAD) DESIGN_JSON=$(SLOT_JSON) \
+	CONSTRAINTS_DIR=constraints/g1400 FAR_FLOPS_FILE=g1400/txeq_far_flops_slot.svh NETLIST_OUT=$(SLOT)/netlist \
+	NETLIST=$(CURDIR)/$(SLOT)/layout/final.v DEF=$(CURDIR)/$(SLOT)/layout/final.def \
+	SPEF=$(CURDIR)/$(SLOT)/layout/final.spef bash tests/netlist/run.sh
+
+# the committed far-flop list of the slot grade, which the netlist run includes
+slot-far-flops: g1400-sources
+	@mkdir -p $(SLOT)/checks
+	@$(check_env) LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" DEF=$(CURDIR)/$(SLOT)/layout/final.def \
+	SPEF=$(CURDIR)/$(SLOT)/layout/final.spef SDC=constraints/g1400/txeq_func.sdc CORNER=SS \
+	INCLUDE=g1400/txeq_far_flops_slot.svh $(OPENROAD) -no_splash -exit scripts/far_clock_flops.tcl \
+	  > $(SLOT)/checks/far_flops.log 2>&1; \
+	status=$$?; \
+	grep -h "^far flops:" $(SLOT)/checks/far_flops.log; \
+	exit $$status
+
+# the slot grade's views against its own sign-off report, with release 1.1's pin table, since the
+# pins are the release's, and the chip lines at the grade's periods
+SLOT_HANDOFF_REPORT ?= build/signoff/txeq_1400_slot/report.json
+slot-handoff-check: slot
+	@$(handoff_env) python3 scripts/handoff_check.py $(SLOT)/layout/views $(SLOT)/handoff $(SLOT_HANDOFF_REPORT) \
+	  doc/integration_pins.rst $(G1400_HANDOFF_LINES)
