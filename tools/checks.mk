@@ -18,6 +18,8 @@ equivalence: $(BUILD)/place.odb
 	TECH_LEF="$(call orfs_value,TECH_LEF)" \
 	DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
 	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
+	SYNTH_KEEP_CONSTANT_REGISTERS="$(call orfs_value,SYNTH_KEEP_CONSTANT_REGISTERS)" \
+	SYNTH_DRAWS="$(call orfs_value,SYNTH_DRAWS)" \
 	tools/eqcheck/run.sh $(EQCHECK_INPUT)
 
 # the same proof must find one gate of the placed netlist changed
@@ -27,6 +29,8 @@ equivalence-fails: $(BUILD)/place.odb
 	TECH_LEF="$(call orfs_value,TECH_LEF)" \
 	DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
 	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
+	SYNTH_KEEP_CONSTANT_REGISTERS="$(call orfs_value,SYNTH_KEEP_CONSTANT_REGISTERS)" \
+	SYNTH_DRAWS="$(call orfs_value,SYNTH_DRAWS)" \
 	EQCHECK_DIR=build/eqcheck_fails \
 	tools/eqcheck/run.sh $(EQCHECK_INPUT) --self-test
 
