@@ -50,7 +50,8 @@ $(BUILD)/synth.inputs: $(DESIGN_JSON) $(RTL_FILES) $(wildcard $(CONSTRAINTS_DIR)
                        $(FLOW_DIR)/config.mk FORCE
 	$(hash_inputs)
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.odb $(wildcard $(CONSTRAINTS_DIR)/*.sdc) $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pin_plan.tcl \
-                           $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl tools/hooks.mk tools/flow.mk FORCE
+                           $(FLOW_DIR)/pdn.tcl $(wildcard $(FLOW_DIR)/rail_rows.tcl) $(FLOW_DIR)/scan.tcl tools/hooks.mk \
+                           tools/flow.mk FORCE
 	$(hash_inputs)
 $(BUILD)/place.inputs: $(BUILD)/floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/report_density.tcl \
                        $(wildcard $(FLOW_DIR)/bands.tcl) tools/hooks.mk \
@@ -179,8 +180,8 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.py
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -rd def_file=$(BUILD)/final.def -rd image=$@ \
 	  -rd lef_files="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" -r flow/picture.py
 
-# every level that make rebuilds from the committed files: release 1.1 and ECO 1 on it, and the 1400
-# grade beside them. Each configuration's sign-off runs alone, while the project's checks and the
+# every level that make rebuilds from the committed files: release 1.1 and ECO 1 on it, and beside
+# them the 1400 grade in its own outline and then in the release's slot. Each configuration's sign-off runs alone, while the project's checks and the
 # hand-off read of the layout signed off before it run alongside, each check even where one before it
 # fails.
 signoff:
@@ -188,10 +189,10 @@ signoff:
 	@status=0; \
 	{ $(MAKE) --no-print-directory gds views && $(MAKE) --no-print-directory eco1; } > build/logs/build_release.log 2>&1 & \
 	release=$$!; \
-	$(MAKE) --no-print-directory g1400 > build/logs/build_g1400.log 2>&1 & \
+	{ $(MAKE) --no-print-directory g1400 && $(MAKE) --no-print-directory slot; } > build/logs/build_g1400.log 2>&1 & \
 	grade=$$!; \
 	wait $$release || { status=1; echo "release 1.1 or ECO 1 did not build"; tail -20 build/logs/build_release.log; }; \
-	wait $$grade || { status=1; echo "the 1400 grade did not build"; tail -20 build/logs/build_g1400.log; }; \
+	wait $$grade || { status=1; echo "the 1400 grade or the slot grade did not build"; tail -20 build/logs/build_g1400.log; }; \
 	signoff run signoff/txeq.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks handoff-check > build/logs/checks_release.log 2>&1 & \
 	checks=$$!; \
@@ -203,8 +204,12 @@ signoff:
 	signoff run signoff/txeq_1400.toml || status=1; \
 	wait $$checks || status=1; \
 	cat build/logs/checks_eco1.log; \
-	$(MAKE) --no-print-directory g1400-own-checks || status=1; \
-	$(MAKE) --no-print-directory g1400-handoff-check || status=1; \
+	$(MAKE) --no-print-directory -k g1400-own-checks g1400-handoff-check > build/logs/checks_g1400.log 2>&1 & \
+	checks=$$!; \
+	signoff run signoff/txeq_1400_slot.toml || status=1; \
+	wait $$checks || status=1; \
+	cat build/logs/checks_g1400.log; \
+	$(MAKE) --no-print-directory -k slot-own-checks slot-handoff-check || status=1; \
 	exit $$status
 
 # ECO 1 on release 1.1's routed layout: its own sign-off, the project's checks and the hand-off read

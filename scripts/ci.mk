@@ -3,12 +3,13 @@ include Makefile
 CI_LOG := build/ci
 
 # Two lanes run side by side, each step after the one before it in its lane: release 1.1 with its
-# function groups, and the 1400 grade with the release's RTL tests at the end. Each lane places with
-# 8 threads, so the machine runs at most two placements at once.
+# function groups, and the 1400 grades with the release's RTL tests at the end. Release 1.3's own
+# flow is left to make signoff: CI places the slot grade, which shares its sources. Each lane places
+# with 8 threads, so the machine runs at most two placements at once.
 CI_RELEASE := signoff-function eco1-function place-flow placed-check placed-check-fails floorplan-check \
               floorplan-check-fails floorplan-check-pin-fails equivalence equivalence-fails early scan scan-fails
-CI_GRADE := g1400-function g1400-place-flow g1400-early g1400-equivalence g1400-equivalence-fails g1400-bands \
-            g1400-bands-fails g1400-floorplan-check occ xstate xstate-fails
+CI_GRADE := g1400-function slot-function slot-place-flow slot-early slot-utilization slot-equivalence \
+            slot-equivalence-fails slot-bands slot-bands-fails slot-floorplan-check occ xstate xstate-fails
 CI_LANES := CI_RELEASE CI_GRADE
 CI_STEPS := $(foreach lane,$(CI_LANES),$($(lane)))
 
@@ -36,11 +37,11 @@ lane_order = $(foreach rule,$(join $(patsubst %,$(CI_LOG)/%.result:,$(wordlist 2
                                    $(patsubst %,$(CI_LOG)/%.result,$(filter-out $(lastword $(1)),$(1)))),$(eval $(rule)))
 $(foreach lane,$(CI_LANES),$(call lane_order,$($(lane))))
 
-# the grade's band check must fail on release 1.1's placed layout
-$(CI_LOG)/g1400-bands-fails.result: $(CI_LOG)/place-flow.result
+# the grades' band check must fail on release 1.1's placed layout
+$(CI_LOG)/slot-bands-fails.result: $(CI_LOG)/place-flow.result
 
 # both proofs with a changed gate work in build/eqcheck_fails
-$(CI_LOG)/g1400-equivalence-fails.result: $(CI_LOG)/equivalence-fails.result
+$(CI_LOG)/slot-equivalence-fails.result: $(CI_LOG)/equivalence-fails.result
 
 # A step runs in a make of its own without the lanes' job slots, because the flow's stages must run
 # one at a time. Its report is printed with one write, so that the lanes' lines don't mix, and its
@@ -123,25 +124,33 @@ ci-g1400-function:
 	$(MAKE) --no-print-directory g1400-sources
 	signoff run signoff/txeq_1400.toml --only lock,design,bench --out build/signoff/txeq_1400_function
 
-ci-g1400-place-flow: g1400-place
+# the slot grade: its configuration, then its flow through global placement in release 1.1's outline
+ci-slot-function:
+	$(MAKE) --no-print-directory g1400-sources
+	signoff run signoff/txeq_1400_slot.toml --only lock,design,bench --out build/signoff/txeq_1400_slot_function
 
-ci-g1400-early: g1400-place
-	signoff run signoff/txeq_1400.toml --early $(G1400)/layout/place.def
+ci-slot-place-flow: slot-place
 
-ci-g1400-equivalence: g1400-place
-	$(G1400_MAKE) equivalence EQCHECK_INPUT=$(G1400)/layout/place.def EQCHECK_DIR=$(G1400)/eqcheck_place \
-	  REFERENCE_NETLIST=$(G1400)/layout/synth.v
+ci-slot-early: slot-place
+	signoff run signoff/txeq_1400_slot.toml --early $(SLOT)/layout/place.def
 
-ci-g1400-equivalence-fails: g1400-place
-	$(G1400_MAKE) equivalence-fails EQCHECK_INPUT=$(G1400)/layout/place.def REFERENCE_NETLIST=$(G1400)/layout/synth.v
+ci-slot-utilization: slot-place
+	$(SLOT_MAKE) check-utilization FLOORPLAN_DEF=$(SLOT)/layout/floorplan.def CHECKS=$(SLOT)/checks_ci
 
-ci-g1400-bands: g1400-place
-	$(G1400_MAKE) check-bands LAYOUT_DEF=$(G1400)/layout/place.def CHECKS=$(G1400)/checks_ci
+ci-slot-equivalence: slot-place
+	$(SLOT_MAKE) equivalence EQCHECK_INPUT=$(SLOT)/layout/place.def EQCHECK_DIR=$(SLOT)/eqcheck_place \
+	  REFERENCE_NETLIST=$(SLOT)/layout/synth.v
+
+ci-slot-equivalence-fails: slot-place
+	$(SLOT_MAKE) equivalence-fails EQCHECK_INPUT=$(SLOT)/layout/place.def REFERENCE_NETLIST=$(SLOT)/layout/synth.v
+
+ci-slot-bands: slot-place
+	$(SLOT_MAKE) check-bands LAYOUT_DEF=$(SLOT)/layout/place.def CHECKS=$(SLOT)/checks_ci
 
 # Release 1.1's placed layout, which must fail the band check, is taken as it stands: place as a
 # prerequisite would hash the release's stage inputs while its own lane does the same.
-ci-g1400-bands-fails:
-	$(G1400_MAKE) check-bands-fails BANDS_FAILS_DEF=$(BUILD)/place.def CHECKS=$(G1400)/checks_ci
+ci-slot-bands-fails:
+	$(SLOT_MAKE) check-bands-fails BANDS_FAILS_DEF=$(BUILD)/place.def CHECKS=$(SLOT)/checks_ci
 
-ci-g1400-floorplan-check: g1400-place
-	$(G1400_OUTLINE) $(G1400_MAKE) check
+ci-slot-floorplan-check: slot-place
+	$(SLOT_MAKE) check

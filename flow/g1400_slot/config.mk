@@ -43,6 +43,7 @@ export MACRO_PLACE_HALO = 1 1
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
 export PDN_TCL = $(PROJECT_DIR)/flow/g1400_slot/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/g1400_slot/rail_rows.tcl
 
 # scan
 export SCAN_CHAINS = 8

@@ -146,6 +146,23 @@ source $::env(TXEQ_FLOW_DIR)/report_port_skew.tcl
 estimate_parasitics -placement
 read_signoff_modes
 estimate_parasitics -placement
+
+# Repair is kept off the nets between the input ports and their buffers. It had hung two of
+# tx_rst_n's synchronizer pins straight on the port net, which sign-off's port_buffers item fails.
+foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "input"} continue
+    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    if {[llength $loads] == 1 && [string match BUF* [lindex $loads 0]]} {
+        $net setDoNotTouch 1
+    }
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
