@@ -6,6 +6,12 @@ set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round(5.4 * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set rail_blockages 0
+set fixed_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        lappend fixed_cells $inst
+    }
+}
 foreach net_name {VDD VSS} {
     set rails {}
     set vias [dict create]
@@ -36,9 +42,33 @@ foreach net_name {VDD VSS} {
             set start [expr {max($left, $from + $reach)}]
             set end [expr {min($right, $to - $reach)}]
             if {$end - $start < $dbu} continue
+            # the blockage leaves out the fixed tap and end cells already in these rows
             foreach bottom [list [expr {$y - $row_height}] $y] {
-                odb::dbBlockage_create $block $start $bottom $end [expr {$bottom + $row_height}]
-                incr rail_blockages
+                set top [expr {$bottom + $row_height}]
+                set pieces [list [list $start $end]]
+                foreach inst $fixed_cells {
+                    set box [$inst getBBox]
+                    if {[$box yMax] <= $bottom || [$box yMin] >= $top} continue
+                    set cut {}
+                    foreach piece $pieces {
+                        lassign $piece piece_start piece_end
+                        if {[$box xMax] <= $piece_start || [$box xMin] >= $piece_end} {
+                            lappend cut $piece
+                            continue
+                        }
+                        if {[$box xMin] > $piece_start} {
+                            lappend cut [list $piece_start [$box xMin]]
+                        }
+                        if {[$box xMax] < $piece_end} {
+                            lappend cut [list [$box xMax] $piece_end]
+                        }
+                    }
+                    set pieces $cut
+                }
+                foreach piece $pieces {
+                    odb::dbBlockage_create $block [lindex $piece 0] $bottom [lindex $piece 1] $top
+                    incr rail_blockages
+                }
             }
             puts [format "pdn: %s rail at y %.3f has no via in x %.2f to %.2f; its rows are blocked" $net_name \
                       [expr {$y / double($dbu)}] [expr {$start / double($dbu)}] [expr {$end / double($dbu)}]]
