@@ -594,7 +594,75 @@ txeq_1400 and the targets that ``make g1400-own-checks`` runs. Each ran on the g
        72 mW, above the 70 mW and 100 mA per rail on which the integration notes' grid and strap
        currents rest. Static IR still passes by estimate.
      - low
-     - The integration notes restate the power, rail current and strap current for the grade as
-       estimates, and each macro counts 2.1 mW in IR analysis.
+     - The integration notes give the grade's power, rail current and strap current, first as
+       estimates and since sign-off run 25 as measured (74.2 mW, 2.32% and 2.38%), and each macro
+       counts 2.1 mW in IR analysis.
      - Sign-off's ir group of txeq_1400 and its power at the workload, on the grade's routed
        layout.
+
+1400 grade in the release slot
+------------------------------
+
+The plan's section for the slot grade, as first written with 24 islands of spare cells, was read by
+one reviewer against the requirements and the plan (S1 to S5). Each finding was checked, and the plan
+was changed as stated. The reviewer also found the slot core 1.4% smaller than release 1.3's, not
+1.3%. The last column names the runs of the slot grade's layout (layout run 29) and the targets of
+``make slot-own-checks``, in which every one passed, and sign-off run 27, which gave SIGNOFF PASS
+(runs/g1400_slot_layout_1.rst).
+
+.. list-table:: 1400 grade in the release slot, plan review
+   :header-rows: 1
+   :widths: 5 27 8 29 31
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The spare islands had 33 tied inputs each, and the floorplan's tie repair gives every tied
+       pin a tie cell of its own: 792 ties, 34.6 um\ :sup:`2`, missing from the area table. With
+       them the spares need about 85 um\ :sup:`2`, while recovering the grade's whole growth over
+       release 1.2 reaches only 52.42%, so the slot grade with spares lands near 53.0% against the
+       bound of 52.5%.
+     - high
+     - Spare cells are left out. The recovery target is the grade's growth, at least
+       54.3 um\ :sup:`2` from release 1.3's synthesis. Counted as the project's check counts (with
+       the floorplan's tie cells and repair), release 1.3 reads 53.05% in release 1.1's core, so
+       78.7 um\ :sup:`2` had to come back. Synthesis lets the 40 constant, duplicate and unread
+       register bits go and keeps the best of four draws, and the floorplan no longer repairs under
+       ideal clocks: 52.26%.
+     - make check-utilization on the slot grade's floorplan (52.26%, limit 52.5%), and the area
+       table of synthesis by unit and cell type in runs/g1400_slot_layout_1.rst, made by
+       scripts/synth_area.py.
+   * - S2
+     - Spare flops with tied clock pins are on no clock in scan shift, against "every flop on
+       scan_clk", and cells with open outputs serve no function. The floorplan's removal of unused
+       logic would also delete them.
+     - high
+     - Spare cells are left out. A later fix of the block changes base layers, as ECO 1 did.
+     - The floorplan check's scan-chain items (make slot-check) and the scan flush of the slot
+       grade's routed netlist (tests/scan in make slot-own-checks): 6,905 of 6,905 scan flops on
+       8 chains.
+   * - S3
+     - The spare grid's top row sat near y 52 um, 47 um from the register block and the crossings
+       in the macro row's free space, where reset flops would be needed.
+     - medium
+     - None needed: spare cells are left out (S1, S2).
+     - None.
+   * - S4
+     - The spare mix lacked the AO32, AO33 and AO332 that ECO 1 used, each of which would take up
+       to seven spare gates over several islands.
+     - medium
+     - None needed: spare cells are left out (S1, S2).
+     - None.
+   * - S5
+     - Sign-off's frozen check keeps signal pins, pin order and outline but not supply shapes. A
+       widened or added M9 strap passes sign-off yet changes the LEF's supply pins, so the chip
+       could not take the LEF unchanged.
+     - low
+     - scripts/check_lef_abstract.py compares the slot grade's LEF abstract with release 1.2's:
+       the outline and every signal and supply pin's direction, use, layer and shape.
+     - make slot-lef-check on the slot grade's views (467 signal pins, 2 supply pins and 481 pin
+       shapes equal), and make slot-lef-check-fails, in which the same comparison fails on release
+       1.3's LEF (963 differences).

@@ -709,8 +709,12 @@ Power plan
 
 The chip's power plan must take each block at the measured power of the release that it places,
 as given below. Release 1.2 takes 61.7 mW (sign-off run 21). Release 1.3 takes 74.2 mW as
-measured (sign-off run 25), of which the 43.5 mW in the macros rests on the kit's typical-only
-models, so the plan must be revised when real memories replace them.
+measured (sign-off run 25), and release 1.4, the slot grade, 73.4 mW (sign-off run 27). In both
+grades 43.5 mW is in the macros and rests on the kit's typical-only models, so the plan must be
+revised when real memories replace them. Both grades are above the 70 mW per block on which the
+figures under Supplies and IR drop rest: a chip that places the slot grade in release 1.2's slot
+keeps the grid and feed points, but must supply about 105 mA per rail to the block instead of
+88 mA.
 
 .. list-table::
    :header-rows: 1
@@ -737,14 +741,70 @@ models, so the plan must be revised when real memories replace them.
      - 2.32%
      - 2.38%
      - 25
+   * - 1.4
+     - 714 ps
+     - 73.4 mW
+     - 43.5 mW
+     - 2.29%
+     - 2.55%
+     - 27
+
+1400 grade in the release slot
+------------------------------
+
+Release 1.4, the slot grade, is the 1400 grade in release 1.1's outline, described in the
+specification, section 1400 grade in the release slot. Its function, registers, modes, port names,
+clocks and port budgets are those of the 1400 grade, and its outline, pins and supply pins are
+those of release 1.2, so the chip takes its LEF abstract in place of release 1.2's with no change
+to its floorplan, channels or power feed. ``make slot`` builds its views under
+``build/g1400_slot/layout/views/``, with the file names of the release's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Against release 1.2
+   * - LEF abstract
+     - Equal: the outline, every signal pin's layer and shape, and the VDD and VSS pins on the
+       seven M9 straps of each net. ``make slot-lef-check`` compares the two abstracts shape by
+       shape, and the pin table ``integration_pins.rst`` holds for both.
+   * - GDS
+     - The slot grade's own layout in the same outline. The fake SRAM cells are empty, as released.
+   * - Liberty
+     - A model for each mode at each corner, timed at the grade's clocks on the slot grade's
+       netlist, with its own insertion delays.
+   * - Netlist
+     - The slot grade's synthesis, scan chains, clock trees and repair.
+   * - SPEF
+     - The slot grade's wires.
+   * - SDC
+     - Each mode with the grade's periods, uncertainties and port budgets, as for release 1.3.
+
+The chip must change the following for the slot grade, and nothing else:
+
+- The clocks, as for the 1400 grade: tx_clk at 1.4 GHz (714 ps) and fb_clk at 933 MHz (1,071 ps)
+  from one reference at exactly 3:2, with hclk at 400 MHz and scan_clk at up to 100 MHz.
+- The port budgets, as for the 1400 grade: input delays of 464.1 ps on wave_data and wave_valid,
+  321.3 ps on prof_sel and prof_strobe and 535.5 ps on fb_data and fb_valid, and an output delay of
+  285.6 ps to the DAC.
+- The path exceptions, with the grade's periods as for the 1400 grade
+  (``integration_exceptions_1400.sdc``).
+- The resets. fb_rst_n must be held for at least 10 fb_clk cycles, as for the 1400 grade.
+- The power, 73.4 mW at TT instead of 61.7 mW, as given under Power plan. The feed points stay at
+  both ends and the middle of each M9 strap, at y 2.5, 49.5 and 96.5 um, as released.
+
+``make slot-handoff-check`` reads the slot grade's views against its own sign-off report with the
+chip's lines at the grade's periods and with release 1.1's pin table.
 
 Figures that are estimates
 --------------------------
 
 Every figure that rests on the kit's macro views is an estimate, because those views are typical
 only and the layouts of the fake SRAMs are empty: the timing of every path into or out of a macro
-(with the 10% derate), the macros' share of the power (1.8 mW each in the IR analysis, and their
-internal power in the workload figure), and the IR drop at and near the macros. The power at the
+(with the 10% derate), the macros' share of the power (their models' internal power in the workload
+figure, to which the IR analysis adds 1.8 mW a macro, 2.1 mW in the 1400 grades), and the IR drop at
+and near the macros. The power at the
 workload comes from the testbench's activity at TT, and the IR-drop figure assumes the feed points
 stated under Supplies and IR drop. The block was not timed at the chip level with its models, and
 no chip router has read its LEF.

@@ -1384,4 +1384,97 @@ The grid is release 1.1's, laid on the grade's core with seven M9 straps for eac
 counts 2.1 mW in IR analysis, release 1.2's 1.8 mW scaled by 7/6 with both clocks. The feed points
 stay at both ends and the middle of each M9 strap and move with the outline to y 2.5, 49.8 and
 97.1 um, 47.3 um apart. The static drop is held to 3% per rail, as released, and the integration
-notes give the grade's estimated power.
+notes give the grade's power and drop as sign-off measured them.
+
+1400 grade in the release slot
+------------------------------
+
+The slot grade is the 1400 grade built into release 1.1's outline, so that a chip can take its LEF
+abstract in place of release 1.2's with no change to its floorplan or power feed. Its function,
+RTL, clocks, modes, port names and budgets are those of the 1400 grade, built from the same copy of
+ECO 1's patched sources with the same constraints, and it is judged by release 1.2's testbench,
+unchanged. Its die (155.52 x 99.09 um), core (151.20 x 94.77 um), pin plan, macro row, power grid
+and M9 straps are release 1.1's, and so are the feed points at both ends and the middle of each M9
+strap (y 2.5, 49.5 and 96.5 um). Its sign-off configuration is txeq_1400_slot, with release 1.1's
+final layout as the frozen start for pins, pin order and outline. The sections above hold for the
+slot grade except where this section states otherwise.
+
+Area
+~~~~
+
+The starting utilization is counted as in section Sizes and margins: the standard cells after scan
+and tie insertion and the macros, over the core. The 1400 grade's netlist does not fit release 1.1's
+core within half a point of 52%, so the slot grade recovers area at its causes, without cutting
+function or spare logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Netlist in release 1.1's core (14,329.2 um\ :sup:`2`)
+     - Cells and macros
+     - Starting utilization
+   * - Bound, 52% within half a point
+     - 7,522.8 um\ :sup:`2`
+     - 52.50%
+   * - Release 1.1
+     - 7,515.8 um\ :sup:`2`
+     - 52.45%
+   * - 1400 grade (release 1.3), with the floorplan's tie cells and repair
+     - 7,601.5 um\ :sup:`2`
+     - 53.05%
+   * - Slot grade
+     - 7,488.5 um\ :sup:`2`
+     - 52.26%
+
+Three changes to the settings of synthesis and floorplan take back 113.0 um\ :sup:`2`, with the RTL
+unchanged:
+
+- Synthesis pairs every register with the RTL by name but lets the register bits go that are
+  constant from reset or equal to another (32 constant bits of the feedback controller's write data
+  and the prefilter's carries, two duplicates), with six more that only those bits read. The logic
+  behind them becomes constants, and 34 fewer flops need scan.
+- Synthesis builds four netlists from other seeds and keeps the best by its own estimate.
+- The floorplan removes synthesis's buffers and does not repair timing. Under ideal clocks that
+  repair chased only the tx controller's gating check, which the clock tree closes (section Clock
+  controllers of the 1400 grade), and resized or added some 4,700 cells for it.
+
+Release 1.3's synthesis by the floorplan's own count, without its tie cells and repair, reads
+52.88% in release 1.1's core. The area by unit and cell type of each step is recorded in
+runs/g1400_slot_layout_1.rst.
+
+Floorplan
+~~~~~~~~~
+
+The macro row, the controllers' fences and the datapath regions of the 1400 grade are placed by the
+same queries in release 1.1's core, which is 1.4% smaller than the grade's. The regions keep half
+density and the channel of ten rows, because the congestion map of the first run showed fewer
+overflowed tracks than release 1.3's, 59 against 103 at the end of the first global route, spread
+over the bands and the profile macros' pin channel, and after repair only edges over the adjusted
+capacity that still had free tracks. The regions of layout run 29 are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - Equalizer, path A
+     - 16.16 to 141.36
+     - 34.02 to 55.56
+   * - Equalizer, path B
+     - 16.16 to 141.36
+     - 9.79 to 31.32, less the tx controller's fence
+   * - Formatter, path A
+     - 141.36 to 153.36
+     - 32.67 to 47.42
+   * - Formatter, path B
+     - 141.36 to 153.36
+     - 17.83 to 32.67
+
+Under the feedback macros the core's M5 straps stop at the macros' halo, so the VDD rail at
+y 74.25 um has no via to the straps for 17 um below the low feedback macro and 11 um below the high
+one. In the first layout the clock tree put buffers on that rail and the static drop reached
+3.09%. The rows along every rail span that lies more than half a strap pitch (5.4 um) from a via
+are blocked, as the floorplan finds them after the grid is built.

@@ -31,6 +31,22 @@ txeq_1400,setup_slack_ns,0.020282
 txeq_1400,synth_cells,33919
 txeq_1400,timed_endpoints,30488
 txeq_1400,wire_length_um,400456
+txeq_1400_slot,bench_dac_samples_per_cycle,8
+txeq_1400_slot,bench_profile_latency_cycles,4
+txeq_1400_slot,bench_sample_latency_cycles,8
+txeq_1400_slot,cell_area_um2,6164.88
+txeq_1400_slot,core_area_um2,14329.2
+txeq_1400_slot,die_area_um2,15410.5
+txeq_1400_slot,excepted_endpoints,9829
+txeq_1400_slot,exceptions,20
+txeq_1400_slot,hold_slack_ns,0.009642
+txeq_1400_slot,max_delays_ns,29.207
+txeq_1400_slot,period_ns,0.714
+txeq_1400_slot,power_mw,73.3965
+txeq_1400_slot,setup_slack_ns,0.020104
+txeq_1400_slot,synth_cells,33000
+txeq_1400_slot,timed_endpoints,30280
+txeq_1400_slot,wire_length_um,373406
 txeq_eco1,bench_dac_samples_per_cycle,8
 txeq_eco1,bench_profile_latency_cycles,4
 txeq_eco1,bench_sample_latency_cycles,8

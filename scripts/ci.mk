@@ -132,7 +132,7 @@ ci-slot-function:
 ci-slot-place-flow: slot-place
 
 ci-slot-early: slot-place
-	signoff run signoff/txeq_1400_slot.toml --early $(SLOT)/layout/place.def
+	signoff run signoff/txeq_1400_slot.toml --early $(SLOT)/layout/place.def --out build/signoff/txeq_1400_slot_early
 
 ci-slot-utilization: slot-place
 	$(SLOT_MAKE) check-utilization FLOORPLAN_DEF=$(SLOT)/layout/floorplan.def CHECKS=$(SLOT)/checks_ci
