@@ -27,4 +27,5 @@ run,stage reached,timing from,setup WNS (ps),setup TNS (ps),hold WNS (ps),global
 26,gds (1400 grade with the hclk test mux beside its pin; sign-off run 25 SIGNOFF PASS with --record),sign-off whole run,+20.3,0,+13.3,103,0,pass,8253,g1400_layout_1.rst
 27,gds (clean rebuild at c7411fc: release 1.1 and ECO 1 byte for byte and the 1400 grade as run 26; sign-off SIGNOFF PASS for all three),sign-off whole run,+20.3,0,+13.3,103,0,pass,8253,release_4.rst
 28,gds (slot grade: 1400 grade in release 1.1's outline at 52.26%; sign-off run 26 failed electrical and ir),sign-off whole run,+6.2,0,+12.1,59,0,pass,,g1400_slot_layout_1.rst
-29,gds (slot grade with the rail rows blocked and the input port nets kept from repair; sign-off run 27 SIGNOFF PASS with --record),sign-off whole run,+20.1,0,+9.6,59,0,pass,8073,g1400_slot_layout_1.rst
+29,gds (slot grade with the rail rows blocked and the input port nets kept from repair; sign-off run 27 SIGNOFF PASS with --record),sign-off whole run,+20.1,0,+9.6,59,0,pass,8080,g1400_slot_layout_1.rst
+30,gds (clean rebuild at 329ed13: releases 1.1 to 1.3 byte for byte and the slot grade as run 29; sign-off PASS for three, the slot grade's record check failed on the clone's missing row),sign-off whole run,+20.1,0,+9.6,59,0,pass,8080,release_5.rst

@@ -18,7 +18,7 @@ grey.
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip integrator's notes in
 [doc/integration.rst](doc/integration.rst) and the review findings in
-[doc/design_review.rst](doc/design_review.rst). The documents describe release 1.2, and the 1400 grade in sections of its own. The run
+[doc/design_review.rst](doc/design_review.rst). The documents describe release 1.2, and the 1400 grade and the slot grade in sections of their own. The run
 records are in [runs/](runs/).
 
 ## Status
@@ -45,7 +45,7 @@ Release 1.2 is not clean in one project check. Its starting utilization is 52.52
 over the bound of 52% within 0.5 point that the project's check holds, because the ECO's cells join
 a frozen floorplan that stood at 52.45% (listed in `signoff/pending`).
 
-The 1400 speed grade, release 1.3, follows in its own section below.
+The 1400 grade in release 1.2's slot, release 1.4, and the 1400 grade in its own outline, release 1.3, follow in sections of their own below.
 
 Release 1.1 (commit b98526c, runs/release_2.rst) stays buildable and unchanged: `make` builds it
 from the same files, and its figures stand in runs/release_2.rst.
@@ -108,7 +108,78 @@ runs/release_2.rst.
 | cells after synthesis | 66,000 at most | 33,532 (38,310 placed) | sign-off size |
 | power at the workload, TT | none | 61.7 mW (37.4 mW counted in the macros) | sign-off power |
 
-## Speed grade 1400 (release 1.3)
+## 1400 grade in the release slot (release 1.4)
+
+![Routed layout of the slot grade, cells coloured by unit](runs/txeq_1400_slot.png)
+
+The slot grade is the 1400 grade (release 1.3's function, RTL, clocks, modes, port names and
+budgets) in release 1.1's die, core, pin plan, macro row, power grid and feed points, so that the
+chip takes its LEF abstract in place of release 1.2's with no other change to its floorplan or power
+feed. It builds from the grade's copy of the sources with the grade's constraints, under its own
+design file (`g1400/txeq_1400_slot.json`), flow variant (`flow/g1400_slot/`) and sign-off
+configuration (`signoff/txeq_1400_slot.toml`, which includes the locked limits of that name and
+freezes pins, pin order and outline against release 1.1's final layout), and is judged by release
+1.2's testbench unchanged. Release 1.3's netlist fills release 1.1's core to 53.05% by the project's
+check, so the slot grade takes back 113 um2 by the settings of synthesis and floorplan, with the RTL
+unchanged: synthesis lets the 40 constant, duplicate and unread register bits go and keeps the best of
+four draws, and the floorplan no longer repairs under ideal clocks a gating check that only the clock
+tree closes (doc/specification.rst, section 1400 grade in the release slot; runs/g1400_slot_layout_1.rst).
+Rows along the two rail spans below the feedback macros that lie far from the straps are kept
+empty, since a clock buffer there drove the VDD drop to 3.09% in the first layout. The picture above
+is `make slot`'s `build/g1400_slot/layout/final.png`.
+
+Release 1.4 is the slot grade at the commit that records it in runs/release_5.rst. Its layout is
+layout run 29 (runs/g1400_slot_layout_1.rst), signed off by sign-off run 27 with **SIGNOFF PASS** in
+func, shift and capture at SS, TT and FF. The clean rebuild, `make signoff` on a fresh clone of
+329ed13 with an empty build folder (layout run 30), built the final DEFs of release 1.1, ECO 1 and
+release 1.3 again byte for byte (4a97b16a..., ef0ffcf3..., 3fbc50a9...) and the slot grade's as the
+same file as run 29 (sha256 2b3a8b29...ebf76c4e). Sign-off passed release 1.1, ECO 1 and release
+1.3, and on the slot grade every group but record, with every figure of run 27: that clone predates
+the commit of the slot grade's row in runs/signoff.csv. The release run on the release commit is
+given in runs/release_5.rst. The figures below are those of layout run 30 and sign-off run 27, the
+same layout.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| setup, every mode, SS with 5% OCV | 0 ps or more | +20.1 ps (func), +27.2 ps (capture), +183.5 ps (shift) | sign-off slack |
+| hold, every mode, FF | 0 ps or more | +9.6 ps (func), +12.4 ps (shift), +15.7 ps (capture) | sign-off slack |
+| clock-gating checks of both controllers | pass in func, shift and capture | pass in every mode and corner; the tx fast leg +172.1 ps in capture at SS, 43.0 ps of hold at FF | `make check-gating`, sign-off slack |
+| tx_clk and fb_clk insertion with the controller, SS | 350 ps | tx_clk 260.7 ps, fb_clk 234.9 ps (latest sink); sign-off's worst mean arrival 217.6 ps | `make check-clock-tree`, sign-off clocks |
+| clock skew | 80 ps | tx_clk 41.7 ps and fb_clk 19.7 ps behind the controllers, 0.9 and 0.7 ps among the controllers' own registers at the root; sign-off 166.7 ps over all pins of a clock, from the controllers' own registers at the root to the end of the tree | `make check-clock-tree`, sign-off clocks |
+| port registers from their mean | 25 ps | 7.3 ps (own check); 14.9 ps in sign-off, worst of all clocks | `make check-clock-tree`, sign-off clocks |
+| clock pin slew at TT | 60 ps | 35.5 ps | sign-off clocks |
+| SLVT share of cells | 35% | 7.4% | `make check-slvt` |
+| starting utilization | 52% within 0.5 point | 52.26% (release 1.3's netlist would read 53.05% here) | `make check-utilization` |
+| final utilization | none | 56.39%, 6,164.9 um2 of standard cells (release 1.3: 56.78%, 6,338.2 um2) | sign-off size |
+| die area (locked goal) | 15,410.5 um2 | 15,410.5 um2, release 1.1's die and core | sign-off goals, floorplan check |
+| pins and supply pins | release 1.2's LEF abstract | equal: outline, 467 signal pins, VDD and VSS on 7 M9 straps each, 481 pin shapes; the comparison fails on release 1.3's LEF (963 differences) | sign-off frozen, `make slot-lef-check`, `slot-lef-check-fails` |
+| datapath bands | 90% of each equalizer in its band, formatter within 10 um of its pins | 100%, 100%; formatter A 8.5 um, B 8.1 um | `make check-bands` |
+| signal layers | M1 to M7 | M2 to M7 | sign-off routing, floorplan check |
+| static IR drop per rail, 2.1 mW per macro | 3% | VDD 2.29%, VSS 2.55%, fed at release 1.1's points | sign-off ir |
+| DRC, LVS, router markers | none | pass, pass, 0 | sign-off drc, lvs, routing |
+| throughput | 8 samples per tx_clk cycle | 8.0 | testbench workload run |
+| input sample to DAC pins, profile strobe to taps | 13, 5 tx_clk cycles | 8, 4 | testbench workload run |
+| two pulses per capture, no runt, at 1.4 GHz | exactly 2 | 2 in every window at the 11 far flops of the final netlist, with the routed delays and without; `tests/occ` 28 of 28 at 714 and 1,071 ps | `make slot-netlist-pulses`, `tests/occ` |
+| pulse width at the far flops | 357 ps (half of 714) | narrowest tx_clk phase 355 ps, fb_clk 531 ps; the bench's bound is 48% of a period (342.7 ps) | `make slot-netlist-pulses` |
+| coverage, lines and branches | 90% | 98.8%, 98.2% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | sign-off mutants |
+| gate-level runs, synthesized and final netlist | every bench run | 24 of 24 | sign-off gatesim |
+| scan chains | 8, each in one domain | 8, 6,905 flops in all, all flushed on the routed netlist | `tests/scan` |
+| equivalence of the final netlist with the grade's RTL | proved | proved, through the slot grade's synthesis | `make slot-equivalence`, sign-off equiv and rtl |
+| hand-off views | read unchanged by the integrator's flow, with the chip's lines | pass, every mode and corner within 4.9 ps of sign-off; with the chip's lines at the grade's periods every reset, select and scan_out path timed as the block times it; release 1.1's pin table holds | `make slot-handoff-check` |
+| cells after synthesis | 72,000 at most | 33,000 (39,413 placed) | sign-off size |
+| power at the workload, TT | none | 73.4 mW (43.5 mW in the macros) | sign-off power |
+
+These remain open for the slot grade:
+
+| open item | figure | where |
+|---|---|---|
+| pulse width at the far flops | the narrowest tx_clk phase is 355 ps, 2 ps under half of 714 ps; the bench holds each phase to 48% of a period, as for releases 1.1 and 1.3 | runs/g1400_slot_layout_1.rst |
+| chip's reset length at 400 MHz | as for release 1.3: fb_rst_n for 10 fb_clk cycles rests on the specification's derivation, since the testbench runs hclk at 2.142 ns | doc/specification.rst, doc/design_review.rst H5 |
+| power above the grid's basis | 73.4 mW against the 70 mW per block on which the integration notes' grid figures rest; the drop still passes at release 1.1's feed points | doc/integration.rst, Power plan |
+| spare cells | none: a later fix changes base layers, as ECO 1 did (review rows S1 to S4) | doc/design_review.rst |
+
+## Speed grade 1400 in its own outline (release 1.3)
 
 ![Routed layout of the 1400 grade, cells coloured by unit](runs/txeq_1400.png)
 
@@ -180,13 +251,15 @@ These remain open for the grade:
 
 | command | what it does |
 |---|---|
-| `make -f scripts/ci.mk ci` | the test command, in two lanes side by side (15.5 minutes on this machine with nothing else running). Release 1.1's lane: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's configuration on the patched copy, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), and the project's own checks, each shown failing once on a bad input. The 1400 grade's lane: the lock, design and bench groups of `signoff/txeq_1400.toml`, the grade's flow through global placement, sign-off's early check on its placed DEF, the equivalence proof of its placed netlist (and failing on a changed gate), the band check (passing on the grade, failing on release 1.1's placement) and the floorplan check. It ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
+| `make -f scripts/ci.mk ci` | the test command, in two lanes side by side (25 minutes on this machine beside a clean rebuild at low priority; 15.5 minutes alone before the slot grade's lane). Release 1.1's lane: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's configuration on the patched copy, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), and the project's own checks, each shown failing once on a bad input. The 1400 grades' lane: the lock, design and bench groups of `signoff/txeq_1400.toml` and of `signoff/txeq_1400_slot.toml`, the slot grade's flow through global placement, sign-off's early check on its placed DEF, its starting-utilization check, the equivalence proof of its placed netlist (and failing on a changed gate), the band check (passing on the slot grade, failing on release 1.1's placement), the floorplan check in release 1.1's outline, and the release's RTL tests. Release 1.3's own flow is left to `make signoff`. It ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
 | `make` | every stage to GDS, the hand-off views under `build/flow/views/` and the picture `build/flow/final.png`, of which runs/txeq_final.png is a copy |
 | `make synth`, `floorplan`, `place`, `cts`, ... | one stage of the flow; each saves its database under `build/flow/` and is redone only when the content of its inputs changes |
-| `make signoff` | rebuilds release 1.1 to GDS and the hand-off views and ECO 1 on it, and beside them the 1400 grade, then runs each configuration's whole sign-off in turn (`txeq`, `txeq_eco1`, `txeq_1400`), with the project's own checks and the reading of the hand-off of each layout alongside the next sign-off |
+| `make signoff` | rebuilds release 1.1 to GDS and the hand-off views and ECO 1 on it, and beside them the 1400 grade and then the slot grade, then runs each configuration's whole sign-off in turn (`txeq`, `txeq_eco1`, `txeq_1400`, `txeq_1400_slot`), with the project's own checks and the reading of the hand-off of each layout alongside the next sign-off |
 | `make g1400`, `g1400-synth`, `g1400-place`, ... | the 1400 grade's copy of the sources (`g1400-sources`), its stages to GDS, its views and picture under `build/g1400/` |
 | `make g1400-signoff`, `g1400-own-checks`, `g1400-handoff-check` | the grade's sign-off, the project's checks on its final layout (equivalence, clock tree, gating, SLVT, utilization, bands, floorplan, `tests/occ` at 714 and 1,071 ps, the four-state check, the scan flush and the netlist pulses) and the hand-off read with the chip's lines at the grade's periods |
 | `make g1400-far-flops`, `g1400-pin-table` | the grade's committed far-flop list and pin table, rewritten from its layout |
+| `make slot`, `slot-synth`, `slot-place`, ... | the slot grade's stages to GDS, its views and picture under `build/g1400_slot/`, from the grade's copy of the sources |
+| `make slot-signoff`, `slot-own-checks`, `slot-handoff-check`, `slot-far-flops` | the slot grade's sign-off, the project's checks on its final layout (those of the 1400 grade, and the LEF comparison with release 1.2's, `slot-lef-check`, with its failing run on release 1.3's LEF, `slot-lef-check-fails`), the hand-off read with release 1.1's pin table, and its committed far-flop list |
 | `make eco1-sources`, `eco1-synth`, `eco1-patch`, `eco1` | the patches of `eco/` applied to a copy of the RTL, model and bench, its synthesis, the netlist patch against release 1.1's final netlist, and the ECO's layout, GDS, views and picture under `build/eco1/` |
 | `make eco1-own-checks`, `eco1-handoff-check` | the project's checks and the hand-off read on the ECO's layout |
 | `make handoff-check` | reads the hand-off views as the channel integrator's flow would, on the kit's files alone, and compares each mode's and corner's slack with the sign-off report; `make handoff-check-fails` shows it failing on a renamed pin. `make signoff` runs it last |
@@ -200,8 +273,8 @@ These remain open for the grade:
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges release 1.1 from
-`signoff/txeq.toml`, release 1.2 from `signoff/txeq_eco1.toml` and the 1400 grade from
-`signoff/txeq_1400.toml`, each with its locked limits.
+`signoff/txeq.toml`, release 1.2 from `signoff/txeq_eco1.toml`, the 1400 grade from
+`signoff/txeq_1400.toml` and the slot grade from `signoff/txeq_1400_slot.toml`, each with its locked limits.
 Synthesis, placement and routing, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst),
 with their versions and the step each one runs; the layout runs OpenROAD-flow-scripts for ASAP7
 with the team's floorplan, power grid, scan, clock tree and repair scripts in `flow/`. Verilator,
@@ -213,7 +286,7 @@ OpenROAD and KLayout do the rest.
 |---|---|
 | `rtl/` | the SystemVerilog RTL of release 1.1, one module per file |
 | `eco/` | ECO 1: the RTL and bench patches that make applies to a copy, and the design file of the patched copy |
-| `g1400/` | the 1400 grade's design file and its far-flop list; `constraints/g1400/` and `flow/g1400/` hold its constraints and flow variant |
+| `g1400/` | the design files and far-flop lists of the 1400 grade and the slot grade; `constraints/g1400/` holds their constraints, `flow/g1400/` and `flow/g1400_slot/` their flow variants |
 | `macros/` | behavioural models of the two kit memories, under the kit's pin names |
 | `model/`, `tb/` | the reference model and the self-checking top-level testbench |
 | `tests/` | the clock controller simulation, the four-state reset check, the scan shift simulation and the netlist run with the routed delays; `tests/cases/` holds the project's own test inputs |
@@ -221,5 +294,5 @@ OpenROAD and KLayout do the rest.
 | `flow/` | floorplan, power grid, scan, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks of the layout and of the targets |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configurations of release 1.1 (`txeq.toml`), ECO 1 (`txeq_eco1.toml`) and the 1400 grade (`txeq_1400.toml`), the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.1 (`txeq.toml`), ECO 1 (`txeq_eco1.toml`), the 1400 grade (`txeq_1400.toml`) and the slot grade (`txeq_1400_slot.toml`), the locked limits and the pending list |
 | `doc/`, `runs/` | the specification and the run records |
