@@ -1,8 +1,8 @@
 Release 1.4: the slot grade, the clean rebuild and the release run
 ==================================================================
 
-Release 1.4 is the 1400 grade in release 1.2's slot (runs/g1400_slot_layout_1.rst), at the commit
-that adds this record. The clean rebuild ran at commit 329ed13. The commits between the two change
+Release 1.4 is the 1400 grade in release 1.2's slot (runs/g1400_slot_layout_1.rst), at commit
+9df90ae, which added the first part of this record. The clean rebuild ran at commit 329ed13. The commits between the two change
 the tool notes, the records, the documents, the README and the early check's output folder in
 CI, none of which a stage reads.
 
@@ -58,3 +58,23 @@ two pulses at the 11 far flops with and without the routed delays, and the hand-
 
 ``make signoff`` therefore exited with status 1, on the listed miss and on the slot grade's record
 check.
+
+Release run
+-----------
+
+``signoff run signoff/txeq_1400_slot.toml --release`` on commit 9df90ae, in the working tree on the
+layout of run 29 (the same DEF as run 30):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  slack        78 of 78 items passed
+   PASS  clocks       36 of 36 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS txeq_1400_slot: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The landing check, ``.ci/run`` with an empty HOME on a fresh clone of 9df90ae, gave 26 passed and
+0 failed in 23 min 26 s, while the release run ran beside it on the same machine. On a fresh clone
+of 075143b, beside the clean rebuild at low priority, it gave 26 passed and 0 failed in 25 min 19 s.

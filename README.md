@@ -128,15 +128,16 @@ Rows along the two rail spans below the feedback macros that lie far from the st
 empty, since a clock buffer there drove the VDD drop to 3.09% in the first layout. The picture above
 is `make slot`'s `build/g1400_slot/layout/final.png`.
 
-Release 1.4 is the slot grade at the commit that records it in runs/release_5.rst. Its layout is
+Release 1.4 is the slot grade at commit 9df90ae (runs/release_5.rst). Its layout is
 layout run 29 (runs/g1400_slot_layout_1.rst), signed off by sign-off run 27 with **SIGNOFF PASS** in
 func, shift and capture at SS, TT and FF. The clean rebuild, `make signoff` on a fresh clone of
 329ed13 with an empty build folder (layout run 30), built the final DEFs of release 1.1, ECO 1 and
 release 1.3 again byte for byte (4a97b16a..., ef0ffcf3..., 3fbc50a9...) and the slot grade's as the
 same file as run 29 (sha256 2b3a8b29...ebf76c4e). Sign-off passed release 1.1, ECO 1 and release
 1.3, and on the slot grade every group but record, with every figure of run 27: that clone predates
-the commit of the slot grade's row in runs/signoff.csv. The release run on the release commit is
-given in runs/release_5.rst. The figures below are those of layout run 30 and sign-off run 27, the
+the commit of the slot grade's row in runs/signoff.csv. `signoff run signoff/txeq_1400_slot.toml
+--release` on the release commit 9df90ae gave SIGNOFF PASS, 30 checks passed, lock, frozen and
+record among them (runs/release_5.rst). The figures below are those of layout run 30 and sign-off run 27, the
 same layout.
 
 | target | limit | measured | source |
@@ -251,7 +252,7 @@ These remain open for the grade:
 
 | command | what it does |
 |---|---|
-| `make -f scripts/ci.mk ci` | the test command, in two lanes side by side (25 minutes on this machine beside a clean rebuild at low priority; 15.5 minutes alone before the slot grade's lane). Release 1.1's lane: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's configuration on the patched copy, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), and the project's own checks, each shown failing once on a bad input. The 1400 grades' lane: the lock, design and bench groups of `signoff/txeq_1400.toml` and of `signoff/txeq_1400_slot.toml`, the slot grade's flow through global placement, sign-off's early check on its placed DEF, its starting-utilization check, the equivalence proof of its placed netlist (and failing on a changed gate), the band check (passing on the slot grade, failing on release 1.1's placement), the floorplan check in release 1.1's outline, and the release's RTL tests. Release 1.3's own flow is left to `make signoff`. It ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
+| `make -f scripts/ci.mk ci` | the test command, in two lanes side by side (23.5 minutes on this machine beside a sign-off run, 26 steps; 15.5 minutes alone before the slot grade's lane). Release 1.1's lane: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's configuration on the patched copy, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), and the project's own checks, each shown failing once on a bad input. The 1400 grades' lane: the lock, design and bench groups of `signoff/txeq_1400.toml` and of `signoff/txeq_1400_slot.toml`, the slot grade's flow through global placement, sign-off's early check on its placed DEF, its starting-utilization check, the equivalence proof of its placed netlist (and failing on a changed gate), the band check (passing on the slot grade, failing on release 1.1's placement), the floorplan check in release 1.1's outline, and the release's RTL tests. Release 1.3's own flow is left to `make signoff`. It ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
 | `make` | every stage to GDS, the hand-off views under `build/flow/views/` and the picture `build/flow/final.png`, of which runs/txeq_final.png is a copy |
 | `make synth`, `floorplan`, `place`, `cts`, ... | one stage of the flow; each saves its database under `build/flow/` and is redone only when the content of its inputs changes |
 | `make signoff` | rebuilds release 1.1 to GDS and the hand-off views and ECO 1 on it, and beside them the 1400 grade and then the slot grade, then runs each configuration's whole sign-off in turn (`txeq`, `txeq_eco1`, `txeq_1400`, `txeq_1400_slot`), with the project's own checks and the reading of the hand-off of each layout alongside the next sign-off |
