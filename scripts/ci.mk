@@ -98,7 +98,7 @@ ci-floorplan-check-pin-fails: place
 	grep -q "FAIL  south edge" $(CI_LOG)/moved_pin.log
 
 ci-early: place
-	signoff run signoff/txeq.toml --early $(BUILD)/place.def
+	signoff run signoff/txeq.toml --early $(BUILD)/place.def --out build/signoff/txeq_early
 
 ci-equivalence: equivalence
 
