@@ -185,6 +185,7 @@ def main():
 
     def table(title, header, rows):
         lines.append(title)
+        lines.append('-' * len(title))
         lines.append('')
         widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
         rule = ' '.join('=' * width for width in widths)
@@ -197,7 +198,7 @@ def main():
         lines.append('')
 
     total = figures['power_mw']
-    table(f'{args.title}: sign-off figures', ['figure', 'mW'],
+    table(f'{args.title}, sign-off figures', ['figure', 'mW'],
           [[key, f'{figures[key]:.3f}'] for key in ('power_mw', 'internal_power_mw', 'switching_power_mw',
                                                     'leakage_power_mw', 'clock_power_mw', 'sequential_power_mw',
                                                     'combinational_power_mw', 'macro_power_mw') if key in figures])
@@ -222,7 +223,7 @@ def main():
     counted = sum(entry[4] for entry in by_unit.values()) * milli
     rows.append(['sum of instances', sum(entry[0] for entry in by_unit.values()), '', '', '', f'{counted:.3f}'])
     rows.append(['counted macro power (the specification)', '', '', '', '', f'{total - counted:.3f}'])
-    table(f'{args.title}: by unit (cells without a unit name counted with the register they feed)',
+    table(f'{args.title}, by unit',
           ['unit', 'cells', 'internal mW', 'switching mW', 'leakage mW', 'total mW'], rows)
 
     # by macro clock pin
@@ -238,7 +239,7 @@ def main():
             duty = activity.get(f'{name}.{enable_pin}', (0.0, 0.0))[1]
             rows.append([name, pin, clock_name(rate), f'{rate / 1e9:.3f}', f'{duty * 100:.2f}',
                          f'{joules * rate * milli:.3f}'])
-    table(f'{args.title}: macro clock pins (energy per transition from the macro models, an estimate)',
+    table(f'{args.title}, by macro clock pin (estimates on the macro models)',
           ['macro', 'pin', 'clock', 'transitions/ns', 'enable high %', 'mW'], rows)
 
     # by register group
@@ -264,7 +265,7 @@ def main():
             share = tree_power[clock] / sinks[clock] * len(flops) if sinks[clock] else 0.0
             rows.append([group['name'], clock, len(flops), f'{own * milli:.3f}', f'{share * milli:.3f}',
                          f'{(own + share) * milli:.3f}', len(unmatched)])
-        table(f'{args.title}: register groups (flops and their share of the clock tree by sink count)',
+        table(f'{args.title}, by register group (flops and their tree share by sink count)',
               ['group', 'clock', 'flops', 'flops mW', 'tree share mW', 'total mW', 'registers not found'], rows)
 
     text = '\n'.join(lines)
