@@ -180,18 +180,19 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.py
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -rd def_file=$(BUILD)/final.def -rd image=$@ \
 	  -rd lef_files="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" -r flow/picture.py
 
-# every level that make rebuilds from the committed files: release 1.1 and ECO 1 on it, and beside
-# them the 1400 grade in its own outline and then in the release's slot. Each configuration's sign-off runs alone, while the project's checks and the
-# hand-off read of the layout signed off before it run alongside, each check even where one before it
-# fails.
+# every level that make rebuilds from the committed files: release 1.1, ECO 1 on it and release 1.5
+# in one lane, the 1400 grade in its own outline and then in the release's slot in the other. Each
+# configuration's sign-off runs alone, while the project's checks and the hand-off read of the layout
+# signed off before it run alongside, each check even where one before it fails.
 signoff:
 	@mkdir -p build/logs
 	@status=0; \
-	{ $(MAKE) --no-print-directory gds views && $(MAKE) --no-print-directory eco1; } > build/logs/build_release.log 2>&1 & \
+	{ $(MAKE) --no-print-directory gds views && $(MAKE) --no-print-directory eco1 && \
+	  $(MAKE) --no-print-directory lp; } > build/logs/build_release.log 2>&1 & \
 	release=$$!; \
 	{ $(MAKE) --no-print-directory g1400 && $(MAKE) --no-print-directory slot; } > build/logs/build_g1400.log 2>&1 & \
 	grade=$$!; \
-	wait $$release || { status=1; echo "release 1.1 or ECO 1 did not build"; tail -20 build/logs/build_release.log; }; \
+	wait $$release || { status=1; echo "release 1.1, ECO 1 or release 1.5 did not build"; tail -20 build/logs/build_release.log; }; \
 	wait $$grade || { status=1; echo "the 1400 grade or the slot grade did not build"; tail -20 build/logs/build_g1400.log; }; \
 	signoff run signoff/txeq.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks handoff-check > build/logs/checks_release.log 2>&1 & \
@@ -209,7 +210,12 @@ signoff:
 	signoff run signoff/txeq_1400_slot.toml || status=1; \
 	wait $$checks || status=1; \
 	cat build/logs/checks_g1400.log; \
-	$(MAKE) --no-print-directory -k slot-own-checks slot-handoff-check || status=1; \
+	$(MAKE) --no-print-directory -k slot-own-checks slot-handoff-check > build/logs/checks_slot.log 2>&1 & \
+	checks=$$!; \
+	signoff run signoff/txeq_lp.toml || status=1; \
+	wait $$checks || status=1; \
+	cat build/logs/checks_slot.log; \
+	$(MAKE) --no-print-directory -k lp-own-checks lp-handoff-check lp-power-table || status=1; \
 	exit $$status
 
 # ECO 1 on release 1.1's routed layout: its own sign-off, the project's checks and the hand-off read
@@ -561,3 +567,129 @@ SLOT_HANDOFF_REPORT ?= build/signoff/txeq_1400_slot/report.json
 slot-handoff-check: slot
 	@$(handoff_env) python3 scripts/handoff_check.py $(SLOT)/layout/views $(SLOT)/handoff $(SLOT_HANDOFF_REPORT) \
 	  doc/integration_pins.rst $(G1400_HANDOFF_LINES)
+
+# release 1.5, the low-power release: ECO 1's sources with the release's own RTL patch, built
+# under build/lp by its own flow variant and constraints in release 1.1's outline
+LP := build/lp
+LP_JSON := lp/txeq_lp.json
+LP_PATCHES := $(ECO1_PATCHES) lp/lp_rtl.patch
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP)/layout DESIGN_JSON=$(LP_JSON) FLOW_DIR=flow/lp \
+	CONSTRAINTS_DIR=constraints/lp
+
+.PHONY: lp-sources lp lp-synth lp-floorplan lp-place lp-cts lp-grt lp-route lp-final
+lp-sources:
+	@mkdir -p $(LP)
+	@new=$$(mktemp -d $(LP)/src.XXXXXX); \
+	cp -r rtl model tb macros $$new/; \
+	for patch in $(LP_PATCHES); do \
+	  [ -s $$patch ] || continue; \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $$new < $$patch || { echo "$$patch does not apply"; rm -rf $$new; exit 1; }; \
+	done; \
+	if [ -f lp/txeq_far_flops_lp.svh ]; then cp lp/txeq_far_flops_lp.svh $$new/tb/txeq_far_flops.svh; fi; \
+	if [ -d $(LP)/src ] && diff -r -q $(LP)/src $$new > /dev/null; then \
+	  rm -rf $$new; \
+	else \
+	  rm -rf $(LP)/src; mv $$new $(LP)/src; chmod 755 $(LP)/src; echo "lp sources changed"; \
+	fi
+
+lp-synth lp-floorplan lp-place lp-cts lp-grt lp-route lp-final: lp-%: lp-sources
+	@$(LP_MAKE) $*
+
+lp: lp-sources
+	@$(LP_MAKE) gds views picture
+
+# release 1.5's synthesized netlist against release 1.2's RTL, each clock gate read as a load
+# enable; with the release's own proof of that netlist against its RTL this chains the two RTLs
+.PHONY: lp-against-release against-release
+lp-against-release: lp-sources eco1-sources
+	@$(LP_MAKE) against-release AGAINST_NETLIST=$(LP)/layout/synth.v EQCHECK_DIR=$(LP)/eqcheck_release
+
+AGAINST_NETLIST ?= $(BUILD)/synth.v
+against-release:
+	@SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
+	SYNTH_LEF_FILES="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	TECH_LEF="$(call orfs_value,TECH_LEF)" \
+	DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
+	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
+	SYNTH_KEEP_CONSTANT_REGISTERS="$(call orfs_value,SYNTH_KEEP_CONSTANT_REGISTERS)" \
+	SYNTH_DRAWS="$(call orfs_value,SYNTH_DRAWS)" \
+	tools/eqcheck/against_release.sh $(ECO1_JSON) $(DESIGN_JSON) $(AGAINST_NETLIST)
+
+# release 1.5's sign-off, the project's checks on its final layout and the read of its hand-off
+.PHONY: lp-signoff lp-own-checks lp-equivalence lp-check lp-netlist-pulses lp-far-flops lp-handoff-check \
+        lp-lef-check lp-edge-check lp-edge-check-fails lp-power-table
+lp_check_files = TIMING_DEF=$(LP)/layout/final.def TIMING_SPEF=$(LP)/layout/views/txeq.spef \
+	LAYOUT_DEF=$(LP)/layout/final.def FLOORPLAN_DEF=$(LP)/layout/floorplan.def CHECKS=$(LP)/checks
+
+lp-signoff: lp
+	@status=0; \
+	signoff run signoff/txeq_lp.toml || status=1; \
+	$(MAKE) --no-print-directory lp-own-checks || status=1; \
+	$(MAKE) --no-print-directory lp-handoff-check || status=1; \
+	exit $$status
+
+lp-equivalence: lp-sources
+	@$(LP_MAKE) equivalence EQCHECK_INPUT=$(LP)/layout/final.def EQCHECK_DIR=$(LP)/eqcheck \
+	  REFERENCE_NETLIST=$(LP)/layout/synth.v
+
+# release 1.1's outline, which the floorplan check holds by default
+lp-check: lp-sources
+	@$(LP_MAKE) check-final
+
+lp-lef-check: $(ECO1_VIEWS_DIR)/txeq.lef
+	@test -f $(LP)/layout/views/txeq.lef || { echo "lef: no release 1.5 LEF $(LP)/layout/views/txeq.lef"; exit 1; }
+	python3 scripts/check_lef_abstract.py $(ECO1_VIEWS_DIR)/txeq.lef $(LP)/layout/views/txeq.lef
+
+lp-own-checks: lp
+	@status=0; \
+	$(MAKE) --no-print-directory lp-equivalence || { echo "own check equivalence failed"; status=1; }; \
+	$(MAKE) --no-print-directory lp-against-release || { echo "own check lp-against-release failed"; status=1; }; \
+	for target in check-clock-tree check-gating check-slvt check-utilization check-bands check-final; do \
+	  $(LP_MAKE) $$target $(lp_check_files) || { echo "own check $$target failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory lp-lef-check || { echo "own check lp-lef-check failed"; status=1; }; \
+	$(MAKE) --no-print-directory lp-edge-check || { echo "own check lp-edge-check failed"; status=1; }; \
+	OCC_OUT=$(LP)/occ bash tests/occ/run.sh || status=1; \
+	XSTATE_OUT=$(LP)/xstate bash tests/xstate/run.sh --rtl $(LP)/src/rtl || status=1; \
+	SCAN_OUT=$(LP)/scan bash tests/scan/run.sh $(LP)/layout/final.def || status=1; \
+	$(MAKE) --no-print-directory lp-netlist-pulses || status=1; \
+	exit $$status
+
+lp-netlist-pulses: lp-sources
+	@$(check_env) LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" OPENROAD=$(OPENROAD) DESIGN_JSON=$(LP_JSON) \
+	CONSTRAINTS_DIR=constraints/lp FAR_FLOPS_FILE=lp/txeq_far_flops_lp.svh NETLIST_OUT=$(LP)/netlist \
+	NETLIST=$(CURDIR)/$(LP)/layout/final.v DEF=$(CURDIR)/$(LP)/layout/final.def \
+	SPEF=$(CURDIR)/$(LP)/layout/final.spef bash tests/netlist/run.sh
+
+# the committed far-flop list of release 1.5, which its copy of the bench includes. The search follows
+# buffers and inverters only, so it stops at every clock gate and lists ungated sinks alone.
+lp-far-flops: lp-sources
+	@mkdir -p $(LP)/checks
+	@$(check_env) LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" DEF=$(CURDIR)/$(LP)/layout/final.def \
+	SPEF=$(CURDIR)/$(LP)/layout/final.spef SDC=constraints/lp/txeq_func.sdc CORNER=SS \
+	INCLUDE=lp/txeq_far_flops_lp.svh $(OPENROAD) -no_splash -exit scripts/far_clock_flops.tcl \
+	  > $(LP)/checks/far_flops.log 2>&1; \
+	status=$$?; \
+	grep -h "^far flops:" $(LP)/checks/far_flops.log; \
+	exit $$status
+
+# release 1.5's views against its own sign-off report, with release 1.2's pin table and chip lines
+LP_HANDOFF_REPORT ?= build/signoff/txeq_lp/report.json
+lp-handoff-check: lp
+	@$(handoff_env) python3 scripts/handoff_check.py $(LP)/layout/views $(LP)/handoff $(LP_HANDOFF_REPORT) \
+	  doc/integration_pins.rst $(HANDOFF_LINES)
+
+# release 1.5's power by kind, class, unit, register group and macro clock pin, from its sign-off run,
+# beside release 1.2's from a power run of ECO 1's configuration
+lp-power-table:
+	python3 scripts/power_table.py build/signoff/txeq_lp $(LP)/layout/final.v --groups lp/clock_gates.json \
+	  --title "release 1.5" --out $(LP)/power_table.rst
+
+# release 1.5's clock gates against release 1.2's loads and port enables, on every run of the locked
+# bench and of the focused bench in tests/gating/, both releases with the same seed
+.PHONY: lp-edge-check lp-edge-check-fails
+lp-edge-check: lp-sources eco1-sources
+	@bash tests/gating/run.sh
+
+lp-edge-check-fails: lp-sources eco1-sources
+	@bash tests/gating/run.sh --self-test
