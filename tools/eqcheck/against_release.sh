@@ -21,7 +21,7 @@ candidate_design=${2:?candidate design file}
 netlist=${3:?candidate netlist}
 [ -f "$golden_design" ] || fail "no design file $golden_design"
 [ -f "$candidate_design" ] || fail "no design file $candidate_design"
-[ -f "$netlist" ] || fail "no netlist $netlist"
+[ "$netlist" = from-stages ] || [ -f "$netlist" ] || fail "no netlist $netlist"
 
 files() {
   python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$1"
@@ -30,6 +30,11 @@ top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' 
 clocks=$(python3 -c 'import json, sys; print(", ".join(repr(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]))' "$golden_design")
 golden_sources=$(files "$golden_design")
 candidate_sources=$(files "$candidate_design")
+# a self-test reads the candidate's files from a changed copy, and proves that copy's own netlist
+if [ -n "${SOURCES_COPY:-}" ]; then
+  prefix=$(dirname "$(dirname "$(echo "$candidate_sources" | cut -d' ' -f1)")")
+  candidate_sources=$(echo "$candidate_sources" | sed "s#$prefix/#$SOURCES_COPY/#g")
+fi
 for source in $golden_sources $candidate_sources; do
   [ -f "$source" ] || fail "no source $source"
 done
@@ -54,7 +59,10 @@ gatesyn ref --top "$top" $lib_options --remove-port scan_out --findings "$work/i
 SYNTH_THREADS=4 gatesyn tools/eqcheck/synth_stages.tcl "$work/in/stages" "$top" "$work/in/stages.v" \
   "${CONSTRAINTS_DIR:-constraints}/txeq_flow.sdc" $candidate_sources > "$work/synth.log" 2>&1 \
   || { tail -5 "$work/synth.log"; fail "no stages (log $work/synth.log)"; }
-if cmp -s "$work/in/stages.v" "$netlist"; then
+if [ "$netlist" = from-stages ]; then
+  netlist=$work/in/stages.v
+  echo "eqcheck: the netlist is that of the stages' synthesis run"
+elif cmp -s "$work/in/stages.v" "$netlist"; then
   echo "eqcheck: stages from a synthesis run that gives $netlist"
 else
   echo "eqcheck: stages from a synthesis run whose netlist differs from $netlist"
@@ -69,6 +77,13 @@ if ports != 1 or declarations != 1:
     sys.exit('scan_out found %d times in the port list and %d times as an output' % (ports, declarations))
 open(sys.argv[2], 'w').write(text)
 EOF
+
+# the macro clock gates stand before black boxes, where no register takes their enable, so the top
+# proof reads them as buffers and tools/eqcheck/wrappers.sh proves each wrapper with its macro's model
+if [ -n "${MACRO_GATES:-}" ]; then
+  python3 tools/eqcheck/gates_as_buffers.py "$work/in/net.v" "$MACRO_GATES" \
+    || fail "the macro gates could not be read as buffers"
+fi
 
 {
   echo "input_paths:"
