@@ -598,13 +598,28 @@ lp-synth lp-floorplan lp-place lp-cts lp-grt lp-route lp-final: lp-%: lp-sources
 lp: lp-sources
 	@$(LP_MAKE) gds views picture
 
-# release 1.5's synthesized netlist against release 1.2's RTL, each clock gate read as a load
-# enable; with the release's own proof of that netlist against its RTL this chains the two RTLs
-.PHONY: lp-against-release against-release
+# release 1.5's synthesized netlist against release 1.2's RTL, each group gate read as a load
+# enable and the macro gates as buffers, and each macro wrapper with its model against release
+# 1.2's, its gate read as the memory's enable. With the release's own proof of that netlist
+# against its RTL this chains the two RTLs. The -fails target proves a copy with a group gate that
+# misses a load and a macro gate that misses writes, and passes only if both proofs find them.
+.PHONY: lp-against-release lp-against-release-fails against-release against-release-wrappers
 lp-against-release: lp-sources eco1-sources
-	@$(LP_MAKE) against-release AGAINST_NETLIST=$(LP)/layout/synth.v EQCHECK_DIR=$(LP)/eqcheck_release
+	@$(LP_MAKE) against-release against-release-wrappers AGAINST_NETLIST=$(LP)/layout/synth.v \
+	  EQCHECK_DIR=$(LP)/eqcheck_release
+
+LP_AGAINST_CASES := tests/cases/lp_strobe_flag_without_window.patch tests/cases/lp_macro_write_enable_partial.patch
+lp-against-release-fails: lp-sources eco1-sources
+	@rm -rf $(LP)/fails && mkdir -p $(LP)/fails && cp -r $(LP)/src $(LP)/fails/src
+	@for patch in $(LP_AGAINST_CASES); do \
+	  sed -n '/^--- a\//,$$p' $$patch | patch --quiet -p1 -d $(LP)/fails/src || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@$(LP_MAKE) against-release against-release-wrappers AGAINST_NETLIST=from-stages EXPECT_DIFFERENCE=1 \
+	  SOURCES_COPY=$(LP)/fails/src WRAPPER_SOURCES=$(LP)/fails/src EQCHECK_DIR=$(LP)/eqcheck_release_fails
 
 AGAINST_NETLIST ?= $(BUILD)/synth.v
+MACRO_GATES ?= u_(ref|prof)_[ab]_ram\.u_[rw]clk_icg|u_fb_(lo|hi)_ram\.u_clk_icg
+WRAPPER_SOURCES ?= $(LP)/src
 against-release:
 	@SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
 	SYNTH_LEF_FILES="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
@@ -613,7 +628,11 @@ against-release:
 	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
 	SYNTH_KEEP_CONSTANT_REGISTERS="$(call orfs_value,SYNTH_KEEP_CONSTANT_REGISTERS)" \
 	SYNTH_DRAWS="$(call orfs_value,SYNTH_DRAWS)" \
-	tools/eqcheck/against_release.sh $(ECO1_JSON) $(DESIGN_JSON) $(AGAINST_NETLIST)
+	MACRO_GATES="$(MACRO_GATES)" tools/eqcheck/against_release.sh $(ECO1_JSON) $(DESIGN_JSON) $(AGAINST_NETLIST)
+
+against-release-wrappers:
+	@SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" EQCHECK_DIR=$(EQCHECK_DIR)/wrappers \
+	tools/eqcheck/wrappers.sh $(ECO1)/src $(WRAPPER_SOURCES)
 
 # release 1.5's sign-off, the project's checks on its final layout and the read of its hand-off
 .PHONY: lp-signoff lp-own-checks lp-equivalence lp-check lp-netlist-pulses lp-far-flops lp-handoff-check \
