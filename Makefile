@@ -604,8 +604,9 @@ lp: lp-sources
 # against its RTL this chains the two RTLs. The -fails target proves a copy with a group gate that
 # misses a load and a macro gate that misses writes, and passes only if both proofs find them.
 .PHONY: lp-against-release lp-against-release-fails against-release against-release-wrappers
+LP_AGAINST_NETLIST ?= $(LP)/layout/synth.v
 lp-against-release: lp-sources eco1-sources
-	@$(LP_MAKE) against-release against-release-wrappers AGAINST_NETLIST=$(LP)/layout/synth.v \
+	@$(LP_MAKE) against-release against-release-wrappers AGAINST_NETLIST=$(LP_AGAINST_NETLIST) \
 	  EQCHECK_DIR=$(LP)/eqcheck_release
 
 LP_AGAINST_CASES := tests/cases/lp_strobe_flag_without_window.patch tests/cases/lp_macro_write_enable_partial.patch

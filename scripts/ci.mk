@@ -3,13 +3,15 @@ include Makefile
 CI_LOG := build/ci
 
 # Two lanes run side by side, each step after the one before it in its lane: release 1.1 with its
-# function groups, and the 1400 grades with the release's RTL tests at the end. Release 1.3's own
-# flow is left to make signoff: CI places the slot grade, which shares its sources. Each lane places
-# with 8 threads, so the machine runs at most two placements at once.
+# function groups and release 1.5's proofs against release 1.2, and the later releases with the
+# release's RTL tests at the end. Release 1.3's and release 1.4's own flows are left to make signoff:
+# CI places release 1.5, which shares the slot. Each lane places with 8 threads, so the machine runs
+# at most two placements at once.
 CI_RELEASE := signoff-function eco1-function place-flow placed-check placed-check-fails floorplan-check \
-              floorplan-check-fails floorplan-check-pin-fails equivalence equivalence-fails early scan scan-fails
-CI_GRADE := g1400-function slot-function slot-place-flow slot-early slot-utilization slot-equivalence \
-            slot-equivalence-fails slot-bands slot-bands-fails slot-floorplan-check occ xstate xstate-fails
+              floorplan-check-pin-fails equivalence equivalence-fails early scan scan-fails lp-edge-check \
+              lp-against-release
+CI_GRADE := g1400-function slot-function lp-function lp-place-flow lp-early lp-utilization lp-equivalence \
+            lp-equivalence-fails lp-bands lp-bands-fails lp-floorplan-check occ xstate xstate-fails
 CI_LANES := CI_RELEASE CI_GRADE
 CI_STEPS := $(foreach lane,$(CI_LANES),$($(lane)))
 
@@ -37,11 +39,14 @@ lane_order = $(foreach rule,$(join $(patsubst %,$(CI_LOG)/%.result:,$(wordlist 2
                                    $(patsubst %,$(CI_LOG)/%.result,$(filter-out $(lastword $(1)),$(1)))),$(eval $(rule)))
 $(foreach lane,$(CI_LANES),$(call lane_order,$($(lane))))
 
-# the grades' band check must fail on release 1.1's placed layout
-$(CI_LOG)/slot-bands-fails.result: $(CI_LOG)/place-flow.result
+# the band check must fail on release 1.1's placed layout
+$(CI_LOG)/lp-bands-fails.result: $(CI_LOG)/place-flow.result
+
+# release 1.5's sources are copied once, by its function step
+$(CI_LOG)/lp-edge-check.result: $(CI_LOG)/lp-function.result
 
 # both proofs with a changed gate work in build/eqcheck_fails
-$(CI_LOG)/slot-equivalence-fails.result: $(CI_LOG)/equivalence-fails.result
+$(CI_LOG)/lp-equivalence-fails.result: $(CI_LOG)/equivalence-fails.result
 
 # A step runs in a make of its own without the lanes' job slots, because the flow's stages must run
 # one at a time. Its report is printed with one write, so that the lanes' lines don't mix, and its
@@ -124,33 +129,48 @@ ci-g1400-function:
 	$(MAKE) --no-print-directory g1400-sources
 	signoff run signoff/txeq_1400.toml --only lock,design,bench --out build/signoff/txeq_1400_function
 
-# the slot grade: its configuration, then its flow through global placement in release 1.1's outline
+# the slot grade's configuration on the grade's patched copy
 ci-slot-function:
 	$(MAKE) --no-print-directory g1400-sources
 	signoff run signoff/txeq_1400_slot.toml --only lock,design,bench --out build/signoff/txeq_1400_slot_function
 
-ci-slot-place-flow: slot-place
+# release 1.5: its configuration on its patched copy, its gates against release 1.2's RTL, then its
+# flow through global placement in release 1.1's outline
+ci-lp-function:
+	$(MAKE) --no-print-directory lp-sources
+	signoff run signoff/txeq_lp.toml --only lock,design,bench --out build/signoff/txeq_lp_function
 
-ci-slot-early: slot-place
-	signoff run signoff/txeq_1400_slot.toml --early $(SLOT)/layout/place.def --out build/signoff/txeq_1400_slot_early
+ci-lp-edge-check:
+	$(MAKE) --no-print-directory eco1-sources lp-sources
+	$(MAKE) --no-print-directory lp-edge-check
 
-ci-slot-utilization: slot-place
-	$(SLOT_MAKE) check-utilization FLOORPLAN_DEF=$(SLOT)/layout/floorplan.def CHECKS=$(SLOT)/checks_ci
+# the proof reads the synthesized netlist, which the other lane's placement also builds: it takes the
+# stages' own synthesis run instead, which gives the same netlist
+ci-lp-against-release:
+	$(MAKE) --no-print-directory lp-against-release LP_AGAINST_NETLIST=from-stages
 
-ci-slot-equivalence: slot-place
-	$(SLOT_MAKE) equivalence EQCHECK_INPUT=$(SLOT)/layout/place.def EQCHECK_DIR=$(SLOT)/eqcheck_place \
-	  REFERENCE_NETLIST=$(SLOT)/layout/synth.v
+ci-lp-place-flow: lp-place
 
-ci-slot-equivalence-fails: slot-place
-	$(SLOT_MAKE) equivalence-fails EQCHECK_INPUT=$(SLOT)/layout/place.def REFERENCE_NETLIST=$(SLOT)/layout/synth.v
+ci-lp-early: lp-place
+	signoff run signoff/txeq_lp.toml --early $(LP)/layout/place.def --out build/signoff/txeq_lp_early
 
-ci-slot-bands: slot-place
-	$(SLOT_MAKE) check-bands LAYOUT_DEF=$(SLOT)/layout/place.def CHECKS=$(SLOT)/checks_ci
+ci-lp-utilization: lp-place
+	$(LP_MAKE) check-utilization FLOORPLAN_DEF=$(LP)/layout/floorplan.def CHECKS=$(LP)/checks_ci
+
+ci-lp-equivalence: lp-place
+	$(LP_MAKE) equivalence EQCHECK_INPUT=$(LP)/layout/place.def EQCHECK_DIR=$(LP)/eqcheck_place \
+	  REFERENCE_NETLIST=$(LP)/layout/synth.v
+
+ci-lp-equivalence-fails: lp-place
+	$(LP_MAKE) equivalence-fails EQCHECK_INPUT=$(LP)/layout/place.def REFERENCE_NETLIST=$(LP)/layout/synth.v
+
+ci-lp-bands: lp-place
+	$(LP_MAKE) check-bands LAYOUT_DEF=$(LP)/layout/place.def CHECKS=$(LP)/checks_ci
 
 # Release 1.1's placed layout, which must fail the band check, is taken as it stands: place as a
 # prerequisite would hash the release's stage inputs while its own lane does the same.
-ci-slot-bands-fails:
-	$(SLOT_MAKE) check-bands-fails BANDS_FAILS_DEF=$(BUILD)/place.def CHECKS=$(SLOT)/checks_ci
+ci-lp-bands-fails:
+	$(LP_MAKE) check-bands-fails BANDS_FAILS_DEF=$(BUILD)/place.def CHECKS=$(LP)/checks_ci
 
-ci-slot-floorplan-check: slot-place
-	$(SLOT_MAKE) check
+ci-lp-floorplan-check: lp-place
+	$(LP_MAKE) check
