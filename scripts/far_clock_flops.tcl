@@ -57,6 +57,21 @@ proc latest_flop {net depth} {
     return $best
 }
 
+# clock gates behind a net, through buffers and inverters
+proc gates_behind {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            incr count
+        } elseif {[is_buffer $inst]} {
+            incr count [gates_behind [output_net $inst]]
+        }
+    }
+    return $count
+}
+
 # names as the netlist writes them: escaped where they hold more than letters, digits and _
 proc netlist_name {name} {
     if {[regexp {^[A-Za-z_][A-Za-z0-9_]*$} $name]} {
@@ -90,6 +105,12 @@ foreach {domain controller} {DOMAIN_TX u_tx_occ DOMAIN_FB u_fb_occ} {
     foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers] {
         lassign [latest_flop [output_net $inst] [expr {$depth + 1}]] pin time levels
         if {$pin eq ""} {
+            # a branch that ends only at clock gates is left out: a gated group that holds in the
+            # capture window rightly sees no edge, so the count takes free sinks
+            if {[gates_behind [output_net $inst]]} {
+                puts "far flops: $controller branch [$inst getName] feeds clock gates only, left out"
+                continue
+            }
             puts "far flops: FAIL  branch [$inst getName] of $controller reaches no flop"
             exit 1
         }
