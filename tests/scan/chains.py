@@ -12,6 +12,7 @@ TAIL = 8
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -232,6 +233,10 @@ class Graph:
                 if source.lstrip("\\").startswith(prefix):
                     return clock
             master = self.netlist.masters[source]
+            # a group's clock gate keeps its flops in the domain of the clock at its own input
+            if CLOCK_GATE.match(master):
+                net = self.net_at(source, "CLK")
+                continue
             if not (BUFFER.match(master) or INVERTER.match(master)):
                 return source
             net = self.net_at(source, "A")
