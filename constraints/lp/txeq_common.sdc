@@ -149,6 +149,13 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set mode_pins [get_ports {scan_en test_mode test_tx_capture test_fb_capture}]
 set_input_delay -clock scan_clk -clock_fall -max 3000 $mode_pins
 set_input_delay -clock scan_clk -clock_fall -min 0 $mode_pins
+if {$txeq_mode eq "shift"} {
+    # in shift scan_en is live at every scan flop and group gate on scan_clk, so its budget counts
+    # from the registers' mean arrival, as the scan inputs' does
+    set outside [at_mean_arrival scan_clk]
+    set_input_delay {*}$outside -clock_fall -max 3000 [get_ports scan_en]
+    set_input_delay {*}$outside -clock_fall -min 0 [get_ports scan_en]
+}
 if {$tree_built} {
     foreach {port controller} {test_tx_capture u_tx_occ test_fb_capture u_fb_occ} {
         # each capture select is taken by its controller's scan_select register on scan_clk's falling

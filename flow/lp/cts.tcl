@@ -13,6 +13,20 @@ if {![info exists ::macro_clock_pins]} {
         -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
         -buf_list $::env(CTS_BUF_LIST) -max_skew 40]
 
+    # the macro gates' fences have served once the cells are placed. The tree step sizes the gates
+    # up, and repair may copy them, which the fences would then hold outside them.
+    set fences {}
+    foreach region [$block getRegions] {
+        if {[string match gates_* [$region getName]]} {
+            lappend fences [$region getName]
+        }
+    }
+    foreach name $fences {
+        odb::dbGroup_destroy [$block findGroup $name]
+        odb::dbRegion_destroy [$block findRegion $name]
+    }
+    puts "cts: [llength $fences] macro gate fences removed"
+
     # the macros' clock pins leave the tree builder, which would give them a tree of their own
     # clocked well ahead of the registers; they join the register trees afterwards. Where the macro's
     # wrapper gates its clock, the gate's clock pin is the sink that leaves, and the macro pin stays
@@ -376,7 +390,7 @@ dict for {clock pins} $port_pins {
         foreach other $on_time {
             set net [$other getNet]
             if {[clock_source $net] ne $source} continue
-            if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 4} continue
+            if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 8} continue
             lassign [$other getAvgXY] found other_x other_y
             set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
             if {$best eq "" || $distance < $best_distance} {
