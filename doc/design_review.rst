@@ -666,3 +666,67 @@ was changed as stated. The reviewer also found the slot core 1.4% smaller than r
      - make slot-lef-check on the slot grade's views (467 signal pins, 2 supply pins and 481 pin
        shapes equal), and make slot-lef-check-fails, in which the same comparison fails on release
        1.3's LEF (963 differences).
+
+Power recovery at 1.2 GHz
+-------------------------
+
+The plan's section for release 1.5 was read by one reviewer against the requirements and the plan
+(P1 to P4). Each finding was checked, and the plan was changed as stated. The last column names the
+runs of release 1.5's layout (layout run 38), sign-off run 35 and the project's
+checks of release 1.5.
+
+.. list-table:: Power recovery at 1.2 GHz, plan review
+   :header-rows: 1
+   :widths: 5 27 8 29 31
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The shift constraints held scan_en at 1 to put every flop on scan_clk, and scan_en is the
+       test enable of every group gate. The timer passes no edge through a clock gate whose test
+       enable is held at 1, so in shift the gated flops and their chain segments would go untimed.
+     - high
+     - The shift constraints set the case analysis on the select pins of the two controller muxes
+       and the hclk test mux, and leave scan_en free (constraints/lp/txeq_common.sdc).
+     - On layout run 35 every one of 7,082 register clock pins had a clock and a rising edge in
+       shift and no endpoint was unconstrained, against 3,198 gated clock pins with no edge under
+       release 1.2's shift constraints on the same layout. Sign-off run 35: constrained
+       and slack in shift at SS and FF. The scan flush of the routed netlist: 8 of 8 chains, 6,905 flops, through the group gates.
+   * - P2
+     - A check that compares each gate with its group's load condition reads the gate's own enable,
+       so an enable that misses a load (the reference capture's strobe flag for 64 tx_clk cycles
+       after the last write, a request register after its capture ends) passes the workload, that
+       check and a proof against the gated RTL alike.
+     - high
+     - Release 1.5's netlist is proved against release 1.2's RTL with each group gate read as a
+       load enable, and each macro wrapper with its model against release 1.2's. Every bench run
+       is simulated on both RTLs, and an edge is required at a group's gate wherever release 1.2
+       changes the group, at a macro's gate wherever release 1.2 enables the port, and none at a
+       macro's gate while its enable is low.
+     - make lp-against-release (53 group gates and both wrappers proved), make
+       lp-against-release-fails (a gate that misses the strobe window and one that misses odd rows
+       are found). make lp-edge-check (EDGES PASS, 63 gates on 12 bench runs and three seeds of the
+       focused bench), make lp-edge-check-fails (eleven broken copies and a partial gate list fail,
+       among them the enable forced high, the missed strobe window and the missed request reload).
+   * - P3
+     - The plan gave 51.9% starting utilization. From release 1.2's 52.52%, the constant registers
+       and the gates give 52.05%, and removing the hold selection of about 470 gated bits gives
+       about 51.5%, the lower edge of the band, before the LMS and configuration groups count.
+     - medium
+     - The starting utilization comes from a trial synthesis of the gated RTL. The hold selection
+       stays, because the testbench's scan_capture run needs it in the RTL (section Register
+       groups of release 1.5 in the specification), and the constant registers took back less
+       than in the slot grade, so release 1.5 starts at 52.40%, near the upper edge of the band.
+     - The area table by unit and cell type in runs/lp_layout_1.rst (scripts/synth_area.py) and
+       make check-utilization on release 1.5's floorplan (52.40%, limit 52.5%).
+   * - P4
+     - The plan split the ten macro clock pins five and five between the clocks. By the memories
+       table tx_clk drives four and fb_clk six, so the models' clock-pin power is
+       4 x 3.23 + 6 x 2.15 = 25.8 mW.
+     - low
+     - The split and the figures are corrected in the plan; the 42.0 mW goal is unchanged.
+     - The power table by macro clock pin of sign-off run 28 on release 1.2 (runs/lp_power_1.rst:
+       four pins at 3.226 mW, six at 2.151 mW) and of sign-off run 35 on release 1.5 (runs/lp_power_2.rst: the same pins at 0.006 to 0.214 mW, 0.95 mW in all).

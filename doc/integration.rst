@@ -711,7 +711,9 @@ The chip's power plan must take each block at the measured power of the release 
 as given below. Release 1.2 takes 61.7 mW (sign-off run 21). Release 1.3 takes 74.2 mW as
 measured (sign-off run 25), and release 1.4, the slot grade, 73.4 mW (sign-off run 27). In both
 grades 43.5 mW is in the macros and rests on the kit's typical-only models, so the plan must be
-revised when real memories replace them. Both grades are above the 70 mW per block on which the
+revised when real memories replace them. Release 1.5, the low-power release, takes 33.3 mW (sign-off
+run 35), 12.5 mW of it in the macros, with the macro clock pins gated by their port enables; a
+memory with real clock-pin power changes that figure too. Both grades are above the 70 mW per block on which the
 figures under Supplies and IR drop rest: a chip that places the slot grade in release 1.2's slot
 keeps the grid and feed points, but must supply about 105 mA per rail to the block instead of
 88 mA.
@@ -748,6 +750,13 @@ keeps the grid and feed points, but must supply about 105 mA per rail to the blo
      - 2.29%
      - 2.55%
      - 27
+   * - 1.5
+     - 833 ps
+     - 33.3 mW
+     - 12.5 mW
+     - 1.06%
+     - 1.00%
+     - 35
 
 1400 grade in the release slot
 ------------------------------
@@ -796,6 +805,48 @@ The chip must change the following for the slot grade, and nothing else:
 
 ``make slot-handoff-check`` reads the slot grade's views against its own sign-off report with the
 chip's lines at the grade's periods and with release 1.1's pin table.
+
+Release 1.5, the low-power release
+----------------------------------
+
+Release 1.5 is release 1.2's function with clock gates on the macro clock pins and on the register
+groups that hold, described in the specification, section Release 1.5, power recovery at 1.2 GHz.
+Its registers, modes, port names, clocks, port budgets, resets and path exceptions are release
+1.2's, and its outline, pins and supply pins are release 1.1's, so the chip takes its LEF abstract
+in place of release 1.2's with no change to its floorplan, channels, clocks or power feed. ``make
+lp`` builds its views under ``build/lp/layout/views/``, with the file names of the release's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Against release 1.2
+   * - LEF abstract
+     - Equal: the outline, every signal pin's layer and shape, and the VDD and VSS pins on the
+       seven M9 straps of each net. ``make lp-lef-check`` compares the two abstracts shape by shape,
+       and the pin table ``integration_pins.rst`` holds for both.
+   * - Pin table
+     - Equal (``integration_pins.rst``).
+   * - GDS
+     - Release 1.5's own layout in the same outline. The fake SRAM cells are empty, as released.
+   * - Liberty
+     - A model for each mode at each corner, timed on release 1.5's netlist with its own insertion
+       delays; the arcs and budgets are release 1.2's.
+   * - Netlist
+     - Release 1.5's synthesis with its clock gates, scan chains, clock trees and repair.
+   * - SPEF
+     - Release 1.5's wires.
+   * - SDC
+     - Release 1.2's, but for shift mode, which selects scan_clk at the select pins of the
+       controller muxes and the hclk test mux and leaves scan_en free, so that scan_clk passes
+       every group gate.
+
+The chip must change nothing but its power plan, which takes release 1.5 at its measured power
+(under Power plan). The tester protocol is unchanged: scan_en, test_mode and the capture selects
+change only in scan_clk cycles with scan_clk low, and scan_en also opens every group gate in
+shift. ``make lp-handoff-check`` reads release 1.5's views against its own sign-off report with the
+chip's lines and release 1.1's pin table.
 
 Figures that are estimates
 --------------------------

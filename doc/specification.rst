@@ -1478,3 +1478,178 @@ y 74.25 um has no via to the straps for 17 um below the low feedback macro and 1
 one. In the first layout the clock tree put buffers on that rail and the static drop reached
 3.09%. The rows along every rail span that lies more than half a strap pitch (5.4 um) from a via
 are blocked, as the floorplan finds them after the grid is built.
+
+Release 1.5, power recovery at 1.2 GHz
+--------------------------------------
+
+Release 1.5 is release 1.2's function, cycle for cycle at every port, with clock gates on the macro
+clock pins and on the register groups that hold. Its clocks, modes, port names, budgets and
+outline are release 1.2's: release 1.1's die and core, pin plan, macro row, M9 straps, supply pins
+and feed points, so that a chip takes its LEF abstract in place of release 1.2's. It is built from
+ECO 1's patched sources with one more RTL patch, and is judged by release 1.2's testbench,
+unchanged. Its sign-off configuration is txeq_lp, with release 1.1's final layout as the frozen
+start for pins, pin order and outline. The sections above hold for release 1.5 except where this
+section states otherwise.
+
+Release 1.2 draws 61.7 mW at TT on the testbench's workload. The macro models charge 1.345 pJ on
+every transition of every macro clock pin, enabled or not, which is 25.8 mW for the ten pins, while
+the workload reads a profile row in about 1.4% of tx_clk cycles, writes the reference buffers in
+6.2% and the feedback buffers in 10%, and runs no LMS pass. Most of the rest is the clock of
+registers that hold.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro clock pin has an integrated clock gate inside its wrapper, enabled by the port's own
+enable in the same cycle. The macro models act on an edge only with the enable high and hold their
+read data otherwise, so the wrappers behave as before at their pins. The macros are not on the scan
+chains, and the gates' test enables are tied low, so the gates follow the port enables in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Macro pin
+     - Clock
+     - Gate enable
+   * - Profile macros, wclk
+     - fb_clk
+     - wen, a profile row write
+   * - Profile macros, rclk
+     - tx_clk
+     - ren, the read after a strobe
+   * - Reference macros, wclk
+     - tx_clk
+     - wen, the capture's write window
+   * - Reference macros, rclk
+     - fb_clk
+     - ren, an LMS or readback read
+   * - Feedback macros, clk
+     - fb_clk
+     - ce, a capture write, LMS read or readback read
+
+The RTL instantiates ICGx1 in each wrapper. A macro clock pin loads its gate with 25 fF, so the
+clock tree step sizes each macro gate to ICGx8DC and hangs it where a leaf buffer of the register
+tree would be, with the macro pin within about 10 ps of the registers beside it.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+A group of registers that loads under one condition has one clock gate, ICGx1 with scan_en as its
+test enable. The gate's enable is the group's load condition in release 1.2's RTL, with every
+synchronous reset and clear of the group, and with loads that outlast the event that starts them:
+the reference capture's control registers load until the count reaches the end of the feedback
+window, 64 tx_clk cycles after the last reference write, and a handshake's request register loads
+after its capture ends. While the gate is shut, the group's next state is its state.
+
+The hold selection in front of each gated register stays. The testbench's scan_capture run clocks
+the RTL on scan_clk with scan_en high, where every group gate is open, and release 1.2's registers
+hold through those cycles; without the selection release 1.5 failed that run with 111 errors in
+5,357 checks. In the netlist the scan flop's own mux takes the scan input while scan_en is high, so
+the selection serves only the RTL in that mode, and it costs area (section Area of release 1.5).
+
+Groups are chosen where the clock power that the group's flops and their share of the tree draw
+exceeds the gate's own, about 1.4 fJ a cycle for a shut ICG. That holds for every group of two bits
+or more. The one-bit bundles of four handshakes keep the free clock. Datapath pipeline registers
+load every cycle and are not gated, nor are the synchronizers, reset synchronizers and the clock
+controllers. The 53 gates are listed with their registers and enables in lp/clock_gates.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Unit
+     - Gates
+     - Flops in release 1.2
+     - Groups and enables
+   * - Tap loader
+     - 2
+     - 254
+     - handed-over copy (on the handover), active row and taps (reset, load, fresh row)
+   * - Reference capture
+     - 2
+     - 140
+     - control (clear, start, until the window's end, pending request with the handshake ready),
+       latched row and taps (at the capture's start)
+   * - tx configuration
+     - 1
+     - 30
+     - settings (reset, hresetn clear, new bundle)
+   * - Feedback capture
+     - 1
+     - 10
+     - control (reset, start, stop, write)
+   * - Feedback controller
+     - 9
+     - 574
+     - capture bundle, capture status, readback request and response, capture write data and
+       addresses, reference read addresses, commit, profile write
+   * - LMS engine
+     - 15
+     - 829
+     - pair generator, read words, window, eight gradients, raw products, latched row, result
+   * - Register block
+     - 5
+     - 253
+     - settings, adaptation, staging row, capture status, result
+   * - Handshakes, bundles of 10 bits or more
+     - 18
+     - 1,130
+     - source bundle (request taken), destination bundle (request seen)
+   * - Macro wrappers
+     - 10
+     - 
+     - the port enables above
+
+Shift constraints
+~~~~~~~~~~~~~~~~~
+
+In shift mode every scan flop is on scan_clk. The case analysis that selects scan_clk is set on the
+select pins of the two controller muxes and the hclk test mux (the scan_clk leg open, the fast leg
+closed), with test_mode at 1, and not on the scan_en port. The timer passes no edge through a gate
+whose test enable is held at 1, so with scan_en held every gated register and its chain segment
+would go untimed. scan_en is then free in shift and is timed as a tester input into every clock.
+
+Floorplan
+~~~~~~~~~
+
+The datapath bands are the slot grade's, drawn by the same script at 833 ps. The LMS engine and the
+reference capture are held in a region under the macro row, from the west edge of the core to the
+east side of the feedback pair, between path A's band and the macros. Without it they spread into
+three places as in the slot grade (a west column, the gap between the reference and feedback pairs,
+and a strip below path B's band), 60 to 90 um from the macros that they read and write. Each macro's
+clock gates are fenced beside its clock pins in the pin channel.
+
+The feedback macros' grid halo is 0.8 um on their lower side instead of 1.0 um, so the core's M5
+straps reach the VDD rail below them with vias at the usual pitch. In release 1.1's grid that rail
+ran 17 and 11 um from its nearest via below the two feedback macros. The rows beside it are
+therefore not blocked. The straps, supply pins and feed points are release 1.1's.
+
+Area of release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+The starting utilization is counted as in section Sizes and margins. Synthesis lets constant and
+duplicate register bits go and keeps the best of four draws, as the slot grade's does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Netlist in release 1.1's core (14,329.2 um\ :sup:`2`)
+     - Cells and macros
+     - Starting utilization
+   * - Bound, 52% within half a point
+     - 7,522.8 um\ :sup:`2`
+     - 52.50%
+   * - Release 1.2 (release 1.1's floorplan with the ECO's cells)
+     - 7,525.7 um\ :sup:`2`
+     - 52.52%
+   * - Release 1.5
+     - 7,509.2 um\ :sup:`2`
+     - 52.40%
+
+Release 1.5's synthesized netlist is 25.1 um\ :sup:`2` smaller than release 1.2's. 73 register bits
+go, fewer than in the 1400 grade, and the 63 clock gates add 16.5 um\ :sup:`2`. The hold selection of
+the gated registers stays (section Register groups), so the 79 um\ :sup:`2` that its removal would
+have taken back stay in the netlist, and release 1.5 starts near the upper edge of the band rather
+than at its lower edge. The area by unit and cell type is recorded in runs/lp_layout_1.rst.

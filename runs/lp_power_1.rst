@@ -128,64 +128,64 @@ u_ref_b_ram.u_macro  rclk fb_clk 1.599          0.29          2.151
 u_ref_b_ram.u_macro  wclk tx_clk 2.399          6.24          3.226
 ==================== ==== ====== ============== ============= =====
 
-Release 1.2, by register group (flops and their tree share by sink count)
--------------------------------------------------------------------------
+Release 1.2, by register group (flops, their tree share by sink count where free, and the gate)
+-----------------------------------------------------------------------------------------------
 
-==================== ====== ===== ======== ============= ======== ===================
-group                clock  flops flops mW tree share mW total mW registers not found
-==================== ====== ===== ======== ============= ======== ===================
-taps_copy            tx_clk 127   0.175    0.077         0.252    0
-taps_active          tx_clk 127   0.186    0.077         0.263    0
-ref_control          tx_clk 13    0.019    0.008         0.027    0
-ref_taps             tx_clk 127   0.176    0.077         0.253    0
-tx_settings          tx_clk 30    0.044    0.018         0.062    0
-fb_capture_control   fb_clk 10    0.010    0.004         0.014    0
-fb_bundle            fb_clk 128   0.118    0.056         0.174    0
-fb_capture_info      fb_clk 10    0.009    0.004         0.014    0
-fb_readback_request  fb_clk 10    0.009    0.004         0.014    0
-fb_readback_response fb_clk 32    0.029    0.014         0.043    0
-fb_capture_data      fb_clk 128   0.124    0.056         0.180    0
-fb_capture_address   fb_clk 14    0.013    0.006         0.019    0
-fb_reference_address fb_clk 14    0.013    0.006         0.020    0
-fb_commit            fb_clk 103   0.093    0.045         0.138    0
-fb_profile_write     fb_clk 135   0.124    0.059         0.184    0
-lms_pair             fb_clk 27    0.026    0.012         0.038    0
-lms_high_word        fb_clk 80    0.077    0.035         0.112    0
-lms_low_word         fb_clk 48    0.046    0.021         0.067    0
-lms_window           fb_clk 82    0.079    0.036         0.115    0
-lms_gradient_0       fb_clk 44    0.043    0.019         0.062    0
-lms_gradient_1       fb_clk 44    0.043    0.019         0.062    0
-lms_gradient_2       fb_clk 44    0.043    0.019         0.062    0
-lms_gradient_3       fb_clk 44    0.043    0.019         0.062    0
-lms_gradient_4       fb_clk 44    0.043    0.019         0.062    0
-lms_gradient_5       fb_clk 44    0.043    0.019         0.062    0
-lms_gradient_6       fb_clk 44    0.043    0.019         0.062    0
-lms_gradient_7       fb_clk 44    0.043    0.019         0.062    0
-lms_raw              fb_clk 96    0.093    0.042         0.135    0
-lms_latched          fb_clk 136   0.132    0.060         0.192    0
-lms_result           fb_clk 8     0.008    0.004         0.011    0
-regs_settings        hclk   30    0.014    0.006         0.019    0
-regs_adaptation      hclk   21    0.010    0.004         0.014    0
-regs_stage           hclk   96    0.043    0.019         0.062    0
-regs_capture_info    hclk   10    0.005    0.002         0.007    0
-regs_result          hclk   96    0.046    0.019         0.065    0
-config_hold          hclk   30    0.014    0.006         0.019    0
-config_data          tx_clk 30    0.040    0.018         0.059    0
-rb_req_hold          hclk   10    0.005    0.002         0.007    0
-rb_req_data          fb_clk 10    0.009    0.004         0.014    0
-lms_start_hold       hclk   21    0.010    0.004         0.014    0
-lms_start_data       fb_clk 21    0.020    0.009         0.030    0
-commit_hold          hclk   103   0.047    0.020         0.067    0
-commit_data          fb_clk 103   0.093    0.045         0.138    0
-cap_done_hold        fb_clk 10    0.009    0.004         0.014    0
-cap_done_data        hclk   10    0.005    0.002         0.007    0
-rb_resp_hold         fb_clk 32    0.029    0.014         0.043    0
-rb_resp_data         hclk   32    0.015    0.006         0.021    0
-pass_done_hold       fb_clk 104   0.101    0.046         0.146    0
-pass_done_data       hclk   104   0.050    0.020         0.071    0
-ref_done_hold        tx_clk 128   0.177    0.078         0.255    0
-ref_done_data        fb_clk 128   0.118    0.056         0.174    0
-handover_hold        fb_clk 127   0.117    0.056         0.172    0
-handover_data        tx_clk 127   0.175    0.077         0.252    0
-==================== ====== ===== ======== ============= ======== ===================
+==================== ====== ===== ======== ============= ======= ======== ===================
+group                clock  flops flops mW tree share mW gate mW total mW registers not found
+==================== ====== ===== ======== ============= ======= ======== ===================
+taps_copy            tx_clk 127   0.175    0.077         0.0000  0.252    0
+taps_active          tx_clk 127   0.186    0.077         0.0000  0.263    0
+ref_control          tx_clk 13    0.019    0.008         0.0000  0.027    0
+ref_taps             tx_clk 127   0.176    0.077         0.0000  0.253    0
+tx_settings          tx_clk 30    0.044    0.018         0.0000  0.062    0
+fb_capture_control   fb_clk 10    0.010    0.004         0.0000  0.014    0
+fb_bundle            fb_clk 128   0.118    0.056         0.0000  0.174    0
+fb_capture_info      fb_clk 10    0.009    0.004         0.0000  0.014    0
+fb_readback_request  fb_clk 10    0.009    0.004         0.0000  0.014    0
+fb_readback_response fb_clk 32    0.029    0.014         0.0000  0.043    0
+fb_capture_data      fb_clk 128   0.124    0.056         0.0000  0.180    0
+fb_capture_address   fb_clk 14    0.013    0.006         0.0000  0.019    0
+fb_reference_address fb_clk 14    0.013    0.006         0.0000  0.020    0
+fb_commit            fb_clk 103   0.093    0.045         0.0000  0.138    0
+fb_profile_write     fb_clk 135   0.124    0.059         0.0000  0.184    0
+lms_pair             fb_clk 27    0.026    0.012         0.0000  0.038    0
+lms_high_word        fb_clk 80    0.077    0.035         0.0000  0.112    0
+lms_low_word         fb_clk 48    0.046    0.021         0.0000  0.067    0
+lms_window           fb_clk 82    0.079    0.036         0.0000  0.115    0
+lms_gradient_0       fb_clk 44    0.043    0.019         0.0000  0.062    0
+lms_gradient_1       fb_clk 44    0.043    0.019         0.0000  0.062    0
+lms_gradient_2       fb_clk 44    0.043    0.019         0.0000  0.062    0
+lms_gradient_3       fb_clk 44    0.043    0.019         0.0000  0.062    0
+lms_gradient_4       fb_clk 44    0.043    0.019         0.0000  0.062    0
+lms_gradient_5       fb_clk 44    0.043    0.019         0.0000  0.062    0
+lms_gradient_6       fb_clk 44    0.043    0.019         0.0000  0.062    0
+lms_gradient_7       fb_clk 44    0.043    0.019         0.0000  0.062    0
+lms_raw              fb_clk 96    0.093    0.042         0.0000  0.135    0
+lms_latched          fb_clk 136   0.132    0.060         0.0000  0.192    0
+lms_result           fb_clk 8     0.008    0.004         0.0000  0.011    0
+regs_settings        hclk   30    0.014    0.006         0.0000  0.019    0
+regs_adaptation      hclk   21    0.010    0.004         0.0000  0.014    0
+regs_stage           hclk   96    0.043    0.019         0.0000  0.062    0
+regs_capture_info    hclk   10    0.005    0.002         0.0000  0.007    0
+regs_result          hclk   96    0.046    0.019         0.0000  0.065    0
+config_hold          hclk   30    0.014    0.006         0.0000  0.019    0
+config_data          tx_clk 30    0.040    0.018         0.0000  0.059    0
+rb_req_hold          hclk   10    0.005    0.002         0.0000  0.007    0
+rb_req_data          fb_clk 10    0.009    0.004         0.0000  0.014    0
+lms_start_hold       hclk   21    0.010    0.004         0.0000  0.014    0
+lms_start_data       fb_clk 21    0.020    0.009         0.0000  0.030    0
+commit_hold          hclk   103   0.047    0.020         0.0000  0.067    0
+commit_data          fb_clk 103   0.093    0.045         0.0000  0.138    0
+cap_done_hold        fb_clk 10    0.009    0.004         0.0000  0.014    0
+cap_done_data        hclk   10    0.005    0.002         0.0000  0.007    0
+rb_resp_hold         fb_clk 32    0.029    0.014         0.0000  0.043    0
+rb_resp_data         hclk   32    0.015    0.006         0.0000  0.021    0
+pass_done_hold       fb_clk 104   0.101    0.046         0.0000  0.146    0
+pass_done_data       hclk   104   0.050    0.020         0.0000  0.071    0
+ref_done_hold        tx_clk 128   0.177    0.078         0.0000  0.255    0
+ref_done_data        fb_clk 128   0.118    0.056         0.0000  0.174    0
+handover_hold        fb_clk 127   0.117    0.056         0.0000  0.172    0
+handover_data        tx_clk 127   0.175    0.077         0.0000  0.252    0
+==================== ====== ===== ======== ============= ======= ======== ===================
 

@@ -29,3 +29,12 @@ run,stage reached,timing from,setup WNS (ps),setup TNS (ps),hold WNS (ps),global
 28,gds (slot grade: 1400 grade in release 1.1's outline at 52.26%; sign-off run 26 failed electrical and ir),sign-off whole run,+6.2,0,+12.1,59,0,pass,,g1400_slot_layout_1.rst
 29,gds (slot grade with the rail rows blocked and the input port nets kept from repair; sign-off run 27 SIGNOFF PASS with --record),sign-off whole run,+20.1,0,+9.6,59,0,pass,8080,g1400_slot_layout_1.rst
 30,gds (clean rebuild at 329ed13: releases 1.1 to 1.3 byte for byte and the slot grade as run 29; sign-off PASS for three, the slot grade's record check failed on the clone's missing row),sign-off whole run,+20.1,0,+9.6,59,0,pass,8080,release_5.rst
+31,floorplan (release 1.5 flow on release 1.2's RTL: 52.15%; the feedback macros' lower halo connects the rail below them),flow floorplan,,,,,,,,lp_layout_1.rst
+32,cts (gated RTL; LMS engine in three places; macro gates behind ICGx1 150 ps late: insertion 384.2 and 448.5 ps),flow estimate after the tree,+5.7,,+9.9,,,,,lp_layout_1.rst
+33,cts (LMS engine and reference capture under the macro row; macro gates sized and hung at leaf depth),flow estimate after the tree,+23.6,,+10.1,,,,,lp_layout_1.rst
+34,grt (one-bit handshakes free; hclk port registers -88.3/+55.7 ps; fb controller mux out of its fence),flow estimate at global route,+12.6,,+10.0,22,,,,lp_layout_1.rst
+35,grt (mux back in its fence; hclk port registers -76.8/+41.5 ps),flow estimate at global route,+42.5,,+10.0,29,,,,lp_layout_1.rst
+36,cts (group gates ICGx1 at 52.40%; group gates raised before and after repair; tree skew bound 40 ps),flow estimate after the tree,+14.3,,+10.0,,,,,lp_layout_1.rst
+37,gds (routed; sign-off run 34 failed placement (macro gate fences) and sdc (scan_en's shift budget)),sign-off whole run,+34.4,0,+10.6,324,0,pass,,lp_layout_1.rst
+38,gds (fences removed before the tree; scan_en's shift budget from the mean arrival; sign-off run 35 SIGNOFF PASS with --record at 33.29 mW),sign-off whole run,+24.0,0,+10.5,39,0,pass,,lp_layout_1.rst
+39,gds (clean rebuild of releases 1.1 to 1.4 at cb741c5: all four final DEFs byte for byte; sign-off runs 30 to 33 SIGNOFF PASS),sign-off whole run,,,,,,pass,,release_6.rst

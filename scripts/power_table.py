@@ -134,10 +134,14 @@ def main():
                 break
     clock_rates = {name: activity[name][0] for name in ('tx_clk', 'fb_clk', 'hclk', 'scan_clk') if name in activity}
 
+    # a rate far from every clock's is a gated clock's
     def clock_name(rate):
         if not rate:
             return 'stopped'
-        return min(clock_rates, key=lambda clock: abs(clock_rates[clock] - rate) / clock_rates[clock])
+        nearest = min(clock_rates, key=lambda clock: abs(clock_rates[clock] - rate) / clock_rates[clock])
+        if abs(clock_rates[nearest] - rate) / clock_rates[nearest] > 0.3:
+            return 'gated'
+        return nearest
 
     # unit of every cell: its own name, else the first named register or macro its output reaches
     loads = collections.defaultdict(list)
@@ -227,6 +231,7 @@ def main():
           ['unit', 'cells', 'internal mW', 'switching mW', 'leakage mW', 'total mW'], rows)
 
     # by macro clock pin
+    gate_list = json.load(open(args.groups)) if args.groups else {}
     rows = []
     for name, (cell, *_rest) in sorted(instances.items()):
         if not cell.startswith('fake'):
@@ -237,7 +242,12 @@ def main():
             rate = activity.get(f'{name}.{pin}', (0.0, 0.0))[0]
             enable_pin = {'wclk': 'wen_in', 'rclk': 'ren_in', 'clk': 'ce_in'}.get(pin)
             duty = activity.get(f'{name}.{enable_pin}', (0.0, 0.0))[1]
-            rows.append([name, pin, clock_name(rate), f'{rate / 1e9:.3f}', f'{duty * 100:.2f}',
+            clock = clock_name(rate)
+            for macro_gate in gate_list.get('macros', []):
+                if (name.startswith(macro_gate['gate'].rsplit('.', 1)[0] + '.') and macro_gate.get('pin') == pin
+                        and f"{macro_gate['gate']}.CLK" in activity):
+                    clock = clock_name(activity.get(f"{macro_gate['gate']}.CLK", (0.0, 0.0))[0]) + ', gated'
+            rows.append([name, pin, clock, f'{rate / 1e9:.3f}', f'{duty * 100:.2f}',
                          f'{joules * rate * milli:.3f}'])
     table(f'{args.title}, by macro clock pin (estimates on the macro models)',
           ['macro', 'pin', 'clock', 'transitions/ns', 'enable high %', 'mW'], rows)
@@ -260,13 +270,19 @@ def main():
         for group in manifest.get('groups', []):
             flops = [flop for register in group['registers'] for flop in registers.get(register, [])]
             unmatched = [register for register in group['registers'] if register not in registers]
-            clock = clock_name(rates.get(flops[0])) if flops else 'none'
+            gate_rate = activity.get(f"{group['gate']}.CLK", (0.0, 0.0))[0]
+            clock = clock_name(gate_rate) if gate_rate else (clock_name(rates.get(flops[0])) if flops else 'none')
             own = sum(instances[flop][4] for flop in flops)
-            share = tree_power[clock] / sinks[clock] * len(flops) if sinks[clock] else 0.0
+            # a free group's flops share their clock's tree by count; a gated group's subtree is counted
+            # with its gate, in the clock tree rows above
+            free = flops and clock_name(rates.get(flops[0])) == clock
+            share = tree_power[clock] / sinks[clock] * len(flops) if free and sinks[clock] else 0.0
+            gate = instances[group['gate']][4] if group['gate'] in instances else 0.0
             rows.append([group['name'], clock, len(flops), f'{own * milli:.3f}', f'{share * milli:.3f}',
-                         f'{(own + share) * milli:.3f}', len(unmatched)])
-        table(f'{args.title}, by register group (flops and their tree share by sink count)',
-              ['group', 'clock', 'flops', 'flops mW', 'tree share mW', 'total mW', 'registers not found'], rows)
+                         f'{gate * milli:.4f}', f'{(own + share + gate) * milli:.3f}', len(unmatched)])
+        table(f'{args.title}, by register group (flops, their tree share by sink count where free, and the gate)',
+              ['group', 'clock', 'flops', 'flops mW', 'tree share mW', 'gate mW', 'total mW', 'registers not found'],
+              rows)
 
     text = '\n'.join(lines)
     if args.out:
