@@ -62,9 +62,24 @@ Sign-off run 35 (``signoff run signoff/txeq_lp.toml --record``):
 release 1.5's RTL, the proof against release 1.2's RTL and the wrappers, the clock tree, gating in
 three modes at SS and FF, SLVT, starting utilization, bands, the floorplan check, the LEF comparison
 with release 1.2's, the edge comparison, tests/occ, the four-state check, the scan flush and the
-netlist pulses at the far flops.
+netlist pulses at the far flops. ``make lp-handoff-check`` read the LEF abstract and the func and
+capture models in the chip's flow, but its flat timing of the netlist in shift mode, where scan_en is
+now free, had not finished 50 minutes after it started, so the check has no verdict and is listed
+open.
 
 The landing check (``.ci/run`` with an empty HOME on a fresh clone of 4e0ceaf, beside sign-off run
 35 and the project checks): 28 passed, 0 failed, in 1,383 s.
 
 
+The release run, ``signoff run signoff/txeq_lp.toml --release --out build/signoff/txeq_lp_release``
+on the release commit 8859c7f, read the same layout (layout run 38):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS txeq_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The landing check on a fresh clone of 8859c7f, beside the release run and the hand-off read: 28
+passed, 0 failed, in 1,572 s.

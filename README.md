@@ -38,8 +38,9 @@ gates with scan_en as test enable, each enabled by exactly its group's load cond
 layout, and it is judged by release 1.2's testbench unchanged. Its layout is layout run 38
 (runs/lp_layout_1.rst, final DEF sha256 3af351e5...aeba8a8), signed off by sign-off run 35 with
 **SIGNOFF PASS** in func, shift and capture at SS, TT and FF, 29 checks passed. The release run,
-`signoff run signoff/txeq_lp.toml --release` on the release commit, is recorded in
-runs/release_6.rst. The power before and after is in runs/lp_power_1.rst and runs/lp_power_2.rst.
+`signoff run signoff/txeq_lp.toml --release` on the release commit 8859c7f, gave **SIGNOFF PASS**,
+30 checks passed, lock, frozen and record included (runs/release_6.rst). The figures below are those
+of layout run 38 and sign-off run 35, at commit 8859c7f. The power before and after is in runs/lp_power_1.rst and runs/lp_power_2.rst.
 
 The gated RTL is proved against release 1.2's, not against its own enables: release 1.5's
 synthesized netlist against release 1.2's RTL with each group gate read as a load enable, and each
@@ -85,6 +86,7 @@ Open items of release 1.5:
 | open item | figure | where |
 |---|---|---|
 | hold selection of the gated registers | kept, because the testbench's scan_capture run clocks the RTL with scan_en high and every group gate open; without it release 1.5 failed that run (111 errors). About 79 um2 that the plan expected back stay, and the start is 52.40% rather than about 51.5% | doc/specification.rst, Register groups |
+| hand-off read of release 1.5 | `make lp-handoff-check` read the func and capture views in the chip's flow on the kit's files, but its flat timing of the netlist in shift mode, where scan_en is now free and reaches every scan flop and group gate, had not finished after 50 minutes, so the check has no verdict; it is not a pass | runs/release_6.rst |
 | `make signoff` with five configurations | not run whole on the release commit (about three hours); releases 1.1 to 1.4 were rebuilt by it at cb741c5, release 1.5 from the same files in the working copy | runs/release_6.rst |
 | one-bit handshake bundles | four one-bit bundles keep the free clock (their gate would draw as much as it saves), which leaves scan_en unread in those instances of the handshake module, one new lint warning | runs/lp_power_1.rst |
 | flow's and check's clock views | the tree step judges gates and port registers by the flow's own timing, which read up to 50 ps less spread than the project's check; the final layout passes the check, but a rebuild with other inputs may need the step's thresholds again | runs/lp_layout_1.rst, runs 36 to 38 |
@@ -326,7 +328,7 @@ These remain open for the grade:
 
 | command | what it does |
 |---|---|
-| `make -f scripts/ci.mk ci` | the test command, in two lanes side by side, 28 steps (23 minutes on this machine beside a sign-off run and the project checks). Release 1.1's lane: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's configuration on the patched copy, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), the project's own checks, each shown failing once on a bad input, and then release 1.5's edge comparison with release 1.2's RTL and its proof against release 1.2's RTL. The later releases' lane: the lock, design and bench groups of `signoff/txeq_1400.toml`, `signoff/txeq_1400_slot.toml` and `signoff/txeq_lp.toml`, release 1.5's flow through global placement, sign-off's early check on its placed DEF, its starting-utilization check, the equivalence proof of its placed netlist (and failing on a changed gate), the band check (passing on release 1.5, failing on release 1.1's placement), the floorplan check in release 1.1's outline, and the release's RTL tests. Release 1.3's and release 1.4's own flows are left to `make signoff`. It ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
+| `make -f scripts/ci.mk ci` | the test command, in two lanes side by side, 28 steps (23 to 26 minutes on this machine beside a sign-off run and the project checks). Release 1.1's lane: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's configuration on the patched copy, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), the project's own checks, each shown failing once on a bad input, and then release 1.5's edge comparison with release 1.2's RTL and its proof against release 1.2's RTL. The later releases' lane: the lock, design and bench groups of `signoff/txeq_1400.toml`, `signoff/txeq_1400_slot.toml` and `signoff/txeq_lp.toml`, release 1.5's flow through global placement, sign-off's early check on its placed DEF, its starting-utilization check, the equivalence proof of its placed netlist (and failing on a changed gate), the band check (passing on release 1.5, failing on release 1.1's placement), the floorplan check in release 1.1's outline, and the release's RTL tests. Release 1.3's and release 1.4's own flows are left to `make signoff`. It ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
 | `make` | every stage to GDS, the hand-off views under `build/flow/views/` and the picture `build/flow/final.png`, of which runs/txeq_final.png is a copy |
 | `make synth`, `floorplan`, `place`, `cts`, ... | one stage of the flow; each saves its database under `build/flow/` and is redone only when the content of its inputs changes |
 | `make signoff` | rebuilds release 1.1 to GDS and the hand-off views, ECO 1 on it and release 1.5, and beside them the 1400 grade and then the slot grade, then runs each configuration's whole sign-off in turn (`txeq`, `txeq_eco1`, `txeq_1400`, `txeq_1400_slot`, `txeq_lp`), with the project's own checks and the reading of the hand-off of each layout alongside the next sign-off, and release 1.5's power table last |
