@@ -64,8 +64,8 @@ three modes at SS and FF, SLVT, starting utilization, bands, the floorplan check
 with release 1.2's, the edge comparison, tests/occ, the four-state check, the scan flush and the
 netlist pulses at the far flops. ``make lp-handoff-check`` read the LEF abstract and the func and
 capture models in the chip's flow, but its flat timing of the netlist in shift mode, where scan_en is
-now free, had not finished 50 minutes after it started, so the check has no verdict and is listed
-open.
+now free, ran into the check's own time-out of 30 minutes for one session, so the check fails, and the
+miss is listed.
 
 The landing check (``.ci/run`` with an empty HOME on a fresh clone of 4e0ceaf, beside sign-off run
 35 and the project checks): 28 passed, 0 failed, in 1,383 s.

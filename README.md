@@ -86,7 +86,7 @@ Open items of release 1.5:
 | open item | figure | where |
 |---|---|---|
 | hold selection of the gated registers | kept, because the testbench's scan_capture run clocks the RTL with scan_en high and every group gate open; without it release 1.5 failed that run (111 errors). About 79 um2 that the plan expected back stay, and the start is 52.40% rather than about 51.5% | doc/specification.rst, Register groups |
-| hand-off read of release 1.5 | `make lp-handoff-check` read the func and capture views in the chip's flow on the kit's files, but its flat timing of the netlist in shift mode, where scan_en is now free and reaches every scan flop and group gate, had not finished after 50 minutes, so the check has no verdict; it is not a pass | runs/release_6.rst |
+| hand-off read of release 1.5 | `make lp-handoff-check` read the func and capture views in the chip's flow on the kit's files, but its flat timing of the netlist in shift mode, where scan_en is now free and reaches every scan flop and group gate, ran into the check's own time-out of 30 minutes, so the check fails | runs/release_6.rst |
 | `make signoff` with five configurations | not run whole on the release commit (about three hours); releases 1.1 to 1.4 were rebuilt by it at cb741c5, release 1.5 from the same files in the working copy | runs/release_6.rst |
 | one-bit handshake bundles | four one-bit bundles keep the free clock (their gate would draw as much as it saves), which leaves scan_en unread in those instances of the handshake module, one new lint warning | runs/lp_power_1.rst |
 | flow's and check's clock views | the tree step judges gates and port registers by the flow's own timing, which read up to 50 ps less spread than the project's check; the final layout passes the check, but a rebuild with other inputs may need the step's thresholds again | runs/lp_layout_1.rst, runs 36 to 38 |
