@@ -424,7 +424,7 @@ g1400-signoff: g1400
 	exit $$status
 
 g1400-equivalence: g1400-sources
-	@$(G1400_MAKE) equivalence EQCHECK_INPUT=$(G1400)/layout/final.def EQCHECK_DIR=$(G1400)/eqcheck \
+	@$(G1400_MAKE) equivalence EQUIVALENCE_LAYOUT=$(G1400)/layout/final.def EQUIVALENCE_DIR=$(G1400)/equivalence \
 	  REFERENCE_NETLIST=$(G1400)/layout/synth.v
 
 # the grade's outline, frozen with its RTL
@@ -523,7 +523,7 @@ slot-signoff: slot
 	exit $$status
 
 slot-equivalence: g1400-sources
-	@$(SLOT_MAKE) equivalence EQCHECK_INPUT=$(SLOT)/layout/final.def EQCHECK_DIR=$(SLOT)/eqcheck \
+	@$(SLOT_MAKE) equivalence EQUIVALENCE_LAYOUT=$(SLOT)/layout/final.def EQUIVALENCE_DIR=$(SLOT)/equivalence \
 	  REFERENCE_NETLIST=$(SLOT)/layout/synth.v
 
 # release 1.1's outline, which the floorplan check holds by default
@@ -607,7 +607,7 @@ lp: lp-sources
 LP_AGAINST_NETLIST ?= $(LP)/layout/synth.v
 lp-against-release: lp-sources eco1-sources
 	@$(LP_MAKE) against-release against-release-wrappers AGAINST_NETLIST=$(LP_AGAINST_NETLIST) \
-	  EQCHECK_DIR=$(LP)/eqcheck_release
+	  EQUIVALENCE_DIR=$(LP)/equivalence_release
 
 LP_AGAINST_CASES := tests/cases/lp_strobe_flag_without_window.patch tests/cases/lp_macro_write_enable_partial.patch
 lp-against-release-fails: lp-sources eco1-sources
@@ -616,24 +616,7 @@ lp-against-release-fails: lp-sources eco1-sources
 	  sed -n '/^--- a\//,$$p' $$patch | patch --quiet -p1 -d $(LP)/fails/src || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	@$(LP_MAKE) against-release against-release-wrappers AGAINST_NETLIST=from-stages EXPECT_DIFFERENCE=1 \
-	  SOURCES_COPY=$(LP)/fails/src WRAPPER_SOURCES=$(LP)/fails/src EQCHECK_DIR=$(LP)/eqcheck_release_fails
-
-AGAINST_NETLIST ?= $(BUILD)/synth.v
-MACRO_GATES ?= u_(ref|prof)_[ab]_ram\.u_[rw]clk_icg|u_fb_(lo|hi)_ram\.u_clk_icg
-WRAPPER_SOURCES ?= $(LP)/src
-against-release:
-	@SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
-	SYNTH_LEF_FILES="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
-	TECH_LEF="$(call orfs_value,TECH_LEF)" \
-	DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
-	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
-	SYNTH_KEEP_CONSTANT_REGISTERS="$(call orfs_value,SYNTH_KEEP_CONSTANT_REGISTERS)" \
-	SYNTH_DRAWS="$(call orfs_value,SYNTH_DRAWS)" \
-	MACRO_GATES="$(MACRO_GATES)" tools/eqcheck/against_release.sh $(ECO1_JSON) $(DESIGN_JSON) $(AGAINST_NETLIST)
-
-against-release-wrappers:
-	@SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" EQCHECK_DIR=$(EQCHECK_DIR)/wrappers \
-	tools/eqcheck/wrappers.sh $(ECO1)/src $(WRAPPER_SOURCES)
+	  SOURCES_COPY=$(LP)/fails/src WRAPPER_SOURCES=$(LP)/fails/src EQUIVALENCE_DIR=$(LP)/equivalence_release_fails
 
 # release 1.5's sign-off, the project's checks on its final layout and the read of its hand-off
 .PHONY: lp-signoff lp-own-checks lp-equivalence lp-check lp-netlist-pulses lp-far-flops lp-handoff-check \
@@ -649,7 +632,7 @@ lp-signoff: lp
 	exit $$status
 
 lp-equivalence: lp-sources
-	@$(LP_MAKE) equivalence EQCHECK_INPUT=$(LP)/layout/final.def EQCHECK_DIR=$(LP)/eqcheck \
+	@$(LP_MAKE) equivalence EQUIVALENCE_LAYOUT=$(LP)/layout/final.def EQUIVALENCE_DIR=$(LP)/equivalence \
 	  REFERENCE_NETLIST=$(LP)/layout/synth.v
 
 # release 1.1's outline, which the floorplan check holds by default

@@ -45,7 +45,7 @@ $(CI_LOG)/lp-bands-fails.result: $(CI_LOG)/place-flow.result
 # release 1.5's sources are copied once, by its function step
 $(CI_LOG)/lp-edge-check.result: $(CI_LOG)/lp-function.result
 
-# both proofs with a changed gate work in build/eqcheck_fails
+# both proofs with a changed gate work in build/equivalence_fails
 $(CI_LOG)/lp-equivalence-fails.result: $(CI_LOG)/equivalence-fails.result
 
 # A step runs in a make of its own without the lanes' job slots, because the flow's stages must run
@@ -158,11 +158,11 @@ ci-lp-utilization: lp-place
 	$(LP_MAKE) check-utilization FLOORPLAN_DEF=$(LP)/layout/floorplan.def CHECKS=$(LP)/checks_ci
 
 ci-lp-equivalence: lp-place
-	$(LP_MAKE) equivalence EQCHECK_INPUT=$(LP)/layout/place.def EQCHECK_DIR=$(LP)/eqcheck_place \
+	$(LP_MAKE) equivalence EQUIVALENCE_LAYOUT=$(LP)/layout/place.def EQUIVALENCE_DIR=$(LP)/equivalence_place \
 	  REFERENCE_NETLIST=$(LP)/layout/synth.v
 
 ci-lp-equivalence-fails: lp-place
-	$(LP_MAKE) equivalence-fails EQCHECK_INPUT=$(LP)/layout/place.def REFERENCE_NETLIST=$(LP)/layout/synth.v
+	$(LP_MAKE) equivalence-fails EQUIVALENCE_LAYOUT=$(LP)/layout/place.def REFERENCE_NETLIST=$(LP)/layout/synth.v
 
 ci-lp-bands: lp-place
 	$(LP_MAKE) check-bands LAYOUT_DEF=$(LP)/layout/place.def CHECKS=$(LP)/checks_ci

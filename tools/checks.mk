@@ -1,7 +1,7 @@
 CHECKS := build/checks
 
 # the layouts that the checks read; the timing checks take a SPEF once the design is routed
-EQCHECK_INPUT ?= $(BUILD)/place.def
+EQUIVALENCE_LAYOUT ?= $(BUILD)/place.def
 TIMING_DEF ?= $(BUILD)/cts.def
 TIMING_SPEF ?=
 LAYOUT_DEF ?= $(BUILD)/cts.def
@@ -20,7 +20,7 @@ equivalence: $(BUILD)/place.odb
 	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
 	SYNTH_KEEP_CONSTANT_REGISTERS="$(call orfs_value,SYNTH_KEEP_CONSTANT_REGISTERS)" \
 	SYNTH_DRAWS="$(call orfs_value,SYNTH_DRAWS)" \
-	tools/eqcheck/run.sh $(EQCHECK_INPUT)
+	tools/eqcheck/run.sh $(EQUIVALENCE_LAYOUT)
 
 # the same proof must find one gate of the placed netlist changed
 equivalence-fails: $(BUILD)/place.odb
@@ -31,8 +31,8 @@ equivalence-fails: $(BUILD)/place.odb
 	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
 	SYNTH_KEEP_CONSTANT_REGISTERS="$(call orfs_value,SYNTH_KEEP_CONSTANT_REGISTERS)" \
 	SYNTH_DRAWS="$(call orfs_value,SYNTH_DRAWS)" \
-	EQCHECK_DIR=build/eqcheck_fails \
-	tools/eqcheck/run.sh $(EQCHECK_INPUT) --self-test
+	EQUIVALENCE_DIR=build/equivalence_fails \
+	tools/eqcheck/run.sh $(EQUIVALENCE_LAYOUT) --self-test
 
 check_env = PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
 	LEF_FILES="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)"
@@ -87,5 +87,23 @@ eco1-equivalence: $(ECO1)/synth.v
 	TECH_LEF="$(call orfs_value,TECH_LEF)" \
 	DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
 	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
-	DESIGN_JSON=$(ECO1_JSON) REFERENCE_NETLIST=$(ECO1)/synth.v EQCHECK_DIR=build/eqcheck_eco1 \
+	DESIGN_JSON=$(ECO1_JSON) REFERENCE_NETLIST=$(ECO1)/synth.v EQUIVALENCE_DIR=build/eqcheck_eco1 \
 	tools/eqcheck/run.sh $(ECO1)/layout/final.def
+
+# release 1.5's synthesized netlist against release 1.2's RTL, and the macro wrappers against release 1.2's
+AGAINST_NETLIST ?= $(BUILD)/synth.v
+MACRO_GATES ?= u_(ref|prof)_[ab]_ram\.u_[rw]clk_icg|u_fb_(lo|hi)_ram\.u_clk_icg
+WRAPPER_SOURCES ?= $(LP)/src
+against-release:
+	@SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
+	SYNTH_LEF_FILES="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	TECH_LEF="$(call orfs_value,TECH_LEF)" \
+	DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
+	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
+	SYNTH_KEEP_CONSTANT_REGISTERS="$(call orfs_value,SYNTH_KEEP_CONSTANT_REGISTERS)" \
+	SYNTH_DRAWS="$(call orfs_value,SYNTH_DRAWS)" \
+	MACRO_GATES="$(MACRO_GATES)" tools/eqcheck/against_release.sh $(ECO1_JSON) $(DESIGN_JSON) $(AGAINST_NETLIST)
+
+against-release-wrappers:
+	@SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" EQUIVALENCE_DIR=$(EQUIVALENCE_DIR)/wrappers \
+	tools/eqcheck/wrappers.sh $(ECO1)/src $(WRAPPER_SOURCES)

@@ -40,7 +40,7 @@ for source in $golden_sources $candidate_sources; do
 done
 
 # the checker refuses a path through a symbolic link and inputs in its own folder
-work=${EQCHECK_DIR:-build/eqcheck_against_release}
+work=${EQUIVALENCE_DIR:-build/eqcheck_against_release}
 mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/in"

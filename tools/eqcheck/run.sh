@@ -36,7 +36,7 @@ for source in $sources; do
 done
 
 # the checker refuses a path through a symbolic link and inputs in its own folder
-work=${EQCHECK_DIR:-build/eqcheck}
+work=${EQUIVALENCE_DIR:-build/eqcheck}
 mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/in"
