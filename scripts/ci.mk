@@ -2,17 +2,20 @@ include Makefile
 
 CI_LOG := build/ci
 
-# Two lanes run side by side, each step after the one before it in its lane: release 1.1 with its
-# function groups and release 1.5's proofs against release 1.2, and the later releases with the
-# release's RTL tests at the end. Release 1.3's and release 1.4's own flows are left to make signoff:
-# CI places release 1.5, which shares the slot. Each lane places with 8 threads, so the machine runs
-# at most two placements at once.
-CI_RELEASE := signoff-function eco1-function place-flow placed-check placed-check-fails floorplan-check \
-              floorplan-check-pin-fails equivalence equivalence-fails early scan scan-fails lp-edge-check \
-              lp-against-release
-CI_GRADE := g1400-function slot-function lp-function lp-place-flow lp-early lp-utilization lp-equivalence \
-            lp-equivalence-fails lp-bands lp-bands-fails lp-floorplan-check occ xstate xstate-fails
-CI_LANES := CI_RELEASE CI_GRADE
+# Three lanes run side by side, each step after the one before it in its lane: release 1.1's flow
+# through global placement with its early check and scan tests, release 1.5's flow with its early
+# check, and the function, simulation and proof steps that need no placement, followed by the other
+# checks of both placed layouts. Release 1.3's and release 1.4's own flows are left to make signoff:
+# CI places release 1.5, which shares the slot. Each placement uses 8 threads, so the machine runs at
+# most two at once. Every call of eco1-sources empties build/eco1/src.new, so the steps that make the
+# ECO's copy all stay in the third lane.
+CI_RELEASE := place-flow early scan scan-fails
+CI_GRADE := lp-place-flow lp-early
+CI_FUNCTION := signoff-function eco1-function g1400-function slot-function lp-function occ xstate xstate-fails \
+               lp-edge-check lp-against-release placed-check placed-check-fails floorplan-check \
+               floorplan-check-fails floorplan-check-pin-fails equivalence equivalence-fails lp-utilization \
+               lp-equivalence lp-equivalence-fails lp-bands lp-bands-fails lp-floorplan-check
+CI_LANES := CI_RELEASE CI_GRADE CI_FUNCTION
 CI_STEPS := $(foreach lane,$(CI_LANES),$($(lane)))
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -23,6 +26,7 @@ CI_STEPS := $(foreach lane,$(CI_LANES),$($(lane)))
 ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
+	@$(MAKE) --no-print-directory lp-sources > $(CI_LOG)/lp-sources.log 2>&1 || cat $(CI_LOG)/lp-sources.log
 	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) -f scripts/ci.mk $(CI_STEPS:%=$(CI_LOG)/%.result) \
 	  || echo "the lanes stopped early"
 	@for step in $(CI_STEPS); do \
@@ -39,10 +43,17 @@ lane_order = $(foreach rule,$(join $(patsubst %,$(CI_LOG)/%.result:,$(wordlist 2
                                    $(patsubst %,$(CI_LOG)/%.result,$(filter-out $(lastword $(1)),$(1)))),$(eval $(rule)))
 $(foreach lane,$(CI_LANES),$(call lane_order,$($(lane))))
 
+# Release 1.5's patched copy is made before the lanes start, because its placement and its function
+# step would otherwise write it at the same time. The third lane's checks of a placed layout wait for
+# the placement and read it as it stands: they name the DEF, or pass make -o with the database, so
+# that they neither hash the stage inputs nor rebuild a stage while the placement's lane hashes them.
+$(CI_LOG)/placed-check.result: $(CI_LOG)/place-flow.result
+$(CI_LOG)/lp-utilization.result: $(CI_LOG)/lp-place-flow.result
+
 # the band check must fail on release 1.1's placed layout
 $(CI_LOG)/lp-bands-fails.result: $(CI_LOG)/place-flow.result
 
-# release 1.5's sources are copied once, by its function step
+# release 1.5's sources are checked by its function step first
 $(CI_LOG)/lp-edge-check.result: $(CI_LOG)/lp-function.result
 
 # both proofs with a changed gate work in build/equivalence_fails
@@ -77,24 +88,25 @@ ci-eco1-function:
 
 ci-place-flow: place
 
-ci-placed-check: place
+ci-placed-check: $(BUILD)/place.def
 	DEF=$(BUILD)/place.def openroad -exit -no_splash scripts/check_placed.tcl
 
 # the check must reject a layout with two macros on top of each other
-ci-placed-check-fails: place
+ci-placed-check-fails: $(BUILD)/place.def
 	sed -E 's/(u_ref_b_ram\.u_macro fakeregfile_128x64 \+ FIXED \( )[0-9]+/\16000/' $(BUILD)/place.def > $(CI_LOG)/bad_macro.def
 	! DEF=$(CI_LOG)/bad_macro.def openroad -exit -no_splash scripts/check_placed.tcl
 
-ci-floorplan-check: check
+ci-floorplan-check: $(BUILD)/place.def
+	$(call run_check,$(BUILD)/place.def)
 
 # the floorplan check must reject a layout with one macro of a pair turned away from its channel
-ci-floorplan-check-fails: place
+ci-floorplan-check-fails: $(BUILD)/place.def
 	sed -E 's/(u_ref_a_ram\.u_macro fakeregfile_128x64 \+ FIXED \( [0-9]+ [0-9]+ \) )FN/\1N/' $(BUILD)/place.def > $(CI_LOG)/bad_orientation.def
 	grep -q 'u_ref_a_ram.u_macro fakeregfile_128x64 + FIXED ( [0-9]* [0-9]* ) N ;' $(CI_LOG)/bad_orientation.def
 	$(call run_check,$(CI_LOG)/bad_orientation.def); test $$? -ne 0
 
 # and a layout with one AHB-Lite pin moved along its own edge, out of the pin plan's order
-ci-floorplan-check-pin-fails: place
+ci-floorplan-check-pin-fails: $(BUILD)/place.def
 	@mkdir -p $(CI_LOG)
 	sed -E '/^ *- haddr\[3\] \+ NET/,/;$$/ s/(FIXED \( )[0-9]+ /\190012 /' $(BUILD)/place.def > $(CI_LOG)/moved_pin.def
 	grep -A3 -e '- haddr\[3\] + NET' $(CI_LOG)/moved_pin.def | grep -q 'FIXED ( 90012 42 )'
@@ -105,9 +117,11 @@ ci-floorplan-check-pin-fails: place
 ci-early: place
 	signoff run signoff/txeq.toml --early $(BUILD)/place.def --out build/signoff/txeq_early
 
-ci-equivalence: equivalence
+ci-equivalence: $(BUILD)/place.def
+	$(MAKE) --no-print-directory -o $(BUILD)/place.odb equivalence
 
-ci-equivalence-fails: equivalence-fails
+ci-equivalence-fails: $(BUILD)/place.def
+	$(MAKE) --no-print-directory -o $(BUILD)/place.odb equivalence-fails
 
 ci-occ:
 	bash tests/occ/run.sh
@@ -124,7 +138,7 @@ ci-scan: place
 ci-scan-fails: place
 	bash tests/scan/run.sh $(BUILD)/place.def --self-test
 
-# the 1400 grade's configuration on its patched copy, then its flow through global placement
+# the 1400 grade's configuration on its patched copy
 ci-g1400-function:
 	$(MAKE) --no-print-directory g1400-sources
 	signoff run signoff/txeq_1400.toml --only lock,design,bench --out build/signoff/txeq_1400_function
@@ -134,8 +148,8 @@ ci-slot-function:
 	$(MAKE) --no-print-directory g1400-sources
 	signoff run signoff/txeq_1400_slot.toml --only lock,design,bench --out build/signoff/txeq_1400_slot_function
 
-# release 1.5: its configuration on its patched copy, its gates against release 1.2's RTL, then its
-# flow through global placement in release 1.1's outline
+# release 1.5: its configuration on its patched copy, its edges and its gates against release 1.2's
+# RTL, then its flow through global placement in release 1.1's outline
 ci-lp-function:
 	$(MAKE) --no-print-directory lp-sources
 	signoff run signoff/txeq_lp.toml --only lock,design,bench --out build/signoff/txeq_lp_function
@@ -144,8 +158,8 @@ ci-lp-edge-check:
 	$(MAKE) --no-print-directory eco1-sources lp-sources
 	$(MAKE) --no-print-directory lp-edge-check
 
-# the proof reads the synthesized netlist, which the other lane's placement also builds: it takes the
-# stages' own synthesis run instead, which gives the same netlist
+# the proof reads the synthesized netlist, which release 1.5's placement builds at the same time: it
+# takes the stages' own synthesis run instead, which gives the same netlist
 ci-lp-against-release:
 	$(MAKE) --no-print-directory lp-against-release LP_AGAINST_NETLIST=from-stages
 
@@ -154,23 +168,24 @@ ci-lp-place-flow: lp-place
 ci-lp-early: lp-place
 	signoff run signoff/txeq_lp.toml --early $(LP)/layout/place.def --out build/signoff/txeq_lp_early
 
-ci-lp-utilization: lp-place
-	$(LP_MAKE) check-utilization FLOORPLAN_DEF=$(LP)/layout/floorplan.def CHECKS=$(LP)/checks_ci
+ci-lp-utilization: $(LP)/layout/floorplan.def
+	$(LP_MAKE) -o $(LP)/layout/floorplan.odb check-utilization FLOORPLAN_DEF=$(LP)/layout/floorplan.def \
+	  CHECKS=$(LP)/checks_ci
 
-ci-lp-equivalence: lp-place
-	$(LP_MAKE) equivalence EQUIVALENCE_LAYOUT=$(LP)/layout/place.def EQUIVALENCE_DIR=$(LP)/equivalence_place \
+ci-lp-equivalence: $(LP)/layout/place.def
+	$(LP_MAKE) -o $(LP)/layout/place.odb equivalence EQUIVALENCE_LAYOUT=$(LP)/layout/place.def \
+	  EQUIVALENCE_DIR=$(LP)/equivalence_place REFERENCE_NETLIST=$(LP)/layout/synth.v
+
+ci-lp-equivalence-fails: $(LP)/layout/place.def
+	$(LP_MAKE) -o $(LP)/layout/place.odb equivalence-fails EQUIVALENCE_LAYOUT=$(LP)/layout/place.def \
 	  REFERENCE_NETLIST=$(LP)/layout/synth.v
 
-ci-lp-equivalence-fails: lp-place
-	$(LP_MAKE) equivalence-fails EQUIVALENCE_LAYOUT=$(LP)/layout/place.def REFERENCE_NETLIST=$(LP)/layout/synth.v
+ci-lp-bands: $(LP)/layout/place.def
+	$(LP_MAKE) -o $(LP)/layout/place.odb check-bands LAYOUT_DEF=$(LP)/layout/place.def CHECKS=$(LP)/checks_ci
 
-ci-lp-bands: lp-place
-	$(LP_MAKE) check-bands LAYOUT_DEF=$(LP)/layout/place.def CHECKS=$(LP)/checks_ci
-
-# Release 1.1's placed layout, which must fail the band check, is taken as it stands: place as a
-# prerequisite would hash the release's stage inputs while its own lane does the same.
-ci-lp-bands-fails:
+# release 1.1's placed layout, which must fail the band check
+ci-lp-bands-fails: $(BUILD)/place.def
 	$(LP_MAKE) check-bands-fails BANDS_FAILS_DEF=$(BUILD)/place.def CHECKS=$(LP)/checks_ci
 
-ci-lp-floorplan-check: lp-place
-	$(LP_MAKE) check
+ci-lp-floorplan-check: $(LP)/layout/place.def
+	$(LP_MAKE) -o $(LP)/layout/place.odb check

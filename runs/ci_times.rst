@@ -1,0 +1,205 @@
+Landing check times
+===================
+
+The landing check ran in two lanes, each placement with 8 threads. Each placement waited behind the
+function steps at the head of its lane (215 s in release 1.1's lane, 123 s in release 1.5's), and
+release 1.1's lane then ran eleven more steps one after another, among them release 1.5's edge
+comparison and its proof against release 1.2, which need no placement. That lane set the wall time.
+
+No step repeats another's work on the critical path. The slot grade's bench runs on the same patched
+copy as the 1400 grade's, and each equivalence proof synthesizes its RTL again for the reference and
+the stage hints (about 12 s), but these steps are short and now run beside the placements, so they
+stay as they are.
+
+The check now runs in three lanes. Release 1.1's lane places and then runs the early check and the
+scan tests, release 1.5's lane places and runs its early check, and a third lane runs the function,
+simulation and proof steps and then the other checks of both placed layouts, after each placement
+ends. Those checks read the placed layout as it stands, so the placement lanes alone hash the stage
+inputs. Release 1.5's patched copy is made once, before the lanes start, because its placement and
+its function step would otherwise write it at the same time. The orientation test of the floorplan
+check (floorplan-check-fails) was defined but in no lane, so it was added to the third lane. Every
+step runs in CI, and none moved to ``make signoff``.
+
+Each placement lane is now a placement and its early check, and the two lanes end within seconds
+of each other. Most of a placement is the first pass of the scan script at the floorplan, which
+swaps the flops for their scan twins (733 s of release 1.1's 786 s), and most of an early check is
+its single-threaded audit of capture mode at SS (257 s of 314 s):
+
+.. code-block:: text
+
+   Took 733 seconds: source .../flow/scan.tcl
+   2_1_floorplan                    746            798 2e126cd9827ec86e7f72
+   Took 710 seconds: source .../flow/lp/scan.tcl
+
+The run before is from a fresh clone of 8859c7f, and the run after is from a fresh clone of
+9431b68 with this change. Both started from an empty build folder and an empty HOME
+(``bash .ci/run``), beside other work on the same machine. The run after shared the machine with a
+whole sign-off run of release 1.5 (load average 21 on 15 cores at its start), so both runs' seconds
+are inflated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane before
+     - Seconds before
+     - Lane after
+     - Seconds after
+   * - place-flow
+     - release
+     - 828
+     - release
+     - 786
+   * - early
+     - release
+     - 269
+     - release
+     - 314
+   * - scan
+     - release
+     - 4
+     - release
+     - 5
+   * - scan-fails
+     - release
+     - 7
+     - release
+     - 10
+   * - lp-place-flow
+     - grade
+     - 897
+     - grade
+     - 804
+   * - lp-early
+     - grade
+     - 272
+     - grade
+     - 306
+   * - signoff-function
+     - release
+     - 171
+     - function
+     - 182
+   * - eco1-function
+     - release
+     - 44
+     - function
+     - 34
+   * - g1400-function
+     - grade
+     - 28
+     - function
+     - 31
+   * - slot-function
+     - grade
+     - 43
+     - function
+     - 33
+   * - lp-function
+     - grade
+     - 52
+     - function
+     - 53
+   * - occ
+     - grade
+     - 13
+     - function
+     - 24
+   * - xstate
+     - grade
+     - 2
+     - function
+     - 4
+   * - xstate-fails
+     - grade
+     - 0
+     - function
+     - 1
+   * - lp-edge-check
+     - release
+     - 63
+     - function
+     - 107
+   * - lp-against-release
+     - release
+     - 68
+     - function
+     - 104
+   * - placed-check
+     - release
+     - 2
+     - function
+     - 3
+   * - placed-check-fails
+     - release
+     - 3
+     - function
+     - 3
+   * - floorplan-check
+     - release
+     - 28
+     - function
+     - 33
+   * - floorplan-check-fails
+     - not run
+     -
+     - function
+     - 28
+   * - floorplan-check-pin-fails
+     - release
+     - 24
+     - function
+     - 25
+   * - equivalence
+     - release
+     - 29
+     - function
+     - 29
+   * - equivalence-fails
+     - release
+     - 31
+     - function
+     - 27
+   * - lp-utilization
+     - grade
+     - 4
+     - function
+     - 4
+   * - lp-equivalence
+     - grade
+     - 42
+     - function
+     - 43
+   * - lp-equivalence-fails
+     - grade
+     - 41
+     - function
+     - 49
+   * - lp-bands
+     - grade
+     - 4
+     - function
+     - 5
+   * - lp-bands-fails
+     - grade
+     - 4
+     - function
+     - 4
+   * - lp-floorplan-check
+     - grade
+     - 25
+     - function
+     - 29
+   * - Wall time
+     -
+     - 1,572
+     -
+     - 1,116
+   * - Result
+     -
+     - 28 passed, 0 failed
+     -
+     - 29 passed, 0 failed
+
+The lanes after ended at 1,115 s (release 1.1), 1,110 s (release 1.5) and 1,068 s (the third
+lane, which waited from 573 s to 786 s for release 1.1's placement).
