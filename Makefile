@@ -134,36 +134,41 @@ handoff-check: $(VIEWS) doc/integration_pins.rst $(HANDOFF_LINES)
 	@$(handoff_env) python3 scripts/handoff_check.py $(BUILD)/views build/handoff $(HANDOFF_REPORT) \
 	  doc/integration_pins.rst $(HANDOFF_LINES)
 
+# the failing twins of the hand-off read, on release 1.1's views unless another release's are named
+HANDOFF_VIEWS_DIR ?= $(BUILD)/views
+HANDOFF_TWIN_VIEWS ?= $(VIEWS)
+HANDOFF_TWIN_DIR ?= build
+
 # the same reading must fail on a copy of the views whose LEF calls wave_valid wave_vld
-handoff-check-fails: $(VIEWS) doc/integration_pins.rst
-	@rm -rf build/handoff_fails
-	@mkdir -p build/handoff_fails/views
-	@for view in $(notdir $(VIEWS)); do ln -s $(CURDIR)/$(BUILD)/views/$$view build/handoff_fails/views/$$view; done
-	@rm build/handoff_fails/views/txeq.lef
-	@sed 's/\bwave_valid\b/wave_vld/' $(BUILD)/views/txeq.lef > build/handoff_fails/views/txeq.lef
-	@if $(handoff_env) python3 scripts/handoff_check.py build/handoff_fails/views build/handoff_fails/work \
-	    $(HANDOFF_REPORT) doc/integration_pins.rst $(HANDOFF_LINES) > build/handoff_fails/check.log 2>&1; then \
-	  cat build/handoff_fails/check.log; echo "handoff-check-fails: FAIL, the check passed a renamed pin"; exit 1; \
+handoff-check-fails: $(HANDOFF_TWIN_VIEWS) doc/integration_pins.rst
+	@rm -rf $(HANDOFF_TWIN_DIR)/handoff_fails
+	@mkdir -p $(HANDOFF_TWIN_DIR)/handoff_fails/views
+	@for view in $(notdir $(VIEWS)); do ln -s $(CURDIR)/$(HANDOFF_VIEWS_DIR)/$$view $(HANDOFF_TWIN_DIR)/handoff_fails/views/$$view; done
+	@rm $(HANDOFF_TWIN_DIR)/handoff_fails/views/txeq.lef
+	@sed 's/\bwave_valid\b/wave_vld/' $(HANDOFF_VIEWS_DIR)/txeq.lef > $(HANDOFF_TWIN_DIR)/handoff_fails/views/txeq.lef
+	@if $(handoff_env) python3 scripts/handoff_check.py $(HANDOFF_TWIN_DIR)/handoff_fails/views $(HANDOFF_TWIN_DIR)/handoff_fails/work \
+	    $(HANDOFF_REPORT) doc/integration_pins.rst $(HANDOFF_LINES) > $(HANDOFF_TWIN_DIR)/handoff_fails/check.log 2>&1; then \
+	  cat $(HANDOFF_TWIN_DIR)/handoff_fails/check.log; echo "handoff-check-fails: FAIL, the check passed a renamed pin"; exit 1; \
 	fi
-	@grep "FAIL" build/handoff_fails/check.log
-	@grep -q "FAIL pin wave_vld" build/handoff_fails/check.log \
+	@grep "FAIL" $(HANDOFF_TWIN_DIR)/handoff_fails/check.log
+	@grep -q "FAIL pin wave_vld" $(HANDOFF_TWIN_DIR)/handoff_fails/check.log \
 	  || { echo "handoff-check-fails: FAIL, the check failed but did not name the renamed pin"; exit 1; }
 	@echo "handoff-check-fails: PASS, the check fails on the renamed pin"
 
 # the same reading must fail with chip lines that lack the bound on tx_rst_n and fb_rst_n
-handoff-check-exceptions-fails: $(VIEWS) doc/integration_pins.rst $(HANDOFF_LINES)
-	@rm -rf build/handoff_exceptions_fails
-	@mkdir -p build/handoff_exceptions_fails
-	@grep -v -- '-through $$txeq_resets' $(HANDOFF_LINES) > build/handoff_exceptions_fails/lines.sdc
-	@if $(handoff_env) python3 scripts/handoff_check.py $(BUILD)/views build/handoff_exceptions_fails/work \
-	    $(HANDOFF_REPORT) doc/integration_pins.rst build/handoff_exceptions_fails/lines.sdc \
-	    > build/handoff_exceptions_fails/check.log 2>&1; then \
-	  cat build/handoff_exceptions_fails/check.log; \
+handoff-check-exceptions-fails: $(HANDOFF_TWIN_VIEWS) doc/integration_pins.rst $(HANDOFF_LINES)
+	@rm -rf $(HANDOFF_TWIN_DIR)/handoff_exceptions_fails
+	@mkdir -p $(HANDOFF_TWIN_DIR)/handoff_exceptions_fails
+	@grep -v -- '-through $$txeq_resets' $(HANDOFF_LINES) > $(HANDOFF_TWIN_DIR)/handoff_exceptions_fails/lines.sdc
+	@if $(handoff_env) python3 scripts/handoff_check.py $(HANDOFF_VIEWS_DIR) $(HANDOFF_TWIN_DIR)/handoff_exceptions_fails/work \
+	    $(HANDOFF_REPORT) doc/integration_pins.rst $(HANDOFF_TWIN_DIR)/handoff_exceptions_fails/lines.sdc \
+	    > $(HANDOFF_TWIN_DIR)/handoff_exceptions_fails/check.log 2>&1; then \
+	  cat $(HANDOFF_TWIN_DIR)/handoff_exceptions_fails/check.log; \
 	  echo "handoff-check-exceptions-fails: FAIL, the check passed chip lines without the reset bound"; exit 1; \
 	fi
-	@grep "FAIL" build/handoff_exceptions_fails/check.log
+	@grep "FAIL" $(HANDOFF_TWIN_DIR)/handoff_exceptions_fails/check.log
 	@grep -q "FAIL func at SS: tx_rst_n to fb_clk (setup): the block's constraints give bound 1250.000 ps" \
-	    build/handoff_exceptions_fails/check.log \
+	    $(HANDOFF_TWIN_DIR)/handoff_exceptions_fails/check.log \
 	  || { echo "handoff-check-exceptions-fails: FAIL, the check failed but did not name the reset path"; exit 1; }
 	@echo "handoff-check-exceptions-fails: PASS, the check fails on chip lines without the reset bound"
 
@@ -180,10 +185,11 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.py
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -rd def_file=$(BUILD)/final.def -rd image=$@ \
 	  -rd lef_files="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" -r flow/picture.py
 
-# every level that make rebuilds from the committed files: release 1.1, ECO 1 on it and release 1.5
+# every level that make rebuilds from the committed files: release 1.1, ECO 1 on it and release 1.5.1
 # in one lane, the 1400 grade in its own outline and then in the release's slot in the other. Each
 # configuration's sign-off runs alone, while the project's checks and the hand-off read of the layout
-# signed off before it run alongside, each check even where one before it fails.
+# signed off before it run alongside, each check even where one before it fails. Release 1.5.1's own
+# checks need no sign-off report, so they run beside its sign-off.
 signoff:
 	@mkdir -p build/logs
 	@status=0; \
@@ -212,10 +218,14 @@ signoff:
 	cat build/logs/checks_g1400.log; \
 	$(MAKE) --no-print-directory -k slot-own-checks slot-handoff-check > build/logs/checks_slot.log 2>&1 & \
 	checks=$$!; \
+	$(MAKE) --no-print-directory -k lp-own-checks > build/logs/checks_lp.log 2>&1 & \
+	lp_checks=$$!; \
 	signoff run signoff/txeq_lp.toml || status=1; \
 	wait $$checks || status=1; \
 	cat build/logs/checks_slot.log; \
-	$(MAKE) --no-print-directory -k lp-own-checks lp-handoff-check lp-power-table || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 lp-handoff-check lp-power-table || status=1; \
+	wait $$lp_checks || status=1; \
+	cat build/logs/checks_lp.log; \
 	exit $$status
 
 # ECO 1 on release 1.1's routed layout: its own sign-off, the project's checks and the hand-off read
@@ -620,7 +630,8 @@ lp-against-release-fails: lp-sources eco1-sources
 
 # release 1.5's sign-off, the project's checks on its final layout and the read of its hand-off
 .PHONY: lp-signoff lp-own-checks lp-equivalence lp-check lp-netlist-pulses lp-far-flops lp-handoff-check \
-        lp-lef-check lp-edge-check lp-edge-check-fails lp-power-table
+        lp-lef-check lp-edge-check lp-edge-check-fails lp-power-table lp-handoff-times lp-gate-enables \
+        lp-gate-enables-fails lp-shift-clocks lp-shift-clocks-fails
 lp_check_files = TIMING_DEF=$(LP)/layout/final.def TIMING_SPEF=$(LP)/layout/views/txeq.spef \
 	LAYOUT_DEF=$(LP)/layout/final.def FLOORPLAN_DEF=$(LP)/layout/floorplan.def CHECKS=$(LP)/checks
 
@@ -656,6 +667,9 @@ lp-own-checks: lp
 	XSTATE_OUT=$(LP)/xstate bash tests/xstate/run.sh --rtl $(LP)/src/rtl || status=1; \
 	SCAN_OUT=$(LP)/scan bash tests/scan/run.sh $(LP)/layout/final.def || status=1; \
 	$(MAKE) --no-print-directory lp-netlist-pulses || status=1; \
+	for target in lp-shift-clocks lp-shift-clocks-fails lp-gate-enables lp-gate-enables-fails; do \
+	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
+	done; \
 	exit $$status
 
 lp-netlist-pulses: lp-sources
@@ -681,6 +695,74 @@ LP_HANDOFF_REPORT ?= build/signoff/txeq_lp/report.json
 lp-handoff-check: lp
 	@$(handoff_env) python3 scripts/handoff_check.py $(LP)/layout/views $(LP)/handoff $(LP_HANDOFF_REPORT) \
 	  doc/integration_pins.rst $(HANDOFF_LINES)
+
+# setup and hold at the enable and test enable pins of release 1.5's clock gates, each mode at SS and FF
+# in sessions side by side, with the ten least setup slacks at SS in func and capture. The layout is a
+# variable so that a copy of a routed layout can be read.
+LP_GATE_ENABLES_LAYOUT ?= $(LP)/layout
+gate_enables = $(check_env) SS_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
+	FF_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" OPENROAD=$(OPENROAD) python3 scripts/gate_enables.py
+lp-gate-enables:
+	@$(gate_enables) $(LP_GATE_ENABLES_LAYOUT) $(LP)/gate_enables --gates lp/clock_gates.json \
+	  --constraints constraints/lp --table $(LP)/gate_enables/table.rst
+
+# the same read must fail on a gate list that names a gate the netlist does not have
+LP_GATE_ENABLES_FAILS := $(LP)/gate_enables/fails
+lp-gate-enables-fails:
+	@rm -rf $(LP_GATE_ENABLES_FAILS) && mkdir -p $(LP_GATE_ENABLES_FAILS)
+	@sed 's/"u_taps\.u_gate_copy"/"u_taps.u_gate_absent"/' lp/clock_gates.json > $(LP_GATE_ENABLES_FAILS)/gates.json
+	@grep -q '"u_taps.u_gate_absent"' $(LP_GATE_ENABLES_FAILS)/gates.json
+	@if $(gate_enables) $(LP_GATE_ENABLES_LAYOUT) $(LP_GATE_ENABLES_FAILS) --gates $(LP_GATE_ENABLES_FAILS)/gates.json \
+	  --constraints constraints/lp --modes func --corners SS > $(LP_GATE_ENABLES_FAILS)/run.log 2>&1; then \
+	  cat $(LP_GATE_ENABLES_FAILS)/run.log; echo "gate enables: a gate list with a missing gate passed"; exit 1; \
+	fi; \
+	grep -h "FAIL.*u_taps\.u_gate_absent.*no such instance" $(LP_GATE_ENABLES_FAILS)/run.log || \
+	  { cat $(LP_GATE_ENABLES_FAILS)/run.log; echo "gate enables: the read failed, but not on the missing gate"; exit 1; }
+
+# the hand-off read's failing twins on release 1.5.1's views
+.PHONY: lp-handoff-check-fails lp-handoff-check-exceptions-fails
+lp_handoff_twin = HANDOFF_VIEWS_DIR=$(LP)/layout/views HANDOFF_TWIN_VIEWS= HANDOFF_TWIN_DIR=$(LP) \
+	HANDOFF_REPORT=$(LP_HANDOFF_REPORT)
+lp-handoff-check-fails:
+	@$(MAKE) --no-print-directory handoff-check-fails $(lp_handoff_twin)
+
+lp-handoff-check-exceptions-fails:
+	@$(MAKE) --no-print-directory handoff-check-exceptions-fails $(lp_handoff_twin)
+
+# every register clock pin clocked with a rising edge in shift, and no endpoint unconstrained, on the
+# delivered netlist, SPEF and shift constraints. The -fails target holds scan_en high at the port, as
+# release 1.2's shift constraints do, which stops scan_clk at the group gates, and must fail.
+shift_clocks = TECH_LEF="$(call orfs_value,TECH_LEF)" \
+	KIT_LEF_FILES="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	KIT_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" $(OPENROAD) -no_splash -no_init -exit scripts/check_shift_clocks.tcl
+lp-shift-clocks:
+	@mkdir -p $(LP)/shift_clocks
+	@SHIFT_VIEWS=$(LP)/layout/views SHIFT_SDC=$(LP)/layout/views/txeq_shift.sdc $(shift_clocks) \
+	  > $(LP)/shift_clocks/check.log 2>&1; status=$$?; grep "^shift clocks:" $(LP)/shift_clocks/check.log; exit $$status
+
+lp-shift-clocks-fails:
+	@mkdir -p $(LP)/shift_clocks
+	@{ cat $(LP)/layout/views/txeq_shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } \
+	  > $(LP)/shift_clocks/held_scan_en.sdc
+	@if SHIFT_VIEWS=$(LP)/layout/views SHIFT_SDC=$(LP)/shift_clocks/held_scan_en.sdc $(shift_clocks) \
+	  > $(LP)/shift_clocks/fails.log 2>&1; then \
+	  grep "^shift clocks:" $(LP)/shift_clocks/fails.log; echo "shift clocks: passed with scan_en held high"; exit 1; \
+	fi; \
+	grep "^shift clocks: [0-9]* register clock pins, 0 without a clock, [1-9][0-9]* without a rising edge" \
+	  $(LP)/shift_clocks/fails.log || { tail -5 $(LP)/shift_clocks/fails.log; \
+	  echo "shift clocks: failed, but not on the gated clock pins"; exit 1; }
+
+# wall time of each step of the hand-off read's flat timing in shift at SS, on release 1.5's views and on
+# release 1.2's (ECO 1's), side by side; each read stops at the check's own limit of 30 minutes
+HANDOFF_TIMES_LIMIT ?= 1800
+lp-handoff-times: lp eco1
+	@mkdir -p $(LP)/handoff_times
+	@$(handoff_env) python3 scripts/handoff_times.py $(LP)/layout/views $(LP)/handoff_times/lp shift ss \
+	  $(HANDOFF_TIMES_LIMIT) > $(LP)/handoff_times/lp_shift_ss.txt 2>&1 & lp=$$!; \
+	$(handoff_env) python3 scripts/handoff_times.py $(ECO1)/layout/views $(LP)/handoff_times/eco1 shift ss \
+	  $(HANDOFF_TIMES_LIMIT) > $(LP)/handoff_times/eco1_shift_ss.txt 2>&1 & eco1=$$!; \
+	status=0; wait $$lp || status=1; wait $$eco1 || status=1; \
+	cat $(LP)/handoff_times/lp_shift_ss.txt $(LP)/handoff_times/eco1_shift_ss.txt; exit $$status
 
 # release 1.5's power by kind, class, unit, register group and macro clock pin, from its sign-off run,
 # beside release 1.2's from a power run of ECO 1's configuration

@@ -730,3 +730,41 @@ checks of release 1.5.
      - The split and the figures are corrected in the plan; the 42.0 mW goal is unchanged.
      - The power table by macro clock pin of sign-off run 28 on release 1.2 (runs/lp_power_1.rst:
        four pins at 3.226 mW, six at 2.151 mW) and of sign-off run 35 on release 1.5 (runs/lp_power_2.rst: the same pins at 0.006 to 0.214 mW, 0.95 mW in all).
+
+Low-power 1400 grade in the release slot
+----------------------------------------
+
+The plan's section for the low-power 1400 grade was read by one reviewer against the requirements,
+the plan and the released records (L1 to L4). Each finding was checked, and the plan was changed as
+stated. Row L1 changes release 1.5 and is covered by release 1.5.1. Rows L2 to L4 belong to release
+1.6 and are covered when it is built.
+
+.. list-table:: Low-power 1400 grade, plan review
+   :header-rows: 1
+   :widths: 5 27 8 29 31
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - Release 1.5's shift constraints leave scan_en free so that scan_clk passes the group gates,
+       which also frees the scan flops' enable pins, so shift times every functional path at
+       scan_clk. The integrator's flat timing of release 1.5 in shift did not finish within its
+       check's 30-minute limit, and the grade was to be read the same way.
+     - high
+     - The scan flops' enable pins are held at 1 in shift, found by query, and only the gates' test
+       enables stay live. Timing each step of the read showed a second cause, which was the one
+       that stopped it: scan_en's shift budget carried a reference pin, and a path search from an
+       input that gates the clock ahead of its reference pin does not end. The budget is now a plain
+       number. The kit's scan flops also check D with SE held, so their CLK-to-D checks are cut in
+       shift. Release 1.5 takes the change as release 1.5.1 (constraints/lp/txeq_common.sdc).
+     - Release 1.5's views: the read killed at 1,800 s in its first path query from scan_en, and
+       at 900 s with only the enable pins held; 93.6 s with the budget as a number
+       (runs/lp_shift_1.rst). Release 1.5.1 (layout run 40, final DEF a702e5ab...): the read in
+       shift at SS in 109.5 s (release 1.2's 87.2 s), ``make lp-handoff-check`` passing, and
+       ``make lp-shift-clocks`` with 7,082 of 7,082 register clock pins clocked with a rising edge
+       and no unconstrained endpoint (its twin with scan_en held fails on 3,196 pins). Sign-off
+       run 36: SIGNOFF PASS, shift at SS +234.1 ps setup, at FF +9.9 ps hold. Release 1.6 is
+       not built yet, so its read and sign-off in shift are still open.

@@ -840,13 +840,23 @@ lp`` builds its views under ``build/lp/layout/views/``, with the file names of t
    * - SDC
      - Release 1.2's, but for shift mode, which selects scan_clk at the select pins of the
        controller muxes and the hclk test mux and leaves scan_en free, so that scan_clk passes
-       every group gate.
+       every group gate. From release 1.5.1 the scan flops' enable pins are held at 1 and their
+       data checks cut in shift, and scan_en's shift budget is a plain number (3.35 ns after
+       scan_clk's falling edge), with no reference pin.
 
 The chip must change nothing but its power plan, which takes release 1.5 at its measured power
 (under Power plan). The tester protocol is unchanged: scan_en, test_mode and the capture selects
 change only in scan_clk cycles with scan_clk low, and scan_en also opens every group gate in
-shift. ``make lp-handoff-check`` reads release 1.5's views against its own sign-off report with the
-chip's lines and release 1.1's pin table.
+shift. In shift scan_en reaches the controllers' synchronizers on tx_clk, fb_clk and hclk, so the
+chip's lines bound it there at the tester's 3.0 ns and one period of the receiving clock, with no
+hold check, as the block's own constraints do. The lines do nothing for the earlier releases, whose
+shift views hold scan_en at 1. ``make lp-handoff-check`` reads release 1.5.1's views against its own
+sign-off report with the chip's lines and release 1.1's pin table.
+
+Release 1.5.1 replaces release 1.5. Release 1.5's shift views carried scan_en's budget with a
+reference pin, and a chip flow that searches paths from scan_en in shift does not finish on them.
+Release 1.5.1's views are read in shift in about 110 s, as release 1.2's are in about 90 s. Its LEF,
+pin table and ports are release 1.5's.
 
 Figures that are estimates
 --------------------------

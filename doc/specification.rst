@@ -1610,6 +1610,17 @@ closed), with test_mode at 1, and not on the scan_en port. The timer passes no e
 whose test enable is held at 1, so with scan_en held every gated register and its chain segment
 would go untimed. scan_en is then free in shift and is timed as a tester input into every clock.
 
+Release 1.5.1 corrects the rest of shift mode. The scan flops' own enable pins are held at 1, found
+by their cell type, so scan_en reaches only the group gates' test enables and the controllers. The
+kit's scan flops keep a data check on D that no condition on SE turns off, so the CLK-to-D checks
+of the scan flops are cut in shift, as the CLK-to-SI checks are in func and capture. Shift then
+times the chains, the gates' test enables and the controllers' own paths, and capture times every
+functional path on scan_clk. scan_en's shift budget is written as a number, 3.35 ns after scan_clk's
+falling edge at the port and 0 before it. That covers the tester's 3.0 ns after the registers' mean
+arrival, which the 350 ps insertion cap bounds at every corner. A ``-reference_pin`` on an input that
+gates the clock stops a path search from that input from ending, which is how release 1.5's shift
+views failed the integrator's read.
+
 Floorplan
 ~~~~~~~~~
 

@@ -5,22 +5,22 @@ int    far_flop_domain [FAR_FLOPS] = '{DOMAIN_TX, DOMAIN_TX, DOMAIN_TX, DOMAIN_F
 string far_flop_name [FAR_FLOPS] = '{
   "u_handover_cdc.u_req_sync.stage[1]$_DFF_PN0_",
   "u_eq_a.g_lane[1].u_lane.sum_q[13]$_DFF_P_",
-  "u_taps.load_a_q[37]$_DFF_P_",
+  "u_taps.load_b_q[55]$_DFF_P_",
   "u_commit_cdc.u_req_sync.stage[0]$_DFF_PN0_",
-  "u_fb_ctrl.cap_open$_DFFE_PP_",
-  "u_fb_capture.data_q[39]$_DFF_P_"
+  "u_txfb_fb_rst_sync.stage[0]$_DFF_PN0_",
+  "u_handover_cdc.u_ack_sync.stage[0]$_DFF_PN0_"
 };
 
 // branch, latest clock arrival at SS, buffers from the controller
-// clkbuf_1_0__f__07461_, 306.5 ps, 4 buffers
+// clkbuf_1_0__f__07461_, 306.8 ps, 4 buffers
 assign far_clock_pin[0] = dut.\u_handover_cdc.u_req_sync.stage[1]$_DFF_PN0_ .CLK;
-// clkbuf_1_1__f__07461_, 288.3 ps, 4 buffers
+// clkbuf_1_1__f__07461_, 290.5 ps, 4 buffers
 assign far_clock_pin[1] = dut.\u_eq_a.g_lane[1].u_lane.sum_q[13]$_DFF_P_ .CLK;
-// clkbuf_leaf_1__07461_, 311.8 ps, 4 buffers
-assign far_clock_pin[2] = dut.\u_taps.load_a_q[37]$_DFF_P_ .CLK;
-// clkbuf_1_0__f__07478_, 269.5 ps, 5 buffers
+// clkbuf_leaf_1__07461_, 312.3 ps, 4 buffers
+assign far_clock_pin[2] = dut.\u_taps.load_b_q[55]$_DFF_P_ .CLK;
+// clkbuf_1_0__f__07478_, 266.9 ps, 5 buffers
 assign far_clock_pin[3] = dut.\u_commit_cdc.u_req_sync.stage[0]$_DFF_PN0_ .CLK;
-// clkbuf_leaf_1__07478_, 303.8 ps, 5 buffers
-assign far_clock_pin[4] = dut.\u_fb_ctrl.cap_open$_DFFE_PP_ .CLK;
-// clkbuf_leaf_2__07478_, 295.4 ps, 4 buffers
-assign far_clock_pin[5] = dut.\u_fb_capture.data_q[39]$_DFF_P_ .CLK;
+// clkbuf_leaf_1__07478_, 300.8 ps, 5 buffers
+assign far_clock_pin[4] = dut.\u_txfb_fb_rst_sync.stage[0]$_DFF_PN0_ .CLK;
+// clkbuf_leaf_2__07478_, 300.1 ps, 4 buffers
+assign far_clock_pin[5] = dut.\u_handover_cdc.u_ack_sync.stage[0]$_DFF_PN0_ .CLK;

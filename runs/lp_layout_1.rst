@@ -212,7 +212,9 @@ left no marker. Final DEF sha256
    figures: power_mw=33.292 setup_slack_ns=0.024028 hold_slack_ns=0.01054 cell_area_um2=6442.9
             wire_length_um=3.8378e+05 synth_cells=32967 timed_endpoints=37429
 
-Every project check passed on it (make lp-own-checks, make lp-handoff-check):
+Every check of ``make lp-own-checks`` passed on it. ``make lp-handoff-check`` did not: its flat
+timing of the netlist in shift ran into the check's own 30-minute time-out (runs/release_6.rst), and
+release 1.5.1 mends that (runs/lp_shift_1.rst). The figures:
 
 .. list-table::
    :header-rows: 1

@@ -66,16 +66,16 @@ txeq_eco1,wire_length_um,289770
 txeq_lp,bench_dac_samples_per_cycle,8
 txeq_lp,bench_profile_latency_cycles,4
 txeq_lp,bench_sample_latency_cycles,8
-txeq_lp,cell_area_um2,6442.95
+txeq_lp,cell_area_um2,6444.87
 txeq_lp,core_area_um2,14329.2
 txeq_lp,die_area_um2,15410.5
 txeq_lp,excepted_endpoints,9884
-txeq_lp,exceptions,22
-txeq_lp,hold_slack_ns,0.01054
+txeq_lp,exceptions,24
+txeq_lp,hold_slack_ns,0.009928
 txeq_lp,max_delays_ns,32.25
 txeq_lp,period_ns,0.833333
-txeq_lp,power_mw,33.2915
-txeq_lp,setup_slack_ns,0.024028
+txeq_lp,power_mw,33.2782
+txeq_lp,setup_slack_ns,0.031006
 txeq_lp,synth_cells,32967
-txeq_lp,timed_endpoints,37429
-txeq_lp,wire_length_um,383781
+txeq_lp,timed_endpoints,23619
+txeq_lp,wire_length_um,385492

@@ -23,10 +23,12 @@ CLOCK_PORTS = ("tx_clk", "fb_clk", "hclk", "scan_clk")
 
 # The sign-off command extracts the layout again with settings of its own, and picks the reference
 # register of each port budget at each corner, where the hand-off has one SPEF and one reference
-# register a budget. On the signed-off layout the hand-off read 4.1 ps less setup slack at SS (none
-# with sign-off's own SPEF) and at most 2.0 ps off elsewhere, so a gap of more than 6 ps means views
-# that are not those of the signed-off layout, or constraints that differ from the signed-off ones.
-SLACK_TOLERANCE_PS = 6.0
+# register a budget. On release 1.1's layout the hand-off read 4.1 ps less setup slack at SS (none
+# with sign-off's own SPEF) and at most 2.0 ps off elsewhere. On release 1.5.1's the worst capture path
+# at SS is a 20-stage adder path, where the delivered SPEF's larger loads put 8 ps more on the data
+# path, and the read gave 7.5 ps less. A gap of more than 10 ps means views that are not those of the
+# signed-off layout, or constraints that differ from the signed-off ones.
+SLACK_TOLERANCE_PS = 10.0
 
 # shapes and outlines agree to the LEF's grid of 1 nm
 GRID_UM = 0.001

@@ -3,6 +3,15 @@ set_thread_count 1
 set views $::env(HANDOFF_VIEWS)
 set out [open $::env(HANDOFF_OUT) w]
 
+# each step's wall time goes to the log, so that a slow read shows where its time goes
+proc timed {label script} {
+    set start [clock milliseconds]
+    set code [catch {uplevel 1 $script} result options]
+    puts "handoff: time [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s $label"
+    flush stdout
+    return -options $options $result
+}
+
 # the kit's technology, cells and macros
 read_lef $::env(TECH_LEF)
 foreach lef $::env(KIT_LEF_FILES) {
@@ -88,28 +97,35 @@ switch $::env(HANDOFF_READ) {
     }
     timing {
         # the netlist on the corner's cells, with the extraction and the mode's constraints
-        foreach lib $::env(KIT_LIB_FILES) {
-            read_liberty $lib
+        timed "read Liberty" {
+            foreach lib $::env(KIT_LIB_FILES) {
+                read_liberty $lib
+            }
         }
-        read_verilog $views/txeq.v
-        link_design txeq
+        timed "read netlist" {read_verilog $views/txeq.v}
+        timed "link" {link_design txeq}
         foreach port [get_ports *] {
             puts $out [join [list port [get_name $port] [get_property $port direction]] \t]
         }
         puts $out [join [list instances [llength [get_cells *]]] \t]
-        read_spef $views/txeq.spef
+        timed "read SPEF" {read_spef $views/txeq.spef}
 
         # warnings between the two marks are the constraints' own
         puts "handoff: sdc begin"
-        if {[catch {read_sdc $views/txeq_$::env(HANDOFF_MODE).sdc} message]} {
-            puts $out [join [list sdc_error $message] \t]
+        timed "read constraints" {
+            if {[catch {read_sdc $views/txeq_$::env(HANDOFF_MODE).sdc} message]} {
+                puts $out [join [list sdc_error $message] \t]
+            }
         }
         puts "handoff: sdc end"
         puts $out [join [list clocks {*}[lsort [lmap clock [all_clocks] {get_name $clock}]]] \t]
 
         foreach side {max min} {
-            puts $out [join [list slack $side [sta::time_sta_ui [sta::worst_slack_cmd $side]]] \t]
+            timed "worst slack $side (the first update for max)" {
+                puts $out [join [list slack $side [sta::time_sta_ui [sta::worst_slack_cmd $side]]] \t]
+            }
         }
+        flush $out
 
         # the block's own timing at the pins that the chip lines cover
         foreach name $::env(HANDOFF_EXCEPTION_PORTS) {
@@ -117,17 +133,20 @@ switch $::env(HANDOFF_READ) {
             set direction [get_property $port direction]
             set filter [expr {$direction eq "input" ? [list -from $port] : [list -to $port]}]
             foreach side {max min} {
-                report_paths $out $name $direction $filter $side
+                timed "paths $name $side" {report_paths $out $name $direction $filter $side}
+                flush $out
             }
         }
 
         # clock arrival at the reference registers of those pins' budgets
-        foreach pin $::env(HANDOFF_REFERENCE_PINS) {
-            set values {}
-            foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
-                lappend values [get_property [get_pins $pin] $property]
+        timed "reference arrivals" {
+            foreach pin $::env(HANDOFF_REFERENCE_PINS) {
+                set values {}
+                foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+                    lappend values [get_property [get_pins $pin] $property]
+                }
+                puts $out [join [list reference $pin {*}$values] \t]
             }
-            puts $out [join [list reference $pin {*}$values] \t]
         }
     }
     chip {

@@ -44,6 +44,18 @@ if {$txeq_mode in {func capture}} {
     # scan_en is held low, so no scan flop takes its scan input
     set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 }
+if {$txeq_mode eq "shift"} {
+    # scan_en stays free at the port for the group gates' test enables, so the scan flops' own
+    # enables are held high at their pins
+    set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] \
+                          -filter "direction == input && lib_pin_name == SE"]
+    if {[llength $scan_enables]} {
+        set_case_analysis 1 $scan_enables
+    }
+    # the kit's scan flops keep a data check that no condition on SE turns off, so the functional
+    # inputs, which capture nothing in shift, are cut as the scan inputs are in func and capture
+    set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+}
 
 # clocks behind the muxes, once the tree is built (two clocks on one pin stop the tree builder)
 set behind_muxes [expr {$txeq_mode in {capture flow} && $tree_built}]
@@ -150,11 +162,11 @@ set mode_pins [get_ports {scan_en test_mode test_tx_capture test_fb_capture}]
 set_input_delay -clock scan_clk -clock_fall -max 3000 $mode_pins
 set_input_delay -clock scan_clk -clock_fall -min 0 $mode_pins
 if {$txeq_mode eq "shift"} {
-    # in shift scan_en is live at every scan flop and group gate on scan_clk, so its budget counts
-    # from the registers' mean arrival, as the scan inputs' does
-    set outside [at_mean_arrival scan_clk]
-    set_input_delay {*}$outside -clock_fall -max 3000 [get_ports scan_en]
-    set_input_delay {*}$outside -clock_fall -min 0 [get_ports scan_en]
+    # in shift scan_en is live at the group gates' test enables on scan_clk, so its budget counts from
+    # the registers' mean arrival, which the 350 ps insertion cap bounds at every corner. It is a plain
+    # number: with a -reference_pin, a path search from scan_en, which gates the clock, never ended.
+    set_input_delay -clock scan_clk -clock_fall -max [expr {3000 + 350}] [get_ports scan_en]
+    set_input_delay -clock scan_clk -clock_fall -min 0 [get_ports scan_en]
 }
 if {$tree_built} {
     foreach {port controller} {test_tx_capture u_tx_occ test_fb_capture u_fb_occ} {
