@@ -766,5 +766,5 @@ stated. Row L1 changes release 1.5 and is covered by release 1.5.1. Rows L2 to L
        shift at SS in 109.5 s (release 1.2's 87.2 s), ``make lp-handoff-check`` passing, and
        ``make lp-shift-clocks`` with 7,082 of 7,082 register clock pins clocked with a rising edge
        and no unconstrained endpoint (its twin with scan_en held fails on 3,196 pins). Sign-off
-       run 36: SIGNOFF PASS, shift at SS +234.1 ps setup, at FF +9.9 ps hold. Release 1.6 is
+       runs 36 and 42 (the clean rebuild): SIGNOFF PASS, shift at SS +234.1 ps setup, at FF +9.9 ps hold. Release 1.6 is
        not built yet, so its read and sign-off in shift are still open.

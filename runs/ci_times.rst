@@ -203,3 +203,6 @@ are inflated.
 
 The lanes after ended at 1,115 s (release 1.1), 1,110 s (release 1.5) and 1,068 s (the third
 lane, which waited from 573 s to 786 s for release 1.1's placement).
+
+The landing check of release 1.5.1 (fresh clone of e8bb58b, beside the sign-off runs of a clean
+``make signoff``) ran the same 29 steps in 1,015 s, 29 passed, 0 failed (runs/release_7.rst).

@@ -187,3 +187,36 @@ After both changes:
 The read's failing twins now take a release's views by name, and ran on release 1.5.1's
 (``make lp-handoff-check-fails``, a renamed LEF pin, and ``make lp-handoff-check-exceptions-fails``,
 chip lines without the reset bound); both must fail for the twin to pass.
+
+Clock gate enables
+------------------
+
+``make lp-gate-enables`` reports the gating checks at the enable pin (ENA) of all 63 gates and, in
+shift, at the group gates' test enable (SE), each mode at SS and FF. On release 1.5 it read a copy of
+layout run 38 with release 1.5.1's constraints (the ENA figures are the same with release 1.5's, and
+only the SE figures in shift move, by 38 ps in setup). Worst slack over the gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - Release 1.5 (layout run 38)
+     - Release 1.5.1 (layout run 40)
+   * - ENA setup, func and capture, SS
+     - +106.6 ps (taps_active)
+     - +195.2 ps (taps_active)
+   * - ENA hold, every mode, FF
+     - +86.9 ps (ref_a_ram_write)
+     - +76.5 ps (fb_capture_info)
+   * - SE setup, shift, SS
+     - +1,060.7 ps (ref_taps)
+     - +1,215.5 ps (commit_data)
+   * - SE hold, shift, SS
+     - +4,925.0 ps (cap_done_data)
+     - +4,836.3 ps (lms_result)
+
+On layout run 38 taps_active's enable came from u_taps.active_row[5], a register behind the same gate,
+whose clock pin lay 139 ps after the gate's. On layout run 40 the worst enable path of that gate starts
+at u_handover_cdc.dst_data[122]. The ten least setup
+slacks of release 1.5.1, which release 1.6 takes as its baseline at 714 ps, are in the README.

@@ -8,9 +8,9 @@ A capture unit records 1,024 reference and 1,024 feedback samples, an LMS engine
 profiles from them, and an AHB-Lite register block controls it all. The block is one flat level,
 top module `txeq`, with six SRAM macros, and is placed once in each of the chip's four channels.
 
-![Routed layout of release 1.5, cells coloured by unit](runs/txeq_lp.png)
+![Routed layout of release 1.5.1, cells coloured by unit](runs/txeq_lp.png)
 
-Release 1.5 is the 1.2 GHz block that a chip places in release 1.2's slot: release 1.2's function,
+Release 1.5.1 is the 1.2 GHz block that a chip places in release 1.2's slot: release 1.2's function,
 clocks, modes, port names and budgets, in release 1.1's die, core, pin plan, macro row, M9 straps,
 supply pins and feed points, with clock gates on the ten macro clock pins and on 53 register groups
 that hold, so that it takes 33.3 mW at TT on the testbench's workload against release 1.2's
@@ -20,27 +20,45 @@ picture` draws release 1.1, and `make eco1-picture` release 1.2. A register take
 unit whose instance holds it, and a gate the colour of most of the registers that it feeds. The
 clock tree and repair buffers that the flow adds are grey.
 
+Release 1.5.1 replaces release 1.5 (commit 8859c7f), which has the same RTL, floorplan and targets.
+Release 1.5's shift constraints gave scan_en's budget a reference pin, and a chip flow's path search
+from scan_en in shift never ended on its views, so its hand-off read failed on its own 30-minute
+limit. Release 1.5 stays buildable from its own commit: `make lp` at 8859c7f rebuilds its final DEF
+(sha256 3af351e5...aeba8a8).
+
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip integrator's notes in
 [doc/integration.rst](doc/integration.rst) and the review findings in
-[doc/design_review.rst](doc/design_review.rst). The documents describe release 1.2, and release 1.5,
-the 1400 grade and the slot grade in sections of their own. The run records are in [runs/](runs/).
+[doc/design_review.rst](doc/design_review.rst). The documents describe release 1.2, and release 1.5
+with release 1.5.1, the 1400 grade and the slot grade in sections of their own. The run records are
+in [runs/](runs/).
 
-## Release 1.5, power recovery at 1.2 GHz
+## Release 1.5.1, power recovery at 1.2 GHz
 
-Release 1.5 is the low-power release (issue: power recovery at 1.2 GHz), built from ECO 1's sources
-with the RTL patch `lp/lp_rtl.patch`, which `make lp-sources` applies to a copy: an integrated clock
-gate on each macro clock pin inside the wrappers, enabled by the port's own enable, and 53 group
-gates with scan_en as test enable, each enabled by exactly its group's load condition in release
-1.2's RTL (doc/specification.rst, section Release 1.5; the gates and their registers in
-`lp/clock_gates.json`). Its configuration is `signoff/txeq_lp.toml`, which includes the locked
-`signoff/txeq_lp.limits.toml` and freezes pins, pin order and outline against release 1.1's final
-layout, and it is judged by release 1.2's testbench unchanged. Its layout is layout run 38
-(runs/lp_layout_1.rst, final DEF sha256 3af351e5...aeba8a8), signed off by sign-off run 35 with
-**SIGNOFF PASS** in func, shift and capture at SS, TT and FF, 29 checks passed. The release run,
-`signoff run signoff/txeq_lp.toml --release` on the release commit 8859c7f, gave **SIGNOFF PASS**,
-30 checks passed, lock, frozen and record included (runs/release_6.rst). The figures below are those
-of layout run 38 and sign-off run 35, at commit 8859c7f. The power before and after is in runs/lp_power_1.rst and runs/lp_power_2.rst.
+Release 1.5.1 is built from ECO 1's sources with the RTL patch `lp/lp_rtl.patch`, which `make
+lp-sources` applies to a copy: an integrated clock gate on each macro clock pin inside the wrappers,
+enabled by the port's own enable, and 53 group gates with scan_en as test enable, each enabled by
+exactly its group's load condition in release 1.2's RTL (doc/specification.rst, section Release 1.5;
+the gates and their registers in `lp/clock_gates.json`). Its configuration is
+`signoff/txeq_lp.toml`, which includes the locked `signoff/txeq_lp.limits.toml` and freezes pins,
+pin order and outline against release 1.1's final layout, and it is judged by release 1.2's
+testbench unchanged. The release commit is e8bb58b.
+
+Its layout is the clean rebuild's: `make signoff` on a fresh clone of e8bb58b with an empty build
+folder (layout run 41, runs/release_7.rst) built release 1.5.1's final DEF as the same file as its
+development run, layout run 40 (sha256 a702e5ab...d6f6d84), and releases 1.1 to 1.4 byte for byte,
+and signed off all five configurations with **SIGNOFF PASS** (sign-off runs 38 to 42; release 1.5.1
+in func, shift and capture at SS, TT and FF, 29 checks passed, sign-off run 42). Every project check
+and hand-off read passed on each layout but release 1.2's listed starting-utilization miss. The
+release run, `signoff run signoff/txeq_lp.toml --release` on e8bb58b, gave **SIGNOFF PASS**, 30
+checks passed, lock, frozen and record included (sign-off run 37). The figures below are those of
+sign-off run 42 and the clean rebuild's checks, at commit e8bb58b.
+
+In shift the case analysis that selects scan_clk sits at the select pins of the controller muxes and
+the hclk test mux, not at scan_en, so scan_clk passes every group gate and every one of 7,082
+register clock pins is timed (`make lp-shift-clocks`). The scan flops' own enables are held at 1 and
+their data checks cut, and scan_en's shift budget is a plain number, so the integrator's flat timing
+in shift takes 109.5 s, where release 1.5's was stopped at 1,800 s (runs/lp_shift_1.rst).
 
 The gated RTL is proved against release 1.2's, not against its own enables: release 1.5's
 synthesized netlist against release 1.2's RTL with each group gate read as a load enable, and each
@@ -48,51 +66,74 @@ macro wrapper with its model against release 1.2's (`make lp-against-release`, a
 gate that misses a load, `lp-against-release-fails`); and every bench run on both RTLs with the same
 seed, requiring an edge at each gate wherever release 1.2 loads the group or enables the port and
 none at a macro gate while its enable is low (`make lp-edge-check`, 63 gates, no miss, and failing on
-eleven broken copies, `lp-edge-check-fails`). In shift the case analysis sits at the select pins of
-the controller muxes and the hclk test mux, not at scan_en, so scan_clk passes every group gate and
-every one of 7,082 register clock pins is timed.
-
-The clean rebuild of releases 1.1 to 1.4 (`make signoff` on a fresh clone of cb741c5, layout run
-39) built all four final DEFs byte for byte and gave SIGNOFF PASS to all four (runs/release_6.rst).
-`make signoff` now builds and signs off release 1.5 too; it was not run whole on the release
-commit, since it takes three hours on this machine: release 1.5 was built and signed off from the
-committed files in the working copy.
+eleven broken copies, `lp-edge-check-fails`).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| power at TT, func, workload | 42.0 mW (locked goal) | **33.29 mW** (release 1.2: 61.66 mW) | sign-off power, runs/lp_power_2.rst |
-| in the logic (total less the macros) | 22.0 mW | 20.77 mW (24.28 mW) | sign-off power |
-| in the macros, an estimate on the kit's models | none | 12.52 mW (37.38 mW), of which 0.95 mW at the ten clock pins (25.81 mW) | runs/lp_power_2.rst |
-| setup, every mode, SS with 5% OCV | 0 ps or more | +24.0 ps | sign-off slack |
-| hold, every mode, FF | 0 ps or more | +10.5 ps | sign-off slack |
-| gating checks, controllers and the 63 new gates | pass in func, shift and capture | every gating pin timed, 0 failed at SS and FF | `make check-gating`, sign-off slack |
-| tx_clk and fb_clk insertion with the controller, SS | 350 ps | 311.8 ps, 315.1 ps | `make check-clock-tree` |
-| skew behind the controllers, gated sinks included | 80 ps | 65.7 ps, 53.4 ps | `make check-clock-tree` |
-| port registers from their mean, SS and FF | 25 ps | tx 11.7, fb 11.2, hclk 21.9 ps (own); sign-off 12.2, 17.1, 22.5 ps | `make check-clock-tree`, sign-off clocks |
-| SLVT share of cells | 35% | 3.4% | `make check-slvt` |
-| static IR drop per rail, 1.8 mW a macro | 3% | VDD 1.06%, VSS 1.00% | sign-off ir |
+| power at TT, func, workload | 42.0 mW (locked goal) | **33.28 mW** (release 1.2: 61.66 mW) | sign-off power |
+| in the logic (total less the macros) | 22.0 mW | 20.76 mW (24.28 mW) | sign-off power |
+| in the macros, an estimate on the kit's models | none | 12.52 mW (37.38 mW) | sign-off power, runs/lp_power_2.rst |
+| setup, every mode, SS with 5% OCV | 0 ps or more | +31.0 ps | sign-off slack |
+| hold, every mode, FF | 0 ps or more | +9.9 ps | sign-off slack |
+| gating checks, controllers and the 63 new gates | pass in func, shift and capture | 0 failed at SS and FF, worst figures below | `make check-gating`, `make lp-gate-enables`, sign-off slack |
+| tx_clk and fb_clk insertion with the controller, SS | 350 ps | 312.3 ps, 308.2 ps | `make check-clock-tree` |
+| skew behind the controllers, gated sinks included | 80 ps | 67.6 ps, 49.1 ps | `make check-clock-tree` |
+| port registers from their mean, SS and FF | 25 ps | tx 12.3, fb 9.3, hclk 22.6 ps (own); sign-off 12.5, 16.9, 23.1 ps | `make check-clock-tree`, sign-off clocks |
+| SLVT share of cells | 35% | 4.5% | `make check-slvt` |
+| static IR drop per rail, 1.8 mW a macro | 3% | VDD 1.00%, VSS 1.03% | sign-off ir |
 | signal layers | M1 to M7 | M2 to M7 | sign-off routing |
 | starting utilization | 52% within 0.5 point | 52.40% | `make check-utilization` |
 | outline, pins, LEF | release 1.2's | die 155.52 x 99.09 um; LEF equal to release 1.2's (467 signal pins, 2 supply pins, 481 shapes) | sign-off frozen, `make lp-lef-check` |
 | latencies, throughput | 13 and 5 cycles, 8 samples | 8 and 4 cycles, 8 samples every cycle | testbench workload run |
 | two pulses at the far flops, routed delays | exactly 2, no runt | pass at 6 free far flops | `make lp-netlist-pulses` |
 | scan chains flushed on the routed netlist | 8 | 8 of 8, 6,905 flops | `tests/scan` |
+| every register clock pin timed in shift | 7,082 | 7,082, no unconstrained endpoint | `make lp-shift-clocks` |
+| hand-off read | pass | pass, shift read at SS in 109.5 s | `make lp-handoff-check`, `make lp-handoff-times` |
 | four-state check with the gates in | pass | 8 of 8 seeds | `tests/xstate` on release 1.5's RTL |
 | DRC, LVS, router markers | none | pass, pass, 0 | sign-off drc, lvs, routing |
-| coverage, mutants | 90%; 85% and 70% | 98.7% lines, 97.6% branches; mutants pass (one survivor in a macro gate's clock, caught by the edge comparison) | sign-off coverage, mutants |
+| coverage, mutants | 90%; 85% and 70% | 98.7% lines, 97.6% branches; mutants 96.7% and 100% (one survivor in a macro gate's clock, caught by the edge comparison) | sign-off coverage, mutants |
 
-Open items of release 1.5:
+The gating checks of the 63 new gates (`make lp-gate-enables`, the enable pin ENA of every gate and,
+in shift, the test enable SE of the group gates), worst slack over the gates, with the gate:
+
+| mode | corner | ENA setup | ENA hold | SE setup | SE hold |
+|---|---|---|---|---|---|
+| func | SS | +195.2 ps (taps_active) | +161.0 ps (fb_capture_info) | | |
+| func | FF | +480.2 ps (taps_active) | +76.5 ps (fb_capture_info) | | |
+| shift | SS | +7,805.8 ps (regs_settings) | +161.0 ps (fb_capture_info) | +1,215.5 ps (commit_data) | +4,836.3 ps (lms_result) |
+| shift | FF | +8,258.0 ps (regs_settings) | +76.5 ps (fb_capture_info) | +1,287.2 ps (commit_data) | +4,912.1 ps (lms_result) |
+| capture | SS | +195.2 ps (taps_active) | +161.0 ps (fb_capture_info) | | |
+| capture | FF | +480.2 ps (taps_active) | +76.5 ps (fb_capture_info) | | |
+
+The ten gates with the least enable setup slack at SS, the same in func and in capture (there on
+tx_clk_fast and fb_clk_fast), are release 1.6's baseline at 714 ps:
+
+| gate | clock | enable's start point | setup at SS |
+|---|---|---|---|
+| taps_active | tx_clk | u_handover_cdc.dst_data[122] | +195.2 ps |
+| fb_reference_address | fb_clk | u_lms.pair_s[7] | +201.3 ps |
+| tx_settings | tx_clk | u_h_tx_clear_sync.stage[1] | +219.7 ps |
+| ref_control | tx_clk | u_txfb_tx_rst_sync.stage[2] | +229.2 ps |
+| ref_taps | tx_clk | u_ref_capture.take_taps | +254.8 ps |
+| handover_data | tx_clk | u_handover_cdc.u_req_sync.stage[2] | +282.4 ps |
+| prof_b_ram_read (macro) | tx_clk | u_input.strobe | +301.1 ps |
+| prof_a_ram_read (macro) | tx_clk | u_input.strobe | +303.0 ps |
+| fb_capture_info | fb_clk | u_hfb_fb_rst_sync.stage[1] | +316.3 ps |
+| taps_copy | tx_clk | u_handover_cdc.dst_valid | +328.8 ps |
+
+Open items of release 1.5.1:
 
 | open item | figure | where |
 |---|---|---|
 | hold selection of the gated registers | kept, because the testbench's scan_capture run clocks the RTL with scan_en high and every group gate open; without it release 1.5 failed that run (111 errors). About 79 um2 that the plan expected back stay, and the start is 52.40% rather than about 51.5% | doc/specification.rst, Register groups |
-| hand-off read of release 1.5 | `make lp-handoff-check` read the func and capture views in the chip's flow on the kit's files, but its flat timing of the netlist in shift mode, where scan_en is now free and reaches every scan flop and group gate, ran into the check's own time-out of 30 minutes, so the check fails | runs/release_6.rst |
-| `make signoff` with five configurations | not run whole on the release commit (about three hours); releases 1.1 to 1.4 were rebuilt by it at cb741c5, release 1.5 from the same files in the working copy | runs/release_6.rst |
 | one-bit handshake bundles | four one-bit bundles keep the free clock (their gate would draw as much as it saves), which leaves scan_en unread in those instances of the handshake module, one new lint warning | runs/lp_power_1.rst |
 | flow's and check's clock views | the tree step judges gates and port registers by the flow's own timing, which read up to 50 ps less spread than the project's check; the final layout passes the check, but a rebuild with other inputs may need the step's thresholds again | runs/lp_layout_1.rst, runs 36 to 38 |
+| delivered SPEF against sign-off's extraction | the read of the views gives up to 7.5 ps less setup slack than sign-off on a 20-stage path in capture, from about 4% more load in the delivered SPEF; the hand-off read's tolerance is 10 ps | runs/lp_shift_1.rst |
 | power figures on the macros | rest on the kit's typical-only models, so the 24.86 mW saved on them is an estimate | runs/lp_power_2.rst |
+| mutant survivors | the release run's mutants left two: the macro write gate's clock inverted, which the edge comparison catches (`lp-edge-check-fails`, case macro_clock_inverted), and the controller's stuck term in `txeq_occ.sv` line 83, release 1.2's listed survivor, which only the leg-rule bench catches | runs/release_7.rst |
+| scan flop swap time | the first pass of the scan script at the floorplan takes about 12 of the 13 minutes of each placement in CI; its cause was not measured, and the script is a released flow's | runs/ci_times.rst |
 
-Noticed and left alone: the tree builder's own report (CTS-0927) counts a clock gate 262 ps before its
+Noticed and left alone: the tree builder's own report counts a clock gate 262 ps before its
 last register as skew; the DRC deck ran on a share of the windows as for the other releases; asap7
 has no LVS deck.
 
@@ -328,12 +369,14 @@ These remain open for the grade:
 
 | command | what it does |
 |---|---|
-| `make -f scripts/ci.mk ci` | the test command, in two lanes side by side, 28 steps (23 to 26 minutes on this machine beside a sign-off run and the project checks). Release 1.1's lane: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's configuration on the patched copy, the flow through global placement, sign-off's early constraint check on the placed DEF, the equivalence proof of the placed netlist (and that proof failing on a changed gate), the project's own checks, each shown failing once on a bad input, and then release 1.5's edge comparison with release 1.2's RTL and its proof against release 1.2's RTL. The later releases' lane: the lock, design and bench groups of `signoff/txeq_1400.toml`, `signoff/txeq_1400_slot.toml` and `signoff/txeq_lp.toml`, release 1.5's flow through global placement, sign-off's early check on its placed DEF, its starting-utilization check, the equivalence proof of its placed netlist (and failing on a changed gate), the band check (passing on release 1.5, failing on release 1.1's placement), the floorplan check in release 1.1's outline, and the release's RTL tests. Release 1.3's and release 1.4's own flows are left to `make signoff`. It ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
+| `make -f scripts/ci.mk ci` | the test command, in three lanes side by side, 29 steps (1,116 s on this machine beside a sign-off run, runs/ci_times.rst). Release 1.1's lane: the flow through global placement, sign-off's early constraint check on the placed DEF and the scan tests. Release 1.5.1's lane: its flow through global placement in release 1.1's outline and sign-off's early check on its placed DEF. The third lane: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's, the 1400 grade's, the slot grade's and release 1.5.1's configurations on their patched copies, the RTL tests, release 1.5.1's edge comparison with release 1.2's RTL and its proof against release 1.2's RTL, and then, as each placement ends, the placed-design checks and the equivalence proofs of both placed netlists, the starting-utilization, band and floorplan checks of release 1.5.1, each shown failing once on a bad input. Release 1.3's and release 1.4's own flows are left to `make signoff`. It ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
 | `make` | every stage to GDS, the hand-off views under `build/flow/views/` and the picture `build/flow/final.png`, of which runs/txeq_final.png is a copy |
 | `make synth`, `floorplan`, `place`, `cts`, ... | one stage of the flow; each saves its database under `build/flow/` and is redone only when the content of its inputs changes |
-| `make signoff` | rebuilds release 1.1 to GDS and the hand-off views, ECO 1 on it and release 1.5, and beside them the 1400 grade and then the slot grade, then runs each configuration's whole sign-off in turn (`txeq`, `txeq_eco1`, `txeq_1400`, `txeq_1400_slot`, `txeq_lp`), with the project's own checks and the reading of the hand-off of each layout alongside the next sign-off, and release 1.5's power table last |
-| `make lp`, `lp-synth`, `lp-place`, ... | release 1.5's copy of the sources (`lp-sources`: ECO 1's patches and `lp/lp_rtl.patch`), its stages to GDS, its views and picture under `build/lp/` |
-| `make lp-signoff`, `lp-own-checks`, `lp-handoff-check`, `lp-far-flops`, `lp-power-table` | release 1.5's sign-off, the project's checks on its final layout (those of the slot grade, the proof against release 1.2's RTL and the edge comparison), the hand-off read with release 1.1's pin table, its committed far-flop list, and its power table by kind, class, unit, register group and macro clock pin |
+| `make signoff` | rebuilds release 1.1 to GDS and the hand-off views, ECO 1 on it and release 1.5.1, and beside them the 1400 grade and then the slot grade, then runs each configuration's whole sign-off in turn (`txeq`, `txeq_eco1`, `txeq_1400`, `txeq_1400_slot`, `txeq_lp`), with the project's own checks and the reading of the hand-off of each layout alongside the next sign-off (release 1.5.1's own checks beside its own sign-off), and release 1.5.1's hand-off read and power table last |
+| `make lp`, `lp-synth`, `lp-place`, ... | release 1.5.1's copy of the sources (`lp-sources`: ECO 1's patches and `lp/lp_rtl.patch`), its stages to GDS, its views and picture under `build/lp/` |
+| `make lp-signoff`, `lp-own-checks`, `lp-handoff-check`, `lp-far-flops`, `lp-power-table` | release 1.5.1's sign-off, the project's checks on its final layout (those of the slot grade, the proof against release 1.2's RTL, the edge comparison, the shift clock check and the gate enable report, with their failing twins), the hand-off read with release 1.1's pin table, its committed far-flop list, and its power table by kind, class, unit, register group and macro clock pin |
+| `make lp-shift-clocks`, `lp-gate-enables`, `lp-handoff-times` | every register clock pin clocked with a rising edge in shift and no endpoint unconstrained on the delivered views (`-fails` with scan_en held at the port); the setup and hold of the 63 gates' enables in each mode at SS and FF with the ten least setup slacks (`-fails` with a gate that is not in the netlist); the wall time of each step of the hand-off read in shift on release 1.5.1's and release 1.2's views |
+| `make lp-handoff-check-fails`, `lp-handoff-check-exceptions-fails` | the hand-off read on release 1.5.1's views failing on a renamed LEF pin and on chip lines without the reset bound |
 | `make lp-against-release`, `lp-against-release-fails` | release 1.5's synthesized netlist proved against release 1.2's RTL with each group gate read as a load enable, each macro wrapper with its model proved against release 1.2's, and both proofs finding a changed copy different |
 | `make lp-edge-check`, `lp-edge-check-fails` | every bench run on release 1.2's and release 1.5's RTL with the same seed, requiring an edge at each gate wherever release 1.2 loads its group or enables its macro port and none at a macro gate while its enable is low, and the same check failing on eleven broken copies |
 | `make g1400`, `g1400-synth`, `g1400-place`, ... | the 1400 grade's copy of the sources (`g1400-sources`), its stages to GDS, its views and picture under `build/g1400/` |
@@ -355,8 +398,9 @@ These remain open for the grade:
 
 The project needs the installed sign-off command `signoff`, which judges release 1.1 from
 `signoff/txeq.toml`, release 1.2 from `signoff/txeq_eco1.toml`, the 1400 grade from
-`signoff/txeq_1400.toml`, the slot grade from `signoff/txeq_1400_slot.toml` and release 1.5 from
-`signoff/txeq_lp.toml`, each with its locked limits.
+`signoff/txeq_1400.toml`, the slot grade from `signoff/txeq_1400_slot.toml` and release 1.5.1 from
+`signoff/txeq_lp.toml`, each with its locked limits. `signoff/txeq_1400_lp.limits.toml` holds the
+locked limits of release 1.6, which is not built yet.
 Synthesis, placement and routing, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst),
 with their versions and the step each one runs; the layout runs OpenROAD-flow-scripts for ASAP7
 with the team's floorplan, power grid, scan, clock tree and repair scripts in `flow/`. Verilator,
@@ -369,7 +413,7 @@ OpenROAD and KLayout do the rest.
 | `rtl/` | the SystemVerilog RTL of release 1.1, one module per file |
 | `eco/` | ECO 1: the RTL and bench patches that make applies to a copy, and the design file of the patched copy |
 | `g1400/` | the design files and far-flop lists of the 1400 grade and the slot grade; `constraints/g1400/` holds their constraints, `flow/g1400/` and `flow/g1400_slot/` their flow variants |
-| `lp/` | release 1.5: its RTL patch, the list of its clock gates with their registers and enables, its design file and far-flop list; `constraints/lp/` holds its constraints, `flow/lp/` its flow variant |
+| `lp/` | release 1.5.1: its RTL patch, the list of its clock gates with their registers and enables, its design file and far-flop list; `constraints/lp/` holds its constraints, `flow/lp/` its flow variant |
 | `macros/` | behavioural models of the two kit memories, under the kit's pin names |
 | `model/`, `tb/` | the reference model and the self-checking top-level testbench |
 | `tests/` | the clock controller simulation, the four-state reset check, the scan shift simulation, the netlist run with the routed delays and release 1.5's edge comparison (`tests/gating/`); `tests/cases/` holds the project's own test inputs |
@@ -377,5 +421,5 @@ OpenROAD and KLayout do the rest.
 | `flow/` | floorplan, power grid, scan, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks of the layout and of the targets |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configurations of release 1.1 (`txeq.toml`), ECO 1 (`txeq_eco1.toml`), the 1400 grade (`txeq_1400.toml`), the slot grade (`txeq_1400_slot.toml`) and release 1.5 (`txeq_lp.toml`), the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.1 (`txeq.toml`), ECO 1 (`txeq_eco1.toml`), the 1400 grade (`txeq_1400.toml`), the slot grade (`txeq_1400_slot.toml`) and release 1.5.1 (`txeq_lp.toml`), the locked limits and the pending list |
 | `doc/`, `runs/` | the specification and the run records |
