@@ -138,6 +138,7 @@ handoff-check: $(VIEWS) doc/integration_pins.rst $(HANDOFF_LINES)
 HANDOFF_VIEWS_DIR ?= $(BUILD)/views
 HANDOFF_TWIN_VIEWS ?= $(VIEWS)
 HANDOFF_TWIN_DIR ?= build
+HANDOFF_RESET_BOUND ?= 1250.000
 
 # the same reading must fail on a copy of the views whose LEF calls wave_valid wave_vld
 handoff-check-fails: $(HANDOFF_TWIN_VIEWS) doc/integration_pins.rst
@@ -167,7 +168,7 @@ handoff-check-exceptions-fails: $(HANDOFF_TWIN_VIEWS) doc/integration_pins.rst $
 	  echo "handoff-check-exceptions-fails: FAIL, the check passed chip lines without the reset bound"; exit 1; \
 	fi
 	@grep "FAIL" $(HANDOFF_TWIN_DIR)/handoff_exceptions_fails/check.log
-	@grep -q "FAIL func at SS: tx_rst_n to fb_clk (setup): the block's constraints give bound 1250.000 ps" \
+	@grep -q "FAIL func at SS: tx_rst_n to fb_clk (setup): the block's constraints give bound $(HANDOFF_RESET_BOUND) ps" \
 	    $(HANDOFF_TWIN_DIR)/handoff_exceptions_fails/check.log \
 	  || { echo "handoff-check-exceptions-fails: FAIL, the check failed but did not name the reset path"; exit 1; }
 	@echo "handoff-check-exceptions-fails: PASS, the check fails on chip lines without the reset bound"
@@ -778,3 +779,166 @@ lp-edge-check: lp-sources eco1-sources
 
 lp-edge-check-fails: lp-sources eco1-sources
 	@bash tests/gating/run.sh --self-test
+
+# release 1.6, the low-power 1400 grade: release 1.5's RTL (ECO 1's sources with release 1.5's patch,
+# and a gate list patch of its own where lp1400/ holds one) with the grade's clocks and budgets, in
+# release 1.1's outline, built under build/lp1400 by its own flow variant and constraints
+LP1400 := build/lp1400
+LP1400_JSON := lp1400/txeq_1400_lp.json
+LP1400_PATCHES := $(LP_PATCHES) $(sort $(wildcard lp1400/*.patch))
+LP1400_MAKE = $(MAKE) --no-print-directory BUILD=$(LP1400)/layout DESIGN_JSON=$(LP1400_JSON) FLOW_DIR=flow/lp1400 \
+	CONSTRAINTS_DIR=constraints/lp1400
+
+.PHONY: lp1400-sources lp1400 lp1400-synth lp1400-floorplan lp1400-place lp1400-cts lp1400-grt lp1400-route \
+        lp1400-final
+lp1400-sources:
+	@mkdir -p $(LP1400)
+	@new=$$(mktemp -d $(LP1400)/src.XXXXXX); \
+	cp -r rtl model tb macros $$new/; \
+	for patch in $(LP1400_PATCHES); do \
+	  [ -s $$patch ] || continue; \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $$new < $$patch || { echo "$$patch does not apply"; rm -rf $$new; exit 1; }; \
+	done; \
+	if [ -f lp1400/txeq_far_flops_1400_lp.svh ]; then cp lp1400/txeq_far_flops_1400_lp.svh $$new/tb/txeq_far_flops.svh; fi; \
+	if [ -d $(LP1400)/src ] && diff -r -q $(LP1400)/src $$new > /dev/null; then \
+	  rm -rf $$new; \
+	else \
+	  rm -rf $(LP1400)/src; mv $$new $(LP1400)/src; chmod 755 $(LP1400)/src; echo "lp1400 sources changed"; \
+	fi
+
+lp1400-synth lp1400-floorplan lp1400-place lp1400-cts lp1400-grt lp1400-route lp1400-final: lp1400-%: lp1400-sources
+	@$(LP1400_MAKE) $*
+
+lp1400: lp1400-sources
+	@$(LP1400_MAKE) gds views picture
+
+# release 1.6's synthesized netlist against release 1.2's RTL with the gates read as load enables, and
+# its macro wrappers against release 1.2's
+LP1400_AGAINST_NETLIST ?= $(LP1400)/layout/synth.v
+.PHONY: lp1400-against-release
+lp1400-against-release: lp1400-sources eco1-sources
+	@$(LP1400_MAKE) against-release against-release-wrappers AGAINST_NETLIST=$(LP1400_AGAINST_NETLIST) \
+	  WRAPPER_SOURCES=$(LP1400)/src EQUIVALENCE_DIR=$(LP1400)/equivalence_release
+
+# release 1.6's sign-off, the project's checks on its final layout and the read of its hand-off
+.PHONY: lp1400-signoff lp1400-own-checks lp1400-equivalence lp1400-check lp1400-netlist-pulses lp1400-far-flops \
+        lp1400-handoff-check lp1400-lef-check lp1400-power-table lp1400-handoff-times lp1400-gate-enables \
+        lp1400-gate-enables-fails lp1400-shift-clocks lp1400-shift-clocks-fails lp1400-handoff-check-fails \
+        lp1400-handoff-check-exceptions-fails
+lp1400_check_files = TIMING_DEF=$(LP1400)/layout/final.def TIMING_SPEF=$(LP1400)/layout/views/txeq.spef \
+	LAYOUT_DEF=$(LP1400)/layout/final.def FLOORPLAN_DEF=$(LP1400)/layout/floorplan.def CHECKS=$(LP1400)/checks
+
+lp1400-signoff: lp1400
+	@status=0; \
+	signoff run signoff/txeq_1400_lp.toml || status=1; \
+	$(MAKE) --no-print-directory lp1400-own-checks || status=1; \
+	$(MAKE) --no-print-directory lp1400-handoff-check || status=1; \
+	exit $$status
+
+lp1400-equivalence: lp1400-sources
+	@$(LP1400_MAKE) equivalence EQUIVALENCE_LAYOUT=$(LP1400)/layout/final.def EQUIVALENCE_DIR=$(LP1400)/equivalence \
+	  REFERENCE_NETLIST=$(LP1400)/layout/synth.v
+
+# release 1.1's outline, which the floorplan check holds by default
+lp1400-check: lp1400-sources
+	@$(LP1400_MAKE) check-final
+
+lp1400-lef-check: $(ECO1_VIEWS_DIR)/txeq.lef
+	@test -f $(LP1400)/layout/views/txeq.lef || { echo "lef: no release 1.6 LEF $(LP1400)/layout/views/txeq.lef"; exit 1; }
+	python3 scripts/check_lef_abstract.py $(ECO1_VIEWS_DIR)/txeq.lef $(LP1400)/layout/views/txeq.lef
+
+lp1400-own-checks: lp1400
+	@status=0; \
+	$(MAKE) --no-print-directory lp1400-equivalence || { echo "own check equivalence failed"; status=1; }; \
+	$(MAKE) --no-print-directory lp1400-against-release || { echo "own check lp1400-against-release failed"; status=1; }; \
+	for target in check-clock-tree check-gating check-slvt check-utilization check-bands check-final; do \
+	  $(LP1400_MAKE) $$target $(lp1400_check_files) || { echo "own check $$target failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory lp1400-lef-check || { echo "own check lp1400-lef-check failed"; status=1; }; \
+	TX_PS=714 FB_PS=1071 OCC_OUT=$(LP1400)/occ bash tests/occ/run.sh || status=1; \
+	XSTATE_OUT=$(LP1400)/xstate bash tests/xstate/run.sh --rtl $(LP1400)/src/rtl || status=1; \
+	SCAN_OUT=$(LP1400)/scan bash tests/scan/run.sh $(LP1400)/layout/final.def || status=1; \
+	$(MAKE) --no-print-directory lp1400-netlist-pulses || status=1; \
+	for target in lp1400-shift-clocks lp1400-shift-clocks-fails lp1400-gate-enables lp1400-gate-enables-fails; do \
+	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+lp1400-netlist-pulses: lp1400-sources
+	@$(check_env) LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" OPENROAD=$(OPENROAD) DESIGN_JSON=$(LP1400_JSON) \
+	CONSTRAINTS_DIR=constraints/lp1400 FAR_FLOPS_FILE=lp1400/txeq_far_flops_1400_lp.svh NETLIST_OUT=$(LP1400)/netlist \
+	NETLIST=$(CURDIR)/$(LP1400)/layout/final.v DEF=$(CURDIR)/$(LP1400)/layout/final.def \
+	SPEF=$(CURDIR)/$(LP1400)/layout/final.spef bash tests/netlist/run.sh
+
+# the committed far-flop list of release 1.6, ungated sinks only as for release 1.5
+lp1400-far-flops: lp1400-sources
+	@mkdir -p $(LP1400)/checks
+	@$(check_env) LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" DEF=$(CURDIR)/$(LP1400)/layout/final.def \
+	SPEF=$(CURDIR)/$(LP1400)/layout/final.spef SDC=constraints/lp1400/txeq_func.sdc CORNER=SS \
+	INCLUDE=lp1400/txeq_far_flops_1400_lp.svh $(OPENROAD) -no_splash -exit scripts/far_clock_flops.tcl \
+	  > $(LP1400)/checks/far_flops.log 2>&1; \
+	status=$$?; \
+	grep -h "^far flops:" $(LP1400)/checks/far_flops.log; \
+	exit $$status
+
+# release 1.6's views against its own sign-off report, with release 1.2's pin table and the grade's
+# chip lines
+LP1400_HANDOFF_REPORT ?= build/signoff/txeq_1400_lp/report.json
+lp1400-handoff-check: lp1400
+	@$(handoff_env) python3 scripts/handoff_check.py $(LP1400)/layout/views $(LP1400)/handoff $(LP1400_HANDOFF_REPORT) \
+	  doc/integration_pins.rst $(G1400_HANDOFF_LINES)
+
+lp1400_handoff_twin = HANDOFF_VIEWS_DIR=$(LP1400)/layout/views HANDOFF_TWIN_VIEWS= HANDOFF_TWIN_DIR=$(LP1400) \
+	HANDOFF_REPORT=$(LP1400_HANDOFF_REPORT) HANDOFF_LINES=$(G1400_HANDOFF_LINES) HANDOFF_RESET_BOUND=1071.000
+lp1400-handoff-check-fails:
+	@$(MAKE) --no-print-directory handoff-check-fails $(lp1400_handoff_twin)
+
+lp1400-handoff-check-exceptions-fails:
+	@$(MAKE) --no-print-directory handoff-check-exceptions-fails $(lp1400_handoff_twin)
+
+# setup and hold at release 1.6's clock gates, as for release 1.5
+LP1400_GATES ?= lp/clock_gates.json
+lp1400-gate-enables:
+	@$(gate_enables) $(LP1400)/layout $(LP1400)/gate_enables --gates $(LP1400_GATES) \
+	  --constraints constraints/lp1400 --table $(LP1400)/gate_enables/table.rst
+
+LP1400_GATE_ENABLES_FAILS := $(LP1400)/gate_enables/fails
+lp1400-gate-enables-fails:
+	@rm -rf $(LP1400_GATE_ENABLES_FAILS) && mkdir -p $(LP1400_GATE_ENABLES_FAILS)
+	@sed 's/"u_taps\.u_gate_copy"/"u_taps.u_gate_absent"/' $(LP1400_GATES) > $(LP1400_GATE_ENABLES_FAILS)/gates.json
+	@grep -q '"u_taps.u_gate_absent"' $(LP1400_GATE_ENABLES_FAILS)/gates.json
+	@if $(gate_enables) $(LP1400)/layout $(LP1400_GATE_ENABLES_FAILS) --gates $(LP1400_GATE_ENABLES_FAILS)/gates.json \
+	  --constraints constraints/lp1400 --modes func --corners SS > $(LP1400_GATE_ENABLES_FAILS)/run.log 2>&1; then \
+	  cat $(LP1400_GATE_ENABLES_FAILS)/run.log; echo "gate enables: a gate list with a missing gate passed"; exit 1; \
+	fi; \
+	grep -h "FAIL.*u_taps\.u_gate_absent.*no such instance" $(LP1400_GATE_ENABLES_FAILS)/run.log || \
+	  { cat $(LP1400_GATE_ENABLES_FAILS)/run.log; echo "gate enables: the read failed, but not on the missing gate"; exit 1; }
+
+lp1400-shift-clocks:
+	@mkdir -p $(LP1400)/shift_clocks
+	@SHIFT_VIEWS=$(LP1400)/layout/views SHIFT_SDC=$(LP1400)/layout/views/txeq_shift.sdc $(shift_clocks) \
+	  > $(LP1400)/shift_clocks/check.log 2>&1; status=$$?; grep "^shift clocks:" $(LP1400)/shift_clocks/check.log; exit $$status
+
+lp1400-shift-clocks-fails:
+	@mkdir -p $(LP1400)/shift_clocks
+	@{ cat $(LP1400)/layout/views/txeq_shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } \
+	  > $(LP1400)/shift_clocks/held_scan_en.sdc
+	@if SHIFT_VIEWS=$(LP1400)/layout/views SHIFT_SDC=$(LP1400)/shift_clocks/held_scan_en.sdc $(shift_clocks) \
+	  > $(LP1400)/shift_clocks/fails.log 2>&1; then \
+	  grep "^shift clocks:" $(LP1400)/shift_clocks/fails.log; echo "shift clocks: passed with scan_en held high"; exit 1; \
+	fi; \
+	grep "^shift clocks: [0-9]* register clock pins, 0 without a clock, [1-9][0-9]* without a rising edge" \
+	  $(LP1400)/shift_clocks/fails.log || { tail -5 $(LP1400)/shift_clocks/fails.log; \
+	  echo "shift clocks: failed, but not on the gated clock pins"; exit 1; }
+
+# wall time of each step of the hand-off read's flat timing in shift at SS on release 1.6's views
+lp1400-handoff-times: lp1400
+	@mkdir -p $(LP1400)/handoff_times
+	@$(handoff_env) python3 scripts/handoff_times.py $(LP1400)/layout/views $(LP1400)/handoff_times/lp1400 shift ss \
+	  $(HANDOFF_TIMES_LIMIT) > $(LP1400)/handoff_times/lp1400_shift_ss.txt 2>&1; \
+	status=$$?; cat $(LP1400)/handoff_times/lp1400_shift_ss.txt; exit $$status
+
+# release 1.6's power by kind, class, unit, register group and macro clock pin, from its sign-off run
+lp1400-power-table:
+	python3 scripts/power_table.py build/signoff/txeq_1400_lp $(LP1400)/layout/final.v --groups $(LP1400_GATES) \
+	  --title "release 1.6" --out $(LP1400)/power_table.rst

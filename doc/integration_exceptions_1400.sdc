@@ -27,6 +27,18 @@ if {$txeq_mode eq "capture"} {
     }
 }
 
+# scan enable
+if {$txeq_mode eq "shift"} {
+    foreach {clock period} [list $txeq_tx_clock 714 $txeq_fb_clock 1071 $txeq_h_clock 2142] {
+        # where scan_en is live in shift it reaches the controllers' synchronizers: the tester's 3.0 ns
+        # and one period of the receiving clock
+        set_max_delay -ignore_clock_latency -through [get_pins $txeq_instance/scan_en] -to [get_clocks $clock] \
+            [expr {3000 + $period}]
+        # settled before the pulses start, so no hold check applies in the fast domains
+        set_false_path -hold -through [get_pins $txeq_instance/scan_en] -to [get_clocks $clock]
+    }
+}
+
 # scan data
 if {$txeq_mode in {func capture}} {
     foreach clock [list $txeq_tx_clock $txeq_fb_clock $txeq_h_clock] {

@@ -3,18 +3,18 @@ include Makefile
 CI_LOG := build/ci
 
 # Three lanes run side by side, each step after the one before it in its lane: release 1.1's flow
-# through global placement with its early check and scan tests, release 1.5's flow with its early
+# through global placement with its early check and scan tests, release 1.6's flow with its early
 # check, and the function, simulation and proof steps that need no placement, followed by the other
-# checks of both placed layouts. Release 1.3's and release 1.4's own flows are left to make signoff:
-# CI places release 1.5, which shares the slot. Each placement uses 8 threads, so the machine runs at
+# checks of both placed layouts. The flows of releases 1.3, 1.4 and 1.5.1 are left to make signoff:
+# CI places release 1.6, which shares the slot. Each placement uses 8 threads, so the machine runs at
 # most two at once. Every call of eco1-sources empties build/eco1/src.new, so the steps that make the
 # ECO's copy all stay in the third lane.
 CI_RELEASE := place-flow early scan scan-fails
-CI_GRADE := lp-place-flow lp-early
-CI_FUNCTION := signoff-function eco1-function g1400-function slot-function lp-function occ xstate xstate-fails \
-               lp-edge-check lp-against-release placed-check placed-check-fails floorplan-check \
-               floorplan-check-fails floorplan-check-pin-fails equivalence equivalence-fails lp-utilization \
-               lp-equivalence lp-equivalence-fails lp-bands lp-bands-fails lp-floorplan-check
+CI_GRADE := lp1400-place-flow lp1400-early
+CI_FUNCTION := signoff-function eco1-function g1400-function slot-function lp-function lp1400-function occ xstate \
+               xstate-fails lp-edge-check lp-against-release placed-check placed-check-fails floorplan-check \
+               floorplan-check-fails floorplan-check-pin-fails equivalence equivalence-fails lp1400-utilization \
+               lp1400-equivalence lp1400-equivalence-fails lp1400-bands lp1400-bands-fails lp1400-floorplan-check
 CI_LANES := CI_RELEASE CI_GRADE CI_FUNCTION
 CI_STEPS := $(foreach lane,$(CI_LANES),$($(lane)))
 
@@ -26,7 +26,7 @@ CI_STEPS := $(foreach lane,$(CI_LANES),$($(lane)))
 ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
-	@$(MAKE) --no-print-directory lp-sources > $(CI_LOG)/lp-sources.log 2>&1 || cat $(CI_LOG)/lp-sources.log
+	@$(MAKE) --no-print-directory lp-sources lp1400-sources > $(CI_LOG)/lp-sources.log 2>&1 || cat $(CI_LOG)/lp-sources.log
 	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) -f scripts/ci.mk $(CI_STEPS:%=$(CI_LOG)/%.result) \
 	  || echo "the lanes stopped early"
 	@for step in $(CI_STEPS); do \
@@ -43,21 +43,21 @@ lane_order = $(foreach rule,$(join $(patsubst %,$(CI_LOG)/%.result:,$(wordlist 2
                                    $(patsubst %,$(CI_LOG)/%.result,$(filter-out $(lastword $(1)),$(1)))),$(eval $(rule)))
 $(foreach lane,$(CI_LANES),$(call lane_order,$($(lane))))
 
-# Release 1.5's patched copy is made before the lanes start, because its placement and its function
-# step would otherwise write it at the same time. The third lane's checks of a placed layout wait for
+# The patched copies of releases 1.5.1 and 1.6 are made before the lanes start, because a placement
+# and a function step would otherwise write one at the same time. The third lane's checks of a placed layout wait for
 # the placement and read it as it stands: they name the DEF, or pass make -o with the database, so
 # that they neither hash the stage inputs nor rebuild a stage while the placement's lane hashes them.
 $(CI_LOG)/placed-check.result: $(CI_LOG)/place-flow.result
-$(CI_LOG)/lp-utilization.result: $(CI_LOG)/lp-place-flow.result
+$(CI_LOG)/lp1400-utilization.result: $(CI_LOG)/lp1400-place-flow.result
 
 # the band check must fail on release 1.1's placed layout
-$(CI_LOG)/lp-bands-fails.result: $(CI_LOG)/place-flow.result
+$(CI_LOG)/lp1400-bands-fails.result: $(CI_LOG)/place-flow.result
 
 # release 1.5's sources are checked by its function step first
 $(CI_LOG)/lp-edge-check.result: $(CI_LOG)/lp-function.result
 
 # both proofs with a changed gate work in build/equivalence_fails
-$(CI_LOG)/lp-equivalence-fails.result: $(CI_LOG)/equivalence-fails.result
+$(CI_LOG)/lp1400-equivalence-fails.result: $(CI_LOG)/equivalence-fails.result
 
 # A step runs in a make of its own without the lanes' job slots, because the flow's stages must run
 # one at a time. Its report is printed with one write, so that the lanes' lines don't mix, and its
@@ -163,29 +163,35 @@ ci-lp-edge-check:
 ci-lp-against-release:
 	$(MAKE) --no-print-directory lp-against-release LP_AGAINST_NETLIST=from-stages
 
-ci-lp-place-flow: lp-place
+ci-lp1400-function:
+	$(MAKE) --no-print-directory lp1400-sources
+	signoff run signoff/txeq_1400_lp.toml --only lock,design,bench --out build/signoff/txeq_1400_lp_function
 
-ci-lp-early: lp-place
-	signoff run signoff/txeq_lp.toml --early $(LP)/layout/place.def --out build/signoff/txeq_lp_early
+# release 1.6's flow through global placement in release 1.1's outline, in place of release 1.5.1's,
+# which make signoff builds
+ci-lp1400-place-flow: lp1400-place
 
-ci-lp-utilization: $(LP)/layout/floorplan.def
-	$(LP_MAKE) -o $(LP)/layout/floorplan.odb check-utilization FLOORPLAN_DEF=$(LP)/layout/floorplan.def \
-	  CHECKS=$(LP)/checks_ci
+ci-lp1400-early: lp1400-place
+	signoff run signoff/txeq_1400_lp.toml --early $(LP1400)/layout/place.def --out build/signoff/txeq_1400_lp_early
 
-ci-lp-equivalence: $(LP)/layout/place.def
-	$(LP_MAKE) -o $(LP)/layout/place.odb equivalence EQUIVALENCE_LAYOUT=$(LP)/layout/place.def \
-	  EQUIVALENCE_DIR=$(LP)/equivalence_place REFERENCE_NETLIST=$(LP)/layout/synth.v
+ci-lp1400-utilization: $(LP1400)/layout/floorplan.def
+	$(LP1400_MAKE) -o $(LP1400)/layout/floorplan.odb check-utilization FLOORPLAN_DEF=$(LP1400)/layout/floorplan.def \
+	  CHECKS=$(LP1400)/checks_ci
 
-ci-lp-equivalence-fails: $(LP)/layout/place.def
-	$(LP_MAKE) -o $(LP)/layout/place.odb equivalence-fails EQUIVALENCE_LAYOUT=$(LP)/layout/place.def \
-	  REFERENCE_NETLIST=$(LP)/layout/synth.v
+ci-lp1400-equivalence: $(LP1400)/layout/place.def
+	$(LP1400_MAKE) -o $(LP1400)/layout/place.odb equivalence EQUIVALENCE_LAYOUT=$(LP1400)/layout/place.def \
+	  EQUIVALENCE_DIR=$(LP1400)/equivalence_place REFERENCE_NETLIST=$(LP1400)/layout/synth.v
 
-ci-lp-bands: $(LP)/layout/place.def
-	$(LP_MAKE) -o $(LP)/layout/place.odb check-bands LAYOUT_DEF=$(LP)/layout/place.def CHECKS=$(LP)/checks_ci
+ci-lp1400-equivalence-fails: $(LP1400)/layout/place.def
+	$(LP1400_MAKE) -o $(LP1400)/layout/place.odb equivalence-fails EQUIVALENCE_LAYOUT=$(LP1400)/layout/place.def \
+	  REFERENCE_NETLIST=$(LP1400)/layout/synth.v
+
+ci-lp1400-bands: $(LP1400)/layout/place.def
+	$(LP1400_MAKE) -o $(LP1400)/layout/place.odb check-bands LAYOUT_DEF=$(LP1400)/layout/place.def CHECKS=$(LP1400)/checks_ci
 
 # release 1.1's placed layout, which must fail the band check
-ci-lp-bands-fails: $(BUILD)/place.def
-	$(LP_MAKE) check-bands-fails BANDS_FAILS_DEF=$(BUILD)/place.def CHECKS=$(LP)/checks_ci
+ci-lp1400-bands-fails: $(BUILD)/place.def
+	$(LP1400_MAKE) check-bands-fails BANDS_FAILS_DEF=$(BUILD)/place.def CHECKS=$(LP1400)/checks_ci
 
-ci-lp-floorplan-check: $(LP)/layout/place.def
-	$(LP_MAKE) -o $(LP)/layout/place.odb check
+ci-lp1400-floorplan-check: $(LP1400)/layout/place.def
+	$(LP1400_MAKE) -o $(LP1400)/layout/place.odb check

@@ -1,0 +1,67 @@
+export DESIGN_NAME = txeq
+export DESIGN_NICKNAME = txeq
+export PLATFORM = asap7
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+# the typical corner, for the hand-off views only; the macros' views are typical at every corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin, and the platform's own list would drop this entry
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# synthesis: registers that are constant or equal to another go, as in the slot grade, so that the
+# netlist starts within half a point of 52% in release 1.1's core. The best of four draws is kept.
+export SYNTH_KEEP_CONSTANT_REGISTERS = 0
+export SYNTH_DRAWS = 4
+
+# constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/lp1400/txeq_flow.sdc
+
+# floorplan: the synthesized netlist goes to placement without the floorplan's timing repair. Under
+# ideal clocks that repair chases only the tx controller's gating check, which the clock tree closes,
+# and resized or buffered some 4,700 cells for it.
+export REMOVE_ABC_BUFFERS = 1
+export DIE_AREA = 0 0 155.52 99.09
+export CORE_AREA = 2.16 2.16 153.36 96.93
+export CORE_UTILIZATION_TARGET = 52
+export PLACED_UTILIZATION_MAX = 62
+export MACRO_CHANNEL_UM = 14
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO = 1 1
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export PDN_TCL = $(PROJECT_DIR)/flow/lp1400/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/lp1400/rail_rows.tcl
+
+# scan
+export SCAN_CHAINS = 8
+
+# placement: the datapath bands hold each path's equalizer and formatter through global placement
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lp1400/bands.tcl
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export DONT_BUFFER_PORTS = 0
+
+# clock tree
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+export SKIP_REPORT_METRICS = 1
