@@ -34,11 +34,19 @@ if {![llength $scan_flops]} {
     # flops behind a controller mux take the scan twin. Controller flops are clocked ahead of the
     # muxes, and flops with an asynchronous reset (synchronizers, reset synchronizers) have no twin.
     set scan_enable [port_net scan_en]
-    set swapped 0
+
+    # the clocks of every flop are read before the first swap, because a swap reconnects a clock pin
+    # and the timer then propagates every clock again at the next query (about 50 ms a flop)
+    set flops {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} continue
         if {[functional_clock $inst] eq ""} continue
+        lappend flops $inst $drive $flavour
+    }
+
+    set swapped 0
+    foreach {inst drive flavour} $flops {
         set name [$inst getName]
         set connections {}
         foreach iterm [$inst getITerms] {
