@@ -86,6 +86,29 @@ if {![info exists ::macro_clock_pins]} {
     return
 }
 
+# Every figure below is the late arrival of the rising edge of the pin's own functional clock at the
+# slow corner, derated by the mode's constraints, as the clock tree check reads it. get_property
+# arrival_max_rise takes the latest over every scene of every mode and every clock, which behind the
+# controllers is scan_clk through the mux leg in capture.
+proc late_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    set functional {}
+    set any {}
+    foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+        lappend any $late
+        if {![string match scan_clk* $clock]} {
+            lappend functional $late
+        }
+    }
+    if {[llength $functional]} {
+        return [tcl::mathfunc::max {*}$functional]
+    }
+    if {[llength $any]} {
+        return [tcl::mathfunc::max {*}$any]
+    }
+    error "cts: no clock arrives at [get_full_name $pin]"
+}
+
 proc is_register_clock {iterm} {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     return [get_property $pin is_register_clock]
@@ -157,17 +180,17 @@ foreach {iterm root} $::macro_clock_pins {
                 set macro_pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
             }
         }
+        estimate_parasitics -placement
         set total 0.0
         set count 0
         foreach sink [$best getITerms] {
             if {[$sink isInputSignal] && [is_register_clock $sink]} {
-                set total [expr {$total + [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] arrival_max_rise]}]
+                set total [expr {$total + [late_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]]}]
                 incr count
             }
         }
         set target [expr {$total / $count}]
-        estimate_parasitics -placement
-        set late [expr {[get_property $macro_pin arrival_max_rise] - $target}]
+        set late [expr {[late_arrival $macro_pin] - $target}]
         set level [$parent getName]
         set upper "NULL"
         foreach driver [$parent getITerms] {
@@ -182,7 +205,7 @@ foreach {iterm root} $::macro_clock_pins {
             $iterm disconnect
             $iterm connect $upper
             estimate_parasitics -placement
-            set higher [expr {[get_property $macro_pin arrival_max_rise] - $target}]
+            set higher [expr {[late_arrival $macro_pin] - $target}]
             if {abs($higher) < abs($late)} {
                 set late $higher
                 set level [$upper getName]
@@ -278,7 +301,7 @@ set_mode func
 proc mean_arrival {pins} {
     set total 0.0
     foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        set total [expr {$total + [late_arrival $pin]}]
     }
     return [expr {$total / [llength $pins]}]
 }
@@ -358,13 +381,25 @@ foreach {clock ports direction} {
 } {
     dict lappend port_pins $clock {*}[port_register_clock_pins [get_ports $ports] $direction]
 }
+
+# The port search also ends at the enables of the register block's gates, whose clock pins came up
+# to 113 ps ahead of the hclk port registers, and at registers behind both an input and an output.
+# Each register clock pin is taken once, as the clock tree check takes it.
+dict for {clock pins} $port_pins {
+    set names [lsort -unique [lmap pin $pins {get_full_name $pin}]]
+    dict set port_pins $clock [lmap name $names {
+        set pin [get_pins $name]
+        if {![get_property $pin is_register_clock]} continue
+        set pin
+    }]
+}
 dict for {clock pins} $port_pins {
     set arrivals {}
     set clocked {}
     foreach pin $pins {
         if {$clock ni [lmap name [get_property $pin clocks] {get_name $name}]} continue
         lappend clocked $pin
-        lappend arrivals [get_property $pin arrival_max_rise]
+        lappend arrivals [late_arrival $pin]
     }
     set pins $clocked
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -400,7 +435,7 @@ dict for {clock pins} $port_pins {
         }
         if {$best eq ""} continue
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        lappend tried $iterm [$iterm getNet] [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+        lappend tried $iterm [$iterm getNet] [expr {abs([late_arrival $pin] - $mean)}]
         $iterm disconnect
         $iterm connect $best
         dict incr added [$best getName]
@@ -408,7 +443,7 @@ dict for {clock pins} $port_pins {
     estimate_parasitics -placement
     foreach {iterm net before} $tried {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {abs([get_property $pin arrival_max_rise] - $mean) < $before} {
+        if {abs([late_arrival $pin] - $mean) < $before} {
             incr moved
         } else {
             $iterm disconnect
@@ -432,3 +467,44 @@ estimate_parasitics -placement
 report_clock_latency
 report_signoff_modes
 report_port_skew
+
+# the clock tree check's figures in the same reading: insertion and skew over every sink behind each
+# controller, gated registers and macro clock pins included, and each clock's port registers about
+# their mean. Only the parasitics differ from the check's, placement estimates against its own.
+set clock_sinks {}
+foreach pin [all_registers -clock_pins] {
+    dict set clock_sinks [get_full_name $pin] $pin
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne "" && [llength [get_property $pin clocks]]} {
+            dict set clock_sinks [get_full_name $pin] $pin
+        }
+    }
+}
+foreach {clock controller} {tx_clk u_tx_occ fb_clk u_fb_occ} {
+    set arrivals {}
+    foreach pin [dict values $clock_sinks] {
+        if {[string match $controller.* [get_full_name $pin]]} continue
+        if {$clock ni [lmap name [get_property $pin clocks] {get_name $name}]} continue
+        lappend arrivals [late_arrival $pin]
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts [format "cts: %s, %d sinks behind %s: insertion %.1f ps, skew %.1f ps (%.1f to %.1f ps), late at the slow corner" \
+        $clock [llength $arrivals] $controller $latest [expr {$latest - $earliest}] $earliest $latest]
+}
+dict for {clock pins} $port_pins {
+    set arrivals {}
+    foreach pin $pins {
+        if {$clock ni [lmap name [get_property $pin clocks] {get_name $name}]} continue
+        lappend arrivals [late_arrival $pin]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "cts: %s port registers: %d, mean arrival %.1f ps, spread %+.1f to %+.1f ps, late at the slow corner" \
+        $clock [llength $arrivals] $mean [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+}
