@@ -187,20 +187,21 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.py
 	  -rd lef_files="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" -r flow/picture.py
 
 # every level that make rebuilds from the committed files: release 1.1, ECO 1 on it and release 1.5.1
-# in one lane, the 1400 grade in its own outline and then in the release's slot in the other. Each
-# configuration's sign-off runs alone, while the project's checks and the hand-off read of the layout
-# signed off before it run alongside, each check even where one before it fails. Release 1.5.1's own
-# checks need no sign-off report, so they run beside its sign-off.
+# in one lane, the 1400 grade in its own outline, then in the release's slot and then release 1.6 in
+# the other. Each configuration's sign-off runs alone, while the project's checks and the hand-off
+# read of the layout signed off before it run alongside, each check even where one before it fails.
+# The own checks of releases 1.5.1 and 1.6 need no sign-off report, so they run beside their sign-off.
 signoff:
 	@mkdir -p build/logs
 	@status=0; \
 	{ $(MAKE) --no-print-directory gds views && $(MAKE) --no-print-directory eco1 && \
 	  $(MAKE) --no-print-directory lp; } > build/logs/build_release.log 2>&1 & \
 	release=$$!; \
-	{ $(MAKE) --no-print-directory g1400 && $(MAKE) --no-print-directory slot; } > build/logs/build_g1400.log 2>&1 & \
+	{ $(MAKE) --no-print-directory g1400 && $(MAKE) --no-print-directory slot && \
+	  $(MAKE) --no-print-directory lp1400; } > build/logs/build_g1400.log 2>&1 & \
 	grade=$$!; \
 	wait $$release || { status=1; echo "release 1.1, ECO 1 or release 1.5 did not build"; tail -20 build/logs/build_release.log; }; \
-	wait $$grade || { status=1; echo "the 1400 grade or the slot grade did not build"; tail -20 build/logs/build_g1400.log; }; \
+	wait $$grade || { status=1; echo "the 1400 grade, the slot grade or release 1.6 did not build"; tail -20 build/logs/build_g1400.log; }; \
 	signoff run signoff/txeq.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks handoff-check > build/logs/checks_release.log 2>&1 & \
 	checks=$$!; \
@@ -224,9 +225,18 @@ signoff:
 	signoff run signoff/txeq_lp.toml || status=1; \
 	wait $$checks || status=1; \
 	cat build/logs/checks_slot.log; \
-	$(MAKE) --no-print-directory -k -j 2 lp-handoff-check lp-power-table || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 lp-handoff-check lp-power-table > build/logs/checks_lp_handoff.log 2>&1 & \
+	lp_handoff=$$!; \
+	$(MAKE) --no-print-directory -k lp1400-own-checks > build/logs/checks_lp1400.log 2>&1 & \
+	lp1400_checks=$$!; \
+	signoff run signoff/txeq_1400_lp.toml || status=1; \
+	wait $$lp_handoff || status=1; \
+	cat build/logs/checks_lp_handoff.log; \
 	wait $$lp_checks || status=1; \
 	cat build/logs/checks_lp.log; \
+	$(MAKE) --no-print-directory -k -j 2 lp1400-handoff-check lp1400-power-table || status=1; \
+	wait $$lp1400_checks || status=1; \
+	cat build/logs/checks_lp1400.log; \
 	exit $$status
 
 # ECO 1 on release 1.1's routed layout: its own sign-off, the project's checks and the hand-off read

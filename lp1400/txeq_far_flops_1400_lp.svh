@@ -3,24 +3,24 @@ localparam int FAR_FLOPS = 6;
 wire   far_clock_pin [FAR_FLOPS];
 int    far_flop_domain [FAR_FLOPS] = '{DOMAIN_TX, DOMAIN_TX, DOMAIN_TX, DOMAIN_FB, DOMAIN_FB, DOMAIN_FB};
 string far_flop_name [FAR_FLOPS] = '{
-  "u_handover_cdc.u_req_sync.stage[1]$_DFF_PN0_",
-  "u_eq_a.g_lane[1].u_lane.sum_q[13]$_DFF_P_",
-  "u_taps.load_b_q[55]$_DFF_P_",
-  "u_commit_cdc.u_req_sync.stage[0]$_DFF_PN0_",
-  "u_txfb_fb_rst_sync.stage[0]$_DFF_PN0_",
-  "u_handover_cdc.u_ack_sync.stage[0]$_DFF_PN0_"
+  "u_eq_a.g_lane[0].u_lane.sum_q[2]$_DFF_P_",
+  "u_eq_a.times5_previous[2][5]$_DFF_P_",
+  "u_taps.load_a_q[27]$_DFF_P_",
+  "u_fb_capture.data_q[33]$_DFF_P_",
+  "u_lms.scaled[10]$_DFF_P_",
+  "u_lms.part_lo[4]$_DFF_P_"
 };
 
 // branch, latest clock arrival at SS, buffers from the controller
-// clkbuf_1_0__f__07461_, 306.8 ps, 4 buffers
-assign far_clock_pin[0] = dut.\u_handover_cdc.u_req_sync.stage[1]$_DFF_PN0_ .CLK;
-// clkbuf_1_1__f__07461_, 290.5 ps, 4 buffers
-assign far_clock_pin[1] = dut.\u_eq_a.g_lane[1].u_lane.sum_q[13]$_DFF_P_ .CLK;
-// clkbuf_leaf_1__07461_, 312.3 ps, 4 buffers
-assign far_clock_pin[2] = dut.\u_taps.load_b_q[55]$_DFF_P_ .CLK;
-// clkbuf_1_0__f__07478_, 266.9 ps, 5 buffers
-assign far_clock_pin[3] = dut.\u_commit_cdc.u_req_sync.stage[0]$_DFF_PN0_ .CLK;
-// clkbuf_leaf_1__07478_, 300.8 ps, 5 buffers
-assign far_clock_pin[4] = dut.\u_txfb_fb_rst_sync.stage[0]$_DFF_PN0_ .CLK;
-// clkbuf_leaf_2__07478_, 300.1 ps, 4 buffers
-assign far_clock_pin[5] = dut.\u_handover_cdc.u_ack_sync.stage[0]$_DFF_PN0_ .CLK;
+// clkbuf_1_0__f__07461_, 274.2 ps, 4 buffers
+assign far_clock_pin[0] = dut.\u_eq_a.g_lane[0].u_lane.sum_q[2]$_DFF_P_ .CLK;
+// clkbuf_1_1_0__07461_, 260.3 ps, 4 buffers
+assign far_clock_pin[1] = dut.\u_eq_a.times5_previous[2][5]$_DFF_P_ .CLK;
+// clkbuf_leaf_3__07461_, 275.8 ps, 4 buffers
+assign far_clock_pin[2] = dut.\u_taps.load_a_q[27]$_DFF_P_ .CLK;
+// clkbuf_2_0__f__07478_, 314.8 ps, 6 buffers
+assign far_clock_pin[3] = dut.\u_fb_capture.data_q[33]$_DFF_P_ .CLK;
+// clkbuf_leaf_0__07478_, 294.5 ps, 5 buffers
+assign far_clock_pin[4] = dut.\u_lms.scaled[10]$_DFF_P_ .CLK;
+// clkbuf_leaf_1__07478_, 302.2 ps, 5 buffers
+assign far_clock_pin[5] = dut.\u_lms.part_lo[4]$_DFF_P_ .CLK;
