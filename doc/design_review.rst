@@ -736,8 +736,8 @@ Low-power 1400 grade in the release slot
 
 The plan's section for the low-power 1400 grade was read by one reviewer against the requirements,
 the plan and the released records (L1 to L4). Each finding was checked, and the plan was changed as
-stated. Row L1 changes release 1.5 and is covered by release 1.5.1. Rows L2 to L4 belong to release
-1.6 and are covered when it is built.
+stated. Row L1 changes release 1.5 and is covered by release 1.5.1. Rows L2 to L4 are covered by
+release 1.6 (layout run 42, sign-off run 44).
 
 .. list-table:: Low-power 1400 grade, plan review
    :header-rows: 1
@@ -766,5 +766,40 @@ stated. Row L1 changes release 1.5 and is covered by release 1.5.1. Rows L2 to L
        shift at SS in 109.5 s (release 1.2's 87.2 s), ``make lp-handoff-check`` passing, and
        ``make lp-shift-clocks`` with 7,082 of 7,082 register clock pins clocked with a rising edge
        and no unconstrained endpoint (its twin with scan_en held fails on 3,196 pins). Sign-off
-       runs 36 and 42 (the clean rebuild): SIGNOFF PASS, shift at SS +234.1 ps setup, at FF +9.9 ps hold. Release 1.6 is
-       not built yet, so its read and sign-off in shift are still open.
+       runs 36 and 42 (the clean rebuild): SIGNOFF PASS, shift at SS +234.1 ps setup, at FF +9.9 ps hold. Release 1.6
+       with the same shift constraints (constraints/lp1400): sign-off run 44 SIGNOFF PASS in shift
+       (setup +182.4 ps at SS, hold +3.1 ps at FF), ``make lp1400-shift-clocks`` with 7,082 of 7,082
+       pins and its twin failing on 3,196, and the hand-off read with its step times
+       (runs/lp1400_layout_1.rst).
+   * - L2
+     - The plan put the start at 52.29%. Release 1.5's runs measure the gating at +0.24 point with the
+       same synthesis settings, so the grade starts at about 52.50% from its 52.26%, with draws from
+       52.43% to 52.59%.
+     - medium
+     - A trial synthesis decides before layout; over 52.5% the nine smallest handshake and status
+       groups are left ungated, with the proofs run on that gate list.
+     - The trial synthesis of release 1.6 (layout run 42): 34.3 um2 over release 1.4's netlist by
+       unit and cell type (runs/lp1400_layout_1.rst), starting utilization 52.50% by ``make
+       check-utilization`` (52.495%, 0.6 um2 under the bound), so release 1.5's gate list stands and
+       no gate list of its own was needed.
+   * - L3
+     - The plan gave release 1.6 a gate patch of its own, but the grade has no RTL patch, and an
+       enable moved by a stage would be wrong.
+     - low
+     - Release 1.6's RTL is release 1.5's exactly.
+     - ``make lp1400-sources`` applies ECO 1's patches and lp/lp_rtl.patch alone. Release 1.6's
+       synthesized netlist proved equal to release 1.2's RTL with the gates read as load enables, and
+       both wrappers against release 1.2's (``make lp1400-against-release``, EQCHECK PASS), and its
+       final netlist equal to its RTL, which is release 1.5's (``make lp1400-equivalence``, EQCHECK
+       PASS); the edge comparison of release 1.5's RTL carries over (``make lp-edge-check`` in CI).
+   * - L4
+     - Lowering a gate can win at most the insertion headroom (24 ps on tx_clk, 18 ps on fb_clk
+       over release 1.4), and three large tx_clk handshake groups were called slow.
+     - low
+     - The headroom is stated; beyond it the group is split or its enable computed a cycle early.
+       Each gate takes the place of a tree level, and insertion is read after the tree.
+     - ``make lp1400-gate-enables`` on release 1.6's final layout: 63 gates, 968 checks, none
+       violated, worst ENA setup at SS +96.5 ps (taps_active, from u_taps.active_row), and
+       handover_data +348.8 ps, ref_done_hold +220.5 ps, config_data +286.0 ps. No enable needed a
+       fix. Insertion after the tree 276.3 and 311.1 ps by the tree step, 278.0 and 319.9 ps by
+       ``make check-clock-tree`` on the final layout (72.0 and 30.1 ps under the cap).

@@ -716,7 +716,9 @@ run 35), 12.5 mW of it in the macros, with the macro clock pins gated by their p
 memory with real clock-pin power changes that figure too. Both grades are above the 70 mW per block on which the
 figures under Supplies and IR drop rest: a chip that places the slot grade in release 1.2's slot
 keeps the grid and feed points, but must supply about 105 mA per rail to the block instead of
-88 mA.
+88 mA. Release 1.6, the low-power 1400 grade, takes 38.8 mW (sign-off run 44), 14.5 mW of it in the
+macros, so a chip that runs the block at 1.4 GHz on the 70 mW grid takes release 1.6 in place of
+release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -757,6 +759,13 @@ keeps the grid and feed points, but must supply about 105 mA per rail to the blo
      - 1.06%
      - 1.00%
      - 35
+   * - 1.6
+     - 714 ps
+     - 38.8 mW
+     - 14.5 mW
+     - 1.29%
+     - 1.35%
+     - 44
 
 1400 grade in the release slot
 ------------------------------
@@ -857,6 +866,50 @@ Release 1.5.1 replaces release 1.5. Release 1.5's shift views carried scan_en's 
 reference pin, and a chip flow that searches paths from scan_en in shift does not finish on them.
 Release 1.5.1's views are read in shift in about 110 s, as release 1.2's are in about 90 s. Its LEF,
 pin table and ports are release 1.5's.
+
+Release 1.6, the low-power 1400 grade
+-------------------------------------
+
+Release 1.6 is the slot grade's clocks, modes, port names and budgets with release 1.5's RTL and
+clock gates, described in the specification, section Release 1.6. Its outline, pins and supply pins
+are release 1.1's, so the chip takes its LEF abstract in place of release 1.2's or release 1.4's
+with no change to its floorplan, channels or power feed. ``make lp1400`` builds its views under
+``build/lp1400/layout/views/``, with the file names of the release's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Against release 1.2
+   * - LEF abstract
+     - Equal: the outline, every signal pin's layer and shape, and the VDD and VSS pins on the
+       seven M9 straps of each net (``make lp1400-lef-check``).
+   * - Pin table
+     - Equal (``integration_pins.rst``).
+   * - GDS
+     - Release 1.6's own layout in the same outline. The fake SRAM cells are empty, as released.
+   * - Liberty
+     - A model for each mode at each corner, timed at the grade's clocks on release 1.6's netlist,
+       with its own insertion delays.
+   * - Netlist
+     - Release 1.6's synthesis with its clock gates, scan chains, clock trees and repair.
+   * - SPEF
+     - Release 1.6's wires.
+   * - SDC
+     - The slot grade's periods, uncertainties and port budgets, with release 1.5.1's shift mode
+       (scan_en free, the scan flops' enables held at 1 and their data checks cut, scan_en's
+       budget 3.35 ns after scan_clk's falling edge).
+
+The chip must make the changes listed for the slot grade (clocks, port budgets, the grade's path
+exceptions in ``integration_exceptions_1400.sdc``, the fb_rst_n hold) and take the power given
+under Power plan. In shift scan_en reaches the controllers' synchronizers, so the grade's chip lines
+bound it there at the tester's 3.0 ns and one period of the receiving clock, with no hold check, as
+release 1.2's lines do for release 1.5.1. The lines do nothing for releases 1.3 and 1.4, whose shift
+views hold scan_en at 1. The chip's scan_in drivers must meet the hold that the shift models give at
+scan_in: release 1.6 has +3.1 ps at FF at scan_in[3] with the tester's budget of 0 ns. ``make
+lp1400-handoff-check`` reads release 1.6's views against its own sign-off report with the grade's
+chip lines and release 1.1's pin table.
 
 Figures that are estimates
 --------------------------

@@ -1664,3 +1664,98 @@ go, fewer than in the 1400 grade, and the 63 clock gates add 16.5 um\ :sup:`2`. 
 the gated registers stays (section Register groups), so the 79 um\ :sup:`2` that its removal would
 have taken back stay in the netlist, and release 1.5 starts near the upper edge of the band rather
 than at its lower edge. The area by unit and cell type is recorded in runs/lp_layout_1.rst.
+
+Release 1.6, low-power 1400 grade in the release slot
+-----------------------------------------------------
+
+Release 1.6 is release 1.5's RTL exactly, with its ten macro clock gates and 53 register-group gates
+(lp/clock_gates.json), built with the 1400 grade's clocks, modes, port names and budgets (section
+Speed grade 1400) in release 1.2's slot, as release 1.4 is. Its LEF abstract equals release 1.2's,
+and a chip on the 70 mW power grid of the integration notes takes it in place of release 1.4. It is
+judged by release 1.2's testbench, unchanged. Its sign-off configuration is txeq_1400_lp, with
+release 1.1's final layout as the frozen start for pins, pin order and outline. The sections on
+release 1.5 hold for release 1.6 except where this section states otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.6
+   * - Power at TT, func, workload (at most 44.0 mW)
+     - 73.4 mW
+     - 38.8 mW
+   * - In the logic (at most 27.0 mW)
+     - 29.9 mW
+     - 24.4 mW
+   * - In the macros, an estimate on the kit's models
+     - 43.5 mW
+     - 14.5 mW
+   * - tx_clk and fb_clk insertion with the controller, SS (at most 350 ps)
+     - 260.7 ps, 234.9 ps
+     - 278.0 ps, 319.9 ps
+   * - Skew behind the controllers, gated sinks included (at most 80 ps)
+     - 41.7 ps, 19.7 ps
+     - 32.3 ps, 40.7 ps
+   * - Starting utilization (52% within half a point)
+     - 52.26%
+     - 52.50%
+
+Gate list and area
+~~~~~~~~~~~~~~~~~~
+
+The gate list is release 1.5's. The synthesis of the gated RTL with the grade's constraints is
+34.3 um\ :sup:`2` larger than release 1.4's (the gates and the selections in front of the gated
+registers), and starts at 52.495% (7,522.2 um\ :sup:`2` of 14,329.2 um\ :sup:`2`), 0.6 um\ :sup:`2`
+under the bound. No group is left ungated.
+
+Enable timing at 714 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate's enable must meet the gate's setup at its clock pin, which the tree reaches before the
+registers that launch the enable, so each enable path has the period less that lead, the
+uncertainty and the gate's setup. Every group gate's enable is timed at SS in func and capture, and
+the tx_clk groups have the least slack. The figures are those of the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Gate (group)
+     - Enable's start point
+     - Setup slack at SS
+   * - taps_active (tap loader)
+     - u_taps.active_row
+     - +96.5 ps
+   * - ref_control (reference capture)
+     - u_tx_rst_sync
+     - +128.0 ps
+   * - taps_copy (tap loader)
+     - u_handover_cdc.dst_valid
+     - +169.0 ps
+   * - ref_done_hold
+     - u_ref_done_cdc.busy
+     - +220.5 ps
+   * - config_data
+     - u_config_cdc request synchronizer
+     - +286.0 ps
+   * - ref_taps (reference capture)
+     - u_ref_capture.take_taps
+     - +298.0 ps
+   * - handover_data
+     - u_handover_cdc.req_seen
+     - +348.8 ps
+
+The least fb_clk figure is +169.0 ps (fb_reference_address, from u_lms.pair_s), and the macro read
+gates of the profile memories have +191.6 ps. A failing enable would be fixed by hanging its gate
+lower within the insertion left under the cap, then by splitting the group or computing the enable
+a cycle early from registered state.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in release 1.5. The tree step reads each clock arrival as the clock tree check
+does: the late arrival of the rising edge of the pin's own functional clock at SS, with the
+constraints' 5% derate. Only the parasitics differ before routing (placement estimates against the
+check's M5 wire), by up to 29 ps of insertion and 6 ps of skew.

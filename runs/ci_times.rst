@@ -206,3 +206,24 @@ lane, which waited from 573 s to 786 s for release 1.1's placement).
 
 The landing check of release 1.5.1 (fresh clone of e8bb58b, beside the sign-off runs of a clean
 ``make signoff``) ran the same 29 steps in 1,015 s, 29 passed, 0 failed (runs/release_7.rst).
+
+Release 1.6 in the second lane
+------------------------------
+
+From 8500f23 the second lane places release 1.6 instead of release 1.5.1 (which ``make signoff``
+builds), with release 1.6's early check, and the third lane runs release 1.6's function step and its
+checks of the placed layout (utilization, placed-netlist proof and its failing twin, bands and their
+failing run on release 1.1's placement, floorplan check). Release 1.5.1's function step, edge
+comparison and proof against release 1.2 stay. Release 1.6's scan script reads the clocks before it
+swaps (runs/lp1400_scan_time.rst), so its placement takes 159 s where release 1.5.1's took 558 to
+576 s. On a fresh clone of 8500f23 with an empty build folder and an empty HOME, beside a sign-off
+run and the project checks of release 1.6:
+
+.. code-block:: text
+
+   30 passed, 0 failed
+   real    14m57.555s
+   place-flow 587, lp1400-early 337, early 290, signoff-function 236, lp1400-place-flow 159,
+   lp-edge-check 89, lp-against-release 85, lp1400-equivalence 46, lp1400-equivalence-fails 42
+
+Release 1.1's lane, whose placement keeps the released scan script, now sets the wall time.

@@ -31,6 +31,22 @@ txeq_1400,setup_slack_ns,0.020282
 txeq_1400,synth_cells,33919
 txeq_1400,timed_endpoints,30488
 txeq_1400,wire_length_um,400456
+txeq_1400_lp,bench_dac_samples_per_cycle,8
+txeq_1400_lp,bench_profile_latency_cycles,4
+txeq_1400_lp,bench_sample_latency_cycles,8
+txeq_1400_lp,cell_area_um2,6332.08
+txeq_1400_lp,core_area_um2,14329.2
+txeq_1400_lp,die_area_um2,15410.5
+txeq_1400_lp,excepted_endpoints,9884
+txeq_1400_lp,exceptions,24
+txeq_1400_lp,hold_slack_ns,0.003066
+txeq_1400_lp,max_delays_ns,29.207
+txeq_1400_lp,period_ns,0.714
+txeq_1400_lp,power_mw,38.8357
+txeq_1400_lp,setup_slack_ns,0.023891
+txeq_1400_lp,synth_cells,33110
+txeq_1400_lp,timed_endpoints,23619
+txeq_1400_lp,wire_length_um,388655
 txeq_1400_slot,bench_dac_samples_per_cycle,8
 txeq_1400_slot,bench_profile_latency_cycles,4
 txeq_1400_slot,bench_sample_latency_cycles,8
