@@ -290,3 +290,27 @@ the floorplan check, the LEF comparison with release 1.2's (467 signal pins, 2 s
 shapes), tests/occ at 714 and 1,071 ps, the four-state check (8 of 8 seeds), the scan flush (8 of 8
 chains, 6,905 flops), the netlist pulses at the six far flops with routed delays and without, the
 shift clock check (7,082 of 7,082) and its twin, and the gate enable report and its twin.
+
+Hand-off read
+-------------
+
+``make lp1400-handoff-check`` read release 1.6's views in fresh OpenROAD sessions on the kit's files
+alone against sign-off run 44 and passed, with the grade's chip lines (which now bound scan_en in
+shift as release 1.2's do) and release 1.1's pin table. In shift at SS the read gave setup +179.4 ps
+and hold +10.6 ps against sign-off's +182.4 and +13.6 ps. The timed read in shift at SS (``make
+lp1400-handoff-times``) took 110.8 s, release 1.5.1's 109.5 s:
+
+.. code-block:: text
+
+   views build/lp1400/layout/views, mode shift, corner ss, limit 1800 s
+           6.1 s  read Liberty
+           6.9 s  read SPEF
+          20.3 s  worst slack max (the first update for max)
+          18.5 s  paths scan_en max
+          14.3 s  paths scan_en min
+          15.7 s  paths test_mode max
+         110.8 s  whole read, with the LEF files
+
+Both failing twins failed as they must: on a LEF with wave_valid renamed (``make
+lp1400-handoff-check-fails``, 23 disagreements) and on chip lines without the reset bound (``make
+lp1400-handoff-check-exceptions-fails``, 42 disagreements, the tx_rst_n bound of 1,071 ps named).

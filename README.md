@@ -30,7 +30,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 in [doc/interface.rst](doc/interface.rst), the chip integrator's notes in
 [doc/integration.rst](doc/integration.rst) and the review findings in
 [doc/design_review.rst](doc/design_review.rst). The documents describe release 1.2, and release 1.5
-with release 1.5.1, the 1400 grade and the slot grade in sections of their own. The run records are
+with release 1.5.1, the 1400 grade, the slot grade and release 1.6 in sections of their own. The run records are
 in [runs/](runs/).
 
 ## Release 1.5.1, power recovery at 1.2 GHz
@@ -136,6 +136,89 @@ Open items of release 1.5.1:
 Noticed and left alone: the tree builder's own report counts a clock gate 262 ps before its
 last register as skew; the DRC deck ran on a share of the windows as for the other releases; asap7
 has no LVS deck.
+
+## Release 1.6, low-power 1400 grade in the release slot
+
+![Routed layout of release 1.6, cells coloured by unit](runs/txeq_1400_lp.png)
+
+Release 1.6 is release 1.5's RTL exactly, with its ten macro clock gates and 53 register-group gates,
+built with the 1400 grade's clocks (tx_clk 714 ps, fb_clk 1,071 ps at 3:2), modes, port names and
+budgets in release 1.2's slot, so its LEF abstract equals release 1.2's. It takes 38.8 mW at TT on
+the workload where release 1.4 takes 73.4 mW, so a chip that runs the block at 1.4 GHz on the
+integration notes' 70 mW grid takes release 1.6, and release 1.4 only with a larger grid. Its
+configuration is `signoff/txeq_1400_lp.toml`, which includes the locked
+`signoff/txeq_1400_lp.limits.toml` and freezes pins, pin order and outline against release 1.1's
+final layout, and it is judged by release 1.2's testbench unchanged. `make lp1400` builds it under
+`build/lp1400/` from the flow variant `flow/lp1400/` and the constraints `constraints/lp1400/`, and
+the picture above is its `build/lp1400/layout/final.png`. The release commit is 06ba69d.
+
+The trial synthesis decided the gate list before any layout: the gated netlist starts at 52.50%
+(52.495%, 0.6 um2 under the bound), so release 1.6 keeps release 1.5's gate list and carries no RTL
+or gate patch of its own (runs/lp1400_layout_1.rst). The tree step now reads each clock arrival as
+the project's clock tree check does (the pin's own functional clock, rising, late, at SS with the
+derate), where it had read the latest over every mode and clock (runs/lp1400_clock_views.rst). Its
+scan script reads every flop's clock before the first swap, which took the swap from 472 s to 0.2 s
+with the same databases (runs/lp1400_scan_time.rst).
+
+Its layout is layout run 42, signed off by sign-off run 44 with **SIGNOFF PASS** (29 checks passed)
+in func, shift and capture at SS, TT and FF, and every project check and the hand-off read passed.
+The figures below are those of sign-off run 44 and the project checks on layout run 42, at commit
+06ba69d.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| power at TT, func, workload | 44.0 mW (locked goal) | **38.84 mW** (release 1.4: 73.40 mW) | sign-off power, runs/lp1400_power_2.rst |
+| in the logic (total less the macros) | 27.0 mW | 24.36 mW (29.90 mW) | sign-off power |
+| in the macros, an estimate on the kit's models | none | 14.48 mW (43.50 mW) | sign-off power |
+| setup, every mode, SS with 5% OCV | 0 ps or more | +23.9 ps in func, +35.7 ps in capture, +182.4 ps in shift | sign-off slack |
+| hold, every mode, FF | 0 ps or more | +3.1 ps in shift at scan_in[3]; +9.9 ps in func, +15.5 ps in capture | sign-off slack |
+| gating checks, controllers and the 63 gates | pass in func, shift and capture | 0 failed at SS and FF; worst gate enable +96.5 ps at SS (taps_active) | `make check-gating`, `make lp1400-gate-enables` |
+| tx_clk and fb_clk insertion with the controller, SS | 350 ps | 278.0 ps, 319.9 ps | `make check-clock-tree` |
+| skew behind the controllers, gated sinks included | 80 ps (plan 55 ps) | 32.3 ps, 40.7 ps | `make check-clock-tree` |
+| port registers from their mean, SS and FF | 25 ps | tx 15.9, fb 14.4, hclk 5.7 ps | `make check-clock-tree` |
+| SLVT share of cells | 35% | 6.2% | `make check-slvt` |
+| static IR drop per rail, 2.1 mW a macro | 3% | VDD 1.29%, VSS 1.35% | sign-off ir |
+| signal layers | M1 to M7 | M2 to M7 | sign-off routing |
+| starting utilization | 52% within 0.5 point | 52.50% | `make check-utilization` |
+| outline, pins, LEF | release 1.2's | die 155.52 x 99.09 um; LEF equal to release 1.2's (467 signal pins, 2 supply pins, 481 shapes) | sign-off frozen, `make lp1400-lef-check` |
+| latencies, throughput | 13 and 5 cycles, 8 samples | 8 and 4 cycles, 8 samples every cycle | testbench workload run |
+| two pulses at the far flops, routed delays | exactly 2, no runt | pass at 6 free far flops; narrowest tx_clk phase 355 ps | `make lp1400-netlist-pulses` |
+| scan chains flushed on the routed netlist | 8 | 8 of 8, 6,905 flops | `tests/scan` |
+| every register clock pin timed in shift | 7,082 | 7,082, no unconstrained endpoint | `make lp1400-shift-clocks` |
+| hand-off read | pass | pass | `make lp1400-handoff-check` |
+| four-state check with the gates in | pass | 8 of 8 seeds | `tests/xstate` |
+| proofs | proved | synthesized netlist against release 1.2's RTL (gates as load enables) and both wrappers; final netlist against its RTL | `make lp1400-against-release`, `make lp1400-equivalence` |
+| DRC, LVS, router markers | none | pass, pass, 0 | sign-off drc, lvs, routing |
+| coverage, mutants | 90%; 85% and 70% | 98.7% lines, 97.6% branches; mutants 93.3% and 100% (one survivor in a macro gate's clock, caught by the edge comparison) | sign-off coverage, mutants |
+
+Power before and after, by kind, class, unit, macro clock pin and register group, is in
+runs/lp1400_power_1.rst (release 1.4) and runs/lp1400_power_2.rst (release 1.6); the macro share and
+its 29.0 mW saving are estimates on the kit's typical-only models.
+
+The tx_clk groups' gate enables at SS in func (capture gives the same figures):
+
+| gate | enable's start point | setup | hold |
+|---|---|---|---|
+| taps_active (tap loader) | u_taps.active_row[6] | +96.5 ps | +375.5 ps |
+| ref_control (reference capture) | u_tx_rst_sync.stage[2] | +128.0 ps | +328.6 ps |
+| taps_copy (tap loader) | u_handover_cdc.dst_valid | +169.0 ps | +378.5 ps |
+| ref_done_hold | u_ref_done_cdc.busy | +220.5 ps | +294.1 ps |
+| tx_settings | u_tx_rst_sync.stage[2] | +228.4 ps | +254.5 ps |
+| config_data | u_config_cdc.u_req_sync.stage[2] | +286.0 ps | +265.1 ps |
+| ref_taps (reference capture) | u_ref_capture.take_taps | +298.0 ps | +294.7 ps |
+| handover_data | u_handover_cdc.req_seen | +348.8 ps | +216.8 ps |
+
+The ten least enable setup slacks beside release 1.5.1's at 833 ps are in runs/lp1400_layout_1.rst.
+
+Open items of release 1.6:
+
+| open item | figure | where |
+|---|---|---|
+| starting utilization at the bound | 52.495% against 52.5%, 0.6 um2 of margin; a change of the synthesis or its draws can cross it, and the first recovery is then the plan's (leave the nine smallest handshake and status groups ungated) | runs/lp1400_layout_1.rst |
+| hold at a tester pin in shift | +3.1 ps at FF from scan_in[3] to the first flop of chain 3, a gated register; the flow's ECO stage read +11.1 ps with its own port constraints, so it did not repair it | runs/lp1400_layout_1.rst, doc/integration.rst |
+| clock views before routing | the tree step and the check now read the same arrival, but placement estimates still differ from the check's M5 wire by up to 29 ps of insertion and 6 ps of skew after the tree | runs/lp1400_clock_views.rst |
+| power figures on the macros | rest on the kit's typical-only models | runs/lp1400_power_2.rst |
+| mutant survivor | the macro write gate's clock inverted, as for release 1.5.1, caught by the edge comparison | runs/lp1400_layout_1.rst |
 
 ## Release 1.2
 
@@ -294,7 +377,7 @@ These remain open for the slot grade:
 |---|---|---|
 | pulse width at the far flops | the narrowest tx_clk phase is 355 ps, 2 ps under half of 714 ps; the bench holds each phase to 48% of a period, as for releases 1.1 and 1.3 | runs/g1400_slot_layout_1.rst |
 | chip's reset length at 400 MHz | as for release 1.3: fb_rst_n for 10 fb_clk cycles rests on the specification's derivation, since the testbench runs hclk at 2.142 ns | doc/specification.rst, doc/design_review.rst H5 |
-| power above the grid's basis | 73.4 mW against the 70 mW per block on which the integration notes' grid figures rest; the drop still passes at release 1.1's feed points | doc/integration.rst, Power plan |
+| power above the grid's basis | 73.4 mW against the 70 mW per block on which the integration notes' grid figures rest; the drop still passes at release 1.1's feed points. A chip on the 70 mW grid takes release 1.6 (38.8 mW) instead | doc/integration.rst, Power plan |
 | spare cells | none: a later fix changes base layers, as ECO 1 did (review rows S1 to S4) | doc/design_review.rst |
 
 ## Speed grade 1400 in its own outline (release 1.3)
@@ -369,10 +452,13 @@ These remain open for the grade:
 
 | command | what it does |
 |---|---|
-| `make -f scripts/ci.mk ci` | the test command, in three lanes side by side, 29 steps (1,116 s on this machine beside a sign-off run, runs/ci_times.rst). Release 1.1's lane: the flow through global placement, sign-off's early constraint check on the placed DEF and the scan tests. Release 1.5.1's lane: its flow through global placement in release 1.1's outline and sign-off's early check on its placed DEF. The third lane: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's, the 1400 grade's, the slot grade's and release 1.5.1's configurations on their patched copies, the RTL tests, release 1.5.1's edge comparison with release 1.2's RTL and its proof against release 1.2's RTL, and then, as each placement ends, the placed-design checks and the equivalence proofs of both placed netlists, the starting-utilization, band and floorplan checks of release 1.5.1, each shown failing once on a bad input. Release 1.3's and release 1.4's own flows are left to `make signoff`. It ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
+| `make -f scripts/ci.mk ci` | the test command, in three lanes side by side, 30 steps (897 s on this machine beside other runs, runs/ci_times.rst). Release 1.1's lane: the flow through global placement, sign-off's early constraint check on the placed DEF and the scan tests. Release 1.6's lane: its flow through global placement in release 1.1's outline and sign-off's early check on its placed DEF. The third lane: sign-off's function group with coverage and mutants, the lock, design and bench groups of ECO 1's, the 1400 grade's, the slot grade's, release 1.5.1's and release 1.6's configurations on their patched copies, the RTL tests, release 1.5.1's edge comparison with release 1.2's RTL and its proof against release 1.2's RTL, and then, as each placement ends, the placed-design checks and the equivalence proofs of both placed netlists, the starting-utilization, band and floorplan checks of release 1.6, each shown failing once on a bad input. The own flows of releases 1.3, 1.4 and 1.5.1 are left to `make signoff`. It ends with a line `N passed, N failed`. `bash .ci/run`, the landing check, installs what the scripts need and runs it |
 | `make` | every stage to GDS, the hand-off views under `build/flow/views/` and the picture `build/flow/final.png`, of which runs/txeq_final.png is a copy |
 | `make synth`, `floorplan`, `place`, `cts`, ... | one stage of the flow; each saves its database under `build/flow/` and is redone only when the content of its inputs changes |
-| `make signoff` | rebuilds release 1.1 to GDS and the hand-off views, ECO 1 on it and release 1.5.1, and beside them the 1400 grade and then the slot grade, then runs each configuration's whole sign-off in turn (`txeq`, `txeq_eco1`, `txeq_1400`, `txeq_1400_slot`, `txeq_lp`), with the project's own checks and the reading of the hand-off of each layout alongside the next sign-off (release 1.5.1's own checks beside its own sign-off), and release 1.5.1's hand-off read and power table last |
+| `make signoff` | rebuilds release 1.1 to GDS and the hand-off views, ECO 1 on it and release 1.5.1, and beside them the 1400 grade, the slot grade and release 1.6, then runs each configuration's whole sign-off in turn (`txeq`, `txeq_eco1`, `txeq_1400`, `txeq_1400_slot`, `txeq_lp`, `txeq_1400_lp`), with the project's own checks and the reading of the hand-off of each layout alongside the next sign-off (the own checks of releases 1.5.1 and 1.6 beside their own sign-off), and release 1.6's hand-off read and power table last |
+| `make lp1400`, `lp1400-synth`, `lp1400-place`, ... | release 1.6's copy of the sources (`lp1400-sources`: ECO 1's patches and `lp/lp_rtl.patch`), its stages to GDS, its views and picture under `build/lp1400/` |
+| `make lp1400-signoff`, `lp1400-own-checks`, `lp1400-handoff-check`, `lp1400-far-flops`, `lp1400-power-table`, `lp1400-against-release` | release 1.6's sign-off, the project's checks on its final layout (those of release 1.5.1 at the grade's periods, with the shift clock check and the gate enable report and their failing twins), the hand-off read with the grade's chip lines, its committed far-flop list, its power table and the proof of its synthesized netlist against release 1.2's RTL |
+| `make lp1400-shift-clocks`, `lp1400-gate-enables`, `lp1400-handoff-times`, `lp1400-handoff-check-fails`, `lp1400-handoff-check-exceptions-fails` | the same reads as release 1.5.1's on release 1.6's views, with their failing twins |
 | `make lp`, `lp-synth`, `lp-place`, ... | release 1.5.1's copy of the sources (`lp-sources`: ECO 1's patches and `lp/lp_rtl.patch`), its stages to GDS, its views and picture under `build/lp/` |
 | `make lp-signoff`, `lp-own-checks`, `lp-handoff-check`, `lp-far-flops`, `lp-power-table` | release 1.5.1's sign-off, the project's checks on its final layout (those of the slot grade, the proof against release 1.2's RTL, the edge comparison, the shift clock check and the gate enable report, with their failing twins), the hand-off read with release 1.1's pin table, its committed far-flop list, and its power table by kind, class, unit, register group and macro clock pin |
 | `make lp-shift-clocks`, `lp-gate-enables`, `lp-handoff-times` | every register clock pin clocked with a rising edge in shift and no endpoint unconstrained on the delivered views (`-fails` with scan_en held at the port); the setup and hold of the 63 gates' enables in each mode at SS and FF with the ten least setup slacks (`-fails` with a gate that is not in the netlist); the wall time of each step of the hand-off read in shift on release 1.5.1's and release 1.2's views |
@@ -399,8 +485,8 @@ These remain open for the grade:
 The project needs the installed sign-off command `signoff`, which judges release 1.1 from
 `signoff/txeq.toml`, release 1.2 from `signoff/txeq_eco1.toml`, the 1400 grade from
 `signoff/txeq_1400.toml`, the slot grade from `signoff/txeq_1400_slot.toml` and release 1.5.1 from
-`signoff/txeq_lp.toml`, each with its locked limits. `signoff/txeq_1400_lp.limits.toml` holds the
-locked limits of release 1.6, which is not built yet.
+`signoff/txeq_lp.toml` and release 1.6 from `signoff/txeq_1400_lp.toml`, each with its locked
+limits.
 Synthesis, placement and routing, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst),
 with their versions and the step each one runs; the layout runs OpenROAD-flow-scripts for ASAP7
 with the team's floorplan, power grid, scan, clock tree and repair scripts in `flow/`. Verilator,
@@ -414,6 +500,7 @@ OpenROAD and KLayout do the rest.
 | `eco/` | ECO 1: the RTL and bench patches that make applies to a copy, and the design file of the patched copy |
 | `g1400/` | the design files and far-flop lists of the 1400 grade and the slot grade; `constraints/g1400/` holds their constraints, `flow/g1400/` and `flow/g1400_slot/` their flow variants |
 | `lp/` | release 1.5.1: its RTL patch, the list of its clock gates with their registers and enables, its design file and far-flop list; `constraints/lp/` holds its constraints, `flow/lp/` its flow variant |
+| `lp1400/` | release 1.6: its design file and far-flop list; `constraints/lp1400/` holds its constraints, `flow/lp1400/` its flow variant |
 | `macros/` | behavioural models of the two kit memories, under the kit's pin names |
 | `model/`, `tb/` | the reference model and the self-checking top-level testbench |
 | `tests/` | the clock controller simulation, the four-state reset check, the scan shift simulation, the netlist run with the routed delays and release 1.5's edge comparison (`tests/gating/`); `tests/cases/` holds the project's own test inputs |
@@ -421,5 +508,5 @@ OpenROAD and KLayout do the rest.
 | `flow/` | floorplan, power grid, scan, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks of the layout and of the targets |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configurations of release 1.1 (`txeq.toml`), ECO 1 (`txeq_eco1.toml`), the 1400 grade (`txeq_1400.toml`), the slot grade (`txeq_1400_slot.toml`) and release 1.5.1 (`txeq_lp.toml`), the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.1 (`txeq.toml`), ECO 1 (`txeq_eco1.toml`), the 1400 grade (`txeq_1400.toml`), the slot grade (`txeq_1400_slot.toml`), release 1.5.1 (`txeq_lp.toml`) and release 1.6 (`txeq_1400_lp.toml`), the locked limits and the pending list |
 | `doc/`, `runs/` | the specification and the run records |
