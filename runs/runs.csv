@@ -41,3 +41,4 @@ run,stage reached,timing from,setup WNS (ps),setup TNS (ps),hold WNS (ps),global
 40,gds (release 1.5.1: shift constraints corrected; placement kept from run 38; sign-off run 36 SIGNOFF PASS with --record at 33.28 mW; hand-off read in shift 109.5 s),sign-off whole run,+31.0,0,+9.9,11,0,pass,,lp_shift_1.rst
 41,gds (clean rebuild of releases 1.1 to 1.5.1 at e8bb58b: all five final DEFs as released or as layout run 40; sign-off runs 38 to 42 SIGNOFF PASS),sign-off whole run,+31.0,0,+9.9,,0,pass,,release_7.rst
 42,gds (release 1.6 at 714 ps in release 1.1's outline; start 52.50%; sign-off run 43 stopped when the layout was rebuilt under it; sign-off run 44 SIGNOFF PASS with --record at 38.84 mW),sign-off whole run,+23.9,0,+3.1,20,0,pass,,lp1400_layout_1.rst
+43,gds (clean rebuild of releases 1.1 to 1.6 at 06ba69d: all five released final DEFs byte for byte and release 1.6's as layout run 42; sign-off runs 46 to 51 SIGNOFF PASS),sign-off whole run,+23.9,0,+3.1,,0,pass,,release_8.rst

@@ -161,9 +161,15 @@ scan script reads every flop's clock before the first swap, which took the swap 
 with the same databases (runs/lp1400_scan_time.rst).
 
 Its layout is layout run 42, signed off by sign-off run 44 with **SIGNOFF PASS** (29 checks passed)
-in func, shift and capture at SS, TT and FF, and every project check and the hand-off read passed.
-The figures below are those of sign-off run 44 and the project checks on layout run 42, at commit
-06ba69d.
+in func, shift and capture at SS, TT and FF. The clean rebuild, `make signoff` on a fresh clone of
+06ba69d with an empty build folder (layout run 43, runs/release_8.rst, 172 min), built release 1.6's
+final DEF as the same file as layout run 42 (sha256 f116fc7b...2cb63f41) and the final DEFs of
+releases 1.1 to 1.5.1 byte for byte, and signed off all six configurations with **SIGNOFF PASS**
+(sign-off runs 46 to 51). Every project check and hand-off read passed on each layout but release
+1.2's listed starting-utilization miss. The release run, `signoff run signoff/txeq_1400_lp.toml
+--release` on 06ba69d, gave **SIGNOFF PASS**, 30 checks passed, lock, frozen and record included
+(sign-off run 45). The figures below are those of sign-off run 51 and the clean rebuild's checks,
+at commit 06ba69d (the same as sign-off run 44's).
 
 | target | limit | measured | source |
 |---|---|---|---|
