@@ -83,3 +83,5 @@ the leg rules at the mux pins. No mutant of a gate's enable survived.
 
 The landing check (``.ci/run`` with an empty HOME on a fresh clone of 8500f23, whose files differ
 from 06ba69d only in records and documents): 30 passed, 0 failed, in 897 s (runs/ci_times.rst).
+The same check on a fresh clone of 2ea9ccb (this record's commit before this paragraph), with no
+other run on the machine: 30 passed, 0 failed, in 582 s.
