@@ -101,7 +101,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/txeq/config.mk",
     "sdc": [
       "constraints/txeq_flow.sdc"
     ]

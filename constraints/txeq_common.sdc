@@ -1,12 +1,13 @@
 source /opt/signoff/sdc.tcl
 
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+source [file join [file dirname [info script]] txeq_configurations.sdc]
 
 # clock sources
-create_clock -name tx_clk -period 833.333 [get_ports tx_clk]
-create_clock -name fb_clk -period 1250 [get_ports fb_clk]
-create_clock -name hclk -period 2500 [get_ports hclk]
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+create_clock -name tx_clk -period $tx_period [get_ports tx_clk]
+create_clock -name fb_clk -period $fb_period [get_ports fb_clk]
+create_clock -name hclk -period $h_period [get_ports hclk]
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 
 # controller and test mux outputs
 set tx_mux_out [get_pins u_tx_occ.u_mux.u_out/Y]
@@ -20,8 +21,19 @@ switch $txeq_mode {
         set_case_analysis 0 [get_ports {test_mode scan_en test_tx_capture test_fb_capture}]
     }
     shift {
-        # shift mode: scan_clk reaches every scan flop through the three muxes
-        set_case_analysis 1 [get_ports {test_mode scan_en}]
+        if {$clock_gates} {
+            # shift mode: scan_clk reaches every scan flop through the three muxes. The selects are held
+            # at the mux legs and not at scan_en, which is the test enable of every register group's
+            # clock gate: the timer passes no edge through a gate whose test enable is held at 1.
+            set_case_analysis 0 [get_pins {u_tx_occ.u_mux.u_leg_a/B u_fb_occ.u_mux.u_leg_a/B u_h_mux.u_leg_a/B}]
+            # shift mode: the scan_clk leg of each mux is open while scan_en is high
+            set_case_analysis 1 [get_pins {u_tx_occ.u_mux.u_leg_b/B u_fb_occ.u_mux.u_leg_b/B u_h_mux.u_leg_b/B}]
+            # shift mode: test_mode is high throughout
+            set_case_analysis 1 [get_ports test_mode]
+        } else {
+            # shift mode: scan_clk reaches every scan flop through the three muxes
+            set_case_analysis 1 [get_ports {test_mode scan_en}]
+        }
         # shift mode: the capture selects are ignored while scan_en is high
         set_case_analysis 0 [get_ports {test_tx_capture test_fb_capture}]
     }
@@ -37,6 +49,18 @@ switch $txeq_mode {
 if {$txeq_mode in {func capture}} {
     # scan_en is held low, so no scan flop takes its scan input
     set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+}
+if {$txeq_mode eq "shift" && $clock_gates} {
+    # scan_en stays free at the port for the group gates' test enables, so the scan flops' own
+    # enables are held high at their pins
+    set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] \
+                          -filter "direction == input && lib_pin_name == SE"]
+    if {[llength $scan_enables]} {
+        set_case_analysis 1 $scan_enables
+    }
+    # the kit's scan flops keep a data check that no condition on SE turns off, so the functional
+    # inputs, which capture nothing in shift, are cut as the scan inputs are in func and capture
+    set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
 }
 
 # clocks behind the muxes, once the tree is built (two clocks on one pin stop the tree builder)
@@ -74,8 +98,8 @@ if {!$behind_muxes} {
 }
 
 # uncertainty, 3% of each period for setup
-set_clock_uncertainty -setup 25 [get_clocks tx_clk*]
-set_clock_uncertainty -setup 37.5 [get_clocks fb_clk*]
+set_clock_uncertainty -setup $tx_setup_uncertainty [get_clocks tx_clk*]
+set_clock_uncertainty -setup $fb_setup_uncertainty [get_clocks fb_clk*]
 set_clock_uncertainty -setup 75 [get_clocks hclk*]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk*]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -101,18 +125,18 @@ set_load 5 [all_outputs]
 
 # west: waveform and profile select, tx_clk
 set outside [at_mean_arrival $tx_clock]
-set_input_delay {*}$outside -max 540 [get_ports {wave_data* wave_valid}]
+set_input_delay {*}$outside -max $wave_budget [get_ports {wave_data* wave_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {wave_data* wave_valid}]
-set_input_delay {*}$outside -max 375 [get_ports {prof_sel* prof_strobe}]
+set_input_delay {*}$outside -max $prof_budget [get_ports {prof_sel* prof_strobe}]
 set_input_delay {*}$outside -min 0 [get_ports {prof_sel* prof_strobe}]
 
 # east: DAC data and mode, tx_clk
-set_output_delay {*}$outside -max 333 [get_ports {dac_a_* dac_b_*}]
+set_output_delay {*}$outside -max $dac_budget [get_ports {dac_a_* dac_b_*}]
 set_output_delay {*}$outside -min 0 [get_ports {dac_a_* dac_b_*}]
 
 # north: feedback samples, fb_clk
 set outside [at_mean_arrival $fb_clock]
-set_input_delay {*}$outside -max 625 [get_ports {fb_data* fb_valid}]
+set_input_delay {*}$outside -max $fb_budget [get_ports {fb_data* fb_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {fb_data* fb_valid}]
 
 # south: AHB-Lite, hclk
@@ -143,6 +167,13 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set mode_pins [get_ports {scan_en test_mode test_tx_capture test_fb_capture}]
 set_input_delay -clock scan_clk -clock_fall -max 3000 $mode_pins
 set_input_delay -clock scan_clk -clock_fall -min 0 $mode_pins
+if {$txeq_mode eq "shift" && $clock_gates} {
+    # in shift scan_en is live at the group gates' test enables on scan_clk, so its budget counts from
+    # the registers' mean arrival, which the 350 ps insertion cap bounds at every corner. It is a plain
+    # number: with a -reference_pin, a path search from scan_en, which gates the clock, never ended.
+    set_input_delay -clock scan_clk -clock_fall -max [expr {3000 + 350}] [get_ports scan_en]
+    set_input_delay -clock scan_clk -clock_fall -min 0 [get_ports scan_en]
+}
 if {$tree_built} {
     foreach {port controller} {test_tx_capture u_tx_occ test_fb_capture u_fb_occ} {
         # each capture select is taken by its controller's scan_select register on scan_clk's falling
@@ -163,11 +194,11 @@ set_input_delay -clock $fb_clock 0 [get_ports fb_rst_n]
 # crossings between the functional clocks
 set functional {}
 if {$txeq_mode in {func flow} && !$behind_muxes} {
-    set functional {tx_clk 833.333 fb_clk 1250 hclk 2500}
+    set functional [list tx_clk $tx_period fb_clk $fb_period hclk $h_period]
 } elseif {$txeq_mode eq "flow"} {
-    set functional {tx_clk_fast 833.333 fb_clk_fast 1250 hclk_func 2500}
+    set functional [list tx_clk_fast $tx_period fb_clk_fast $fb_period hclk_func $h_period]
 } elseif {$txeq_mode eq "capture" && $behind_muxes} {
-    set functional {tx_clk_fast 833.333 fb_clk_fast 1250}
+    set functional [list tx_clk_fast $tx_period fb_clk_fast $fb_period]
 }
 foreach {from from_period} $functional {
     foreach {to to_period} $functional {
@@ -187,7 +218,7 @@ if {$behind_muxes} {
         foreach {slow slow_domain} $scan {
             if {$slow_domain eq $domain} continue
             # one period of the receiving clock, hold kept
-            set_max_delay -ignore_clock_latency -from [get_clocks $fast] -to [get_clocks $slow] 10000
+            set_max_delay -ignore_clock_latency -from [get_clocks $fast] -to [get_clocks $slow] $scan_period
             # one period of the receiving clock, hold kept
             set_max_delay -ignore_clock_latency -from [get_clocks $slow] -to [get_clocks $fast] $fast_period
         }
@@ -212,7 +243,7 @@ if {$txeq_mode eq "flow" && $behind_muxes} {
 if {$txeq_mode in {func capture} || $behind_muxes} {
     foreach clock [get_clocks {tx_clk* fb_clk* hclk*}] {
         # the chains end on functional flops, whose changes reach scan_out unobserved: one scan_clk period
-        set_max_delay -ignore_clock_latency -from $clock -to [get_ports scan_out*] 10000
+        set_max_delay -ignore_clock_latency -from $clock -to [get_ports scan_out*] $scan_period
     }
 }
 
@@ -236,6 +267,9 @@ set_false_path -hold -from [get_ports hresetn] -to [get_pins */RESETN]
 set live_mode_pins {}
 if {$txeq_mode eq "capture"} {
     set live_mode_pins {test_tx_capture test_fb_capture}
+} elseif {$txeq_mode eq "shift" && $clock_gates} {
+    # scan_en is free in shift and reaches the controllers' synchronizers on the fast clocks
+    set live_mode_pins {scan_en}
 } elseif {$txeq_mode eq "flow"} {
     set live_mode_pins {scan_en test_mode test_tx_capture test_fb_capture}
 }

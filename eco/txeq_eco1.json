@@ -1,33 +1,33 @@
 {
   "top": "txeq",
   "files": [
-    "build/eco1/src/rtl/txeq_booth_decode.sv",
-    "build/eco1/src/rtl/txeq_booth_encode.sv",
-    "build/eco1/src/rtl/txeq_cdc_handshake.sv",
-    "build/eco1/src/rtl/txeq_cdc_sync.sv",
-    "build/eco1/src/rtl/txeq_clock_gate.sv",
-    "build/eco1/src/rtl/txeq_clock_mux.sv",
-    "build/eco1/src/rtl/txeq_compressor_32.sv",
-    "build/eco1/src/rtl/txeq_compressor_42.sv",
-    "build/eco1/src/rtl/txeq_equalizer.sv",
-    "build/eco1/src/rtl/txeq_equalizer_lane.sv",
-    "build/eco1/src/rtl/txeq_fb_capture.sv",
-    "build/eco1/src/rtl/txeq_fb_ctrl.sv",
-    "build/eco1/src/rtl/txeq_formatter.sv",
-    "build/eco1/src/rtl/txeq_input.sv",
-    "build/eco1/src/rtl/txeq_lms.sv",
-    "build/eco1/src/rtl/txeq_multiples.sv",
-    "build/eco1/src/rtl/txeq_occ.sv",
-    "build/eco1/src/rtl/txeq_partial_product.sv",
-    "build/eco1/src/rtl/txeq_prefilter.sv",
-    "build/eco1/src/rtl/txeq_ram_128x64.sv",
-    "build/eco1/src/rtl/txeq_ref_capture.sv",
-    "build/eco1/src/rtl/txeq_regfile_128x64.sv",
-    "build/eco1/src/rtl/txeq_regs.sv",
-    "build/eco1/src/rtl/txeq_reset_sync.sv",
-    "build/eco1/src/rtl/txeq_taps.sv",
-    "build/eco1/src/rtl/txeq_tx_config.sv",
-    "build/eco1/src/rtl/txeq.sv"
+    "build/txeq_eco1/src/rtl/txeq_booth_decode.sv",
+    "build/txeq_eco1/src/rtl/txeq_booth_encode.sv",
+    "build/txeq_eco1/src/rtl/txeq_cdc_handshake.sv",
+    "build/txeq_eco1/src/rtl/txeq_cdc_sync.sv",
+    "build/txeq_eco1/src/rtl/txeq_clock_gate.sv",
+    "build/txeq_eco1/src/rtl/txeq_clock_mux.sv",
+    "build/txeq_eco1/src/rtl/txeq_compressor_32.sv",
+    "build/txeq_eco1/src/rtl/txeq_compressor_42.sv",
+    "build/txeq_eco1/src/rtl/txeq_equalizer.sv",
+    "build/txeq_eco1/src/rtl/txeq_equalizer_lane.sv",
+    "build/txeq_eco1/src/rtl/txeq_fb_capture.sv",
+    "build/txeq_eco1/src/rtl/txeq_fb_ctrl.sv",
+    "build/txeq_eco1/src/rtl/txeq_formatter.sv",
+    "build/txeq_eco1/src/rtl/txeq_input.sv",
+    "build/txeq_eco1/src/rtl/txeq_lms.sv",
+    "build/txeq_eco1/src/rtl/txeq_multiples.sv",
+    "build/txeq_eco1/src/rtl/txeq_occ.sv",
+    "build/txeq_eco1/src/rtl/txeq_partial_product.sv",
+    "build/txeq_eco1/src/rtl/txeq_prefilter.sv",
+    "build/txeq_eco1/src/rtl/txeq_ram_128x64.sv",
+    "build/txeq_eco1/src/rtl/txeq_ref_capture.sv",
+    "build/txeq_eco1/src/rtl/txeq_regfile_128x64.sv",
+    "build/txeq_eco1/src/rtl/txeq_regs.sv",
+    "build/txeq_eco1/src/rtl/txeq_reset_sync.sv",
+    "build/txeq_eco1/src/rtl/txeq_taps.sv",
+    "build/txeq_eco1/src/rtl/txeq_tx_config.sv",
+    "build/txeq_eco1/src/rtl/txeq.sv"
   ],
   "inc": [],
   "clocks": [
@@ -72,9 +72,9 @@
   "bench": {
     "top": "txeq_tb",
     "files": [
-      "build/eco1/src/model/txeq_model.sv",
-      "build/eco1/src/tb/txeq_ahb_monitor.sv",
-      "build/eco1/src/tb/txeq_tb.sv"
+      "build/txeq_eco1/src/model/txeq_model.sv",
+      "build/txeq_eco1/src/tb/txeq_ahb_monitor.sv",
+      "build/txeq_eco1/src/tb/txeq_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -95,14 +95,14 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco1/src/model/txeq_model.sv",
+  "model": "build/txeq_eco1/src/model/txeq_model.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeram7_128x64"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/txeq/config.mk",
     "sdc": [
       "constraints/txeq_flow.sdc"
     ]

@@ -2,9 +2,9 @@ include = "signoff/txeq.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/txeq/layout/synth.v"
+def = "build/txeq/layout/final.def"
+gds = "build/txeq/layout/final.gds"
 
 # every M9 strap fed at its ends and its middle, points 47 um apart, as the integration notes assume
 [power]
@@ -31,14 +31,17 @@ sources.VSS = [
 [[mode]]
 name = "func"
 sdc = ["constraints/txeq_func.sdc"]
+vars = { TXEQ_CONFIGURATION = "txeq" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/txeq_shift.sdc"]
+vars = { TXEQ_CONFIGURATION = "txeq" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/txeq_capture.sdc"]
+vars = { TXEQ_CONFIGURATION = "txeq" }
 
 # the top-level bench in test mode with the controller mux legs observed at their cell pins, which
 # the bench itself must not reach

@@ -2,13 +2,13 @@ include = "signoff/txeq_1400_slot.limits.toml"
 design = "g1400/txeq_1400_slot.json"
 
 [files]
-synth = "build/g1400_slot/layout/synth.v"
-def = "build/g1400_slot/layout/final.def"
-gds = "build/g1400_slot/layout/final.gds"
+synth = "build/txeq_1400_slot/layout/synth.v"
+def = "build/txeq_1400_slot/layout/final.def"
+gds = "build/txeq_1400_slot/layout/final.gds"
 
 # release 1.1's die, core and pins, so the chip takes this grade in release 1.2's place
 [frozen]
-start = "build/flow/final.def"
+start = "build/txeq/layout/final.def"
 keep = ["pins", "pin_order", "outline"]
 
 # every M9 strap fed at its ends and its middle, points 47 um apart, as the integration notes assume
@@ -35,30 +35,33 @@ sources.VSS = [
 
 [[mode]]
 name = "func"
-sdc = ["constraints/g1400/txeq_func.sdc"]
+sdc = ["constraints/txeq_func.sdc"]
+vars = { TXEQ_CONFIGURATION = "txeq_1400_slot" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/g1400/txeq_shift.sdc"]
+sdc = ["constraints/txeq_shift.sdc"]
+vars = { TXEQ_CONFIGURATION = "txeq_1400_slot" }
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/g1400/txeq_capture.sdc"]
+sdc = ["constraints/txeq_capture.sdc"]
+vars = { TXEQ_CONFIGURATION = "txeq_1400_slot" }
 
 # the top-level bench in test mode with the controller mux legs observed at their cell pins, which
 # the bench itself must not reach
 [[extra_bench]]
 top = "txeq_tb"
-files = ["build/g1400/src/model/txeq_model.sv", "build/g1400/src/tb/txeq_ahb_monitor.sv", "build/g1400/src/tb/txeq_tb.sv", "build/g1400/src/tb/txeq_leg_rules.sv"]
+files = ["build/txeq_1400_slot/src/model/txeq_model.sv", "build/txeq_1400_slot/src/tb/txeq_ahb_monitor.sv", "build/txeq_1400_slot/src/tb/txeq_tb.sv", "build/txeq_1400_slot/src/tb/txeq_leg_rules.sv"]
 plusargs = ["+test=scan_capture"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/g1400/src/macros/fakeregfile_128x64.v"]
+model = ["build/txeq_1400_slot/src/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["build/g1400/src/macros/fakeram7_128x64.v"]
+model = ["build/txeq_1400_slot/src/macros/fakeram7_128x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, test_tx_capture = 0, test_fb_capture = 0 }

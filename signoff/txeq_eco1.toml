@@ -2,14 +2,14 @@ include = "signoff/txeq_eco1.limits.toml"
 design = "eco/txeq_eco1.json"
 
 [files]
-synth = "build/eco1/synth.v"
-def = "build/eco1/layout/final.def"
-gds = "build/eco1/layout/final.gds"
+synth = "build/txeq_eco1/synth.v"
+def = "build/txeq_eco1/layout/final.def"
+gds = "build/txeq_eco1/layout/final.gds"
 
 # the ECO is placed on release 1.1's routed layout in sites that its filler cells held, which the
 # placement comparison does not count
 [frozen]
-start = "build/flow/final.def"
+start = "build/txeq/layout/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 
 # the ECO's own targets: no start cell moved, resized or removed, and 71 cells added, the 52 of the
@@ -55,29 +55,32 @@ sources.VSS = [
 [[mode]]
 name = "func"
 sdc = ["constraints/txeq_func.sdc"]
+vars = { TXEQ_CONFIGURATION = "txeq_eco1" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/txeq_shift.sdc"]
+vars = { TXEQ_CONFIGURATION = "txeq_eco1" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/txeq_capture.sdc"]
+vars = { TXEQ_CONFIGURATION = "txeq_eco1" }
 
 # the top-level bench in test mode with the controller mux legs observed at their cell pins, which
 # the bench itself must not reach
 [[extra_bench]]
 top = "txeq_tb"
-files = ["build/eco1/src/model/txeq_model.sv", "build/eco1/src/tb/txeq_ahb_monitor.sv", "build/eco1/src/tb/txeq_tb.sv", "build/eco1/src/tb/txeq_leg_rules.sv"]
+files = ["build/txeq_eco1/src/model/txeq_model.sv", "build/txeq_eco1/src/tb/txeq_ahb_monitor.sv", "build/txeq_eco1/src/tb/txeq_tb.sv", "build/txeq_eco1/src/tb/txeq_leg_rules.sv"]
 plusargs = ["+test=scan_capture"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/eco1/src/macros/fakeregfile_128x64.v"]
+model = ["build/txeq_eco1/src/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["build/eco1/src/macros/fakeram7_128x64.v"]
+model = ["build/txeq_eco1/src/macros/fakeram7_128x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, test_tx_capture = 0, test_fb_capture = 0 }

@@ -2,13 +2,13 @@ include = "signoff/txeq_lp.limits.toml"
 design = "lp/txeq_lp.json"
 
 [files]
-synth = "build/lp/layout/synth.v"
-def = "build/lp/layout/final.def"
-gds = "build/lp/layout/final.gds"
+synth = "build/txeq_lp/layout/synth.v"
+def = "build/txeq_lp/layout/final.def"
+gds = "build/txeq_lp/layout/final.gds"
 
 # release 1.1's die, core and pins, so the chip takes this release in release 1.2's place
 [frozen]
-start = "build/flow/final.def"
+start = "build/txeq/layout/final.def"
 keep = ["pins", "pin_order", "outline"]
 
 # every M9 strap fed at its ends and its middle, points 47 um apart, as the integration notes assume
@@ -35,30 +35,33 @@ sources.VSS = [
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lp/txeq_func.sdc"]
+sdc = ["constraints/txeq_func.sdc"]
+vars = { TXEQ_CONFIGURATION = "txeq_lp" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lp/txeq_shift.sdc"]
+sdc = ["constraints/txeq_shift.sdc"]
+vars = { TXEQ_CONFIGURATION = "txeq_lp" }
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/lp/txeq_capture.sdc"]
+sdc = ["constraints/txeq_capture.sdc"]
+vars = { TXEQ_CONFIGURATION = "txeq_lp" }
 
 # the top-level bench in test mode with the controller mux legs observed at their cell pins, which
 # the bench itself must not reach
 [[extra_bench]]
 top = "txeq_tb"
-files = ["build/lp/src/model/txeq_model.sv", "build/lp/src/tb/txeq_ahb_monitor.sv", "build/lp/src/tb/txeq_tb.sv", "build/lp/src/tb/txeq_leg_rules.sv"]
+files = ["build/txeq_lp/src/model/txeq_model.sv", "build/txeq_lp/src/tb/txeq_ahb_monitor.sv", "build/txeq_lp/src/tb/txeq_tb.sv", "build/txeq_lp/src/tb/txeq_leg_rules.sv"]
 plusargs = ["+test=scan_capture"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/lp/src/macros/fakeregfile_128x64.v"]
+model = ["build/txeq_lp/src/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["build/lp/src/macros/fakeram7_128x64.v"]
+model = ["build/txeq_lp/src/macros/fakeram7_128x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, test_tx_capture = 0, test_fb_capture = 0 }

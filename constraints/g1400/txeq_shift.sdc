@@ -1,2 +1,0 @@
-set txeq_mode shift
-source [file join [file dirname [info script]] txeq_common.sdc]

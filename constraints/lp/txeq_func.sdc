@@ -1,2 +1,0 @@
-set txeq_mode func
-source [file join [file dirname [info script]] txeq_common.sdc]
