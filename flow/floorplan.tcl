@@ -195,7 +195,9 @@ foreach bterm [$block getBTerms] {
 puts "floorplan: [dict size $planned] pins placed from the pin plan"
 
 # each controller is fenced into a 12 um wide box beside its clock pin, so that the trunk before it
-# stays short; other cells may share the box
+# stays short; other cells may share the box. Where the datapath is placed in bands, the hclk test mux
+# shares the tx controller's box, beside the hclk and scan_clk pins, since the bands would else draw it
+# to the middle of the die.
 foreach {controller pin bottom} [list u_tx_occ tx_clk $core_bottom u_fb_occ fb_clk [expr {$core_top - $fence_depth}]] {
     set region [odb::dbRegion_create $block $controller]
     $region setRegionType INCLUSIVE
@@ -206,12 +208,58 @@ foreach {controller pin bottom} [list u_tx_occ tx_clk $core_bottom u_fb_occ fb_c
     set group [odb::dbGroup_create $region $controller]
     set members 0
     foreach inst [$block getInsts] {
-        if {[string match $controller.* [$inst getName]]} {
+        set name [$inst getName]
+        if {[string match $controller.* $name]
+            || ($::env(DATAPATH_BANDS) && $controller eq "u_tx_occ" && [string match u_h_mux.* $name])} {
             $group addInst $inst
             incr members
         }
     }
     puts "floorplan: $controller, $members cells, fenced beside $pin"
+}
+
+# each macro's clock gates are fenced into a box in the pin channel beside its clock pins, so the gated
+# clock net stays short and the gate is clocked where the register tree reaches the macro
+if {$::env(CLOCK_GATING)} {
+    set gate_width 4.32
+    set gate_height [expr {12 * $::row_height}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set gates {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                    lappend gates [$driver getInst]
+                    lassign [$iterm getAvgXY] found pin_x pin_y
+                }
+            }
+        }
+        if {![llength $gates]} continue
+        set box [$inst getBBox]
+        set halo [expr {$::env(MACRO_ROWS_HALO_X) + $::site_width}]
+        if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+            set right [snap [expr {[um [$box xMin]] - $halo}] $::site_width $core_left]
+            set left [expr {$right - $gate_width}]
+        } else {
+            set left [snap [expr {[um [$box xMax]] + $halo}] $::site_width $core_left ceil]
+            set right [expr {$left + $gate_width}]
+        }
+        set top [expr {min($core_top, [snap [expr {[um $pin_y] + $gate_height / 2}] $::row_height $core_bottom])}]
+        set bottom [expr {$top - $gate_height}]
+        set region [odb::dbRegion_create $block gates_[$inst getName]]
+        $region setRegionType INCLUSIVE
+        set dbu [$block getDbUnitsPerMicron]
+        odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+        set group [odb::dbGroup_create $region gates_[$inst getName]]
+        foreach gate $gates {
+            $group addInst $gate
+        }
+        puts [format "floorplan: %d clock gates of %s fenced in x %.2f to %.2f and y %.2f to %.2f" \
+                  [llength $gates] [$inst getName] $left $right $bottom $top]
+    }
 }
 
 # constant macro inputs (the register files' write masks) share a tie cell, eight neighbouring bits

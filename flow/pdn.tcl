@@ -28,8 +28,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros: M5 straps across their M4 supply pins, joined to the core grid's M6. A register file draws
 # 10 mA, so the straps are wide enough for five V5 cuts at each M6 crossing.
-foreach cell {fakeram7_128x64 fakeregfile_128x64} {
-    define_pdn_grid -name $cell -voltage_domains CORE -macro -cells $cell -halo {1.0 1.0 1.0 1.0}
+foreach {cell halo} [list fakeram7_128x64 $::env(PDN_FEEDBACK_MACRO_HALO) fakeregfile_128x64 {1.0 1.0 1.0 1.0}] {
+    define_pdn_grid -name $cell -voltage_domains CORE -macro -cells $cell -halo $halo
     add_pdn_stripe -grid $cell -layer M5 -width 0.312 -spacing 0.768 -pitch 2.16 -offset 1.0
     add_pdn_connect -grid $cell -layers {M4 M5}
     add_pdn_connect -grid $cell -layers {M5 M6}

@@ -22,11 +22,21 @@ set ::pin_plan {
                                 hwdata[31:0] hreadyout hresp hrdata[31:0]}
 }
 
+# the plan above is drawn on release 1.1's die of 155.52 x 99.09 um. On a larger die each row's
+# first pin moves in proportion along its edge, onto the nearest track, so that edges and order stay.
+set ::pin_plan_die {155.52 99.09}
+
 # one entry a pin: name, edge, position along the edge, interface
 proc pin_plan_pins {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set scale_x [expr {[$die dx] / double($dbu) / [lindex $::pin_plan_die 0]}]
+    set scale_y [expr {[$die dy] / double($dbu) / [lindex $::pin_plan_die 1]}]
     set pins {}
     foreach {edge first interface names} $::pin_plan {
-        set position $first
+        set scale [expr {$edge in {west east} ? $scale_y : $scale_x}]
+        set position [expr {0.012 + round(($first * $scale - 0.012) / 0.048) * 0.048}]
         foreach name $names {
             if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus high low]} {
                 set step [expr {$high >= $low ? -1 : 1}]

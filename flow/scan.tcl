@@ -34,11 +34,19 @@ if {![llength $scan_flops]} {
     # flops behind a controller mux take the scan twin. Controller flops are clocked ahead of the
     # muxes, and flops with an asynchronous reset (synchronizers, reset synchronizers) have no twin.
     set scan_enable [port_net scan_en]
-    set swapped 0
+
+    # the clocks of every flop are read before the first swap, because a swap reconnects a clock pin
+    # and the timer then propagates every clock again at the next query (about 50 ms a flop)
+    set flops {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} continue
         if {[functional_clock $inst] eq ""} continue
+        lappend flops $inst $drive $flavour
+    }
+
+    set swapped 0
+    foreach {inst drive flavour} $flops {
         set name [$inst getName]
         set connections {}
         foreach iterm [$inst getITerms] {
@@ -58,6 +66,19 @@ if {![llength $scan_flops]} {
     global_connect
     puts "scan: $swapped flops swapped for scan flops"
     return
+}
+
+# the datapath bands have served once the cells are placed, so repair and clock buffers may go anywhere
+if {$::env(DATAPATH_BANDS)} {
+    foreach name {band_a band_b formatter_a formatter_b} {
+        set group [$block findGroup $name]
+        set region [$block findRegion $name]
+        if {$group eq "NULL" || $region eq "NULL"} {
+            error "scan: no region $name from the global placement"
+        }
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
 }
 
 # flops by domain, in a serpentine over bands of rows

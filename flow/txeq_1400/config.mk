@@ -20,20 +20,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # DFFHQx4 has no scan twin, and the platform's own list would drop this entry
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# synthesis: registers that are constant or equal to another go, as in the slot grade, so that the
-# netlist starts within half a point of 52% in release 1.1's core. The best of four draws is kept.
-export SYNTH_KEEP_CONSTANT_REGISTERS = 0
-export SYNTH_DRAWS = 4
-
 # constraints
-export SDC_FILE = $(PROJECT_DIR)/constraints/lp/txeq_flow.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/txeq_flow.sdc
 
-# floorplan: the synthesized netlist goes to placement without the floorplan's timing repair. Under
-# ideal clocks that repair chases only the tx controller's gating check, which the clock tree closes,
-# and resized or buffered some 4,700 cells for it.
-export REMOVE_ABC_BUFFERS = 1
-export DIE_AREA = 0 0 155.52 99.09
-export CORE_AREA = 2.16 2.16 153.36 96.93
+# floorplan
+export DIE_AREA = 0 0 156.816 99.63
+export CORE_AREA = 2.16 2.16 154.656 97.47
 export CORE_UTILIZATION_TARGET = 52
 export PLACED_UTILIZATION_MAX = 62
 export MACRO_CHANNEL_UM = 14
@@ -42,14 +34,17 @@ export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACE_HALO = 1 1
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
-export PDN_TCL = $(PROJECT_DIR)/flow/lp/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/lp/rail_rows.tcl
+export PDN_FEEDBACK_MACRO_HALO = 1.0 1.0 1.0 1.0
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # scan
 export SCAN_CHAINS = 8
 
-# placement: the datapath bands hold each path's equalizer and formatter through global placement
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lp/bands.tcl
+# placement: the datapath bands hold each path's equalizer and formatter through global placement.
+# The hclk test mux then joins the tx controller's fence, since the bands would draw it to the middle.
+export DATAPATH_BANDS = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/bands.tcl
+export MACRO_ROW_UNITS =
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -60,6 +55,13 @@ export MIN_CLK_ROUTING_LAYER = M5
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
+export CTS_MAX_SKEW =
+export CLOCK_GATING = 0
+# the controllers' registers hang on the clock root, since the tx fast leg's half-period gating check
+# misses at 714 ps with the leg register at the end of the balanced tree
+export CONTROLLER_REGISTERS_ON_ROOT = 1
+export PORT_BUFFER_DONT_TOUCH = 0
+export BALANCE_PORT_REGISTERS = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -26,7 +26,7 @@ export SYNTH_KEEP_CONSTANT_REGISTERS = 0
 export SYNTH_DRAWS = 4
 
 # constraints
-export SDC_FILE = $(PROJECT_DIR)/constraints/lp1400/txeq_flow.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/txeq_flow.sdc
 
 # floorplan: the synthesized netlist goes to placement without the floorplan's timing repair. Under
 # ideal clocks that repair chases only the tx controller's gating check, which the clock tree closes,
@@ -42,14 +42,22 @@ export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACE_HALO = 1 1
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
-export PDN_TCL = $(PROJECT_DIR)/flow/lp1400/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/lp1400/rail_rows.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+# the feedback macros stand 1.06 um above the VDD rail of the last row beneath them, and with a 1 um
+# halo below them no strap via fits on that rail; 0.8 um lets the core's M5 straps reach it
+export PDN_FEEDBACK_MACRO_HALO = 1.0 0.8 1.0 1.0
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/rail_rows.tcl
 
 # scan
 export SCAN_CHAINS = 8
 
-# placement: the datapath bands hold each path's equalizer and formatter through global placement
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lp1400/bands.tcl
+# placement: the datapath bands hold each path's equalizer and formatter through global placement.
+# The hclk test mux then joins the tx controller's fence, since the bands would draw it to the middle.
+export DATAPATH_BANDS = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/bands.tcl
+# the LMS engine and the reference capture spread 60 um from their macros without a region under the
+# macro row
+export MACRO_ROW_UNITS = u_lms.* u_ref_capture.*
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -60,6 +68,21 @@ export MIN_CLK_ROUTING_LAYER = M5
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
+# without a bound the tree builder spent up to 10% of the shortest period as skew between the gated and
+# free branches of hclk; 40 ps leaves room for routing and for the port registers' 25 ps
+export CTS_MAX_SKEW = 40
+# the RTL gates register groups and macro clocks: the floorplan fences each macro's gates beside
+# it, and the tree takes each gate in place of a leaf buffer and raises late group gates
+export CLOCK_GATING = 1
+# the controllers' registers hang on the clock root, since the tx fast leg's half-period gating check
+# misses at 714 ps with the leg register at the end of the balanced tree
+export CONTROLLER_REGISTERS_ON_ROOT = 1
+# repair kept off the nets from input ports to their buffers, where it had hung two of tx_rst_n's
+# synchronizer pins straight on the port
+export PORT_BUFFER_DONT_TOUCH = 1
+# port registers more than 15 ps from their group's mean move to a leaf nearer it (the profile
+# select flops came 43 ps after the other west registers)
+export BALANCE_PORT_REGISTERS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -17,6 +17,8 @@ set band_middle [expr {$core_bottom + floor(($row_bottom - $core_bottom) / 2 / $
 
 # a unit is its registers and the gates of their fan-in cones, back to the registers before them. The
 # registers alone keep their names through synthesis, so the gates are found by their connections.
+# Cells already fenced stay in their fences: a unit on two clocks otherwise took in the fb
+# controller's mux through the registers' clock pins and drew it 35 um from its pin.
 proc unit_cells {pattern} {
     set block [ord::get_db_block]
     set todo {}
@@ -40,6 +42,7 @@ proc unit_cells {pattern} {
                 set gate [$driver getInst]
                 set master [$gate getMaster]
                 if {[$master isBlock] || [$master isSequential] || [dict exists $cells [$gate getName]]} continue
+                if {[$gate getGroup] ne "NULL"} continue
                 dict set cells [$gate getName] $gate
                 lappend todo $gate
             }
@@ -50,8 +53,15 @@ proc unit_cells {pattern} {
 
 set units {}
 set owners [dict create]
-foreach {name pattern} {band_a u_eq_a.* band_b u_eq_b.* formatter_a u_fmt_a.* formatter_b u_fmt_b.*} {
-    set cells [unit_cells $pattern]
+set unit_patterns {band_a u_eq_a.* band_b u_eq_b.* formatter_a u_fmt_a.* formatter_b u_fmt_b.*}
+if {$::env(MACRO_ROW_UNITS) ne ""} {
+    lappend unit_patterns macro_row $::env(MACRO_ROW_UNITS)
+}
+foreach {name patterns} $unit_patterns {
+    set cells [dict create]
+    foreach pattern $patterns {
+        set cells [dict merge $cells [unit_cells $pattern]]
+    }
     dict set units $name $cells
     foreach cell [dict keys $cells] {
         dict incr owners $cell
@@ -93,6 +103,27 @@ foreach path {a b} {
     dict set boxes formatter_$path [list $band_right $bottom $core_right [expr {$bottom + $height}]]
 }
 
+# the LMS engine and the reference capture sit under the macro row, from the west edge to the east side
+# of the feedback pair, between the reference pair that both use and the feedback pair that the LMS
+# reads. Elsewhere they spread into the west edge and below path B's band, 60 um from their macros.
+# Unlike the bands, this region stays after global placement, as the controllers' fences do.
+set row_right $core_left
+set row_top [expr {[$core yMax] / $dbu}]
+set macro_holes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+        set row_right [expr {max($row_right, [$box xMax] / $dbu + 1.0)}]
+        set row_top [expr {min($row_top, [$box yMin] / $dbu - 1.0)}]
+    }
+    lappend macro_holes [list [expr {[$box xMin] / $dbu - 1.0}] [expr {[$box yMin] / $dbu - 1.0}] \
+                              [expr {[$box xMax] / $dbu + 1.0}] [expr {[$box yMax] / $dbu + 1.0}]]
+}
+if {[dict exists $units macro_row]} {
+    dict set boxes macro_row [list $core_left [lindex [dict get $boxes band_a] 3] $row_right $row_top]
+}
+
 # a box less a hole, as the pieces left, right, below and above the hole
 proc cut_box {box hole} {
     lassign $box left bottom right top
@@ -131,7 +162,7 @@ foreach name [dict keys $units] {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     set pieces [list [dict get $boxes $name]]
-    foreach hole $holes {
+    foreach hole [concat $holes $macro_holes] {
         set pieces [concat {*}[lmap piece $pieces {cut_box $piece $hole}]]
     }
     foreach piece $pieces {
