@@ -58,7 +58,7 @@ define run_place
 	@$(ORFS) do-place > $(BUILD)/logs/place.log 2>&1 || { tail -30 $(BUILD)/logs/place.log; exit 1; }
 	@grep -h "^scan:" $(BUILD)/logs/place.log
 	$(call save,place,3_place)
-	@printf 'read_db %s\nsource $(FLOW_DIR)/report_density.tcl\n' $(BUILD)/place.odb > $(BUILD)/logs/place_density.tcl
+	@printf 'read_db %s\nsource $(call flow_script,report_density.tcl)\n' $(BUILD)/place.odb > $(BUILD)/logs/place_density.tcl
 	@$(LAYPNR) -exit $(BUILD)/logs/place_density.tcl > $(BUILD)/reports/place_density.txt 2>&1
 	@grep "^density:" $(BUILD)/reports/place_density.txt
 endef
@@ -91,11 +91,11 @@ endef
 # the routed database timed in every mode on extracted wires, and repaired there if a check fails
 define run_eco
 	@mkdir -p $(BUILD)/logs
-	@TXEQ_ECO_IN=$(BUILD)/route.odb TXEQ_ECO_OUT=$(BUILD)/eco.odb TXEQ_FLOW_DIR=$(PROJECT_DIR)/$(FLOW_DIR) \
+	@TXEQ_ECO_IN=$(BUILD)/route.odb TXEQ_ECO_OUT=$(BUILD)/eco.odb TXEQ_FLOW_DIR=$(PROJECT_DIR)/flow \
 	TXEQ_CONSTRAINTS=$(PROJECT_DIR)/$(CONSTRAINTS_DIR) CORNERS="slow fast" \
 	SLOW_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" FAST_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" \
 	FILL_CELLS="$(call orfs_value,FILL_CELLS)" PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" THREADS=$(THREADS) \
-	$(LAYPNR) -exit $(FLOW_DIR)/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -20 $(BUILD)/logs/eco.log; exit 1; }
+	$(LAYPNR) -exit $(call flow_script,eco.tcl) > $(BUILD)/logs/eco.log 2>&1 || { tail -20 $(BUILD)/logs/eco.log; exit 1; }
 	@grep -h "^eco:\|^timing:" $(BUILD)/logs/eco.log
 	@cp $(BUILD)/route.sdc $(BUILD)/eco.sdc
 	@printf 'read_db %s\nwrite_def %s\n' $(BUILD)/eco.odb $(BUILD)/eco.def > $(BUILD)/logs/eco_def.tcl
