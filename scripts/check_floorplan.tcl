@@ -142,7 +142,7 @@ set sides {
     south {hsel haddr htrans hwrite hsize hwdata hready hreadyout hresp hrdata hclk hresetn tx_rst_n fb_rst_n
            tx_clk scan_clk scan_en test_mode test_tx_capture test_fb_capture scan_in scan_out}
 }
-source [file join [file dirname $::env(CONFIG)] pin_plan.tcl]
+source [file join [file dirname [file dirname $::env(CONFIG)]] pin_plan.tcl]
 set plan {}
 set order {}
 foreach entry [pin_plan_pins] {

@@ -171,7 +171,7 @@ def main():
     parser.add_argument("layout", help="layout folder with final.def and views/txeq.spef")
     parser.add_argument("out", help="folder for the sessions' logs and lines")
     parser.add_argument("--gates", default="lp/clock_gates.json")
-    parser.add_argument("--constraints", default="constraints/lp")
+    parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--table", help="reST table, by default table.rst in the output folder")
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)

@@ -8,9 +8,9 @@ usage() {
 }
 
 root=$(pwd)
-out=$root/${GATING_OUT:-build/gating}
-ref=$root/build/eco1/src
-lp=$root/build/lp/src
+out=$root/${GATING_OUT:-build/txeq_lp/gating}
+ref=$root/build/txeq_eco1/src
+lp=$root/build/txeq_lp/src
 manifest=$root/lp/clock_gates.json
 bench=both
 seed=

@@ -14,7 +14,7 @@ case ${1:-} in
 esac
 
 root=$(pwd)
-out=$root/${NETLIST_OUT:-build/netlist}
+out=$root/${NETLIST_OUT:-build/txeq/netlist}
 if [ ! -f "$root/design.json" ]; then
   echo "NETLIST FAIL: run from the repository root"
   exit 1
@@ -44,7 +44,7 @@ mkdir -p "$out/cells"
 
 # delays of the routed layout, and the far flops of its clock trees
 export DEF SPEF LEF_FILES LIB_FILES PLATFORM_DIR
-export SDC=$root/${CONSTRAINTS_DIR:-constraints}/txeq_func.sdc CORNER=SS SDF=$out/final.sdf INCLUDE=$out/txeq_far_flops.svh
+export SDC=$root/constraints/txeq_func.sdc CORNER=SS SDF=$out/final.sdf INCLUDE=$out/txeq_far_flops.svh
 if ! "$OPENROAD" -no_splash -exit "$root/scripts/write_sdf.tcl" > "$out/sdf.log" 2>&1 || [ ! -s "$SDF" ]; then
   echo "NETLIST FAIL: no SDF from $DEF (log $out/sdf.log)"
   exit 1

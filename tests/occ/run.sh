@@ -2,7 +2,7 @@
 set -u
 
 root=$(pwd)
-out=$root/${OCC_OUT:-build/occ}
+out=$root/${OCC_OUT:-build/txeq/occ}
 cells=$out/cells
 mkdir -p "$cells"
 

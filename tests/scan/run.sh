@@ -7,7 +7,7 @@ usage() {
 }
 
 root=$(pwd)
-out=$root/${SCAN_OUT:-build/scan}
+out=$root/${SCAN_OUT:-build/txeq/scan}
 netlist=""
 chains=""
 self_test=0
@@ -27,11 +27,11 @@ fi
 
 # the flow stitches the chains after global placement, so its newest layout from then on
 if [ -z "$netlist" ]; then
-  netlist=$(ls -t "$root"/build/flow/final.def "$root"/build/flow/route.def "$root"/build/flow/cts.def \
-                  "$root"/build/flow/place.def 2>/dev/null | head -1)
+  layout=$root/build/txeq/layout
+  netlist=$(ls -t "$layout/final.def" "$layout/route.def" "$layout/cts.def" "$layout/place.def" 2>/dev/null | head -1)
 fi
 if [ -z "$netlist" ] || [ ! -f "$netlist" ]; then
-  echo "SCAN FAIL: no stitched netlist in build/flow; give its path"
+  echo "SCAN FAIL: no stitched netlist in build/txeq/layout; give its path"
   exit 1
 fi
 if [ -n "$chains" ] && [ ! -f "$chains" ]; then

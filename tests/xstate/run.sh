@@ -7,7 +7,7 @@ usage() {
 }
 
 root=$(pwd)
-out=$root/${XSTATE_OUT:-build/xstate}
+out=$root/${XSTATE_OUT:-build/txeq/xstate}
 rtl=$root/rtl
 seeds="1 2 3 4 5 6 7 8"
 self_test=0
