@@ -1,86 +1,67 @@
-ECO1_LAYOUT := build/eco1/layout
-ECO1_PATCH := build/eco1/netlist/patch.json
-ECO1_START := $(BUILD)/final.odb
-ECO1_VIEWS_DIR := $(ECO1_LAYOUT)/views
-ECO1_MODELS := $(foreach mode,$(MODE_NAMES),$(CORNER_NAMES:%=$(ECO1_VIEWS_DIR)/txeq_$(mode)_%.lib))
-ECO1_VIEWS := $(ECO1_VIEWS_DIR)/txeq.gds $(ECO1_VIEWS_DIR)/txeq.lef $(ECO1_VIEWS_DIR)/txeq.v \
-              $(ECO1_VIEWS_DIR)/txeq.spef $(MODE_NAMES:%=$(ECO1_VIEWS_DIR)/txeq_%.sdc) $(ECO1_MODELS)
+# ECO 1 on release 1.1's routed database: the patched copy's synthesized netlist, its functional
+# patch against release 1.1's final netlist, and the ECO stage that places and routes that patch.
+# Release 1.1's database and netlist are hashed but are no prerequisites, so that no ECO target ever
+# rebuilds a stage of the release. They must be built first (make CONFIGURATION=txeq final).
+ECO_PATCH := $(CONFIG_DIR)/patch/patch.json
 
-# the GDS merge runs in a work folder and flow variant of its own, so release 1.1's stays as it is
-ECO1_ORFS_WORK := $(PROJECT_DIR)/$(ECO1_LAYOUT)/orfs
-ECO1_ORFS_RESULTS := $(ECO1_ORFS_WORK)/results/asap7/txeq/eco1
-ECO1_ORFS_LOGS := $(ECO1_ORFS_WORK)/logs/asap7/txeq/eco1
-ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
-            WORK_HOME=$(ECO1_ORFS_WORK) FLOW_VARIANT=eco1 NUM_CORES=$(THREADS) \
-            OPENROAD_EXE=$(shell command -v $(LAYPNR)) PROJECT_DIR=$(PROJECT_DIR)
+.PHONY: synth patch
+synth: $(SYNTH_NETLIST)
+patch: $(ECO_PATCH)
 
-.PHONY: eco1-layout eco1-gds eco1-views
-eco1-layout: $(ECO1_LAYOUT)/final.odb
-eco1-gds: $(ECO1_LAYOUT)/final.gds
-eco1-views: $(ECO1_VIEWS)
+$(CONFIG_DIR)/synth.inputs: sources $(DESIGN_JSON) $(PATCHES) $(wildcard rtl/*.sv) $(CONSTRAINTS) tools/synth.tcl \
+                            tools/eco_synth.mk $(FLOW_DIR)/config.mk FORCE
+	$(call hash_inputs,$(RTL_FILES))
 
-# the hashes of the Makefile's hash_inputs, with extra files that are inputs but no prerequisites
-define eco1_hash_inputs
+$(SYNTH_NETLIST): $(CONFIG_DIR)/synth.inputs
+	$(call run_eco_synth,$(CONFIG_DIR),$(RTL_FILES))
+
+# the functional patch: new cells, reused nets and reconnected pins
+$(CONFIG_DIR)/patch/patch.inputs: $(SYNTH_NETLIST) flow/eco_netlist.py FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^) $(1); echo "$(TOOL_VERSIONS) $(THREADS) $(TOP)"; } > $@.new
+	@test -f $(ECO_START)/final.v || { echo "$(ECO_START)/final.v is missing, build release 1.1 first"; exit 1; }
+	@{ sha256sum $(filter-out FORCE,$^) $(ECO_START)/final.v; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
-endef
 
-# Release 1.1's final database is hashed but is no prerequisite, so that no ECO target ever rebuilds
-# a stage of the release. It must be built first.
-$(ECO1_LAYOUT)/layout.inputs: $(ECO1_PATCH) flow/eco1.tcl flow/eco1_patch.py flow/modes.tcl \
-                              $(wildcard constraints/*.sdc) flow/config.mk tools/eco.mk FORCE
-	@test -f $(ECO1_START) || { echo "$(ECO1_START) is missing, build release 1.1 first (make final)"; exit 1; }
-	$(call eco1_hash_inputs,$(ECO1_START))
-$(ECO1_LAYOUT)/gds.inputs: $(ECO1_LAYOUT)/final.odb flow/config.mk tools/eco.mk FORCE
-	$(call eco1_hash_inputs)
+$(ECO_PATCH): $(CONFIG_DIR)/patch/patch.inputs
+	@python3 flow/eco_netlist.py --start $(ECO_START)/final.v --reference $(SYNTH_NETLIST) \
+	  --liberty $(call orfs_value,SLOW_LIB_FILES) --out $(CONFIG_DIR)/patch/eco1 > $(CONFIG_DIR)/patch/patch.log 2>&1 \
+	  || { tail -20 $(CONFIG_DIR)/patch/patch.log; exit 1; }
+	@grep -h "cells added\|nets reused\|endpoints" $(CONFIG_DIR)/patch/patch.log
+	@cp $(CONFIG_DIR)/patch/eco1/eco1_patch.json $@
 
-$(ECO1_LAYOUT)/final.odb: $(ECO1_LAYOUT)/layout.inputs
-	@mkdir -p $(ECO1_LAYOUT)/logs
-	@TXEQ_ECO1_START=$(ECO1_START) TXEQ_ECO1_PATCH=$(ECO1_PATCH) TXEQ_ECO1_OUT=$(ECO1_LAYOUT) \
-	TXEQ_FLOW_DIR=$(PROJECT_DIR)/flow TXEQ_CONSTRAINTS=$(PROJECT_DIR)/constraints CORNERS="slow fast" \
+# the ECO stage on a copy of release 1.1's final database
+$(BUILD)/layout.inputs: $(ECO_PATCH) flow/eco1.tcl flow/eco1_patch.py flow/modes.tcl $(CONSTRAINTS) \
+                        $(FLOW_DIR)/config.mk tools/eco.mk FORCE
+	@test -f $(ECO_START)/final.odb || { echo "$(ECO_START)/final.odb is missing, build release 1.1 first"; exit 1; }
+	$(call hash_inputs,$(ECO_START)/final.odb)
+
+$(BUILD)/final.odb: $(BUILD)/layout.inputs
+	@mkdir -p $(BUILD)/logs
+	@TXEQ_ECO1_START=$(ECO_START)/final.odb TXEQ_ECO1_PATCH=$(ECO_PATCH) TXEQ_ECO1_OUT=$(BUILD) \
+	TXEQ_FLOW_DIR=$(PROJECT_DIR)/flow TXEQ_CONSTRAINTS=$(PROJECT_DIR)/$(CONSTRAINTS_DIR) CORNERS="slow fast" \
 	SLOW_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" FAST_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" \
 	FILL_CELLS="$(call orfs_value,FILL_CELLS)" PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" THREADS=$(THREADS) \
-	$(LAYPNR) -exit flow/eco1.tcl > $(ECO1_LAYOUT)/logs/eco1.log 2>&1 \
-	  || { grep -h "^eco1:" $(ECO1_LAYOUT)/logs/eco1.log; tail -5 $(ECO1_LAYOUT)/logs/eco1.log; exit 1; }
-	@grep -h "^eco1:" $(ECO1_LAYOUT)/logs/eco1.log
-	@cp $(BUILD)/final.sdc $(ECO1_LAYOUT)/final.sdc
+	$(LAYPNR) -exit flow/eco1.tcl > $(BUILD)/logs/eco1.log 2>&1 \
+	  || { grep -h "^eco1:" $(BUILD)/logs/eco1.log; tail -5 $(BUILD)/logs/eco1.log; exit 1; }
+	@grep -h "^eco1:" $(BUILD)/logs/eco1.log
+	@cp $(ECO_START)/final.sdc $(BUILD)/final.sdc
 
-# the macros' layouts are empty stubs in the kit, so GDS_ALLOW_EMPTY lets the merge pass them
-$(ECO1_LAYOUT)/final.gds: $(ECO1_LAYOUT)/gds.inputs
-	@mkdir -p $(ECO1_ORFS_RESULTS) $(ECO1_ORFS_LOGS) $(ECO1_LAYOUT)/logs
-	@cp $(ECO1_LAYOUT)/final.odb $(ECO1_ORFS_RESULTS)/6_final.odb
-	@cp $(ECO1_LAYOUT)/final.sdc $(ECO1_ORFS_RESULTS)/6_final.sdc
-	@cp $(ECO1_LAYOUT)/final.def $(ECO1_ORFS_RESULTS)/6_final.def
-	@$(ECO1_ORFS) do-gds > $(ECO1_LAYOUT)/logs/gds.log 2>&1 || { tail -30 $(ECO1_LAYOUT)/logs/gds.log; exit 1; }
-	@cp $(ECO1_ORFS_RESULTS)/6_final.gds $@
+# The GDS merge runs in a flow variant of its own (eco1). The macros' layouts are empty stubs in the
+# kit, so GDS_ALLOW_EMPTY lets the merge pass them.
+ECO_ORFS_WORK := $(PROJECT_DIR)/$(BUILD)/orfs
+ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/asap7/txeq/eco1
+ECO_ORFS_LOGS := $(ECO_ORFS_WORK)/logs/asap7/txeq/eco1
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_DIR)/config.mk \
+           WORK_HOME=$(ECO_ORFS_WORK) FLOW_VARIANT=eco1 NUM_CORES=$(THREADS) \
+           OPENROAD_EXE=$(shell command -v $(LAYPNR)) PROJECT_DIR=$(PROJECT_DIR)
 
-# hand-off views of the ECO's database, each in a session of its own as the release's are.
-# Arguments: view, file, mode, corner (ss, tt or ff).
-define run_eco1_view
-	@mkdir -p $(ECO1_VIEWS_DIR) $(ECO1_LAYOUT)/logs
-	@TXEQ_VIEW=$(1) TXEQ_VIEW_FILE=$(2) TXEQ_VIEW_MODE=$(3) TXEQ_VIEW_CORNER=$(4) \
-	TXEQ_VIEW_LIB_FILES="$(call view_lib_files,$(4))" TXEQ_VIEW_DB=$(ECO1_LAYOUT)/final.odb \
-	TXEQ_VIEW_SPEF=$(ECO1_VIEWS_DIR)/txeq.spef TXEQ_CONSTRAINTS=$(PROJECT_DIR)/constraints \
-	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" THREADS=$(THREADS) \
-	$(LAYPNR) -exit flow/views.tcl > $(ECO1_LAYOUT)/logs/view_$(notdir $(2)).log 2>&1 \
-	  || { tail -20 $(ECO1_LAYOUT)/logs/view_$(notdir $(2)).log; exit 1; }
-endef
+$(BUILD)/gds.inputs: $(BUILD)/final.odb $(FLOW_DIR)/config.mk tools/eco.mk FORCE
+	$(hash_inputs)
 
-$(ECO1_VIEWS_DIR)/txeq.gds: $(ECO1_LAYOUT)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(ECO1_VIEWS_DIR)/txeq.v: $(ECO1_LAYOUT)/final.odb
-	@mkdir -p $(@D)
-	cp $(ECO1_LAYOUT)/final.v $@
-$(ECO1_VIEWS_DIR)/txeq.lef: $(ECO1_LAYOUT)/final.odb flow/views.tcl tools/eco.mk
-	$(call run_eco1_view,lef,$@,,ss)
-$(ECO1_VIEWS_DIR)/txeq.spef: $(ECO1_LAYOUT)/final.odb flow/views.tcl tools/eco.mk
-	$(call run_eco1_view,spef,$@,,ss)
-$(ECO1_VIEWS_DIR)/txeq_%.sdc: $(ECO1_LAYOUT)/final.odb $(ECO1_VIEWS_DIR)/txeq.spef flow/views.tcl tools/eco.mk \
-                              constraints/txeq_%.sdc constraints/txeq_common.sdc
-	$(call run_eco1_view,sdc,$@,$*,ss)
-$(ECO1_MODELS): $(ECO1_VIEWS_DIR)/txeq_%.lib: $(ECO1_LAYOUT)/final.odb $(ECO1_VIEWS_DIR)/txeq.spef flow/views.tcl \
-                                              tools/eco.mk $(MODE_NAMES:%=constraints/txeq_%.sdc) \
-                                              constraints/txeq_common.sdc
-	$(call run_eco1_view,lib,$@,$(call model_mode,$*),$(call model_corner,$*))
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	@mkdir -p $(ECO_ORFS_RESULTS) $(ECO_ORFS_LOGS) $(BUILD)/logs
+	@cp $(BUILD)/final.odb $(ECO_ORFS_RESULTS)/6_final.odb
+	@cp $(BUILD)/final.sdc $(ECO_ORFS_RESULTS)/6_final.sdc
+	@cp $(BUILD)/final.def $(ECO_ORFS_RESULTS)/6_final.def
+	@$(ECO_ORFS) do-gds > $(BUILD)/logs/gds.log 2>&1 || { tail -30 $(BUILD)/logs/gds.log; exit 1; }
+	@cp $(ECO_ORFS_RESULTS)/6_final.gds $@

@@ -8,6 +8,6 @@ define run_view
 	TXEQ_VIEW_LIB_FILES="$(call view_lib_files,$(4))" TXEQ_VIEW_DB=$(BUILD)/final.odb \
 	TXEQ_VIEW_SPEF=$(BUILD)/views/txeq.spef TXEQ_CONSTRAINTS=$(PROJECT_DIR)/$(CONSTRAINTS_DIR) \
 	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" THREADS=$(THREADS) \
-	$(LAYPNR) -exit $(FLOW_DIR)/views.tcl > $(BUILD)/logs/view_$(notdir $(2)).log 2>&1 \
+	$(LAYPNR) -exit $(call flow_script,views.tcl) > $(BUILD)/logs/view_$(notdir $(2)).log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/view_$(notdir $(2)).log; exit 1; }
 endef

@@ -40,7 +40,7 @@ for source in $golden_sources $candidate_sources; do
 done
 
 # the checker refuses a path through a symbolic link and inputs in its own folder
-work=${EQUIVALENCE_DIR:-build/eqcheck_against_release}
+work=${EQUIVALENCE_DIR:-build/txeq_lp/equivalence_release}
 mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/in"
@@ -57,7 +57,7 @@ gatesyn ref --top "$top" $lib_options --remove-port scan_out --findings "$work/i
 
 # inner stages of the candidate's synthesis, which guide the search where the RTLs agree
 SYNTH_THREADS=4 gatesyn tools/eqcheck/synth_stages.tcl "$work/in/stages" "$top" "$work/in/stages.v" \
-  "${CONSTRAINTS_DIR:-constraints}/txeq_flow.sdc" $candidate_sources > "$work/synth.log" 2>&1 \
+  constraints/txeq_flow.sdc $candidate_sources > "$work/synth.log" 2>&1 \
   || { tail -5 "$work/synth.log"; fail "no stages (log $work/synth.log)"; }
 if [ "$netlist" = from-stages ]; then
   netlist=$work/in/stages.v

@@ -16,14 +16,14 @@ root=$(pwd)
 for name in SYNTH_LIB_FILES SYNTH_LEF_FILES TECH_LEF DONT_USE_CELLS PLATFORM_DIR; do
   [ -n "${!name:-}" ] || fail "$name is not set"
 done
-input=${1:-build/flow/place.def}
+input=${1:-build/txeq/layout/place.def}
 self_test=0
 [ "${2:-}" = --self-test ] && self_test=1
 [ -f "$input" ] || fail "no netlist or layout $input"
 shown=$input
 input=$(realpath "$input")
 design=${DESIGN_JSON:-design.json}
-reference_netlist=${REFERENCE_NETLIST:-build/flow/synth.v}
+reference_netlist=${REFERENCE_NETLIST:-build/txeq/layout/synth.v}
 reference_shown="the flow's netlist"
 [ -n "${REFERENCE_NETLIST:-}" ] && reference_shown=$REFERENCE_NETLIST
 [ -f "$design" ] || fail "no design file $design"
@@ -36,7 +36,7 @@ for source in $sources; do
 done
 
 # the checker refuses a path through a symbolic link and inputs in its own folder
-work=${EQUIVALENCE_DIR:-build/eqcheck}
+work=${EQUIVALENCE_DIR:-build/txeq/equivalence}
 mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/in"
@@ -56,7 +56,7 @@ gatesyn ref --top "$top" $lib_options --remove-port scan_out --findings "$work/i
 
 # inner stages of the flow's synthesis, which guide the search
 SYNTH_THREADS=4 gatesyn tools/eqcheck/synth_stages.tcl "$work/in/stages" "$top" "$work/in/synth.v" \
-  "${CONSTRAINTS_DIR:-constraints}/txeq_flow.sdc" $sources > "$work/synth.log" 2>&1 || { tail -5 "$work/synth.log"; fail "no stages (log $work/synth.log)"; }
+  constraints/txeq_flow.sdc $sources > "$work/synth.log" 2>&1 || { tail -5 "$work/synth.log"; fail "no stages (log $work/synth.log)"; }
 if cmp -s "$work/in/synth.v" "$reference_netlist"; then
   echo "eqcheck: stages from a synthesis run that gives $reference_shown"
 else

@@ -13,7 +13,7 @@ fail() {
 golden=${1:?golden sources}
 candidate=${2:?candidate sources}
 [ -n "${SYNTH_LIB_FILES:-}" ] || fail "SYNTH_LIB_FILES is not set"
-work=${EQUIVALENCE_DIR:-build/eqcheck_wrappers}
+work=${EQUIVALENCE_DIR:-build/txeq_lp/equivalence_release/wrappers}
 mkdir -p "$work"
 work=$(realpath "$work")
 lib_options=""
