@@ -437,7 +437,7 @@ grade's limits (G1 to G5). A second reading checked the same section and G1 to G
 released specification and testbench and the grade's first constraints, pin plan and configuration
 (H1 to H7). Each fault was shown with its failing case, and the plan, the grade's limits and its
 files were changed as stated. The last column names the groups of the sign-off configuration
-txeq_1400 and the targets that ``make g1400-own-checks`` runs. Each ran on the grade's layout
+txeq_1400 and the targets that ``make CONFIGURATION=txeq_1400 own-checks`` runs. Each ran on the grade's layout
 (layout run 26): sign-off run 25 gave SIGNOFF PASS and every one of those checks passed
 (runs/g1400_layout_1.rst).
 
@@ -483,8 +483,8 @@ txeq_1400 and the targets that ``make g1400-own-checks`` runs. Each ran on the g
        the clock root, beside the gate and mux, as the specification states. Hold repair may add a
        delay cell where FF hold needs one.
      - make check-gating in func, shift and capture at SS and FF on the grade's layout, the
-       controller simulation (``tests/occ``) at 714 and 1,071 ps and make g1400-netlist-pulses, all
-       three in make g1400-own-checks, and sign-off's slack group of txeq_1400 in capture.
+       controller simulation (``tests/occ``) at 714 and 1,071 ps and make CONFIGURATION=txeq_1400 netlist-pulses, all
+       three in make CONFIGURATION=txeq_1400 own-checks, and sign-off's slack group of txeq_1400 in capture.
    * - G4
      - The plan kept release 1.1's outline and allowed 60% starting utilization. Release 1.2
        already stands at 52.52% there, and the grade's larger netlist goes further over the
@@ -502,7 +502,7 @@ txeq_1400 and the targets that ``make g1400-own-checks`` runs. Each ran on the g
        RTL is frozen, ECO 1's patch applies to a copy of those files, and only the final DEF hashes
        would show that the defaults still build the releases.
      - medium
-     - rtl/ and eco/ stay as released. make g1400-sources copies the sources under build/g1400 and
+     - rtl/ and eco/ stay as released. make CONFIGURATION=txeq_1400 sources copies the sources under build/g1400 and
        applies ECO 1's patches and the grade's own, of which there are none so far, to the copy.
      - A make signoff from a clean checkout, whose final DEFs of release 1.1 and ECO 1 must keep
        the sha256 in the run record of release 1.2.
@@ -607,7 +607,7 @@ The plan's section for the slot grade, as first written with 24 islands of spare
 one reviewer against the requirements and the plan (S1 to S5). Each finding was checked, and the plan
 was changed as stated. The reviewer also found the slot core 1.4% smaller than release 1.3's, not
 1.3%. The last column names the runs of the slot grade's layout (layout run 29) and the targets of
-``make slot-own-checks``, in which every one passed, and sign-off run 27, which gave SIGNOFF PASS
+``make CONFIGURATION=txeq_1400_slot own-checks``, in which every one passed, and sign-off run 27, which gave SIGNOFF PASS
 (runs/g1400_slot_layout_1.rst).
 
 .. list-table:: 1400 grade in the release slot, plan review
@@ -641,8 +641,8 @@ was changed as stated. The reviewer also found the slot core 1.4% smaller than r
        logic would also delete them.
      - high
      - Spare cells are left out. A later fix of the block changes base layers, as ECO 1 did.
-     - The floorplan check's scan-chain items (make slot-check) and the scan flush of the slot
-       grade's routed netlist (tests/scan in make slot-own-checks): 6,905 of 6,905 scan flops on
+     - The floorplan check's scan-chain items (make CONFIGURATION=txeq_1400_slot check-final) and the scan flush of the slot
+       grade's routed netlist (tests/scan in make CONFIGURATION=txeq_1400_slot own-checks): 6,905 of 6,905 scan flops on
        8 chains.
    * - S3
      - The spare grid's top row sat near y 52 um, 47 um from the register block and the crossings
@@ -663,8 +663,8 @@ was changed as stated. The reviewer also found the slot core 1.4% smaller than r
      - low
      - scripts/check_lef_abstract.py compares the slot grade's LEF abstract with release 1.2's:
        the outline and every signal and supply pin's direction, use, layer and shape.
-     - make slot-lef-check on the slot grade's views (467 signal pins, 2 supply pins and 481 pin
-       shapes equal), and make slot-lef-check-fails, in which the same comparison fails on release
+     - make CONFIGURATION=txeq_1400_slot lef-check on the slot grade's views (467 signal pins, 2 supply pins and 481 pin
+       shapes equal), and make CONFIGURATION=txeq_1400_slot lef-check-fails, in which the same comparison fails on release
        1.3's LEF (963 differences).
 
 Power recovery at 1.2 GHz
@@ -706,10 +706,10 @@ checks of release 1.5.
        is simulated on both RTLs, and an edge is required at a group's gate wherever release 1.2
        changes the group, at a macro's gate wherever release 1.2 enables the port, and none at a
        macro's gate while its enable is low.
-     - make lp-against-release (53 group gates and both wrappers proved), make
+     - make CONFIGURATION=txeq_lp against-release (53 group gates and both wrappers proved), make
        lp-against-release-fails (a gate that misses the strobe window and one that misses odd rows
-       are found). make lp-edge-check (EDGES PASS, 63 gates on 12 bench runs and three seeds of the
-       focused bench), make lp-edge-check-fails (eleven broken copies and a partial gate list fail,
+       are found). make CONFIGURATION=txeq_lp edge-check (passed, 63 gates on 12 bench runs and three seeds of the
+       focused bench), make CONFIGURATION=txeq_lp edge-check-fails (eleven broken copies and a partial gate list fail,
        among them the enable forced high, the missed strobe window and the missed request reload).
    * - P3
      - The plan gave 51.9% starting utilization. From release 1.2's 52.52%, the constant registers
@@ -763,12 +763,12 @@ release 1.6 (layout run 42, sign-off run 44).
      - Release 1.5's views: the read killed at 1,800 s in its first path query from scan_en, and
        at 900 s with only the enable pins held; 93.6 s with the budget as a number
        (runs/lp_shift_1.rst). Release 1.5.1 (layout run 40, final DEF a702e5ab...): the read in
-       shift at SS in 109.5 s (release 1.2's 87.2 s), ``make lp-handoff-check`` passing, and
-       ``make lp-shift-clocks`` with 7,082 of 7,082 register clock pins clocked with a rising edge
+       shift at SS in 109.5 s (release 1.2's 87.2 s), ``make CONFIGURATION=txeq_lp handoff-check`` passing, and
+       ``make CONFIGURATION=txeq_lp shift-clocks`` with 7,082 of 7,082 register clock pins clocked with a rising edge
        and no unconstrained endpoint (its twin with scan_en held fails on 3,196 pins). Sign-off
        runs 36 and 42 (the clean rebuild): SIGNOFF PASS, shift at SS +234.1 ps setup, at FF +9.9 ps hold. Release 1.6
        with the same shift constraints (constraints/lp1400): sign-off run 44 SIGNOFF PASS in shift
-       (setup +182.4 ps at SS, hold +3.1 ps at FF), ``make lp1400-shift-clocks`` with 7,082 of 7,082
+       (setup +182.4 ps at SS, hold +3.1 ps at FF), ``make CONFIGURATION=txeq_1400_lp shift-clocks`` with 7,082 of 7,082
        pins and its twin failing on 3,196, and the hand-off read with its step times
        (runs/lp1400_layout_1.rst).
    * - L2
@@ -787,18 +787,18 @@ release 1.6 (layout run 42, sign-off run 44).
        enable moved by a stage would be wrong.
      - low
      - Release 1.6's RTL is release 1.5's exactly.
-     - ``make lp1400-sources`` applies ECO 1's patches and lp/lp_rtl.patch alone. Release 1.6's
+     - ``make CONFIGURATION=txeq_1400_lp sources`` applies ECO 1's patches and lp/lp_rtl.patch alone. Release 1.6's
        synthesized netlist proved equal to release 1.2's RTL with the gates read as load enables, and
-       both wrappers against release 1.2's (``make lp1400-against-release``, EQCHECK PASS), and its
-       final netlist equal to its RTL, which is release 1.5's (``make lp1400-equivalence``, EQCHECK
-       PASS); the edge comparison of release 1.5's RTL carries over (``make lp-edge-check`` in CI).
+       both wrappers against release 1.2's (``make CONFIGURATION=txeq_1400_lp against-release``, the proof passed), and its
+       final netlist equal to its RTL, which is release 1.5's (``make CONFIGURATION=txeq_1400_lp own-checks``, the proof
+       passed); the edge comparison of release 1.5's RTL carries over (``make CONFIGURATION=txeq_lp edge-check`` in CI).
    * - L4
      - Lowering a gate can win at most the insertion headroom (24 ps on tx_clk, 18 ps on fb_clk
        over release 1.4), and three large tx_clk handshake groups were called slow.
      - low
      - The headroom is stated; beyond it the group is split or its enable computed a cycle early.
        Each gate takes the place of a tree level, and insertion is read after the tree.
-     - ``make lp1400-gate-enables`` on release 1.6's final layout: 63 gates, 968 checks, none
+     - ``make CONFIGURATION=txeq_1400_lp gate-enables`` on release 1.6's final layout: 63 gates, 968 checks, none
        violated, worst ENA setup at SS +96.5 ps (taps_active, from u_taps.active_row), and
        handover_data +348.8 ps, ref_done_hold +220.5 ps, config_data +286.0 ps. No enable needed a
        fix. Insertion after the tree 276.3 and 311.1 ps by the tree step, 278.0 and 319.9 ps by

@@ -282,7 +282,7 @@ after an hresetn until CTRL is written again. The interface document gives the e
 The ECO was made on release 1.1's routed database without moving, resizing or removing any of its
 cells, so the outline, the pins and the LEF abstract are unchanged, and ``txeq.lef`` of release 1.2
 equals that of release 1.1 byte for byte. Every other view is rebuilt from the ECO's database under
-``build/eco1/layout/views/`` (``make eco1``): the GDS and netlist hold the ECO's cells, the SPEF its
+``build/eco1/layout/views/`` (``make CONFIGURATION=txeq_eco1``): the GDS and netlist hold the ECO's cells, the SPEF its
 wires, and the Liberty models its timing. The SDC of each mode holds the same constraints. The
 false hold path from hresetn to the reset pins of synchronizers names the three flops of the new
 synchronizer as well, and the reference registers that the port budgets count from, which the
@@ -601,7 +601,7 @@ Speed grade 1400
 The 1400 grade is release 1.2's function at tx_clk 1.4 GHz, described in the specification, section
 Speed grade 1400. Its function, registers, modes, port names, pin layers and test access are those
 of release 1.2, but it is a new layout, so every hand-off view differs from release 1.2's and the
-block is not a drop-in replacement. ``make g1400`` builds the grade's views under
+block is not a drop-in replacement. ``make CONFIGURATION=txeq_1400`` builds the grade's views under
 ``build/g1400/layout/views/``, with the file names of the release's views.
 
 .. list-table::
@@ -632,7 +632,7 @@ The chip must change the following for the grade:
 - The pin positions. Each row of pins keeps its edge and order, and its first pin moves along its
   edge in proportion to the die, onto the nearest track. The positions are in the grade's pin
   table, ``integration_pins_1400.rst`` beside these notes, generated from the grade's LEF abstract.
-  The reading of the grade's hand-off (``make g1400-handoff-check``) fails when the table and the
+  The reading of the grade's hand-off (``make CONFIGURATION=txeq_1400 handoff-check``) fails when the table and the
   LEF differ.
 - The clocks. tx_clk runs at 1.4 GHz (714 ps, the 5.6 GHz DAC clock divided by four) and fb_clk at
   933 MHz (1,071 ps), from one reference at exactly 3:2 with the feedback ADC's phase set as for
@@ -774,7 +774,7 @@ Release 1.4, the slot grade, is the 1400 grade in release 1.1's outline, describ
 specification, section 1400 grade in the release slot. Its function, registers, modes, port names,
 clocks and port budgets are those of the 1400 grade, and its outline, pins and supply pins are
 those of release 1.2, so the chip takes its LEF abstract in place of release 1.2's with no change
-to its floorplan, channels or power feed. ``make slot`` builds its views under
+to its floorplan, channels or power feed. ``make CONFIGURATION=txeq_1400_slot`` builds its views under
 ``build/g1400_slot/layout/views/``, with the file names of the release's views.
 
 .. list-table::
@@ -785,7 +785,7 @@ to its floorplan, channels or power feed. ``make slot`` builds its views under
      - Against release 1.2
    * - LEF abstract
      - Equal: the outline, every signal pin's layer and shape, and the VDD and VSS pins on the
-       seven M9 straps of each net. ``make slot-lef-check`` compares the two abstracts shape by
+       seven M9 straps of each net. ``make CONFIGURATION=txeq_1400_slot lef-check`` compares the two abstracts shape by
        shape, and the pin table ``integration_pins.rst`` holds for both.
    * - GDS
      - The slot grade's own layout in the same outline. The fake SRAM cells are empty, as released.
@@ -812,7 +812,7 @@ The chip must change the following for the slot grade, and nothing else:
 - The power, 73.4 mW at TT instead of 61.7 mW, as given under Power plan. The feed points stay at
   both ends and the middle of each M9 strap, at y 2.5, 49.5 and 96.5 um, as released.
 
-``make slot-handoff-check`` reads the slot grade's views against its own sign-off report with the
+``make CONFIGURATION=txeq_1400_slot handoff-check`` reads the slot grade's views against its own sign-off report with the
 chip's lines at the grade's periods and with release 1.1's pin table.
 
 Release 1.5, the low-power release
@@ -833,7 +833,7 @@ lp`` builds its views under ``build/lp/layout/views/``, with the file names of t
      - Against release 1.2
    * - LEF abstract
      - Equal: the outline, every signal pin's layer and shape, and the VDD and VSS pins on the
-       seven M9 straps of each net. ``make lp-lef-check`` compares the two abstracts shape by shape,
+       seven M9 straps of each net. ``make CONFIGURATION=txeq_lp lef-check`` compares the two abstracts shape by shape,
        and the pin table ``integration_pins.rst`` holds for both.
    * - Pin table
      - Equal (``integration_pins.rst``).
@@ -859,7 +859,7 @@ change only in scan_clk cycles with scan_clk low, and scan_en also opens every g
 shift. In shift scan_en reaches the controllers' synchronizers on tx_clk, fb_clk and hclk, so the
 chip's lines bound it there at the tester's 3.0 ns and one period of the receiving clock, with no
 hold check, as the block's own constraints do. The lines do nothing for the earlier releases, whose
-shift views hold scan_en at 1. ``make lp-handoff-check`` reads release 1.5.1's views against its own
+shift views hold scan_en at 1. ``make CONFIGURATION=txeq_lp handoff-check`` reads release 1.5.1's views against its own
 sign-off report with the chip's lines and release 1.1's pin table.
 
 Release 1.5.1 replaces release 1.5. Release 1.5's shift views carried scan_en's budget with a
@@ -873,7 +873,7 @@ Release 1.6, the low-power 1400 grade
 Release 1.6 is the slot grade's clocks, modes, port names and budgets with release 1.5's RTL and
 clock gates, described in the specification, section Release 1.6. Its outline, pins and supply pins
 are release 1.1's, so the chip takes its LEF abstract in place of release 1.2's or release 1.4's
-with no change to its floorplan, channels or power feed. ``make lp1400`` builds its views under
+with no change to its floorplan, channels or power feed. ``make CONFIGURATION=txeq_1400_lp`` builds its views under
 ``build/lp1400/layout/views/``, with the file names of the release's views.
 
 .. list-table::
@@ -884,7 +884,7 @@ with no change to its floorplan, channels or power feed. ``make lp1400`` builds 
      - Against release 1.2
    * - LEF abstract
      - Equal: the outline, every signal pin's layer and shape, and the VDD and VSS pins on the
-       seven M9 straps of each net (``make lp1400-lef-check``).
+       seven M9 straps of each net (``make CONFIGURATION=txeq_1400_lp lef-check``).
    * - Pin table
      - Equal (``integration_pins.rst``).
    * - GDS

@@ -1087,6 +1087,163 @@ figure, and the die area is held to the outline frozen with the RTL. Timing is s
 uncertainty is 3% of each period and hold uncertainty is 8 ps. The figures measured on each layout
 are in the run records.
 
+Configurations
+--------------
+
+The block is built in six configurations, one for each release. Each is a sign-off configuration
+(signoff/NAME.toml) and the value of the Makefile's CONFIGURATION variable. Every configuration runs
+the same flow scripts and constraints. What makes one configuration differ from another is listed
+below and nothing else: its sources (the released RTL or a patched copy of it), the settings in
+flow/NAME/config.mk, the clock numbers that the constraints choose by the configuration's name, and
+one script of its own where its commands differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 24 50
+
+   * - Configuration
+     - Release
+     - Sources
+     - Outline and clocks
+   * - txeq
+     - 1.1
+     - rtl/
+     - 155.52 x 99.09 um, 833 ps
+   * - txeq_eco1
+     - 1.2
+     - ECO 1's patches on a copy
+     - an ECO stage on release 1.1's routed database, 833 ps
+   * - txeq_1400
+     - 1.3
+     - as release 1.2
+     - 156.816 x 99.63 um, 714 ps
+   * - txeq_1400_slot
+     - 1.4
+     - as release 1.2
+     - release 1.1's outline, pins and grid, 714 ps
+   * - txeq_lp
+     - 1.5.1
+     - release 1.2's and lp/lp_rtl.patch
+     - release 1.1's outline, pins and grid, 833 ps
+   * - txeq_1400_lp
+     - 1.6
+     - as release 1.5.1
+     - release 1.1's outline, pins and grid, 714 ps
+
+The flow settings that differ between configurations are these. A dash means that the setting is
+absent or off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 8 8 38
+
+   * - Setting
+     - txeq
+     - txeq_1400
+     - txeq_1400_slot
+     - txeq_lp
+     - txeq_1400_lp
+     - Reason
+   * - DIE_AREA, CORE_AREA
+     - 1.1
+     - own
+     - 1.1
+     - 1.1
+     - 1.1
+     - The 1400 grade's outline follows from its own synthesis at 52% (Outline). The others keep release 1.1's die so that the chip takes them in its slot.
+   * - SYNTH_KEEP_CONSTANT_REGISTERS, SYNTH_DRAWS
+     - keep, 1
+     - keep, 1
+     - 0, 4
+     - 0, 4
+     - 0, 4
+     - Constant and duplicate registers go in the slot, so that the netlist starts within half a point of 52% in release 1.1's core. The best of four draws is kept.
+   * - REMOVE_ABC_BUFFERS
+     - \-
+     - \-
+     - 1
+     - 1
+     - 1
+     - Under ideal clocks the floorplan's repair chased only the tx controller's gating check, which the tree closes, and resized some 4,700 cells for it.
+   * - PDN_FEEDBACK_MACRO_HALO
+     - 1.0
+     - 1.0
+     - 1.0
+     - 0.8 below
+     - 0.8 below
+     - With a 1 um halo no strap via fits on the VDD rail 1.06 um below the feedback macros. At 0.8 um the core's M5 straps reach it (Supply and IR drop).
+   * - POST_PDN_TCL (rail_rows.tcl)
+     - \-
+     - \-
+     - set
+     - set
+     - set
+     - Row spans along a rail far from any via stay empty, since a clock buffer there drove the slot grade's first layout to 3.09% drop.
+   * - DATAPATH_BANDS, PRE_GLOBAL_PLACE_TCL (bands.tcl)
+     - \-
+     - 1
+     - 1
+     - 1
+     - 1
+     - The datapath bands hold each path's equalizer and formatter through global placement (Datapath regions), and are removed after it. The hclk test mux joins the tx controller's fence, which the bands would otherwise pull to the middle of the die.
+   * - MACRO_ROW_UNITS
+     - \-
+     - \-
+     - \-
+     - u_lms, u_ref_capture
+     - u_lms, u_ref_capture
+     - Without a region under the macro row, the LMS engine and the reference capture spread up to 60 um from their macros.
+   * - CLOCK_GATING
+     - \-
+     - \-
+     - \-
+     - 1
+     - 1
+     - The RTL gates register groups and macro clocks. The floorplan fences each macro gate beside its macro, and the tree step removes the fences, puts each macro gate in a leaf buffer's place and raises late group gates (Macro clock gates, Clock tree).
+   * - CTS_MAX_SKEW
+     - \-
+     - \-
+     - \-
+     - 40 ps
+     - 40 ps
+     - Without a bound the tree builder spent up to 10% of the period as skew between the gated and free hclk branches.
+   * - CONTROLLER_REGISTERS_ON_ROOT
+     - \-
+     - 1
+     - 1
+     - 1
+     - 1
+     - The tx fast leg's gating check in capture is a half-period check, which the leg register at the end of the balanced tree misses at 714 ps.
+   * - PORT_BUFFER_DONT_TOUCH
+     - \-
+     - \-
+     - 1
+     - 1
+     - 1
+     - Repair hung two of tx_rst_n's synchronizer pins straight on the port net, which sign-off's port buffer item fails.
+   * - BALANCE_PORT_REGISTERS
+     - \-
+     - \-
+     - \-
+     - 1
+     - 1
+     - The profile select flops came 43 ps after the other west registers, against the 25 ps that the port budgets allow.
+
+The constraints choose the clock periods, the tx_clk and fb_clk setup uncertainty and the west, east
+and north port budgets by the configuration's name: the figures of Clocks for txeq, txeq_eco1 and
+txeq_lp, and those of Speed grade 1400 (Clocks and budgets) for txeq_1400, txeq_1400_slot and
+txeq_1400_lp. In txeq_lp and txeq_1400_lp, whose group gates take scan_en as their test enable,
+shift mode holds the controller mux legs and the scan flops' enable pins instead of the scan_en port
+(Shift constraints).
+
+txeq_lp keeps its own clock tree script (flow/txeq_lp/cts.tcl), which release 1.6 changed after
+release 1.5.1 was signed off. It reads each arrival with the latest over every scene, mode and clock
+(get_property arrival_max_rise), where the shared script reads the late arrival of the pin's own
+functional clock at the slow corner (Clock tree). It also estimates the parasitics of a gated macro
+pin after it averages the registers beside it, and takes the port registers without removing
+repeated and gate clock pins. Any of these changes release 1.5.1's tree and so its final DEF, which
+must stay as released.
+
 Speed grade 1400
 ----------------
 
