@@ -1128,7 +1128,7 @@ The figures below are those of sign-off run 51 and the clean rebuild's checks, a
      - ``check-clock-tree``
    * - Port registers from their mean, SS and FF
      - 25 ps
-     - tx 15.9, fb 14.4, hclk 5.7 ps
+     - tx 15.9, fb 14.4, hclk 6.7 ps (hclk 5.7 ps at SS)
      - ``check-clock-tree``
    * - SLVT share of cells
      - 35%
@@ -1186,8 +1186,9 @@ The figures below are those of sign-off run 51 and the clean rebuild's checks, a
      - sign-off drc, lvs, routing
    * - Coverage, mutants
      - 90%; 85% and 70%
-     - 98.7% lines, 97.6% branches; mutants 93.3% and 100% (one survivor in a macro gate's clock,
-       caught by the edge comparison)
+     - 98.7% lines, 97.6% branches; mutants 96.7% and 100% (29 of 30 and 20 of 20; 93.3% of all by
+       the design's own bench alone, which binds at a release), one survivor in a macro gate's clock,
+       caught by the edge comparison
      - sign-off coverage, mutants
 
 Power before and after, by kind, class, unit, macro clock pin and register group, is in
@@ -1256,8 +1257,10 @@ The ten least enable setup slacks beside release 1.5.1's at 833 ps are in runs/l
      - runs/lp1400_layout_1.rst
    * - Hold at a tester pin in shift
      - +3.1 ps at FF from scan_in[3] to the first flop of chain 3, a gated register; the flow's ECO
-       stage read +11.1 ps with its own port constraints, so it did not repair it
-     - runs/lp1400_layout_1.rst; Integration Notes, Release 1.6, the low-power 1400 grade
+       stage read +15.5 ps, because it chose shift's reference pin for the scan inputs on scenes
+       without wires (+11.1 ps is its worst shift hold, at another endpoint), so it did not repair
+       it; the fix waits for the next layout change
+     - runs/lp1400_scan_in_hold.rst, runs/lp1400_layout_1.rst; Integration Notes, Release 1.6, the low-power 1400 grade
    * - Clock views before routing
      - the tree step and the check now read the same arrival, but placement estimates still differ
        from the check's M5 wire by up to 29 ps of insertion and 6 ps of skew after the tree
@@ -1268,6 +1271,24 @@ The ten least enable setup slacks beside release 1.5.1's at 833 ps are in runs/l
    * - Mutant survivor
      - the macro write gate's clock inverted, as for release 1.5.1, caught by the edge comparison
      - runs/lp1400_layout_1.rst
+
+Release 1.6.1, one flow for the six configurations
+--------------------------------------------------
+
+Release 1.6.1 (commit accc6a6, runs/release_9.rst) changes no design, layout or view. The six
+configurations are built from one set of flow scripts in flow/, with each configuration's settings in
+flow/NAME/config.mk, from one file of constraints for each mode, with each configuration's clock
+numbers in constraints/txeq_configurations.sdc, and from one Makefile whose configuration is chosen by
+``CONFIGURATION``. What makes each configuration what it is stands in the specification, section
+Configurations. Release 1.5.1 keeps its own clock tree script, since release 1.6's reading of the
+arrivals would change its tree (runs/release_9.rst).
+
+Every configuration's scan step now reads the flops' clocks before the first swap, so the floorplan
+step takes 2 to 4 s where it took up to 897 s. The flow's port report reads each register's late
+arrival of its own clock, as the clock tree check does (runs/port_report_reading.rst).
+
+Every released final DEF comes out byte for byte, and every hand-off view equals release 1.6's clean
+rebuild but for the GDS date stamps (runs/release_9.rst).
 
 Rebuilding and checking a release
 ---------------------------------
@@ -1372,6 +1393,8 @@ copies, the RTL tests, release 1.5.1's edge comparison with release 1.2's RTL an
 release 1.2's RTL. As each placement ends it runs the placed-design checks and the equivalence
 proofs of both placed netlists, and the starting-utilization, band and floorplan checks of release
 1.6, each shown failing once on a bad input. The own flows of releases 1.3, 1.4 and 1.5.1 are left
-to ``make signoff``. The check took 897 s on a fresh clone of 8500f23 beside other runs
-(runs/ci_times.rst) and 582 s on a fresh clone of 2ea9ccb with no other run on the machine
+to ``make signoff``. On release 1.6.1 (accc6a6) it took 924 s beside sign-off runs, against
+1,093 s for 416be5e under the same load, since release 1.1's placement no longer spends 12 minutes
+in the scan swap (runs/ci_times.rst). Release 1.6's check took 897 s on a fresh clone of 8500f23
+beside other runs and 582 s on a fresh clone of 2ea9ccb with no other run on the machine
 (runs/release_8.rst).

@@ -227,3 +227,165 @@ run and the project checks of release 1.6:
    lp-edge-check 89, lp-against-release 85, lp1400-equivalence 46, lp1400-equivalence-fails 42
 
 Release 1.1's lane, whose placement keeps the released scan script, now sets the wall time.
+
+One flow for the six configurations (release 1.6.1)
+----------------------------------------------------
+
+From accc6a6 the lanes call the one set of targets, each with its configuration
+(``make CONFIGURATION=NAME TARGET``), and every configuration's scan step reads the flops' clocks
+before the first swap, so release 1.1's placement no longer spends 12 minutes in the swap. The same
+30 steps ran on a fresh clone of 416be5e (before) and of accc6a6 (after), each with an empty build
+folder and an empty HOME, each beside the sign-off runs of the clean rebuild of layout run 44
+(runs/release_9.rst), so both carry the same kind of load. Step times in seconds, from
+build/ci/seconds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Step
+     - Lane
+     - 416be5e
+     - accc6a6
+   * - place-flow
+     - release
+     - 726
+     - 86
+   * - lp1400-place-flow
+     - grade
+     - 91
+     - 152
+   * - signoff-function
+     - function
+     - 134
+     - 221
+   * - eco1-function
+     - function
+     - 24
+     - 37
+   * - g1400-function
+     - function
+     - 23
+     - 32
+   * - slot-function
+     - function
+     - 23
+     - 36
+   * - lp-function
+     - function
+     - 26
+     - 34
+   * - lp1400-function
+     - function
+     - 47
+     - 43
+   * - occ
+     - function
+     - 26
+     - 18
+   * - xstate
+     - function
+     - 4
+     - 4
+   * - xstate-fails
+     - function
+     - 2
+     - 2
+   * - early
+     - release
+     - 354
+     - 418
+   * - scan
+     - release
+     - 3
+     - 8
+   * - scan-fails
+     - release
+     - 9
+     - 16
+   * - lp-edge-check
+     - function
+     - 124
+     - 104
+   * - lp1400-early
+     - grade
+     - 390
+     - 400
+   * - lp-against-release
+     - function
+     - 136
+     - 111
+   * - placed-check
+     - function
+     - 3
+     - 4
+   * - placed-check-fails
+     - function
+     - 6
+     - 3
+   * - floorplan-check
+     - function
+     - 33
+     - 29
+   * - floorplan-check-fails
+     - function
+     - 41
+     - 28
+   * - floorplan-check-pin-fails
+     - function
+     - 40
+     - 27
+   * - equivalence
+     - function
+     - 46
+     - 25
+   * - equivalence-fails
+     - function
+     - 46
+     - 28
+   * - lp1400-utilization
+     - function
+     - 5
+     - 4
+   * - lp1400-equivalence
+     - function
+     - 60
+     - 44
+   * - lp1400-equivalence-fails
+     - function
+     - 37
+     - 47
+   * - lp1400-bands
+     - function
+     - 3
+     - 4
+   * - lp1400-bands-fails
+     - function
+     - 3
+     - 5
+   * - lp1400-floorplan-check
+     - function
+     - 25
+     - 30
+   * - Release 1.1's lane, summed
+     -
+     - 1,092
+     - 528
+   * - Release 1.6's lane, summed
+     -
+     - 481
+     - 552
+   * - Wall time
+     -
+     - 1,093
+     - 924
+   * - Result
+     -
+     - 30 passed, 0 failed
+     - 30 passed, 0 failed
+
+Release 1.1's placement fell from 726 s to 86 s, and its lane from 1,092 s to 528 s. The function lane
+(about 920 s of steps, some of which wait for a placement) now sets the wall time, which is within
+the 20 minutes aimed at. The two early checks (354 to 418 s each) are the longest steps left. The
+steps that moved by tens of seconds in either direction ran beside different stages of the sign-off
+runs, so their differences are load, not change.

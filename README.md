@@ -52,8 +52,8 @@ gives exactly two pulses per capture at the far flops with the routed delays.
 |---|---|---|
 | `eco1-utilization` (signoff/pending) | release 1.2 starts at 52.52%: 1.1's frozen floorplan (52.45%) with the patch's 9.1 um2 | runs/eco1.rst |
 | 1.6 start at the bound | 52.495%, 0.6 um2 under 52.5% | runs/lp1400_layout_1.rst |
-| hold at scan_in[3], 1.6 | +3.1 ps at FF in shift; the ECO stage read +11.1 ps and did not repair it | runs/lp1400_layout_1.rst |
-| flow's and check's clock views | 1.5.1's tree step read up to 50 ps less spread; in 1.6 placement estimates differ by up to 29 ps of insertion and 6 ps of skew | runs/lp_layout_1.rst, runs/lp1400_clock_views.rst |
+| hold at scan_in[3], 1.6 | +3.1 ps at FF in shift; the ECO stage read +15.5 ps, since it chose shift's reference pin on scenes without wires, so it did not repair it; the fix waits for the next layout change | runs/lp1400_scan_in_hold.rst |
+| flow's and check's clock views | 1.5.1's tree step read up to 50 ps less spread; in 1.6 placement estimates differ by up to 29 ps of insertion and 6 ps of skew; the flow's port lines now read as the check does on routed layouts, means 1.5 to 10.5 ps earlier | runs/lp_layout_1.rst, runs/lp1400_clock_views.rst, runs/port_report_reading.rst |
 | delivered SPEF, 1.5.1 | up to 7.5 ps less setup than sign-off from about 4% more load (tolerance 10 ps) | runs/lp_shift_1.rst |
 | pulse width at the far flops | narrowest phase 410 and 624 ps at 833 ps (1.1, 1.2), 6.7 and 1 ps under half; 355 ps at 714 ps (1.3, 1.4, 1.6), 2 ps under; the bench holds 48% | runs/netlist_pulses.rst, runs/g1400_layout_1.rst |
 | chip reset length, 1400 grades | fb_rst_n 10 fb_clk cycles for a 2.5 ns hclk; the bench runs hclk at 2.142 ns | Design Review, H5 |
@@ -63,7 +63,6 @@ gives exactly two pulses per capture at the far flops with the routed delays.
 | hold selection kept, 1.5.1 and 1.6 | about 79 um2 stay, so 1.5.1 starts at 52.40%, not about 51.5%; without it scan_capture failed (111 errors) | Specification, Register groups |
 | one-bit handshake bundles | four keep the free clock, one lint warning | runs/lp_power_1.rst |
 | mutant survivors | `txeq_occ.sv` line 83 stuck at 1 (29 of 30 by the design's bench); macro write gate clock inverted in 1.5.1 and 1.6, caught by the edge comparison | runs/layout_4.rst, runs/release_7.rst |
-| scan swap time | about 12 of the 13 minutes of each CI placement (1.6's script: 472 s to 0.2 s) | runs/ci_times.rst, runs/lp1400_scan_time.rst |
 | hresetn across a tx_clk edge | no routed-delay run sweeps it | Design Review, E1 |
 | ECO dead gates | six, kept | runs/eco1.rst |
 | chip lines and model slack | 64 to 242 ps more on reset and select paths, up to 196 ps less on scan_out | Integration Notes, Path exceptions at the chip |
