@@ -58,6 +58,9 @@ The clean rebuild of release 1.6 (layout run 43, runs/release_8.rst), ``make sig
 clone of 06ba69d with an empty build folder, built the final DEF of every release again byte for
 byte and signed off all six configurations with SIGNOFF PASS (sign-off runs 46 to 51). Every project
 check and hand-off read passed on each layout but release 1.2's listed starting-utilization miss.
+The clean rebuild of release 1.6.1 (layout run 44, runs/release_9.rst), ``make signoff`` on a fresh
+clone of accc6a6, gave the same six final DEFs and the same figures in sign-off runs 52 to 57, which
+stand beside runs 46 to 51 in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -67,22 +70,22 @@ check and hand-off read passed on each layout but release 1.2's listed starting-
      - Sign-off run
      - Final DEF (sha256)
    * - 1.1
-     - 46
+     - 46, 52
      - 4a97b16a2d00dae9ab22e1f56f13047ae591834819bbf0ad383b58882c4479a0
    * - 1.2
-     - 47
+     - 47, 53
      - ef0ffcf3ef6a03fafabea5fa52dc459ee9ebb33c8d4c43be7dd47e5f3f3d83d4
    * - 1.3
-     - 48
+     - 48, 54
      - 3fbc50a97c30ee15e82b82e05c37fd91e9cfee73df1c5520fe2c0c3d2db35ab7
    * - 1.4
-     - 49
+     - 49, 55
      - 2b3a8b298b36163edb14a8236cfc385e53980dda578ae91b3ed7f132ebf76c4e
    * - 1.5.1
-     - 50
+     - 50, 56
      - a702e5abb12146a34f97b808e7c24a97a76485a6db9a03e58d43f5832dcf6d84
    * - 1.6
-     - 51
+     - 51, 57
      - f116fc7b770d1c083ca305cfea5c34e11132f03169c18d6caf32761f2cb63f41
 
 Release 1.1

@@ -108,3 +108,66 @@ headers (BGNLIB and BGNSTR), which the GDS merge writes at each run: read record
 stamps left out, 0 records differ in each (6,403,396 records for release 1.1 to 7,305,602 for release
 1.3). The same record comparison of release 1.1's GDS with release 1.2's finds 6,097,348 differing
 records, so the comparison does see a changed layout. No view differs in more than its date stamps.
+
+Sign-off ran on each layout in turn, from the clone's own files. The clone has no lock folder beside
+it, so sign-off's lock check was not applicable there:
+
+.. code-block:: text
+
+   SIGNOFF PASS txeq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults        (run 52)
+   SIGNOFF PASS txeq_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults          (run 53)
+   SIGNOFF PASS txeq_1400: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults          (run 54)
+   SIGNOFF PASS txeq_1400_slot: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults     (run 55)
+   SIGNOFF PASS txeq_lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults            (run 56)
+   SIGNOFF PASS txeq_1400_lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults       (run 57)
+
+Every figure of each report (report.json) equals that of the same configuration in sign-off runs 46
+to 51 but the bench's wall time (rtl_simulation_s).
+
+Every project check and hand-off read ran on each layout, and all passed but release 1.2's listed
+starting-utilization miss (52.52%, signoff/pending), so ``make signoff`` exited non-zero on that
+miss alone, as it did for layout run 43. All six hand-off reads passed, each failing twin failed as it
+must (the LEF comparison on release 1.3's LEF with 963 differences, the shift clock check with scan_en
+held on 3,196 pins, the gate enable read on a missing gate), and the gate enable reads of releases
+1.5.1 and 1.6 gave 63 gates, 968 checks, 0 violated. The power tables were written from sign-off runs
+56 and 57.
+
+``make signoff`` took 186 min 48 s (11,208 s) against layout run 43's 172 min 34 s. Its layouts took
+17 minutes where layout run 43's took 44, since no placement spends time in the scan swap. Its six
+sign-off runs took longer, because the two landing checks and the two release runs below ran beside
+them, where layout run 43 had one release run and hand-off reads beside it.
+
+The release runs
+----------------
+
+``signoff run signoff/txeq_1400_lp.toml --release`` ran twice on the clean rebuild's files. In the
+clone (sign-off run 58, ``--out build/signoff/txeq_1400_lp_release``) it passed with the lock check
+not applicable, 29 passed, in 1,371 s. In a work tree of accc6a6 beside the lock folder whose build
+folder is the clone's (sign-off run 59, ``--out build/signoff/txeq_1400_lp_release_lock``):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       3 of 3 items passed, 164 s
+   PASS  mutants      2 of 2 items passed, 1084 s
+           note: survivor 10 (all): .../rtl/txeq_regfile_128x64.sv:16: u_cap_done_cdc.u_ack_sync.clk inverted at pin CLK of u_prof_a_ram.u_wclk_icg
+           note: survivor 20 (all): .../rtl/txeq_occ.sv:83: '!test_mode_sync || capture_sync' stuck at 1, in the logic of u_tx_occ.fast_select
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS txeq_1400_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The survivors are those of release 1.6's release run (runs/release_8.rst), caught by the edge
+comparison and by the leg-rule bench.
+
+The landing checks
+------------------
+
+``.ci/run`` with an empty HOME on a fresh clone of accc6a6, beside the sign-off runs above: 30
+passed, 0 failed, in 924 s. The same check on a fresh clone of 416be5e, the commit before the
+change, under the same load: 30 passed, 0 failed, in 1,093 s (runs/ci_times.rst).
+
+What was not run
+----------------
+
+The hand-off read in shift was not timed again (``make CONFIGURATION=txeq_1400_lp handoff-times``),
+since the views are equal. No layout was changed, so the scan_in[3] hold stays at +3.1 ps
+(runs/lp1400_scan_in_hold.rst) and the fix of the flow's reading waits for the next layout change.

@@ -42,3 +42,4 @@ run,stage reached,timing from,setup WNS (ps),setup TNS (ps),hold WNS (ps),global
 41,gds (clean rebuild of releases 1.1 to 1.5.1 at e8bb58b: all five final DEFs as released or as layout run 40; sign-off runs 38 to 42 SIGNOFF PASS),sign-off whole run,+31.0,0,+9.9,,0,pass,,release_7.rst
 42,gds (release 1.6 at 714 ps in release 1.1's outline; start 52.50%; sign-off run 43 stopped when the layout was rebuilt under it; sign-off run 44 SIGNOFF PASS with --record at 38.84 mW),sign-off whole run,+23.9,0,+3.1,20,0,pass,,lp1400_layout_1.rst
 43,gds (clean rebuild of releases 1.1 to 1.6 at 06ba69d: all five released final DEFs byte for byte and release 1.6's as layout run 42; sign-off runs 46 to 51 SIGNOFF PASS),sign-off whole run,+23.9,0,+3.1,,0,pass,,release_8.rst
+44,gds (clean rebuild of releases 1.1 to 1.6 at accc6a6 with one flow, constraints and Makefile: all six final DEFs byte for byte; sign-off runs 52 to 57 SIGNOFF PASS; release run 59 SIGNOFF PASS with lock),sign-off whole run,+23.9,0,+3.1,,0,pass,,release_9.rst

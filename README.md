@@ -12,17 +12,19 @@ four channels.
 
 ## Configurations
 
-The figures in this README come from the clean rebuild of release 1.6 on release commit 06ba69d:
-layout run 43 (runs/release_8.rst), sign-off runs 46 to 51, and the project's checks on each layout.
+Release 1.6.1 (commit accc6a6) builds all six configurations from one flow, one set of constraints
+and one Makefile, with every final DEF as released. The figures in this README come from its clean
+rebuild: layout run 44 (runs/release_9.rst), sign-off runs 52 to 57, and the project's checks on each
+layout. They equal those of release 1.6's clean rebuild (layout run 43, sign-off runs 46 to 51).
 
 | configuration | release | what it is | commit | tx_clk, fb_clk | die, LEF | power at TT | sign-off run | state |
 |---|---|---|---|---|---|---|---|---|
-| `txeq` | 1.1 | the block as specified | b98526c | 833, 1,250 ps | 155.52 x 99.09 um | 61.6 mW | 46 | SIGNOFF PASS |
-| `txeq_eco1` | 1.2 | 1.1 with ECO 1 (selectable DAC coding) | 79a0f9e | 833, 1,250 ps | LEF equal to 1.1's | 61.7 mW | 47 | SIGNOFF PASS, one listed miss |
-| `txeq_1400` | 1.3 | 1400 grade in its own outline | c992429 | 714, 1,071 ps | 156.816 x 99.63 um, own LEF | 74.2 mW | 48 | SIGNOFF PASS |
-| `txeq_1400_slot` | 1.4 | 1400 grade in 1.2's slot | 9df90ae | 714, 1,071 ps | LEF equal to 1.2's | 73.4 mW | 49 | SIGNOFF PASS |
-| `txeq_lp` | 1.5.1 | 1.2 with 63 clock gates | e8bb58b | 833, 1,250 ps | LEF equal to 1.2's | 33.3 mW | 50 | SIGNOFF PASS |
-| `txeq_1400_lp` | 1.6 | 1.5's RTL at the 1400 grade's clocks | 06ba69d | 714, 1,071 ps | LEF equal to 1.2's | 38.8 mW | 51 | SIGNOFF PASS |
+| `txeq` | 1.1 | the block as specified | b98526c | 833, 1,250 ps | 155.52 x 99.09 um | 61.6 mW | 52 | SIGNOFF PASS |
+| `txeq_eco1` | 1.2 | 1.1 with ECO 1 (selectable DAC coding) | 79a0f9e | 833, 1,250 ps | LEF equal to 1.1's | 61.7 mW | 53 | SIGNOFF PASS, one listed miss |
+| `txeq_1400` | 1.3 | 1400 grade in its own outline | c992429 | 714, 1,071 ps | 156.816 x 99.63 um, own LEF | 74.2 mW | 54 | SIGNOFF PASS |
+| `txeq_1400_slot` | 1.4 | 1400 grade in 1.2's slot | 9df90ae | 714, 1,071 ps | LEF equal to 1.2's | 73.4 mW | 55 | SIGNOFF PASS |
+| `txeq_lp` | 1.5.1 | 1.2 with 63 clock gates | e8bb58b | 833, 1,250 ps | LEF equal to 1.2's | 33.3 mW | 56 | SIGNOFF PASS |
+| `txeq_1400_lp` | 1.6 | 1.5's RTL at the 1400 grade's clocks | 06ba69d | 714, 1,071 ps | LEF equal to 1.2's | 38.8 mW | 57 | SIGNOFF PASS |
 
 Power and IR drop rest in part on the kit's typical-only macro models, so they are estimates. Each
 release, its build, targets tables and records are described in the
