@@ -1,6 +1,6 @@
 diff -ruN a/rtl/txeq.sv b/rtl/txeq.sv
---- a/rtl/txeq.sv	2026-12-23 18:38:25.741772946 +0000
-+++ b/rtl/txeq.sv	2026-12-23 18:38:56.794387157 +0000
+--- a/rtl/txeq.sv	2026-12-25 19:30:36.363329473 +0000
++++ b/rtl/txeq.sv	2026-12-25 19:30:36.369162737 +0000
 @@ -156,6 +156,28 @@
      .rst_out_n (txfb_tx_rst_n)
    );
@@ -30,7 +30,7 @@ diff -ruN a/rtl/txeq.sv b/rtl/txeq.sv
    txeq_reset_sync #(
      .STAGES (2)
    ) u_txfb_fb_rst_sync (
-@@ -172,10 +194,10 @@
+@@ -216,10 +238,10 @@
    logic         trig_fb_done;
    logic         trig_fb_valid;
    logic         config_send;
@@ -43,16 +43,16 @@ diff -ruN a/rtl/txeq.sv b/rtl/txeq.sv
    logic         ref_done_req;
    logic [127:0] ref_done_data;
    logic         ref_done_ready;
-@@ -246,7 +268,7 @@
+@@ -291,7 +313,7 @@
    );
  
    txeq_cdc_handshake #(
--    .WIDTH      (28),
-+    .WIDTH      (30),
-     .DST_STAGES (3),
-     .SRC_STAGES (2)
-   ) u_config_cdc (
-@@ -525,6 +547,8 @@
+-    .WIDTH            (28),
++    .WIDTH            (30),
+     .DST_STAGES       (3),
+     .SRC_STAGES       (2),
+     .DST_OUTPUT_FLOPS (1'b1)
+@@ -585,6 +607,8 @@
    logic [1:0]   mode_b;
    logic [11:0]  dc_a;
    logic [11:0]  dc_b;
@@ -61,12 +61,12 @@ diff -ruN a/rtl/txeq.sv b/rtl/txeq.sv
  
    txeq_input u_input (
      .clk         (tx_gclk),
-@@ -567,14 +591,17 @@
+@@ -627,14 +651,17 @@
  
    // the register block keeps its settings across a tx reset and sends them again after the release
    txeq_tx_config u_tx_config (
 -    .clk    (tx_gclk),
--    .rst_n  (htx_tx_rst_n),
+-    .rst_n  (htx_tx_seen_n),
 -    .valid  (config_valid),
 -    .data   (config_tx_data),
 -    .mode_a (mode_a),
@@ -87,7 +87,7 @@ diff -ruN a/rtl/txeq.sv b/rtl/txeq.sv
    );
  
    txeq_formatter u_fmt_a (
-@@ -583,6 +610,7 @@
+@@ -643,6 +670,7 @@
      .acc      (acc_a),
      .mode     (mode_a),
      .dc       (dc_a),
@@ -95,7 +95,7 @@ diff -ruN a/rtl/txeq.sv b/rtl/txeq.sv
      .dac_data (dac_a_data),
      .dac_mode (dac_a_mode)
    );
-@@ -593,6 +621,7 @@
+@@ -653,6 +681,7 @@
      .acc      (acc_b),
      .mode     (mode_b),
      .dc       (dc_b),
@@ -104,8 +104,8 @@ diff -ruN a/rtl/txeq.sv b/rtl/txeq.sv
      .dac_mode (dac_b_mode)
    );
 diff -ruN a/rtl/txeq_formatter.sv b/rtl/txeq_formatter.sv
---- a/rtl/txeq_formatter.sv	2026-12-23 18:38:25.742502872 +0000
-+++ b/rtl/txeq_formatter.sv	2026-12-23 18:38:33.237640667 +0000
+--- a/rtl/txeq_formatter.sv	2026-12-25 19:30:36.364233676 +0000
++++ b/rtl/txeq_formatter.sv	2026-12-25 19:30:36.369236074 +0000
 @@ -4,12 +4,14 @@
    input  logic [119:0] acc,
    input  logic [1:0]   mode,
@@ -158,8 +158,8 @@ diff -ruN a/rtl/txeq_formatter.sv b/rtl/txeq_formatter.sv
      end
    end
 diff -ruN a/rtl/txeq_regs.sv b/rtl/txeq_regs.sv
---- a/rtl/txeq_regs.sv	2026-12-23 18:38:25.743184799 +0000
-+++ b/rtl/txeq_regs.sv	2026-12-23 18:38:33.237249675 +0000
+--- a/rtl/txeq_regs.sv	2026-12-25 19:30:36.364882621 +0000
++++ b/rtl/txeq_regs.sv	2026-12-25 19:30:36.368475059 +0000
 @@ -20,7 +20,7 @@
    output logic         trig_fb_send,
    input  logic         trig_fb_done,
@@ -203,7 +203,7 @@ diff -ruN a/rtl/txeq_regs.sv b/rtl/txeq_regs.sv
    assign config_busy = config_pending || config_wait;
  
    always_ff @(posedge hclk) begin
-@@ -575,7 +581,7 @@
+@@ -579,7 +585,7 @@
          read_value = ID_VALUE;
        end
        REG_CTRL: begin
@@ -213,8 +213,8 @@ diff -ruN a/rtl/txeq_regs.sv b/rtl/txeq_regs.sv
        REG_DC_OFFSET: begin
          read_value = {4'd0, dc_b, 4'd0, dc_a};
 diff -ruN a/rtl/txeq_tx_config.sv b/rtl/txeq_tx_config.sv
---- a/rtl/txeq_tx_config.sv	2026-12-23 18:38:25.743338847 +0000
-+++ b/rtl/txeq_tx_config.sv	2026-12-23 18:38:33.237495796 +0000
+--- a/rtl/txeq_tx_config.sv	2026-12-25 19:30:36.365071545 +0000
++++ b/rtl/txeq_tx_config.sv	2026-12-25 19:30:36.369287360 +0000
 @@ -1,16 +1,20 @@
  module txeq_tx_config (
    input  logic        clk,

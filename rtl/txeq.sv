@@ -164,6 +164,50 @@ module txeq #(
     .rst_out_n (txfb_fb_rst_n)
   );
 
+  // partners' link resets as fb and tx logic sees them
+  // they assert at any phase of the clock, so the logic takes them through two more flops (three
+  // into tx_clk), as the register block does, and every decision sees the assertion at one edge
+  logic htx_tx_seen_n;
+  logic txfb_tx_seen_n;
+  logic hfb_fb_seen_n;
+  logic txfb_fb_seen_n;
+
+  txeq_cdc_sync #(
+    .STAGES (3)
+  ) u_htx_tx_seen_sync (
+    .clk   (tx_gclk),
+    .rst_n (1'b1),
+    .d     (htx_tx_rst_n),
+    .q     (htx_tx_seen_n)
+  );
+
+  txeq_cdc_sync #(
+    .STAGES (3)
+  ) u_txfb_tx_seen_sync (
+    .clk   (tx_gclk),
+    .rst_n (1'b1),
+    .d     (txfb_tx_rst_n),
+    .q     (txfb_tx_seen_n)
+  );
+
+  txeq_cdc_sync #(
+    .STAGES (2)
+  ) u_hfb_fb_seen_sync (
+    .clk   (fb_gclk),
+    .rst_n (1'b1),
+    .d     (hfb_fb_rst_n),
+    .q     (hfb_fb_seen_n)
+  );
+
+  txeq_cdc_sync #(
+    .STAGES (2)
+  ) u_txfb_fb_seen_sync (
+    .clk   (fb_gclk),
+    .rst_n (1'b1),
+    .d     (txfb_fb_rst_n),
+    .q     (txfb_fb_seen_n)
+  );
+
   // crossing signals
   logic         trig_tx_send;
   logic         trig_tx_done;
@@ -228,9 +272,10 @@ module txeq #(
 
   // hclk to tx
   txeq_cdc_handshake #(
-    .WIDTH      (1),
-    .DST_STAGES (3),
-    .SRC_STAGES (2)
+    .WIDTH            (1),
+    .DST_STAGES       (3),
+    .SRC_STAGES       (2),
+    .DST_OUTPUT_FLOPS (1'b1)
   ) u_trig_tx_cdc (
     .src_clk    (h_gclk),
     .src_rst_n  (htx_h_rst_n),
@@ -246,9 +291,10 @@ module txeq #(
   );
 
   txeq_cdc_handshake #(
-    .WIDTH      (28),
-    .DST_STAGES (3),
-    .SRC_STAGES (2)
+    .WIDTH            (28),
+    .DST_STAGES       (3),
+    .SRC_STAGES       (2),
+    .DST_OUTPUT_FLOPS (1'b1)
   ) u_config_cdc (
     .src_clk    (h_gclk),
     .src_rst_n  (htx_h_rst_n),
@@ -265,9 +311,10 @@ module txeq #(
 
   // hclk to fb
   txeq_cdc_handshake #(
-    .WIDTH      (1),
-    .DST_STAGES (2),
-    .SRC_STAGES (2)
+    .WIDTH            (1),
+    .DST_STAGES       (2),
+    .SRC_STAGES       (2),
+    .DST_OUTPUT_FLOPS (1'b1)
   ) u_trig_fb_cdc (
     .src_clk    (h_gclk),
     .src_rst_n  (hfb_h_rst_n),
@@ -283,9 +330,10 @@ module txeq #(
   );
 
   txeq_cdc_handshake #(
-    .WIDTH      (10),
-    .DST_STAGES (2),
-    .SRC_STAGES (2)
+    .WIDTH            (10),
+    .DST_STAGES       (2),
+    .SRC_STAGES       (2),
+    .DST_OUTPUT_FLOPS (1'b1)
   ) u_rb_req_cdc (
     .src_clk    (h_gclk),
     .src_rst_n  (hfb_h_rst_n),
@@ -301,9 +349,10 @@ module txeq #(
   );
 
   txeq_cdc_handshake #(
-    .WIDTH      (21),
-    .DST_STAGES (2),
-    .SRC_STAGES (2)
+    .WIDTH            (21),
+    .DST_STAGES       (2),
+    .SRC_STAGES       (2),
+    .DST_OUTPUT_FLOPS (1'b1)
   ) u_lms_start_cdc (
     .src_clk    (h_gclk),
     .src_rst_n  (hfb_h_rst_n),
@@ -319,9 +368,10 @@ module txeq #(
   );
 
   txeq_cdc_handshake #(
-    .WIDTH      (103),
-    .DST_STAGES (2),
-    .SRC_STAGES (2)
+    .WIDTH            (103),
+    .DST_STAGES       (2),
+    .SRC_STAGES       (2),
+    .DST_OUTPUT_FLOPS (1'b1)
   ) u_commit_cdc (
     .src_clk    (h_gclk),
     .src_rst_n  (hfb_h_rst_n),
@@ -338,9 +388,10 @@ module txeq #(
 
   // fb to hclk
   txeq_cdc_handshake #(
-    .WIDTH      (10),
-    .DST_STAGES (2),
-    .SRC_STAGES (2)
+    .WIDTH            (10),
+    .DST_STAGES       (2),
+    .SRC_STAGES       (2),
+    .SRC_OUTPUT_FLOPS (1'b1)
   ) u_cap_done_cdc (
     .src_clk    (fb_gclk),
     .src_rst_n  (hfb_fb_rst_n),
@@ -356,9 +407,10 @@ module txeq #(
   );
 
   txeq_cdc_handshake #(
-    .WIDTH      (32),
-    .DST_STAGES (2),
-    .SRC_STAGES (2)
+    .WIDTH            (32),
+    .DST_STAGES       (2),
+    .SRC_STAGES       (2),
+    .SRC_OUTPUT_FLOPS (1'b1)
   ) u_rb_resp_cdc (
     .src_clk    (fb_gclk),
     .src_rst_n  (hfb_fb_rst_n),
@@ -374,9 +426,10 @@ module txeq #(
   );
 
   txeq_cdc_handshake #(
-    .WIDTH      (104),
-    .DST_STAGES (2),
-    .SRC_STAGES (2)
+    .WIDTH            (104),
+    .DST_STAGES       (2),
+    .SRC_STAGES       (2),
+    .SRC_OUTPUT_FLOPS (1'b1)
   ) u_pass_done_cdc (
     .src_clk    (fb_gclk),
     .src_rst_n  (hfb_fb_rst_n),
@@ -392,9 +445,10 @@ module txeq #(
   );
 
   txeq_cdc_handshake #(
-    .WIDTH      (1),
-    .DST_STAGES (2),
-    .SRC_STAGES (2)
+    .WIDTH            (1),
+    .DST_STAGES       (2),
+    .SRC_STAGES       (2),
+    .SRC_OUTPUT_FLOPS (1'b1)
   ) u_commit_done_cdc (
     .src_clk    (fb_gclk),
     .src_rst_n  (hfb_fb_rst_n),
@@ -411,9 +465,11 @@ module txeq #(
 
   // tx to fb
   txeq_cdc_handshake #(
-    .WIDTH      (128),
-    .DST_STAGES (2),
-    .SRC_STAGES (3)
+    .WIDTH            (128),
+    .DST_STAGES       (2),
+    .SRC_STAGES       (3),
+    .SRC_OUTPUT_FLOPS (1'b1),
+    .DST_OUTPUT_FLOPS (1'b1)
   ) u_ref_done_cdc (
     .src_clk    (tx_gclk),
     .src_rst_n  (txfb_tx_rst_n),
@@ -430,9 +486,11 @@ module txeq #(
 
   // fb to tx
   txeq_cdc_handshake #(
-    .WIDTH      (127),
-    .DST_STAGES (3),
-    .SRC_STAGES (2)
+    .WIDTH            (127),
+    .DST_STAGES       (3),
+    .SRC_STAGES       (2),
+    .SRC_OUTPUT_FLOPS (1'b1),
+    .DST_OUTPUT_FLOPS (1'b1)
   ) u_handover_cdc (
     .src_clk    (fb_gclk),
     .src_rst_n  (txfb_fb_rst_n),
@@ -448,9 +506,11 @@ module txeq #(
   );
 
   txeq_cdc_handshake #(
-    .WIDTH      (1),
-    .DST_STAGES (3),
-    .SRC_STAGES (2)
+    .WIDTH            (1),
+    .DST_STAGES       (3),
+    .SRC_STAGES       (2),
+    .SRC_OUTPUT_FLOPS (1'b1),
+    .DST_OUTPUT_FLOPS (1'b1)
   ) u_written_cdc (
     .src_clk    (fb_gclk),
     .src_rst_n  (txfb_fb_rst_n),
@@ -568,7 +628,7 @@ module txeq #(
   // the register block keeps its settings across a tx reset and sends them again after the release
   txeq_tx_config u_tx_config (
     .clk    (tx_gclk),
-    .rst_n  (htx_tx_rst_n),
+    .rst_n  (htx_tx_seen_n),
     .valid  (config_valid),
     .data   (config_tx_data),
     .mode_a (mode_a),
@@ -662,7 +722,7 @@ module txeq #(
   // a capture is abandoned when either partner of the trigger or of the done bundle is reset
   logic ref_link_rst_n;
 
-  assign ref_link_rst_n = htx_tx_rst_n & txfb_tx_rst_n;
+  assign ref_link_rst_n = htx_tx_seen_n & txfb_tx_seen_n;
 
   txeq_ref_capture u_ref_capture (
     .clk         (tx_gclk),
@@ -768,8 +828,8 @@ module txeq #(
   ) u_lms (
     .clk               (fb_gclk),
     .rst_n             (fb_rst_sync_n),
-    .h_link_rst_n      (hfb_fb_rst_n),
-    .tx_link_rst_n     (txfb_fb_rst_n),
+    .h_link_rst_n      (hfb_fb_seen_n),
+    .tx_link_rst_n     (txfb_fb_seen_n),
     .start             (lms_start),
     .start_data        (lms_start_fields),
     .capture_row       (lms_capture_row),
@@ -801,8 +861,8 @@ module txeq #(
   txeq_fb_ctrl u_fb_ctrl (
     .clk                   (fb_gclk),
     .rst_n                 (fb_rst_sync_n),
-    .h_link_rst_n          (hfb_fb_rst_n),
-    .tx_link_rst_n         (txfb_fb_rst_n),
+    .h_link_rst_n          (hfb_fb_seen_n),
+    .tx_link_rst_n         (txfb_fb_seen_n),
     .trig_valid            (trig_fb_valid),
     .rb_req_valid          (rb_req_valid),
     .rb_req_data           (rb_req_fb_data),

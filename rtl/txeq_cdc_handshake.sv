@@ -1,7 +1,9 @@
 module txeq_cdc_handshake #(
   parameter int WIDTH      = 1,
   parameter int DST_STAGES = 2,
-  parameter int SRC_STAGES = 2
+  parameter int SRC_STAGES = 2,
+  parameter bit SRC_OUTPUT_FLOPS = 1'b0,
+  parameter bit DST_OUTPUT_FLOPS = 1'b0
 ) (
   input  logic             src_clk,
   input  logic             src_rst_n,
@@ -25,11 +27,10 @@ module txeq_cdc_handshake #(
   logic             req_sync;
   logic             req_seen;
   logic             req_event;
+  logic             req_taken;
 
   // source side
   assign ack_event = ack_sync ^ ack_seen;
-  assign src_ready = !busy;
-  assign src_done  = ack_event;
 
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
@@ -80,10 +81,10 @@ module txeq_cdc_handshake #(
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       req_seen  <= 1'b0;
-      dst_valid <= 1'b0;
+      req_taken <= 1'b0;
     end else begin
       req_seen  <= req_sync;
-      dst_valid <= req_event;
+      req_taken <= req_event;
     end
   end
 
@@ -91,6 +92,38 @@ module txeq_cdc_handshake #(
     if (req_event) begin
       dst_data <= hold;
     end
+  end
+
+  // outputs to fb and tx logic
+  // a partner's reset clears the flops above at any phase of the clock, so fb and tx take these
+  // outputs through one flop that no link reset clears, and every register behind it sees the
+  // change at the same edge. busy_q loads busy's next state, so it equals busy but in a link reset.
+  if (SRC_OUTPUT_FLOPS) begin : g_src_flops
+    logic busy_q;
+    logic done_q;
+
+    always_ff @(posedge src_clk) begin
+      busy_q <= busy ? !ack_event : (src_req || src_resend);
+      done_q <= ack_event;
+    end
+
+    assign src_ready = !busy_q;
+    assign src_done  = done_q;
+  end else begin : g_src_direct
+    assign src_ready = !busy;
+    assign src_done  = ack_event;
+  end
+
+  if (DST_OUTPUT_FLOPS) begin : g_dst_flops
+    logic valid_q;
+
+    always_ff @(posedge dst_clk) begin
+      valid_q <= req_taken;
+    end
+
+    assign dst_valid = valid_q;
+  end else begin : g_dst_direct
+    assign dst_valid = req_taken;
   end
 
 endmodule

@@ -500,8 +500,8 @@ module txeq_lms #(
       if (report) begin
         result_final <= report_final;
         result_written <= report_written;
-        result_discarded <= report_discarded;
-        result_cancelled <= cancel | (commit_hit & (state != WRITEBACK));
+        result_discarded <= report_final & report_discarded;
+        result_cancelled <= report_final & (cancel | (commit_hit & (state != WRITEBACK)));
         result_passes <= (state == FINISH) ? passes_next : passes_done;
       end
     end

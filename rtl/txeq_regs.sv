@@ -518,6 +518,9 @@ module txeq_regs #(
       end else if (lms_okay) begin
         lms_busy    <= 1'b1;
         update_open <= 1'b1;
+        if (!update_open) begin
+          passes_done <= 4'd0;
+        end
       end else if (pass_done_take) begin
         lms_busy    <= 1'b0;
         passes_done <= pass_done_data[7:4];
@@ -528,10 +531,11 @@ module txeq_regs #(
           update_written <= 1'b1;
           result         <= pass_done_data[103:8];
         end
-        if (pass_done_data[2]) begin
+        // the outcome is reported with the last pass only
+        if (pass_done_data[0] && pass_done_data[2]) begin
           update_discarded <= 1'b1;
         end
-        if (pass_done_data[3]) begin
+        if (pass_done_data[0] && pass_done_data[3]) begin
           update_cancelled <= 1'b1;
         end
       end

@@ -121,7 +121,7 @@ reason = "the source holds the bundle from its request toggle until the acknowle
 scheme = "reset"
 from = ["tx_rst_n", "fb_rst_n", "hresetn"]
 to = ["u_*_rst_sync.stage"]
-reason = "each link and domain reset is asserted from the pins and released by a synchronizer in its own domain"
+reason = "each link and domain reset is asserted from the pins and released by a synchronizer in its own domain; fb and tx logic takes a partner's link reset through two more flops (three in tx) and the handshakes' outputs through one flop that no link reset clears, so every register there sees an assertion at one clock edge"
 
 # hresetn is named above, for the tx and fb ends of the links, so its use in hclk needs its own entry
 [[crossing]]
