@@ -10,7 +10,8 @@ UTILIZATION_PATCH ?=
 .PHONY: equivalence equivalence-fails checks check-clock-tree check-gating check-slvt check-utilization \
         check-bands check-bands-fails lef-check lef-check-fails against-release against-release-fails \
         edge-check edge-check-fails gate-enables gate-enables-fails shift-clocks shift-clocks-fails \
-        power-table netlist-pulses netlist-pulses-fails occ xstate xstate-fails scan scan-fails
+        power-table netlist-pulses netlist-pulses-fails occ xstate xstate-fails scan scan-fails \
+        lms-status lms-status-fails
 
 checks: check-clock-tree check-gating check-slvt check-utilization
 
@@ -234,6 +235,12 @@ xstate: sources
 
 xstate-fails:
 	@XSTATE_OUT=$(CONFIG_DIR)/xstate bash tests/xstate/run.sh --self-test
+
+lms-status: sources
+	@LMS_STATUS_OUT=$(CONFIG_DIR)/lms_status bash tests/lms_status/run.sh --design $(DESIGN_JSON)
+
+lms-status-fails:
+	@LMS_STATUS_OUT=$(CONFIG_DIR)/lms_status bash tests/lms_status/run.sh --self-test
 
 scan: $(SCAN_LAYOUT:.def=.odb)
 	@SCAN_OUT=$(CONFIG_DIR)/scan bash tests/scan/run.sh $(SCAN_LAYOUT)
