@@ -13,7 +13,7 @@ LP1400_PLACED := build/txeq_1400_lp/layout/place.def
 CI_RELEASE := place-flow early scan scan-fails
 CI_GRADE := lp1400-place-flow lp1400-early
 CI_FUNCTION := signoff-function eco1-function g1400-function slot-function lp-function lp1400-function occ xstate \
-               xstate-fails lp-edge-check lp-against-release placed-check placed-check-fails floorplan-check \
+               xstate-fails lms-status eco1-lms-status lp-lms-status lms-status-fails lp-edge-check lp-against-release placed-check placed-check-fails floorplan-check \
                floorplan-check-fails floorplan-check-pin-fails equivalence equivalence-fails lp1400-utilization \
                lp1400-equivalence lp1400-equivalence-fails lp1400-bands lp1400-bands-fails lp1400-floorplan-check
 CI_STEPS := $(CI_RELEASE) $(CI_GRADE) $(CI_FUNCTION)
@@ -59,7 +59,11 @@ $(CI_LOG)/lp1400-function.result: $(CI_LOG)/lp-function.result
 $(CI_LOG)/occ.result: $(CI_LOG)/lp1400-function.result
 $(CI_LOG)/xstate.result: $(CI_LOG)/occ.result
 $(CI_LOG)/xstate-fails.result: $(CI_LOG)/xstate.result
-$(CI_LOG)/lp-edge-check.result: $(CI_LOG)/xstate-fails.result
+$(CI_LOG)/lms-status.result: $(CI_LOG)/xstate-fails.result
+$(CI_LOG)/eco1-lms-status.result: $(CI_LOG)/lms-status.result
+$(CI_LOG)/lp-lms-status.result: $(CI_LOG)/eco1-lms-status.result
+$(CI_LOG)/lms-status-fails.result: $(CI_LOG)/lp-lms-status.result
+$(CI_LOG)/lp-edge-check.result: $(CI_LOG)/lms-status-fails.result
 $(CI_LOG)/lp-against-release.result: $(CI_LOG)/lp-edge-check.result
 $(CI_LOG)/placed-check.result: $(CI_LOG)/lp-against-release.result
 $(CI_LOG)/placed-check-fails.result: $(CI_LOG)/placed-check.result
@@ -127,6 +131,18 @@ ci-xstate:
 
 ci-xstate-fails:
 	$(call configuration_make,txeq) xstate-fails
+
+ci-lms-status:
+	$(call configuration_make,txeq) lms-status
+
+ci-eco1-lms-status:
+	$(call configuration_make,txeq_eco1) lms-status
+
+ci-lp-lms-status:
+	$(call configuration_make,txeq_lp) lms-status
+
+ci-lms-status-fails:
+	$(call configuration_make,txeq) lms-status-fails
 
 ci-placed-check:
 	DEF=$(RELEASE_PLACED) openroad -exit -no_splash scripts/check_placed.tcl
