@@ -380,9 +380,18 @@ Each pair of domains, (h, tx), (h, fb) and (tx, fb), is joined by a link with a 
 of its two domains. A link reset asserts asynchronously when the reset pin of either domain is low
 and is released through the synchronizer of its own domain. It resets both ends of every handshake
 on the link, so after any reset both toggle levels start equal and no old level is taken for a
-new event. A domain in reset makes its partners abandon open handshakes. The register block passes
-the h ends of its two links through two more hclk stages, so that every decision in a cycle sees one
-value, and it therefore sees a reset of tx or fb two hclk cycles after the link's own h end.
+new event. A domain in reset makes its partners abandon open handshakes. A link reset asserts at
+any phase of the receiving clock, so no logic takes it, or an output of a handshake flop that it
+clears, straight into registers whose cones differ. The register block passes the h ends of its two
+links through two more hclk stages, so that every decision in a cycle sees one value, and it
+therefore sees a reset of tx or fb two hclk cycles after the link's own h end. fb and tx do the
+same with the ends that a partner's reset asserts: fb takes the fb ends of the (h, fb) and (tx, fb)
+links through two more fb_clk stages, and tx takes the tx ends of the (h, tx) and (tx, fb) links
+through three more tx_clk stages, so the capture, hand-over and LMS decisions in fb and the
+reference capture and configuration shadow in tx each see a partner's reset at one edge. The
+handshakes' outputs to fb and tx logic (a destination's valid, a source's ready and done) each pass
+one flop that no link reset clears, so they also change only at a clock edge. That flop adds one
+destination cycle to every message into fb and tx.
 
 In those two cycles the register block may still send a request into a link that is already in
 reset, so no response rests on that view alone. State that software owns (CTRL, DC_OFFSET and a
@@ -432,14 +441,16 @@ acknowledge.
 
 Each length also covers at least 4 cycles of every other clock, so every partner's link reset sees
 clock edges and the register block sees every reset of tx and fb. The lengths also hold each end
-of the (tx, fb) link in reset until a trigger sent before the register block saw the reset has
-reached that capture unit. The register block sees a fall within 5 ns, so a trigger is sent at
-most 5 ns after the pin falls, and a capture unit acts on it at most 4.2 ns (tx) or 5 ns (fb)
-after it is sent. An fb reset of 10 ns with at least 1.7 ns for the release through tx's
-synchronizer holds tx's end of the link for 11.7 ns, against 9.2 ns needed, and a tx reset of
-13.3 ns with at least 1.25 ns for fb's release holds fb's end for 14.6 ns, against 10 ns. A
-capture unit therefore either took the trigger before the reset and is stopped by it, or ignores
-it, and never starts a capture that the register block no longer waits for.
+of the (tx, fb) link in reset, as the capture unit sees it, until a trigger sent before the
+register block saw the reset has reached that capture unit. The register block sees a fall within
+5 ns, so a trigger is sent at most 5 ns after the pin falls, and a capture unit acts on it at most
+6 tx_clk cycles (5.0 ns) or 5 fb_clk cycles (6.25 ns) after it is sent. A capture unit's view of
+its end of the link is released at least two cycles of its clock after that end, and that end at
+least two cycles (tx) or one (fb) after the pin. An fb reset of 10 ns therefore holds tx's view for
+at least 10 + 1.7 + 1.7 = 13.3 ns, against 10.0 ns needed, and a tx reset of 13.3 ns holds fb's view
+for at least 13.3 + 1.25 + 1.25 = 15.8 ns, against 11.25 ns. A capture unit therefore either took the
+trigger before its view of the reset and is stopped by it, or ignores it, and never starts a capture
+that the register block no longer waits for.
 
 Every clock must run whenever its reset pin is high. A clock is stopped only with its reset held
 low, from before the last edge until after the clock runs again. A transfer that waits for a domain
@@ -1527,11 +1538,11 @@ other clock that each length must cover. fb_rst_n is therefore held for 10 fb_cl
      - 12.0 tx_clk and 8.0 fb_clk at 2,142 ps
 
 The lengths also cover a trigger's flight. The register block sees a fall within two hclk cycles
-(5 ns at 400 MHz), and a capture unit acts on a trigger at most 5 tx_clk cycles (3.57 ns) or
-4 fb_clk cycles (4.28 ns) after it is sent. An fb reset of 10.71 ns with at least 1.43 ns for the
-release through tx's synchronizer holds tx's end of the link for 12.14 ns, against 8.57 ns needed,
-and a tx reset of 11.42 ns with at least 1.07 ns for fb's release holds fb's end for 12.50 ns,
-against 9.28 ns. The testbench, whose hclk runs at 2,142 ps, holds fb_rst_n for 8 fb_clk cycles,
+(5 ns at 400 MHz), and a capture unit acts on a trigger at most 6 tx_clk cycles (4.28 ns) or
+5 fb_clk cycles (5.36 ns) after it is sent. An fb reset of 10.71 ns, with at least 1.43 ns for the
+release of tx's end and 1.43 ns more for the capture unit's view of it, holds that view for
+13.57 ns, against 9.28 ns needed, and a tx reset of 11.42 ns, with at least 1.07 ns for each of fb's
+two releases, holds fb's view for 13.57 ns, against 10.36 ns. The testbench, whose hclk runs at 2,142 ps, holds fb_rst_n for 8 fb_clk cycles,
 exactly 4 of its hclk cycles, so no testbench run applies the chip's 2.5 ns hclk.
 
 Supply and IR drop
