@@ -24,7 +24,8 @@ eqcheck_env = SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
 	DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
 	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
 	SYNTH_KEEP_CONSTANT_REGISTERS="$(call orfs_value,SYNTH_KEEP_CONSTANT_REGISTERS)" \
-	SYNTH_DRAWS="$(call orfs_value,SYNTH_DRAWS)"
+	SYNTH_DRAWS="$(call orfs_value,SYNTH_DRAWS)" \
+	SYNTH_GOAL="$(call orfs_value,SYNTH_GOAL)"
 
 # equivalence of the stitched netlist of a layout with the RTL, through the synthesized netlist
 equivalence: $(EQUIVALENCE_LAYOUT:.def=.odb)

@@ -37,6 +37,7 @@ define run_synth
 	PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
 	SYNTH_KEEP_CONSTANT_REGISTERS="$(call orfs_value,SYNTH_KEEP_CONSTANT_REGISTERS)" \
 	SYNTH_DRAWS="$(call orfs_value,SYNTH_DRAWS)" \
+	SYNTH_GOAL="$(call orfs_value,SYNTH_GOAL)" \
 	$(GATESYN) tools/synth.tcl $(TOP) $(BUILD)/synth.v $(CONSTRAINTS_DIR)/txeq_flow.sdc $(RTL_FILES) > $(BUILD)/logs/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040\|^cells\|^worst slack" $(BUILD)/logs/synth.log

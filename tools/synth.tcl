@@ -33,6 +33,11 @@ set synthesize_options {}
 if {[info exists ::env(SYNTH_DRAWS)] && $::env(SYNTH_DRAWS) ne "" && $::env(SYNTH_DRAWS) > 1} {
     lappend synthesize_options -tries $::env(SYNTH_DRAWS)
 }
+# SYNTH_GOAL area, for a configuration whose starting utilization binds, keeps the smaller of the
+# area and balanced builds of each draw
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+    lappend synthesize_options -goal $::env(SYNTH_GOAL)
+}
 if {!$keep_constant_registers} {
     lappend synthesize_options -removed [file rootname $netlist].registers
 }
