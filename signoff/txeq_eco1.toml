@@ -12,8 +12,8 @@ gds = "build/txeq_eco1/layout/final.gds"
 start = "build/txeq/layout/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 
-# the ECO's own targets: no start cell moved, resized or removed, and 71 cells added, the 52 of the
-# netlist patch and 19 buffers that its repair needs (runs/eco1.rst)
+# the ECO's own targets: no start cell moved, resized or removed, and 105 cells added, the 92 of the
+# netlist patch on release 1.1.1's layout and 13 buffers that its repair needs (runs/release_10.rst)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -28,7 +28,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 71
+max = 105
 
 # every M9 strap fed at its ends and its middle, points 47 um apart, as the integration notes assume
 [power]

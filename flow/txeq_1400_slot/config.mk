@@ -24,6 +24,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 # beyond its 52%. The best of four draws is kept.
 export SYNTH_KEEP_CONSTANT_REGISTERS = 0
 export SYNTH_DRAWS = 4
+# each draw keeps the smaller of its area and balanced builds, since this core binds the area and
+# the balanced draw of the repaired RTL starts 0.5 point higher (runs/release_10.rst)
+export SYNTH_GOAL = area
 
 # constraints
 export SDC_FILE = $(PROJECT_DIR)/constraints/txeq_flow.sdc
