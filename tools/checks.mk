@@ -11,7 +11,7 @@ UTILIZATION_PATCH ?=
         check-bands check-bands-fails lef-check lef-check-fails against-release against-release-fails \
         edge-check edge-check-fails gate-enables gate-enables-fails shift-clocks shift-clocks-fails \
         power-table netlist-pulses netlist-pulses-fails occ xstate xstate-fails scan scan-fails \
-        lms-status lms-status-fails
+        lms-status lms-status-fails link-reset link-reset-fails
 
 checks: check-clock-tree check-gating check-slvt check-utilization
 
@@ -236,6 +236,34 @@ xstate: sources
 
 xstate-fails:
 	@XSTATE_OUT=$(CONFIG_DIR)/xstate bash tests/xstate/run.sh --self-test
+
+# the link reset bench on the configuration's synthesized netlist, each register input delayed on its own
+LINK_RESET_NETLIST := $(if $(ECO_START),$(SYNTH_NETLIST),$(BUILD)/synth.odb)
+link-reset: $(LINK_RESET_NETLIST)
+	@LINK_RESET_OUT=$(CONFIG_DIR)/link_reset bash tests/link_reset/run.sh --netlist $(SYNTH_NETLIST)
+
+# the same bench must fail on release 1.1's RTL with fb and tx taking the raw link resets and the
+# handshakes' outputs without their flops, synthesized as the release is
+ifndef run_eco_synth
+include tools/eco_synth.mk
+endif
+LINK_RESET_BROKEN := build/txeq/link_reset_broken
+link-reset-fails:
+	@rm -rf $(LINK_RESET_BROKEN)
+	@mkdir -p $(LINK_RESET_BROKEN)
+	@cp -r rtl $(LINK_RESET_BROKEN)/
+	@patch -s -p1 -d $(LINK_RESET_BROKEN) < tests/cases/link_reset_unsynchronized.patch
+	$(call run_eco_synth,$(LINK_RESET_BROKEN),$(patsubst rtl/%,$(LINK_RESET_BROKEN)/rtl/%,$(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))))
+	@if LINK_RESET_OUT=$(LINK_RESET_BROKEN)/bench bash tests/link_reset/run.sh --netlist $(LINK_RESET_BROKEN)/synth.v \
+	    > $(LINK_RESET_BROKEN)/bench.log 2>&1; then \
+	  cat $(LINK_RESET_BROKEN)/bench.log; echo "link-reset-fails: FAIL, the bench passed the RTL without the synchronizers"; exit 1; \
+	fi
+	@grep "trials\|^LINK RESET" $(LINK_RESET_BROKEN)/bench.log
+	@status=0; for check in capture_abort_tx handover_tx handover_fb; do \
+	  grep -q "^$$check: [0-9]* trials, [1-9][0-9]* failed" $(LINK_RESET_BROKEN)/bench.log \
+	    || { echo "link-reset-fails: FAIL, $$check did not fail"; status=1; }; \
+	done; \
+	test $$status = 0 && echo "link-reset-fails: PASS, every check of the repair fails without it"
 
 lms-status: sources
 	@LMS_STATUS_OUT=$(CONFIG_DIR)/lms_status bash tests/lms_status/run.sh --design $(DESIGN_JSON)
