@@ -43,7 +43,7 @@ SYNTH_NETLIST := $(BUILD)/synth.v
 EXTRA_FLOORPLAN_SCRIPTS :=
 EXTRA_PLACE_SCRIPTS :=
 LAYOUT_CHECKS := check-clock-tree check-gating check-slvt check-utilization
-TEST_CHECKS := occ xstate lms-status scan netlist-pulses
+TEST_CHECKS := occ xstate lms-status link-reset scan netlist-pulses
 REPORT_CHECKS := handoff-check
 
 # release 1.1, built from rtl/ as released

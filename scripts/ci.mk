@@ -5,13 +5,14 @@ RELEASE_PLACED := build/txeq/layout/place.def
 LP1400_PLACED := build/txeq_1400_lp/layout/place.def
 
 # Three lanes run side by side, each step after the one before it in its lane: release 1.1's flow
-# through global placement with its early check and scan tests, release 1.6's flow with its early
-# check, and the function, simulation and proof steps that need no placement, followed by the other
+# through global placement with its early check, scan tests and the link reset bench on its
+# synthesized netlist, release 1.6's flow with its early check and the link reset bench's failing
+# twin, and the function, simulation and proof steps that need no placement, followed by the other
 # checks of both placed layouts. The flows of releases 1.3, 1.4 and 1.5.1 are left to make signoff:
 # CI places release 1.6, which shares the slot. Each placement uses 8 threads, so the machine runs at
 # most two at once.
-CI_RELEASE := place-flow early scan scan-fails
-CI_GRADE := lp1400-place-flow lp1400-early
+CI_RELEASE := place-flow early scan scan-fails link-reset
+CI_GRADE := lp1400-place-flow lp1400-early link-reset-fails
 CI_FUNCTION := signoff-function eco1-function g1400-function slot-function lp-function lp1400-function occ xstate \
                xstate-fails lms-status eco1-lms-status lp-lms-status lms-status-fails lp-edge-check lp-against-release placed-check placed-check-fails floorplan-check \
                floorplan-check-fails floorplan-check-pin-fails equivalence equivalence-fails lp1400-utilization \
@@ -46,9 +47,11 @@ ci:
 $(CI_LOG)/early.result: $(CI_LOG)/place-flow.result
 $(CI_LOG)/scan.result: $(CI_LOG)/early.result
 $(CI_LOG)/scan-fails.result: $(CI_LOG)/scan.result
+$(CI_LOG)/link-reset.result: $(CI_LOG)/scan-fails.result
 
 # release 1.6's lane
 $(CI_LOG)/lp1400-early.result: $(CI_LOG)/lp1400-place-flow.result
+$(CI_LOG)/link-reset-fails.result: $(CI_LOG)/lp1400-early.result
 
 # the function lane
 $(CI_LOG)/eco1-function.result: $(CI_LOG)/signoff-function.result
@@ -131,6 +134,12 @@ ci-xstate:
 
 ci-xstate-fails:
 	$(call configuration_make,txeq) xstate-fails
+
+ci-link-reset:
+	$(call configuration_make,txeq) link-reset
+
+ci-link-reset-fails:
+	$(call configuration_make,txeq) link-reset-fails
 
 ci-lms-status:
 	$(call configuration_make,txeq) lms-status
