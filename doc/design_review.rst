@@ -781,7 +781,10 @@ release 1.6 (layout run 42, sign-off run 44).
      - The trial synthesis of release 1.6 (layout run 42): 34.3 um2 over release 1.4's netlist by
        unit and cell type (runs/lp1400_layout_1.rst), starting utilization 52.50% by ``make
        check-utilization`` (52.495%, 0.6 um2 under the bound), so release 1.5's gate list stands and
-       no gate list of its own was needed.
+       no gate list of its own was needed. Release 1.6.2, with the link reset repair, starts at
+       52.76% (signoff/pending, lp1400-utilization): it is 37 um2 over, more than all 63 gates with
+       their selections cost (about 34 um2), so leaving the nine smallest groups ungated cannot reach
+       the bound and was not done.
    * - L3
      - The plan gave release 1.6 a gate patch of its own, but the grade has no RTL patch, and an
        enable moved by a stage would be wrong.
@@ -803,3 +806,43 @@ release 1.6 (layout run 42, sign-off run 44).
        handover_data +348.8 ps, ref_done_hold +220.5 ps, config_data +286.0 ps. No enable needed a
        fix. Insertion after the tree 276.3 and 311.1 ps by the tree step, 278.0 and 319.9 ps by
        ``make check-clock-tree`` on the final layout (72.0 and 30.1 ps under the cap).
+
+RTL repair of the link resets and STATUS
+----------------------------------------
+
+The repair of releases 1.1.1 to 1.6.2 (fb and tx taking a partner's link reset through their own
+synchronizer and the handshakes' outputs through one flop, passes_done at a new update, the
+outcome bits at the last pass) was read by one reviewer with no part in it, against the
+specification and the interface document, working the hand-over, the capture, the commit path and
+each reset through it cycle by cycle in the RTL and in both patched copies. Two findings were
+checked and are listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 22 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - K1
+     - Each handshake's output flop into fb and tx is the first flop to sample a net that a
+       partner's reset clears between edges. If fb_rst_n asserts in the aperture of valid_q's edge
+       in the cycle after tx takes a hand-over, valid_q can go metastable and the tap loader's
+       registers behind it can resolve it differently, a copy that mixes old and new taps. The
+       register block keeps a second flop for the same case.
+     - low
+     - None in these releases. The flop has a cycle less its loads' logic to resolve, and only a
+       link reset's assertion can reach its aperture. A second flop on the tx-bound outputs would
+       keep the reset lengths and the E28 bound (10.83 against 13.3 ns, 12.5 against 15.8 ns), but
+       on the fb-bound ones it would give buffer reads 10 or 11 wait states against the documented
+       9 or 10. Listed as open.
+     - None: neither the RTL nor the link reset bench models metastability.
+   * - K2
+     - The specification said that a capture unit's view of its link end is released at least two
+       cycles after that end. fb's view has two stages, so it is released at least one fb_clk
+       cycle after it.
+     - low
+     - Corrected in section Resets; the figures already took one fb_clk cycle, so the lengths stand.
+     - The derivation recomputed by the reviewer at both grades' periods.

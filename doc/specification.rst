@@ -391,7 +391,9 @@ through three more tx_clk stages, so the capture, hand-over and LMS decisions in
 reference capture and configuration shadow in tx each see a partner's reset at one edge. The
 handshakes' outputs to fb and tx logic (a destination's valid, a source's ready and done) each pass
 one flop that no link reset clears, so they also change only at a clock edge. That flop adds one
-destination cycle to every message into fb and tx.
+destination cycle to every message into fb and tx. It can go metastable when a link reset asserts
+at its edge, and it has the cycle less its loads' logic to resolve, where the register block keeps
+a second flop.
 
 In those two cycles the register block may still send a request into a link that is already in
 reset, so no response rests on that view alone. State that software owns (CTRL, DC_OFFSET and a
@@ -445,8 +447,8 @@ of the (tx, fb) link in reset, as the capture unit sees it, until a trigger sent
 register block saw the reset has reached that capture unit. The register block sees a fall within
 5 ns, so a trigger is sent at most 5 ns after the pin falls, and a capture unit acts on it at most
 6 tx_clk cycles (5.0 ns) or 5 fb_clk cycles (6.25 ns) after it is sent. A capture unit's view of
-its end of the link is released at least two cycles of its clock after that end, and that end at
-least two cycles (tx) or one (fb) after the pin. An fb reset of 10 ns therefore holds tx's view for
+its end of the link is released at least two cycles (tx) or one (fb) of its clock after that end,
+and that end as long after the pin. An fb reset of 10 ns therefore holds tx's view for
 at least 10 + 1.7 + 1.7 = 13.3 ns, against 10.0 ns needed, and a tx reset of 13.3 ns holds fb's view
 for at least 13.3 + 1.25 + 1.25 = 15.8 ns, against 11.25 ns. A capture unit therefore either took the
 trigger before its view of the reset and is stopped by it, or ignores it, and never starts a capture
