@@ -12,10 +12,10 @@ CELL_PINS = [
     (re.compile(r"^SDF[HL]x\d+$"), ("D", "SI", "SE"), "CLK"),
     (re.compile(r"^ASYNC_DFFHx\d+$"), ("D",), "CLK"),
     (re.compile(r"^D[HL]Lx\d+$"), ("D",), "CLK"),
-    (re.compile(r"^ICGx\d+DC$"), ("ENA", "SE"), "CLK"),
+    (re.compile(r"^ICGx\d+(?:DC)?$"), ("ENA", "SE"), "CLK"),
 ]
 ASYNC_CELLS = re.compile(r"^(DFFASRHQN|ASYNC_DFFH)x\d+$")
-GATE_CELLS = re.compile(r"^ICGx\d+DC$")
+GATE_CELLS = re.compile(r"^ICGx\d+(?:DC)?$")
 SEQUENTIAL_NAME = re.compile(r"DFF|SDF|DHL|DLL|ICG|LATCH|ASYNC")
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
