@@ -846,3 +846,9 @@ checked and are listed.
      - low
      - Corrected in section Resets; the figures already took one fb_clk cycle, so the lengths stand.
      - The derivation recomputed by the reviewer at both grades' periods.
+
+The reviewer also found a case outside the repair, in the RTL as it was before it: a tx reset that
+comes after the macro write of an LMS write-back, while fb waits for the written acknowledge,
+reports the update as written, where the interface document's section LMS pass counts a tx reset
+while an update is open as a discard. The row holds the new taps in that case. It is listed as open
+and was not changed with the repair.

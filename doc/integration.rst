@@ -656,8 +656,10 @@ The chip must change the following for the grade:
 Power and IR drop of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off run 25 measured 74.22 mW on the grade's routed layout (layout run 26), at TT in func with
-the testbench's workload at 714 and 1,071 ps. At that power, fed at the points above, the static
+Release 1.3.1, the grade with the link reset repair, takes 73.38 mW with a static drop of 2.32% on
+VDD and 2.38% on VSS (sign-off run 63). The rest of this section gives release 1.3's figures, from
+which the repair moved the total by 0.84 mW. Sign-off run 25 measured 74.22 mW on release 1.3's
+routed layout (layout run 26), at TT in func with the testbench's workload at 714 and 1,071 ps. At that power, fed at the points above, the static
 drop is 2.32% on VDD and 2.38% on VSS (16.3 and 16.6 mV, both at the profile macro
 ``u_prof_a_ram``), under the 3% limit. The split below and the place of the worst drop are read
 from the report of the release run on the same layout (runs/release_4.rst), whose total and drops
@@ -708,17 +710,16 @@ Power plan
 ~~~~~~~~~~
 
 The chip's power plan must take each block at the measured power of the release that it places,
-as given below. Release 1.2 takes 61.7 mW (sign-off run 21). Release 1.3 takes 74.2 mW as
-measured (sign-off run 25), and release 1.4, the slot grade, 73.4 mW (sign-off run 27). In both
+as given below (sign-off runs 61 to 66, at TT in func on the testbench's workload). Release 1.2.1
+takes 61.8 mW. Release 1.3.1 takes 73.4 mW and release 1.4.1, the slot grade, 73.8 mW. In both
 grades 43.5 mW is in the macros and rests on the kit's typical-only models, so the plan must be
-revised when real memories replace them. Release 1.5, the low-power release, takes 33.3 mW (sign-off
-run 35), 12.5 mW of it in the macros, with the macro clock pins gated by their port enables; a
-memory with real clock-pin power changes that figure too. Both grades are above the 70 mW per block on which the
-figures under Supplies and IR drop rest: a chip that places the slot grade in release 1.2's slot
-keeps the grid and feed points, but must supply about 105 mA per rail to the block instead of
-88 mA. Release 1.6, the low-power 1400 grade, takes 38.8 mW (sign-off run 44), 14.5 mW of it in the
-macros, so a chip that runs the block at 1.4 GHz on the 70 mW grid takes release 1.6 in place of
-release 1.4.
+revised when real memories replace them. Release 1.5.2, the low-power release, takes 33.7 mW, 12.5
+mW of it in the macros, with the macro clock pins gated by their port enables; a memory with real
+clock-pin power changes that figure too. Both grades are above the 70 mW per block on which the
+figures under Supplies and IR drop rest: a chip that places the slot grade in release 1.2.1's slot
+keeps the grid and feed points, but must supply about 105 mA per rail to the block instead of 88 mA.
+Release 1.6.2, the low-power 1400 grade, takes 38.9 mW, 14.5 mW of it in the macros, so a chip that
+runs the block at 1.4 GHz on the 70 mW grid takes release 1.6.2 in place of release 1.4.1.
 
 .. list-table::
    :header-rows: 1
@@ -731,41 +732,41 @@ release 1.4.
      - IR drop, VDD
      - IR drop, VSS
      - Sign-off run
-   * - 1.2
+   * - 1.2.1
      - 833 ps
-     - 61.7 mW
+     - 61.8 mW
      - 37.4 mW
-     - 1.94%
-     - 2.15%
-     - 21
-   * - 1.3
-     - 714 ps
-     - 74.2 mW
-     - 43.5 mW
-     - 2.32%
-     - 2.38%
-     - 25
-   * - 1.4
+     - 1.98%
+     - 2.21%
+     - 62
+   * - 1.3.1
      - 714 ps
      - 73.4 mW
      - 43.5 mW
+     - 2.32%
+     - 2.38%
+     - 63
+   * - 1.4.1
+     - 714 ps
+     - 73.8 mW
+     - 43.5 mW
      - 2.29%
      - 2.55%
-     - 27
-   * - 1.5
+     - 64
+   * - 1.5.2
      - 833 ps
-     - 33.3 mW
+     - 33.7 mW
      - 12.5 mW
-     - 1.06%
-     - 1.00%
-     - 35
-   * - 1.6
+     - 1.01%
+     - 1.04%
+     - 65
+   * - 1.6.2
      - 714 ps
-     - 38.8 mW
+     - 38.9 mW
      - 14.5 mW
-     - 1.29%
-     - 1.35%
-     - 44
+     - 1.32%
+     - 1.16%
+     - 66
 
 1400 grade in the release slot
 ------------------------------
@@ -907,7 +908,8 @@ under Power plan. In shift scan_en reaches the controllers' synchronizers, so th
 bound it there at the tester's 3.0 ns and one period of the receiving clock, with no hold check, as
 release 1.2's lines do for release 1.5.1. The lines do nothing for releases 1.3 and 1.4, whose shift
 views hold scan_en at 1. The chip's scan_in drivers must meet the hold that the shift models give at
-scan_in: release 1.6 has +3.1 ps at FF at scan_in[3] with the tester's budget of 0 ns. ``make
+scan_in: release 1.6.2 has at least +11.3 ps at FF in shift, its least hold in that mode (sign-off
+run 66), with the tester's budget of 0 ns. ``make
 lp1400-handoff-check`` reads release 1.6's views against its own sign-off report with the grade's
 chip lines and release 1.1's pin table.
 

@@ -6,6 +6,10 @@ own settings folder and constraint numbers, and is judged by the installed sign-
 against its own locked limits. Releases 1.2 to 1.6 keep release 1.2's function and are judged by
 release 1.2's testbench, unchanged.
 
+The current release of each configuration is its repair of the link resets and of two STATUS
+faults (section Releases 1.1.1 to 1.6.2). The sections on releases 1.1 to 1.6 describe how each
+configuration was built and give the figures of that release's own layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 16 44 12 18
@@ -15,36 +19,37 @@ release 1.2's testbench, unchanged.
      - Built as
      - Commit
      - Record
-   * - 1.1
+   * - 1.1.1
      - txeq
-     - the block as specified, at 1.2 GHz
-     - b98526c
-     - runs/release_2.rst
-   * - 1.2
+     - the block as specified, at 1.2 GHz (replaces release 1.1, b98526c)
+     - 482d188
+     - runs/release_10.rst
+   * - 1.2.1
      - txeq_eco1
-     - release 1.1 with ECO 1, on release 1.1's routed database
-     - 79a0f9e
-     - runs/release_3.rst
-   * - 1.3
+     - release 1.1.1 with ECO 1, on release 1.1.1's routed database (replaces release 1.2, 79a0f9e)
+     - 482d188
+     - runs/release_10.rst
+   * - 1.3.1
      - txeq_1400
-     - the 1400 grade (tx_clk 714 ps) in its own outline
-     - c992429
-     - runs/release_4.rst
-   * - 1.4
+     - the 1400 grade (tx_clk 714 ps) in its own outline (replaces release 1.3, c992429)
+     - 482d188
+     - runs/release_10.rst
+   * - 1.4.1
      - txeq_1400_slot
-     - the 1400 grade in release 1.2's slot
-     - 9df90ae
-     - runs/release_5.rst
-   * - 1.5.1
+     - the 1400 grade in release 1.2's slot (replaces release 1.4, 9df90ae)
+     - 482d188
+     - runs/release_10.rst
+   * - 1.5.2
      - txeq_lp
-     - release 1.2 with clock gates, in release 1.2's slot (replaces release 1.5, 8859c7f)
-     - e8bb58b
-     - runs/release_7.rst
-   * - 1.6
+     - release 1.2 with clock gates, in release 1.2's slot (replaces release 1.5.1, e8bb58b)
+     - 482d188
+     - runs/release_10.rst
+   * - 1.6.2
      - txeq_1400_lp
-     - release 1.5's RTL at the 1400 grade's clocks, in release 1.2's slot
-     - 06ba69d
-     - runs/release_8.rst
+     - release 1.5's RTL at the 1400 grade's clocks, in release 1.2's slot (replaces release 1.6,
+       06ba69d)
+     - 482d188
+     - runs/release_10.rst
 
 A configuration is built with ``make CONFIGURATION=NAME`` and checked with ``make
 CONFIGURATION=NAME TARGET``, with the targets of section Rebuilding and checking a release. A
@@ -54,13 +59,9 @@ In each picture a register takes the colour of the unit whose instance holds it,
 colour of most of the registers that it feeds. The clock tree and repair buffers that the flow adds
 are grey.
 
-The clean rebuild of release 1.6 (layout run 43, runs/release_8.rst), ``make signoff`` on a fresh
-clone of 06ba69d with an empty build folder, built the final DEF of every release again byte for
-byte and signed off all six configurations with SIGNOFF PASS (sign-off runs 46 to 51). Every project
-check and hand-off read passed on each layout but release 1.2's listed starting-utilization miss.
-The clean rebuild of release 1.6.1 (layout run 44, runs/release_9.rst), ``make signoff`` on a fresh
-clone of accc6a6, gave the same six final DEFs and the same figures in sign-off runs 52 to 57, which
-stand beside runs 46 to 51 in the table below.
+The layouts of releases 1.1.1 to 1.6.2 are layout run 46, ``make signoff`` on a fresh clone of
+7502917 with an empty build folder. Each configuration was signed off on it with SIGNOFF PASS and
+its figures recorded (sign-off runs 61 to 66).
 
 .. list-table::
    :header-rows: 1
@@ -69,24 +70,24 @@ stand beside runs 46 to 51 in the table below.
    * - Release
      - Sign-off run
      - Final DEF (sha256)
-   * - 1.1
-     - 46, 52
-     - 4a97b16a2d00dae9ab22e1f56f13047ae591834819bbf0ad383b58882c4479a0
-   * - 1.2
-     - 47, 53
-     - ef0ffcf3ef6a03fafabea5fa52dc459ee9ebb33c8d4c43be7dd47e5f3f3d83d4
-   * - 1.3
-     - 48, 54
-     - 3fbc50a97c30ee15e82b82e05c37fd91e9cfee73df1c5520fe2c0c3d2db35ab7
-   * - 1.4
-     - 49, 55
-     - 2b3a8b298b36163edb14a8236cfc385e53980dda578ae91b3ed7f132ebf76c4e
-   * - 1.5.1
-     - 50, 56
-     - a702e5abb12146a34f97b808e7c24a97a76485a6db9a03e58d43f5832dcf6d84
-   * - 1.6
-     - 51, 57
-     - f116fc7b770d1c083ca305cfea5c34e11132f03169c18d6caf32761f2cb63f41
+   * - 1.1.1
+     - 61
+     - 96b5fe1a92ef883937933fa5025d6344edcc1c68e488d13478e1b71b0721cbb9
+   * - 1.2.1
+     - 62
+     - cf67b8dc0f6ff34720e0d7c37c90818a584702d929e631c94aa24d5f497dcd2e
+   * - 1.3.1
+     - 63
+     - 1f7ed30e534ad42722eb927433bd60b2dc739b04c3984b1562ff1340db765fd4
+   * - 1.4.1
+     - 64
+     - 7bffcdd699eb7e53c2a58d0e07f8efdf7cf32d371e0d9b943ac3420706a67689
+   * - 1.5.2
+     - 65
+     - 125ced162f4fb6084fe0cc67440d26aa5134826a35dafb6c4d88f527b88729e5
+   * - 1.6.2
+     - 66
+     - 67803f8427173d78c3acbfdd4d8f4a6483394e453b3002e3ab2026be397f2b3c
 
 Release 1.1
 -----------
@@ -1293,6 +1294,134 @@ arrival of its own clock, as the clock tree check does (runs/port_report_reading
 Every released final DEF comes out byte for byte, and every hand-off view equals release 1.6's clean
 rebuild but for the GDS date stamps (runs/release_9.rst).
 
+Releases 1.1.1 to 1.6.2, the repair of the link resets
+------------------------------------------------------
+
+Releases 1.1.1 (txeq), 1.2.1 (txeq_eco1), 1.3.1 (txeq_1400), 1.4.1 (txeq_1400_slot), 1.5.2
+(txeq_lp) and 1.6.2 (txeq_1400_lp) are releases 1.1 to 1.6 with one RTL repair, in rtl/ and in ECO
+1's and the low-power patches alike. fb and tx take a partner's link reset through a synchronizer
+of their own and each handshake's outputs through one flop that no link reset clears, so every
+register of a decision sees a reset's assertion at one edge (specification, section Resets).
+STATUS.passes_done returns to 0 when an LMS_START opens a new update, and update_discarded and
+update_cancelled are set only by an update's last pass-done. Function, clocks, modes, pins, outlines
+and budgets are as released. Each configuration was laid out again from its own settings; ECO 1 was
+applied again to release 1.1.1's routed database, with a netlist patch of 92 cells and 13 repair
+buffers. A message into fb or tx takes one cycle of its destination's clock more than before.
+
+Two synthesis settings changed. The slot grades (txeq_1400_slot, txeq_1400_lp) synthesize with the
+area goal, since the repaired RTL's balanced draws started them at 52.78% and 53.03%; the area goal
+gives 52.47% and 52.76%. Release 1.6.2 therefore starts over the bound, and so does ECO 1 on release
+1.1.1's 52.50% floorplan (52.59%); both stand in signoff/pending. ECO 1's own cell target is its new
+patch, 105 cells.
+
+The tests of the repair run on every configuration's own checks and in CI: tests/lms_status drives
+the STATUS sequences at the AHB-Lite port, and tests/link_reset runs the synthesized netlist with a
+delay of its own on every register input, so that registers sample a reset's fall at different
+edges. Both fail on the RTL before the repair and pass after it (runs/release_10.rst).
+
+The figures below are those of sign-off runs 61 to 66 and of the project's checks on layout run 46.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Figure
+     - 1.1.1
+     - 1.2.1
+     - 1.3.1
+     - 1.4.1
+     - 1.5.2
+     - 1.6.2
+   * - setup at SS, func, shift, capture (ps)
+     - +81.2, +238.8, +85.4
+     - +59.9, +238.8, +59.9
+     - +23.1, +184.6, +23.2
+     - +15.3, +182.4, +28.7
+     - +31.1, +236.4, +34.4
+     - +21.6, +181.1, +35.3
+   * - hold at FF, func, shift, capture (ps)
+     - +11.3, +11.0, +12.3
+     - +11.5, +10.9, +12.4
+     - +14.2, +12.9, +14.2
+     - +12.3, +11.3, +15.7
+     - +15.6, +11.4, +15.1
+     - +9.8, +11.3, +16.4
+   * - tx_clk, fb_clk insertion at SS (ps)
+     - 237.8, 218.4
+     - 237.9, 218.4
+     - 237.3, 238.6
+     - 251.7, 243.8
+     - 271.3, 333.8
+     - 279.4, 319.4
+   * - skew behind the controllers (ps)
+     - 32.1, 18.6
+     - 32.1, 18.5
+     - 23.3, 24.5
+     - 24.0, 25.8
+     - 43.0, 61.0
+     - 53.1, 45.7
+   * - port registers from their mean (ps)
+     - 5.8
+     - 5.7
+     - 5.3
+     - 7.8
+     - 22.7
+     - 14.0
+   * - SLVT share
+     - 4.1%
+     - 4.1%
+     - 7.3%
+     - 9.9%
+     - 5.0%
+     - 6.7%
+   * - starting utilization
+     - 52.50%
+     - 52.59%
+     - 52.07%
+     - 52.47%
+     - 52.44%
+     - 52.76%
+   * - static IR drop, VDD, VSS (%)
+     - 1.98, 2.21
+     - 1.98, 2.21
+     - 2.32, 2.38
+     - 2.29, 2.55
+     - 1.01, 1.04
+     - 1.32, 1.16
+   * - power at TT (macros), mW
+     - 61.67 (37.38)
+     - 61.80 (37.38)
+     - 73.38 (43.50)
+     - 73.77 (43.50)
+     - 33.71 (12.52)
+     - 38.85 (14.47)
+   * - cells after synthesis, placed
+     - 33,427, 38,463
+     - 33,163, 38,568
+     - 33,592, 39,523
+     - 33,273, 39,837
+     - 32,965, 42,569
+     - 33,199, 41,474
+   * - mutants killed
+     - 96.7%
+     - 96.7%
+     - 96.7%
+     - 96.7%
+     - 96.7%
+     - 96.7%
+   * - sign-off
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+
+Every configuration routes on M2 to M7 with no router marker and no DRC marker beyond the deck's
+stock ones, meets both latency bounds (8 of 13 and 4 of 5 tx_clk cycles) at 8 samples a cycle, and
+passes the gating checks in all three modes. The one finding of the repair's review that stays open
+is K1 (design review): the handshakes' output flop is a single one.
+
 Rebuilding and checking a release
 ---------------------------------
 
@@ -1329,8 +1458,9 @@ txeq). A target that applies to some configurations only says so.
    * - ``make CONFIGURATION=NAME own-checks``
      - the project's checks on the configuration's final layout: the equivalence proof and the
        target checks that sign-off does not measure (clock tree, gating, SLVT, utilization,
-       floorplan), tests/occ at the configuration's periods, the four-state check, the scan flush
-       and the netlist pulses; for the 1400 grades and releases 1.5.1 and 1.6 also the band check;
+       floorplan), tests/occ at the configuration's periods, the four-state check, the STATUS
+       bench, the link reset bench on the synthesized netlist, the scan flush and the netlist
+       pulses; for the 1400 grades and releases 1.5.1 and 1.6 also the band check;
        for txeq_1400_slot, txeq_lp and txeq_1400_lp also the LEF comparison with release 1.2's;
        for txeq_lp and txeq_1400_lp also the proof against release 1.2's RTL, and the shift clock
        check and the gate enable report with their failing twins; for txeq_lp the edge comparison
@@ -1377,6 +1507,10 @@ txeq). A target that applies to some configurations only says so.
        failing), and the committed list of those flops rewritten from the layout
    * - ``make CONFIGURATION=NAME pin-table``
      - writes the outline and pin tables of the integration notes from the LEF abstract
+   * - ``make CONFIGURATION=NAME lms-status``, ``link-reset``
+     - the STATUS bench on the configuration's RTL copy and the link reset bench on its synthesized
+       netlist; ``lms-status-fails`` and ``link-reset-fails`` show each failing on release 1.1.1's
+       RTL without the matching part of the repair
    * - ``bash tests/occ/run.sh``, ``tests/xstate/run.sh``, ``tests/scan/run.sh``
      - the clock controller simulation, the four-state reset check and the scan shift simulation
 
@@ -1386,17 +1520,21 @@ Landing check
 -------------
 
 ``.ci/run`` is the landing check. It installs what the scripts need and runs ``make -f
-scripts/ci.mk ci``, 30 steps in three lanes side by side, which ends with a line ``N passed, N
+scripts/ci.mk ci``, 36 steps in three lanes side by side, which ends with a line ``N passed, N
 failed``. Release 1.1's lane runs the flow through global placement, sign-off's early constraint
-check on the placed DEF and the scan tests. Release 1.6's lane runs its flow through global
-placement in release 1.1's outline and sign-off's early check on its placed DEF. The third lane runs
-sign-off's function group with coverage and mutants, the lock, design and bench groups of the
-configurations of ECO 1, the 1400 grade, the slot grade and releases 1.5.1 and 1.6 on their patched
-copies, the RTL tests, release 1.5.1's edge comparison with release 1.2's RTL and its proof against
+check on the placed DEF, the scan tests and the link reset bench on the synthesized netlist. Release
+1.6's lane runs its flow through global placement in release 1.1's outline, sign-off's early check on
+its placed DEF and the link reset bench's failing twin. The third lane runs sign-off's function
+group with coverage and mutants, the lock, design and bench groups of the configurations of ECO 1,
+the 1400 grade, the slot grade and releases 1.5.1 and 1.6 on their patched copies, the RTL tests
+(the STATUS bench on release 1.1's, ECO 1's and release 1.5's copies), release 1.5.1's edge
+comparison with release 1.2's RTL and its proof against
 release 1.2's RTL. As each placement ends it runs the placed-design checks and the equivalence
 proofs of both placed netlists, and the starting-utilization, band and floorplan checks of release
 1.6, each shown failing once on a bad input. The own flows of releases 1.3, 1.4 and 1.5.1 are left
-to ``make signoff``. On release 1.6.1 (accc6a6) it took 924 s beside sign-off runs, against
+to ``make signoff``. On 4afb8e4, with the repair's tests, it took 1,885 s beside two sign-off runs
+and three own-check lanes, 35 passed and one listed miss (runs/ci_times.rst). On release 1.6.1
+(accc6a6) it took 924 s beside sign-off runs, against
 1,093 s for 416be5e under the same load, since release 1.1's placement no longer spends 12 minutes
 in the scan swap (runs/ci_times.rst). Release 1.6's check took 897 s on a fresh clone of 8500f23
 beside other runs and 582 s on a fresh clone of 2ea9ccb with no other run on the machine

@@ -1119,27 +1119,27 @@ one script of its own where its commands differ.
      - Sources
      - Outline and clocks
    * - txeq
-     - 1.1
+     - 1.1.1
      - rtl/
      - 155.52 x 99.09 um, 833 ps
    * - txeq_eco1
-     - 1.2
+     - 1.2.1
      - ECO 1's patches on a copy
-     - an ECO stage on release 1.1's routed database, 833 ps
+     - an ECO stage on release 1.1.1's routed database, 833 ps
    * - txeq_1400
-     - 1.3
+     - 1.3.1
      - as release 1.2
      - 156.816 x 99.63 um, 714 ps
    * - txeq_1400_slot
-     - 1.4
+     - 1.4.1
      - as release 1.2
      - release 1.1's outline, pins and grid, 714 ps
    * - txeq_lp
-     - 1.5.1
+     - 1.5.2
      - release 1.2's and lp/lp_rtl.patch
      - release 1.1's outline, pins and grid, 833 ps
    * - txeq_1400_lp
-     - 1.6
+     - 1.6.2
      - as release 1.5.1
      - release 1.1's outline, pins and grid, 714 ps
 
@@ -1171,6 +1171,13 @@ absent or off.
      - 0, 4
      - 0, 4
      - Constant and duplicate registers go in the slot, so that the netlist starts within half a point of 52% in release 1.1's core. The best of four draws is kept.
+   * - SYNTH_GOAL
+     - \-
+     - \-
+     - area
+     - \-
+     - area
+     - The two 1400 grades in the slot keep the smaller of each draw's area and balanced builds, since their start binds the area.
    * - REMOVE_ABC_BUFFERS
      - \-
      - \-

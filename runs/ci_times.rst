@@ -389,3 +389,58 @@ Release 1.1's placement fell from 726 s to 86 s, and its lane from 1,092 s to 52
 the 20 minutes aimed at. The two early checks (354 to 418 s each) are the longest steps left. The
 steps that moved by tens of seconds in either direction ran beside different stages of the sign-off
 runs, so their differences are load, not change.
+
+The repair's tests (releases 1.1.1 to 1.6.2)
+--------------------------------------------
+
+From 4afb8e4 CI has 36 steps. The STATUS bench runs on release 1.1's, ECO 1's and release 1.5's
+copies in the function lane, with its self-test, and takes 6 to 10 s a step. The link reset bench
+runs on release 1.1's synthesized netlist at the end of release 1.1's lane, and its failing twin,
+which synthesizes release 1.1's RTL without the repair first, at the end of release 1.6's lane.
+A fresh clone of 4afb8e4 with an empty HOME, beside two sign-off runs, three own-check lanes and the
+link reset bench on three other netlists (load average 15 to 38 on 15 cores):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Lane
+     - Seconds
+   * - place-flow
+     - release 1.1
+     - 89
+   * - early
+     - release 1.1
+     - 774
+   * - scan, scan-fails
+     - release 1.1
+     - 12, 25
+   * - link-reset
+     - release 1.1
+     - 622
+   * - lp1400-place-flow
+     - release 1.6
+     - 175
+   * - lp1400-early
+     - release 1.6
+     - 754
+   * - link-reset-fails
+     - release 1.6
+     - 602
+   * - lms-status, eco1-lms-status, lp-lms-status, lms-status-fails
+     - function
+     - 6, 6, 7, 10
+   * - signoff-function
+     - function
+     - 344
+   * - Wall time
+     -
+     - 1,885
+   * - Result
+     -
+     - 35 passed, 0 failed, 1 listed miss (lp1400-utilization)
+
+The early checks ran at twice their quiet time (354 to 418 s in runs of release 1.6.1), so the two
+placement lanes, now about 1,500 s each under this load, set the wall time. The link reset bench
+took 516 to 558 s a netlist on the same machine outside CI, with four simulations at once.
