@@ -61,7 +61,8 @@ are grey.
 
 The layouts of releases 1.1.1 to 1.6.2 are layout run 46, ``make signoff`` on a fresh clone of
 7502917 with an empty build folder. Each configuration was signed off on it with SIGNOFF PASS and
-its figures recorded (sign-off runs 61 to 66).
+its figures recorded (sign-off runs 61 to 66). ``signoff run signoff/txeq_1400_lp.toml --release``
+on the same layout gave SIGNOFF PASS with the lock and the recorded figures (sign-off run 67).
 
 .. list-table::
    :header-rows: 1
@@ -1532,8 +1533,8 @@ comparison with release 1.2's RTL and its proof against
 release 1.2's RTL. As each placement ends it runs the placed-design checks and the equivalence
 proofs of both placed netlists, and the starting-utilization, band and floorplan checks of release
 1.6, each shown failing once on a bad input. The own flows of releases 1.3, 1.4 and 1.5.1 are left
-to ``make signoff``. On 4afb8e4, with the repair's tests, it took 1,885 s beside two sign-off runs
-and three own-check lanes, 35 passed and one listed miss (runs/ci_times.rst). On release 1.6.1
+to ``make signoff``. On 453c9aa, with the repair's tests, it took 996 s beside one sign-off run, 35
+passed and one listed miss (runs/ci_times.rst). On release 1.6.1
 (accc6a6) it took 924 s beside sign-off runs, against
 1,093 s for 416be5e under the same load, since release 1.1's placement no longer spends 12 minutes
 in the scan swap (runs/ci_times.rst). Release 1.6's check took 897 s on a fresh clone of 8500f23

@@ -443,4 +443,6 @@ link reset bench on three other netlists (load average 15 to 38 on 15 cores):
 
 The early checks ran at twice their quiet time (354 to 418 s in runs of release 1.6.1), so the two
 placement lanes, now about 1,500 s each under this load, set the wall time. The link reset bench
-took 516 to 558 s a netlist on the same machine outside CI, with four simulations at once.
+took 516 to 558 s a netlist on the same machine outside CI, with four simulations at once. A
+fresh clone of 453c9aa, beside one sign-off run: 35 passed, 0 failed, one listed miss, 996 s, with
+early 402 s, lp1400-early 366 s, link-reset-fails 325 s and link-reset 320 s.

@@ -230,13 +230,22 @@ write-back, so no input reaches it. u_fb_ctrl.rb_req_valid stuck at 1 as rb_word
 1.1.1 to 1.4.1) loads the readback request's bundle in every cycle, and the bundle holds between
 events, so the mutant is equivalent.
 
+Release run
+-----------
+
+``signoff run signoff/txeq_1400_lp.toml --release`` on a clone of 453c9aa beside the lock folder,
+on a copy of layout run 46's build (sign-off run 67): SIGNOFF PASS, 30 passed, with the lock (3 of 3),
+frozen (3 of 3), mutants and record (18 of 18, the figures of sign-off run 66) among them.
+
 Landing check
 -------------
 
 ``env HOME=$(mktemp -d) bash .ci/run`` on a fresh clone of 4afb8e4 (the tests and CI steps of the
 release commit, before the link reset bench took the register groups' gates): 35 passed, 0 failed,
 one listed miss (lp1400-utilization), 1,885 s, beside sign-off runs 63 and 66 and three own-check
-lanes. The link reset bench and its twin took 622 s and 602 s of it.
+lanes. The link reset bench and its twin took 622 s and 602 s of it. The same on a fresh clone of
+453c9aa, beside sign-off run 67 alone: 35 passed, 0 failed, one listed miss, 996 s (early 402 s,
+lp1400-early 366 s, link-reset-fails 325 s, link-reset 320 s).
 
 Not checked
 -----------

@@ -44,4 +44,4 @@ run,stage reached,timing from,setup WNS (ps),setup TNS (ps),hold WNS (ps),global
 43,gds (clean rebuild of releases 1.1 to 1.6 at 06ba69d: all five released final DEFs byte for byte and release 1.6's as layout run 42; sign-off runs 46 to 51 SIGNOFF PASS),sign-off whole run,+23.9,0,+3.1,,0,pass,,release_8.rst
 44,gds (clean rebuild of releases 1.1 to 1.6 at accc6a6 with one flow, constraints and Makefile: all six final DEFs byte for byte; sign-off runs 52 to 57 SIGNOFF PASS; release run 59 SIGNOFF PASS with lock),sign-off whole run,+23.9,0,+3.1,,0,pass,,release_9.rst
 45,gds (releases 1.1.1 to 1.6.2 first built at 13dc5f9 with the repaired RTL; stopped in the sign-off of release 1.1.1; the balanced synthesis started releases 1.4.1 and 1.6.2 at 52.78% and 53.03% by the floorplan; the final DEFs of the other four equal to layout run 46),not judged,,,,,,,,release_10.rst
-46,gds (releases 1.1.1 to 1.6.2 at 7502917: make signoff on a fresh clone built all six layouts in 16 min; sign-off runs 61 to 66 SIGNOFF PASS with --record; slot grades with the synthesis area goal; starts 52.50 52.59 52.07 52.47 52.44 52.76%),sign-off whole run,+15.3,0,+9.8,,0,pass,,release_10.rst
+46,gds (releases 1.1.1 to 1.6.2 at 7502917: make signoff on a fresh clone built all six layouts in 16 min; sign-off runs 61 to 66 SIGNOFF PASS with --record; release run 67 SIGNOFF PASS with lock; slot grades with the synthesis area goal; starts 52.50 52.59 52.07 52.47 52.44 52.76%),sign-off whole run,+15.3,0,+9.8,,0,pass,,release_10.rst
