@@ -22,9 +22,9 @@ check that does not pass yet is marked as such.
        during a capture mixes two rows into one gradient.
      - high
      - The reference capture latches the active row and the taps in effect for its first word,
-       flags any strobe or active-row swap until 208 tx_clk cycles after it, and sends both with
-       capture-done. An update whose capture was flagged, or whose row changed, writes nothing and
-       sets update_discarded.
+       flags any strobe or active-row swap in the window given in the interface document, section
+       Capture, and sends both with capture-done. An update whose capture was flagged, or whose
+       row changed, writes nothing and sets update_discarded.
      - test=adapt compares each row written by an update with the reference model.
        test=collisions strobes inside a capture window and changes the row between passes, and
        expects CAPTURE_INFO's flag, no write-back and update_discarded.

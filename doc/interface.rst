@@ -420,8 +420,8 @@ A commit or an LMS write-back reaches tx as a hand-over. If its row is the activ
 active taps to the new ones without a strobe, at a word boundary, and the active row number stays
 the same. Once STATUS.commit_busy (or lms_busy, for a write-back) is read as 0 after the request,
 the swap has taken place, so every DAC word leaving the pins after that read was computed with the
-new taps, unless a later strobe changed the row or the tx side was reset meanwhile. The swap counts
-as a strobe for a running capture.
+new taps, unless a later strobe changed the row or the tx side was reset meanwhile. The swap sets
+a running capture's flag as given under Capture.
 
 Register interface
 ------------------
@@ -720,10 +720,10 @@ acknowledged the trigger. On the trigger:
   words after it into FB_LO and FB_HI, words 0 to 127. A word with fb_valid at 0 among them is
   recorded anyway and sets fb_gap.
 - The reference capture records the next 128 prefilter output words into REF_A and REF_B, words 0
-  to 127. It latches the active row and both paths' taps in effect for its first word, and sets
-  the flag if a strobe or a swap of the active row by hand-over comes from its first word until 208
-  tx_clk cycles after it, which covers the 160 ns feedback window and the crossing. It then sends
-  the row, taps and flag to fb.
+  to 127. It latches the active row and both paths' taps in effect for its first word, word n0.
+  It sets the flag if a strobe is sampled with any of words n0+1 to n0+210, or a swap of the active
+  row by hand-over takes effect for any of words n0-1 to n0+208, which covers the 160 ns feedback
+  window and the crossing. It then sends the row, taps and flag to fb.
 
 Word 0 of the reference buffers is the first prefilter word after the trigger reaches tx, and word 0
 of the feedback buffers is the first valid feedback word after the trigger reaches fb. The two
@@ -877,8 +877,8 @@ Actions and requests that meet
    * - CTRL or DC_OFFSET write while a bundle is crossing
      - OKAY with no wait state. The bundle in flight is applied whole, and a new bundle with the
        settings then in CTRL and DC_OFFSET follows it. After a read of STATUS that returns
-       config_busy at 0, every DAC word leaving the pins uses the settings in CTRL and DC_OFFSET
-       until the next write or tx reset.
+       config_busy at 0 and tx_in_reset at 0, every DAC word leaving the pins uses the settings in
+       CTRL and DC_OFFSET until the next write or tx reset.
    * - CTRL or DC_OFFSET write while tx is in reset
      - OKAY with no wait state. The settings are sent after the release (see Resets).
    * - COMMIT write
@@ -908,20 +908,23 @@ Actions and requests that meet
      - Served one at a time in order of arrival, each through its own hand-over.
    * - Strobe of a row during its commit or write-back
      - The strobe reads the handed-over copy if tx holds it, from the hand-over's arrival in tx
-       until the written signal, and the macro otherwise. It gets the old row if its read comes
-       before the hand-over reaches tx and the new row after, never a mix. If fb is reset before
-       the written signal, tx keeps the copy until the next hand-over reaches it (see Resets).
+       until the written signal, and the macro otherwise. The row's taps change at one word
+       boundary, at the first word that the hand-over's swap reaches, or would reach if the row
+       were active. A strobe with an earlier word gets the old row, and a strobe with that word or
+       a later one gets the new row, so the taps never return to the old row and are never a mix.
+       If fb is reset before the written signal, tx keeps the copy until the next hand-over
+       reaches it (see Resets).
    * - Hand-over of the active row
-     - The active taps are swapped at a word boundary without a strobe, and the swap is flagged to
-       a running reference capture like a strobe.
+     - The active taps are swapped at a word boundary without a strobe, and the swap sets a
+       running reference capture's flag as given under Capture.
    * - Hand-over of the active row in the same cycle as a strobe of that row
      - The new taps are loaded.
    * - Hand-over of the active row in the same cycle as a strobe of another row
      - The strobed row becomes the active row with its own taps. The handed-over row is used when
        it is next strobed.
    * - Strobe during a capture window
-     - Any strobe, of any row, sets the capture's flag, so an update using that capture is
-       discarded.
+     - Any strobe, of any row, sampled within the window given under Capture sets the capture's
+       flag, so an update using that capture is discarded.
    * - STATUS write
      - W1C bits are cleared where the data has 1s. Other bits are ignored.
 
@@ -981,9 +984,11 @@ Resets.
 After tx_rst_n or fb_rst_n falls, the register block sees the reset at the second hclk edge, or at
 the third when the fall comes close to the first, and STATUS.tx_in_reset or fb_in_reset rises
 there. After the pin rises, the bit falls 4 or 5 hclk edges later. Wherever a rule of the register
-block names tx or fb in reset, it means STATUS.tx_in_reset or fb_in_reset at 1. config_busy is 1
-at every edge at which tx_in_reset is 1 and then until tx has acknowledged the reload of its
-shadow.
+block names tx or fb in reset, it means STATUS.tx_in_reset or fb_in_reset at 1. A refusal or
+ERROR follows the bit as a STATUS read in the same cycle returns it. A change of state that a rule
+places at an edge at which STATUS shows a domain in reset is made at each edge that samples the bit
+at 1, so it is first seen in the cycle after the bit rises. config_busy reads 1 from the cycle
+after tx_in_reset rises until tx has acknowledged the reload of its shadow.
 
 Each clock must run whenever its reset pin is high. To stop tx_clk or fb_clk, assert its reset
 first and keep it asserted until the clock runs again. A transfer that waits for a domain whose
