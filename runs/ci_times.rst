@@ -446,3 +446,6 @@ placement lanes, now about 1,500 s each under this load, set the wall time. The 
 took 516 to 558 s a netlist on the same machine outside CI, with four simulations at once. A
 fresh clone of 453c9aa, beside one sign-off run: 35 passed, 0 failed, one listed miss, 996 s, with
 early 402 s, lp1400-early 366 s, link-reset-fails 325 s and link-reset 320 s.
+
+A fresh clone of 97c6a4e (interface document changes only) on a quiet machine, empty HOME:
+35 passed, 0 failed, one listed miss (lp1400-utilization), 698 s wall time.
