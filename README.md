@@ -18,7 +18,8 @@ through a flop that no link reset clears, and STATUS reports passes_done and an 
 the interface document states. The figures in this README come from layout run 46 (`make signoff`
 on a fresh clone of 7502917, whose layout inputs the release commit keeps), sign-off runs 61 to 66
 and the project's checks on each layout (runs/release_10.rst). Release 1.6.2's release run (sign-off
-run 67, `--release`, with the lock) gave SIGNOFF PASS.
+run 67, `--release`, with the lock) gave SIGNOFF PASS. The commits after 482d188 change documents and
+records only (97c6a4e: the interface document's capture flag window, reset edges and hand-over word).
 
 | configuration | release | what it is | tx_clk, fb_clk | die, LEF | power at TT | sign-off run | state |
 |---|---|---|---|---|---|---|---|
