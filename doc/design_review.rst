@@ -411,8 +411,9 @@ its modes and offsets with both resets.
        hresetn clears, may load the new value. The interface document said the pins carry the
        coding held when the reset began.
      - low
-     - The interface document says that a bundle taken at the edge at which tx's reset asserts may
-       or may not set the kept coding, and that the reload after the release restores CTRL's.
+     - The interface document says that a bundle that is crossing when tx_rst_n falls may set the
+       kept coding at the first tx_clk edge after the fall, and that the reload after the release
+       restores CTRL's.
      - test=resets with reset=tx and reset=all, with tx resets in every cycle of a CTRL write with
        random coding bits, accept either coding at the reset's edge and require the reload by E28.
        RTL simulation gives only the outcome in which the clear wins.
@@ -847,8 +848,7 @@ checked and are listed.
      - Corrected in section Resets; the figures already took one fb_clk cycle, so the lengths stand.
      - The derivation recomputed by the reviewer at both grades' periods.
 
-The reviewer also found a case outside the repair, in the RTL as it was before it: a tx reset that
-comes after the macro write of an LMS write-back, while fb waits for the written acknowledge,
-reports the update as written, where the interface document's section LMS pass counts a tx reset
-while an update is open as a discard. The row holds the new taps in that case. It is listed as open
-and was not changed with the repair.
+The reviewer also found a case outside the repair: a tx reset that comes after the macro write of
+an LMS write-back, while fb waits for the written acknowledge, reports the update as written, and
+the row holds the new taps. The interface document, section LMS pass, and the specification,
+section Resets, give that rule.

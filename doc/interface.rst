@@ -790,9 +790,9 @@ are::
 for each path, where c[t] is the value of the latched recoded tap. The row is recoded and written
 to the latched row through the hand-over. The update is discarded if the capture of any of its
 passes has its flag set, if the capture row of a later pass differs from the latched row, if the tx
-side is reset while the update is open, or if a pass runs on a capture taken before a tx reset. It
-is cancelled by a commit to the latched row (see Actions). Every pass runs, and the outcome is
-reported at the end of the last one. Each pass ends with pass-done, which clears lms_busy and sets
+side is reset while the update is open and before its write-back has written the row, or if a pass
+runs on a capture taken before a tx reset. It is cancelled by a commit to the latched row (see
+Actions). Every pass runs, and the outcome is reported at the end of the last one. Each pass ends with pass-done, which clears lms_busy and sets
 passes_done. The last pass-done comes after the write-back, if any, has finished. It sets
 update_written and loads RESULT if the row was written, and otherwise sets update_discarded,
 update_cancelled or both.
@@ -950,9 +950,9 @@ Resets.
        binary, because a DAC at rest expects mid-scale. The coding of each such word is the one
        that tx's shadow held two edges earlier, as for any word. wave_valid and prof_strobe are
        ignored. tx's shadow of CTRL and DC_OFFSET returns to NRZ with zero offset and keeps its
-       coding bits, and CTRL and DC_OFFSET keep their values. A bundle that tx takes at the edge
-       at which its reset asserts may or may not set the kept coding, and the reload after the
-       release restores the coding in CTRL.
+       coding bits, and CTRL and DC_OFFSET keep their values. A bundle that is crossing when
+       tx_rst_n falls may set the kept coding at the first tx_clk edge after the fall, and the
+       reload after the release restores the coding in CTRL.
      - With E1 the first tx_clk edge after tx_rst_n rises, words and strobes sampled at E1, E2 and
        E3 are ignored, those at E4 may be taken or ignored, and from E5 on they are taken. Until
        the first taken word reaches the pins, the DAC pins carry the formatter's output for zero
@@ -972,7 +972,9 @@ Resets.
        transfer. hreadyout is 1 and hresp is 0. tx's shadow returns to NRZ, zero offset and two's
        complement on both paths, matching CTRL and DC_OFFSET. The six settings change at one word
        boundary. The shadow changes at the third tx_clk edge after the fall, or at the fourth when
-       the fall comes close to the first, and the DAC pins show the change two edges later. The
+       the fall comes close to the first, and the DAC pins show the change two edges later. A
+       bundle that is crossing when hresetn falls may set all six settings at the first tx_clk
+       edge after the fall, before that change. The
        datapath keeps running, so a DAC set for offset binary receives two's complement words
        until CTRL is written again.
      - A transfer that needs neither tx nor fb is served from the first edge with hresetn at 1 on,
@@ -1028,9 +1030,10 @@ CAPTURE write acknowledge at that edge (see Register interface).
 
 A reset of a domain that the transfer does not wait for leaves its response as in the table under
 Register interface. A CTRL or DC_OFFSET write is then reloaded into tx after the release, a COMMIT
-is handled as under Actions, an LMS pass met by a tx reset has its update discarded, and a buffer
-read is not affected by a tx reset. A CAPTURE or LMS_START write with bit 0 at 0 that is not
-refused in its first cycle gets OKAY whatever resets follow.
+is handled as under Actions, an LMS pass met by a tx reset has its update discarded unless its
+write-back has already written the row, and a buffer read is not affected by a tx reset. A
+CAPTURE or LMS_START write with bit 0 at 0 that is not refused in its first cycle gets OKAY
+whatever resets follow.
 
 From the edge at which STATUS.tx_in_reset or fb_in_reset falls, transfers that need that domain are
 served as in normal operation, including a transfer whose first data-phase cycle follows that edge.

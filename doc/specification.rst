@@ -483,11 +483,11 @@ tx_rst_n alone
    as aborted once fb has reported its own part stopped, and accesses that need tx are refused
    while STATUS shows tx in reset. CTRL and
    DC_OFFSET keep their values, and the register block reloads the shadow from them after the
-   release, with config_busy at 1 until tx acknowledges. In fb, an open LMS update is discarded,
-   and so is a later update whose pass runs on a capture taken before the reset. An open hand-over
-   is dropped. Its row counts as written if the macro write had taken place and otherwise keeps its
-   old contents. commit-done tells the register block which, and it sends a commit whose row was not
-   written again once tx is out of reset.
+   release, with config_busy at 1 until tx acknowledges. In fb, an open LMS update is discarded
+   unless its write-back has already written the row, and so is a later update whose pass runs on
+   a capture taken before the reset. An open hand-over is dropped. Its row counts as written if the
+   macro write had taken place and otherwise keeps its old contents. commit-done tells the register
+   block which, and it sends a commit whose row was not written again once tx is out of reset.
 
 fb_rst_n alone
    The LMS engine loses its pass and update, and queued commits and write-backs are dropped. A

@@ -68,7 +68,6 @@ every configuration and fail on the RTL before the repair.
 | `lp1400-utilization` (signoff/pending) | 1.6.2 starts at 52.76%, 37 um2 over the bound: the repair's 10 um2 and the synthesis's draw, after the area goal took back 41 um2 | runs/release_10.rst |
 | 1.1.1 start at the bound | 52.50% (52.496%), 0.5 um2 under 52.5% | runs/release_10.rst |
 | one output flop on the handshakes into fb and tx | a link reset that asserts at its edge can leave it metastable for its loads; the register block has two; a second flop on fb-bound outputs would lengthen buffer reads past the documented 9 or 10 wait states | Design Review, K1 |
-| tx reset after a write-back's macro write | the update reads written, where the LMS pass section counts a tx reset while an update is open as a discard; found in the repair's review, unchanged | Design Review, RTL repair of the link resets |
 | committed far-flop lists | those of releases 1.1 to 1.6; the netlist check reads each layout's own list and prints that the committed one differs (tb/ is locked) | tests/README.rst |
 | flow's shift reference pin | the ECO, tree and global-route steps choose shift's reference pin for the port budgets on scenes without wires (release 1.6's ECO stage read +15.5 ps where sign-off read +3.1 ps); the fix is written down and was not part of this repair; 1.6.2 reads +11.3 ps of shift hold at FF | runs/lp1400_scan_in_hold.rst |
 | flow's and check's clock views | measured on releases 1.5.1 and 1.6: the tree step read up to 50 ps less spread; placement estimates differ by up to 29 ps of insertion and 6 ps of skew; the flow's port lines read as the check does, means 1.5 to 10.5 ps earlier | runs/lp_layout_1.rst, runs/lp1400_clock_views.rst, runs/port_report_reading.rst |
