@@ -449,3 +449,6 @@ early 402 s, lp1400-early 366 s, link-reset-fails 325 s and link-reset 320 s.
 
 A fresh clone of 97c6a4e (interface document changes only) on a quiet machine, empty HOME:
 35 passed, 0 failed, one listed miss (lp1400-utilization), 698 s wall time.
+
+A fresh clone of 2315fd1 (document changes only) on a quiet machine, empty HOME: 35 passed,
+0 failed, one listed miss (lp1400-utilization), 837 s wall time.
